@@ -1,0 +1,216 @@
+Specification of the VCAT sink reassembler
+==========================================
+
+The reassembler takes the aligned beats of up to 192 members per slice and
+delivers each group's byte-interleaved stream as 64-bit words. It is built
+as four identical hardened slices (``vcat_slice``, instances ``u_slice0`` to
+``u_slice3``) under a top level (``vcat_sink``) that holds the APB register
+block, the page-switch and BIST sequencers, frame timing, and the pipeline
+stations between the die edges and the slices. What is seen at the ports and
+registers is in ``doc/interface.rst``; this note gives the implementation
+that the RTL follows, and derives its sizes.
+
+.. contents::
+   :local:
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``bist``
+     - ``shift``
+     - domain
+   * - ``core_clk``
+     - 7.843 ns
+     - 7.843 ns
+     - 40 ns
+     - slices, stations, sequencers, frame timing
+   * - ``pclk``
+     - 20 ns
+     - 20 ns
+     - 40 ns
+     - APB register block
+
+The two clocks are asynchronous. Every crossing is at the top, in
+``apb_regs``, behind ``cell_sync`` synchronizers. The slice has
+``core_clk`` only.
+
+``core_rst_n`` and ``presetn`` are asserted asynchronously and released
+through ``cell_rst_sync``, which passes the port through while
+``test_mode`` is 1. Each domain also synchronizes the other domain's reset,
+so that it can answer for it (``core_reset`` in ``STATUS``). The minimum reset
+length of 200 ns covers two ``pclk`` cycles of release, two for the other
+domain's view, and margin.
+
+Modes are ``func`` (traffic, ``test_mode`` = 0, ``scan_en`` = 0), ``bist``
+(the same clocks, with the BIST sequencer's active register at 1) and
+``shift`` (``test_mode`` = 1, ``scan_en`` free, both clocks at 40 ns).
+
+Slice pipeline
+--------------
+
+Data flows west to east through one pipeline. The edges below count from the
+edge at which the top's west station takes a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - stage
+   * - 1
+     - ``in_station`` (top)
+     - west station register
+   * - 2
+     - ``slice_ingress``
+     - slice port register, skid buffer
+   * - 3
+     - ``order_lookup``
+     - order table read on port A, address {active page, group[7:1]}
+   * - 4
+     - ``order_lookup``
+     - entry captured; column = base + seq, slot, checks and arrival count
+       in the cycle that follows
+   * - 5
+     - ``stage_write``
+     - staging write on port A; completion; first read addresses registered
+       by ``read_sched``
+   * - 6
+     - ``read_sched``
+     - staging read of tile 0 on port B
+   * - 7
+     - ``corner_turn``
+     - tile 0 captured; tile 1 read; first piece chosen, residue read issued
+   * - 8
+     - ``corner_turn``
+     - tile 0 in the buffer, tile 1 captured; first piece gathered
+   * - 9
+     - ``corner_turn``
+     - piece register
+   * - 10
+     - ``rotate_merge``
+     - words merged with the residue
+   * - 11
+     - ``slice_egress``
+     - slice east register
+   * - 12
+     - ``out_buffer`` (top)
+     - east station
+   * - 13
+     - ``out_buffer`` (top)
+     - east port register; the deframer takes the word at this edge
+
+Staging
+~~~~~~~
+
+Each staging bank is one ``sram_2p_512x32``. A row is {slot, column}: two
+slots of 256 columns. Word k (bytes 4k to 4k+3) of the beat for column c is
+written to bank (k + c) mod 4 at row {slot, c}, so a beat is one write in
+each bank. The column of a member is its group's base column plus its
+sequence number. The slot of a beat is 0 for an ``mfs`` beat and then
+alternates per member.
+
+A *band* k of a set is word k of every member. Member m of band k lies in
+bank (B + m + k) mod 4, where B is the group's base column. Within one set
+each bank holds exactly N words, one of each column.
+
+``stage_write`` keeps, per group and slot, an 8-bit arrival count, and per
+group and slot a complete bit that is set when the count reaches N and
+cleared when ``read_sched`` releases the set. A beat for a slot whose
+complete bit is set waits. Per member (by column) it keeps the slot toggle,
+a bit that shows the member has been synchronized by an ``mfs`` beat since
+its group was enabled, and per slot and column a bit that shows the member
+has a beat in the slot's incomplete set. The checks of ``doc/interface.rst``
+decide between write, drop and wait.
+
+Read scheduling
+~~~~~~~~~~~~~~~
+
+``read_sched`` takes complete sets from ``stage_write`` in order and reads
+them on port B of the four banks, one word per bank per cycle. Each bank
+walks its own N words of the set in order of band, then column. Every bank
+therefore finishes a set in exactly N cycles, for any N, so no read slot is
+lost (DR-11). For a set of three members at base 0 this gives the tiles
+{m0w0, m1w0, m2w0, m2w1}, {m2w2, m0w1, m1w1, m2w1}... in bank order, and the
+first 8 bytes of every set lie in its first two tiles (DR-2).
+
+A bank may not start band k+2 while any bank is still in band k, and a bank
+waits while the buffer entry that its next word needs is still held by an
+earlier band of the same column. Sets of at most ``SMALL_MAX`` (7) members go
+to the small-set buffer instead of the band planes, and are read between the
+tiles of a larger set as soon as they complete (DR-3).
+
+Corner turn
+~~~~~~~~~~~
+
+Every staging word holds four bytes of one member, and the stream needs one
+byte of every member in turn, so the words are held until their bytes are
+due. The buffer is two band planes of 192 columns by 4 bytes (1,536 bytes),
+indexed by column and chosen by band parity (DR-1). Because it is indexed by
+column, sets of different groups share it without conflict.
+
+Sets of at most seven members use a separate small-set buffer of two
+entries, each holding seven whole beats (224 bytes in all). Within a small set
+every byte has a fixed place, so a piece is a fixed permutation chosen by
+(N, piece number).
+
+The drain takes one piece of up to 16 bytes of one group's stream per cycle.
+A piece of a band-plane set is the tail of one lane region (byte b of members
+x to N-1 of band k) and the head of the next (byte b+1, or byte 0 of band
+k+1, from member 0). Two gather streams serve it, one at column B + x and one
+at column B. The drain serves sets in the order their reads started; it takes
+a piece of a younger set of another group when the oldest set has no byte
+ready. A piece may be any length from 1 to 16 bytes.
+
+The word of the tile captured in the current cycle is taken from the capture
+registers, not from the buffer, so the first piece leaves at edge 9.
+
+Rotation and merge
+~~~~~~~~~~~~~~~~~~
+
+``rotate_merge`` rotates each piece behind the group's partial word (0 to 7
+bytes and a count) and emits the whole words, at most two per cycle, with
+the group's tag. The partial word is kept in the residue table, two
+``sram_2p_256x32`` read together: word g holds group g's count in bits 2:0
+of the first macro and its bytes in the rest. A residue-valid bit per group,
+cleared by ``core_rst_n`` and by BIST, makes an unwritten entry count as
+empty (DR-6).
+
+The residue read for a piece is issued one cycle before the piece, from the
+group that the drain has chosen. The result of each merge is written back
+one cycle after it. The two most recent results are forwarded, matched by
+group, so back-to-back pieces of one group and patterns such as A, B, A merge
+in one cycle each. The count alone closes the loop from one cycle to the
+next; the data flows forward.
+
+Because a set is a multiple of 16 bytes, the partial word is empty at every
+set boundary.
+
+Page switch
+~~~~~~~~~~~
+
+The order table holds two pages of 128 words, each word two 16-bit entries
+``{count, base}``. Port A serves ``order_lookup``; port B serves standby
+writes and reads from the top, so configuration costs no throughput.
+
+A page switch is applied to the whole slice at once, at a multiframe
+boundary. ``lcas_seq`` arms it at the half-multiframe point. The first beat
+of the slice's next multiframe waits until every complete set has been read,
+incomplete sets are discarded, and the page flips. A column that moves from
+one group to another is therefore never written while the other group still
+needs it, and no group is ever split between two pages.
+
+BIST
+----
+
+``mbist_engine`` in each slice runs March C- on the BIST ports of its seven
+macros: ⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0). A read and the
+write that follows it use the two ports, so each element takes one cycle per
+address. The compare reads the capture registers. Per background the 512-word
+banks take 6 x 512 = 3,072 cycles plus the pipeline, and the two backgrounds
+about 6,200 cycles. ``BIST_EN`` changes from a register in the engine with
+every MEN and BIST_MEN at 0 for two cycles on either side.

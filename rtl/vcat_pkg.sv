@@ -1,0 +1,19 @@
+// Shared sizes of the VCAT sink reassembler.
+package vcat_pkg;
+
+  // SLICE DATA PATH
+  localparam int MEMBERS       = 192;   // members and groups per slice
+  localparam int COLUMNS       = 256;   // staging columns per slot
+  localparam int BANKS         = 4;
+  localparam int GATHER_BYTES  = 16;    // W, bytes drained per cycle
+  localparam int SMALL_MAX     = 7;     // largest set held whole by the small-set path
+
+  // SCAN
+  localparam int SLICE_CHAINS  = 12;
+  localparam int TOP_CHAINS    = 4;
+  localparam int SCAN_CHAINS   = 4 * SLICE_CHAINS + TOP_CHAINS;
+
+  // MACROS PER SLICE
+  localparam int SLICE_MACROS  = 7;     // order table, staging 0 to 3, residue 0 and 1
+
+endpackage
