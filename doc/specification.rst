@@ -135,8 +135,9 @@ them on port B of the four banks, one word per bank per cycle. Each bank
 walks its own N words of the set in order of band, then column. Every bank
 therefore finishes a set in exactly N cycles, for any N, so no read slot is
 lost (DR-11). For a set of three members at base 0 this gives the tiles
-{m0w0, m1w0, m2w0, m2w1}, {m2w2, m0w1, m1w1, m2w1}... in bank order, and the
-first 8 bytes of every set lie in its first two tiles (DR-2).
+{m0w0, m1w0, m2w0, m2w1}, {m2w2, m0w1, m1w1, m1w2} and {m1w3, m2w3, m0w2,
+m0w3}, in the order of banks 0 to 3. The first 8 bytes of every set lie in its
+first two tiles (DR-2).
 
 A bank may not start band k+2 while any bank is still in band k, and a bank
 waits while the buffer entry that its next word needs is still held by an
@@ -214,3 +215,57 @@ address. The compare reads the capture registers. Per background the 512-word
 banks take 6 x 512 = 3,072 cycles plus the pipeline, and the two backgrounds
 about 6,200 cycles. ``BIST_EN`` changes from a register in the engine with
 every MEN and BIST_MEN at 0 for two cycles on either side.
+
+Sizes and margins
+-----------------
+
+Staging slots
+   A member's beats alternate between two slots, so a set in one slot may
+   be read while the next set of the group fills the other. The next beat
+   for a slot comes two beats of that member later. With every member of a
+   slice assigned, a member's beats arrive on average every 192 cycles for an
+   STS-1 member and every 64 cycles for an STS-3c member, so the set must be
+   read within about 128 cycles of its completion for the smallest and
+   fastest groups. Two slots of 256 columns fill the 512 rows of a bank.
+
+Arrival counts
+   192 groups, two slots, 8 bits (a count reaches 192): 3,072 flip-flops.
+
+Corner turn
+   At 16 bytes per cycle there is no read slack, and lane 0 of a band can
+   only leave as fast as its members are read, four per cycle. For N = 192
+   the drain of band k ends 3N/16 + 2 cycles after its last read, while band
+   k+2 reaches a column 2N/16 + 3m/16 cycles after band k has left it. Two
+   planes of 192 columns by 4 bytes (12,288 flip-flops) therefore suffice
+   for every N of 16 or more, with a busy bit per entry as the guard.
+
+Small-set buffer
+   A set of N members needs all 4N of its words before its last byte
+   leaves, and for N of 7 or less two bands of one column are held at once.
+   Two entries of seven whole beats (1,792 flip-flops) let one small set be
+   read while the previous one drains.
+
+Residue forwarding depth
+   The residue of a piece is read at the end of its lookup cycle c and used
+   in cycle c+2; its result is written at the end of cycle c+2 and can be
+   read from the end of cycle c+3 on. The pieces looked up in cycles c-1 and
+   c-2 are therefore not yet in the table when piece c is read, so the two
+   most recent results are forwarded, matched by group.
+
+Span
+   The pipeline table above has no spare stage: the completing beat is taken
+   at edge 1, and the first word reaches the deframer at edge 13.
+
+BIST cycles
+   March C- has six elements. With a read and the write that follows it on
+   two ports, each element takes one cycle per address: 6 x 512 = 3,072
+   cycles per background on the staging banks, 6,144 for both, plus two
+   cycles either side of each ``BIST_EN`` change, the quiesce and the
+   compare pipeline. The run fits 12,000 cycles with room for the quiesce
+   of a full east buffer.
+
+Scan chains
+   A slice holds about 19,000 flip-flops; twelve chains of at most 1,700
+   take 20,400. The top's own flip-flops (stations, buffers, register block,
+   sequencers) take four chains, one of them on ``pclk``. The top's scan
+   ports carry 4 x 12 + 4 = 52 chains.

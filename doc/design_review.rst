@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete
+cases through it. A second set of cases came later from reading the plan again. Every finding that
+held is below, with the fix taken into the specification and the test or run that covers it. The
+status column says whether that test or run exists and passes at the commit named in the README.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - STS-1-192v at 16 bytes per cycle: a 1 KB corner-turn buffer makes a band take 57 cycles instead
+       of 48
+     - serious
+     - two band planes of 192 columns by 4 bytes, indexed by column, chosen by band parity
+     - bench run ``mixes`` with one 192-member group, ``FIGURE slice_bytes_per_cycle``
+   * - DR-2
+     - STS-1-3v read as three whole beats misses the 13-cycle span by one
+     - serious
+     - each bank walks its words in band order, so the first 8 bytes of every set lie in its first two
+       tiles
+     - bench run ``span``, set sizes 1, 2, 3, 4, 5 and 192
+   * - DR-3
+     - STS-3c-1v beside STS-1-189v: the small set waits behind a 189-cycle read and ``ready`` drops
+     - serious
+     - sets of up to seven members use the small-set buffer and are read between the tiles of a larger
+       set as soon as they complete
+     - bench run ``mixes`` with that pair of groups
+   * - DR-4
+     - a gather width under 16 cannot carry 192 one-member groups, and does not size the slice
+     - serious
+     - the gather width stays at 16; first synthesis records the cell counts
+     - bench run ``mixes`` with 192 one-member groups; cell counts in ``runs/``
+   * - DR-5
+     - a page switch applied at one instant splits a column set or deadlocks the slice
+     - serious
+     - the switch is armed, then applied to the whole slice at the first beat of the next multiframe,
+       after every complete set has been read; PSLVERR for a standby write or a second request while
+       busy
+     - Murphi message model; bench run ``lcas``
+   * - DR-6
+     - memory contents from before a reset or from BIST reach the output as residue or counts
+     - serious
+     - enable and residue-valid bits per group cleared by ``core_rst_n`` and by BIST; disabled groups'
+       beats dropped and counted
+     - bench runs ``reset_*`` and ``memfill`` from all-ones and random memories; gate-level runs
+   * - DR-7
+     - ``scan_en`` held constant in every mode, so its tree is never timed
+     - serious
+     - the ``shift`` mode holds only ``test_mode`` and leaves ``scan_en`` free with its 8 ns budget
+     - ``signoff run --early`` and timing in ``shift`` at both levels
+   * - DR-8
+     - BIST entry while the staging banks are written breaks the macros' rule on ``BIST_EN``
+     - serious
+     - the BIST sequencer quiesces traffic first; the engine changes ``BIST_EN`` from its own register
+       with every MEN and BIST_MEN at 0 for two cycles either side; groups stay disabled after BIST
+     - assertion in the testbench's SRAM models at every ``BIST_EN`` change; bench run ``bist`` started
+       with traffic present and followed by traffic
+   * - DR-9
+     - a scan shift resets the chains through the reset synchronizers
+     - serious
+     - the reset synchronizers pass their port through in test mode
+     - scan shift simulation through every chain on the stitched netlist
+   * - DR-10
+     - the slice's cell and area estimate is far too low
+     - serious
+     - the estimate is redone from the first synthesis and the planned size corrected from it
+     - first-synthesis cell and area counts in ``runs/``
+   * - DR-11
+     - band-order reads lose read slots when N mod 4 is 2 or 3 (12 bytes per cycle at N = 6)
+     - serious
+     - each bank reads its own N words of the set, so every set takes exactly N read cycles
+     - bench run ``mixes`` with N = 6, 7 and 190
+   * - DR-12
+     - utilization fixed before scan, tree and repair drifts past the target
+     - serious
+     - utilization counts the routed slice's cells and macros; the outline is fixed at RTL freeze
+     - the project's utilization script on each placed and routed slice
+   * - DR-13
+     - SRAM read margin is about 0.3 ns, and macro input hold reaches 1 ns at the slow corner
+     - lesser
+     - the macros are clocked about 0.5 ns ahead of the registers around them
+     - per-macro read-path and input-hold slack in ``runs/``
+   * - DR-14
+     - ``bist_done`` and ``bist_fail`` synchronized apart can read done without fail
+     - lesser
+     - fail is set before done rises and both are stable from then on
+     - bench run ``bist_fault`` polling the status
+   * - DR-15
+     - forwarding only the newest residue misses the pattern A, B, A
+     - lesser
+     - the two most recent results are forwarded, matched by group
+     - Murphi residue model; bench runs with many small groups interleaved
+   * - DR-16
+     - a page of 128 words holds 192 groups only at two entries a word
+     - lesser
+     - two 16-bit entries per word, written with byte strobes
+     - bench run ``lcas``
+   * - DR-17
+     - a member two beats ahead blocks the beat that would complete its set
+     - lesser
+     - the contract is stated in the interface; such a beat is dropped and counted
+     - bench run ``contract``
+   * - DR-18
+     - BIST fits 12,000 cycles only with one port pair per background
+     - lesser
+     - each background writes on one port and reads on the other, one cycle per address and element
+     - bench run ``bist``, ``FIGURE bist_cycles``
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - during a page switch one group's new columns overwrite another group's unread beats, because
+       groups cross separately
+     - serious
+     - the whole slice switches at once, after every complete set has been read; the band planes keep
+       a busy bit per entry
+     - bench run ``lcas`` with a member moved between groups
+   * - SR-2
+     - an arm pulse at the multiframe boundary splits a group between two pages, and slices can
+       switch a multiframe apart
+     - serious
+     - arm at the half-multiframe point; every slice switches on its first ``mfs`` beat after that
+     - Murphi message model; bench run ``lcas``
+   * - SR-3
+     - enabling a group during traffic pairs beats of different column sets for good
+     - serious
+     - the enable clears the group's counts and held beats; each member is admitted from its next
+       ``mfs`` beat
+     - bench run ``contract``, enable during traffic
+   * - SR-4
+     - removing a failed member leaves incomplete sets that block the group and every later switch
+     - serious
+     - incomplete sets are discarded at the switch and counted; a slice with no beat switches at the
+       second ``fp_mframe`` pulse
+     - bench run ``lcas`` with a failed member
+   * - SR-5
+     - small sets collide in the band planes (two bands of one column in one plane) or drain at 12
+       bytes per cycle
+     - serious
+     - sets of up to seven members use the small-set buffer, which holds whole beats
+     - bench run ``mixes`` with sizes 2, 3, 5, 6 and 7
+   * - SR-6
+     - neither scan nor BIST tests the logic ending at macro inputs or at clock-gate enables
+     - serious
+     - the clock gates take ``scan_en`` as their test enable, so capture exercises the functional
+       enables; observation of the macro inputs is not built yet
+     - open: listed in ``signoff/pending`` until the observation flops exist
