@@ -202,8 +202,10 @@ APB4, 32-bit data, 12-bit byte address, on ``pclk``. ``apb_pprot`` is not
 used. Accesses must be word aligned (``paddr[1:0]`` = 0). Registers of the
 APB domain answer with no wait state. Registers marked *core* are in the core
 domain and answer after a request and acknowledge handshake, with
-``apb_pready`` low for about 6 to 12 ``pclk`` cycles. An address that is not
+``apb_pready`` low for 4 to 12 ``pclk`` cycles. An address that is not
 listed answers with PSLVERR, reads 0 and has no effect. Reserved bits read 0.
+A write to a read-only register is ignored without error, and a write-only
+register reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,8 @@ listed answers with PSLVERR, reads 0 and has no effect. Reserved bits read 0.
    * - 0x02C
      - ``BIST_CYCLES``
      - RO
-     - ``core_clk`` cycles of the last BIST run, from start to done
+     - ``core_clk`` cycles of the last BIST run, from the request reaching
+       the core domain (quiesce included) to done; 16 bits, saturating
    * - 0x100 + 0x40s + 4i
      - ``GROUP_EN`` i of slice s, i = 0 to 5
      - RW, *core*
@@ -264,8 +267,9 @@ listed answers with PSLVERR, reads 0 and has no effect. Reserved bits read 0.
      - RW, *core*
      - standby page of the order table. Bits 15:0 hold group 2w and bits
        31:16 group 2w+1. An entry is ``{count[15:8], base[7:0]}``: the
-       member count N and the staging column of member 0. ``pstrb[1:0]``
-       write the first entry and ``pstrb[3:2]`` the second.
+       member count N and the staging column of member 0. Each ``pstrb``
+       bit writes its byte, so ``pstrb[1:0]`` write the first entry and
+       ``pstrb[3:2]`` the second.
 
 The STATUS bits ``bist_done`` and ``bist_fail`` equal the ``bist_done`` and
 ``bist_fail`` ports.
@@ -291,7 +295,7 @@ Requests that meet
    * - any access to ``ORDER``, ``GROUP_EN``, ``DROP_COUNT``, ``DISCARD_COUNT``
      - BIST is busy
      - PSLVERR, no effect
-   * - any *core* access, ``LCAS_CTRL`` or ``BIST_CTRL`` write
+   * - any *core* access, any write to ``LCAS_CTRL`` or ``BIST_CTRL``
      - the core domain is in reset
      - PSLVERR, no effect
    * - read of ``ORDER``
@@ -329,7 +333,15 @@ set has been read; incomplete sets are discarded and counted in
 ``DISCARD_COUNT``; then the standby page becomes active, and that beat and
 all later ones use it. A slice that receives no beat switches at the second
 ``fp_mframe`` pulse after arming. ``lcas_busy`` stays high from the request
-until all four slices have switched, at most two multiframes.
+until all four slices have switched: at most two and a half multiframes, plus
+the time to read the complete sets and 200 cycles to count the discarded
+ones. After a core reset the half-multiframe point is known only once one
+whole multiframe has been measured, so a request in the first multiframe
+after the reset is armed in the second.
+
+The columns of the groups in one page must be distinct modulo 192, because
+the corner-turn buffer and the per-member state are indexed by column modulo
+192. Two pages may place a group differently.
 
 BIST
 ~~~~
@@ -344,7 +356,10 @@ that sees done also sees the result. The run takes at most 12,000
 ``core_clk`` cycles. Afterwards every group of every slice is disabled, and
 beats are accepted again (and dropped) until software enables groups. The
 order tables must be written again before use, because the run overwrites
-them.
+them. ``DROP_COUNT`` and ``DISCARD_COUNT`` keep their values. ``BIST_STATUS.busy``
+falls about 16 ``core_clk`` cycles after done. After an APB reset
+``bist_done`` and ``bist_fail`` stay low until the next run ends, while
+``BIST_RESULT`` still reads the last result.
 
 Scan and test
 -------------
