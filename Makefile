@@ -1,0 +1,158 @@
+THREADS ?= 4
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+# KIT
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+RESETS := core_rst_n presetn
+
+# SOURCES
+files_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TOP_RTL := $(call files_of,design.json)
+SLICE_RTL := $(call files_of,designs/vcat_slice.json)
+MODES := func bist shift
+SLICE_SDC := $(foreach mode,$(MODES) view,constraints/vcat_slice_$(mode).sdc) constraints/vcat_slice_ports.sdc
+TOP_SDC := $(foreach mode,$(MODES),constraints/vcat_sink_$(mode).sdc) constraints/vcat_sink_ports.sdc
+LAYOUT_SCRIPTS := flow/load.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+
+SLICE := build/vcat_slice
+TOP := build/vcat_sink
+CORNERS := slow typ fast
+SLICE_VIEWS := $(SLICE)/views/vcat_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/views/vcat_slice_$(corner).lib)
+
+.PHONY: all synth floorplan place cts groute views reports images early check-floorplan bench-checks ci signoff tool-versions clean FORCE
+all: groute views reports
+
+# SLICE
+$(SLICE)/synth.stamp: FORCE
+	@scripts/stamp $@ $(SLICE_RTL) tools/synth.tcl tools/tools.mk $(SLICE_SDC) -- $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
+$(SLICE)/synth/vcat_slice.v: $(SLICE)/synth.stamp
+	$(call synthesize,vcat_slice,$(SLICE_RTL),constraints/vcat_slice_func.sdc,,$(SRAM_SLOW_LIBS),$(SRAM_LEFS))
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth/vcat_slice.v FORCE
+	@scripts/stamp $@ $< flow/floorplan.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
+	$(call layout,floorplan,vcat_slice)
+
+$(SLICE)/place.stamp: $(SLICE)/floorplan.odb FORCE
+	@scripts/stamp $@ $< flow/place.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+$(SLICE)/place.odb: $(SLICE)/place.stamp
+	$(call layout,place,vcat_slice)
+
+$(SLICE)/cts.stamp: $(SLICE)/place.odb FORCE
+	@scripts/stamp $@ $< flow/cts.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp
+	$(call layout,cts,vcat_slice)
+
+$(SLICE)/groute.stamp: $(SLICE)/cts.odb FORCE
+	@scripts/stamp $@ $< flow/groute.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+$(SLICE)/groute.odb: $(SLICE)/groute.stamp
+	$(call layout,groute,vcat_slice)
+
+# Each timing view is written in a session of its own, since a session with several corners
+# gives every view the slow corner's clock-to-output.
+$(SLICE)/views.stamp: $(SLICE)/place.odb FORCE
+	@scripts/stamp $@ $< flow/views.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+$(SLICE_VIEWS): $(SLICE)/views.stamp
+	$(call layout,views,vcat_slice,VIEW=lef)
+	$(foreach corner,$(CORNERS),$(call layout,views,vcat_slice,VIEW=$(corner),_$(corner))$(newline))
+
+# TOP
+$(TOP)/synth.stamp: $(SLICE_VIEWS) FORCE
+	@scripts/stamp $@ $(TOP_RTL) tools/synth.tcl tools/tools.mk $(TOP_SDC) $(SLICE)/views/vcat_slice_slow.lib $(SLICE)/views/vcat_slice.lef
+$(TOP)/synth/vcat_sink.v: $(TOP)/synth.stamp
+	$(call synthesize,vcat_sink,$(TOP_RTL),constraints/vcat_sink_func.sdc,vcat_slice,$(SLICE)/views/vcat_slice_slow.lib,$(SLICE)/views/vcat_slice.lef)
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/vcat_sink.v FORCE
+	@scripts/stamp $@ $< flow/floorplan_top.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call layout,floorplan_top,vcat_sink)
+
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	@scripts/stamp $@ $< flow/place.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call layout,place,vcat_sink)
+
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	@scripts/stamp $@ $< flow/cts.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call layout,cts,vcat_sink)
+
+$(TOP)/groute.stamp: $(TOP)/cts.odb FORCE
+	@scripts/stamp $@ $< flow/groute.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(call layout,groute,vcat_sink)
+
+# STAGES
+synth: $(SLICE)/synth/vcat_slice.v $(TOP)/synth/vcat_sink.v
+floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
+place: $(SLICE)/place.odb $(TOP)/place.odb
+cts: $(SLICE)/cts.odb $(TOP)/cts.odb
+groute: $(SLICE)/groute.odb $(TOP)/groute.odb
+views: $(SLICE_VIEWS)
+
+# REPORTS
+# Timing of each level and stage in every mode, setup at the slow corner and hold at the fast one.
+STAGES := place cts groute
+REPORTS := $(foreach level,vcat_slice vcat_sink,$(foreach stage,$(STAGES),build/$(level)/reports/$(stage).done))
+define report_rule
+build/%/reports/$(1).done: build/%/$(1).odb flow/report.tcl
+	$$(foreach mode,$$(MODES),$$(call layout,report,$$*,STAGE=$(1) MODE=$$(mode),_$(1)_$$(mode))$$(newline))
+	@touch $$@
+endef
+$(foreach stage,$(STAGES),$(eval $(call report_rule,$(stage))))
+reports: $(REPORTS)
+	@grep -h "^REPORT" $(foreach level,vcat_slice vcat_sink,$(foreach stage,$(STAGES),$(foreach mode,$(MODES),build/$(level)/reports/$(stage)_$(mode).rpt)))
+
+# PICTURES
+# The layout tool draws no picture, so OpenROAD renders the DEF.
+define picture
+QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(3)" IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=1400 \
+  openroad -exit -no_init flow/image.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+rm -f $(2).log
+endef
+doc/images/vcat_slice_place.png: $(SLICE)/place.odb flow/image.tcl
+	$(call picture,$(SLICE)/place.def,$@)
+doc/images/vcat_sink_place.png: $(TOP)/place.odb flow/image.tcl
+	$(call picture,$(TOP)/place.def,$@,$(SLICE)/views/vcat_slice.lef)
+images: doc/images/vcat_slice_place.png doc/images/vcat_sink_place.png
+
+# CHECKS
+early: $(SLICE)/place.odb $(TOP)/place.odb
+	signoff run signoff/vcat_slice.toml --early $(SLICE)/place.def
+	signoff run signoff/vcat_sink.toml --early $(TOP)/place.def
+
+check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
+	scripts/check_floorplan vcat_slice
+	scripts/check_floorplan vcat_sink
+	scripts/check_floorplan_test
+
+bench-checks:
+	signoff run signoff/vcat_slice.toml --only lock,design,bench
+	signoff run signoff/vcat_sink.toml --only lock,design,bench
+
+ci: bench-checks groute reports early check-floorplan
+
+signoff: groute views
+	signoff run signoff/vcat_slice.toml
+	signoff run signoff/vcat_sink.toml
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SLICE) $(TOP)
+
+FORCE:
+
+define newline
+
+
+endef

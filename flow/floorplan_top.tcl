@@ -1,0 +1,130 @@
+source flow/load.tcl
+
+read_verilog $build/synth/$design.v
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+  if {[set site [$lib findSite CoreSite]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+proc snap {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# OUTLINE
+# The die is 1.1 times as tall as wide, and the north strip takes what the stacked slices leave.
+set slice_master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set margin_x [snap $core_margin $site_width]
+set margin_y [snap $core_margin $row_height]
+set die_width [snap [expr {2 * $margin_x + $west_strip + 2 * $strip_gap + $slice_width + $east_strip}] $site_width]
+set die_height [snap [expr {$die_ratio * $die_width}] $row_height]
+set stack_height [expr {[llength $slices] * $slice_height + ([llength $slices] - 1) * $slice_channel}]
+set north_strip [expr {$die_height - 2 * $margin_y - $stack_height - $strip_gap}]
+if {$north_strip < $north_strip_least} {
+  error [format "the north strip is %.1f um, under %.1f" $north_strip $north_strip_least]
+}
+puts [format "OUTLINE die %.1f x %.1f um, slices %.1f x %.1f um, north strip %.1f um" \
+  $die_width $die_height $slice_width $slice_height $north_strip]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# TRACKS
+# The cells' pins sit on a 0.48 by 0.42 grid, which the kit's default tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# SLICES
+# Horizontal stripes from south to north, each spanning from the west strip to the east strip.
+set slice_x [snap [expr {$margin_x + $west_strip + $strip_gap}] $site_width]
+set y $margin_y
+set slice_boxes {}
+foreach name $slices {
+  place_macro -macro_name $name -location [list $slice_x $y] -orientation R0
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  lappend slice_boxes [list $y [expr {$y + $slice_height}]]
+  set y [snap [expr {$y + $slice_height + $slice_channel}] $row_height]
+}
+set north_low [expr {$y - $slice_channel + $strip_gap}]
+cut_rows -halo_width_x $strip_gap -halo_width_y $slice_channel
+
+# PINS
+# Each slice's beats enter beside it on the west edge and its words leave beside it on the east edge.
+# APB, scan, test, clocks and resets use the north edge over the north strip.
+foreach name $slices box $slice_boxes index [lsort -integer [lmap name $slices { regsub {\D+} $name "" }]] {
+  lassign $box low high
+  set_io_pin_constraint -pin_names [get_ports al${index}_*] -region [format "left:%.2f-%.2f" $low $high]
+  set_io_pin_constraint -pin_names [get_ports df${index}_*] -region [format "right:%.2f-%.2f" $low $high]
+}
+set_io_pin_constraint -pin_names [get_ports fp_*] -region [format "left:%.2f-%.2f" $north_low [expr {$die_height - $margin_y}]]
+set north_ports {}
+foreach pattern $north_pins {
+  lappend north_ports {*}[get_ports $pattern]
+}
+set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $margin_x [expr {$die_width - $margin_x}]]
+place_pins -hor_layers $pin_layers -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks
+
+source flow/scan_swap.tcl
+
+# STRIPS
+# The flip-flops have their scan twins by now, so the fence takes the final cells.
+# The north group is held to its strip under the north-edge ports. The west and east groups follow their
+# ports and slice edges unaided, and every cell outside a group needs room outside the fences.
+set west_high [expr {$slice_x - $strip_gap}]
+set east_low [expr {$slice_x + $slice_width + $strip_gap}]
+set strip_boxes [dict create \
+  west [list $margin_x $margin_y $west_high [expr {$north_low - $strip_gap}]] \
+  east [list $east_low $margin_y [expr {$die_width - $margin_x}] [expr {$north_low - $strip_gap}]] \
+  north [list $margin_x $north_low [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]]
+foreach strip $fenced_strips {
+  set patterns [dict get $strip_groups $strip]
+  set region [odb::dbRegion_create $block $strip]
+  lassign [dict get $strip_boxes $strip] lx ly ux uy
+  odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "STRIP $strip: $members cells"
+}
+
+# GRID
+# Rails and TopMetal1 straps feed the strips. TopMetal2 carries power alone and lands on the slices' TopMetal1 pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strip_strap_width -pitch $strip_strap_pitch -offset [expr {$strip_strap_pitch / 4}]
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -macro -name slice_grid -cells {vcat_slice} -voltage_domains CORE
+add_pdn_connect -grid slice_grid -layers {TopMetal1 TopMetal2}
+pdngen
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,48 @@
+set design $::env(DESIGN)
+set build $::env(BUILD)
+source flow/$design.tcl
+set_thread_count $::env(THREADS)
+
+# TECHNOLOGY AND CELLS
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $sram_macros {
+  read_lef $sram_dir/lef/$macro.lef
+}
+foreach block $hard_blocks {
+  read_lef build/$block/views/$block.lef
+}
+
+# LIBERTY
+# Setup is judged at the slow corner and hold at the fast one, both in one session.
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(fast) fast_1p32V_m40C
+set cell_corner(typ) typ_1p20V_25C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set sram_corner(typ) typ_1p20V_25C
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} else {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach macro $sram_macros {
+    read_liberty -corner $corner $sram_dir/lib/${macro}_$sram_corner($corner).lib
+  }
+  foreach block $hard_blocks {
+    read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+  }
+}
+
+# SCAN CELLS
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}

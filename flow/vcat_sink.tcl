@@ -1,0 +1,63 @@
+set sram_macros {}
+set hard_blocks {vcat_slice}
+set func_sdc constraints/vcat_sink_func.sdc
+
+# FLOORPLAN
+# The slices are stacked from south to north, and the strips around them hold the top's own logic.
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set slice_channel 20.0                 ;# plain channel between two slices
+set west_strip 250.0                   ;# in_stations, frame_timing and the routes down from the north strip
+set east_strip 150.0                   ;# out_buffers
+set strip_gap 20.0                     ;# between a strip and the slices
+set core_margin 30.0                   ;# die edge to core, room for the pins
+set die_ratio 1.1
+set north_strip_least 150.0            ;# apb_regs, bist_seq, lcas_seq and the synchronizers
+set strip_groups {
+  west {u_in_station* u_frame_timing.*}
+  east {u_out_buffer*}
+  north {u_apb_regs.* u_core_bridge.* u_bist_seq.* u_lcas_seq.* u_core_rst_sync.* u_apb_rst_sync.* u_core_rst_view.*}
+}
+set fenced_strips {north}               ;# the west and east strips follow their ports unaided
+
+# PINS
+set west_pins {al* fp_*}
+set east_pins {df*}
+set north_pins {core_clk pclk core_rst_n presetn test_mode scan_en scan_in* scan_out* apb_* bist_*}
+set pin_layers {Metal3 Metal5}
+set north_pin_layers {Metal2 Metal4}
+
+# GRID
+set rail_width 0.44
+set strip_strap_width 4.0
+set strip_strap_pitch 75.6
+set top_strap_width 6.0
+set top_strap_pitch 60.0
+
+# SCAN
+# The slices' own chains pass straight to their ports. The top's APB chain is topped up with core
+# flip-flops behind a lockup latch, so that the four top chains stay within a tenth of each other.
+set scan_domains {core_clk {48 49 50} pclk {51}}
+set scan_balance 1
+set scan_limit 1700
+set scan_ports {scan_in scan_out}
+set scan_column 50.0
+set sync_first_stages {*.meta$*}
+set scan_blocks {u_slice0 0 u_slice1 12 u_slice2 24 u_slice3 36}
+set block_chains 12
+
+# PLACEMENT
+set place_density 0.60
+set place_repair_timing 1
+set max_wire 1000.0                    ;# longest unbuffered wire
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+
+# CLOCK TREE
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.2
+set hold_margin 0.1                    ;# the SRAMs' input hold needs it at every corner
+
+# ROUTING
+set min_layer Metal2
+set max_layer TopMetal1
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}

@@ -1,0 +1,61 @@
+set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set hard_blocks {}
+set func_sdc constraints/vcat_slice_func.sdc
+
+# FLOORPLAN
+# The outline follows the synthesized area until RTL freeze, as doc/budgets.rst derives it.
+set utilization 0.64
+set utilization_least 0.58              ;# placed slice, scan and repair included
+set utilization_most 0.70
+set repair_share 0.15                  ;# tree, hold and repair cells over the scan netlist
+set core_margin 4.8                    ;# die edge to core, room for the pins
+set stacked_slices 4
+set top_width_extra 500.0              ;# west and east strips, their gaps and the top's margins
+set top_height_extra 470.0             ;# north strip, channels and margins
+set die_ratio 1.1
+
+# MACROS
+# North row unflipped and south row mirrored, so every pin edge faces the logic band.
+set north_row {u_order u_stage0 u_stage1 u_residue0}
+set south_row {{} u_stage2 u_stage3 u_residue1}
+set macro_channel 40.0                 ;# plain channel between neighbours in a row
+set macro_halo 20.0                    ;# no cells this close to a macro
+
+# PINS
+set west_pins {core_clk core_rst_n test_mode scan_en scan_in* scan_out* al_* cfg_* lcas_* mframe page bist_* slice_idle}
+set east_pins {df_*}
+set pin_layers {Metal3 Metal5}
+
+# GRID
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 24.0
+
+# SCAN
+set scan_domains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11}}
+set scan_balance 0
+set scan_limit 1700
+set scan_ports {scan_in scan_out}
+set scan_column 50.0                   ;# width of the serpentine's columns
+set sync_first_stages {*.meta$*}
+set scan_blocks {}
+set block_chains 0
+
+# PLACEMENT
+set place_density 0.72
+set place_repair_timing 1
+set max_wire 1000.0                    ;# longest unbuffered wire
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+
+# CLOCK TREE
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.2
+set hold_margin 0.1                    ;# the SRAMs' input hold needs it at every corner
+
+# ROUTING
+set min_layer Metal2
+set max_layer Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
