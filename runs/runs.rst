@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is at the slow corner in ``func``, hold at the
+fast corner, from the database of the stage reached (ideal clocks before the tree). Overflow is
+the global router's count of gcell edges over their adjusted capacity. No run has reached detailed
+routing, so no run has a DRC count. Area is the cells and macros placed in the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - vcat_slice
+     - synthesis
+     - -3.30 ns (estimate)
+     -
+     -
+     -
+     -
+     - 2.94 mm2
+     - ``first_synthesis.rst``
+   * - first placement
+     - vcat_slice
+     - placement
+     - -2.31 ns
+     - -1655 ns
+     -
+     -
+     -
+     - 3.46 mm2
+     -
+   * - first placement
+     - vcat_sink
+     - placement
+     - -4.15 ns
+     - -69.2 ns
+     - 0.13 ns
+     -
+     -
+     - 23.05 mm2 with the slices
+     - ``top_placement.rst``
+   * - north fence
+     - vcat_sink
+     - global route, failed on congestion
+     - -7.21 ns
+     - -220.8 ns
+     - 0.12 ns
+     - 1121 nets over 1024 tracks
+     -
+     - 22.35 mm2 with the slices
+     - ``top_placement.rst``
+   * - no skew bound
+     - vcat_slice
+     - global route
+     - -1.53 ns
+     - -2129 ns
+     -
+     - 282 edges, free tracks
+     -
+     - 3.30 mm2
+     - ``clock_trees.rst``
+   * - skew bound, wider west strip
+     - vcat_slice
+     - global route
+     - -1.40 ns
+     - -883.8 ns
+     - -0.08 ns
+     - 208 edges, free tracks
+     -
+     - 3.29 mm2
+     - ``clock_trees.rst``
+   * - skew bound, wider west strip
+     - vcat_sink
+     - global route
+     - -5.91 ns placed, -18.93 ns behind the tree
+     - -192.3 ns placed
+     - 0.11 ns placed
+     - 184 edges, free tracks
+     -
+     - 22.23 mm2 with the slices
+     - ``top_placement.rst``, ``clock_trees.rst``
+   * - CI run through .ci/run, empty HOME
+     - vcat_slice
+     - global route
+     - +0.09 ns (bist -0.06 ns)
+     - 0 (bist -0.14 ns)
+     - -0.14 ns
+     - 352 edges, free tracks
+     -
+     - 3.07 mm2
+     - ``first_synthesis.rst``
+   * - CI run through .ci/run, empty HOME
+     - vcat_sink
+     - global route
+     - -7.93 ns placed, -14.49 ns behind the tree
+     - -268.9 ns placed
+     - 0.12 ns placed
+     - 161 edges, free tracks
+     -
+     - 20.9 mm2 with the slices
+     - ``top_placement.rst``, ``clock_trees.rst``
