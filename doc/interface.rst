@@ -376,10 +376,10 @@ Scan and test
    * - ``scan_en``
      - in
      - 1 shifts the chains; 0 captures
-   * - ``scan_in[51:0]``
+   * - ``scan_in[63:0]``
      - in
-     - chain inputs: bits 12s to 12s+11 for slice s, bits 48 to 51 for the top
-   * - ``scan_out[51:0]``
+     - chain inputs: bits 15s to 15s+14 for slice s, bits 60 to 63 for the top
+   * - ``scan_out[63:0]``
      - out
      - chain outputs, as ``scan_in``
    * - ``bist_done``, ``bist_fail``

@@ -9,7 +9,7 @@ package vcat_pkg;
   localparam int SMALL_MAX     = 7;     // largest set held whole by the small-set path
 
   // SCAN
-  localparam int SLICE_CHAINS  = 12;
+  localparam int SLICE_CHAINS  = 15;
   localparam int TOP_CHAINS    = 4;
   localparam int SCAN_CHAINS   = 4 * SLICE_CHAINS + TOP_CHAINS;
 
