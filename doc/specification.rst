@@ -77,26 +77,25 @@ edge at which the top's west station takes a beat.
        in the cycle that follows
    * - 5
      - ``stage_write``
-     - staging write on port A; completion; first read addresses registered
-       by ``read_sched``
+     - staging write on port A; completion; set register loaded
    * - 6
      - ``read_sched``
-     - staging read of tile 0 on port B
+     - set taken; first read addresses registered
    * - 7
-     - ``corner_turn``
-     - tile 0 captured; tile 1 read; first piece chosen, residue read issued
+     - ``read_sched``
+     - staging read of tile 0 on port B
    * - 8
      - ``corner_turn``
-     - tile 0 in the buffer, tile 1 captured; first piece gathered
+     - tile 0 captured; tile 1 read; first piece chosen, residue read issued
    * - 9
      - ``corner_turn``
-     - piece register
+     - tile 0 in the buffer, tile 1 captured; first piece gathered
    * - 10
-     - ``rotate_merge``
-     - words merged with the residue
+     - ``corner_turn``
+     - piece register
    * - 11
-     - ``slice_egress``
-     - slice east register
+     - ``rotate_merge``, ``slice_egress``
+     - words merged with the residue into the slice east register
    * - 12
      - ``out_buffer`` (top)
      - east station
@@ -246,11 +245,15 @@ Small-set buffer
    read while the previous one drains.
 
 Residue forwarding depth
-   The residue of a piece is read at the end of its lookup cycle c and used
-   in cycle c+2; its result is written at the end of cycle c+2 and can be
-   read from the end of cycle c+3 on. The pieces looked up in cycles c-1 and
-   c-2 are therefore not yet in the table when piece c is read, so the two
-   most recent results are forwarded, matched by group.
+   A piece registered at edge N had its residue read at edge N-1, and the
+   captured entry is merged in the cycle after edge N. The result is
+   registered at edge N+1 and written to the table at edge N+2, while the
+   merged words go straight into the slice east register at edge N+1. The
+   pieces registered at edges N-1 and N-2 are written after the read of
+   piece N, and the piece registered at N-3 is written at the very edge of
+   that read, which the macro does not resolve. The three most recent
+   results are therefore forwarded, matched by group one cycle ahead of the
+   merge. Piece N-4 is written at edge N-2 and is read from the table.
 
 Span
    The pipeline table above has no spare stage: the completing beat is taken
@@ -265,7 +268,9 @@ BIST cycles
    of a full east buffer.
 
 Scan chains
-   A slice holds about 19,000 flip-flops; twelve chains of at most 1,700
-   take 20,400. The top's own flip-flops (stations, buffers, register block,
-   sequencers) take four chains, one of them on ``pclk``. The top's scan
-   ports carry 4 x 12 + 4 = 52 chains.
+   The first synthesis gave 23,177 flip-flops per slice, more than the
+   plan's 19,000. Fifteen chains of at most 1,700 take 25,500, so each holds
+   about 1,550 with room for growth. The top's own flip-flops (stations,
+   buffers, register block, sequencers; about 3,940) take four chains, one
+   of them starting on ``pclk``. The top's scan ports carry 4 x 15 + 4 = 64
+   chains.

@@ -128,23 +128,28 @@ module rotate_merge
     endcase
   end
 
+  // WORDS
+  // The whole words go straight to the egress, which registers them at the
+  // slice's east port.
+  assign word_valid = piece_valid ? {words[1], words != 2'd0} : 2'b00;
+  assign word_data0 = merged[63:0];
+  assign word_data1 = merged[127:64];
+  assign word_group = piece_group;
+
   // RESULTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 3; stage++) begin
         result_valid[stage] <= 1'b0;
       end
-      word_valid <= 2'b00;
     end else if (bist_active) begin
       for (int stage = 0; stage < 3; stage++) begin
         result_valid[stage] <= 1'b0;
       end
-      word_valid <= 2'b00;
     end else begin
       result_valid[0] <= piece_valid;
       result_valid[1] <= result_valid[0];
       result_valid[2] <= result_valid[1];
-      word_valid      <= piece_valid ? {words[1], words != 2'd0} : 2'b00;
     end
   end
 
@@ -157,9 +162,6 @@ module rotate_merge
       result_count[stage] <= result_count[stage - 1];
       result_bytes[stage] <= result_bytes[stage - 1];
     end
-    word_data0 <= merged[63:0];
-    word_data1 <= merged[127:64];
-    word_group <= piece_group;
   end
 
   // RESIDUE WRITE
@@ -179,6 +181,6 @@ module rotate_merge
     end
   end
 
-  assign merge_idle = !lookup_valid_1 && !lookup_valid_2 && !result_valid[0] && (word_valid == 2'b00);
+  assign merge_idle = !lookup_valid_1 && !lookup_valid_2 && !result_valid[0];
 
 endmodule

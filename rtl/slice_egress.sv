@@ -12,7 +12,6 @@ module slice_egress (
 
   // PIECES IN FLIGHT
   input  logic        lookup_valid,
-  input  logic        piece_valid,
   output logic        piece_allow,
 
   // DEFRAMER SIDE
@@ -25,10 +24,10 @@ module slice_egress (
   output logic        egress_idle
 );
 
-  // Every lookup, piece and merge result still on its way may bring one
-  // entry, and the allow register adds a cycle, so the buffer holds those
-  // three beside the port register and the entry of the next lookup.
-  localparam int DEPTH = 4;
+  // A lookup and a piece decision still on their way may each bring one
+  // entry, and the allow register lets one more lookup start, so the buffer
+  // holds three entries beside the port register.
+  localparam int DEPTH = 3;
 
   logic [1:0]  entry_valid [DEPTH];
   logic [63:0] entry_data0 [DEPTH];
@@ -36,6 +35,8 @@ module slice_egress (
   logic [7:0]  entry_group [DEPTH];
   logic [1:0]  read_pointer;
   logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer_next;
+  logic [1:0]  write_pointer_next;
   logic [2:0]  fill;
   logic [2:0]  fill_next;
   logic        arrive;
@@ -56,6 +57,9 @@ module slice_egress (
   assign push        = arrive && !(port_free && !from_buffer);
   assign fill_next   = fill + 3'(push) - 3'(pop);
 
+  assign read_pointer_next  = (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+  assign write_pointer_next = (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+
   // BUFFER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,9 +71,13 @@ module slice_egress (
       write_pointer <= '0;
       fill          <= '0;
     end else begin
-      read_pointer  <= read_pointer + 2'(pop);
-      write_pointer <= write_pointer + 2'(push);
-      fill          <= fill_next;
+      if (pop) begin
+        read_pointer <= read_pointer_next;
+      end
+      if (push) begin
+        write_pointer <= write_pointer_next;
+      end
+      fill <= fill_next;
     end
   end
 
@@ -118,9 +126,13 @@ module slice_egress (
     end
   end
 
+  // The piece of this cycle is already counted in fill_next or the port.
   assign held_next = fill_next + 3'((port_load || (df_valid != 2'b00 && !df_ready)));
-  assign coming    = 3'(piece_valid) + 3'(lookup_before) + 3'(lookup_valid);
+  assign coming    = 3'(lookup_before) + 3'(lookup_valid);
 
   assign egress_idle = (fill == 3'd0) && (df_valid == 2'b00);
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(push && !pop && fill == 3'(DEPTH)));
 
 endmodule

@@ -97,6 +97,8 @@ module stage_write
   logic                    drop;
   logic                    stall;
   logic                    write;
+  logic                    completing;
+  logic                    set_free;             // the set register can load at this edge
   logic [1:0]              word_select [BANKS];
 
   // REGISTER ACCESS
@@ -168,7 +170,7 @@ module stage_write
       slot_last[index]     = group_rows[index][7:0] >= count_less;
       slot_row[index]      = slot_last[index] ? {!group_generation[index], 8'd0} : {group_generation[index], next_arrivals[index]};
       slot_held[index]     = member_synced && (member_generation[index] == group_generation[index]);
-      slot_stall[index]    = group_complete[index] || (slot_last[index] && !set_ready);
+      slot_stall[index]    = group_complete[index] || (slot_last[index] && !set_free);
     end
   end
 
@@ -176,8 +178,9 @@ module stage_write
   assign last      = slot_last[slot];
   assign drop      = beat_valid && !enable_write && (!enabled || entry_bad || !(member_synced || beat_mfs) || held);
   assign stall     = slot_stall[slot] || enable_write;
-  assign write     = beat_valid && !drop && !stall;
-  assign beat_done = drop || write;
+  assign write      = beat_valid && !drop && !stall;
+  assign completing = write && last;
+  assign beat_done  = drop || write;
 
   // STAGING WRITES
   // Word k of column c goes to bank (k + c) mod 4, so bank b takes word (b - c) mod 4.
@@ -192,11 +195,29 @@ module stage_write
   end
 
   // COMPLETE SETS
-  assign set_valid = write && last;
-  assign set_group = group;
-  assign set_slot  = slot;
-  assign set_base  = base;
-  assign set_count = member_count;
+  // The set register loads the check stage's fields whenever it is free, so
+  // the late completion decides only set_valid. A completing beat waits while
+  // the register holds a set that read_sched has not taken.
+  assign set_free = !set_valid || set_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_valid <= 1'b0;
+    end else if (bist_active) begin
+      set_valid <= 1'b0;
+    end else begin
+      set_valid <= completing || !set_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_free) begin
+      set_group <= group;
+      set_slot  <= slot;
+      set_base  <= base;
+      set_count <= member_count;
+    end
+  end
 
   // GROUP ENABLES
   // A write here holds the beat in the check stage for one cycle, so the
@@ -271,7 +292,7 @@ module stage_write
       if (release_valid && (release_group < 8'(MEMBERS))) begin
         complete[release_slot][release_group] <= 1'b0;
       end
-      if (set_valid) begin
+      if (completing) begin
         complete[slot][group] <= 1'b1;
       end
     end

@@ -3,7 +3,7 @@ module vcat_slice
   import vcat_pkg::*;
 (
   input  logic                    core_clk,
-  input  logic                    core_rst_n,          // synchronized at the top
+  input  logic                    core_rst_n,          // asynchronous, released by u_rst_sync
   input  logic                    test_mode,
   input  logic                    scan_en,
   input  logic [SLICE_CHAINS-1:0] scan_in,
@@ -51,6 +51,9 @@ module vcat_slice
   localparam int ORDER_MACRO   = 0;
   localparam int STAGE_MACRO   = 1;
   localparam int RESIDUE_MACRO = 5;
+
+  // RESET
+  logic                              slice_rst_n;
 
   // INGRESS TO LOOKUP
   logic                              issue_valid;
@@ -187,10 +190,20 @@ module vcat_slice
   // The chains are stitched into the netlist after placement.
   assign scan_out = '0;
 
+  // RESET SYNCHRONIZER
+  // The slice releases its own reset, so the port reaches only this cell's
+  // two flops and the tree behind it starts at a register.
+  cell_rst_sync u_rst_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (slice_rst_n)
+  );
+
   // FRONT END
   slice_ingress u_ingress (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_n),
     .bist_active (bist_active),
     .al_valid    (al_valid),
     .al_ready    (al_ready),
@@ -208,7 +221,7 @@ module vcat_slice
 
   slice_config u_config (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_n),
     .cfg_valid   (cfg_valid),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -231,7 +244,7 @@ module vcat_slice
 
   order_lookup u_order_lookup (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n),
     .bist_active     (bist_active),
     .in_valid        (issue_valid),
     .in_ready        (issue_ready),
@@ -268,7 +281,7 @@ module vcat_slice
 
   stage_write u_stage_write (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n),
     .bist_active   (bist_active),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
@@ -309,7 +322,7 @@ module vcat_slice
   // BACK END
   read_sched u_read_sched (
     .clk                  (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n),
     .bist_active          (bist_active),
     .scan_en              (scan_en),
     .set_valid            (set_valid),
@@ -351,7 +364,7 @@ module vcat_slice
 
   corner_turn u_corner_turn (
     .clk                  (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (slice_rst_n),
     .bist_active          (bist_active),
     .scan_en              (scan_en),
     .stage_b_rdata        (stage_b_rdata),
@@ -391,7 +404,7 @@ module vcat_slice
   // MERGE AND EGRESS
   rotate_merge u_rotate_merge (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n),
     .bist_active     (bist_active),
     .lookup_valid    (lookup_valid),
     .lookup_group    (lookup_group),
@@ -416,14 +429,13 @@ module vcat_slice
 
   slice_egress u_egress (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (slice_rst_n),
     .bist_active  (bist_active),
     .word_valid   (word_valid),
     .word_data0   (word_data0),
     .word_data1   (word_data1),
     .word_group   (word_group),
     .lookup_valid (lookup_valid),
-    .piece_valid  (piece_valid),
     .piece_allow  (piece_allow),
     .df_valid     (df_valid),
     .df_ready     (df_ready),
@@ -434,12 +446,12 @@ module vcat_slice
     .egress_idle  (egress_idle)
   );
 
-  assign slice_idle = !issue_valid && !front_busy && backend_idle && merge_idle && egress_idle;
+  assign slice_idle = !issue_valid && !front_busy && !set_valid && backend_idle && merge_idle && egress_idle;
 
   // MEMORY BIST
   mbist_engine u_mbist (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_n),
     .bist_active (bist_active),
     .bist_start  (bist_start),
     .bist_done   (bist_done),

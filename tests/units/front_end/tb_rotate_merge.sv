@@ -50,7 +50,12 @@ module tb_rotate_merge;
   int           words_checked = 0;
   int           lookups = 0;
   int           cycles = 0;
-  int           mode = 0;                   // 0 random, 1 one group, 2 A B A, 3 full rate
+  int           mode = 0;                   // 0 random, 1 one group, 2 A B A, 3 full rate, 4 single pieces
+  int           ready_mode = 0;             // 0 random, 1 long stalls
+  int           late_words = 0;
+  int           timed_pieces = 0;
+  logic         timed = 1'b0;
+  logic [7:0]   timed_group;
   int           ready_percent = 100;
   int           last_group = 0;
   logic         stopped = 1'b0;
@@ -92,7 +97,6 @@ module tb_rotate_merge;
     .word_data1   (word_data1),
     .word_group   (word_group),
     .lookup_valid (lookup_valid),
-    .piece_valid  (piece_valid),
     .piece_allow  (piece_allow),
     .df_valid     (df_valid),
     .df_ready     (df_ready),
@@ -175,7 +179,7 @@ module tb_rotate_merge;
       piece_valid <= delay_valid;
       piece_group <= delay_group;
       if (delay_valid) begin
-        length = (mode == 3) ? 16 : $urandom_range(1, 16);
+        length = (mode == 3 || mode == 4) ? 16 : $urandom_range(1, 16);
         for (int word = 0; word < 4; word++) begin
           data[32 * word +: 32] = $urandom();
         end
@@ -190,7 +194,7 @@ module tb_rotate_merge;
       end
       if (!want || lookup_valid) begin
         group      = pick_group();
-        want       <= !stopped && ((mode == 3) || ($urandom_range(0, 9) < 8));
+        want       <= !stopped && ((mode == 3) || ((mode == 4) ? ($urandom_range(0, 9) == 0) : ($urandom_range(0, 9) < 8)));
         want_group <= 8'(group);
         last_group <= group;
       end
@@ -215,6 +219,25 @@ module tb_rotate_merge;
     words_checked++;
   endtask
 
+  // LATENCY
+  // A 16-byte piece always completes a word, so with the port free its
+  // words are on df_* right after the edge that follows its piece register.
+  always @(posedge clk) begin
+    if (!rst_n || bist_active) begin
+      timed <= 1'b0;
+    end else begin
+      if (timed) begin
+        timed_pieces++;
+        if ((df_valid == 2'b00) || (df_group0 != timed_group)) begin
+          late_words++;
+          $display("FAIL words of group %0d not on the port one edge after the piece at %0t", timed_group, $time);
+        end
+      end
+      timed       <= (mode == 4) && piece_valid && egress_idle;
+      timed_group <= piece_group;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && !bist_active) begin
       cycles++;
@@ -229,7 +252,14 @@ module tb_rotate_merge;
         end
       end
     end
-    df_ready <= ($urandom_range(0, 99) < ready_percent);
+    if (ready_mode == 1) begin
+      // Long stalls between bursts fill the buffer to the top
+      if (df_ready ? ($urandom_range(0, 15) == 0) : ($urandom_range(0, 39) == 0)) begin
+        df_ready <= !df_ready;
+      end
+    end else begin
+      df_ready <= ($urandom_range(0, 99) < ready_percent);
+    end
   end
 
   // PHASES
@@ -286,6 +316,21 @@ module tb_rotate_merge;
 
     run(0, 40, 2000);
     drain_and_check("random groups under back-pressure");
+
+    ready_mode = 1;
+    run(3, 100, 3000);
+    ready_mode = 0;
+    drain_and_check("full rate under long stalls");
+
+    run(4, 100, 2000);
+    if (late_words == 0 && timed_pieces > 100) begin
+      passed++;
+      $display("PASS words on the port one edge after their piece: %0d pieces", timed_pieces);
+    end else begin
+      failed++;
+      $display("FAIL words on the port one edge after their piece: %0d of %0d late", late_words, timed_pieces);
+    end
+    drain_and_check("single pieces");
 
     start_cycles  = cycles;
     start_lookups = lookups;

@@ -412,6 +412,49 @@ module tb_stage_write;
     end
   end
 
+  // SET REGISTER
+  // A new set appears at the edge after the staging write of its last beat,
+  // and a set that was not taken stays unchanged until it is.
+  logic       offered = 1'b0;
+  logic       write_before = 1'b0;
+  logic [8:0] write_address;
+  set_t       offered_set;
+  int         sets_offered = 0;
+  int         sets_held = 0;
+
+  always @(posedge clk) begin
+    set_t shown;
+    int   offset;
+    shown = '{group: set_group, slot: set_slot, base: set_base, count: set_count};
+    if (!rst_n || bist_active) begin
+      offered      <= 1'b0;
+      write_before <= 1'b0;
+    end else begin
+      if (offered) begin
+        if (!set_valid || (shown !== offered_set)) begin
+          failed++;
+          $display("FAIL set of group %0d changed before it was taken at %0t", offered_set.group, $time);
+        end else begin
+          passed++;
+          sets_held++;
+        end
+      end else if (set_valid) begin
+        offset = (int'(write_address[7:0]) - int'(set_base)) & 8'hFF;
+        if (!write_before || (write_address[8] != set_slot) || (offset >= int'(set_count))) begin
+          failed++;
+          $display("FAIL set of group %0d shown without its last write in the cycle before at %0t", set_group, $time);
+        end else begin
+          passed++;
+        end
+        sets_offered++;
+      end
+      offered       <= set_valid && !set_ready;
+      offered_set   <= shown;
+      write_before  <= stage_a_wen[0];
+      write_address <= stage_a_addr[0];
+    end
+  end
+
   // TRAFFIC
   // Sets are registered as expected only when every member's beat is sent.
   task automatic add_set(input int group, input bit mfs, inout beat_t list [$]);
@@ -484,7 +527,7 @@ module tb_stage_write;
   task automatic wait_quiet(input int limit);
     int cycles;
     cycles = 0;
-    while (((beats.size() > 0) || al_valid || issue_valid || front_busy || reading || (pending.size() > 0)) && (cycles < limit)) begin
+    while (((beats.size() > 0) || al_valid || issue_valid || front_busy || set_valid || reading || (pending.size() > 0)) && (cycles < limit)) begin
       @(posedge clk);
       cycles++;
     end
@@ -694,6 +737,25 @@ module tb_stage_write;
     read_word(8'h88, word);
     check(word == 32'd0, "no drops while waiting");
 
+    // SET REGISTER HELD
+    // With read_sched never ready, the first set waits in the register and
+    // the completing beats behind it wait at the check stage.
+    begin
+      int held_before;
+      held_before   = sets_held;
+      ready_percent = 0;
+      groups        = '{10, 11, 12};
+      send_traffic(groups, 2, 1'b0);
+      repeat (300) @(posedge clk);
+      check(set_valid && !set_ready, "set held while read_sched is not ready");
+      check(beats.size() > 0 || front_busy, "completing beats wait behind the held set");
+      ready_percent = 90;
+      wait_quiet(4000);
+      check(sets_held > held_before + 250, "held set stayed unchanged");
+      read_word(8'h88, word);
+      check(word == 32'd0, "no drops behind the held set");
+    end
+
     // ENABLES
     // A partial set is forgotten when its group is enabled again. It sits in
     // slot 1, so the members' next slot 1 beats test the restart.
@@ -804,6 +866,7 @@ module tb_stage_write;
     end
     check(missing == 0, "every complete set presented once");
 
+    check(sets_offered > 0, "sets offered through the set register");
     $display("tb_stage_write: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "tb_stage_write failed");
