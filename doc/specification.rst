@@ -101,7 +101,8 @@ edge at which the top's west station takes a beat.
      - east station
    * - 13
      - ``out_buffer`` (top)
-     - east port register; the deframer takes the word at this edge
+     - east port register; the deframer takes the word at the next edge,
+       13 edges after the beat was taken
 
 Staging
 ~~~~~~~
@@ -167,7 +168,7 @@ a piece of a younger set of another group when the oldest set has no byte
 ready. A piece may be any length from 1 to 16 bytes.
 
 The word of the tile captured in the current cycle is taken from the capture
-registers, not from the buffer, so the first piece leaves at edge 9.
+registers, not from the buffer, so the first piece is registered at edge 10.
 
 Rotation and merge
 ~~~~~~~~~~~~~~~~~~
@@ -182,7 +183,7 @@ empty (DR-6).
 
 The residue read for a piece is issued one cycle before the piece, from the
 group that the drain has chosen. The result of each merge is written back
-one cycle after it. The two most recent results are forwarded, matched by
+one cycle after it. The three most recent results are forwarded, matched by
 group, so back-to-back pieces of one group and patterns such as A, B, A merge
 in one cycle each. The count alone closes the loop from one cycle to the
 next; the data flows forward.
