@@ -193,7 +193,11 @@ The block measures the number of frames in each multiframe. No slice logic
 depends on that number. A page switch is armed at the frame that lies half
 way through the multiframe, counted from the previous multiframe's length.
 The aligner's ``mfs`` beats of every slice must arrive within a quarter of a
-multiframe of the ``fp_mframe`` pulse.
+multiframe of the ``fp_mframe`` pulse. A beat reaches the order lookup a few cycles after its
+transfer unless the slice waits for a staging slot or the deframer holds
+``ready`` low; the multiframe must be long enough that no beat is held that way
+for a quarter of a multiframe, or an ``mfs`` beat taken before the arm could
+switch the slice one multiframe early.
 
 APB slave (north edge)
 ----------------------
