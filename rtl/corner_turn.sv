@@ -12,7 +12,7 @@ module corner_turn
   input  logic              rs_start_valid,
   input  logic              rs_start_small,
   input  logic [7:0]        rs_start_group,
-  input  logic [7:0]        rs_start_entry,
+  input  logic [7:0]        rs_start_entry,      // column of member 0
   input  logic [7:0]        rs_start_count,
   input  logic [3:0]        rs_start_sequence,
   input  logic              rs_start_small_entry,
@@ -32,7 +32,7 @@ module corner_turn
   output logic              rs_small_pop,
   output logic [1:0]        rs_clear_valid,
   output logic [1:0]        rs_clear_plane,
-  output logic [1:0][7:0]   rs_clear_entry,
+  output logic [1:0][7:0]   rs_clear_entry,      // column of the first member released
   output logic [1:0][4:0]   rs_clear_length,
 
   // PIECES
@@ -47,7 +47,8 @@ module corner_turn
 );
 
   localparam int BLOCKS      = MEMBERS / 16;
-  localparam int PLANE_QUEUE = 2;
+  localparam int PLANE_SLOTS = 2;
+  localparam int SETS        = 4;                  // plane slots 0 and 1, small entries 2 and 3
 
   // SMALL-SET LAYOUT
   // Word k of member m is read by relative bank (m + k) mod 4 as its tile-th
@@ -63,7 +64,7 @@ module corner_turn
     end
   endfunction
 
-  function automatic logic [191:0] small_need_table();
+  function automatic logic [63:0][2:0] small_need_table();
     small_need_table = '0;
     for (int count = 1; count <= SMALL_MAX; count++) begin
       for (int piece = 0; piece < count; piece++) begin
@@ -78,30 +79,22 @@ module corner_turn
             need = tile;
           end
         end
-        small_need_table[(count * 8 + piece) * 3 +: 3] = 3'(need);
+        small_need_table[count * 8 + piece] = 3'(need);
       end
     end
   endfunction
 
-  localparam logic [191:0] SMALL_NEED = small_need_table();
+  localparam logic [63:0][2:0] SMALL_NEED = small_need_table();
 
-  function automatic logic [7:0] entry_add(input logic [7:0] entry_base, input logic [7:0] member);
-    logic [8:0] sum;
-    sum = {1'b0, entry_base} + {1'b0, member};
-    entry_add = sum >= 9'(MEMBERS) ? 8'(sum - 9'(MEMBERS)) : sum[7:0];
-  endfunction
-
-  function automatic logic [7:0] entry_back(input logic [7:0] entry, input logic [4:0] distance);
-    logic [8:0] difference;
-    difference = {1'b0, entry} - {4'd0, distance};
-    entry_back = difference[8] ? 8'(difference + 9'(MEMBERS)) : difference[7:0];
+  // A column's buffer entry is the column modulo 192, so the block of its
+  // entry is the column's block of 16 modulo 12.
+  function automatic logic [3:0] block_of(input logic [3:0] column_block);
+    block_of = column_block >= 4'(BLOCKS) ? column_block - 4'(BLOCKS) : column_block;
   endfunction
 
   // SAMPLED AND CAPTURE STAGES
   // The sampled stage sees each read at the edge where the macro samples it;
   // the capture stage sees it while its data sits in the capture registers.
-  logic [3:0][5:0] sampled_band;
-  logic [3:0][7:0] sampled_member;
   logic [3:0]      sampled_word_valid;
   logic [3:0]      sampled_word_plane;
   logic [3:0][7:0] sampled_word_entry;
@@ -119,8 +112,6 @@ module corner_turn
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sampled_band       <= '0;
-      sampled_member     <= '0;
       sampled_word_valid <= '0;
       sampled_word_plane <= '0;
       sampled_word_entry <= '0;
@@ -136,8 +127,6 @@ module corner_turn
       capture_tile_index <= '0;
       capture_tile_shift <= '0;
     end else begin
-      sampled_band       <= rs_bank_band;
-      sampled_member     <= rs_bank_member;
       sampled_word_valid <= bist_active ? 4'd0 : rs_word_valid;
       sampled_word_plane <= rs_word_plane;
       sampled_word_entry <= rs_word_entry;
@@ -156,26 +145,29 @@ module corner_turn
   end
 
   // BAND-PLANE WRITE BUSES
-  // In one cycle a plane receives words of one band only, and the four banks
-  // then fill four different column residues, so each residue has one bus.
+  // Bank b writes band k into entries of residue (b - k) mod 4, so each plane
+  // and residue is written by one of two banks: the one reading band p or
+  // the one reading band p + 2.
   logic [1:0][3:0]       bus_valid;
-  logic [1:0][3:0][7:0]  bus_entry;
+  logic [1:0][3:0][5:0]  bus_index;                // entry / 4
   logic [1:0][3:0][31:0] bus_data;
 
   always_comb begin
-    bus_valid = '0;
-    bus_entry = '0;
-    bus_data  = '0;
     for (int plane = 0; plane < 2; plane++) begin
       for (int residue = 0; residue < 4; residue++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          if (capture_word_valid[bank] && capture_word_plane[bank] == 1'(plane)
-              && capture_word_entry[bank][1:0] == 2'(residue)) begin
-            bus_valid[plane][residue] = 1'b1;
-            bus_entry[plane][residue] = bus_entry[plane][residue] | capture_word_entry[bank];
-            bus_data[plane][residue]  = bus_data[plane][residue] | stage_b_rdata[bank];
-          end
-        end
+        logic [1:0] near_bank;
+        logic [1:0] far_bank;
+        logic       near_hit;
+        logic       far_hit;
+        near_bank = 2'(residue + plane);
+        far_bank  = 2'(residue + plane + 2);
+        near_hit  = capture_word_valid[near_bank] && capture_word_plane[near_bank] == 1'(plane)
+                    && capture_word_entry[near_bank][1:0] == 2'(residue);
+        far_hit   = capture_word_valid[far_bank] && capture_word_plane[far_bank] == 1'(plane)
+                    && capture_word_entry[far_bank][1:0] == 2'(residue);
+        bus_valid[plane][residue] = near_hit || far_hit;
+        bus_index[plane][residue] = near_hit ? capture_word_entry[near_bank][7:2] : capture_word_entry[far_bank][7:2];
+        bus_data[plane][residue]  = near_hit ? stage_b_rdata[near_bank] : stage_b_rdata[far_bank];
       end
     end
   end
@@ -191,7 +183,7 @@ module corner_turn
         logic [31:0] word;
 
         assign write = bus_valid[plane][column_class % 4]
-                       && bus_entry[plane][column_class % 4] == 8'(block * 16 + column_class);
+                       && bus_index[plane][column_class % 4] == 6'(block * 4 + column_class / 4);
 
         cell_clkgate u_clkgate (
           .clk     (clk),
@@ -215,7 +207,7 @@ module corner_turn
 
   // SMALL-SET BUFFER
   logic [3:0][31:0] capture_rotated;
-  logic [31:0]      small_word [2][SMALL_MAX][4];
+  logic [1:0][SMALL_MAX-1:0][3:0][31:0] small_word;
 
   always_comb begin
     for (int rel_bank = 0; rel_bank < 4; rel_bank++) begin
@@ -252,173 +244,185 @@ module corner_turn
     end
   end
 
-  // PLANE QUEUE
-  typedef struct packed {
-    logic       valid;
-    logic [3:0] sequence_number;
-    logic [7:0] group;
-    logic [7:0] entry_base;
-    logic [7:0] count;
-    logic [1:0] band;
-    logic [1:0] lane;
-    logic [7:0] member;
-  } plane_set_t;
+  // DRAIN STATE
+  // A plane slot keeps its set where it was started; the age masks give
+  // the order of all four sets, so no queue entry ever moves. A plane set's
+  // stream is 16 lane regions of N bytes, region 4k + l holding lane l of
+  // band k, and its position counts bytes from the start of the set.
+  logic [SETS-1:0]            set_valid;
+  logic [SETS-1:0][7:0]       set_group;
+  logic [SETS-1:0][SETS-1:0]  set_older;           // sets started before this one, still held
+  logic [SETS-1:0][SETS-1:0]  set_same;            // the older sets of this set's group
+  logic [1:0][3:0]            slot_sequence;
+  logic [1:0][7:0]            slot_base;           // column of member 0
+  logic [1:0][7:0]            slot_count;
+  logic [1:0][9:0]            slot_triple;         // 3 x count
+  logic [1:0][11:0]           slot_position;
+  logic [1:0][3:0]            slot_region;         // 4 x band + lane
+  logic [1:0][7:0]            slot_remaining;      // bytes left in the region
+  logic [1:0][7:0]            slot_column;         // column of the next member
+  logic [1:0][11:0]           slot_sampled;        // stream position of the first byte not yet sampled
+  logic [1:0][2:0]            small_count;
+  logic [1:0][2:0]            small_tiles;         // tiles sampled so far
+  logic [1:0][2:0]            small_piece;
 
-  // SMALL QUEUE
-  typedef struct packed {
-    logic       valid;
-    logic [7:0] group;
-    logic [2:0] count;
-    logic [2:0] tiles;                             // tiles sampled so far
-    logic [2:0] piece;
-    logic [1:0] older;                             // plane sets that started before it
-  } small_set_t;
+  logic       start_plane;
+  logic       start_small;
+  logic       start_slot;
+  logic [1:0] start_entry;
 
-  plane_set_t [PLANE_QUEUE-1:0] plane_queue;
-  small_set_t [1:0]             small_queue;
-  logic                         small_head;
+  assign start_plane = rs_start_valid && !rs_start_small;
+  assign start_small = rs_start_valid && rs_start_small;
+  assign start_slot  = set_valid[0];
+  assign start_entry = start_small ? {1'b1, rs_start_small_entry} : {1'b0, start_slot};
 
-  // READINESS
-  // A member of a band is ready once its word has been sampled. Each bank
-  // reads one residue class of a band in column order, so the first unready
-  // member of the band is the least of the banks' next members.
-  function automatic logic [7:0] bank_limit(input logic [1:0] bank, input logic [5:0] band_tag, input logic [1:0] base_residue,
-                                            input logic [7:0] count, input logic [5:0] bank_band,
-                                            input logic [7:0] bank_member);
-    logic [5:0] distance;
-    distance = bank_band - band_tag;
-    if (distance == 6'd0) begin
-      bank_limit = bank_member;
-    end else if (!distance[5]) begin
-      bank_limit = count;
+  // READ PROGRESS
+  // A member is ready once its word has been sampled. Each bank reads one
+  // residue class of a band in member order, so within the first band that
+  // is not wholly sampled, the first unsampled member is the least of the
+  // banks' limits. The limit is worked out from the scheduler's next
+  // positions and registered as a stream position, which keeps the minimum
+  // off the path into the choice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_sampled <= '0;
     end else begin
-      bank_limit = {6'd0, bank - base_residue - band_tag[1:0]};
-    end
-  endfunction
-
-  function automatic logic [7:0] least(input logic [7:0] first, input logic [7:0] second);
-    least = first < second ? first : second;
-  endfunction
-
-  function automatic logic [7:0] first_unread(input logic [5:0] band_tag, input logic [1:0] base_residue,
-                                              input logic [7:0] count, input logic [3:0][5:0] bank_band,
-                                              input logic [3:0][7:0] bank_member);
-    logic [3:0][7:0] limit;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      limit[bank] = bank_limit(2'(bank), band_tag, base_residue, count, bank_band[bank], bank_member[bank]);
-    end
-    first_unread = least(least(limit[0], limit[1]), least(limit[2], limit[3]));
-  endfunction
-
-  // The same test without the minimum, on the path into the choice.
-  function automatic logic member_ready(input logic [5:0] band_tag, input logic [1:0] base_residue,
-                                        input logic [7:0] member, input logic [3:0][5:0] bank_band,
-                                        input logic [3:0][7:0] bank_member);
-    member_ready = 1'b1;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [5:0] distance;
-      distance = bank_band[bank] - band_tag;
-      if (distance == 6'd0 && bank_member[bank] <= member) begin
-        member_ready = 1'b0;
-      end
-      if (distance[5] && {6'd0, 2'(bank) - base_residue - band_tag[1:0]} <= member) begin
-        member_ready = 1'b0;
-      end
-    end
-  endfunction
-
-  // PLANE PIECES
-  logic [1:0]      plane_ready;
-  logic [1:0][4:0] tail_length;
-  logic [1:0][4:0] head_length;
-  logic [1:0]      plane_done;
-  logic [1:0][1:0] next_band;
-  logic [1:0][1:0] next_lane;
-  logic [1:0][7:0] next_member;
-  logic [1:0]      clear_possible;
-  logic [1:0][7:0] clear_entry;
-  logic [1:0][4:0] clear_length;
-  logic [1:0][7:0] tail_entry;
-
-  always_comb begin
-    for (int index = 0; index < PLANE_QUEUE; index++) begin
-      logic [7:0] count;
-      logic [7:0] member;
-      logic [1:0] band;
-      logic [1:0] lane;
-      logic [5:0] tail_tag;
-      logic [5:0] head_tag;
-      logic [7:0] tail_unread;
-      logic [7:0] head_unread;
-      logic [7:0] remaining;
-      logic [7:0] tail_available;
-      logic       tail_to_end;
-      logic       last_region;
-      logic [4:0] head_room;
-      logic [1:0] region_band;
-      logic [1:0] region_lane;
-      logic [4:0] whole_tail;
-      logic [4:0] whole_head;
-
-      count    = plane_queue[index].count;
-      member   = plane_queue[index].member;
-      band     = plane_queue[index].band;
-      lane     = plane_queue[index].lane;
-      tail_tag = {plane_queue[index].sequence_number, band};
-      head_tag = {plane_queue[index].sequence_number, band + 2'd1};
-
-      // Lengths
-      tail_unread    = first_unread(tail_tag, plane_queue[index].entry_base[1:0], count, sampled_band, sampled_member);
-      head_unread    = first_unread(head_tag, plane_queue[index].entry_base[1:0], count, sampled_band, sampled_member);
-      remaining      = count - member;
-      tail_available = lane == 2'd0 ? tail_unread - member : remaining;
-      tail_to_end    = tail_available == remaining && remaining <= 8'd16;
-      last_region    = band == 2'd3 && lane == 2'd3;
-      plane_ready[index] = plane_queue[index].valid
-                           && (lane != 2'd0 || member_ready(tail_tag, plane_queue[index].entry_base[1:0], member,
-                                                            sampled_band, sampled_member));
-      tail_length[index] = tail_available > 8'd16 ? 5'd16 : tail_available[4:0];
-      head_room          = 5'd16 - tail_length[index];
-      if (!tail_to_end || last_region) begin
-        head_length[index] = 5'd0;
-      end else if (lane == 2'd3 && head_unread < {3'd0, head_room}) begin
-        head_length[index] = head_unread[4:0];
-      end else if (count < {3'd0, head_room}) begin
-        head_length[index] = count[4:0];
-      end else begin
-        head_length[index] = head_room;
-      end
-
-      // Next position
-      region_band        = lane == 2'd3 ? band + 2'd1 : band;
-      region_lane        = lane + 2'd1;
-      plane_done[index]  = 1'b0;
-      next_band[index]   = band;
-      next_lane[index]   = lane;
-      next_member[index] = member + {3'd0, tail_length[index]};
-      if (tail_to_end) begin
-        if (last_region) begin
-          plane_done[index] = 1'b1;
-        end else if ({3'd0, head_length[index]} == count) begin
-          plane_done[index]  = region_band == 2'd3 && region_lane == 2'd3;
-          next_band[index]   = region_lane == 2'd3 ? region_band + 2'd1 : region_band;
-          next_lane[index]   = region_lane + 2'd1;
-          next_member[index] = 8'd0;
+      for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+        logic            starting;
+        logic [3:0]      sequence_number;
+        logic [1:0]      residue;
+        logic [7:0]      count;
+        logic [9:0]      triple;
+        logic [3:0][3:0] ahead;                    // [bank][band]
+        logic [3:0][3:0] behind;
+        logic [2:0]      open_band;
+        logic [3:0][7:0] limit;
+        logic [7:0]      low_pair;
+        logic [7:0]      high_pair;
+        logic [9:0]      band_offset;              // open band x count
+        starting        = start_plane && start_slot == 1'(slot);
+        sequence_number = starting ? rs_start_sequence : slot_sequence[slot];
+        residue         = starting ? rs_start_entry[1:0] : slot_base[slot][1:0];
+        count           = starting ? rs_start_count : slot_count[slot];
+        triple          = starting ? {2'd0, rs_start_count} + {1'b0, rs_start_count, 1'b0} : slot_triple[slot];
+        for (int bank = 0; bank < BANKS; bank++) begin
+          logic [3:0] distance;
+          logic [1:0] bank_band;
+          distance  = rs_bank_band[bank][5:2] - sequence_number;
+          bank_band = rs_bank_band[bank][1:0];
+          for (int band = 0; band < 4; band++) begin
+            ahead[bank][band]  = (distance != 4'd0 && !distance[3]) || (distance == 4'd0 && bank_band > 2'(band));
+            behind[bank][band] = distance[3] || (distance == 4'd0 && bank_band < 2'(band));
+          end
+        end
+        open_band = 3'd4;
+        for (int band = 3; band >= 0; band--) begin
+          if (!(ahead[0][band] && ahead[1][band] && ahead[2][band] && ahead[3][band])) begin
+            open_band = 3'(band);
+          end
+        end
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (open_band[2] || ahead[bank][open_band[1:0]]) begin
+            limit[bank] = count;
+          end else if (behind[bank][open_band[1:0]]) begin
+            limit[bank] = {6'd0, 2'(bank) - residue - open_band[1:0]};
+          end else begin
+            limit[bank] = rs_bank_member[bank];
+          end
+        end
+        case (open_band)
+          3'd0:    band_offset = 10'd0;
+          3'd1:    band_offset = {2'd0, count};
+          3'd2:    band_offset = {1'b0, count, 1'b0};
+          3'd3:    band_offset = triple;
+          default: band_offset = {count, 2'd0};
+        endcase
+        low_pair  = limit[0] < limit[1] ? limit[0] : limit[1];
+        high_pair = limit[2] < limit[3] ? limit[2] : limit[3];
+        if (open_band[2]) begin
+          slot_sampled[slot] <= {band_offset, 2'd0};
         end else begin
-          next_band[index]   = region_band;
-          next_lane[index]   = region_lane;
-          next_member[index] = {3'd0, head_length[index]};
+          slot_sampled[slot] <= {band_offset, 2'd0} + {4'd0, low_pair < high_pair ? low_pair : high_pair};
         end
       end
+    end
+  end
 
-      // Byte 3 of a word leaves in lane 3. In lanes 2 and 3 the band is
-      // complete, so the range follows from the position alone.
-      tail_entry[index]     = entry_add(plane_queue[index].entry_base, member);
-      whole_tail            = remaining > 8'd16 ? 5'd16 : remaining[4:0];
-      whole_head            = count < {3'd0, 5'd16 - whole_tail} ? count[4:0] : 5'd16 - whole_tail;
-      clear_possible[index] = lane == 2'd3 || (lane == 2'd2 && remaining < 8'd16);
-      clear_entry[index]    = lane == 2'd3 ? tail_entry[index] : plane_queue[index].entry_base;
-      clear_length[index]   = lane == 2'd3 ? whole_tail : whole_head;
+  // PLANE PIECES
+  // A piece takes up to 16 sampled bytes from the position on: the rest of
+  // its lane region (the tail) and, when that reaches the last member, the
+  // start of the next region (the head). Every figure here depends on the
+  // slot alone, so it is worked out beside the choice.
+  logic [1:0]      plane_ready;
+  logic [1:0]      plane_done;
+  logic [1:0][4:0] piece_total;
+  logic [1:0][4:0] tail_length;
+  logic [1:0][4:0] head_length;
+  logic [1:0][3:0] next_region;
+  logic [1:0][7:0] next_remaining;
+  logic [1:0][7:0] next_column;
+
+  always_comb begin
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      logic [7:0]  count;
+      logic [7:0]  remaining;
+      logic [11:0] available;
+      logic [4:0]  limit;
+      logic [4:0]  rest;
+      logic        tail_end;
+      logic        head_end;
+
+      count     = slot_count[slot];
+      remaining = slot_remaining[slot];
+      available = slot_sampled[slot] - slot_position[slot];
+
+      plane_ready[slot] = set_valid[slot] && available != 12'd0;
+      limit             = available >= 12'd16 ? 5'd16 : available[4:0];
+      tail_length[slot] = remaining < {3'd0, limit} ? remaining[4:0] : limit;
+      rest              = limit - tail_length[slot];
+      head_length[slot] = count < {3'd0, rest} ? count[4:0] : rest;
+      piece_total[slot] = tail_length[slot] + head_length[slot];
+      tail_end          = {3'd0, tail_length[slot]} == remaining;
+      head_end          = tail_end && {3'd0, head_length[slot]} == count;
+
+      next_region[slot] = slot_region[slot] + 4'(tail_end) + 4'(head_end);
+      plane_done[slot]  = (slot_region[slot] == 4'd15 && tail_end) || (slot_region[slot] == 4'd14 && head_end);
+      if (head_end) begin
+        next_remaining[slot] = count;
+        next_column[slot]    = slot_base[slot];
+      end else if (tail_end) begin
+        next_remaining[slot] = count - {3'd0, head_length[slot]};
+        next_column[slot]    = slot_base[slot] + {3'd0, head_length[slot]};
+      end else begin
+        next_remaining[slot] = remaining - {3'd0, tail_length[slot]};
+        next_column[slot]    = slot_column[slot] + {3'd0, tail_length[slot]};
+      end
+    end
+  end
+
+  // BUFFER RELEASES
+  // Byte 3 of a word leaves in lane 3: in the tail from lane 3 and in the
+  // head from lane 2. Once a band's lane 0 has left, all of the band is
+  // sampled, so these lengths follow from the position alone and are ready
+  // early; only the choice comes late.
+  logic [1:0]      clear_possible;
+
+  always_comb begin
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      logic [7:0] count;
+      logic [7:0] remaining;
+      logic [4:0] head_room;
+      count     = slot_count[slot];
+      remaining = slot_remaining[slot];
+      head_room = 5'd16 - remaining[4:0];
+      rs_clear_plane[slot] = slot_region[slot][2];
+      rs_clear_entry[slot] = slot_region[slot][1:0] == 2'd3 ? slot_column[slot] : slot_base[slot];
+      case (slot_region[slot][1:0])
+        2'd3:    rs_clear_length[slot] = remaining >= 8'd16 ? 5'd16 : remaining[4:0];
+        2'd2:    rs_clear_length[slot] = remaining >= 8'd16 ? 5'd0 : (count < {3'd0, head_room} ? count[4:0] : head_room);
+        default: rs_clear_length[slot] = 5'd0;
+      endcase
+      clear_possible[slot] = rs_clear_length[slot] != 5'd0;
     end
   end
 
@@ -429,157 +433,159 @@ module corner_turn
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
       logic [2:0] need;
-      need               = SMALL_NEED[{small_queue[entry].count, small_queue[entry].piece} * 3 +: 3];
-      small_ready[entry] = small_queue[entry].valid && small_queue[entry].tiles > need;
-      small_done[entry]  = small_queue[entry].piece == small_queue[entry].count - 3'd1;
+      need               = SMALL_NEED[{small_count[entry], small_piece[entry]}];
+      small_ready[entry] = set_valid[2 + entry] && small_tiles[entry] > need;
+      small_done[entry]  = small_piece[entry] == small_count[entry] - 3'd1;
     end
   end
 
   // CHOICE
   // The oldest set with a byte ready is served; a younger set is passed over
   // while an older set of its own group is still held.
-  logic [1:0] plane_chosen;
-  logic [1:0] small_chosen;
+  logic [SETS-1:0] ready;
+  logic [SETS-1:0] chosen;
+  logic [SETS-1:0] done;
+
+  assign ready = {small_ready, plane_ready};
+  assign done  = {small_done, plane_done};
 
   always_comb begin
-    for (int index = 0; index < PLANE_QUEUE; index++) begin
-      logic blocked;
-      blocked = 1'b0;
-      for (int older = 0; older < index; older++) begin
-        if (plane_queue[older].valid
-            && (plane_ready[older] || plane_queue[older].group == plane_queue[index].group)) begin
-          blocked = 1'b1;
-        end
-      end
-      for (int entry = 0; entry < 2; entry++) begin
-        if (small_queue[entry].valid && small_queue[entry].older <= 2'(index)
-            && (small_ready[entry] || small_queue[entry].group == plane_queue[index].group)) begin
-          blocked = 1'b1;
-        end
-      end
-      plane_chosen[index] = piece_allow && plane_ready[index] && !blocked;
-    end
-    for (int entry = 0; entry < 2; entry++) begin
-      logic blocked;
-      logic other;
-      blocked = 1'b0;
-      other   = !1'(entry);
-      for (int index = 0; index < PLANE_QUEUE; index++) begin
-        if (plane_queue[index].valid && small_queue[entry].older > 2'(index)
-            && (plane_ready[index] || plane_queue[index].group == small_queue[entry].group)) begin
-          blocked = 1'b1;
-        end
-      end
-      if (small_head == other && small_queue[other].valid
-          && (small_ready[other] || small_queue[other].group == small_queue[entry].group)) begin
-        blocked = 1'b1;
-      end
-      small_chosen[entry] = piece_allow && small_ready[entry] && !blocked;
+    for (int set = 0; set < SETS; set++) begin
+      chosen[set] = piece_allow && ready[set] && (set_older[set] & ready) == '0 && set_same[set] == '0;
     end
   end
 
   always_comb begin
-    lookup_valid = |{plane_chosen, small_chosen};
+    lookup_valid = |chosen;
     lookup_group = '0;
-    for (int index = 0; index < PLANE_QUEUE; index++) begin
-      if (plane_chosen[index]) begin
-        lookup_group = plane_queue[index].group;
-      end
-    end
-    for (int entry = 0; entry < 2; entry++) begin
-      if (small_chosen[entry]) begin
-        lookup_group = small_queue[entry].group;
-      end
+    for (int set = 0; set < SETS; set++) begin
+      lookup_group = lookup_group | (chosen[set] ? set_group[set] : 8'd0);
     end
   end
 
-  assign rs_plane_pop = |(plane_chosen & plane_done);
-  assign rs_small_pop = |(small_chosen & small_done);
+  assign rs_plane_pop   = |(chosen[1:0] & done[1:0]);
+  assign rs_small_pop   = |(chosen[3:2] & done[3:2]);
+  assign rs_clear_valid = chosen[1:0] & clear_possible;
 
-  always_comb begin
-    for (int index = 0; index < PLANE_QUEUE; index++) begin
-      rs_clear_valid[index]  = plane_chosen[index] && clear_possible[index];
-      rs_clear_plane[index]  = plane_queue[index].band[0];
-      rs_clear_entry[index]  = clear_entry[index];
-      rs_clear_length[index] = clear_length[index];
-    end
-  end
+  // SET UPDATE
+  logic [SETS-1:0] retire;
+  logic [SETS-1:0] valid_next;
+  logic [SETS-1:0] start_mask;
 
-  // QUEUE UPDATE
+  assign retire     = chosen & done;
+  assign start_mask = rs_start_valid ? SETS'(1) << start_entry : '0;
+  assign valid_next = (set_valid & ~retire) | start_mask;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      plane_queue <= '0;
-      small_queue <= '0;
-      small_head  <= 1'b0;
+      set_valid <= '0;
+      set_group <= '0;
+      set_older <= '0;
+      set_same  <= '0;
     end else if (bist_active) begin
-      plane_queue <= '0;
-      small_queue <= '0;
-      small_head  <= 1'b0;
+      set_valid <= '0;
+      set_older <= '0;
+      set_same  <= '0;
     end else begin
-      plane_set_t [PLANE_QUEUE-1:0] planes;
-      small_set_t [1:0]             smalls;
-      logic [1:0]                   plane_count;
-      planes = plane_queue;
-      smalls = small_queue;
-
-      for (int index = 0; index < PLANE_QUEUE; index++) begin
-        if (plane_chosen[index]) begin
-          planes[index].band   = next_band[index];
-          planes[index].lane   = next_lane[index];
-          planes[index].member = next_member[index];
-          planes[index].valid  = !plane_done[index];
+      set_valid <= valid_next;
+      for (int set = 0; set < SETS; set++) begin
+        if (start_mask[set]) begin
+          set_group[set] <= rs_start_group;
+          set_older[set] <= set_valid & ~retire;
+          for (int other = 0; other < SETS; other++) begin
+            set_same[set][other] <= set_valid[other] && !retire[other] && set_group[other] == rs_start_group;
+          end
+        end else begin
+          set_older[set] <= set_older[set] & ~retire;
+          set_same[set]  <= set_same[set] & ~retire;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_sequence  <= '0;
+      slot_base      <= '0;
+      slot_count     <= '0;
+      slot_triple    <= '0;
+      slot_position  <= '0;
+      slot_region    <= '0;
+      slot_remaining <= '0;
+      slot_column    <= '0;
+    end else begin
+      for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+        if (start_plane && start_slot == 1'(slot)) begin
+          slot_sequence[slot]  <= rs_start_sequence;
+          slot_base[slot]      <= rs_start_entry;
+          slot_count[slot]     <= rs_start_count;
+          slot_triple[slot]    <= {2'd0, rs_start_count} + {1'b0, rs_start_count, 1'b0};
+          slot_position[slot]  <= '0;
+          slot_region[slot]    <= '0;
+          slot_remaining[slot] <= rs_start_count;
+          slot_column[slot]    <= rs_start_entry;
+        end else if (chosen[slot]) begin
+          slot_position[slot]  <= slot_position[slot] + {7'd0, piece_total[slot]};
+          slot_region[slot]    <= next_region[slot];
+          slot_remaining[slot] <= next_remaining[slot];
+          slot_column[slot]    <= next_column[slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      small_count <= '0;
+      small_tiles <= '0;
+      small_piece <= '0;
+    end else begin
       for (int entry = 0; entry < 2; entry++) begin
-        if (small_chosen[entry]) begin
-          smalls[entry].piece = small_queue[entry].piece + 3'd1;
-          smalls[entry].valid = !small_done[entry];
-        end
-      end
-      if (rs_small_pop) begin
-        small_head <= !small_head;
-      end
-
-      // Sets leave the plane queue in order; the small sets count the plane
-      // sets ahead of them.
-      if (plane_queue[0].valid && !planes[0].valid) begin
-        planes[0] = planes[1];
-        planes[1] = '0;
-        for (int entry = 0; entry < 2; entry++) begin
-          if (smalls[entry].older != 2'd0) begin
-            smalls[entry].older = smalls[entry].older - 2'd1;
+        if (start_small && rs_start_small_entry == 1'(entry)) begin
+          small_count[entry] <= rs_start_count[2:0];
+          small_tiles[entry] <= 3'(rs_tile_valid);
+          small_piece[entry] <= 3'd0;
+        end else begin
+          if (rs_tile_valid && rs_tile_entry == 1'(entry)) begin
+            small_tiles[entry] <= small_tiles[entry] + 3'd1;
+          end
+          if (chosen[2 + entry]) begin
+            small_piece[entry] <= small_piece[entry] + 3'd1;
           end
         end
-      end else if (plane_queue[1].valid && !planes[1].valid) begin
-        for (int entry = 0; entry < 2; entry++) begin
-          if (smalls[entry].older == 2'd2) begin
-            smalls[entry].older = 2'd1;
-          end
-        end
       end
-      plane_count = 2'(planes[0].valid) + 2'(planes[1].valid);
+    end
+  end
 
-      for (int entry = 0; entry < 2; entry++) begin
-        if (rs_tile_valid && rs_tile_entry == 1'(entry)) begin
-          smalls[entry].tiles = smalls[entry].tiles + 3'd1;
-        end
-      end
-      if (rs_start_valid && rs_start_small) begin
-        smalls[rs_start_small_entry].valid = 1'b1;
-        smalls[rs_start_small_entry].group = rs_start_group;
-        smalls[rs_start_small_entry].count = rs_start_count[2:0];
-        smalls[rs_start_small_entry].tiles = 3'(rs_tile_valid);
-        smalls[rs_start_small_entry].piece = 3'd0;
-        smalls[rs_start_small_entry].older = plane_count;
-      end
-      if (rs_start_valid && !rs_start_small) begin
-        planes[plane_count[0]] = '{valid: 1'b1, sequence_number: rs_start_sequence, group: rs_start_group,
-                                   entry_base: rs_start_entry, count: rs_start_count,
-                                   band: 2'd0, lane: 2'd0, member: 8'd0};
-      end
+  // WINDOW SELECTS
+  // The tail lies in lane l of band k and the head in the next lane, lane 0
+  // of band k + 1 after lane 3, so each window's start, plane and lane
+  // follow from the slot alone and are registered with the decision.
+  logic [1:0]           tail_parity;
+  logic [1:0][1:0][7:0] window_start;              // [slot][parity]
+  logic [1:0][1:0]      window_plane;
+  logic [1:0][1:0]      window_high;
 
-      plane_queue <= planes;
-      small_queue <= smalls;
+  always_comb begin
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      logic [1:0] lane;
+      logic       band;
+      logic       head_band;
+      logic       head_high;
+      lane      = slot_region[slot][1:0];
+      band      = slot_region[slot][2];
+      head_band = lane == 2'd3 ? !band : band;
+      head_high = lane[1] ^ lane[0];
+      tail_parity[slot] = lane[0];
+      if (lane[0]) begin
+        window_start[slot] = {slot_column[slot], slot_base[slot]};
+        window_plane[slot] = {band, head_band};
+        window_high[slot]  = {lane[1], head_high};
+      end else begin
+        window_start[slot] = {slot_base[slot], slot_column[slot]};
+        window_plane[slot] = {head_band, band};
+        window_high[slot]  = {head_high, lane[1]};
+      end
     end
   end
 
@@ -587,119 +593,145 @@ module corner_turn
   logic       decision_valid;
   logic       decision_small;
   logic [7:0] decision_group;
-  logic [4:0] decision_head_length;
-  logic [7:0] decision_tail_entry;
-  logic       decision_tail_plane;
-  logic [1:0] decision_tail_lane;
+  logic [4:0] decision_length;
+  logic       decision_tail_parity;                // lane parity of the tail
+  logic [1:0][7:0] decision_window_start;          // first column of each window, by lane parity
+  logic [1:0] decision_window_plane;
+  logic [1:0] decision_window_high;                // lane 2 or 3 rather than 0 or 1
   logic [4:0] decision_tail_length;
-  logic [7:0] decision_head_entry;
-  logic       decision_head_plane;
-  logic [1:0] decision_head_lane;
+  logic [3:0] decision_tail_rotation;              // class of the first byte of the tail and of the head
+  logic [3:0] decision_head_rotation;
   logic       decision_small_entry;
   logic [2:0] decision_small_count;
   logic [2:0] decision_small_piece;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decision_valid       <= 1'b0;
-      decision_small       <= 1'b0;
-      decision_group       <= '0;
-      decision_head_length <= '0;
-      decision_tail_entry  <= '0;
-      decision_tail_plane  <= 1'b0;
-      decision_tail_lane   <= '0;
-      decision_tail_length <= '0;
-      decision_head_entry  <= '0;
-      decision_head_plane  <= 1'b0;
-      decision_head_lane   <= '0;
-      decision_small_entry <= 1'b0;
-      decision_small_count <= '0;
-      decision_small_piece <= '0;
+      decision_valid          <= 1'b0;
+      decision_small          <= 1'b0;
+      decision_group          <= '0;
+      decision_length         <= '0;
+      decision_tail_parity    <= 1'b0;
+      decision_window_start   <= '0;
+      decision_window_plane   <= '0;
+      decision_window_high    <= '0;
+      decision_tail_length    <= '0;
+      decision_tail_rotation  <= '0;
+      decision_head_rotation  <= '0;
+      decision_small_entry    <= 1'b0;
+      decision_small_count    <= '0;
+      decision_small_piece    <= '0;
     end else if (bist_active) begin
       decision_valid <= 1'b0;
     end else begin
       decision_valid <= lookup_valid;
       decision_group <= lookup_group;
-      for (int index = 0; index < PLANE_QUEUE; index++) begin
-        if (plane_chosen[index]) begin
-          decision_small       <= 1'b0;
-          decision_head_length <= head_length[index];
-          decision_tail_entry  <= tail_entry[index];
-          decision_tail_plane  <= plane_queue[index].band[0];
-          decision_tail_lane   <= plane_queue[index].lane;
-          decision_tail_length <= tail_length[index];
-          decision_head_entry  <= entry_back(plane_queue[index].entry_base, tail_length[index]);
-          decision_head_plane  <= plane_queue[index].lane == 2'd3 ? !plane_queue[index].band[0]
-                                                                   : plane_queue[index].band[0];
-          decision_head_lane   <= plane_queue[index].lane + 2'd1;
+      for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+        if (chosen[slot]) begin
+          decision_small          <= 1'b0;
+          decision_length         <= piece_total[slot];
+          decision_tail_parity    <= tail_parity[slot];
+          decision_window_start   <= window_start[slot];
+          decision_window_plane   <= window_plane[slot];
+          decision_window_high    <= window_high[slot];
+          decision_tail_length    <= tail_length[slot];
+          decision_tail_rotation  <= slot_column[slot][3:0];
+          decision_head_rotation  <= slot_base[slot][3:0] - tail_length[slot][3:0];
         end
       end
       for (int entry = 0; entry < 2; entry++) begin
-        if (small_chosen[entry]) begin
+        if (chosen[2 + entry]) begin
           decision_small       <= 1'b1;
+          decision_length      <= 5'd16;
           decision_small_entry <= 1'(entry);
-          decision_small_count <= small_queue[entry].count;
-          decision_small_piece <= small_queue[entry].piece;
+          decision_small_count <= small_count[entry];
+          decision_small_piece <= small_piece[entry];
         end
       end
     end
   end
 
   // PLANE GATHER
-  // A window of 16 entries from any start holds each column class exactly once,
-  // in one of two adjacent blocks, so each class needs a 24-way choice and the
-  // window is then rotated into stream order.
-  function automatic logic [127:0] gather_window(input logic [7:0] start, input logic plane, input logic [1:0] lane,
-                                                 input logic [1:0][BLOCKS-1:0][15:0][31:0] words,
-                                                 input logic [1:0][3:0] write_valid,
-                                                 input logic [1:0][3:0][7:0] write_entry,
-                                                 input logic [1:0][3:0][31:0] write_data);
-    logic [15:0][7:0] by_class;
-    for (int column_class = 0; column_class < 16; column_class++) begin
-      logic [3:0]  block;
-      logic [31:0] word;
-      block = start[7:4];
-      if (4'(column_class) < start[3:0]) begin
-        block = block == 4'(BLOCKS - 1) ? 4'd0 : block + 4'd1;
-      end
-      word = '0;
-      for (int candidate = 0; candidate < BLOCKS; candidate++) begin
-        if (block == 4'(candidate)) begin
-          word = words[plane][candidate][column_class];
+  // The tail lies in one lane and the head in the next, of the other
+  // parity, so each gather stream is a window of 16 entries over the lanes
+  // of one parity. Each class of a window chooses one of 24 words and one of
+  // two lanes, and each window is rotated into stream order.
+  logic [1:0][15:0][7:0] window;
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int column_class = 0; column_class < 16; column_class++) begin
+        logic [7:0]  start;
+        logic        plane;
+        logic [3:0]  block;
+        logic [31:0] word;
+        start = decision_window_start[parity];
+        plane = decision_window_plane[parity];
+        block = block_of(4'(column_class) < start[3:0] ? start[7:4] + 4'd1 : start[7:4]);
+        word  = '0;
+        for (int candidate = 0; candidate < BLOCKS; candidate++) begin
+          if (block == 4'(candidate)) begin
+            word = plane_word[plane][candidate][column_class];
+          end
         end
-      end
-      if (write_valid[plane][column_class % 4] && write_entry[plane][column_class % 4] == {block, 4'(column_class)}) begin
-        word = write_data[plane][column_class % 4];
-      end
-      by_class[column_class] = word[8 * lane +: 8];
-    end
-    for (int position = 0; position < 16; position++) begin
-      gather_window[8 * position +: 8] = by_class[4'(position) + start[3:0]];
-    end
-  endfunction
 
-  logic [127:0] tail_window;
-  logic [127:0] head_window;
-  logic [127:0] plane_piece;
+        // The word captured in this cycle is written at the next edge.
+        if (bus_valid[plane][column_class % 4] && bus_index[plane][column_class % 4] == {block, 2'(column_class / 4)}) begin
+          word = bus_data[plane][column_class % 4];
+        end
+        window[parity][column_class] = word[8 * {decision_window_high[parity], 1'(parity)} +: 8];
+      end
+    end
+  end
 
-  assign tail_window = gather_window(decision_tail_entry, decision_tail_plane, decision_tail_lane,
-                                     plane_word, bus_valid, bus_entry, bus_data);
-  assign head_window = gather_window(decision_head_entry, decision_head_plane, decision_head_lane,
-                                     plane_word, bus_valid, bus_entry, bus_data);
+  logic [15:0][7:0] tail_window;
+  logic [15:0][7:0] head_window;
+  logic [127:0]     plane_piece;
+
+  assign tail_window = window[decision_tail_parity];
+  assign head_window = window[!decision_tail_parity];
 
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      plane_piece[8 * position +: 8] = 5'(position) < decision_tail_length ? tail_window[8 * position +: 8]
-                                                                           : head_window[8 * position +: 8];
+      logic [3:0] tail_class;
+      logic [3:0] head_class;
+      tail_class = 4'(position) + decision_tail_rotation;
+      head_class = 4'(position) + decision_head_rotation;
+      plane_piece[8 * position +: 8] = 5'(position) < decision_tail_length ? tail_window[tail_class]
+                                                                           : head_window[head_class];
     end
   end
 
   // SMALL GATHER
+  // Every byte of a small set has a fixed place, so each (count, piece) pair
+  // is one fixed permutation of the entry. Each byte of the piece ORs the
+  // options that take it from one place, so it chooses among places, not
+  // options.
   localparam int SMALL_OPTIONS = SMALL_MAX * (SMALL_MAX + 1) / 2;
 
-  logic [31:0]                    small_view [SMALL_MAX][4];
-  logic [SMALL_OPTIONS-1:0][127:0] small_option;
-  logic [127:0]                   small_piece;
+  function automatic logic [SMALL_OPTIONS-1:0][GATHER_BYTES-1:0][6:0] small_source_table();
+    small_source_table = '0;
+    for (int count = 1; count <= SMALL_MAX; count++) begin
+      for (int piece = 0; piece < count; piece++) begin
+        for (int index = 0; index < GATHER_BYTES; index++) begin
+          int position;
+          int member;
+          int word;
+          position = GATHER_BYTES * piece + index;
+          member   = position % count;
+          word     = position / count / 4;
+          small_source_table[count * (count - 1) / 2 + piece][index] =
+            {3'(small_tile_of(count, member, word)), 2'((member + word) % 4), 2'(position / count % 4)};
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [SMALL_OPTIONS-1:0][GATHER_BYTES-1:0][6:0] SMALL_SOURCE = small_source_table();
+
+  logic [SMALL_MAX-1:0][3:0][31:0] small_view;
+  logic [SMALL_OPTIONS-1:0]        small_option;
+  logic [127:0]                    small_piece_data;
 
   always_comb begin
     for (int tile = 0; tile < SMALL_MAX; tile++) begin
@@ -713,32 +745,35 @@ module corner_turn
     end
   end
 
-  // Every byte of a small set has a fixed place, so each (count, piece) pair
-  // is one fixed permutation of the entry.
-  for (genvar count = 1; count <= SMALL_MAX; count++) begin : g_small_count
-    for (genvar piece = 0; piece < count; piece++) begin : g_small_piece
-      localparam int OPTION = count * (count - 1) / 2 + piece;
-      for (genvar index = 0; index < GATHER_BYTES; index++) begin : g_byte
-        localparam int POSITION = GATHER_BYTES * piece + index;
-        localparam int MEMBER   = POSITION % count;
-        localparam int WORD     = POSITION / count / 4;
-        localparam int LANE     = POSITION / count % 4;
-        localparam int TILE     = small_tile_of(count, MEMBER, WORD);
-        localparam int REL_BANK = (MEMBER + WORD) % 4;
-
-        assign small_option[OPTION][8 * index +: 8] = small_view[TILE][REL_BANK][8 * LANE +: 8];
+  always_comb begin
+    for (int count = 1; count <= SMALL_MAX; count++) begin
+      for (int piece = 0; piece < count; piece++) begin
+        small_option[count * (count - 1) / 2 + piece] = decision_small_count == 3'(count)
+                                                        && decision_small_piece == 3'(piece);
       end
     end
   end
 
   always_comb begin
-    small_piece = '0;
-    for (int count = 1; count <= SMALL_MAX; count++) begin
-      for (int piece = 0; piece < count; piece++) begin
-        if (decision_small_count == 3'(count) && decision_small_piece == 3'(piece)) begin
-          small_piece = small_option[count * (count - 1) / 2 + piece];
+    for (int index = 0; index < GATHER_BYTES; index++) begin
+      logic [SMALL_MAX-1:0][3:0][3:0] source;      // [tile][relative bank][lane]
+      logic [7:0]                     gathered;
+      source = '0;
+      for (int option = 0; option < SMALL_OPTIONS; option++) begin
+        source[SMALL_SOURCE[option][index][6:4]][SMALL_SOURCE[option][index][3:2]][SMALL_SOURCE[option][index][1:0]] |=
+          small_option[option];
+      end
+      gathered = '0;
+      for (int tile = 0; tile < SMALL_MAX; tile++) begin
+        for (int rel_bank = 0; rel_bank < 4; rel_bank++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (source[tile][rel_bank][lane]) begin
+              gathered = gathered | small_view[tile][rel_bank][8 * lane +: 8];
+            end
+          end
         end
       end
+      small_piece_data[8 * index +: 8] = gathered;
     end
   end
 
@@ -755,36 +790,32 @@ module corner_turn
       piece_valid <= decision_valid;
       if (decision_valid) begin
         piece_group  <= decision_group;
-        piece_length <= decision_small ? 5'd16 : decision_tail_length + decision_head_length;
-        piece_data   <= decision_small ? small_piece : plane_piece;
+        piece_length <= decision_length;
+        piece_data   <= decision_small ? small_piece_data : plane_piece;
       end
     end
   end
 
-  assign backend_idle = rs_idle && !rs_start_valid && !plane_queue[0].valid && !plane_queue[1].valid
-                        && !small_queue[0].valid && !small_queue[1].valid && !decision_valid && !piece_valid;
+  assign backend_idle = rs_idle && !rs_start_valid && set_valid == '0 && !decision_valid && !piece_valid;
 
   // CHECKS
-  logic bus_conflict;
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) $onehot0(chosen));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(start_plane && set_valid[1:0] == 2'b11));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(start_small && set_valid[2 + rs_start_small_entry]));
+
+  // The early release lengths must match the region that holds lane 3.
+  logic [1:0] clear_wrong;
 
   always_comb begin
-    bus_conflict = 1'b0;
-    for (int plane = 0; plane < 2; plane++) begin
-      for (int residue = 0; residue < 4; residue++) begin
-        logic [2:0] writers;
-        writers = 3'd0;
-        for (int bank = 0; bank < BANKS; bank++) begin
-          writers = writers + 3'(capture_word_valid[bank] && capture_word_plane[bank] == 1'(plane)
-                                 && capture_word_entry[bank][1:0] == 2'(residue));
-        end
-        if (writers > 3'd1) begin
-          bus_conflict = 1'b1;
-        end
-      end
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      case (slot_region[slot][1:0])
+        2'd3:    clear_wrong[slot] = chosen[slot] && rs_clear_length[slot] != tail_length[slot];
+        2'd2:    clear_wrong[slot] = chosen[slot] && rs_clear_length[slot] != head_length[slot];
+        default: clear_wrong[slot] = 1'b0;
+      endcase
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || bist_active) !bus_conflict);
-  assert property (@(posedge clk) disable iff (!rst_n || bist_active) $onehot0({plane_chosen, small_chosen}));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) clear_wrong == '0);
 
 endmodule

@@ -29,7 +29,7 @@ module read_sched
   output logic            rs_start_valid,
   output logic            rs_start_small,
   output logic [7:0]      rs_start_group,
-  output logic [7:0]      rs_start_entry,        // buffer entry of member 0
+  output logic [7:0]      rs_start_entry,        // column of member 0
   output logic [7:0]      rs_start_count,
   output logic [3:0]      rs_start_sequence,
   output logic            rs_start_small_entry,
@@ -47,9 +47,9 @@ module read_sched
   // FROM CORNER TURN
   input  logic            rs_plane_pop,
   input  logic            rs_small_pop,
-  input  logic [1:0]      rs_clear_valid,        // one port per plane queue position
+  input  logic [1:0]      rs_clear_valid,        // one port per plane slot, late in the cycle
   input  logic [1:0]      rs_clear_plane,
-  input  logic [1:0][7:0] rs_clear_entry,
+  input  logic [1:0][7:0] rs_clear_entry,        // column of the first member released
   input  logic [1:0][4:0] rs_clear_length
 );
 
@@ -57,6 +57,7 @@ module read_sched
   localparam int PLANE_QUEUE   = 2;
   localparam int SMALL_ENTRIES = 2;
   localparam int BLOCKS        = MEMBERS / 16;
+  localparam int INDEXES       = MEMBERS / 4;    // buffer entries of one residue
 
   typedef struct packed {
     logic [7:0] group;
@@ -84,38 +85,31 @@ module read_sched
     end
   endfunction
 
-  function automatic logic [767:0] small_member_table();
+  function automatic logic [255:0][2:0] small_member_table();
     small_member_table = '0;
     for (int count = 1; count <= SMALL_MAX; count++) begin
       for (int rel_bank = 0; rel_bank < 4; rel_bank++) begin
         for (int tile = 0; tile < count; tile++) begin
-          small_member_table[((count * 4 + rel_bank) * 8 + tile) * 3 +: 3] = small_member(count, rel_bank, tile);
+          small_member_table[(count * 4 + rel_bank) * 8 + tile] = small_member(count, rel_bank, tile);
         end
       end
     end
   endfunction
 
-  localparam logic [767:0] SMALL_MEMBER = small_member_table();
+  localparam logic [255:0][2:0] SMALL_MEMBER = small_member_table();
 
-  function automatic logic [7:0] entry_of_base(input logic [7:0] base);
-    entry_of_base = base >= 8'(MEMBERS) ? base - 8'(MEMBERS) : base;
+  // A column's buffer entry is the column modulo 192.
+  function automatic logic [7:0] entry_of_column(input logic [7:0] column);
+    entry_of_column = {column[7] && !column[6], column[6] && !column[7], column[5:0]};
   endfunction
 
-  // Buffer entries follow the column modulo 192, so no set of up to 192
-  // members uses one entry twice.
-  function automatic logic [7:0] entry_add(input logic [7:0] entry_base, input logic [7:0] member);
-    logic [8:0] sum;
-    sum = {1'b0, entry_base} + {1'b0, member};
-    entry_add = sum >= 9'(MEMBERS) ? 8'(sum - 9'(MEMBERS)) : sum[7:0];
+  // The first column from base on in one residue class.
+  function automatic logic [7:0] first_column(input logic [7:0] base, input logic [1:0] residue);
+    first_column = {base[7:2] + 6'(residue < base[1:0]), residue};
   endfunction
 
-  function automatic logic in_range(input logic [7:0] entry, input logic [7:0] first, input logic [4:0] length);
-    logic [8:0] distance;
-    distance = {1'b0, entry} - {1'b0, first};
-    if (distance[8]) begin
-      distance = distance + 9'(MEMBERS);
-    end
-    in_range = distance < {4'd0, length};
+  function automatic logic in_range(input logic [7:0] column, input logic [7:0] first, input logic [4:0] length);
+    in_range = (column - first) < {3'd0, length};
   endfunction
 
   // INCOMING SET
@@ -162,37 +156,42 @@ module read_sched
   assign small_last            = small_now_tile == small_now.count[2:0] - 3'd1;
 
   // BAND-PLANE READ STATE
+  // Each bank keeps the column of its next word. Bank b reads band k from
+  // columns of residue (b - k) mod 4.
   logic            current_valid;
   set_t            current_set;
-  logic [7:0]      current_entry;
   logic            following_valid;
   set_t            following_set;
-  logic [7:0]      following_entry;
   logic [3:0]      head_sequence;                  // sequence of current_set, or of the next set to start
   logic [3:0]      bank_wait;                      // the bank has read all of its sets
   logic [3:0]      bank_following;                 // the bank reads following_set
   logic [3:0][1:0] bank_band;
   logic [3:0][7:0] bank_member;
+  logic [3:0][7:0] bank_column;
+  logic [3:0]      bank_last;                      // the next word is the bank's last of its band
   logic [1:0]      plane_credit;
-  logic [1:0][BLOCKS-1:0][15:0] busy;
 
   logic            plane_candidate_valid;
   set_t            plane_candidate;
-  logic [7:0]      plane_candidate_entry;
   logic            lead_ok;
   logic            plane_start;
   logic            plane_started;
+  logic [2:0]      lowest_rank;
 
   assign plane_candidate_valid = plane_pending_count != 3'd0 || (incoming_valid && !incoming_small);
   assign plane_candidate       = plane_pending_count != 3'd0 ? plane_pending[plane_pending_head] : incoming;
-  assign plane_candidate_entry = entry_of_base(plane_candidate.base);
 
-  // A waiting bank may open the next set once every other bank has reached band 3.
+  // A waiting bank may open the next set once every other bank has reached
+  // band 3, and a bank may run one band ahead of the slowest.
   always_comb begin
-    lead_ok = 1'b1;
+    lead_ok     = 1'b1;
+    lowest_rank = 3'd7;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (!bank_wait[bank] && bank_band[bank] != 2'd3) begin
         lead_ok = 1'b0;
+      end
+      if (!bank_wait[bank] && {bank_following[bank], bank_band[bank]} < lowest_rank) begin
+        lowest_rank = {bank_following[bank], bank_band[bank]};
       end
     end
   end
@@ -202,116 +201,146 @@ module read_sched
   assign plane_start   = plane_candidate_valid && plane_credit != 2'd0 && !following_valid && (|bank_wait) && lead_ok;
   assign plane_started = plane_start && !small_issue;
 
-  // EFFECTIVE POSITIONS
-  logic            start_as_current;
-  set_t            eff_current_set;
-  logic [7:0]      eff_current_entry;
-  logic            eff_following_valid;
-  set_t            eff_following_set;
-  logic [7:0]      eff_following_entry;
-  logic [3:0]      eff_wait;
-  logic [3:0]      eff_following;
-  logic [3:0][1:0] eff_band;
-  logic [3:0][7:0] eff_member;
-  logic [3:0][2:0] eff_rank;
-  logic [2:0]      lowest_rank;
-
-  assign start_as_current    = plane_start && !current_valid;
-  assign eff_current_set     = start_as_current ? plane_candidate : current_set;
-  assign eff_current_entry   = start_as_current ? plane_candidate_entry : current_entry;
-  assign eff_following_valid = following_valid || (plane_start && current_valid);
-  assign eff_following_set   = following_valid ? following_set : plane_candidate;
-  assign eff_following_entry = following_valid ? following_entry : plane_candidate_entry;
-
-  always_comb begin
-    lowest_rank = 3'd7;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (plane_start && bank_wait[bank]) begin
-        eff_wait[bank]      = 1'b0;
-        eff_following[bank] = current_valid;
-        eff_band[bank]      = 2'd0;
-        eff_member[bank]    = {6'd0, 2'(bank) - plane_candidate.base[1:0]};
-      end else begin
-        eff_wait[bank]      = bank_wait[bank];
-        eff_following[bank] = bank_following[bank];
-        eff_band[bank]      = bank_band[bank];
-        eff_member[bank]    = bank_member[bank];
-      end
-      eff_rank[bank] = {eff_following[bank], eff_band[bank]};
-      if (!eff_wait[bank] && eff_rank[bank] < lowest_rank) begin
-        lowest_rank = eff_rank[bank];
-      end
-    end
-  end
+  // BUSY BITS
+  // An entry is busy from the read of a word into it until the drain takes
+  // byte 3 of that word. Bank b reads band k from entries of residue
+  // (b - k) mod 4, so the band names the residue and the plane, and each
+  // bank looks up one bit in a group of 48.
+  logic [1:0][3:0][INDEXES-1:0] busy;              // [plane][residue][entry / 4]
 
   // PLANE WORD ISSUE
+  // A waiting bank that opens the candidate reads band 0 at once; its rank
+  // is never below the others, since they are all in band 3. The drain's
+  // release ranges come from its registers, one port per plane slot, and
+  // only their valid bits from its choice, so each bank tests its word
+  // against both ranges first and takes the valid bits last.
   logic [3:0]      plane_issue;
   logic [3:0]      plane_issued;
-  logic [3:0][7:0] word_entry;
   logic [3:0][7:0] word_column;
   logic [3:0]      word_slot;
-  logic [3:0][7:0] word_count;
-  logic [3:0][7:0] word_base;
-  logic [3:0]      word_busy;
+  logic [3:0]      word_plane;
+  logic [3:0][1:0] word_band;
+  logic [3:0][7:0] start_column;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [7:0] entry_base;
-      logic       plane;
-      logic       cleared;
-      entry_base        = eff_following[bank] ? eff_following_entry : eff_current_entry;
-      word_base[bank]   = eff_following[bank] ? eff_following_set.base : eff_current_set.base;
-      word_count[bank]  = eff_following[bank] ? eff_following_set.count : eff_current_set.count;
-      word_slot[bank]   = eff_following[bank] ? eff_following_set.slot : eff_current_set.slot;
-      word_entry[bank]  = entry_add(entry_base, eff_member[bank]);
-      word_column[bank] = word_base[bank] + eff_member[bank];
-      plane             = eff_band[bank][0];
-      cleared           = 1'b0;
+      logic [1:0]         band;
+      logic [5:0]         index;
+      logic [1:0]         hit;
+      logic [INDEXES-1:0] group_busy;
+      logic               held;
+      start_column[bank] = first_column(plane_candidate.base, 2'(bank));
+      if (bank_wait[bank]) begin
+        band              = 2'd0;
+        word_column[bank] = start_column[bank];
+        word_slot[bank]   = plane_candidate.slot;
+      end else begin
+        band              = bank_band[bank];
+        word_column[bank] = bank_column[bank];
+        word_slot[bank]   = bank_following[bank] ? following_set.slot : current_set.slot;
+      end
+      word_plane[bank]   = band[0];
+      word_band[bank]    = band;
+      index              = entry_of_column(word_column[bank])[7:2];
       for (int port = 0; port < PLANE_QUEUE; port++) begin
-        if (rs_clear_valid[port] && rs_clear_plane[port] == plane
-            && in_range(word_entry[bank], rs_clear_entry[port], rs_clear_length[port])) begin
-          cleared = 1'b1;
-        end
+        hit[port] = rs_clear_plane[port] == band[0]
+                    && in_range(word_column[bank], rs_clear_entry[port], rs_clear_length[port]);
       end
-      word_busy[bank]   = 1'b0;
-      for (int block = 0; block < BLOCKS; block++) begin
-        if (word_entry[bank][7:4] == 4'(block) && busy[plane][block][word_entry[bank][3:0]] && !cleared) begin
-          word_busy[bank] = 1'b1;
-        end
+      case (band)
+        2'd0:    group_busy = busy[0][bank];
+        2'd1:    group_busy = busy[1][(bank + 3) % 4];
+        2'd2:    group_busy = busy[0][(bank + 2) % 4];
+        default: group_busy = busy[1][(bank + 1) % 4];
+      endcase
+      held = group_busy[index] && (hit & rs_clear_valid) == 2'b00;
+      if (bank_wait[bank]) begin
+        plane_issue[bank] = plane_start && !held;
+      end else begin
+        plane_issue[bank] = {1'b0, bank_following[bank], bank_band[bank]} <= {1'b0, lowest_rank} + 4'd1 && !held;
       end
-      plane_issue[bank] = !eff_wait[bank] && {1'b0, eff_rank[bank]} <= {1'b0, lowest_rank} + 4'd1
-                          && !word_busy[bank];
     end
   end
 
   assign plane_issued = small_issue ? 4'd0 : plane_issue;
 
   // NEXT POSITIONS
+  logic            start_as_current;
+  logic            following_next_valid;
+  set_t            following_next;
   logic [3:0]      new_wait;
   logic [3:0]      new_following;
   logic [3:0][1:0] new_band;
   logic [3:0][7:0] new_member;
+  logic [3:0][7:0] new_column;
+  logic [3:0]      new_last;
   logic            retire;
+
+  assign start_as_current     = plane_start && !current_valid;
+  assign following_next_valid = following_valid || (plane_start && current_valid);
+  assign following_next       = following_valid ? following_set : plane_candidate;
 
   always_comb begin
     retire = |plane_issue;
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [8:0] next_member;
-      new_wait[bank]      = eff_wait[bank];
-      new_following[bank] = eff_following[bank];
-      new_band[bank]      = eff_band[bank];
-      new_member[bank]    = eff_member[bank];
-      next_member         = {1'b0, eff_member[bank]} + 9'd4;
+      logic [7:0] base;
+      logic [7:0] count;
+      logic [7:0] column;
+      logic [7:0] member;
+      logic [1:0] band;
+      logic       last;
+      logic [1:0] band_residue;
+      logic [7:0] band_column;
+      logic [1:0] band_member;
+      logic [7:0] switch_column;
+      logic [1:0] switch_member;
+
+      // Position after a start
+      if (bank_wait[bank] && plane_start) begin
+        base     = plane_candidate.base;
+        count    = plane_candidate.count;
+        column   = start_column[bank];
+        member   = {6'd0, start_column[bank][1:0] - plane_candidate.base[1:0]};
+        band     = 2'd0;
+        last     = member + 8'd4 >= count;
+        new_wait[bank]      = 1'b0;
+        new_following[bank] = current_valid;
+      end else begin
+        base     = bank_following[bank] ? following_set.base : current_set.base;
+        count    = bank_following[bank] ? following_set.count : current_set.count;
+        column   = bank_column[bank];
+        member   = bank_member[bank];
+        band     = bank_band[bank];
+        last     = bank_last[bank];
+        new_wait[bank]      = bank_wait[bank];
+        new_following[bank] = bank_following[bank];
+      end
+      new_band[bank]   = band;
+      new_member[bank] = member;
+      new_column[bank] = column;
+      new_last[bank]   = last;
+
+      // Position after a read
+      band_residue  = 2'(bank) - band - 2'd1;
+      band_column   = first_column(base, band_residue);
+      band_member   = band_residue - base[1:0];
+      switch_column = first_column(following_next.base, 2'(bank));
+      switch_member = 2'(bank) - following_next.base[1:0];
       if (plane_issue[bank]) begin
-        if (next_member < {1'b0, word_count[bank]}) begin
-          new_member[bank] = next_member[7:0];
-        end else if (eff_band[bank] != 2'd3) begin
-          new_band[bank]   = eff_band[bank] + 2'd1;
-          new_member[bank] = {6'd0, 2'(bank) - word_base[bank][1:0] - eff_band[bank] - 2'd1};
-        end else if (!eff_following[bank] && eff_following_valid) begin
+        if (!last) begin
+          new_member[bank] = member + 8'd4;
+          new_column[bank] = {column[7:2] + 6'd1, column[1:0]};
+          new_last[bank]   = {1'b0, member} + 9'd8 >= {1'b0, count};
+        end else if (band != 2'd3) begin
+          new_band[bank]   = band + 2'd1;
+          new_member[bank] = {6'd0, band_member};
+          new_column[bank] = band_column;
+          new_last[bank]   = {6'd0, band_member} + 8'd4 >= count;
+        end else if (!new_following[bank] && following_next_valid) begin
           new_following[bank] = 1'b1;
           new_band[bank]      = 2'd0;
-          new_member[bank]    = {6'd0, 2'(bank) - eff_following_set.base[1:0]};
+          new_member[bank]    = {6'd0, switch_member};
+          new_column[bank]    = switch_column;
+          new_last[bank]      = {6'd0, switch_member} + 8'd4 >= following_next.count;
         end else begin
           new_wait[bank] = 1'b1;
           new_band[bank] = 2'd0;
@@ -411,15 +440,15 @@ module read_sched
     if (!rst_n) begin
       current_valid   <= 1'b0;
       current_set     <= '0;
-      current_entry   <= '0;
       following_valid <= 1'b0;
       following_set   <= '0;
-      following_entry <= '0;
       head_sequence   <= '0;
       bank_wait       <= '1;
       bank_following  <= '0;
       bank_band       <= '0;
       bank_member     <= '0;
+      bank_column     <= '0;
+      bank_last       <= '0;
       plane_credit    <= 2'(PLANE_QUEUE);
     end else if (bist_active) begin
       current_valid   <= 1'b0;
@@ -428,7 +457,6 @@ module read_sched
       bank_wait       <= '1;
       bank_following  <= '0;
       bank_band       <= '0;
-      bank_member     <= '0;
       plane_credit    <= 2'(PLANE_QUEUE);
     end else begin
       plane_credit <= plane_credit - 2'(plane_started) + 2'(rs_plane_pop);
@@ -436,71 +464,83 @@ module read_sched
         bank_wait   <= new_wait;
         bank_band   <= new_band;
         bank_member <= new_member;
+        bank_column <= new_column;
+        bank_last   <= new_last;
         if (retire) begin
-          current_valid   <= eff_following_valid;
-          current_set     <= eff_following_set;
-          current_entry   <= eff_following_entry;
+          current_valid   <= following_next_valid;
+          current_set     <= following_next;
           following_valid <= 1'b0;
           head_sequence   <= head_sequence + 4'd1;
           bank_following  <= '0;
         end else begin
           current_valid   <= current_valid || start_as_current;
-          current_set     <= eff_current_set;
-          current_entry   <= eff_current_entry;
-          following_valid <= eff_following_valid;
-          following_set   <= eff_following_set;
-          following_entry <= eff_following_entry;
+          following_valid <= following_next_valid;
+          following_set   <= following_next;
           bank_following  <= new_following;
+          if (start_as_current) begin
+            current_set <= plane_candidate;
+          end
         end
       end
     end
   end
 
-  // BUSY BITS
-  // Set when a word is issued to an entry, cleared when the drain has taken
-  // byte 3 of the word that the entry holds. The banks issuing to one plane
-  // in a cycle are in one band and so in four different column residues,
-  // which gives one set bus per plane and residue.
-  logic [1:0][BLOCKS-1:0][15:0] busy_clear;
-  logic [1:0][BLOCKS-1:0][15:0] busy_set;
+  // BUSY UPDATE
+  // One release range a cycle, decoded by column class; block b of 16
+  // columns holds entries of block b modulo 12.
+  logic [1:0][3:0][INDEXES-1:0] busy_clear;
+  logic [1:0][3:0][INDEXES-1:0] busy_set;
+  logic                         clear_valid;
+  logic                         clear_plane;
+  logic [7:0]                   clear_column;
+  logic [4:0]                   clear_length;
+
+  assign clear_valid  = rs_clear_valid != 2'b00;
+  assign clear_plane  = rs_clear_valid[1] ? rs_clear_plane[1] : rs_clear_plane[0];
+  assign clear_column = rs_clear_valid[1] ? rs_clear_entry[1] : rs_clear_entry[0];
+  assign clear_length = rs_clear_valid[1] ? rs_clear_length[1] : rs_clear_length[0];
 
   always_comb begin
+    logic [BLOCKS-1:0] first_block;
+    logic [BLOCKS-1:0] next_block;
+    logic [3:0]        wrapped;
+    wrapped = clear_column[7:4] + 4'd1;
+    for (int block = 0; block < BLOCKS; block++) begin
+      first_block[block] = {1'b0, clear_column[7:4]} == 5'(block) || {1'b0, clear_column[7:4]} == 5'(block + BLOCKS);
+      next_block[block]  = {1'b0, wrapped} == 5'(block) || {1'b0, wrapped} == 5'(block + BLOCKS);
+    end
     busy_clear = '0;
-    busy_set   = '0;
-    for (int port = 0; port < PLANE_QUEUE; port++) begin
-      for (int column_class = 0; column_class < 16; column_class++) begin
-        logic [3:0] offset;
-        logic [3:0] block;
-        logic [3:0] position;
-        offset   = rs_clear_entry[port][3:0];
-        block    = rs_clear_entry[port][7:4];
-        position = 4'(column_class) - offset;
-        if (4'(column_class) < offset) begin
-          block = block == 4'(BLOCKS - 1) ? 4'd0 : block + 4'd1;
-        end
-        if (rs_clear_valid[port] && {1'b0, position} < rs_clear_length[port]) begin
-          busy_clear[rs_clear_plane[port]][block][column_class] = 1'b1;
+    for (int column_class = 0; column_class < 16; column_class++) begin
+      logic [3:0]        position;
+      logic              covered;
+      logic [BLOCKS-1:0] block;
+      position = 4'(column_class) - clear_column[3:0];
+      covered  = clear_valid && {1'b0, position} < clear_length;
+      block    = 4'(column_class) < clear_column[3:0] ? next_block : first_block;
+      for (int plane = 0; plane < 2; plane++) begin
+        for (int candidate = 0; candidate < BLOCKS; candidate++) begin
+          busy_clear[plane][column_class % 4][candidate * 4 + column_class / 4] =
+            covered && clear_plane == 1'(plane) && block[candidate];
         end
       end
     end
+  end
+
+  // Plane p, residue r is written in band p by bank r + p and in band p + 2
+  // by bank r + p + 2, so each has one set bus from two banks.
+  always_comb begin
+    busy_set = '0;
     for (int plane = 0; plane < 2; plane++) begin
       for (int residue = 0; residue < 4; residue++) begin
-        logic       set_valid_bus;
-        logic [5:0] set_index_bus;
-        set_valid_bus = 1'b0;
-        set_index_bus = '0;
-        for (int bank = 0; bank < BANKS; bank++) begin
-          if (plane_issue[bank] && eff_band[bank][0] == 1'(plane) && word_entry[bank][1:0] == 2'(residue)) begin
-            set_valid_bus = 1'b1;
-            set_index_bus = set_index_bus | word_entry[bank][7:2];
-          end
-        end
-        for (int block = 0; block < BLOCKS; block++) begin
-          for (int quarter = 0; quarter < 4; quarter++) begin
-            if (set_valid_bus && set_index_bus == 6'(block * 4 + quarter)) begin
-              busy_set[plane][block][quarter * 4 + residue] = 1'b1;
-            end
-          end
+        logic       near_hit;
+        logic       far_hit;
+        logic [5:0] index;
+        near_hit = plane_issued[(residue + plane) % 4] && word_band[(residue + plane) % 4] == 2'(plane);
+        far_hit  = plane_issued[(residue + plane + 2) % 4] && word_band[(residue + plane + 2) % 4] == 2'(plane + 2);
+        index    = near_hit ? entry_of_column(word_column[(residue + plane) % 4])[7:2]
+                            : entry_of_column(word_column[(residue + plane + 2) % 4])[7:2];
+        for (int candidate = 0; candidate < INDEXES; candidate++) begin
+          busy_set[plane][residue][candidate] = (near_hit || far_hit) && index == 6'(candidate);
         end
       end
     end
@@ -512,7 +552,7 @@ module read_sched
     end else if (bist_active) begin
       busy <= '0;
     end else begin
-      busy <= (busy & ~busy_clear) | (small_issue ? '0 : busy_set);
+      busy <= (busy & ~busy_clear) | busy_set;
     end
   end
 
@@ -525,7 +565,7 @@ module read_sched
       logic [1:0] rel_bank;
       logic [2:0] member;
       rel_bank = 2'(bank) - small_now.base[1:0];
-      member   = SMALL_MEMBER[{small_now.count[2:0], rel_bank, small_now_tile} * 3 +: 3];
+      member   = SMALL_MEMBER[{small_now.count[2:0], rel_bank, small_now_tile}];
       if (small_issue) begin
         issue[bank]         = 1'b1;
         issue_address[bank] = {small_now.slot, small_now.base + {5'd0, member}};
@@ -586,15 +626,15 @@ module read_sched
       end else if (plane_started) begin
         rs_start_small    <= 1'b0;
         rs_start_group    <= plane_candidate.group;
-        rs_start_entry    <= plane_candidate_entry;
+        rs_start_entry    <= plane_candidate.base;
         rs_start_count    <= plane_candidate.count;
         rs_start_sequence <= current_valid ? head_sequence + 4'd1 : head_sequence;
       end
       rs_word_valid <= plane_issued;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (plane_issued[bank]) begin
-          rs_word_plane[bank] <= eff_band[bank][0];
-          rs_word_entry[bank] <= word_entry[bank];
+          rs_word_plane[bank] <= word_plane[bank];
+          rs_word_entry[bank] <= entry_of_column(word_column[bank]);
         end
       end
       rs_tile_valid <= small_issue;
@@ -639,8 +679,8 @@ module read_sched
         release_next_group <= small_now.group;
         release_next_slot  <= small_now.slot;
       end else if (retire) begin
-        release_next_group <= eff_current_set.group;
-        release_next_slot  <= eff_current_set.slot;
+        release_next_group <= current_set.group;
+        release_next_slot  <= current_set.slot;
       end
       release_valid <= release_next_valid;
       release_group <= release_next_group;
@@ -652,12 +692,21 @@ module read_sched
                    && !release_next_valid && !release_valid;
 
   // CHECKS
+  logic [3:0] column_residue_bad;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      column_residue_bad[bank] = !bank_wait[bank] && bank_column[bank][1:0] != 2'(bank) - bank_band[bank];
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(small_start && plane_started));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
                    !(incoming_valid && small_pending_count == 3'(PENDING_DEPTH) && incoming_small));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
                    !(incoming_valid && plane_pending_count == 3'(PENDING_DEPTH) && !incoming_small));
-  assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-                   small_issue || (busy_set & busy & ~busy_clear) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) column_residue_bad == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) $onehot0(rs_clear_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) (busy_set & busy & ~busy_clear) == '0);
 
 endmodule

@@ -173,15 +173,59 @@ module tb_back_end;
     set_total[group_id[index]]++;
   endtask
 
-  // Groups of random sizes at random, disjoint places in the 256 columns,
-  // so that sets wrap past column 255 and columns 192 apart share entries.
+  // The columns of a page's groups must be distinct modulo 192, the buffer
+  // entry. Groups go to random places among the 256 columns under that
+  // rule, so that sets wrap past column 255 and entries wrap past 191.
+  logic entry_taken [MEMBERS];
+
+  function automatic void clear_entries();
+    for (int entry = 0; entry < MEMBERS; entry++) begin
+      entry_taken[entry] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic columns_free(int base, int count);
+    logic seen [MEMBERS];
+    for (int entry = 0; entry < MEMBERS; entry++) begin
+      seen[entry] = entry_taken[entry];
+    end
+    for (int member = 0; member < count; member++) begin
+      if (seen[((base + member) % 256) % MEMBERS]) begin
+        return 1'b0;
+      end
+      seen[((base + member) % 256) % MEMBERS] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void take_columns(int base, int count);
+    for (int member = 0; member < count; member++) begin
+      entry_taken[((base + member) % 256) % MEMBERS] = 1'b1;
+    end
+  endfunction
+
+  // A random base for a group of count members, then the first free one,
+  // or -1 if the group fits nowhere.
+  function automatic int random_base(int count);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      int base;
+      base = random_below(256);
+      if (columns_free(base, count)) begin
+        return base;
+      end
+    end
+    for (int base = 0; base < 256; base++) begin
+      if (columns_free(base, count)) begin
+        return base;
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic random_groups();
-    logic taken [256];
     logic used_id [MEMBERS];
     int   members;
-    for (int column = 0; column < 256; column++) begin
-      taken[column] = 1'b0;
-    end
+    clear_entries();
     for (int group = 0; group < MEMBERS; group++) begin
       used_id[group] = 1'b0;
     end
@@ -190,30 +234,21 @@ module tb_back_end;
     for (int attempt = 0; attempt < 400 && members < MEMBERS; attempt++) begin
       int count;
       int base;
-      logic fits;
       int pick;
       pick = random_below(10);
       count = pick < 4 ? 1 + random_below(SMALL_MAX) : (pick < 8 ? 8 + random_below(25) : 33 + random_below(160));
       if (count > MEMBERS - members) begin
         count = MEMBERS - members;
       end
-      base = random_below(256);
-      fits = 1'b1;
-      for (int member = 0; member < count; member++) begin
-        if (taken[(base + member) % 256]) begin
-          fits = 1'b0;
-        end
-      end
-      if (fits) begin
+      base = random_base(count);
+      if (base >= 0) begin
         int id;
         id = random_below(MEMBERS);
         while (used_id[id]) begin
           id = (id + 1) % MEMBERS;
         end
         used_id[id] = 1'b1;
-        for (int member = 0; member < count; member++) begin
-          taken[(base + member) % 256] = 1'b1;
-        end
+        take_columns(base, count);
         group_id[group_total]    = id;
         group_base[group_total]  = base;
         group_count[group_total] = count;
@@ -226,13 +261,18 @@ module tb_back_end;
   // One large group beside one small group, whose sets preempt the large
   // group's reads, so that the drain catches up with them.
   task automatic pair_groups();
+    clear_entries();
     group_total    = 2;
     group_id[0]    = 17;
     group_count[0] = 100 + random_below(MEMBERS - 100 - SMALL_MAX);
-    group_base[0]  = random_below(256);
+    group_base[0]  = random_base(group_count[0]);
+    take_columns(group_base[0], group_count[0]);
     group_id[1]    = 160;
     group_count[1] = 1 + random_below(SMALL_MAX);
-    group_base[1]  = (group_base[0] + group_count[0] + random_below(8)) % 256;
+    group_base[1]  = random_base(group_count[1]);
+    if (group_base[0] < 0 || group_base[1] < 0) begin
+      $fatal(1, "pair of groups does not fit");
+    end
   endtask
 
   task automatic uniform_groups(int count);
@@ -446,8 +486,12 @@ module tb_back_end;
     reset_device();
     group_total    = 1;
     group_id[0]    = 5;
-    group_base[0]  = random_below(256);
     group_count[0] = count;
+    clear_entries();
+    group_base[0]  = random_base(count);
+    if (group_base[0] < 0) begin
+      $fatal(1, "a group of %0d members does not fit", count);
+    end
     clear_reference();
     allow_percent  = 100;
     bist_percent   = 0;
@@ -535,6 +579,48 @@ module tb_back_end;
     $display("random run: %0d groups, %0d sets, %0d pieces, %0d bytes", group_total, sets_in, pieces_out, bytes_out);
   endtask
 
+  // Page switches: once every set of one placement has been read, a new
+  // placement takes any columns at once, while the corner turn still drains
+  // the sets of the last one from entries that the new groups reuse.
+  task automatic page_run(int cycles, int allow);
+    reset_device();
+    random_groups();
+    clear_reference();
+    allow_percent  = allow;
+    bist_percent   = 0;
+    present_limit  = 1 << 30;
+    for (int page = 0; page < 8; page++) begin
+      int waited;
+      present_enable = 1'b1;
+      repeat (cycles / 8) @(posedge clk);
+      present_enable = 1'b0;
+      waited = 0;
+      while (slots_held() && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      random_groups();
+      for (int index = 0; index < group_total; index++) begin
+        group_slot_held[index][0] = 1'b0;
+        group_slot_held[index][1] = 1'b0;
+        group_next_slot[index]    = 0;
+      end
+    end
+    allow_percent = 100;
+    drain(50000);
+    check_drained("page");
+    $display("page run: %0d sets, %0d pieces, %0d bytes", sets_in, pieces_out, bytes_out);
+  endtask
+
+  function automatic logic slots_held();
+    for (int index = 0; index < group_total; index++) begin
+      if (group_slot_held[index][0] || group_slot_held[index][1]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   int span_sizes [] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 64, 189, 192};
   int throughput_sizes [] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20,
                               64, 189, 190, 192};
@@ -576,6 +662,7 @@ module tb_back_end;
       random_run(cycles, 80, 30, 1'b0, 1'b0);
       random_run(cycles, 100, 0, 1'b1, 1'b0);
       random_run(cycles, 90, 10, 1'b1, 1'b1);
+      page_run(cycles, 30);
     end
     if (mode == "all" || mode == "throughput") begin
       foreach (throughput_sizes[index]) begin
