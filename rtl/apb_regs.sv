@@ -88,7 +88,10 @@ module apb_regs
   );
 
   // Every status bit is a level that changes rarely. Results and cycles
-  // settle in the core domain four cycles before done rises.
+  // settle in the core domain four cycles before done rises. The bits belong
+  // to the core domain, so they are reset with its view. An APB reset alone
+  // then keeps them, and the first access after it reads the last BIST
+  // result and sees a sequencer that is still busy.
   logic [STATUS_BITS-1:0]  status_d;
   logic [STATUS_BITS-1:0]  status_q;
   logic [15:0]             cycles_q;
@@ -103,7 +106,7 @@ module apb_regs
   for (genvar i = 0; i < STATUS_BITS; i++) begin : g_status_sync
     cell_sync u_sync (
       .clk   (pclk),
-      .rst_n (rst_n),
+      .rst_n (core_rst_n),
       .d     (status_d[i]),
       .q     (status_q[i])
     );

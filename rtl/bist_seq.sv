@@ -40,11 +40,40 @@ module bist_seq
   logic [15:0] count;
   logic        quiet;
 
-  assign quiet = &slice_idle && &station_empty && &buffer_empty && !cfg_busy;
+  // STATUS REGISTERS
+  // The flags come from registers beside the slices and in the west and east
+  // strips, so each crosses the die as bare wire into one register here.
+  logic [3:0]                   idle_q;
+  logic [3:0]                   station_empty_q;
+  logic [3:0]                   buffer_empty_q;
+  logic [3:0]                   done_q;
+  logic [3:0][SLICE_MACROS-1:0] fail_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_q          <= '0;
+      station_empty_q <= '0;
+      buffer_empty_q  <= '0;
+      done_q          <= '0;
+    end else begin
+      idle_q          <= slice_idle;
+      station_empty_q <= station_empty;
+      buffer_empty_q  <= buffer_empty;
+      done_q          <= engine_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fail_q <= engine_fail;
+  end
+
+  assign quiet = &idle_q && &station_empty_q && &buffer_empty_q && !cfg_busy;
 
   // SEQUENCE
-  // The drain condition must hold for four cycles, which covers the slices'
-  // registered idle flags. Busy stays high for sixteen cycles after done, so
+  // The idle and empty flags all arrive two cycles after the state they
+  // show, so a beat passing from one unit to the next never reads as gone.
+  // The condition must still hold for four cycles, which covers the slices'
+  // own registered flags. Busy stays high for sixteen cycles after done, so
   // the APB side sees done before busy falls.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,8 +119,8 @@ module bist_seq
 
         RUN: begin
           timer <= '0;
-          if (&engine_done) begin
-            result <= engine_fail;
+          if (&done_q) begin
+            result <= fail_q;
             cycles <= count + 16'(TAIL);
             state  <= LEAVE;
           end

@@ -74,6 +74,24 @@ module core_bridge (
   assign lcas_request = lcas_req_q && !lcas_ack;
   assign bist_request = bist_req_q && !bist_ack;
 
+  // SLICE ANSWERS
+  // Done and the read word come from the relays beside the slices, so each
+  // lands in a register here before the slice is selected.
+  logic [3:0]       done_q;
+  logic [3:0][31:0] rdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= '0;
+    end else begin
+      done_q <= slice_cfg_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rdata_q <= slice_cfg_rdata;
+  end
+
   // CONFIGURATION ACCESS
   typedef enum logic [1:0] {
     IDLE,
@@ -102,7 +120,7 @@ module core_bridge (
         end
 
         ACCESS: begin
-          if (slice_cfg_done[slice]) begin
+          if (done_q[slice]) begin
             cfg_ack <= 1'b1;
             state   <= HOLD;
           end
@@ -134,8 +152,8 @@ module core_bridge (
         slice_cfg_wdata <= cfg_wdata;
         slice_cfg_wstrb <= cfg_wstrb;
       end
-      if (state == ACCESS && slice_cfg_done[slice]) begin
-        cfg_rdata <= slice_cfg_rdata[slice];
+      if (state == ACCESS && done_q[slice]) begin
+        cfg_rdata <= rdata_q[slice];
       end
     end
   end

@@ -20,7 +20,7 @@ module in_station (
   output logic [7:0]   slice_seq,
   output logic         slice_mfs,
 
-  output logic         empty
+  output logic         empty             // registered, for the BIST sequencer in the north strip
 );
 
   localparam int BEAT_BITS = 145;
@@ -41,18 +41,21 @@ module in_station (
 
   // CONTROL
   // Ready is registered, so a beat taken while the slice stalls goes to the
-  // skid entry and ready falls for the next edge.
+  // skid entry and ready falls for the next edge. Empty shows the previous
+  // cycle, the same lag as the slice's idle flag behind its relay.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
       port_ready <= 1'b0;
+      empty      <= 1'b0;
     end else begin
       if (main_free) begin
         main_valid <= skid_valid || accept;
       end
       skid_valid <= skid_next;
       port_ready <= !skid_next && !quiesce;
+      empty      <= !main_valid && !skid_valid;
     end
   end
 
@@ -70,6 +73,5 @@ module in_station (
 
   assign slice_valid = main_valid;
   assign {slice_mfs, slice_seq, slice_group, slice_data} = main_beat;
-  assign empty = !main_valid && !skid_valid;
 
 endmodule

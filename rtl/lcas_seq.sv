@@ -5,7 +5,7 @@ module lcas_seq (
   input  logic       request,
   input  logic       half_point,
   input  logic [3:0] lcas_pending,
-  output logic [3:0] lcas_arm,         // one register per slice
+  output logic [3:0] lcas_arm,         // one register per slice relay
   output logic       busy
 );
 
@@ -16,10 +16,13 @@ module lcas_seq (
   } state_t;
 
   state_t     state;
+  logic       half_q;
   logic [3:0] pending_q;
   logic [3:0] seen;
 
   // SEQUENCE
+  // The half point and the pending flags come from registers in the west
+  // strip and beside the slices, and each lands in a register here first.
   // Busy ends once every slice has raised its pending flag after the arm
   // and dropped it again.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -27,9 +30,11 @@ module lcas_seq (
       state     <= IDLE;
       busy      <= 1'b0;
       lcas_arm  <= '0;
+      half_q    <= 1'b0;
       pending_q <= '0;
       seen      <= '0;
     end else begin
+      half_q    <= half_point;
       pending_q <= lcas_pending;
       lcas_arm  <= '0;
       case (state)
@@ -42,7 +47,7 @@ module lcas_seq (
 
         WAIT_HALF: begin
           seen <= '0;
-          if (half_point) begin
+          if (half_q) begin
             lcas_arm <= '1;
             state    <= SWITCH;
           end

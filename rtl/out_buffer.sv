@@ -19,7 +19,7 @@ module out_buffer (
   output logic [7:0]  port_group0,
   output logic [7:0]  port_group1,
 
-  output logic        empty
+  output logic        empty              // registered, for the BIST sequencer in the north strip
 );
 
   // An entry holds both lanes and the valid bit of lane 1, as lane 0 is always valid.
@@ -53,6 +53,7 @@ module out_buffer (
   // CONTROL
   // Ready is registered, so it stays high only while the queue can still
   // take the station's word and the one that may arrive at the next edge.
+  // Empty shows the previous cycle, like the west station's.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       station_valid <= 1'b0;
@@ -61,6 +62,7 @@ module out_buffer (
       count         <= '0;
       port_valid    <= '0;
       slice_ready   <= 1'b0;
+      empty         <= 1'b0;
     end else begin
       station_valid <= take;
       count         <= count_next;
@@ -75,6 +77,7 @@ module out_buffer (
         port_valid[1] <= pop ? queue[read_pointer][ENTRY_BITS-1] : bypass && station_entry[ENTRY_BITS-1];
       end
       slice_ready <= (3'(count_next) + 3'(take)) <= 3'(DEPTH - 1);
+      empty       <= !station_valid && count == 2'd0 && !port_valid[0];
     end
   end
 
@@ -96,6 +99,5 @@ module out_buffer (
   end
 
   assign {port_group1, port_group0, port_data1, port_data0} = port_entry;
-  assign empty = !station_valid && count == 2'd0 && !port_valid[0];
 
 endmodule

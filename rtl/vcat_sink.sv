@@ -85,17 +85,87 @@ module vcat_sink
 );
 
   // RESETS
-  // Each domain releases its own reset through a synchronizer, and the APB
+  // The core reset port reaches every strip and every slice asynchronously,
+  // and each group releases it through a synchronizer of its own, so no
+  // synchronous reset net crosses the die. u_core_rst_sync serves the north
+  // strip. Two groups may leave reset one cycle apart, which is safe because
+  // every valid, ready and request between them is low from reset. The APB
   // domain keeps a view of the core reset to answer for the core registers.
-  logic core_rst_sync_n;
-  logic apb_rst_n;
-  logic core_rst_view_n;
+  logic       north_rst_n;
+  logic       frame_rst_n;
+  logic [3:0] west_rst_n;              // west station and relay of each slice
+  logic [3:0] east_rst_n;              // east buffer of each slice
+  logic       apb_rst_n;
+  logic       core_rst_view_n;
 
   cell_rst_sync u_core_rst_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_sync_n)
+    .rst_n_out (north_rst_n)
+  );
+
+  cell_rst_sync u_frame_rst_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (frame_rst_n)
+  );
+
+  cell_rst_sync u_west_rst_sync0 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (west_rst_n[0])
+  );
+
+  cell_rst_sync u_west_rst_sync1 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (west_rst_n[1])
+  );
+
+  cell_rst_sync u_west_rst_sync2 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (west_rst_n[2])
+  );
+
+  cell_rst_sync u_west_rst_sync3 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (west_rst_n[3])
+  );
+
+  cell_rst_sync u_east_rst_sync0 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (east_rst_n[0])
+  );
+
+  cell_rst_sync u_east_rst_sync1 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (east_rst_n[1])
+  );
+
+  cell_rst_sync u_east_rst_sync2 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (east_rst_n[2])
+  );
+
+  cell_rst_sync u_east_rst_sync3 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (east_rst_n[3])
   );
 
   cell_rst_sync u_apb_rst_sync (
@@ -126,7 +196,7 @@ module vcat_sink
 
   in_station u_in_station0 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (west_rst_n[0]),
     .quiesce     (quiesce),
     .port_valid  (al0_valid),
     .port_ready  (al0_ready),
@@ -145,7 +215,7 @@ module vcat_sink
 
   in_station u_in_station1 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (west_rst_n[1]),
     .quiesce     (quiesce),
     .port_valid  (al1_valid),
     .port_ready  (al1_ready),
@@ -164,7 +234,7 @@ module vcat_sink
 
   in_station u_in_station2 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (west_rst_n[2]),
     .quiesce     (quiesce),
     .port_valid  (al2_valid),
     .port_ready  (al2_ready),
@@ -183,7 +253,7 @@ module vcat_sink
 
   in_station u_in_station3 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (west_rst_n[3]),
     .quiesce     (quiesce),
     .port_valid  (al3_valid),
     .port_ready  (al3_ready),
@@ -211,7 +281,7 @@ module vcat_sink
 
   out_buffer u_out_buffer0 (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (east_rst_n[0]),
     .slice_valid  (egress_valid[0]),
     .slice_ready  (egress_ready[0]),
     .slice_data0  (egress_data0[0]),
@@ -229,7 +299,7 @@ module vcat_sink
 
   out_buffer u_out_buffer1 (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (east_rst_n[1]),
     .slice_valid  (egress_valid[1]),
     .slice_ready  (egress_ready[1]),
     .slice_data0  (egress_data0[1]),
@@ -247,7 +317,7 @@ module vcat_sink
 
   out_buffer u_out_buffer2 (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (east_rst_n[2]),
     .slice_valid  (egress_valid[2]),
     .slice_ready  (egress_ready[2]),
     .slice_data0  (egress_data0[2]),
@@ -265,7 +335,7 @@ module vcat_sink
 
   out_buffer u_out_buffer3 (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (east_rst_n[3]),
     .slice_valid  (egress_valid[3]),
     .slice_ready  (egress_ready[3]),
     .slice_data0  (egress_data0[3]),
@@ -339,17 +409,17 @@ module vcat_sink
   logic                          lcas_request;
   logic                          bist_request;
   logic                          cfg_busy;
-  logic [3:0]                    slice_cfg_valid;
-  logic                          slice_cfg_write;
-  logic [7:0]                    slice_cfg_addr;
-  logic [31:0]                   slice_cfg_wdata;
-  logic [3:0]                    slice_cfg_wstrb;
-  logic [3:0]                    slice_cfg_done;
-  logic [3:0][31:0]              slice_cfg_rdata;
+  logic [3:0]                    bridge_cfg_valid;
+  logic                          bridge_cfg_write;
+  logic [7:0]                    bridge_cfg_addr;
+  logic [31:0]                   bridge_cfg_wdata;
+  logic [3:0]                    bridge_cfg_wstrb;
+  logic [3:0]                    bridge_cfg_done;
+  logic [3:0][31:0]              bridge_cfg_rdata;
 
   core_bridge u_core_bridge (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (north_rst_n),
     .cfg_req         (cfg_req),
     .cfg_slice       (cfg_slice),
     .cfg_write       (cfg_write),
@@ -365,13 +435,13 @@ module vcat_sink
     .lcas_request    (lcas_request),
     .bist_request    (bist_request),
     .cfg_busy        (cfg_busy),
-    .slice_cfg_valid (slice_cfg_valid),
-    .slice_cfg_write (slice_cfg_write),
-    .slice_cfg_addr  (slice_cfg_addr),
-    .slice_cfg_wdata (slice_cfg_wdata),
-    .slice_cfg_wstrb (slice_cfg_wstrb),
-    .slice_cfg_done  (slice_cfg_done),
-    .slice_cfg_rdata (slice_cfg_rdata)
+    .slice_cfg_valid (bridge_cfg_valid),
+    .slice_cfg_write (bridge_cfg_write),
+    .slice_cfg_addr  (bridge_cfg_addr),
+    .slice_cfg_wdata (bridge_cfg_wdata),
+    .slice_cfg_wstrb (bridge_cfg_wstrb),
+    .slice_cfg_done  (bridge_cfg_done),
+    .slice_cfg_rdata (bridge_cfg_rdata)
   );
 
   // FRAME TIMING AND PAGE SWITCH
@@ -382,7 +452,7 @@ module vcat_sink
 
   frame_timing u_frame_timing (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (frame_rst_n),
     .fp_frame   (fp_frame),
     .fp_mframe  (fp_mframe),
     .half_point (half_point),
@@ -391,7 +461,7 @@ module vcat_sink
 
   lcas_seq u_lcas_seq (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (north_rst_n),
     .request      (lcas_request),
     .half_point   (half_point),
     .lcas_pending (lcas_pending),
@@ -408,7 +478,7 @@ module vcat_sink
 
   bist_seq u_bist_seq (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (north_rst_n),
     .request       (bist_request),
     .slice_idle    (slice_idle),
     .station_empty (station_empty),
@@ -425,12 +495,183 @@ module vcat_sink
     .cycles        (bist_cycles)
   );
 
+  // SLICE RELAYS
+  // The configuration, page-switch and BIST signals of each slice pass one
+  // register beside its west edge, so the route down from the north strip
+  // starts and ends at a register.
+  logic [3:0]                    west_cfg_valid;
+  logic [3:0]                    west_cfg_write;
+  logic [3:0][7:0]               west_cfg_addr;
+  logic [3:0][31:0]              west_cfg_wdata;
+  logic [3:0][3:0]               west_cfg_wstrb;
+  logic [3:0]                    west_cfg_done;
+  logic [3:0][31:0]              west_cfg_rdata;
+  logic [3:0]                    west_lcas_arm;
+  logic [3:0]                    west_mframe;
+  logic [3:0]                    west_lcas_pending;
+  logic [3:0]                    west_page;
+  logic [3:0]                    west_bist_active;
+  logic [3:0]                    west_bist_start;
+  logic [3:0]                    west_bist_done;
+  logic [3:0][SLICE_MACROS-1:0]  west_bist_fail;
+  logic [3:0]                    west_idle;
+
+  slice_relay u_slice_relay0 (
+    .clk                (core_clk),
+    .rst_n              (west_rst_n[0]),
+    .cfg_valid          (bridge_cfg_valid[0]),
+    .cfg_write          (bridge_cfg_write),
+    .cfg_addr           (bridge_cfg_addr),
+    .cfg_wdata          (bridge_cfg_wdata),
+    .cfg_wstrb          (bridge_cfg_wstrb),
+    .lcas_arm           (lcas_arm[0]),
+    .mframe             (mframe[0]),
+    .bist_active        (bist_active),
+    .bist_start         (bist_start),
+    .cfg_done           (bridge_cfg_done[0]),
+    .cfg_rdata          (bridge_cfg_rdata[0]),
+    .lcas_pending       (lcas_pending[0]),
+    .page               (page[0]),
+    .bist_done          (engine_done[0]),
+    .bist_fail          (engine_fail[0]),
+    .idle               (slice_idle[0]),
+    .slice_cfg_valid    (west_cfg_valid[0]),
+    .slice_cfg_write    (west_cfg_write[0]),
+    .slice_cfg_addr     (west_cfg_addr[0]),
+    .slice_cfg_wdata    (west_cfg_wdata[0]),
+    .slice_cfg_wstrb    (west_cfg_wstrb[0]),
+    .slice_lcas_arm     (west_lcas_arm[0]),
+    .slice_mframe       (west_mframe[0]),
+    .slice_bist_active  (west_bist_active[0]),
+    .slice_bist_start   (west_bist_start[0]),
+    .slice_cfg_done     (west_cfg_done[0]),
+    .slice_cfg_rdata    (west_cfg_rdata[0]),
+    .slice_lcas_pending (west_lcas_pending[0]),
+    .slice_page         (west_page[0]),
+    .slice_bist_done    (west_bist_done[0]),
+    .slice_bist_fail    (west_bist_fail[0]),
+    .slice_idle         (west_idle[0])
+  );
+
+  slice_relay u_slice_relay1 (
+    .clk                (core_clk),
+    .rst_n              (west_rst_n[1]),
+    .cfg_valid          (bridge_cfg_valid[1]),
+    .cfg_write          (bridge_cfg_write),
+    .cfg_addr           (bridge_cfg_addr),
+    .cfg_wdata          (bridge_cfg_wdata),
+    .cfg_wstrb          (bridge_cfg_wstrb),
+    .lcas_arm           (lcas_arm[1]),
+    .mframe             (mframe[1]),
+    .bist_active        (bist_active),
+    .bist_start         (bist_start),
+    .cfg_done           (bridge_cfg_done[1]),
+    .cfg_rdata          (bridge_cfg_rdata[1]),
+    .lcas_pending       (lcas_pending[1]),
+    .page               (page[1]),
+    .bist_done          (engine_done[1]),
+    .bist_fail          (engine_fail[1]),
+    .idle               (slice_idle[1]),
+    .slice_cfg_valid    (west_cfg_valid[1]),
+    .slice_cfg_write    (west_cfg_write[1]),
+    .slice_cfg_addr     (west_cfg_addr[1]),
+    .slice_cfg_wdata    (west_cfg_wdata[1]),
+    .slice_cfg_wstrb    (west_cfg_wstrb[1]),
+    .slice_lcas_arm     (west_lcas_arm[1]),
+    .slice_mframe       (west_mframe[1]),
+    .slice_bist_active  (west_bist_active[1]),
+    .slice_bist_start   (west_bist_start[1]),
+    .slice_cfg_done     (west_cfg_done[1]),
+    .slice_cfg_rdata    (west_cfg_rdata[1]),
+    .slice_lcas_pending (west_lcas_pending[1]),
+    .slice_page         (west_page[1]),
+    .slice_bist_done    (west_bist_done[1]),
+    .slice_bist_fail    (west_bist_fail[1]),
+    .slice_idle         (west_idle[1])
+  );
+
+  slice_relay u_slice_relay2 (
+    .clk                (core_clk),
+    .rst_n              (west_rst_n[2]),
+    .cfg_valid          (bridge_cfg_valid[2]),
+    .cfg_write          (bridge_cfg_write),
+    .cfg_addr           (bridge_cfg_addr),
+    .cfg_wdata          (bridge_cfg_wdata),
+    .cfg_wstrb          (bridge_cfg_wstrb),
+    .lcas_arm           (lcas_arm[2]),
+    .mframe             (mframe[2]),
+    .bist_active        (bist_active),
+    .bist_start         (bist_start),
+    .cfg_done           (bridge_cfg_done[2]),
+    .cfg_rdata          (bridge_cfg_rdata[2]),
+    .lcas_pending       (lcas_pending[2]),
+    .page               (page[2]),
+    .bist_done          (engine_done[2]),
+    .bist_fail          (engine_fail[2]),
+    .idle               (slice_idle[2]),
+    .slice_cfg_valid    (west_cfg_valid[2]),
+    .slice_cfg_write    (west_cfg_write[2]),
+    .slice_cfg_addr     (west_cfg_addr[2]),
+    .slice_cfg_wdata    (west_cfg_wdata[2]),
+    .slice_cfg_wstrb    (west_cfg_wstrb[2]),
+    .slice_lcas_arm     (west_lcas_arm[2]),
+    .slice_mframe       (west_mframe[2]),
+    .slice_bist_active  (west_bist_active[2]),
+    .slice_bist_start   (west_bist_start[2]),
+    .slice_cfg_done     (west_cfg_done[2]),
+    .slice_cfg_rdata    (west_cfg_rdata[2]),
+    .slice_lcas_pending (west_lcas_pending[2]),
+    .slice_page         (west_page[2]),
+    .slice_bist_done    (west_bist_done[2]),
+    .slice_bist_fail    (west_bist_fail[2]),
+    .slice_idle         (west_idle[2])
+  );
+
+  slice_relay u_slice_relay3 (
+    .clk                (core_clk),
+    .rst_n              (west_rst_n[3]),
+    .cfg_valid          (bridge_cfg_valid[3]),
+    .cfg_write          (bridge_cfg_write),
+    .cfg_addr           (bridge_cfg_addr),
+    .cfg_wdata          (bridge_cfg_wdata),
+    .cfg_wstrb          (bridge_cfg_wstrb),
+    .lcas_arm           (lcas_arm[3]),
+    .mframe             (mframe[3]),
+    .bist_active        (bist_active),
+    .bist_start         (bist_start),
+    .cfg_done           (bridge_cfg_done[3]),
+    .cfg_rdata          (bridge_cfg_rdata[3]),
+    .lcas_pending       (lcas_pending[3]),
+    .page               (page[3]),
+    .bist_done          (engine_done[3]),
+    .bist_fail          (engine_fail[3]),
+    .idle               (slice_idle[3]),
+    .slice_cfg_valid    (west_cfg_valid[3]),
+    .slice_cfg_write    (west_cfg_write[3]),
+    .slice_cfg_addr     (west_cfg_addr[3]),
+    .slice_cfg_wdata    (west_cfg_wdata[3]),
+    .slice_cfg_wstrb    (west_cfg_wstrb[3]),
+    .slice_lcas_arm     (west_lcas_arm[3]),
+    .slice_mframe       (west_mframe[3]),
+    .slice_bist_active  (west_bist_active[3]),
+    .slice_bist_start   (west_bist_start[3]),
+    .slice_cfg_done     (west_cfg_done[3]),
+    .slice_cfg_rdata    (west_cfg_rdata[3]),
+    .slice_lcas_pending (west_lcas_pending[3]),
+    .slice_page         (west_page[3]),
+    .slice_bist_done    (west_bist_done[3]),
+    .slice_bist_fail    (west_bist_fail[3]),
+    .slice_idle         (west_idle[3])
+  );
+
   // SLICES
+  // Each slice releases the core reset through its own synchronizer, which
+  // passes the port through in test mode.
   logic [3:0][SLICE_CHAINS-1:0]  slice_scan_out_unused;
 
   vcat_slice u_slice0 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_sync_n),
+    .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[SLICE_CHAINS*0 +: SLICE_CHAINS]),
@@ -447,27 +688,27 @@ module vcat_sink
     .df_data1     (egress_data1[0]),
     .df_group0    (egress_group0[0]),
     .df_group1    (egress_group1[0]),
-    .cfg_valid    (slice_cfg_valid[0]),
-    .cfg_write    (slice_cfg_write),
-    .cfg_addr     (slice_cfg_addr),
-    .cfg_wdata    (slice_cfg_wdata),
-    .cfg_wstrb    (slice_cfg_wstrb),
-    .cfg_done     (slice_cfg_done[0]),
-    .cfg_rdata    (slice_cfg_rdata[0]),
-    .lcas_arm     (lcas_arm[0]),
-    .mframe       (mframe[0]),
-    .lcas_pending (lcas_pending[0]),
-    .page         (page[0]),
-    .bist_active  (bist_active),
-    .bist_start   (bist_start),
-    .bist_done    (engine_done[0]),
-    .bist_fail    (engine_fail[0]),
-    .slice_idle   (slice_idle[0])
+    .cfg_valid    (west_cfg_valid[0]),
+    .cfg_write    (west_cfg_write[0]),
+    .cfg_addr     (west_cfg_addr[0]),
+    .cfg_wdata    (west_cfg_wdata[0]),
+    .cfg_wstrb    (west_cfg_wstrb[0]),
+    .cfg_done     (west_cfg_done[0]),
+    .cfg_rdata    (west_cfg_rdata[0]),
+    .lcas_arm     (west_lcas_arm[0]),
+    .mframe       (west_mframe[0]),
+    .lcas_pending (west_lcas_pending[0]),
+    .page         (west_page[0]),
+    .bist_active  (west_bist_active[0]),
+    .bist_start   (west_bist_start[0]),
+    .bist_done    (west_bist_done[0]),
+    .bist_fail    (west_bist_fail[0]),
+    .slice_idle   (west_idle[0])
   );
 
   vcat_slice u_slice1 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_sync_n),
+    .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[SLICE_CHAINS*1 +: SLICE_CHAINS]),
@@ -484,27 +725,27 @@ module vcat_sink
     .df_data1     (egress_data1[1]),
     .df_group0    (egress_group0[1]),
     .df_group1    (egress_group1[1]),
-    .cfg_valid    (slice_cfg_valid[1]),
-    .cfg_write    (slice_cfg_write),
-    .cfg_addr     (slice_cfg_addr),
-    .cfg_wdata    (slice_cfg_wdata),
-    .cfg_wstrb    (slice_cfg_wstrb),
-    .cfg_done     (slice_cfg_done[1]),
-    .cfg_rdata    (slice_cfg_rdata[1]),
-    .lcas_arm     (lcas_arm[1]),
-    .mframe       (mframe[1]),
-    .lcas_pending (lcas_pending[1]),
-    .page         (page[1]),
-    .bist_active  (bist_active),
-    .bist_start   (bist_start),
-    .bist_done    (engine_done[1]),
-    .bist_fail    (engine_fail[1]),
-    .slice_idle   (slice_idle[1])
+    .cfg_valid    (west_cfg_valid[1]),
+    .cfg_write    (west_cfg_write[1]),
+    .cfg_addr     (west_cfg_addr[1]),
+    .cfg_wdata    (west_cfg_wdata[1]),
+    .cfg_wstrb    (west_cfg_wstrb[1]),
+    .cfg_done     (west_cfg_done[1]),
+    .cfg_rdata    (west_cfg_rdata[1]),
+    .lcas_arm     (west_lcas_arm[1]),
+    .mframe       (west_mframe[1]),
+    .lcas_pending (west_lcas_pending[1]),
+    .page         (west_page[1]),
+    .bist_active  (west_bist_active[1]),
+    .bist_start   (west_bist_start[1]),
+    .bist_done    (west_bist_done[1]),
+    .bist_fail    (west_bist_fail[1]),
+    .slice_idle   (west_idle[1])
   );
 
   vcat_slice u_slice2 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_sync_n),
+    .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[SLICE_CHAINS*2 +: SLICE_CHAINS]),
@@ -521,27 +762,27 @@ module vcat_sink
     .df_data1     (egress_data1[2]),
     .df_group0    (egress_group0[2]),
     .df_group1    (egress_group1[2]),
-    .cfg_valid    (slice_cfg_valid[2]),
-    .cfg_write    (slice_cfg_write),
-    .cfg_addr     (slice_cfg_addr),
-    .cfg_wdata    (slice_cfg_wdata),
-    .cfg_wstrb    (slice_cfg_wstrb),
-    .cfg_done     (slice_cfg_done[2]),
-    .cfg_rdata    (slice_cfg_rdata[2]),
-    .lcas_arm     (lcas_arm[2]),
-    .mframe       (mframe[2]),
-    .lcas_pending (lcas_pending[2]),
-    .page         (page[2]),
-    .bist_active  (bist_active),
-    .bist_start   (bist_start),
-    .bist_done    (engine_done[2]),
-    .bist_fail    (engine_fail[2]),
-    .slice_idle   (slice_idle[2])
+    .cfg_valid    (west_cfg_valid[2]),
+    .cfg_write    (west_cfg_write[2]),
+    .cfg_addr     (west_cfg_addr[2]),
+    .cfg_wdata    (west_cfg_wdata[2]),
+    .cfg_wstrb    (west_cfg_wstrb[2]),
+    .cfg_done     (west_cfg_done[2]),
+    .cfg_rdata    (west_cfg_rdata[2]),
+    .lcas_arm     (west_lcas_arm[2]),
+    .mframe       (west_mframe[2]),
+    .lcas_pending (west_lcas_pending[2]),
+    .page         (west_page[2]),
+    .bist_active  (west_bist_active[2]),
+    .bist_start   (west_bist_start[2]),
+    .bist_done    (west_bist_done[2]),
+    .bist_fail    (west_bist_fail[2]),
+    .slice_idle   (west_idle[2])
   );
 
   vcat_slice u_slice3 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_sync_n),
+    .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[SLICE_CHAINS*3 +: SLICE_CHAINS]),
@@ -558,22 +799,22 @@ module vcat_sink
     .df_data1     (egress_data1[3]),
     .df_group0    (egress_group0[3]),
     .df_group1    (egress_group1[3]),
-    .cfg_valid    (slice_cfg_valid[3]),
-    .cfg_write    (slice_cfg_write),
-    .cfg_addr     (slice_cfg_addr),
-    .cfg_wdata    (slice_cfg_wdata),
-    .cfg_wstrb    (slice_cfg_wstrb),
-    .cfg_done     (slice_cfg_done[3]),
-    .cfg_rdata    (slice_cfg_rdata[3]),
-    .lcas_arm     (lcas_arm[3]),
-    .mframe       (mframe[3]),
-    .lcas_pending (lcas_pending[3]),
-    .page         (page[3]),
-    .bist_active  (bist_active),
-    .bist_start   (bist_start),
-    .bist_done    (engine_done[3]),
-    .bist_fail    (engine_fail[3]),
-    .slice_idle   (slice_idle[3])
+    .cfg_valid    (west_cfg_valid[3]),
+    .cfg_write    (west_cfg_write[3]),
+    .cfg_addr     (west_cfg_addr[3]),
+    .cfg_wdata    (west_cfg_wdata[3]),
+    .cfg_wstrb    (west_cfg_wstrb[3]),
+    .cfg_done     (west_cfg_done[3]),
+    .cfg_rdata    (west_cfg_rdata[3]),
+    .lcas_arm     (west_lcas_arm[3]),
+    .mframe       (west_mframe[3]),
+    .lcas_pending (west_lcas_pending[3]),
+    .page         (west_page[3]),
+    .bist_active  (west_bist_active[3]),
+    .bist_start   (west_bist_start[3]),
+    .bist_done    (west_bist_done[3]),
+    .bist_fail    (west_bist_fail[3]),
+    .slice_idle   (west_idle[3])
   );
 
   // SCAN

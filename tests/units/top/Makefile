@@ -15,7 +15,7 @@ MBIST_FILES := rtl/vcat_pkg.sv rtl/mbist_engine.sv rtl/sram_2p_256x32.sv rtl/sra
 STATION_FILES := rtl/in_station.sv rtl/out_buffer.sv $(HERE)/tb_stations.sv
 
 APB_FILES := rtl/vcat_pkg.sv rtl/cell_rst_sync.sv rtl/cell_sync.sv rtl/apb_regs.sv rtl/core_bridge.sv \
-             rtl/lcas_seq.sv rtl/frame_timing.sv rtl/bist_seq.sv \
+             rtl/lcas_seq.sv rtl/frame_timing.sv rtl/bist_seq.sv rtl/slice_relay.sv \
              $(HERE)/slice_model.sv $(HERE)/tb_apb_regs.sv
 
 SEEDS ?= 1 2 3 4 5 6 7 8

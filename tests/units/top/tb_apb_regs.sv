@@ -1,4 +1,4 @@
-// APB registers, handshakes and sequencers of the top, with behavioural slices, across both clocks and resets.
+// APB registers, handshakes, sequencers and slice relays of the top, with behavioural slices, across both clocks and resets.
 `timescale 1ns / 1ps
 
 module tb_apb_regs;
@@ -26,7 +26,10 @@ module tb_apb_regs;
   end
 
   // DESIGN
-  logic        core_rst_sync_n;
+  // As at the top, the north strip, frame timing, each slice relay and each
+  // slice release the core reset through synchronizers of their own.
+  logic        north_rst_n;
+  logic        frame_rst_n;
   logic        apb_rst_n;
   logic        core_rst_view_n;
 
@@ -34,7 +37,14 @@ module tb_apb_regs;
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (1'b0),
-    .rst_n_out (core_rst_sync_n)
+    .rst_n_out (north_rst_n)
+  );
+
+  cell_rst_sync u_frame_rst_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (frame_rst_n)
   );
 
   cell_rst_sync u_apb_rst_sync (
@@ -129,7 +139,7 @@ module tb_apb_regs;
 
   core_bridge u_core_bridge (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (north_rst_n),
     .cfg_req         (cfg_req),
     .cfg_slice       (cfg_slice),
     .cfg_write       (cfg_write),
@@ -163,7 +173,7 @@ module tb_apb_regs;
 
   frame_timing u_frame_timing (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (frame_rst_n),
     .fp_frame   (fp_frame),
     .fp_mframe  (fp_mframe),
     .half_point (half_point),
@@ -172,7 +182,7 @@ module tb_apb_regs;
 
   lcas_seq u_lcas_seq (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (north_rst_n),
     .request      (lcas_request),
     .half_point   (half_point),
     .lcas_pending (lcas_pending),
@@ -185,13 +195,14 @@ module tb_apb_regs;
   logic            bist_start;
   logic [3:0]      engine_done;
   logic [3:0][6:0] engine_fail;
-  logic [3:0]      slice_idle;
+  logic [3:0]      relay_idle;
+  logic [3:0]      slice_idle;                 // driven by the test, as the slices' own flags
 
   bist_seq u_bist_seq (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (north_rst_n),
     .request       (bist_request),
-    .slice_idle    (slice_idle),
+    .slice_idle    (relay_idle),
     .station_empty (4'hF),
     .buffer_empty  (4'hF),
     .cfg_busy      (cfg_busy),
@@ -211,27 +222,110 @@ module tb_apb_regs;
   int         bist_length;
   logic [6:0] fail_pattern [4];
 
+  logic [3:0]       west_rst_n;
+  logic [3:0]       slice_rst_n;
+  logic [3:0]       west_cfg_valid;
+  logic [3:0]       west_cfg_write;
+  logic [3:0][7:0]  west_cfg_addr;
+  logic [3:0][31:0] west_cfg_wdata;
+  logic [3:0][3:0]  west_cfg_wstrb;
+  logic [3:0]       west_cfg_done;
+  logic [3:0][31:0] west_cfg_rdata;
+  logic [3:0]       west_lcas_arm;
+  logic [3:0]       west_mframe;
+  logic [3:0]       west_lcas_pending;
+  logic [3:0]       west_page;
+  logic [3:0]       west_bist_active;
+  logic [3:0]       west_bist_start;
+  logic [3:0]       west_bist_done;
+  logic [3:0][6:0]  west_bist_fail;
+
+  // RESET SKEW
+  // The reset reaches each relay and slice through its own wire, delayed by
+  // up to one core cycle per seed, so the groups leave reset in different
+  // cycles as they may on the die.
+  real              west_skew [4];
+  real              slice_skew [4];
+  logic [3:0]       west_rst_in = '0;
+  logic [3:0]       slice_rst_in = '0;
+
   for (genvar s = 0; s < 4; s++) begin : g_slice
+    always @(core_rst_n) begin
+      west_rst_in[s] <= #(west_skew[s]) core_rst_n;
+      slice_rst_in[s] <= #(slice_skew[s]) core_rst_n;
+    end
+
+    cell_rst_sync u_west_rst_sync (
+      .clk       (core_clk),
+      .rst_n     (west_rst_in[s]),
+      .test_mode (1'b0),
+      .rst_n_out (west_rst_n[s])
+    );
+
+    slice_relay u_relay (
+      .clk                (core_clk),
+      .rst_n              (west_rst_n[s]),
+      .cfg_valid          (slice_cfg_valid[s]),
+      .cfg_write          (slice_cfg_write),
+      .cfg_addr           (slice_cfg_addr),
+      .cfg_wdata          (slice_cfg_wdata),
+      .cfg_wstrb          (slice_cfg_wstrb),
+      .lcas_arm           (lcas_arm[s]),
+      .mframe             (mframe[s]),
+      .bist_active        (bist_active),
+      .bist_start         (bist_start),
+      .cfg_done           (slice_cfg_done[s]),
+      .cfg_rdata          (slice_cfg_rdata[s]),
+      .lcas_pending       (lcas_pending[s]),
+      .page               (page[s]),
+      .bist_done          (engine_done[s]),
+      .bist_fail          (engine_fail[s]),
+      .idle               (relay_idle[s]),
+      .slice_cfg_valid    (west_cfg_valid[s]),
+      .slice_cfg_write    (west_cfg_write[s]),
+      .slice_cfg_addr     (west_cfg_addr[s]),
+      .slice_cfg_wdata    (west_cfg_wdata[s]),
+      .slice_cfg_wstrb    (west_cfg_wstrb[s]),
+      .slice_lcas_arm     (west_lcas_arm[s]),
+      .slice_mframe       (west_mframe[s]),
+      .slice_bist_active  (west_bist_active[s]),
+      .slice_bist_start   (west_bist_start[s]),
+      .slice_cfg_done     (west_cfg_done[s]),
+      .slice_cfg_rdata    (west_cfg_rdata[s]),
+      .slice_lcas_pending (west_lcas_pending[s]),
+      .slice_page         (west_page[s]),
+      .slice_bist_done    (west_bist_done[s]),
+      .slice_bist_fail    (west_bist_fail[s]),
+      .slice_idle         (slice_idle[s])
+    );
+
+    cell_rst_sync u_slice_rst_sync (
+      .clk       (core_clk),
+      .rst_n     (slice_rst_in[s]),
+      .test_mode (1'b0),
+      .rst_n_out (slice_rst_n[s])
+    );
+
     slice_model #(
       .SLICE (s)
     ) u_slice (
       .clk          (core_clk),
-      .rst_n        (core_rst_sync_n),
-      .cfg_valid    (slice_cfg_valid[s]),
-      .cfg_write    (slice_cfg_write),
-      .cfg_addr     (slice_cfg_addr),
-      .cfg_wdata    (slice_cfg_wdata),
-      .cfg_wstrb    (slice_cfg_wstrb),
-      .cfg_done     (slice_cfg_done[s]),
-      .cfg_rdata    (slice_cfg_rdata[s]),
-      .lcas_arm     (lcas_arm[s]),
-      .mframe       (mframe[s]),
-      .lcas_pending (lcas_pending[s]),
-      .page         (page[s]),
-      .bist_active  (bist_active),
-      .bist_start   (bist_start),
-      .bist_done    (engine_done[s]),
-      .bist_fail    (engine_fail[s]),
+      .rst_n        (slice_rst_n[s]),
+      .cfg_valid    (west_cfg_valid[s]),
+      .cfg_write    (west_cfg_write[s]),
+      .cfg_addr     (west_cfg_addr[s]),
+      .cfg_wdata    (west_cfg_wdata[s]),
+      .cfg_wstrb    (west_cfg_wstrb[s]),
+      .cfg_done     (west_cfg_done[s]),
+      .cfg_rdata    (west_cfg_rdata[s]),
+      .lcas_arm     (west_lcas_arm[s]),
+      .mframe       (west_mframe[s]),
+      .lcas_pending (west_lcas_pending[s]),
+      .page         (west_page[s]),
+      .bist_active  (west_bist_active[s]),
+      .bist_start   (west_bist_start[s]),
+      .bist_done    (west_bist_done[s]),
+      .bist_fail    (west_bist_fail[s]),
       .cfg_latency  (cfg_latency[s]),
       .bist_length  (bist_length),
       .fail_pattern (fail_pattern[s])
@@ -269,15 +363,39 @@ module tb_apb_regs;
   logic bist_done_last;
   logic bist_fail_last;
 
+  // The arm passes the frame timing's input and half-point registers, the
+  // sequencer's receive and arm registers and the relay, so it reaches the
+  // slices five edges after the frame pulse.
+  localparam int ARM_EDGES = 5;
+
   always @(posedge core_clk) begin
-    if (core_rst_n && lcas_arm != 4'h0) begin
+    if (core_rst_n && west_lcas_arm != 4'h0) begin
       arms <= arms + 1;
-      if (lcas_arm != 4'hF) begin
-        $error("arm reached only slices %b", lcas_arm);
+      if (west_lcas_arm != 4'hF) begin
+        $error("arm reached only slices %b", west_lcas_arm);
         errors++;
       end
-      if (half_edge != 3) begin
-        $error("arm %0d edges after the half-multiframe frame pulse, expected 3", half_edge);
+      if (half_edge != ARM_EDGES) begin
+        $error("arm %0d edges after the half-multiframe frame pulse, expected %0d", half_edge, ARM_EDGES);
+        errors++;
+      end
+    end
+  end
+
+  // Every pulse and level that the four slices must see together arrives at
+  // their west edges in one cycle.
+  always @(posedge core_clk) begin
+    if (core_rst_n && &west_rst_n) begin
+      if (west_mframe != 4'h0 && west_mframe != 4'hF) begin
+        $error("multiframe pulse reached only slices %b", west_mframe);
+        errors++;
+      end
+      if (west_bist_active != 4'h0 && west_bist_active != 4'hF) begin
+        $error("bist_active reached only slices %b", west_bist_active);
+        errors++;
+      end
+      if (west_bist_start != 4'h0 && west_bist_start != 4'hF) begin
+        $error("bist_start reached only slices %b", west_bist_start);
         errors++;
       end
     end
@@ -334,10 +452,18 @@ module tb_apb_regs;
     return addr[11] || addr[11:8] == 4'h1;
   endfunction
 
+  // A core register answers after 4 to 12 wait states.
+  localparam int CORE_WAITS_MIN = 4;
+  localparam int CORE_WAITS_MAX = 12;
+
   task automatic note_waits(input logic [11:0] addr, input logic err, input int waits);
     if (is_core(addr) && !err) begin
       core_waits_min = waits < core_waits_min ? waits : core_waits_min;
       core_waits_max = waits > core_waits_max ? waits : core_waits_max;
+      if (waits < CORE_WAITS_MIN || waits > CORE_WAITS_MAX) begin
+        $error("%h answered after %0d wait states", addr, waits);
+        errors++;
+      end
     end else if (waits != 0) begin
       $error("%h answered after %0d wait states", addr, waits);
       errors++;
@@ -634,7 +760,7 @@ module tb_apb_regs;
         core_rst_n = 1'b0;
       end
     join
-    cfg_latency[1] = 1;
+    cfg_latency[1] = 2;
     check_read(12'h008, 32'h10, 1'b0);
     check_read(12'h000, 32'h5643_0100, 1'b0);
     check_read(order_addr(1, 9), 32'h0, 1'b1);
@@ -706,11 +832,12 @@ module tb_apb_regs;
     #(RESET_NS);
     @(negedge pclk);
     presetn = 1'b1;
-    apb_now(1'b0, 12'h000, '0, '0, rdata, err, waits);
-    if (err || rdata !== 32'h5643_0100 || waits < 1) begin
-      $error("first access after the APB reset: %h err %b after %0d waits", rdata, err, waits);
+    apb_now(1'b0, 12'h008, '0, '0, rdata, err, waits);
+    if (err || rdata !== 32'h2 || waits < 1) begin
+      $error("first access after the APB reset: STATUS %h err %b after %0d waits", rdata, err, waits);
       errors++;
     end
+    check_read(12'h000, 32'h5643_0100, 1'b0);
     check_read(12'h024, 32'h1, 1'b0);
     polls = 0;
     do begin
@@ -729,11 +856,17 @@ module tb_apb_regs;
       read_value(12'h024, data);
     end while (data[0]);
 
-    // An APB reset after the run clears the ports for good.
+    // An APB reset after the run clears the ports for good, and the first
+    // access after it still reads the last result.
     presetn = 1'b0;
     #(RESET_NS);
+    @(negedge pclk);
     presetn = 1'b1;
-    repeat (10) @(posedge pclk);
+    apb_now(1'b0, 12'h028, '0, '0, rdata, err, waits);
+    if (err || rdata !== {4'h0, 7'h0, 7'h10, 14'h0}) begin
+      $error("first access after the APB reset: BIST_RESULT %h err %b", rdata, err);
+      errors++;
+    end
     check_read(12'h024, 32'h0, 1'b0);
     check_read(12'h028, {4'h0, 7'h0, 7'h10, 14'h0}, 1'b0);
     if (bist_done || bist_fail) begin
@@ -826,7 +959,9 @@ module tb_apb_regs;
     frame_index    = 0;
     half_edge      = 100;
     for (int s = 0; s < 4; s++) begin
-      cfg_latency[s]  = s;
+      cfg_latency[s]  = s + 1;
+      west_skew[s]    = CORE_NS * $urandom_range(99) / 100.0;
+      slice_skew[s]   = CORE_NS * $urandom_range(99) / 100.0;
       fail_pattern[s] = '0;
     end
     psel    = 1'b0;

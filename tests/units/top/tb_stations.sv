@@ -146,6 +146,26 @@ module tb_stations;
   logic         in_ready_last;
   logic         in_valid_last;
 
+  // Both empty flags are registered and show the cycle before, so each may
+  // read 1 only when nothing was held one edge earlier.
+  int held_beats_last;
+  int held_words_last;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (st_empty && held_beats_last != 0) begin
+        $error("west station empty while it held %0d beats", held_beats_last);
+        errors++;
+      end
+      if (ob_empty && held_words_last != 0) begin
+        $error("east buffer empty while it held %0d entries", held_words_last);
+        errors++;
+      end
+    end
+    held_beats_last <= sent_beats - got_beats;
+    held_words_last <= sent_words - got_words;
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
       if (st_valid && st_ready) begin
