@@ -24,6 +24,7 @@
     "rtl/frame_timing.sv",
     "rtl/lcas_seq.sv",
     "rtl/bist_seq.sv",
+    "rtl/slice_relay.sv",
     "rtl/vcat_sink.sv"
   ],
   "inc": [],
