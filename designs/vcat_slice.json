@@ -32,7 +32,32 @@
     "sync": false
   },
   "more_resets": [],
-  "bench": null,
+  "bench": {
+    "top": "vcat_sink_tb",
+    "files": [
+      "rtl/in_station.sv",
+      "rtl/out_buffer.sv",
+      "rtl/apb_regs.sv",
+      "rtl/core_bridge.sv",
+      "rtl/frame_timing.sv",
+      "rtl/lcas_seq.sv",
+      "rtl/bist_seq.sv",
+      "rtl/slice_relay.sv",
+      "rtl/vcat_sink.sv",
+      "model/vcat_model_pkg.sv",
+      "tb/traffic_pkg.sv",
+      "tb/sram_model_pkg.sv",
+      "tb/apb_master.sv",
+      "tb/vcat_sink_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/vcat_model_pkg.sv",
   "macros": [
