@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working concrete
 cases through it. A second set of cases came later from reading the plan again. Every finding that
-held is below, with the fix taken into the specification and the test or run that covers it. The
-status column says whether that test or run exists and passes at the commit named in the README.
+held is below, with the fix taken into the specification and the test or run that covers it.
+Where that test or run does not pass yet, the section at the end says so.
 
 Findings on the plan
 --------------------
@@ -166,3 +166,21 @@ Cases from the second reading
      - the clock gates take ``scan_en`` as their test enable, so capture exercises the functional
        enables; observation of the macro inputs is not built yet
      - open: listed in ``signoff/pending`` until the observation flops exist
+
+Where the covering runs stand
+-----------------------------
+
+All twelve bench runs pass on the RTL of the README's commit, so every finding whose cover is a
+bench run is exercised. Some of them still miss their figure, and some covers are not built:
+
+* DR-1, DR-3 and DR-11: the runs pass byte for byte, but ``FIGURE slice_bytes_per_cycle`` is 15.92
+  for the 192-member group, 14.0 for STS-3c-1v beside STS-1-189v and 15.36 for sizes 2 to 7,
+  against 16.0. The read scheduler makes band k+2 of a column wait until band k has left the
+  buffer, and the drain serves sets in the order their reads started, so a mid-size set behind a
+  long one loses read cycles. This is listed under the goals in ``signoff/pending``.
+* DR-9: the scan shift simulation through every chain is not written yet.
+* DR-12: utilization is measured on the placed and routed slice by the floorplan check, but the
+  outline is not frozen, since the RTL is not frozen.
+* DR-13: the per-macro read-path and input-hold figures are in ``runs/``; see there for whether
+  the early macro clock is built.
+* SR-6: the macros' functional inputs are not observed by scan; listed in ``signoff/pending``.
