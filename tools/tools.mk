@@ -22,9 +22,11 @@ grep -h "FLOW-040" build/$(1)/logs/synth.log
 endef
 
 # LAYOUT
+# The hooks hold the layout tool's own commands and options behind procs that the flow calls.
+LAYOUT_HOOKS := tools/hooks.tcl
 # $(call layout,SCRIPT,LEVEL[,VARIABLES[,LOG SUFFIX]])
 define layout
 mkdir -p build/$(2)/logs
-start=$$(date +%s); DESIGN=$(2) BUILD=build/$(2) THREADS=$(THREADS) $(3) $(PNR_TOOL) -exit flow/$(1).tcl > build/$(2)/logs/$(1)$(4).log 2>&1 \
+start=$$(date +%s); DESIGN=$(2) BUILD=build/$(2) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) $(PNR_TOOL) -exit flow/$(1).tcl > build/$(2)/logs/$(1)$(4).log 2>&1 \
   || { tail -30 build/$(2)/logs/$(1)$(4).log; exit 1; }; echo "TIME $(2) $(1)$(4) $$(( $$(date +%s) - start )) s"
 endef
