@@ -20,15 +20,15 @@ SLICE_RTL := $(call files_of,designs/vcat_slice.json)
 MODES := func bist shift
 SLICE_SDC := $(foreach mode,$(MODES) view,constraints/vcat_slice_$(mode).sdc) constraints/vcat_slice_ports.sdc
 TOP_SDC := $(foreach mode,$(MODES),constraints/vcat_sink_$(mode).sdc) constraints/vcat_sink_ports.sdc
-LAYOUT_SCRIPTS := flow/load.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+LAYOUT_SCRIPTS := flow/load.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS)
 
 SLICE := build/vcat_slice
 TOP := build/vcat_sink
 CORNERS := slow typ fast
 SLICE_VIEWS := $(SLICE)/views/vcat_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/views/vcat_slice_$(corner).lib)
 
-.PHONY: all synth floorplan place cts groute views reports images early check-floorplan bench-checks ci signoff tool-versions clean FORCE
-all: groute views reports
+.PHONY: all synth floorplan place cts groute route views reports images early check-floorplan check-flow bench-checks ci signoff tool-versions clean FORCE
+all: groute route views reports
 
 # SLICE
 $(SLICE)/synth.stamp: FORCE
@@ -47,7 +47,7 @@ $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call layout,place,vcat_slice)
 
 $(SLICE)/cts.stamp: $(SLICE)/place.odb FORCE
-	@scripts/stamp $@ $< flow/cts.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+	@scripts/stamp $@ $< flow/cts.tcl flow/clock_trunk.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	$(call layout,cts,vcat_slice)
 
@@ -56,11 +56,17 @@ $(SLICE)/groute.stamp: $(SLICE)/cts.odb FORCE
 $(SLICE)/groute.odb: $(SLICE)/groute.stamp
 	$(call layout,groute,vcat_slice)
 
-# Each timing view is written in a session of its own, since a session with several corners
-# gives every view the slow corner's clock-to-output.
-$(SLICE)/views.stamp: $(SLICE)/place.odb FORCE
+$(SLICE)/route.stamp: $(SLICE)/groute.odb FORCE
+	@scripts/stamp $@ $< flow/route.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+$(SLICE)/route.odb: $(SLICE)/route.stamp
+	$(call layout,route,vcat_slice)
+
+# The views come from the routed slice, so the top's trunk allows for the latency of the routed tree.
+# Each timing view is written in a session of its own, since a session with several corners gives
+# every view the slow corner's clock-to-output.
+$(SLICE)/views.stamp: $(SLICE)/route.odb FORCE
 	@scripts/stamp $@ $< flow/views.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
-$(SLICE_VIEWS): $(SLICE)/views.stamp
+$(SLICE_VIEWS) &: $(SLICE)/views.stamp
 	$(call layout,views,vcat_slice,VIEW=lef)
 	$(foreach corner,$(CORNERS),$(call layout,views,vcat_slice,VIEW=$(corner),_$(corner))$(newline))
 
@@ -81,7 +87,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout,place,vcat_sink)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@scripts/stamp $@ $< flow/cts.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+	@scripts/stamp $@ $< flow/cts.tcl flow/clock_trunk.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call layout,cts,vcat_sink)
 
@@ -96,12 +102,15 @@ floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
 place: $(SLICE)/place.odb $(TOP)/place.odb
 cts: $(SLICE)/cts.odb $(TOP)/cts.odb
 groute: $(SLICE)/groute.odb $(TOP)/groute.odb
+route: $(SLICE)/route.odb
 views: $(SLICE_VIEWS)
 
 # REPORTS
 # Timing of each level and stage in every mode, setup at the slow corner and hold at the fast one.
-STAGES := place cts groute
-REPORTS := $(foreach level,vcat_slice vcat_sink,$(foreach stage,$(STAGES),build/$(level)/reports/$(stage).done))
+STAGES := place cts groute route
+SLICE_STAGES := $(STAGES)
+TOP_STAGES := place cts groute
+REPORTS := $(foreach stage,$(SLICE_STAGES),$(SLICE)/reports/$(stage).done) $(foreach stage,$(TOP_STAGES),$(TOP)/reports/$(stage).done)
 define report_rule
 build/%/reports/$(1).done: build/%/$(1).odb flow/report.tcl
 	$$(foreach mode,$$(MODES),$$(call layout,report,$$*,STAGE=$(1) MODE=$$(mode),_$(1)_$$(mode))$$(newline))
@@ -109,19 +118,20 @@ build/%/reports/$(1).done: build/%/$(1).odb flow/report.tcl
 endef
 $(foreach stage,$(STAGES),$(eval $(call report_rule,$(stage))))
 reports: $(REPORTS)
-	@grep -h "^REPORT" $(foreach level,vcat_slice vcat_sink,$(foreach stage,$(STAGES),$(foreach mode,$(MODES),build/$(level)/reports/$(stage)_$(mode).rpt)))
+	@grep -h "^REPORT" $(foreach done,$(REPORTS),$(foreach mode,$(MODES),$(done:.done=)_$(mode).rpt))
 
 # PICTURES
-# The layout tool draws no picture, so OpenROAD renders the DEF.
+# The layout tool draws no picture, so OpenROAD renders the DEF. The top's picture shows each slice
+# from the slice's own layout.
 define picture
-QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(3)" IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=1400 \
-  openroad -exit -no_init flow/image.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(3)" BLOCK_DEF="$(4)" BLOCK_NAME=vcat_slice IMAGE_DEF=$(1) IMAGE_PNG=$(2) \
+  IMAGE_WIDTH=800 openroad -exit -no_init flow/image.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 rm -f $(2).log
 endef
-doc/images/vcat_slice_place.png: $(SLICE)/place.odb flow/image.tcl
-	$(call picture,$(SLICE)/place.def,$@)
-doc/images/vcat_sink_place.png: $(TOP)/place.odb flow/image.tcl
-	$(call picture,$(TOP)/place.def,$@,$(SLICE)/views/vcat_slice.lef)
+doc/images/vcat_slice_place.png: $(SLICE)/route.odb flow/image.tcl
+	$(call picture,$(SLICE)/route.def,$@)
+doc/images/vcat_sink_place.png: $(TOP)/groute.odb $(SLICE)/route.odb flow/image.tcl
+	$(call picture,$(TOP)/groute.def,$@,$(SLICE)/views/vcat_slice.lef,$(SLICE)/route.def)
 images: doc/images/vcat_slice_place.png doc/images/vcat_sink_place.png
 
 # CHECKS
@@ -134,11 +144,16 @@ check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
 	scripts/check_floorplan vcat_sink
 	scripts/check_floorplan_test
 
+# The last stage that each level reaches.
+check-flow: reports
+	scripts/check_flow vcat_slice route
+	scripts/check_flow vcat_sink groute
+
 bench-checks:
 	signoff run signoff/vcat_slice.toml --only lock,design,bench
 	signoff run signoff/vcat_sink.toml --only lock,design,bench
 
-ci: bench-checks groute reports early check-floorplan
+ci: bench-checks groute route reports early check-floorplan check-flow
 
 signoff: groute views
 	signoff run signoff/vcat_slice.toml

@@ -34,16 +34,17 @@ set_output_delay {*}$apb -max 8.0 [get_ports bist_*]
 set_output_delay {*}$apb -min 0.0 [get_ports bist_*]
 
 # SCAN, NORTH EDGE
-# Chain 51 starts in the APB domain, and every other chain is on core_clk.
+# The last chain (63) starts in the APB domain, and every other chain is on core_clk.
 set scan_budget 8.0
+set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 51} {incr chain} {
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set apb_scan_in [get_ports {scan_in[51]}]
-set apb_scan_out [get_ports {scan_out[51]}]
+set apb_scan_in [get_ports "scan_in\[$apb_chain\]"]
+set apb_scan_out [get_ports "scan_out\[$apb_chain\]"]
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max $scan_budget $core_scan_out
@@ -52,11 +53,11 @@ set_input_delay {*}$apb -max $scan_budget $apb_scan_in
 set_input_delay {*}$apb -min 0.0 $apb_scan_in
 set_output_delay {*}$apb -max $scan_budget $apb_scan_out
 set_output_delay {*}$apb -min 0.0 $apb_scan_out
+# scan_en counts from core_clk alone. The core tree is the later of the two, so an enable that holds at
+# the core registers holds at the APB registers too, and both clocks run at 40 ns in shift.
 if {$sdc_mode eq "shift"} {
   set_input_delay {*}$core -max 8.0 [get_ports scan_en]
   set_input_delay {*}$core -min 0.0 [get_ports scan_en]
-  set_input_delay {*}$apb -max 8.0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
 }
 
 # RESETS
@@ -87,4 +88,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_apb_regs.*/D]
 if {$sdc_mode in {func bist}} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
+  # The lockup latch hands the APB chain on to core flip-flops, which take it only while scan_en shifts,
+  # so in these modes the crossing keeps only the bound of the others. It is stitched after placement,
+  # so synthesis finds none.
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups]} {
+    set_max_delay -ignore_clock_latency 7.5 -from $lockups
+    set_false_path -hold -from $lockups
+  }
 }

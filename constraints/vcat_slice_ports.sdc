@@ -6,8 +6,9 @@ set core [at_mean_arrival core_clk]
 
 # Budgets come from the top's floorplan, as derived in doc/budgets.rst.
 set station_budget 1.5
-set control_budget 3.0
+set control_budget 1.5
 set test_budget 10.0
+set reset_release_budget 2.0
 
 # ALIGNER BEATS, WEST EDGE
 set_input_delay {*}$core -max $station_budget [get_ports {al_valid al_data* al_group* al_seq* al_mfs}]
@@ -32,9 +33,17 @@ if {$sdc_mode ne "bist"} {
 }
 
 # RESET
-# The top releases core_rst_n from its own synchronizer, so the slice times it as a data input.
-set_input_delay {*}$core -max $control_budget [get_ports core_rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+# The reset is asserted asynchronously and released through the slice's own synchronizer, so the port keeps
+# only a bound: the release reaches u_rst_sync within it, and in shift, where test_mode passes the port
+# through, the whole reset tree.
+if {$sdc_mode eq "shift"} {
+  set reset_bound $test_budget
+} else {
+  set reset_bound $reset_release_budget
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
+# The release is asynchronous to core_clk, so the port has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
 
 # SCAN, WEST EDGE
 # The scan ports keep their shift budget in every mode, and the mission modes cut them below.

@@ -32,18 +32,18 @@ prints the result in its ``OUTLINE`` line, so the outline follows the RTL until 
    * - item
      - value
    * - cells, with scan twins
-     - 2.04 mm2 (23,177 flip-flops)
+     - 1.99 mm2 (23,146 flip-flops)
    * - macros
      - 0.89 mm2
    * - core area at 64%
-     - 5.06 mm2
+     - 4.97 mm2
    * - slice core
-     - 4263.4 x 1186.9 um
+     - 4227.4 x 1175.6 um
    * - top die
-     - 4773.6 x 5254.2 um, north strip 306 um
+     - 4737.6 x 5212.6 um, north strip 309 um
 
 The macro rows need 2.9 mm of the core's width and two rows of 219.77 um of its height, so the
-outline leaves a band of about 750 um between the rows and about 1.3 mm of full height at the east
+outline leaves a band of about 740 um between the rows and about 1.3 mm of full height at the east
 end for the corner turn, the rotation and the egress.
 
 Port budgets
@@ -58,12 +58,16 @@ arrival at the registers. The slice gets the rest. Each figure below is the slow
   short wire come to about 0.75 ns. An output needs the far register's setup (0.3 ns) and the same
   wire and buffer. We give both directions 1.5 ns, which leaves room for one repeater and the skew
   between the two trees.
-* The configuration, page-switch and BIST signals come from the north strip. The farthest pins,
-  those of ``u_slice0``, lie about 4 mm below it along the west strip. A repeated route on Metal3
-  to Metal5 takes about 0.5 ns a millimetre at the slow corner, so the far end sees about 2.0 ns of
-  wire on top of 0.45 ns of clock-to-output, 2.6 ns with the derate. The budget is 3.0 ns both ways.
-  The slice's ``core_rst_n`` comes from the top's reset synchronizer in the same strip and takes
-  the same budget.
+* The configuration, page-switch and BIST signals pass a relay register for each slice
+  (``u_slice_relay0`` to ``u_slice_relay3``), meant to stand in the west strip beside the slice's
+  pins. The long route down from the north strip, about 4 mm to ``u_slice0``, then lies between two
+  registers of the top and has a whole cycle, so at the slice's pins these signals are station
+  signals and take the same 1.5 ns.
+* ``core_rst_n`` reaches the slice straight from the top's port and is released by the slice's own
+  synchronizer (``u_rst_sync``) beside its west edge. The port has no input delay, only a bound on
+  the way to that synchronizer: 2.0 ns in ``func`` and ``bist``, of which the top's port bound of
+  5.0 ns leaves about 3 ns for the route down the west strip. In ``shift`` the synchronizer passes
+  the port through to every register, and the bound is the scan budget below.
 * The scan ports pass from the top's north-edge ports, with their own 8 ns, down the same route
   to the slice's west edge, so the slice's scan budget in shift is 10 ns of the 40 ns period.
   ``scan_en`` takes 10 ns as well.
@@ -88,14 +92,14 @@ arrival at the registers. The slice gets the rest. Each figure below is the slow
      - all
    * - ``cfg_*``, ``lcas_*``, ``mframe``, ``page``, ``bist_*``, ``slice_idle``
      - west
-     - 3.0 ns
-     - 3.0 ns
+     - 1.5 ns
+     - 1.5 ns
      - all (``bist_active`` is held at 1 in ``bist``)
    * - ``core_rst_n``
      - west
-     - 3.0 ns
+     - bound of 2.0 ns to ``u_rst_sync``
      -
-     - all
+     - ``func``, ``bist`` (10 ns to every register in ``shift``)
    * - ``scan_in*``, ``scan_out*``
      - west
      - 10 ns
@@ -109,12 +113,55 @@ arrival at the registers. The slice gets the rest. Each figure below is the slow
 
 Every input is driven by sg13g2_buf_4 and every output loads 10 fF, as at the top.
 
-Check against the placed top
-----------------------------
+Clock latency
+-------------
 
-The placed top gives the arrival at each slice pin directly. On the latest placement the stations
-met their budget (0.50 ns at ``u_slice0/al_data[0]``), and so did the north-strip signals into the
-nearest slice (0.79 ns at ``u_slice3/cfg_wdata[0]``). Into ``u_slice0`` they arrived at 6.1 ns
-(``cfg_wdata[0]``) and 6.2 ns (``core_rst_n``), because the top's repair left long unbuffered
-stretches along the west strip. The 3.0 ns budget stands on the repeated route above. The top's
-placement has to reach it, or those signals need a pipeline stage in the west strip.
+The budgets count from the mean clock arrival at the slice's own registers, which the slice's timing
+views place 2.11 ns after its clock pin at the slow corner, 1.41 ns at the typical and 0.99 ns at the
+fast one (``max_clock_tree_path`` at the smallest slew, from the routed slice). The top's clock trunk
+clocks each slice's pin that much ahead of the strips' registers, so that a station and the slice
+registers behind it see the same edge at the slow corner. At the fast corner the strips' registers
+come up to 0.21 ns early, since their balancing buffers speed up more than the slice's tree, and
+hold repair at the top covers the difference.
+
+Check against the top
+---------------------
+
+The top at global route gives the arrival at each slice pin directly. Counted from the slice's mean
+register clock (its pin's clock arrival plus 2.11 ns), at the slow corner:
+
+.. list-table:: Time taken outside ``u_slice0``
+   :header-rows: 1
+
+   * - pin
+     - from
+     - used
+     - budget
+   * - ``al_data[0]``, ``al_valid``
+     - ``u_in_station0``
+     - 0.43 ns, 0.48 ns
+     - 1.5 ns
+   * - ``cfg_valid``, ``bist_start``
+     - ``u_slice_relay0``
+     - 1.07 ns, 0.90 ns
+     - 1.5 ns
+   * - ``cfg_wdata[0]``
+     - ``u_slice_relay0``
+     - 1.51 ns
+     - 1.5 ns
+   * - ``df_ready``
+     - ``u_out_buffer0``
+     - 2.07 ns
+     - 1.5 ns
+   * - ``core_rst_n``
+     - top port
+     - 4.26 ns after the edge, within the top's 5.0 ns bound
+     - bound
+
+The top's own timing passes on both misses, with 4.54 ns of slack on ``cfg_wdata[0]`` and 1.54 ns
+on ``df_ready``, because the slice's paths behind those pins are shorter than its budget assumes.
+The budget is still the contract that the slice signs off against, so both must come back inside
+it: the registers of ``u_slice_relay0`` spread up to 2.2 mm north of their slice's pins along the
+west strip, and the 0.2 mm from ``u_out_buffer0.slice_ready`` to ``df_ready`` passes five repair
+cells of the weakest size. Fencing each relay and out_buffer beside its slice, or a
+bound on these nets at the top, is open.

@@ -73,9 +73,11 @@ foreach name $slices box $slice_boxes index [lsort -integer [lmap name $slices {
 set_io_pin_constraint -pin_names [get_ports fp_*] -region [format "left:%.2f-%.2f" $north_low [expr {$die_height - $margin_y}]]
 set north_ports {}
 foreach pattern $north_pins {
-  lappend north_ports {*}[get_ports $pattern]
+  lappend north_ports {*}[lmap port [get_ports $pattern] { expr {[get_name $port] eq $trunk_clock ? [continue] : $port} }]
 }
 set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $margin_x [expr {$die_width - $margin_x}]]
+# The core clock enters above the west strip, where its trunk starts.
+set_io_pin_constraint -pin_names [get_ports $trunk_clock] -region [format "top:%.2f-%.2f" $margin_x [expr {$margin_x + $west_strip}]]
 place_pins -hor_layers $pin_layers -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks
 
 source flow/scan_swap.tcl

@@ -1,6 +1,7 @@
 set design $::env(DESIGN)
 set build $::env(BUILD)
 source flow/$design.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
 # TECHNOLOGY AND CELLS
@@ -45,4 +46,51 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# SRAM CLOCK PINS
+proc sram_clock_pins {macros} {
+  if {![llength $macros]} {
+    return {}
+  }
+  set cells [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_2P_*" *]
+  get_pins -quiet -of_objects $cells -filter "name =~ *CLK"
+}
+
+# FENCES
+# The legalizer keeps every cell outside a group out of its fence, so buffers that repair or the tree
+# builder put inside a fence join its group first.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $region addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+    puts "FENCE [$region getName]: $joined cells joined"
+  }
+}
+
+# VIEW LATENCY
+# A hardened block's view has one clock pin, so its first max_clock_tree_path is the latency from that
+# pin to the block's latest register.
+proc view_latency {library} {
+  set view [open $library]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text - latency]} {
+    error "no max_clock_tree_path in $library"
+  }
+  return $latency
 }

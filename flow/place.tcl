@@ -2,6 +2,15 @@ source flow/load.tcl
 
 read_db $build/floorplan.odb
 read_sdc $func_sdc
+
+# SRAM LEAD
+# The tree will clock the SRAMs ahead of the registers around them, so the ideal clocks of placement
+# carry that lead too. It lives in this session only and never in the constraints.
+set sram_pins [sram_clock_pins $sram_macros]
+if {[llength $sram_pins]} {
+  set_clock_latency -$sram_clock_lead $sram_pins
+}
+
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use $dont_use
@@ -9,25 +18,78 @@ set_dont_use $dont_use
 # FIRST PLACEMENT
 global_placement -density $place_density
 
+# RESET SYNCHRONIZERS
+# A synchronizer reaches its loads through its test-mode bypass on one wide net, which the placer
+# weighs too little, so each one moves to the middle of its loads before the chains are stitched.
+set block [ord::get_db_block]
+set synchronizers {}
+foreach inst [$block getInsts] {
+  foreach pattern $synchronizers_near_loads {
+    if {[string match "$pattern.*" [$inst getName]]} {
+      dict lappend synchronizers [lindex [split [$inst getName] .] 0] $inst
+    }
+  }
+}
+dict for {name members} $synchronizers {
+  set movers $members
+  set loads {}
+  foreach inst $members {
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$q getNet] getITerms] {
+      set bypass [$sink getInst]
+      if {$bypass in $movers || ![$sink isInputSignal]} {
+        continue
+      }
+      lappend movers $bypass
+      foreach output [$bypass getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[lmap load [[$output getNet] getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }]
+        }
+      }
+    }
+  }
+  if {![llength $loads]} {
+    error "synchronizer $name drives no loads"
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  foreach inst $movers {
+    $inst setLocation $x $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "SYNCHRONIZER %s: %d loads, at %.1f %.1f um" $name [llength $loads] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
 # PORTS AND FANOUT
-# The test controls are held by case analysis here, so their trees are built with -case_ports.
+# The test controls are held by case analysis here, and their nets are buffered too.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -case_ports -max_wire_length $max_wire
+repair_nets -max_wire_length $max_wire
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design -case_ports -max_wire_length $max_wire
+repair_nets -max_wire_length $max_wire
 if {$place_repair_timing} {
   repair_timing -setup -setup_margin 0.0
-  repair_design -case_ports -max_wire_length $max_wire
+  repair_nets -max_wire_length $max_wire
 }
 
 # LEGALIZATION
+join_fences
 detailed_placement
 check_placement -verbose
 

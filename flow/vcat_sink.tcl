@@ -13,8 +13,8 @@ set core_margin 30.0                   ;# die edge to core, room for the pins
 set die_ratio 1.1
 set north_strip_least 150.0            ;# apb_regs, bist_seq, lcas_seq and the synchronizers
 set strip_groups {
-  west {u_in_station* u_frame_timing.*}
-  east {u_out_buffer*}
+  west {u_in_station* u_slice_relay* u_west_rst_sync* u_frame_timing.* u_frame_rst_sync.*}
+  east {u_out_buffer* u_east_rst_sync*}
   north {u_apb_regs.* u_core_bridge.* u_bist_seq.* u_lcas_seq.* u_core_rst_sync.* u_apb_rst_sync.* u_core_rst_view.*}
 }
 set fenced_strips {north}               ;# the west and east strips follow their ports unaided
@@ -36,28 +36,42 @@ set top_strap_pitch 60.0
 # SCAN
 # The slices' own chains pass straight to their ports. The top's APB chain is topped up with core
 # flip-flops behind a lockup latch, so that the four top chains stay within a tenth of each other.
-set scan_domains {core_clk {48 49 50} pclk {51}}
+set scan_domains {core_clk {60 61 62} pclk {63}}
 set scan_balance 1
 set scan_limit 1700
 set scan_ports {scan_in scan_out}
 set scan_column 50.0
 set sync_first_stages {*.meta$*}
-set scan_blocks {u_slice0 0 u_slice1 12 u_slice2 24 u_slice3 36}
-set block_chains 12
+set scan_blocks {u_slice0 0 u_slice1 15 u_slice2 30 u_slice3 45}
+set block_chains 15
 
 # PLACEMENT
+set synchronizers_near_loads {u_west_rst_sync* u_east_rst_sync* u_frame_rst_sync}
 set place_density 0.60
 set place_repair_timing 1
 set max_wire 1000.0                    ;# longest unbuffered wire
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # CLOCK TREE
+# core_clk runs on a trunk of its own from the north edge down both strips. Local trees grow below its
+# taps, and pclk gets a plain tree in the north strip.
+set trunk_clock core_clk
+set free_clocks {pclk}
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set pad_buffer sg13g2_buf_2
+set trunk_pitch 1000.0                 ;# between trunk buffers
+set trunk_layers Metal5-TopMetal1
+set trunk_north_offset 20.0            ;# the north run, above the north channel
+set balance_tolerance 0.05             ;# latency left between a group and the latest
+set view_library build/vcat_slice/views/vcat_slice_slow.lib
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.2
-set hold_margin 0.1                    ;# the SRAMs' input hold needs it at every corner
+set hold_margin 0.1
 
 # ROUTING
 set min_layer Metal2
 set max_layer TopMetal1
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set groute_repair 1                     ;# long nets round the slices

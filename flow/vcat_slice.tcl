@@ -34,7 +34,7 @@ set sram_strap_width 2.0
 set sram_strap_pitch 24.0
 
 # SCAN
-set scan_domains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11}}
+set scan_domains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}}
 set scan_balance 0
 set scan_limit 1700
 set scan_ports {scan_in scan_out}
@@ -44,18 +44,23 @@ set scan_blocks {}
 set block_chains 0
 
 # PLACEMENT
+set synchronizers_near_loads {}        ;# u_rst_sync feeds the whole slice from its west edge
 set place_density 0.72
 set place_repair_timing 1
 set max_wire 1000.0                    ;# longest unbuffered wire
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # CLOCK TREE
+set trunk_clock ""                     ;# one tree from the west-edge clock pin
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.2
+set sram_clock_lead 0.5                ;# SRAM clock pins ahead of the registers around them
 set hold_margin 0.1                    ;# the SRAMs' input hold needs it at every corner
 
 # ROUTING
 set min_layer Metal2
 set max_layer Metal5
+set route_bottom_layer Metal1          ;# detailed routing, for pin access
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set groute_repair 0                     ;# the slice meets timing at global route without it

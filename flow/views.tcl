@@ -4,7 +4,7 @@ if {$view ne "lef"} {
   set ::env(CORNERS) $view
 }
 source flow/load.tcl
-read_db $build/place.odb
+read_db $build/route.odb
 file mkdir $build/views
 
 # ABSTRACT
@@ -15,8 +15,10 @@ if {$view eq "lef"} {
 }
 
 # TIMING VIEW
-# The view's constraints have no driving cell, since the model would count it into every arc.
+# The view's constraints have no driving cell, since the model would count it into every arc. The arcs
+# and the clock pin's latency carry the routed tree.
+set ::clock_tree_built 1
 read_sdc constraints/${design}_view.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_routed $platform/rcx_patterns.rules
 write_timing_model -corner $view -library_name ${design}_$view $build/views/${design}_$view.lib

@@ -35,10 +35,9 @@ built with the slice as a black box timed by the slice's placed view.
      - 0.37 mm2 of its own cells
      - met
 
-The synthesis log names the latest slice path, from ``u_order_lookup.beat_group[0]`` to
-``u_read_sched.busy[340]``::
-
-    Note: [FLOW-040] 96382 cells, 23312 of them registers, area 2764890.3; the clock of 7.84 ns is missed by 1.60 ns
+The synthesis log named the latest slice path of the first full placement's RTL, from
+``u_order_lookup.beat_group[0]`` to ``u_read_sched.busy[340]``, with an estimate of 96,382 cells,
+23,312 registers, 2,764,890 um2 and a miss of 1.60 ns against 7.84 ns.
 
 What it decided
 ---------------
@@ -47,8 +46,8 @@ What it decided
   every run until RTL freeze. On the latest netlist 2.04 mm2 of cells with their scan twins and
   0.89 mm2 of macros give a slice core of 4263.4 x 1186.9 um and a top die of 4773.6 x 5254.2 um.
 * The slice holds 23,177 flip-flops, so its 12 chains carry 1,932 each, over the limit of 1,700.
-  Twelve chains hold at most 20,400 flip-flops. That miss stands in ``signoff/pending`` until the
-  RTL loses about 2,800 flip-flops or the interface gets more chains.
+  Twelve chains hold at most 20,400 flip-flops. The interface then got fifteen chains per slice,
+  and ``scan_chains.rst`` records them.
 * Sign-off's size check counted 92,004 logic cells on the RTL of the first full placement and
   78,679 on the latest, against 78,000 (1.5 times the planned 52,000). This is the RTL's own
   figure, and no setting of the flow moves it.

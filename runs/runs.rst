@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Timing is at the slow corner in ``func``, hold at the
-fast corner, from the database of the stage reached (ideal clocks before the tree). Overflow is
-the global router's count of gcell edges over their adjusted capacity. No run has reached detailed
-routing, so no run has a DRC count. Area is the cells and macros placed in the core.
+fast corner, from the database of the stage reached (ideal clocks before the tree, extracted wires
+after detailed routing). Overflow is the global router's count of gcell edges over their adjusted
+capacity. DRC is the detailed router's count of violations left. Area is the cells and macros
+placed in the core.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,73 @@ routing, so no run has a DRC count. Area is the cells and macros placed in the c
      -
      - 20.9 mm2 with the slices
      - ``top_placement.rst``, ``clock_trees.rst``
+   * - fifteen chains, SRAMs clocked early
+     - vcat_slice
+     - global route
+     - +0.34 ns (bist +0.10 ns)
+     - 0
+     - +0.02 ns
+     - free tracks
+     -
+     -
+     - ``sram_clock.rst``, ``scan_chains.rst``
+   * - first detailed route
+     - vcat_slice
+     - detailed route
+     - not timed
+     -
+     -
+     - free tracks
+     - 0
+     -
+     - ``slice_route.rst``
+   * - trunk on the placement estimate
+     - vcat_sink
+     - global route
+     - -0.04 ns
+     - -0.09 ns
+     - -0.17 ns
+     - free tracks
+     -
+     -
+     - ``top_clock_trunk.rst``
+   * - trunk on global routes, repair on global routes
+     - vcat_sink
+     - global route
+     - -1.40 ns
+     - -18.3 ns
+     - +0.11 ns
+     - free tracks
+     -
+     -
+     - ``top_clock_trunk.rst``
+   * - reset synchronizers at their loads
+     - vcat_sink
+     - global route
+     - +0.92 ns
+     - 0
+     - +0.11 ns
+     - free tracks
+     -
+     -
+     - ``top_clock_trunk.rst``
+   * - CI run in a clean clone, empty HOME
+     - vcat_slice
+     - detailed route
+     - +0.22 ns (bist +0.26 ns)
+     - 0
+     - +0.04 ns
+     - 227 edges, free tracks
+     - 0
+     - 3.12 mm2
+     - ``slice_route.rst``
+   * - CI run in a clean clone, empty HOME
+     - vcat_sink
+     - global route
+     - +0.19 ns
+     - 0
+     - +0.10 ns
+     - 204 edges, free tracks
+     -
+     - 20.6 mm2 with the slices
+     - ``top_clock_trunk.rst``

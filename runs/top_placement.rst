@@ -13,7 +13,7 @@ check reported it::
     CHECK vcat_sink strip_north FAIL 0.0% of 386 cells
 
 A fence for all three strips left no room for the buffers and ties that belong to no group
-(``GPL-0301`` in the placer, utilization 6211% outside the fences). The floorplan now fences the
+(the placer counted a utilization of 6211% outside the fences). The floorplan now fences the
 north group alone, after the scan swap so that the fence holds the final cells. The west and east
 groups follow their ports unaided.
 
@@ -46,11 +46,8 @@ written reason.
 West strip
 ----------
 
-Global routing of the first top failed::
-
-    [WARNING GRT-1285] 1121 nets must cross the edge of the area from (0.0, 4082.4) to (201.6, 5004.0) um,
-    but at these settings the router counts 1024 tracks across it
-    [ERROR GRT-0116] Global routing finished with congestion.
+Global routing of the first top failed on congestion: 1,121 nets had to cross the edge from
+(0.0, 4082.4) to (201.6, 5004.0) um, where the router counted 1,024 tracks.
 
 The slices close every layer that the top routes on, so the configuration, page-switch, BIST and
 scan nets of all four slices run down the west strip. The strip went from 150 to 250 um, and the

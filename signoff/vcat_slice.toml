@@ -19,57 +19,14 @@ name = "shift"
 sdc = ["constraints/vcat_slice_shift.sdc"]
 
 # PORT BUDGETS
-# Derived from the top's floorplan in doc/budgets.rst: stations beside the west and east edges, controls
-# from the north strip, scan from the north-edge ports.
+# Derived from the top's floorplan in doc/budgets.rst: stations and relays beside the west and east edges,
+# scan from the north-edge ports. The reset is asynchronous and keeps only a bound in the SDC.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-[[timing.port]]
-name = "cfg_*"
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "lcas_*"
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "mframe"
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "page"
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "slice_idle"
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "bist_start"
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "bist_active"
-modes = ["func", "shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "bist_done"
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "bist_fail*"
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "core_rst_n"
-input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "scan_in*"
@@ -91,6 +48,19 @@ model = ["tb/sram_model_pkg.sv", "tb/sram_2p_model.sv", "tb/RM_IHPSG13_2P_512x32
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram_model_pkg.sv", "tb/sram_2p_model.sv", "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# The reset port reaches only the slice's release synchronizer in mission modes.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through cell_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer passes the port through in test mode, so the tester drives every reset pin"
 
 [[inserted]]
 hold = { scan_en = 0 }

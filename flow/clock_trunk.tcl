@@ -1,0 +1,250 @@
+# TRUNK GEOMETRY
+# The trunk runs down the middle of the west strip, along the north strip and down the middle of the
+# east strip, clear of the slices, which close every layer that the top routes on.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set stack [lmap name $slices { [$block findInst $name] getBBox }]
+set slice_lx [[lindex $stack 0] xMin]
+set slice_ux [[lindex $stack 0] xMax]
+set stack_uy [tcl::mathfunc::max {*}[lmap box $stack { $box yMax }]]
+set gap [expr {round($strip_gap * $dbu)}]
+set pitch [expr {round($trunk_pitch * $dbu)}]
+set west_x [expr {([$core xMin] + $slice_lx - $gap) / 2}]
+set east_x [expr {($slice_ux + $gap + [$core xMax]) / 2}]
+set north_y [expr {$stack_uy + $gap + round($trunk_north_offset * $dbu)}]
+
+set slice_pins {}
+foreach name $slices {
+  set iterm [[$block findInst $name] findITerm $trunk_clock]
+  lassign [$iterm getAvgXY] found x y
+  dict set slice_pins $name [list $iterm $x $y]
+}
+set bottom_y [tcl::mathfunc::min {*}[lmap {name pin} $slice_pins { lindex $pin 2 }]]
+
+proc place_buffer {master name x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc output_of {inst} {
+  [$inst findITerm X] getNet
+}
+
+# TRUNK
+# Each node is {instance x y parent}, in order from the root. The root stands under the clock port.
+set clock_net [[$block findBTerm $trunk_clock] getNet]
+set sinks [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set port_x [[[$block findBTerm $trunk_clock] getBBox] xMin]
+set root_y [expr {[$core yMax] - round(10 * $dbu)}]
+set root [place_buffer $trunk_buffer clock_trunk_root $port_x $root_y $clock_net]
+set nodes [dict create clock_trunk_root [list $root $port_x $root_y ""]]
+
+proc add_node {name x y parent} {
+  global nodes trunk_buffer
+  set inst [place_buffer $trunk_buffer $name $x $y [output_of [lindex [dict get $nodes $parent] 0]]]
+  dict set nodes $name [list $inst $x $y $parent]
+}
+
+set parent clock_trunk_root
+set k 0
+for {set y $north_y} {$y >= $bottom_y - $pitch / 2} {incr y -$pitch} {
+  add_node clock_trunk_west_$k $west_x $y $parent
+  set parent clock_trunk_west_$k
+  incr k
+}
+
+set parent clock_trunk_west_0
+set k 1
+for {set x [expr {$west_x + $pitch}]} {$x < $east_x + $pitch / 2} {incr x $pitch} {
+  add_node clock_trunk_north_$k [expr {min($x, $east_x)}] $north_y $parent
+  set parent clock_trunk_north_$k
+  incr k
+}
+
+set k 1
+for {set y [expr {$north_y - $pitch}]} {$y >= $bottom_y - $pitch / 2} {incr y -$pitch} {
+  add_node clock_trunk_east_$k $east_x $y $parent
+  set parent clock_trunk_east_$k
+  incr k
+}
+
+# TAPS
+# Every register moves to a tap buffer at its nearest node, and each slice's clock pin gets a tap of its
+# own beside its west edge, fed from the nearest node of the west trunk.
+proc nearest {x y names} {
+  set best ""
+  foreach name $names {
+    lassign [dict get $::nodes $name] inst nx ny
+    set distance [expr {hypot($nx - $x, $ny - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set trunk_nodes [lrange [dict keys $nodes] 1 end]
+set members {}
+foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict lappend members [nearest $x $y $trunk_nodes] $iterm
+}
+
+set groups {}
+dict for {node pins} $members {
+  lassign [dict get $nodes $node] inst x y
+  set name [string map {clock_trunk clock_tap} $node]
+  set tap [place_buffer $tap_buffer $name $x [expr {$y + round(5 * $dbu)}] [output_of $inst]]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect [output_of $tap]
+  }
+  dict set groups $name [list $tap $node [lmap iterm $pins { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]]
+}
+
+set west_nodes [lmap name $trunk_nodes { expr {[string match clock_trunk_west_* $name] ? $name : [continue]} }]
+dict for {name pin} $slice_pins {
+  lassign $pin iterm x y
+  set node [nearest $west_x $y $west_nodes]
+  set tap [place_buffer $tap_buffer clock_tap_$name [expr {$slice_lx - $gap / 2}] $y [output_of [lindex [dict get $nodes $node] 0]]]
+  $iterm disconnect
+  $iterm connect [output_of $tap]
+  dict set groups clock_tap_$name [list $tap $node [list [get_pins $name/$trunk_clock]]]
+}
+puts "TRUNK [dict size $nodes] trunk buffers, [dict size $groups] taps"
+
+# The trunk keeps to the thick upper layers, and its cells are legalized before the trees are built
+# on them.
+keep_to_layers $trunk_layers [get_nets [lmap {name node} $nodes { [output_of [lindex $node 0]] getName }]]
+join_fences
+detailed_placement
+
+# LOCAL TREES
+# Only the taps' nets and the APB clock get trees, so the trunk stays as placed.
+set tree_nets [lmap {name group} $groups { expr {[string match clock_tap_u_slice* $name] ? [continue] : $name} }]
+foreach clock $free_clocks {
+  lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
+}
+build_clock_tree -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+set_propagated_clock [all_clocks]
+join_fences
+detailed_placement
+estimate_parasitics -placement
+
+# SLICE LATENCY
+# A slice's registers are clocked that much after its clock pin.
+set slice_latency [view_latency $view_library]
+puts "TRUNK slice latency from the view $slice_latency ns"
+
+proc latency_of {group} {
+  lassign [dict get $::groups $group] tap node pins
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set latency [expr {$total / [llength $pins]}]
+  if {[string match clock_tap_u_slice* $group]} {
+    set latency [expr {$latency + $::slice_latency}]
+  }
+  return $latency
+}
+
+proc arrival_at {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# Buffers go in front of the pin until the clock reaches it later by the amount, to within half a buffer.
+set pads 0
+proc pad {pin amount x y} {
+  set start [arrival_at $pin]
+  set step 0.0
+  while {[arrival_at $pin] - $start < $amount - $step / 2} {
+    set before [arrival_at $pin]
+    set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    insert_buffer -buffer_cell $::pad_buffer -load_pins [get_pins $pin] -location $location \
+      -buffer_name clock_pad_$::pads -net_name clock_pad_$::pads
+    incr ::pads
+    estimate_parasitics -global_routing
+    set step [expr {[arrival_at $pin] - $before}]
+  }
+}
+
+# The trunk's long runs are judged on their global routes, which the placement estimate misses by up
+# to a nanosecond.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc route_clocks {} {
+  join_fences
+  detailed_placement
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+}
+
+# BALANCE
+# Every group is brought to the latest. Delay that a whole branch needs goes in once at its node, and the
+# rest at each tap. A second round mends what legalizing and the new routes moved.
+route_clocks
+set latencies [dict map {name group} $groups { latency_of $name }]
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+set need [dict map {name node} $nodes { expr {1e9} }]
+dict for {name latency} $latencies {
+  set node [lindex [dict get $groups $name] 1]
+  while {$node ne ""} {
+    dict set need $node [expr {min([dict get $need $node], $target - $latency)}]
+    set node [lindex [dict get $nodes $node] 3]
+  }
+}
+dict for {name node} $nodes {
+  lassign $node inst x y parent
+  if {$parent eq ""} {
+    continue
+  }
+  set amount [expr {[dict get $need $name] - [dict get $need $parent]}]
+  if {$amount > $balance_tolerance} {
+    pad "$name/A" $amount $x $y
+  }
+}
+
+foreach round {1 2} {
+  set latencies [dict map {name group} $groups { latency_of $name }]
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  dict for {name latency} $latencies {
+    set amount [expr {$target - $latency}]
+    if {$amount > $balance_tolerance} {
+      lassign [dict get $groups $name] tap
+      lassign [$tap getLocation] x y
+      pad "$name/A" $amount $x $y
+    }
+  }
+  route_clocks
+}
+
+# The trunk, taps and pads are fixed from here on, and repair leaves them as built.
+set built {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|tap|pad)_} [$inst getName]]} {
+    lappend built [$inst getName]
+  }
+}
+set_dont_touch [get_cells $built]
+
+set latencies [dict map {name group} $groups { latency_of $name }]
+dict for {name latency} $latencies {
+  puts [format "TRUNK %-26s %5d sinks, latency %.2f ns" $name [llength [lindex [dict get $groups $name] 2]] $latency]
+}
+puts [format "TRUNK groups %.2f to %.2f ns at the slow corner, %d pad buffers" \
+  [tcl::mathfunc::min {*}[dict values $latencies]] [tcl::mathfunc::max {*}[dict values $latencies]] $pads]
