@@ -41,8 +41,19 @@ The two clocks are asynchronous. Every crossing is at the top, in
 
 ``core_rst_n`` and ``presetn`` are asserted asynchronously and released
 through ``cell_rst_sync``, which passes the port through while
-``test_mode`` is 1. Each domain also synchronizes the other domain's reset,
-so that it can answer for it (``core_reset`` in ``STATUS``). The minimum reset
+``test_mode`` is 1. The APB domain also synchronizes the core reset, so that
+it can answer for it (``core_reset`` in ``STATUS``). The core reset is released
+separately in each floorplan region: the north strip, each west station group,
+each east buffer group, frame timing, and inside each slice (``u_rst_sync``),
+so that no reset net crosses the die synchronously. The slices take the raw
+``core_rst_n`` as an asynchronous input.
+
+Between the north strip and each slice a ``slice_relay`` beside the slice's
+west edge gives every configuration, page-switch and BIST signal one
+register in each direction, at equal depth for all four slices, so the arm,
+multiframe, ``bist_start`` and ``bist_active`` pulses reach all four in one
+cycle. The slice's control ports therefore face a register within the west
+strip and have the same 1.5 ns budget as its beat ports. The minimum reset
 length of 200 ns covers two ``pclk`` cycles of release, two for the other
 domain's view, and margin.
 
@@ -272,6 +283,6 @@ Scan chains
    The first synthesis gave 23,177 flip-flops per slice, more than the
    plan's 19,000. Fifteen chains of at most 1,700 take 25,500, so each holds
    about 1,550 with room for growth. The top's own flip-flops (stations,
-   buffers, register block, sequencers; about 3,940) take four chains, one
+   buffers, relays, register block, sequencers; 4,519) take four chains, one
    of them starting on ``pclk``. The top's scan ports carry 4 x 15 + 4 = 64
    chains.
