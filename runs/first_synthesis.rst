@@ -52,6 +52,18 @@ What it decided
   78,679 on the latest, against 78,000 (1.5 times the planned 52,000). This is the RTL's own
   figure, and no setting of the flow moves it.
 
+Gather width
+------------
+
+Every count above is at a gather width of 16 bytes. The RTL has no build at 10: a width under 16
+needs the drain that carries the tail of one set and the head of the next in one cycle (review
+finding DR-4), and the specification's throughput goal of 16 bytes per cycle rules such a width
+out. By the plan's own finding the width does not size the corner-turn buffer (12,288 flip-flops)
+or the arrival counts (3,072); it sizes the drain, the rotation and the merge. In the latest
+netlist those parts are the gather streams of ``corner_turn`` and ``rotate_merge``, so a width of
+10 could not bring the slice near the planned 26,000 cells. The planned size is corrected from the
+figure of 76,758 cells instead, and the lock's ceiling of 78,000 is held by 1,242 cells.
+
 Not checked
 -----------
 
