@@ -230,6 +230,14 @@ every MEN and BIST_MEN at 0 for two cycles on either side.
 Sizes and margins
 -----------------
 
+Slice size
+   The first syntheses at full size replace the plan's estimate of 26,000
+   cells: the slice comes to 76,758 cells with 23,146 registers and
+   2.55 mm2 with its macros. The band planes, the small-set buffer and the
+   arrival counts alone hold 17,150 flip-flops, and the two gather streams
+   with their readiness logic are most of the rest. The top's own logic is
+   16,107 cells.
+
 Staging slots
    A member's beats alternate between two slots, so a set in one slot may
    be read while the next set of the group fills the other. The next beat
