@@ -55,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=mixes +mix=1",
+      "+test=mixes +mix=2",
+      "+test=span",
+      "+test=backpressure +seed=3",
+      "+test=lcas +seed=4",
+      "+test=contract +seed=5",
+      "+test=bist +seed=6",
+      "+test=bist_fault +sram_fault=2,3,300,17",
+      "+test=reset_alone +seed=11 +sram_fill=random +verilator+rand+reset+2",
+      "+test=reset_sweep +seed=12 +verilator+rand+reset+2",
+      "+test=memfill +sram_fill=ones +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
