@@ -2,6 +2,7 @@ THREADS ?= 4
 SHELL := /bin/bash
 
 include tools/tools.mk
+include tools/checks.mk
 
 # KIT
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -96,20 +97,25 @@ $(TOP)/groute.stamp: $(TOP)/cts.odb FORCE
 $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(call layout,groute,vcat_sink)
 
+$(TOP)/route.stamp: $(TOP)/groute.odb FORCE
+	@scripts/stamp $@ $< flow/route.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call layout,route,vcat_sink)
+
 # STAGES
 synth: $(SLICE)/synth/vcat_slice.v $(TOP)/synth/vcat_sink.v
 floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
 place: $(SLICE)/place.odb $(TOP)/place.odb
 cts: $(SLICE)/cts.odb $(TOP)/cts.odb
 groute: $(SLICE)/groute.odb $(TOP)/groute.odb
-route: $(SLICE)/route.odb
+route: $(SLICE)/route.odb $(TOP)/route.odb
 views: $(SLICE_VIEWS)
 
 # REPORTS
 # Timing of each level and stage in every mode, setup at the slow corner and hold at the fast one.
 STAGES := place cts groute route
 SLICE_STAGES := $(STAGES)
-TOP_STAGES := place cts groute
+TOP_STAGES := place cts groute route
 REPORTS := $(foreach stage,$(SLICE_STAGES),$(SLICE)/reports/$(stage).done) $(foreach stage,$(TOP_STAGES),$(TOP)/reports/$(stage).done)
 define report_rule
 build/%/reports/$(1).done: build/%/$(1).odb flow/report.tcl
@@ -147,7 +153,74 @@ check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
 # The last stage that each level reaches.
 check-flow: reports
 	scripts/check_flow vcat_slice route
-	scripts/check_flow vcat_sink groute
+	scripts/check_flow vcat_sink route
+
+# SCAN AND RESET SIMULATION
+# Both read the slice netlist that make route wrote last, and the scan shift takes each chain's
+# length from the lines that the stitching printed during placement.
+CHECKS ?= $(SLICE)/checks
+SCAN_NETLIST := $(SLICE)/route.v
+SCAN_CASE := tests/cases/scan/crossed_input.sed
+SCAN_LONG_CHAIN := 9
+SCAN_MACROS := tests/scan/RM_IHPSG13_2P_512x32_c2_bm_bist.sv tests/scan/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+SCAN_FILES := rtl/vcat_pkg.sv $(SCAN_MACROS) tests/scan/scan_shift_tb.sv
+RESET_FILES := rtl/vcat_pkg.sv tb/sram_model_pkg.sv tb/sram_2p_model.sv tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
+  tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv tests/scan/reset_state_tb.sv
+
+# The two-state run takes its cells from Liberty, whose clock gate has no function.
+$(CHECKS)/cells.v: $(CELL_SLOW_LIB)
+	mkdir -p $(CHECKS)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+$(CHECKS)/scan_lengths.args: $(SLICE)/logs/place.log
+	mkdir -p $(CHECKS)
+	sed -n 's/^SCAN chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $< > $@
+
+# $(call two_state_scan,NETLIST,FOLDER)
+define two_state_scan
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -j $(THREADS) --build-jobs $(THREADS) \
+  -Mdir $(2) -o scan_shift $(CHECKS)/cells.v tests/scan/sg13g2_slgcp_1.sv $(SCAN_FILES) $(1) > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
+endef
+
+.PHONY: scan-sim reset-sim scan-sim-test
+scan-sim: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.args
+	@test -f $(SCAN_NETLIST) || { echo "scan-sim: no netlist $(SCAN_NETLIST)"; exit 1; }
+	$(call four_state_sim,scan_shift_tb,$(SCAN_FILES) $(SCAN_NETLIST) $$(cat $(CHECKS)/scan_lengths.args)) \
+	  > $(CHECKS)/scan_four_state.log 2>&1 || { tail -20 $(CHECKS)/scan_four_state.log; exit 1; }
+	grep "^SCAN PASS" $(CHECKS)/scan_four_state.log
+	$(call two_state_scan,$(SCAN_NETLIST),$(CHECKS)/scan_two_state)
+	$(CHECKS)/scan_two_state/scan_shift +verilator+rand+reset+2 $$(cat $(CHECKS)/scan_lengths.args) \
+	  > $(CHECKS)/scan_two_state.run.log 2>&1 || { tail -20 $(CHECKS)/scan_two_state.run.log; exit 1; }
+	grep "^SCAN PASS" $(CHECKS)/scan_two_state.run.log
+
+reset-sim:
+	@test -f $(SCAN_NETLIST) || { echo "reset-sim: no netlist $(SCAN_NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS)
+	$(call four_state_sim,reset_state_tb,$(RESET_FILES) $(SCAN_NETLIST)) > $(CHECKS)/reset.log 2>&1 \
+	  || { tail -20 $(CHECKS)/reset.log; exit 1; }
+	grep "^RESET PASS" $(CHECKS)/reset.log
+
+# The scan shift must fail on a netlist with one chain's input crossed, and on the stitched netlist
+# when one chain is given a length one flop too long. Each time that chain alone fails.
+scan-sim-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.args
+	@test -f $(SCAN_NETLIST) || { echo "scan-sim-test: no netlist $(SCAN_NETLIST)"; exit 1; }
+	sed -f $(SCAN_CASE) $(SCAN_NETLIST) > $(CHECKS)/crossed.v
+	! cmp -s $(SCAN_NETLIST) $(CHECKS)/crossed.v || { echo "scan-sim-test: $(SCAN_CASE) changed nothing"; exit 1; }
+	! $(call four_state_sim,scan_shift_tb,$(SCAN_FILES) $(CHECKS)/crossed.v $$(cat $(CHECKS)/scan_lengths.args)) \
+	  > $(CHECKS)/crossed_four_state.log 2>&1
+	grep -q "^SCAN chain 5 length [0-9]* FAIL" $(CHECKS)/crossed_four_state.log
+	grep "SCAN FAIL: 1 of" $(CHECKS)/crossed_four_state.log
+	$(call two_state_scan,$(CHECKS)/crossed.v,$(CHECKS)/crossed_two_state)
+	! $(CHECKS)/crossed_two_state/scan_shift +verilator+rand+reset+2 $$(cat $(CHECKS)/scan_lengths.args) \
+	  > $(CHECKS)/crossed_two_state.run.log 2>&1
+	grep -q "^SCAN chain 5 length [0-9]* FAIL" $(CHECKS)/crossed_two_state.run.log
+	grep "SCAN FAIL: 1 of" $(CHECKS)/crossed_two_state.run.log
+	length=$$(sed -n 's/^+length$(SCAN_LONG_CHAIN)=//p' $(CHECKS)/scan_lengths.args); \
+	  ! $(call four_state_sim,scan_shift_tb,$(SCAN_FILES) $(SCAN_NETLIST) +length$(SCAN_LONG_CHAIN)=$$((length + 1)) \
+	  $$(cat $(CHECKS)/scan_lengths.args)) > $(CHECKS)/long_four_state.log 2>&1
+	grep -q "^SCAN chain $(SCAN_LONG_CHAIN) length [0-9]* FAIL" $(CHECKS)/long_four_state.log
+	grep "SCAN FAIL: 1 of" $(CHECKS)/long_four_state.log
 
 bench-checks:
 	signoff run signoff/vcat_slice.toml --only lock,design,bench

@@ -6,6 +6,65 @@ read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
+# ANTENNA DIODES
+# The hardened block's view carries no antenna values, so a net across its edge can break the rule
+# in the layout while the router's check passes. Each block input and each gate that a block output
+# drives gets a diode beside it, before the wires are laid.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set diode_count 0
+proc add_diode {net x y} {
+  set diode [odb::dbInst_create $::block $::diode_master "antenna_diode_$::diode_count"]
+  incr ::diode_count
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hard_blocks} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set gaps [list west [expr {$x - [$outline xMin]}] east [expr {[$outline xMax] - $x}] \
+        south [expr {$y - [$outline yMin]}] north [expr {[$outline yMax] - $y}]]
+      switch [lindex [lsort -integer -stride 2 -index 1 $gaps] 0] {
+        west { set x [expr {[$outline xMin] - 2 * $diode_width}] }
+        east { set x [expr {[$outline xMax] + $diode_width}] }
+        south { set y [expr {[$outline yMin] - 2 * $diode_height}] }
+        north { set y [expr {[$outline yMax] + $diode_height}] }
+      }
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        set load [$sink getInst]
+        if {![$sink isInputSignal] || [[$load getMaster] isBlock]} {
+          continue
+        }
+        lassign [$load getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "ANTENNA $design diodes $diode_count"
+if {$diode_count} {
+  global_connect
+  join_fences
+  detailed_placement
+  check_placement
+}
+
 # GLOBAL ROUTE
 # Crowding on Metal2 slows the router most, so the lower layers keep more room for pin access.
 foreach {layer adjustment} $route_adjustments {

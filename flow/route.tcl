@@ -8,7 +8,8 @@ file mkdir $build/reports
 
 # DETAILED ROUTE
 # The global route stops on any gcell edge over its tracks, so this stage starts only from a route
-# that fits. Metal1 serves pin access and short jumpers, and the grid keeps TopMetal1.
+# that fits. Metal1 serves pin access and short jumpers, and the layers above max_layer carry only
+# the grid.
 set start [clock seconds]
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_layer \
   -output_drc $build/reports/route_drc.rpt

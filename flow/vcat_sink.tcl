@@ -72,6 +72,7 @@ set hold_margin 0.1
 
 # ROUTING
 set min_layer Metal2
-set max_layer TopMetal1
+set max_layer TopMetal1                ;# TopMetal2 carries only the grid
+set route_bottom_layer Metal1          ;# detailed routing, for pin access
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set groute_repair 1                     ;# long nets round the slices

@@ -180,3 +180,13 @@ placed in the core.
      -
      - 20.6 mm2 with the slices
      - ``top_clock_trunk.rst``
+   * - diodes at the slices, first detailed route, CI run in a clean clone
+     - vcat_sink
+     - detailed route
+     - +0.13 ns
+     - 0
+     - +0.09 ns
+     - 194 edges, free tracks
+     - 0, after 23 s of routing
+     - 20.6 mm2 with the slices
+     - ``top_route.rst``

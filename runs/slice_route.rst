@@ -88,5 +88,5 @@ every landing.
 Not checked
 -----------
 
-There is no fill, no GDS and no sign-off DRC yet, so the deck has not judged this layout. The top
-is not routed in detail.
+There is no fill, no GDS and no sign-off DRC yet, so the deck has not judged this layout. The top's
+detailed route is recorded in ``top_route.rst``.
