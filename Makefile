@@ -222,6 +222,8 @@ scan-sim-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.args
 	grep -q "^SCAN chain $(SCAN_LONG_CHAIN) length [0-9]* FAIL" $(CHECKS)/long_four_state.log
 	grep "SCAN FAIL: 1 of" $(CHECKS)/long_four_state.log
 
+include tools/checks_equiv.mk
+include model/model.mk
 
 bench-checks:
 	signoff run signoff/vcat_slice.toml --only lock,design,bench,mutants
