@@ -27,8 +27,9 @@ SLICE := build/vcat_slice
 TOP := build/vcat_sink
 CORNERS := slow typ fast
 SLICE_VIEWS := $(SLICE)/views/vcat_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/views/vcat_slice_$(corner).lib)
+SLICE_VIEW_EXTRAS := $(SLICE)/views/vcat_slice.v $(foreach corner,$(CORNERS),$(SLICE)/views/vcat_slice_$(corner).spef)
 
-.PHONY: all synth floorplan place cts groute route views reports images early check-floorplan check-flow bench-checks ci signoff tool-versions clean FORCE
+.PHONY: all synth floorplan place cts groute route final gds views handoff reports images early check-floorplan check-flow bench-checks ci signoff tool-versions clean FORCE
 all: groute route views reports
 
 # SLICE
@@ -62,12 +63,22 @@ $(SLICE)/route.stamp: $(SLICE)/groute.odb FORCE
 $(SLICE)/route.odb: $(SLICE)/route.stamp
 	$(call layout,route,vcat_slice)
 
+$(SLICE)/final.stamp: $(SLICE)/route.odb FORCE
+	@scripts/stamp $@ $< flow/final.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS)
+$(SLICE)/final.odb: $(SLICE)/final.stamp
+	$(call layout,final,vcat_slice)
+
+$(SLICE)/gds.stamp: $(SLICE)/final.odb FORCE
+	@scripts/stamp $@ $< flow/gds.py
+$(SLICE)/final.gds: $(SLICE)/gds.stamp
+	$(call stream,vcat_slice)
+
 # The views come from the routed slice, so the top's trunk allows for the latency of the routed tree.
 # Each timing view is written in a session of its own, since a session with several corners gives
 # every view the slow corner's clock-to-output.
-$(SLICE)/views.stamp: $(SLICE)/route.odb FORCE
+$(SLICE)/views.stamp: $(SLICE)/final.odb FORCE
 	@scripts/stamp $@ $< flow/views.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
-$(SLICE_VIEWS) &: $(SLICE)/views.stamp
+$(SLICE_VIEWS) $(SLICE_VIEW_EXTRAS) &: $(SLICE)/views.stamp
 	$(call layout,views,vcat_slice,VIEW=lef)
 	$(foreach corner,$(CORNERS),$(call layout,views,vcat_slice,VIEW=$(corner),_$(corner))$(newline))
 
@@ -102,6 +113,23 @@ $(TOP)/route.stamp: $(TOP)/groute.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call layout,route,vcat_sink)
 
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	@scripts/stamp $@ $< flow/final.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(SLICE_VIEWS)
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call layout,final,vcat_sink)
+
+$(TOP)/gds.stamp: $(TOP)/final.odb $(SLICE)/final.gds FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^) flow/gds.py
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(call stream,vcat_sink,vcat_slice)
+
+# The parasitics of each corner for flat timing, each in a session with that corner alone.
+TOP_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/final_$(corner).spef)
+$(TOP)/spef.stamp: $(TOP)/final.odb FORCE
+	@scripts/stamp $@ $< flow/spef.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC)
+$(TOP_SPEFS) &: $(TOP)/spef.stamp
+	$(foreach corner,$(CORNERS),$(call layout,spef,vcat_sink,CORNER=$(corner),_$(corner))$(newline))
+
 # STAGES
 synth: $(SLICE)/synth/vcat_slice.v $(TOP)/synth/vcat_sink.v
 floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
@@ -109,7 +137,19 @@ place: $(SLICE)/place.odb $(TOP)/place.odb
 cts: $(SLICE)/cts.odb $(TOP)/cts.odb
 groute: $(SLICE)/groute.odb $(TOP)/groute.odb
 route: $(SLICE)/route.odb $(TOP)/route.odb
+final: $(SLICE)/final.odb $(TOP)/final.odb
+gds: $(SLICE)/final.gds $(TOP)/final.gds
 views: $(SLICE_VIEWS)
+
+# HAND-OFF
+# The block's GDS, the slice's abstract, its timing views, netlist and parasitics per corner, and the
+# constraints by mode.
+HANDOFF_SDC := $(foreach file,$(SLICE_SDC) $(TOP_SDC),$(SLICE)/views/$(notdir $(file)))
+$(SLICE)/views/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+handoff: $(TOP)/final.gds $(SLICE_VIEWS) $(SLICE_VIEW_EXTRAS) $(HANDOFF_SDC) $(TOP_SPEFS)
+	@ls -l $(TOP)/final.gds $(SLICE)/final.gds $(SLICE)/views/*
 
 # REPORTS
 # Timing of each level and stage in every mode, setup at the slow corner and hold at the fast one.
@@ -125,6 +165,15 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call report_rule,$(stage))))
 reports: $(REPORTS)
 	@grep -h "^REPORT" $(foreach done,$(REPORTS),$(foreach mode,$(MODES),$(done:.done=)_$(mode).rpt))
+
+# GDS
+# KLayout streams the final DEF with every cell's and macro's own layout; the top takes the slices'
+# final GDS.
+define stream
+DESIGN=$(1) BUILD=build/$(1) SRAM_MACROS="$(SRAM_MACROS)" HARD_BLOCKS="$(2)" $(PYTHON_EXE) flow/gds.py \
+  > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+grep -h "^GDS" build/$(1)/logs/gds.log
+endef
 
 # PICTURES
 # The layout tool draws no picture, so OpenROAD renders the DEF. The top's picture shows each slice
