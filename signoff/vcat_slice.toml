@@ -67,3 +67,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the mux-D flip-flops are swapped in after the floorplan and stitched by location after placement"
+
+# The kit's extra rules run on one core and, over 10,000 cells, are left out at a release too.
+[decks]
+extra_rules = false
