@@ -23,12 +23,14 @@ foreach name $slices {
 }
 set bottom_y [tcl::mathfunc::min {*}[lmap {name pin} $slice_pins { lindex $pin 2 }]]
 
+# Each buffer's output net is named after it with a suffix, since Verilog gives a cell and a net in one
+# module separate names.
 proc place_buffer {master name x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $inst
@@ -133,7 +135,9 @@ detailed_placement
 
 # LOCAL TREES
 # Only the taps' nets and the APB clock get trees, so the trunk stays as placed.
-set tree_nets [lmap {name group} $groups { expr {[string match clock_tap_u_slice* $name] ? [continue] : $name} }]
+set tree_nets [lmap {name group} $groups {
+  expr {[string match clock_tap_u_slice* $name] ? [continue] : [[output_of [lindex $group 0]] getName]}
+}]
 foreach clock $free_clocks {
   lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
 }
@@ -175,7 +179,7 @@ proc pad {pin amount x y} {
     set before [arrival_at $pin]
     set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
     insert_buffer -buffer_cell $::pad_buffer -load_pins [get_pins $pin] -location $location \
-      -buffer_name clock_pad_$::pads -net_name clock_pad_$::pads
+      -buffer_name clock_pad_$::pads -net_name clock_pad_net_$::pads
     incr ::pads
     estimate_parasitics -global_routing
     set step [expr {[arrival_at $pin] - $before}]

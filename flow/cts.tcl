@@ -37,7 +37,7 @@ if {$trunk_clock ne ""} {
 } else {
   estimate_parasitics -placement
 }
-repair_timing -setup -hold -setup_margin 0.0 -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 join_fences
 detailed_placement
 check_placement -verbose

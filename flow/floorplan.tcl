@@ -155,6 +155,9 @@ foreach inst $macros {
 }
 set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" [expr {$core_ly + $macro_halo}] $lowest_north]
 set_io_pin_constraint -pin_names $east_ports -region [format "right:%.2f-%.2f" $east_low $east_high]
+# Beats and words keep the order of the top's ports, so the routes from the stations never cross.
+set_io_pin_constraint -group -order -pin_names [ordered_ports [lmap field $west_order { string cat al_ $field }]]
+set_io_pin_constraint -group -order -pin_names [ordered_ports [lmap field $east_order { string cat df_ $field }]]
 place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 source flow/scan_swap.tcl

@@ -64,18 +64,28 @@ cut_rows -halo_width_x $strip_gap -halo_width_y $slice_channel
 
 # PINS
 # Each slice's beats enter beside it on the west edge and its words leave beside it on the east edge.
-# APB, scan, test, clocks and resets use the north edge over the north strip.
+# APB, scan, test, clocks and resets use the north edge over the north strip's west end, beside the
+# clock entry and the west strip that relays to the slices. Every interface keeps its pins together
+# in a fixed order, bus bits ascending, so the neighbouring blocks can match it.
 foreach name $slices box $slice_boxes index [lsort -integer [lmap name $slices { regsub {\D+} $name "" }]] {
   lassign $box low high
-  set_io_pin_constraint -pin_names [get_ports al${index}_*] -region [format "left:%.2f-%.2f" $low $high]
-  set_io_pin_constraint -pin_names [get_ports df${index}_*] -region [format "right:%.2f-%.2f" $low $high]
+  set west_ports [ordered_ports [lmap field $west_order { string cat al${index}_ $field }]]
+  set east_ports [ordered_ports [lmap field $east_order { string cat df${index}_ $field }]]
+  set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" $low $high]
+  set_io_pin_constraint -pin_names $east_ports -region [format "right:%.2f-%.2f" $low $high]
+  set_io_pin_constraint -group -order -pin_names $west_ports
+  set_io_pin_constraint -group -order -pin_names $east_ports
 }
 set_io_pin_constraint -pin_names [get_ports fp_*] -region [format "left:%.2f-%.2f" $north_low [expr {$die_height - $margin_y}]]
 set north_ports {}
 foreach pattern $north_pins {
   lappend north_ports {*}[lmap port [get_ports $pattern] { expr {[get_name $port] eq $trunk_clock ? [continue] : $port} }]
 }
-set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $margin_x [expr {$die_width - $margin_x}]]
+set north_high [expr {$margin_x + $north_fence_width}]
+set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $margin_x $north_high]
+foreach group $north_groups {
+  set_io_pin_constraint -group -order -pin_names [ordered_ports $group]
+}
 # The core clock enters above the west strip, where its trunk starts.
 set_io_pin_constraint -pin_names [get_ports $trunk_clock] -region [format "top:%.2f-%.2f" $margin_x [expr {$margin_x + $west_strip}]]
 place_pins -hor_layers $pin_layers -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks
@@ -84,14 +94,15 @@ source flow/scan_swap.tcl
 
 # STRIPS
 # The flip-flops have their scan twins by now, so the fence takes the final cells.
-# The north group is held to its strip under the north-edge ports. The west and east groups follow their
-# ports and slice edges unaided, and every cell outside a group needs room outside the fences.
+# The north group is held to the west end of its strip under the north-edge ports, so that its reset
+# and clock nets stay short. The west and east groups follow their ports and slice edges unaided, and
+# every cell outside a group needs room outside the fences.
 set west_high [expr {$slice_x - $strip_gap}]
 set east_low [expr {$slice_x + $slice_width + $strip_gap}]
 set strip_boxes [dict create \
   west [list $margin_x $margin_y $west_high [expr {$north_low - $strip_gap}]] \
   east [list $east_low $margin_y [expr {$die_width - $margin_x}] [expr {$north_low - $strip_gap}]] \
-  north [list $margin_x $north_low [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]]
+  north [list $margin_x $north_low $north_high [expr {$die_height - $margin_y}]]]
 foreach strip $fenced_strips {
   set patterns [dict get $strip_groups $strip]
   set region [odb::dbRegion_create $block $strip]

@@ -80,7 +80,7 @@ if {$groute_repair} {
   set_dont_use $dont_use
   global_route -start_incremental
   repair_nets -max_wire_length $max_wire
-  repair_timing -setup -hold -setup_margin 0.0 -hold_margin $hold_margin
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
   join_fences
   detailed_placement
   global_route -end_incremental

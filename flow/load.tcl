@@ -8,6 +8,12 @@ set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
+set cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set cut_resistance [$layer getName] [$layer getResistance]
+  }
+}
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $sram_macros {
   read_lef $sram_dir/lef/$macro.lef
@@ -93,4 +99,24 @@ proc view_latency {library} {
     error "no max_clock_tree_path in $library"
   }
   return $latency
+}
+
+# ORDERED PORTS
+# The ports of each pattern in turn, bus bits ascending.
+proc ordered_ports {patterns} {
+  set ports {}
+  foreach pattern $patterns {
+    lappend ports {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+  }
+  return $ports
+}
+
+# EXTRACTION
+# The platform's estimates write each cut layer's resistance in kilohms, a thousandth of the kit's
+# value in ohms, and extraction reads that field. The technology LEF's values go back first.
+proc extract_layout {} {
+  dict for {name ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+  extract_routed $::platform/rcx_patterns.rules
 }

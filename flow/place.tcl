@@ -84,7 +84,7 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_nets -max_wire_length $max_wire
 if {$place_repair_timing} {
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin $setup_margin
   repair_nets -max_wire_length $max_wire
 }
 

@@ -10,7 +10,7 @@ if {$stage ne "place"} {
 read_sdc constraints/${design}_$mode.sdc
 source $platform/setRC.tcl
 if {$stage eq "route"} {
-  extract_routed $platform/rcx_patterns.rules
+  extract_layout
 } elseif {$stage eq "groute"} {
   estimate_parasitics -global_routing
 } else {

@@ -7,5 +7,5 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl
-extract_routed $platform/rcx_patterns.rules
+extract_layout
 write_spef $build/final_$corner.spef

@@ -12,6 +12,7 @@ set strip_gap 20.0                     ;# between a strip and the slices
 set core_margin 30.0                   ;# die edge to core, room for the pins
 set die_ratio 1.1
 set north_strip_least 150.0            ;# apb_regs, bist_seq, lcas_seq and the synchronizers
+set north_fence_width 600.0            ;# about 45,000 um2 of cells at a quarter of the strip's area
 set strip_groups {
   west {u_in_station* u_slice_relay* u_west_rst_sync* u_frame_timing.* u_frame_rst_sync.*}
   east {u_out_buffer* u_east_rst_sync*}
@@ -23,6 +24,13 @@ set fenced_strips {north}               ;# the west and east strips follow their
 set west_pins {al* fp_*}
 set east_pins {df*}
 set north_pins {core_clk pclk core_rst_n presetn test_mode scan_en scan_in* scan_out* apb_* bist_*}
+set west_order {valid ready mfs group* seq* data*}     ;# south to north beside each slice
+set east_order {valid* ready group0* data0* group1* data1*}
+set north_groups {
+  {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* apb_prdata* apb_pready apb_pslverr}
+  {scan_in*}
+  {scan_out*}
+}
 set pin_layers {Metal3 Metal5}
 set north_pin_layers {Metal2 Metal4}
 
@@ -69,6 +77,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.2
 set hold_margin 0.1
+set setup_margin 0.2                   ;# sign-off reads about 8% more wire capacitance than the flow
 
 # ROUTING
 set min_layer Metal2

@@ -24,6 +24,8 @@ set macro_halo 20.0                    ;# no cells this close to a macro
 # PINS
 set west_pins {core_clk core_rst_n test_mode scan_en scan_in* scan_out* al_* cfg_* lcas_* mframe page bist_* slice_idle}
 set east_pins {df_*}
+set west_order {valid ready mfs group* seq* data*}     ;# south to north, as at the top
+set east_order {valid* ready group0* data0* group1* data1*}
 set pin_layers {Metal3 Metal5}
 
 # GRID
@@ -57,6 +59,7 @@ set cts_cluster_diameter 60.0
 set cts_max_skew 0.2
 set sram_clock_lead 0.5                ;# SRAM clock pins ahead of the registers around them
 set hold_margin 0.1                    ;# the SRAMs' input hold needs it at every corner
+set setup_margin 0.4                   ;# sign-off reads about 8% more wire capacitance than the flow
 
 # ROUTING
 set min_layer Metal2

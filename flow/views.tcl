@@ -21,6 +21,6 @@ if {$view eq "lef"} {
 set ::clock_tree_built 1
 read_sdc constraints/${design}_view.sdc
 source $platform/setRC.tcl
-extract_routed $platform/rcx_patterns.rules
+extract_layout
 write_timing_model -corner $view -library_name ${design}_$view $build/views/${design}_$view.lib
 write_spef $build/views/${design}_$view.spef
