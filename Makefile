@@ -272,6 +272,7 @@ scan-sim-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.args
 	grep "SCAN FAIL: 1 of" $(CHECKS)/long_four_state.log
 
 include tools/checks_equiv.mk
+include tests/gates/gates.mk
 include model/model.mk
 
 bench-checks:

@@ -49,5 +49,9 @@ empty = sorted(name for name in placed if layout.cell(name).is_empty() and not n
 if empty:
     sys.exit(f"gds: {len(empty)} cells without layout: {' '.join(empty[:10])}")
 
-layout.write(os.path.join(build, "final.gds"))
+# WRITE
+# No time stamps, so the same database always gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.join(build, "final.gds"), save)
 print(f"GDS {design} cells {layout.cells()} written {os.path.join(build, 'final.gds')}")
