@@ -273,6 +273,7 @@ scan-sim-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.args
 
 include tools/checks_equiv.mk
 include tests/gates/gates.mk
+include flow/flat_timing.mk
 include model/model.mk
 
 bench-checks:
