@@ -1,7 +1,8 @@
-# Holds a placed level (DEF) and its flow settings to the floorplan and scan targets.
-# Environment: LEVEL (vcat_slice or vcat_sink), DEF and BLOCK_LEFS. Prints one CHECK line an item.
+# Holds a placed or routed level (DEF) and its flow settings to the floorplan and scan targets.
+# Environment: LEVEL (vcat_slice or vcat_sink), STAGE (placed or routed), DEF and BLOCK_LEFS. Prints one CHECK line an item.
 
 set level $::env(LEVEL)
+set stage $::env(STAGE)
 source flow/$level.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -58,13 +59,14 @@ set macros {}
 set cells {}
 set cell_area 0.0
 set macro_area 0.0
+# Fill, decap and taps have no function, so they stay out. Antenna diodes are repair cells and count.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match "sg13g2_fill*" [$master getName]] && ![string match "sg13g2_decap*" [$master getName]]} {
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
   }
@@ -81,10 +83,11 @@ proc macro_named {prefix} {
 
 # OUTLINE
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$level eq "vcat_slice"} {
-  report utilization [expr {$utilization >= 100.0 * $utilization_least && $utilization <= 100.0 * $utilization_most}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+  report utilization [expr {$used >= 100.0 * $utilization_least && $used <= 100.0 * $utilization_most}] \
+    [format "%s %.1f%%, target %.0f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $stage $used [expr {100.0 * $utilization}] $cell_area $macro_area $core_area]
 } else {
   set ratio [expr {($die_uy - $die_ly) / ($die_ux - $die_lx)}]
   report die_ratio [expr {abs($ratio - $die_ratio) < 0.005}] [format "%.4f (%.1f x %.1f um)" $ratio [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
