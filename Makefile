@@ -194,9 +194,11 @@ early: $(SLICE)/place.odb $(TOP)/place.odb
 	signoff run signoff/vcat_slice.toml --early $(SLICE)/place.def
 	signoff run signoff/vcat_sink.toml --early $(TOP)/place.def
 
-check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb
-	scripts/check_floorplan vcat_slice
-	scripts/check_floorplan vcat_sink
+check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb $(SLICE)/route.odb $(TOP)/route.odb
+	scripts/check_floorplan vcat_slice placed
+	scripts/check_floorplan vcat_sink placed
+	scripts/check_floorplan vcat_slice routed
+	scripts/check_floorplan vcat_sink routed
 	scripts/check_floorplan_test
 
 # The last stage that each level reaches.
@@ -274,17 +276,34 @@ scan-sim-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.args
 include tools/checks_equiv.mk
 include tests/gates/gates.mk
 include flow/flat_timing.mk
+include scripts/current_density.mk
 include model/model.mk
 
 bench-checks:
 	signoff run signoff/vcat_slice.toml --only lock,design,bench,mutants
 	signoff run signoff/vcat_sink.toml --only lock,design,bench,mutants
 
-ci: bench-checks groute route reports early check-floorplan check-flow
+ci: bench-checks groute route reports early check-floorplan check-flow final equiv
 
-signoff: groute views
-	signoff run signoff/vcat_slice.toml
-	signoff run signoff/vcat_sink.toml
+# SIGN-OFF
+# Every level to GDS with its views, the sign-off command on each, then the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test reset-sim bist-netlist bist-netlist-test \
+  flat-timing flat-timing-test current-density current-density-test check-floorplan equiv
+.PHONY: signoff-slice signoff-top
+signoff-slice: $(SLICE)/final.gds
+	signoff run signoff/vcat_slice.toml -j $(THREADS)
+
+signoff-top: $(TOP)/final.gds $(SLICE_VIEWS)
+	signoff run signoff/vcat_sink.toml -j $(THREADS)
+
+signoff: handoff
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step THREADS=$(THREADS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED: $(SIGNOFF_STEPS)"
 
 tool-versions:
 	@$(TOOL_VERSIONS)
