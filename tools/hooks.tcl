@@ -21,3 +21,11 @@ proc repair_nets {args} {
 proc extract_routed {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# REPAIR AFTER ROUTING
+# The tool's own routed repair extracts, repairs, routes and extracts again, and undoes a round that
+# makes things worse.
+proc repair_routed {rules setup_margin hold_margin route_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
