@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 SLICE_VIEWS := $(SLICE)/views/vcat_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/views/vcat_slice_$(corner).lib)
 SLICE_VIEW_EXTRAS := $(SLICE)/views/vcat_slice.v $(foreach corner,$(CORNERS),$(SLICE)/views/vcat_slice_$(corner).spef)
 
-.PHONY: all synth floorplan place cts groute route final gds views handoff reports images early check-floorplan check-flow bench-checks ci signoff tool-versions clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds views handoff reports images early check-floorplan check-flow bench-checks ci signoff tool-versions clean FORCE
 all: groute route views reports
 
 # SLICE
@@ -63,7 +63,12 @@ $(SLICE)/route.stamp: $(SLICE)/groute.odb FORCE
 $(SLICE)/route.odb: $(SLICE)/route.stamp
 	$(call layout,route,vcat_slice)
 
-$(SLICE)/final.stamp: $(SLICE)/route.odb FORCE
+$(SLICE)/eco.stamp: $(SLICE)/route.odb FORCE
+	@scripts/stamp $@ $< flow/eco.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+$(SLICE)/eco.odb: $(SLICE)/eco.stamp
+	$(call layout,eco,vcat_slice)
+
+$(SLICE)/final.stamp: $(SLICE)/eco.odb FORCE
 	@scripts/stamp $@ $< flow/final.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS)
 $(SLICE)/final.odb: $(SLICE)/final.stamp
 	$(call layout,final,vcat_slice)
@@ -113,7 +118,12 @@ $(TOP)/route.stamp: $(TOP)/groute.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call layout,route,vcat_sink)
 
-$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	@scripts/stamp $@ $< flow/eco.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call layout,eco,vcat_sink)
+
+$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 	@scripts/stamp $@ $< flow/final.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(SLICE_VIEWS)
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call layout,final,vcat_sink)
@@ -137,6 +147,7 @@ place: $(SLICE)/place.odb $(TOP)/place.odb
 cts: $(SLICE)/cts.odb $(TOP)/cts.odb
 groute: $(SLICE)/groute.odb $(TOP)/groute.odb
 route: $(SLICE)/route.odb $(TOP)/route.odb
+eco: $(SLICE)/eco.odb $(TOP)/eco.odb
 final: $(SLICE)/final.odb $(TOP)/final.odb
 gds: $(SLICE)/final.gds $(TOP)/final.gds
 views: $(SLICE_VIEWS)
@@ -153,9 +164,9 @@ handoff: $(TOP)/final.gds $(SLICE_VIEWS) $(SLICE_VIEW_EXTRAS) $(HANDOFF_SDC) $(T
 
 # REPORTS
 # Timing of each level and stage in every mode, setup at the slow corner and hold at the fast one.
-STAGES := place cts groute route
+STAGES := place cts groute route eco
 SLICE_STAGES := $(STAGES)
-TOP_STAGES := place cts groute route
+TOP_STAGES := $(STAGES)
 REPORTS := $(foreach stage,$(SLICE_STAGES),$(SLICE)/reports/$(stage).done) $(foreach stage,$(TOP_STAGES),$(TOP)/reports/$(stage).done)
 define report_rule
 build/%/reports/$(1).done: build/%/$(1).odb flow/report.tcl
@@ -203,8 +214,8 @@ check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb $(SLICE)/route.odb $(TOP)/r
 
 # The last stage that each level reaches.
 check-flow: reports
-	scripts/check_flow vcat_slice route
-	scripts/check_flow vcat_sink route
+	scripts/check_flow vcat_slice eco
+	scripts/check_flow vcat_sink eco
 
 # SCAN AND RESET SIMULATION
 # Both read the slice netlist that make route wrote last, and the scan shift takes each chain's
@@ -283,7 +294,7 @@ bench-checks:
 	signoff run signoff/vcat_slice.toml --only lock,design,bench,mutants
 	signoff run signoff/vcat_sink.toml --only lock,design,bench,mutants
 
-ci: bench-checks groute route reports early check-floorplan check-flow final equiv
+ci: bench-checks groute route eco reports early check-floorplan check-flow final equiv
 
 # SIGN-OFF
 # Every level to GDS with its views, the sign-off command on each, then the project's own checks.

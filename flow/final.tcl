@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # FILL
 # Plain fill cells only, since the decap cells break the Metal1 spacing rule beside some neighbours.

@@ -111,6 +111,19 @@ proc ordered_ports {patterns} {
   return $ports
 }
 
+# ROUTER VIOLATIONS
+proc route_violations {report} {
+  set violations 0
+  set drc [open $report]
+  while {[gets $drc text] >= 0} {
+    if {[string match "violation type:*" [string trim $text]]} {
+      incr violations
+    }
+  }
+  close $drc
+  return $violations
+}
+
 # EXTRACTION
 # The platform's estimates write each cut layer's resistance in kilohms, a thousandth of the kit's
 # value in ohms, and extraction reads that field. The technology LEF's values go back first.

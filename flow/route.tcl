@@ -16,14 +16,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $max
 set seconds [expr {[clock seconds] - $start}]
 
 # VIOLATIONS
-set violations 0
-set drc [open $build/reports/route_drc.rpt]
-while {[gets $drc text] >= 0} {
-  if {[string match "violation type:*" [string trim $text]]} {
-    incr violations
-  }
-}
-close $drc
+set violations [route_violations $build/reports/route_drc.rpt]
 puts "ROUTE $design drc $violations seconds $seconds"
 check_antennas
 

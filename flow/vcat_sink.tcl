@@ -78,6 +78,7 @@ set cts_cluster_diameter 60.0
 set cts_max_skew 0.2
 set hold_margin 0.1
 set setup_margin 0.2                   ;# sign-off reads about 8% more wire capacitance than the flow
+set eco_setup_margin 0.2               ;# on the routed layout, before fill
 
 # ROUTING
 set min_layer Metal2

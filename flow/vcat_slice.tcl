@@ -60,6 +60,7 @@ set cts_max_skew 0.2
 set sram_clock_lead 0.5                ;# SRAM clock pins ahead of the registers around them
 set hold_margin 0.1                    ;# the SRAMs' input hold needs it at every corner
 set setup_margin 0.4                   ;# sign-off reads about 8% more wire capacitance than the flow
+set eco_setup_margin 0.5               ;# on the routed layout, before fill
 
 # ROUTING
 set min_layer Metal2

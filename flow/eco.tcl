@@ -1,0 +1,36 @@
+source flow/load.tcl
+
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_layer-$max_layer
+set_dont_use $dont_use
+
+# REPAIR ON THE ROUTED LAYOUT
+# Sign-off's extraction reads more wire capacitance than the flow's, so the routed layout is repaired
+# on its own extraction to a margin above zero, and each round is routed and extracted again.
+foreach {name ohms} $::cut_resistance {
+  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
+set start [clock seconds]
+file delete $build/reports/eco_drc.rpt
+repair_routed $platform/rcx_patterns.rules $eco_setup_margin $hold_margin \
+  [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_layer -output_drc $build/reports/eco_drc.rpt]
+set seconds [expr {[clock seconds] - $start}]
+
+# VIOLATIONS
+# A repair that routes nothing leaves the route stage's wires and its report.
+if {[file exists $build/reports/eco_drc.rpt]} {
+  set violations [route_violations $build/reports/eco_drc.rpt]
+} else {
+  set violations [route_violations $build/reports/route_drc.rpt]
+}
+puts "ECO $design drc $violations seconds $seconds"
+check_antennas
+report_wns
+report_tns
+
+write_db $build/eco.odb
+write_def $build/eco.def
+write_verilog $build/eco.v
