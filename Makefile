@@ -290,9 +290,13 @@ include flow/flat_timing.mk
 include scripts/current_density.mk
 include model/model.mk
 
-bench-checks:
-	signoff run signoff/vcat_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/vcat_sink.toml --only lock,design,bench,mutants
+# The bench, its mutants and, from RTL freeze on, its coverage, at each level.
+.PHONY: bench-slice bench-top
+bench-checks: bench-slice bench-top
+bench-slice:
+	signoff run signoff/vcat_slice.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+bench-top:
+	signoff run signoff/vcat_sink.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 ci: bench-checks groute route eco reports early check-floorplan check-flow final equiv
 
