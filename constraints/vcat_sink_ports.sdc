@@ -62,11 +62,14 @@ if {$sdc_mode eq "shift"} {
 
 # RESETS
 # Both resets are asserted asynchronously and released through synchronizers, so the ports keep only a
-# bound: the release reaches the synchronizers within it, and in shift the whole reset tree.
+# bound: the release reaches the synchronizers within it, and in shift the whole reset tree. The
+# release runs from the north-west corner to the east strip's south end, about 9 mm, so the bound is
+# 10 ns, well inside the minimum reset of 200 ns. Regions may leave reset a few cycles apart, and no
+# port between them accepts a transfer until both sides are out of reset.
 if {$sdc_mode eq "shift"} {
   set reset_bound 20.0
 } else {
-  set reset_bound 5.0
+  set reset_bound 10.0
 }
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {core_rst_n presetn}]
 # The release is asynchronous to both clocks, so the ports have no hold check.

@@ -9,7 +9,7 @@ if {$stage ne "place"} {
 }
 read_sdc constraints/${design}_$mode.sdc
 source $platform/setRC.tcl
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   extract_layout
 } elseif {$stage eq "groute"} {
   estimate_parasitics -global_routing
