@@ -21,29 +21,40 @@ With the slice's die width ``w + 2m`` and height ``A / w + 2m`` (core area ``A``
 
     4 (A / w + 2m) + h = 1.1 (w + 2m + e)
 
-where ``e`` = 500 um is the width that the strips, their gaps and the top's margins add, and ``h`` = 470 um the
-height that the north strip, the channels and the margins add. We solve for the core width ``w``
-and round both sides to the site and row grid. The floorplan script does this on every run and
-prints the result in its ``OUTLINE`` line, so the outline follows the RTL until it is frozen.
+where ``e`` = 500 um is the width that the strips, their gaps and the top's margins add, and ``h`` =
+470 um the height that the north strip, the channels and the margins add. We solve for the core
+width ``w`` and round both sides up to the site and row grid (0.48 um and 3.78 um).
 
-.. list-table:: Outline from the latest netlist
+Until RTL freeze the floorplan script solved this on every run from the synthesized netlist. The
+first full pass then routed the slice at 62.8%, because its tree, hold and repair cells came to
+11.9% of the scan netlist, not the 15% allowed. At RTL freeze the outline was fixed from that
+routed slice instead (``core_size`` in ``flow/vcat_slice.tcl``):
+
+.. list-table:: Outline fixed at RTL freeze, from the routed slice of the first full pass
    :header-rows: 1
 
    * - item
      - value
-   * - cells, with scan twins
-     - 1.99 mm2 (23,146 flip-flops)
+   * - routed standard cells (scan, tree, hold and repair included; fill aside)
+     - 2.231 mm2
    * - macros
-     - 0.89 mm2
+     - 0.891 mm2
    * - core area at 64%
-     - 4.97 mm2
-   * - slice core
-     - 4227.4 x 1175.6 um
-   * - top die
-     - 4737.6 x 5212.6 um, north strip 309 um
+     - 4.878 mm2
+   * - core width ``w`` from the equation above
+     - 4188.08 um, on the site grid 4188.48 um
+   * - core height ``A / w``
+     - 1164.78 um, on the row grid 1168.02 um (309 rows)
+   * - slice die, with the margins of 4.8 um and 7.56 um
+     - 4198.08 x 1183.14 um
+   * - utilization of that core by the first pass's routed cells and macros
+     - 63.8%
+
+The top's die follows from the slice's, the strips and the ratio of 1.1 (``flow/floorplan_top.tcl``
+prints it in its ``OUTLINE`` line), and the channels between slices stay at 20 um.
 
 The macro rows need 2.9 mm of the core's width and two rows of 219.77 um of its height, so the
-outline leaves a band of about 740 um between the rows and about 1.3 mm of full height at the east
+outline leaves a band of about 730 um between the rows and about 1.3 mm of full height at the east
 end for the corner turn, the rotation and the egress.
 
 Port budgets

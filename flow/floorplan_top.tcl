@@ -120,6 +120,11 @@ foreach strip $fenced_strips {
   }
   puts "STRIP $strip: $members cells"
 }
+# The rest of the north strip carries only the clock trunk's north run. A soft blockage keeps the
+# placer from spreading the east buffers into it, and still lets the trunk and repair buffers in.
+set spare [odb::dbBlockage_create $block [expr {round(($north_high + $strip_gap) * $dbu)}] [expr {round($north_low * $dbu)}] \
+  [expr {round(($die_width - $margin_x) * $dbu)}] [expr {round(($die_height - $margin_y) * $dbu)}]]
+$spare setSoft
 
 # GRID
 # Rails and TopMetal1 straps feed the strips. TopMetal2 carries power alone and lands on the slices' TopMetal1 pins.

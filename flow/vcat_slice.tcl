@@ -3,7 +3,9 @@ set hard_blocks {}
 set func_sdc constraints/vcat_slice_func.sdc
 
 # FLOORPLAN
-# The outline follows the synthesized area until RTL freeze, as doc/budgets.rst derives it.
+# The outline is fixed at RTL freeze from the routed slice of the first full pass at 64%, as
+# doc/budgets.rst derives it. The settings below still size the outline line that the script prints.
+set core_size {4188.48 1168.02}        ;# um, on the site and row grid
 set utilization 0.64
 set utilization_least 0.58              ;# placed slice, scan and repair included
 set utilization_most 0.70
