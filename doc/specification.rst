@@ -137,10 +137,7 @@ each bank holds exactly N words, one of each column.
 ``stage_write`` keeps, per group and slot, an 8-bit arrival count, and per
 group and slot a complete bit that is set when the count reaches N and
 cleared when ``read_sched`` releases the set. A beat for a slot whose
-complete bit is set waits, unless that set is the plane set being read and
-the member's last word of it has been read. The next set of a large group
-therefore fills behind the reads, and only the beat that would complete it
-waits for the release. Per member (by column) it keeps the slot toggle,
+complete bit is set waits. Per member (by column) it keeps the slot toggle,
 a bit that shows the member has been synchronized by an ``mfs`` beat since
 its group was enabled, and per slot and column a bit that shows the member
 has a beat in the slot's incomplete set. The checks of ``doc/interface.rst``
@@ -162,15 +159,7 @@ A bank may not start band k+2 while any bank is still in band k, and a bank
 waits while the buffer entry that its next word needs is still held by an
 earlier band of the same column. Sets of at most ``SMALL_MAX`` (7) members go
 to the small-set buffer instead of the band planes, and are read between the
-tiles of a larger set as soon as they complete (DR-3). Plane sets are read in
-the order they complete.
-
-For the staging write, ``read_sched`` shows its current plane set (group and
-slot) and, per bank, how many of the members whose band 3 word that bank
-reads have been read. These are registered one edge after the read address,
-so a write that they allow reaches the macro at least one edge after the
-macro sampled the member's last read. A retiring set is shown as wholly read
-until its release has reached the staging write.
+tiles of a larger set as soon as they complete (DR-3).
 
 Corner turn
 ~~~~~~~~~~~
@@ -189,23 +178,10 @@ every byte has a fixed place, so a piece is a fixed permutation chosen by
 The drain takes one piece of up to 16 bytes of one group's stream per cycle.
 A piece of a band-plane set is the tail of one lane region (byte b of members
 x to N-1 of band k) and the head of the next (byte b+1, or byte 0 of band
-k+1, from member 0). For N under 16 a piece can also take the start of the
-region after that (the third, two lanes on from the tail), which never
-reaches its end because N is at least 8. Two gather streams serve it, one at
-column B + x and one at column B. For N under 16 the whole group lies within
-16 columns of B, so both start at B, and the classes before member x of the
-tail's stream read the third's lane.
-
-A small set with a piece ready is served before every plane set, because its
-entry is needed again within a few cycles. Within each kind the drain serves
-the oldest set with a byte ready, so small entries free in order. A set
-waits while an older set of its own group is held, and a small set waiting
-so holds back no plane set. A plane set with 16 bytes ready is served before
-the plane set started just ahead of it once all of that set is sampled: the
-older set's reads are done, while the younger set's reads of bands 2 and 3
-wait for its own bands 0 and 1 to leave. Only the next set may pass, so no
-bank runs more than three sets ahead of a set still held. A piece may be any
-length from 1 to 16 bytes.
+k+1, from member 0). Two gather streams serve it, one at column B + x and one
+at column B. The drain serves sets in the order their reads started; it takes
+a piece of a younger set of another group when the oldest set has no byte
+ready. A piece may be any length from 1 to 16 bytes.
 
 The word of the tile captured in the current cycle is taken from the capture
 registers, not from the buffer, so the first piece is registered at edge 10.
@@ -265,9 +241,7 @@ Slice size
    2.55 mm2 with its macros. The band planes, the small-set buffer and the
    arrival counts alone hold 17,150 flip-flops, and the two gather streams
    with their readiness logic are most of the rest. The top's own logic is
-   16,107 cells. With the early slot write, the drain order and the third
-   region of a piece the slice synthesizes to 80,340 cells and 23,267
-   registers.
+   16,107 cells.
 
 Staging slots
    A member's beats alternate between two slots, so a set in one slot may
@@ -288,42 +262,6 @@ Corner turn
    k+2 reaches a column 2N/16 + 3m/16 cycles after band k has left it. Two
    planes of 192 columns by 4 bytes (12,288 flip-flops) therefore suffice
    for every N of 16 or more, with a busy bit per entry as the guard.
-
-Throughput
-   Beats arrive at one a cycle and the banks read one beat's worth a
-   cycle, so a cycle in which the banks or the drain wait while a set is
-   complete is lost for good, and a slice gives 16 bytes per cycle only if
-   neither ever waits in steady state. Each bank reads exactly N words of
-   a set, so the reads lose no slot for any N.
-
-   A set of an STS-1 group completes at member N-1's beat, and member m's
-   beat for the same slot comes 385 - N + m cycles later. Member m's last
-   word is read about 3N/4 + m/4 + 4 cycles after the completing beat when
-   the set is read at once, so with the early write the slot stops no
-   member for any N up to 192. A release after the whole set needs N + 4
-   cycles and would stop member 0 of a group of 191 or more for a cycle or
-   two each round. An STS-3c group has 129 - N + m cycles instead, which
-   holds for all 64 STS-3c members a slice can carry, again if the set is
-   read at once. Small sets are read between the tiles of a longer set,
-   but plane sets are read in order, so an STS-3c set of 8 or more members
-   waits for the plane set ahead of it: behind a 90-member set cut by small
-   tiles, 111 cycles against about 117.
-
-   The drain gives 16 bytes a cycle whenever 16 sampled bytes of one set
-   are ready, since a piece may span three lane regions and N is at least 8.
-   Band k+2 of member m needs byte 3 of band k gone. The drain takes lanes 1
-   to 3 of band k only once band k is sampled, about N/4 + 2 cycles after
-   its first read, and reaches byte 3 of member m (2N + m)/16 cycles later,
-   while the read of band k+2 is due N/2 + m/4 cycles after band k's. This
-   holds for N of 16 or more with the drain at the set's front, which the
-   younger set's right to pass a wholly sampled older set keeps it at. For
-   N of 8 to 15 the banks wait about two cycles a set, and a short set
-   behind a long one still waits for part of the long set's last band.
-
-   A small entry frees when its set's last piece is chosen, 2 to 4 cycles
-   after its last tile (4 for N of 6 and 7), and the set two later starts
-   then. A set of one or two members after a set of six or seven therefore
-   costs a cycle.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte
