@@ -299,3 +299,19 @@ Scan chains
    buffers, relays, register block, sequencers; 4,519) take four chains, one
    of them starting on ``pclk``. The top's scan ports carry 4 x 15 + 4 = 64
    chains.
+
+Outline
+   The slice core is fixed at 4188.48 x 1168.02 um, from the routed slice of
+   the first full pass at 64% utilization and a die 1.1 times as tall as
+   wide; ``doc/budgets.rst`` derives it. The slices are stacked with plain
+   channels of 20 um.
+
+RTL freeze
+----------
+
+The RTL was frozen after the first full pass, at the RTL of commit ce57481,
+which no later commit of ``rtl/`` has changed. The first full pass took both
+levels to GDS and whole sign-off runs, and none of its reports asked for an
+RTL change. The throughput goal of 16 bytes per cycle for every mix is still
+missed (``signoff/pending``). A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``.
