@@ -178,9 +178,16 @@ bench run is exercised. Some of them still miss their figure, and some covers ar
   against 16.0. The read scheduler makes band k+2 of a column wait until band k has left the
   buffer, and the drain serves sets in the order their reads started, so a mid-size set behind a
   long one loses read cycles. This is listed under the goals in ``signoff/pending``.
-* DR-9: the scan shift simulation through every chain is not written yet.
-* DR-12: utilization is measured on the placed and routed slice by the floorplan check, but the
-  outline is not frozen, since the RTL is not frozen.
+* DR-6: sign-off's gate simulation runs every bench run on the slice's synthesized and final
+  netlists from three random starts and from all ones, and passes (``runs/signoff.rst``).
+* DR-7: sign-off times ``shift`` with ``scan_en`` free at both levels, and flat timing does the same
+  across both levels (``runs/flat_timing.rst``).
+* DR-9: ``make scan-sim`` shifts through all 15 chains of the stitched slice netlist, in four and in
+  two states, and ``make scan-sim-test`` fails on a crossed chain; the top's own four chains are not
+  simulated.
+* DR-12: the floorplan check measures utilization on the placed and the routed slice, and the
+  outline was fixed at RTL freeze from the first full pass's routed slice at 64%
+  (``doc/budgets.rst``).
 * DR-13: the per-macro read-path and input-hold figures are in ``runs/``; see there for whether
   the early macro clock is built.
 * SR-6: the macros' functional inputs are not observed by scan; listed in ``signoff/pending``.
