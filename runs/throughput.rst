@@ -1,0 +1,327 @@
+Slice throughput by group mix
+=============================
+
+The bench measured 14.28 bytes per cycle for the slowest slice of the workload run against the
+goal of 16, and below 16 in four of the eight mix slices. We traced each shortfall cycle by cycle
+in the back-end unit testbench (``tests/units/back_end``), fixed three of the causes in a trial of
+the RTL and left three open. The open ones need changes to the architecture, listed at the end.
+
+The trial was not taken into the RTL, which was frozen without it (see the decision at the end).
+Its RTL, the paced mode and traces of the unit testbench that it used, and its specification text
+are not in the repository, so the commands below do not run on the frozen RTL.
+
+How it was traced
+-----------------
+
+The unit testbench drives ``read_sched`` and ``corner_turn`` against a model of the staging
+banks. Two ways of offering sets were used:
+
+* flooded: every set of every group is offered as soon as its slot is free, which measures the
+  capacity of the reads and of the drain (``+mode=size +size=N``);
+* paced: one beat a cycle in timeslot order, STS-3c members on timeslots t, t + 64 and t + 128,
+  a beat waiting while its slot holds a set, as at the aligner (``+mode=paced +sizes=LIST``, a
+  size with ``t`` being STS-3c). This gave the bench's figures to within 0.01 for the one192
+  and small slices and for workload slices 0 and 1, and 14.31 against 14.00 for the sts3c slice.
+
+``+trace_first`` and ``+trace_last`` print one line per cycle with each bank's set (``c``
+current, ``f`` following, ``w`` waiting), band and member, ``*`` for a read, ``s`` for a small
+tile, and the drain's choice (bit 0 and 1 for the plane slots, 2 and 3 for the small entries),
+the piece length and the bytes available in each plane slot. In a paced run a ``PACED`` line
+shows each beat offered, whether its slot still holds a set and whether it may be written.
+
+Causes found
+------------
+
+**Small sets waited behind a plane set's drain (sts3c, 14.0).** The drain served the oldest set
+with a byte ready. A plane set that is being read always has a byte ready, so the STS-3c-1v sets
+read between its tiles stayed in the small-set buffer until the 189-member set had drained. With
+both small entries full the next STS-3c set could not be read, both of its slots stayed complete,
+and its beat stopped the slice for 40 cycles in every round (slice 2 of the second mix run, the
+slice's trace shortened)::
+
+  edge  beat           complete  small waiting  banks                          chosen
+  2609  group 9 m188   01        2              w0.185 w0.186 w0.187 w0.188    0001
+  2610  group 5 m0     11        2              w0.185* w0.186* ...            0001   stall
+  2611  group 5 m0     11        2              c0.004* c0.005* ...            0001   stall
+  2647  group 5 m0     11        2              small tile                     0100   stall
+  2649  group 5 m0     11        0                                             0010   release
+  2650  group 5 m0     10        0                                             0010   written
+
+**A set's slot came free only after its last read (one192 15.92, sts3c).** A 192-member set
+takes 192 cycles to read, and member 0's beat for the same slot comes 193 cycles after the
+completing beat. The release reaches the staging write three edges after the last read, so the
+beat waited one or two cycles in every round. The paced trace shows the slot already released
+but not yet free at the write::
+
+  PACED 775 group 0 member 0 slot 0 held 0 free 0
+  PACED 968 group 0 member 0 slot 1 held 0 free 0
+
+**A piece covered at most two lane regions (N = 9 to 15).** A piece was the tail of one region
+and the head of the next. Below 16 members a 16-byte piece can span three regions, so pieces of
+16 and 11 bytes alternated for N = 9 (144 bytes in 11 cycles, 13.09; here and below the trace
+lines are shortened)::
+
+  TRACE 1002 c2.000* c2.001* c2.002* c2.003* | chosen 0001 len 16 avail 45/0 pos 27/144
+  TRACE 1003 c2.004* c2.005* c2.006* c2.007* | chosen 0001 len 11 avail 29/0 pos 43/144
+
+**Band k + 2 waits for band k to drain (N = 10 to 18, 33 beside 159).** Bands k and k + 2 of a
+column share one plane entry, and the entry is busy until byte 3 of band k has left. For N = 11
+the drain reaches band 0's lane 3 about two cycles after band 2's first read is due, and the
+banks wait::
+
+  TRACE 1016 c1.007* c1.004* c1.009* c2.001. | chosen 0001 len 16 avail 44/0 pos 0/176
+  TRACE 1017 c2.002. c1.008* c2.000. c2.001. | chosen 0001 len 16 avail 32/0 pos 16/176
+
+With a short set after a long one the wait is much longer: the drain serves the 159-member set's
+last band for about 16 cycles while the 33-member set's band 2 reads wait for its own band 0,
+which the drain has not reached (14.36)::
+
+  TRACE 1069 c2.002. c2.003. c2.000. c2.001. | ready 0011 chosen 0010 avail 161/252 pos 0/2292
+  TRACE 1084 c2.002. c2.003. c2.000. c2.001. | ready 0011 chosen 0010 avail 264/12 pos 0/2532
+
+**Two small entries cover too little latency (small mix 15.36).** A small set's entry is free only
+after its last piece. For seven members the last four pieces all need tile 5 or later, so the
+drain ends four cycles after the last tile. When the set that follows has one or two members, the
+set after that has no free entry for one cycle (a 7,2 pattern gives 14.40)::
+
+  TRACE 1004 small tile 1/2 credit 0 pop 0 | entry tiles 7 2 pieces 4/7 2/2
+  TRACE 1005 small tile 0/7 credit 0 pop 0 | entry tiles 7 1 pieces 5/7 0/2   no read
+  TRACE 1006 small tile 0/7 credit 0 pop 1 | entry tiles 7 2 pieces 6/7 0/2
+
+**Plane sets are read in arrival order (workload 14.28).** Only small sets are read between the
+tiles of a longer set. In workload slice 1 the sets of a 12-member STS-3c group (a set every 64
+cycles, so a slot must be free about 117 cycles after its set completes) waited 111 cycles behind
+a 90-member set whose reads were themselves cut by the small sets. Its third set's first beat
+then waited 21 cycles in every round::
+
+  SETS 2049 current 90/190 following 0/190 pending 0
+  SETS 2114 current 90/190 following 0/109 pending 3
+  SETS 2161 current 12/109 following 0/109 pending 2
+  PACED 2166 .. 2186 group 8 member 0 slot 0 held 1 free 0
+
+Fixes
+-----
+
+* ``corner_turn`` serves a small set with a piece ready before any plane set. Within each kind
+  the oldest ready set still goes first, so the small entries free in order. A small set that waits
+  for an older plane set of its own group holds back no plane set, which would otherwise deadlock
+  after a page switch (seen in the page run before that rule).
+* ``read_sched`` shows the progress of its current plane set (``read_valid``, ``read_group``,
+  ``read_slot`` and, per bank, ``read_done``, the members whose band 3 word the macro has
+  sampled), registered once more after the address so that a write allowed by it comes an edge
+  after the read. A retiring set is shown as wholly read until its release reaches the staging
+  write. ``stage_write`` then lets a beat into a complete slot once the member's last word is read.
+  The beat that would complete the next set still waits for the release.
+* ``corner_turn`` drains a third region in a piece for groups of fewer than 16 members: the tail
+  window starts at the base column, the classes before the tail's first member read the lane two
+  after the tail's, and the piece takes a third rotation of that window. The release of the
+  third's lane 3 follows from the position as the other two do.
+
+One more change was tried and left out. A plane set with 16 bytes ready went before the plane set
+started just ahead of it once all of that set was sampled, so that a short set's band 0 leaves
+before the long set's last band. Letting any younger set pass starved the older one until the
+4-bit sequence distance wrapped, which the page run caught as a piece crossing its set's end.
+Letting only the next set pass was sound on four seeds and gave 16.00 for N = 18, 15.32 for 33
+beside 159 and 14.80 for workload slice 1, but it lowered workload slice 0 from 15.03 to 14.50 and
+the random slice of the second mix run from 15.06 to 14.59: the older set's slot then frees later
+and the next plane set, often an STS-3c one, starts later. Allowing the pass only while no plane
+set waited for a slot removed the gain as well as the loss.
+
+Results
+-------
+
+``signoff run signoff/vcat_sink.toml --only lock,design,bench`` and the same for
+``vcat_slice``, before and after. Figures are bytes accepted per cycle.
+
+.. list-table:: Bench
+   :header-rows: 1
+
+   * - run
+     - slice
+     - before
+     - after
+   * - workload
+     - 0
+     - 15.088
+     - 15.029
+   * - workload
+     - 1
+     - 14.283
+     - 14.432
+   * - workload
+     - 2
+     - 15.744
+     - 16.000
+   * - workload
+     - 3
+     - 14.592
+     - 15.056
+   * - mix 1, ones
+     - 0
+     - 16.000
+     - 16.000
+   * - mix 1, small
+     - 1
+     - 15.360
+     - 15.360
+   * - mix 1, one192
+     - 2
+     - 15.920
+     - 16.000
+   * - mix 1, sixes
+     - 3
+     - 16.000
+     - 16.000
+   * - mix 2, sevens
+     - 0
+     - 16.000
+     - 16.000
+   * - mix 2, big190
+     - 1
+     - 16.000
+     - 16.000
+   * - mix 2, sts3c
+     - 2
+     - 14.000
+     - 16.000
+   * - mix 2, random
+     - 3
+     - 15.136
+     - 15.064
+
+Two slices with the same plan (37, 3, 4, 13, 5t, 5, 8t, 17t, 12t, 4) lost 0.06 and 0.07. We
+expect the small sets' new priority in the drain to hold back the plane sets of 8 to 17 members
+there a little longer, but did not trace it. Every run of both benches ended in BENCH PASS, and
+the span run measured the same worst spans as before (12 edges for sets of 1 and 4 members, 13
+for 2, 3, 5 and 192).
+
+.. list-table:: Unit testbench, flooded
+   :header-rows: 1
+
+   * - members
+     - before
+     - after
+   * - 1 to 8
+     - 16.00
+     - 16.00
+   * - 9
+     - 13.09
+     - 14.89
+   * - 10
+     - 13.33
+     - 14.54
+   * - 11
+     - 14.67
+     - 14.67
+   * - 12
+     - 16.00
+     - 16.00
+   * - 13
+     - 14.86
+     - 15.57
+   * - 14
+     - 15.45
+     - 15.45
+   * - 15 to 17
+     - 16.00
+     - 16.00
+   * - 18
+     - 15.56
+     - 15.56
+   * - 19, 20, 64, 189, 190, 191, 192
+     - 16.00
+     - 16.00
+   * - 1 beside 189
+     - 16.00
+     - 15.99
+   * - 33 beside 159
+     - 14.36
+     - 14.36
+
+.. list-table:: Unit testbench, paced
+   :header-rows: 1
+
+   * - groups
+     - before
+     - after
+   * - STS-3c-1v beside 189
+     - 14.31
+     - 16.00
+   * - 189, 190, 191 or 192 alone
+     - 15.93 (192)
+     - 16.00
+   * - 190 beside 2
+     - 16.00
+     - 16.00
+   * - small mix (2, 3, 5, 6, 7 repeated, 6, 2)
+     - 15.36
+     - 15.36
+   * - workload slice 1 (3, 1, 7, 1, 1, 90, 2, 7, 12t, 44)
+     - not run
+     - 14.43
+   * - three STS-3c-8v beside 24 and 96
+     - not run
+     - 13.09
+
+Every unit run passes its data checks on four seeds (``make -C tests/units/back_end bench``), and
+the span of every set size stays within four edges from the set's start to its first eight bytes
+in the piece register.
+
+Cost
+----
+
+The slice synthesized alone (the synthesis recipe of ``tools/tools.mk`` with the ``func``
+constraints, its estimate of the layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - registers
+     - estimate against 7.843 ns
+   * - before
+     - 76,758
+     - 23,146
+     - met with 0.06 ns to spare
+   * - drain priority and early slot write
+     - 77,046
+     - 23,198
+     - met with 0.07 ns to spare
+   * - with the third region as well
+     - 80,340
+     - 23,267
+     - met with 0.11 ns to spare
+
+The four latest paths of the estimate are still the plane slot's sampled count in ``corner_turn``,
+now with 0.12 to 0.18 ns to spare (0.06 to 0.09 ns before, when the gather into the piece register
+was among them). The early slot write lengthens the beat decision by a 4:1 choice and an 8-bit
+compare beside the group's complete bit, and no path through it is among the latest. The third
+region costs about 3,300 cells, most of them in its rotation, and it raises the slice further over
+its size ceiling.
+
+What is left
+------------
+
+The goal of 16 bytes per cycle is still missed by the workload and by three mix slices. Each of
+the three open causes needs a change to the plan and its review:
+
+* Plane sets need reading by urgency as small sets are, so that an STS-3c group of 8 or more
+  members is read between the tiles of a long set. That needs a third plane slot in the corner turn
+  and its read progress kept apart from the current set's.
+* Groups of 8 to about 20 members, and a short set behind a long one, need more than two bands of
+  a column in the buffer, or a drain order that reaches a younger set's band 0 while an older set's
+  last band waits without delaying the next set's slot. The band planes indexed by column hold two
+  bands only.
+* The small-set buffer needs a third entry, about 900 flip-flops, for sets of one or two members
+  after a set of six or seven.
+
+Decision
+--------
+
+The trial lifts the slowest slice from 14.28 to 14.43 bytes per cycle, and the STS-3c-1v mix and
+the 192-member group to 16.0, with every bench run passing. It was left out of the RTL at freeze
+for two reasons. The goal stays missed for the workload and three mix slices, so it would not close
+the item, and the slice would synthesize to 80,340 cells, over the 78,000 that sign-off's size
+check allows (1.5 times the specification's 52,000), which the frozen slice meets at 76,751. The
+three open causes above need a reviewed change of the plan, and the size ceiling with them.
