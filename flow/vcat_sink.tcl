@@ -76,7 +76,7 @@ set view_library build/vcat_slice/views/vcat_slice_slow.lib
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.2
-set hold_margin 0.1
+set hold_margin 0.25                   ;# flat timing reads the port budgets from a later mean arrival
 set setup_margin 0.2                   ;# sign-off reads about 8% more wire capacitance than the flow
 set eco_setup_margin 0.2               ;# on the routed layout, before fill
 
