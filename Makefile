@@ -201,11 +201,13 @@ doc/images/vcat_sink_place.png: $(TOP)/groute.odb $(SLICE)/route.odb flow/image.
 images: doc/images/vcat_slice_place.png doc/images/vcat_sink_place.png
 
 # CHECKS
+# Each early run has a folder of its own, since a run empties its folder and the bench checks run
+# beside it.
 early: $(SLICE)/place.odb $(TOP)/place.odb
-	signoff run signoff/vcat_slice.toml --early $(SLICE)/place.def
-	signoff run signoff/vcat_sink.toml --early $(TOP)/place.def
+	signoff run signoff/vcat_slice.toml --early $(SLICE)/place.def --out build/signoff/early_vcat_slice
+	signoff run signoff/vcat_sink.toml --early $(TOP)/place.def --out build/signoff/early_vcat_sink
 
-check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb $(SLICE)/route.odb $(TOP)/route.odb
+check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb $(SLICE)/final.odb $(TOP)/final.odb
 	scripts/check_floorplan vcat_slice placed
 	scripts/check_floorplan vcat_sink placed
 	scripts/check_floorplan vcat_slice routed
