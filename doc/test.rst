@@ -1,0 +1,379 @@
+Scan and BIST
+=============
+
+Every flip-flop of ``vcat_sink`` and of its four slices is a mux-D scan flip-flop
+(sg13g2_sdfrbpq_1 or sg13g2_sdfrbpq_2) on one of 64 chains, and the 28 SRAMs are tested by March C-
+BIST, started and read back over APB. The macros themselves are not on the chains. The chain
+figures below are those of the routed netlists, ``build/vcat_slice/route.v`` and
+``build/vcat_sink/route.v``.
+
+Scan chains
+-----------
+
+Each slice has 15 chains of its own. The top passes chain k of slice s straight between the top's
+``scan_in[15s+k]`` and ``scan_out[15s+k]`` and the slice's ``scan_in[k]`` and ``scan_out[k]``,
+through buffers only. The top's own flip-flops form four more chains on bits 60 to 63.
+
+.. list-table:: Chains per level, from the routed netlists
+   :header-rows: 1
+
+   * - level
+     - chains
+     - top-level bits
+     - flip-flops
+     - lengths
+     - clock
+     - lockup latches
+   * - ``vcat_slice`` (each of ``u_slice0`` to ``u_slice3``)
+     - 15
+     - 15s to 15s+14 for slice s
+     - 23,146
+     - 1,543 (chains 0 to 13), 1,544 (chain 14)
+     - ``core_clk``
+     - none
+   * - ``vcat_sink``, own logic
+     - 4
+     - 60 to 63
+     - 4,519
+     - 1,129 (chain 60), 1,130 (chains 61 to 63)
+     - ``core_clk``, with chain 63 starting on ``pclk``
+     - ``scan_lockup_63``
+
+The block holds 97,103 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
+within 10% of each other at each level. The slices' chains set the shift length, so a tester that
+loads all 64 chains at once needs 1,544 shift cycles, or 61.8 us at 40 ns.
+
+.. list-table:: Slice chains, with the top-level bits for slices 0 to 3
+   :header-rows: 1
+
+   * - chain
+     - top-level bits
+     - flip-flops
+     - units, largest share first
+   * - 0
+     - 0, 15, 30, 45
+     - 1,543
+     - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, ``u_config``, order table capture
+       registers, and ``u_rst_sync`` at its head
+   * - 1
+     - 1, 16, 31, 46
+     - 1,543
+     - ``u_stage_write``, ``u_order_lookup``, ``u_config``, order table capture registers
+   * - 2
+     - 2, 17, 32, 47
+     - 1,543
+     - ``u_stage_write``, ``u_order_lookup``, order table capture registers
+   * - 3
+     - 3, 18, 33, 48
+     - 1,543
+     - ``u_stage_write``, capture registers of staging banks 0 and 2
+   * - 4
+     - 4, 19, 34, 49
+     - 1,543
+     - ``u_read_sched``, ``u_corner_turn``, ``u_stage_write``, ``u_mbist``, capture registers of all
+       four staging banks
+   * - 5
+     - 5, 20, 35, 50
+     - 1,543
+     - ``u_corner_turn``, ``u_rotate_merge``, capture registers of staging banks 1 and 3
+   * - 6
+     - 6, 21, 36, 51
+     - 1,543
+     - ``u_corner_turn``, residue capture registers, ``u_rotate_merge``
+   * - 7
+     - 7, 22, 37, 52
+     - 1,543
+     - ``u_corner_turn``, residue capture registers
+   * - 8
+     - 8, 23, 38, 53
+     - 1,543
+     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``, residue capture registers
+   * - 9
+     - 9, 24, 39, 54
+     - 1,543
+     - ``u_corner_turn``, ``u_egress``
+   * - 10
+     - 10, 25, 40, 55
+     - 1,543
+     - ``u_corner_turn``, ``u_egress``
+   * - 11 to 13
+     - 11 to 13, 26 to 28, 41 to 43, 56 to 58
+     - 1,543 each
+     - ``u_corner_turn``
+   * - 14
+     - 14, 29, 44, 59
+     - 1,544
+     - ``u_corner_turn``
+
+.. list-table:: Top chains
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - clock
+     - units
+   * - 60
+     - 1,129
+     - ``core_clk``
+     - west strip (``u_in_station0`` to ``u_in_station2``, ``u_slice_relay0``, ``u_slice_relay1``,
+       ``u_frame_timing``), then the first of ``u_out_buffer0``
+   * - 61
+     - 1,130
+     - ``core_clk``
+     - east strip (``u_out_buffer0`` to ``u_out_buffer3``)
+   * - 62
+     - 1,130
+     - ``core_clk``
+     - east strip (``u_out_buffer0`` to ``u_out_buffer3``)
+   * - 63
+     - 1,130
+     - 202 on ``pclk``, then 928 on ``core_clk``
+     - ``u_apb_regs`` and the APB-side reset synchronizers, then ``scan_lockup_63``, then
+       ``u_core_bridge``, ``u_bist_seq``, ``u_in_station3``, ``u_slice_relay1`` to
+       ``u_slice_relay3``, ``u_frame_timing``, ``u_lcas_seq``
+
+Each chain's first and last flip-flop are named in the ``SCAN chain`` lines of the placement log.
+All 128 top-level scan pins, ``scan_en`` and ``test_mode`` are on the north edge, on Metal2 and
+Metal4. The position of every bit is in ``doc/pin_order.rst``.
+
+Order
+~~~~~
+
+The flip-flops are swapped for their mux-D twins after the floorplan (``flow/scan_swap.tcl``) and
+stitched by location after the first global placement (``flow/scan_stitch.tcl``). The stitching
+orders each clock domain's flip-flops in a serpentine over 50 um columns of the core, from west to
+east, running north in one column and south in the next. It then cuts the order into equal pieces,
+one per chain, so chain 0 starts at the slice's west edge and chain 14 ends in the east part of the
+corner-turn buffer. The second stage of every synchronizer follows its first stage directly, so a
+first stage feeds only the next flip-flop and no chain ends on one.
+
+The stitching prints each chain as ``SCAN chain N: M flops`` in
+``build/vcat_slice/logs/place.log`` and ``build/vcat_sink/logs/place.log``. The scan shift
+simulation takes its lengths from those lines, and ``scripts/check_floorplan`` holds them to the
+limit and the balance.
+
+At the top the APB domain has only 202 flip-flops, too few for a chain of its own within 10% of the
+others. Chain 63 therefore takes the 928 core flip-flops nearest its last APB flip-flop, behind the
+lockup latch ``scan_lockup_63`` (sg13g2_dllrq_1, enable on the last APB flip-flop's clock, reset
+tied high). The latch holds the last APB bit while ``pclk`` is high, so the first core flip-flop
+still takes the bit from before the edge when its ``core_clk`` edge comes up to half a period after
+the ``pclk`` edge.
+
+The chains exist only in the layout. In the RTL, ``scan_out`` is tied to 0, and the first netlist
+with chains is the placed one (``place.v``).
+
+Modes
+-----
+
+.. list-table:: Test controls
+   :header-rows: 1
+
+   * - signal
+     - mission and BIST
+     - shift
+     - capture
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``core_clk``, ``pclk``
+     - 7.843 ns and 20 ns, asynchronous
+     - 40 ns, one waveform
+     - 40 ns, one waveform
+   * - ``core_rst_n``, ``presetn``
+     - as the application needs
+     - held high
+     - high, or low to test the reset tree
+
+In test mode each reset synchronizer (``cell_rst_sync``) passes its port through, so a reset port
+drives the asynchronous reset pins of its whole domain directly and shifting never resets a chain.
+A reset pulse in capture clears its domain at once. Note that the per-strip synchronizers at the top
+and ``u_rst_sync`` in each slice are themselves on the chains.
+
+Every clock gate (``cell_clkgate`` on sg13g2_slgcp_1, 1,166 in each slice and none at the top) takes
+``scan_en`` as its test enable. The gate is open for every shift cycle, and in capture the
+functional enable decides, so capture exercises the enable logic.
+
+The ``shift`` constraints time both shift and capture at 40 ns, with ``scan_in``, ``scan_out`` and
+``scan_en`` at 8 ns of the period at the top (10 ns at the slice) and the reset ports within 20 ns
+of every register (10 ns at the slice). ``scan_in[63]`` and ``scan_out[63]`` count from ``pclk``, and
+every other scan port from ``core_clk``. Capture at the functional clock rate is not constrained.
+After detailed routing, with extracted wires, ``shift`` has a WNS of +3.64 ns and a hold slack of
++0.04 ns in the slice (``runs/slice_route.rst``), and +4.74 ns and +0.05 ns at the top
+(``runs/top_route.rst``).
+
+The macros are not held in test mode. Their enables and addresses come from logic behind scan
+flip-flops, and each engine's ``BIST_EN`` register is on a chain, so a shift can write any macro.
+Pattern generation must treat each macro as a black box with unknown outputs, so the capture
+registers under its read ports capture unknown data. The macros' contents are undefined after scan
+test.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-sim`` shifts a pseudo-random pattern, with a seed of its own for each chain, through all
+15 chains of the routed slice netlist at 40 ns, once in four states and once in two states from a
+random start. On ``build/vcat_slice/route.v`` it ends with ``SCAN PASS: 15 chains`` in both runs.
+``make scan-sim-test`` shows that it fails on a netlist with one chain's input crossed and on a
+length one flop too long.
+
+BIST
+----
+
+Each slice's ``mbist_engine`` (``u_mbist``) drives the BIST ports of its seven macros, and the top's
+``bist_seq`` starts the four engines in the same cycle, so all 28 macros run in parallel. The
+engines run March C-, ⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0), with two data
+backgrounds: 0x0000_0000 written on port A and read on port B, then 0x5555_5555 written on port B
+and read on port A. The compare reads the capture registers, never the macro pins. Each engine
+changes ``BIST_EN`` from its own register, with every MEN and BIST_MEN low for four cycles on either
+side. BIST runs in mission mode (``test_mode`` and ``scan_en`` at 0) at the full core clock.
+
+.. list-table:: BIST registers, with their bit fields in "APB slave" of ``doc/interface.rst``
+   :header-rows: 1
+
+   * - register
+     - address
+     - used for
+   * - ``BIST_CTRL``
+     - 0x020
+     - start a run
+   * - ``BIST_STATUS``
+     - 0x024
+     - busy, done and fail of the run
+   * - ``BIST_RESULT``
+     - 0x028
+     - one fail bit per macro
+   * - ``BIST_CYCLES``
+     - 0x02C
+     - ``core_clk`` cycles of the last run, quiesce included
+   * - ``STATUS``
+     - 0x008
+     - the same busy, done and fail, beside ``lcas_busy`` and ``core_reset``
+
+The ports ``bist_done`` and ``bist_fail`` on the north edge show done and fail on ``pclk``, for a
+tester that does not poll.
+
+Procedure
+~~~~~~~~~
+
+#. Run the core clock at 7.843 ns and ``pclk`` at 20 ns, with ``test_mode`` and ``scan_en`` at 0 and
+   both resets released.
+#. Keep ``df*_ready`` high, or let the deframers take words, since the block starts only once every
+   beat it holds has left through the east ports. Check that no page switch is pending
+   (``LCAS_STATUS`` bit 0 at 0).
+#. Write 1 to bit 0 of ``BIST_CTRL``. PSLVERR means the run was refused, because BIST was already
+   busy, a page switch was pending or the core domain was in reset.
+#. The block stops accepting beats (``al*_ready`` low), drains, and runs. While it is busy, any
+   access to ``ORDER``, ``GROUP_EN``, ``DROP_COUNT`` or ``DISCARD_COUNT`` answers PSLVERR.
+#. Poll ``BIST_STATUS`` until ``done`` (bit 1) is 1, or wait for ``bist_done``. The fail bit is set
+   before done rises, so a read that sees done also sees the result.
+#. Read ``BIST_RESULT``. A set bit names a failing macro, numbered as below. Read ``BIST_CYCLES``
+   for the length of the run.
+#. Wait until ``BIST_STATUS.busy`` falls, about 16 ``core_clk`` cycles after done.
+#. Bring the traffic back. Every group is now disabled and both pages of every order table hold the
+   test's data. Write the standby page of each slice, write 1 to ``LCAS_CTRL``, wait for
+   ``LCAS_STATUS.busy`` to fall (the switch needs ``fp_mframe`` pulses) and enable the groups in
+   ``GROUP_EN``. Until then the block accepts beats and drops them, counting each in
+   ``DROP_COUNT``. The page that is now standby still holds the test's data, so it must be written
+   before the next switch.
+
+A core reset during a run ends it and clears the results. An APB reset leaves the run going, but
+``bist_done`` and ``bist_fail`` then stay low until the next run ends, while ``BIST_RESULT`` still
+reads the last result.
+
+Cycle count
+~~~~~~~~~~~
+
+.. list-table:: BIST runs of the top-level testbench, from the latest ``signoff run --only bench``
+   :header-rows: 1
+
+   * - run
+     - ``FIGURE bist_cycles`` (write of ``BIST_CTRL`` to ``bist_done``)
+     - ``BIST_CYCLES``
+     - limit
+   * - ``bist``, seed 6, started with traffic present
+     - 6,229
+     - 6,220
+     - 12,000
+   * - ``bist_fault``, bit 17 of address 300 of ``u_slice2.u_stage2`` reads 1
+     - 6,241
+     - 6,229
+     - 12,000
+
+``BIST_CYCLES`` counts from the request's arrival in the core domain, so it reads a few cycles less
+than the testbench's figure, which runs from the end of the APB write to the ``bist_done`` port. The
+fault run reads ``BIST_RESULT`` = 0x0002_0000 (bit 17), as the numbering below gives. Both runs are
+RTL simulations with the testbench's SRAM models, not the kit's.
+
+Macro numbering
+~~~~~~~~~~~~~~~
+
+Bit 7s+m of ``BIST_RESULT`` is macro m of slice s. Bits 28 to 31 read 0.
+
+.. list-table:: Macros of slice s
+   :header-rows: 1
+
+   * - m
+     - macro
+     - instance
+     - type
+     - place in the slice
+   * - 0
+     - order table
+     - ``u_slice<s>.u_order.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - north row, west end
+   * - 1
+     - staging bank 0
+     - ``u_slice<s>.u_stage0.u_macro``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - north row, second
+   * - 2
+     - staging bank 1
+     - ``u_slice<s>.u_stage1.u_macro``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - north row, third
+   * - 3
+     - staging bank 2
+     - ``u_slice<s>.u_stage2.u_macro``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - south row, under staging bank 0
+   * - 4
+     - staging bank 3
+     - ``u_slice<s>.u_stage3.u_macro``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - south row, under staging bank 1
+   * - 5
+     - residue 0
+     - ``u_slice<s>.u_residue0.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - north row, east end
+   * - 6
+     - residue 1
+     - ``u_slice<s>.u_residue1.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - south row, under residue 0
+
+Slice 0 therefore takes bits 0 to 6, slice 1 bits 7 to 13, slice 2 bits 14 to 20 and slice 3 bits 21
+to 27.
+
+Not covered
+-----------
+
+* The macros' functional inputs. The staging write rotation and the column adder end at macro pins
+  with no scan flip-flop behind them, and BIST drives the macros through their BIST ports instead,
+  so neither scan nor BIST observes that logic. Observation flip-flops are not built, and
+  ``signoff/pending`` lists this as ``scan_macro_inputs``.
+* The top's four chains. No shift simulation has run through them, and none has run through the
+  slices' chains from the top's ports.
+* Capture. No pattern set has been generated, and no fault coverage is measured.
+* BIST timing on the netlist. ``make bist-netlist`` runs March C- on the block netlist with the
+  slice netlist in all four slices, four-state and without delays (``runs/bist_netlist.rst``), so
+  it checks the sequence and every macro's result bit, not timing.
+* ``BIST_EN`` timing. The kit's Liberty has no check on the macros' ``BIST_EN`` pins, so the guard
+  cycles around each change are held by the engine's sequence and checked by an assertion in the
+  testbench's SRAM models, not by timing analysis.
