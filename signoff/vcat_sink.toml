@@ -117,3 +117,7 @@ reason = "status levels that change rarely and settle before done rises, each bi
 scheme = "qualified"
 from = ["u_apb_regs.cfg_slice*", "u_apb_regs.cfg_write", "u_apb_regs.cfg_addr*", "u_apb_regs.cfg_wdata*", "u_apb_regs.cfg_wstrb*", "u_core_bridge.cfg_rdata*"]
 reason = "words held while the request or acknowledge is high, read only behind its synchronizer"
+
+# The kit's extra rules run on one core and, over 10,000 cells, are left out at a release too.
+[decks]
+extra_rules = false
