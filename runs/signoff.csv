@@ -1,0 +1,16 @@
+name,figure,value
+vcat_slice,bench_bist_cycles,6229
+vcat_slice,bench_slice_bytes_per_cycle,14.283
+vcat_slice,cell_area_um2,2.23344e+06
+vcat_slice,core_area_um2,4.89223e+06
+vcat_slice,die_area_um2,4.96692e+06
+vcat_slice,excepted_endpoints,42304
+vcat_slice,exceptions,10
+vcat_slice,hold_slack_ns,0.044325
+vcat_slice,max_delays_ns,12
+vcat_slice,period_ns,7.843
+vcat_slice,power_mw,105.878
+vcat_slice,setup_slack_ns,0.098822
+vcat_slice,synth_cells,76751
+vcat_slice,timed_endpoints,226584
+vcat_slice,wire_length_um,7.66254e+06
