@@ -250,6 +250,28 @@ extraction with the platform's cut resistances (a thousandth of the kit's), and 
 extraction reads about 8% less wire capacitance than sign-off's, so these slacks are optimistic
 until the slice is rebuilt and extracted again.
 
+Third run, on the frozen layout
+-------------------------------
+
+Both levels were rebuilt at the outline fixed at RTL freeze, with the kit's cut resistances in the
+flow's extraction, the placement margin and the routed repair, and the reset bound at 10 ns. Flat
+timing then failed hold at the fast corner by 8 ps on the east outputs (``df3_data1[62]``): their
+output delays count from the mean clock arrival over every register, which the slices' 92,584
+flip-flops put about 0.15 ns after the top's own, while the top alone reads them from its own mean.
+With a hold margin of 0.25 ns at the top, all six sessions passed::
+
+  FLAT func slow setup_wns 0.534 setup_tns 0.000 hold_wns 0.204
+  FLAT func fast setup_wns 2.742 setup_tns 0.000 hold_wns 0.089
+  FLAT bist slow setup_wns 0.404 setup_tns 0.000 hold_wns 0.204
+  FLAT bist fast setup_wns 2.742 setup_tns 0.000 hold_wns 0.089
+  FLAT shift slow setup_wns 5.306 setup_tns 0.000 hold_wns 0.204
+  FLAT shift fast setup_wns 6.612 setup_tns 0.000 hold_wns 0.084
+  FLAT 0 of 6 sessions failed
+
+The SPEFs of this run come from the flow's own extraction, which reads about 8% less wire
+capacitance than sign-off's (``runs/signoff.rst``), so the setup slacks are somewhat optimistic and
+the hold slacks somewhat pessimistic.
+
 Self-test
 ---------
 

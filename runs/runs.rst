@@ -190,3 +190,93 @@ placed in the core.
      - 0, after 23 s of routing
      - 20.6 mm2 with the slices
      - ``top_route.rst``
+   * - first whole sign-off run (previous routed slice with fill)
+     - vcat_slice
+     - GDS, sign-off
+     - -0.151 ns
+     - -0.748 ns
+     - +0.022 ns
+     - 227 edges, free tracks
+     - 0
+     - 3.12 mm2
+     - ``signoff.rst``
+   * - top timing and layout run, north group spread over its strip
+     - vcat_sink
+     - GDS, sign-off timing
+     - -1.295 ns (reset bound)
+     - -7.38 ns
+     - -0.011 ns
+     - free tracks
+     - 0
+     - 20.6 mm2 with the slices
+     - ``signoff.rst``
+   * - flat timing, first run
+     - both
+     - flat timing
+     - -1.880 ns
+     - -16.09 ns
+     - -0.030 ns
+     -
+     -
+     -
+     - ``flat_timing.rst``
+   * - north group compacted, ordered pins
+     - vcat_sink
+     - GDS, sign-off timing
+     - +1.015 ns
+     - 0
+     - +0.107 ns
+     - free tracks
+     - 0
+     - 20.6 mm2 with the slices
+     - ``signoff.rst``
+   * - placement margin 0.4 ns, no routed repair
+     - vcat_slice
+     - sign-off slack
+     - -0.141 ns
+     - -0.141 ns
+     -
+     - free tracks
+     - 0
+     - 3.12 mm2
+     - ``signoff.rst``
+   * - routed repair to 0.5 ns
+     - vcat_slice
+     - sign-off slack
+     - +0.235 ns
+     - 0
+     - +0.083 ns
+     - free tracks
+     - 0
+     - 3.12 mm2
+     - ``signoff.rst``
+   * - frozen outline, whole sign-off run
+     - vcat_slice
+     - GDS, sign-off
+     - +0.099 ns (bist +0.267 ns)
+     - 0
+     - +0.044 ns
+     - free tracks
+     - 0
+     - 3.12 mm2 (63.9%)
+     - ``signoff.rst``
+   * - frozen outline, hold margin 0.25 ns at the top
+     - vcat_sink
+     - GDS, routed repair
+     - +0.98 ns (flow)
+     - 0
+     - +0.25 ns (flow)
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``signoff.rst``
+   * - flat timing of the frozen layout
+     - both
+     - flat timing
+     - +0.534 ns (bist +0.404 ns)
+     - 0
+     - +0.084 ns
+     -
+     -
+     -
+     - ``flat_timing.rst``
