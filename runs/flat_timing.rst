@@ -269,8 +269,8 @@ With a hold margin of 0.25 ns at the top, all six sessions passed::
   FLAT 0 of 6 sessions failed
 
 The SPEFs of this run come from the flow's own extraction, which reads about 8% less wire
-capacitance than sign-off's (``runs/signoff.rst``), so the setup slacks are somewhat optimistic and
-the hold slacks somewhat pessimistic.
+capacitance than sign-off's (``runs/signoff.rst``), so the setup slacks are somewhat optimistic. The
+flat run on sign-off's own parasitics was not made.
 
 Self-test
 ---------
