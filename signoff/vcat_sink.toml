@@ -86,6 +86,11 @@ stage = "layout"
 reason = "the mux-D flip-flops are swapped in after the floorplan and stitched by location after placement"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pprot"]
+reason = "the APB slave tells its two phases apart by its own state and takes an access on PSEL, and PPROT is not decoded (doc/interface.rst)"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch between the APB domain and the core flip-flops of the same top chain"
