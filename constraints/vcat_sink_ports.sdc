@@ -34,7 +34,8 @@ set_output_delay {*}$apb -max 8.0 [get_ports bist_*]
 set_output_delay {*}$apb -min 0.0 [get_ports bist_*]
 
 # SCAN, NORTH EDGE
-# The last chain (63) starts in the APB domain, and every other chain is on core_clk.
+# The last chain (63) starts in the APB domain and ends on core flip-flops behind its lockup latch, so
+# its input counts from pclk and its output from core_clk. Every other chain is on core_clk.
 set scan_budget 8.0
 set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
@@ -51,8 +52,8 @@ set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set_input_delay {*}$apb -max $scan_budget $apb_scan_in
 set_input_delay {*}$apb -min 0.0 $apb_scan_in
-set_output_delay {*}$apb -max $scan_budget $apb_scan_out
-set_output_delay {*}$apb -min 0.0 $apb_scan_out
+set_output_delay {*}$core -max $scan_budget $apb_scan_out
+set_output_delay {*}$core -min 0.0 $apb_scan_out
 # scan_en counts from core_clk alone. The core tree is the later of the two, so an enable that holds at
 # the core registers holds at the APB registers too, and both clocks run at 40 ns in shift.
 if {$sdc_mode eq "shift"} {

@@ -95,7 +95,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch between the APB domain and the core flip-flops of the same top chain"
 
-# The reset ports reach only their release synchronizers in mission modes.
+# The reset ports reach only their release synchronizers in mission modes, and each slice's own.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice*.core_rst_n"]
+modes = ["func", "bist"]
+reason = "each slice releases the raw core reset through its own cell_rst_sync, which the slice's own crossings check judges"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
@@ -107,6 +114,13 @@ scheme = "other"
 from = ["core_rst_n", "presetn"]
 modes = ["shift"]
 reason = "the reset synchronizers pass the port through in test mode, so the tester drives every reset pin"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data reaches only the slices' scan multiplexers, which scan_en = 0 holds on their functional inputs in these modes"
 
 [[crossing]]
 scheme = "synchroniser"
