@@ -1,5 +1,6 @@
 # EQUIVALENCE
-# The slice's last netlist is proved in two steps, the synthesized netlist against the RTL and the
+# Each level's last netlist is the final one, so the proofs wait for the final stage. The slice's is
+# proved in two steps, the synthesized netlist against the RTL and the
 # layout's netlist against the synthesized one, register by register. A single proof of the routed
 # netlist against the RTL gave no answer within half an hour.
 EQUIV_SLICE_DIR ?= build/equiv_slice
@@ -30,7 +31,7 @@ cd "$$(realpath $(or $(2),$(EQUIV_SLICE_DIR)))" || exit 1; start=$$(date +%s); r
 endef
 
 .PHONY: equiv-slice equiv-top equiv
-equiv-slice:
+equiv-slice: $(SLICE)/final.odb
 	@for file in $(SLICE)/synth/vcat_slice.v $(EQUIV_SLICE_NETLIST) $(SLICE)/synth/stages/hints.lec; do \
 	  test -f $$file || { echo "equiv-slice: $$file is missing"; exit 1; }; done
 	mkdir -p $(EQUIV_SLICE_DIR)/in
@@ -47,7 +48,7 @@ equiv-slice:
 # The top's last netlist against its RTL in one step, with the slices as boxes compared at their pins.
 # The RTL already joins each slice's scan inputs to the top's ports, and leaves the slices' scan
 # outputs unread.
-equiv-top:
+equiv-top: $(TOP)/final.odb
 	@for file in $(EQUIV_TOP_NETLIST) $(TOP)/synth/stages/hints.lec; do \
 	  test -f $$file || { echo "equiv-top: $$file is missing"; exit 1; }; done
 	mkdir -p $(EQUIV_TOP_DIR)/in
