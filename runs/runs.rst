@@ -260,12 +260,12 @@ placed in the core.
      - 0
      - 3.12 mm2 (63.9%)
      - ``signoff.rst``
-   * - frozen outline, hold margin 0.25 ns at the top
+   * - frozen outline, hold margin 0.25 ns at the top, whole sign-off run
      - vcat_sink
-     - GDS, routed repair
-     - +0.98 ns (flow)
+     - GDS, sign-off
+     - +0.932 ns (shift +5.152 ns)
      - 0
-     - +0.25 ns (flow)
+     - +0.081 ns
      - free tracks
      - 0
      - 24.3 mm2 die

@@ -154,3 +154,56 @@ The project's own checks passed on the same build: flat timing in all six sessio
 through all 15 slice chains in four and two states, the four-state reset check, March C- on the
 block netlist with each macro's fault seen in its own bit (6,230 cycles), the floorplan checks of
 both levels, placed and routed, and every bad-input test of these scripts.
+
+Whole runs of the top
+---------------------
+
+The top was built on the frozen slice's views, with a hold margin of 0.25 ns for flat timing, and
+judged in one whole run with the slices as hardened blocks whose own run passed DRC and LVS on the
+same GDS. All timing, layout and deck checks passed, and so did gate simulation, equivalence, the
+RTL check, coverage and mutants. It found three faults of the configuration and constraints:
+
+* ``apb_penable`` and ``apb_pprot`` are unread in the final netlist (structure). The slave tells its
+  two phases apart by its own state and does not decode PPROT, so they are listed under
+  ``[[allow]]`` with that reason.
+* ``scan_out[63]`` was timed against ``pclk``, although chain 63 ends on core flip-flops behind its
+  lockup latch (crossings). Its output delay now counts from ``core_clk``.
+* The raw core reset reaches the slices' reset pins, and the scan inputs the slices' scan pins in
+  ``func`` and ``bist`` (crossings). Both are listed as ``other`` with their reasons; each slice's
+  own run judges its reset synchronizer.
+
+The mended constraints give the same layout, and a second whole run at commit 1bc7e7d, with
+``--record``, ends open on two checks alone::
+
+  OPEN  goals        1 of 2 items passed, 0 s
+        fail bench_min_slice_bytes_per_cycle: 14 (at least 16)
+  SIGNOFF OPEN vcat_sink (not signed off): 27 passed; open: levels, goals
+
+.. list-table:: Whole run of the top
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner: func and bist, shift
+     - +0.932 ns, +5.152 ns
+   * - hold slack, fast corner: func and bist, shift
+     - +0.236 ns, +0.081 ns
+   * - clock latency, skew, port skew
+     - 3.28 ns, 0.250 ns, 0.152 ns
+   * - cells (synthesis), die
+     - 16,101, 4698.7 x 5171.0 um
+   * - power at the typical corner, workload activity
+     - 467.6 mW, of which 423.5 mW in the four slices
+   * - static IR drop
+     - 0.19% (2.3 mV; limit 1%)
+   * - current density, worst against the DC limit
+     - VDD 0.354, VSS 0.321, on Metal1 rails in the north strip
+   * - DRC, LVS, router violations
+     - pass, pass, 0
+   * - coverage
+     - 99.8% of lines, 99.5% of branches
+   * - mutants
+     - 86.7% (at least 85%), 70% in control
+
+The levels check stays open while the slice's run is open on its mutants, and the goals check on
+the throughput (14.0 bytes per cycle for the slowest slice against 16).
