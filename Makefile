@@ -265,6 +265,19 @@ reset-sim:
 	  || { tail -20 $(CHECKS)/reset.log; exit 1; }
 	grep "^RESET PASS" $(CHECKS)/reset.log
 
+# The reset check must fail on a netlist whose al_ready flip-flop has lost its reset and holds its
+# own output.
+RESET_CASE := tests/cases/reset/al_ready_unreset.pl
+.PHONY: reset-sim-test
+reset-sim-test:
+	@test -f $(SCAN_NETLIST) || { echo "reset-sim-test: no netlist $(SCAN_NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS)
+	perl -0777 -p $(RESET_CASE) $(SCAN_NETLIST) > $(CHECKS)/unreset.v
+	! cmp -s $(SCAN_NETLIST) $(CHECKS)/unreset.v || { echo "reset-sim-test: $(RESET_CASE) changed nothing"; exit 1; }
+	! $(call four_state_sim,reset_state_tb,$(RESET_FILES) $(CHECKS)/unreset.v) > $(CHECKS)/unreset.log 2>&1
+	grep "RESET FAIL: control outputs unknown" $(CHECKS)/unreset.log
+	grep -m1 "RESET cycle .*al_ready x" $(CHECKS)/unreset.log
+
 # The scan shift must fail on a netlist with one chain's input crossed, and on the stitched netlist
 # when one chain is given a length one flop too long. Each time that chain alone fails.
 scan-sim-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.args
@@ -305,7 +318,7 @@ ci: bench-checks groute route eco reports early check-floorplan check-flow final
 # SIGN-OFF
 # Every level to GDS with its views, the sign-off command on each, then the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test reset-sim bist-netlist bist-netlist-test \
+SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test reset-sim reset-sim-test bist-netlist bist-netlist-test \
   flat-timing flat-timing-test current-density current-density-test check-floorplan equiv
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds
