@@ -265,6 +265,38 @@ reset-sim:
 	  || { tail -20 $(CHECKS)/reset.log; exit 1; }
 	grep "^RESET PASS" $(CHECKS)/reset.log
 
+# TOP SCAN SHIFT
+# All 64 chains of the block's final netlists at once: each slice chain takes the length that the
+# slice's stitching printed, and the top's own four chains those of the top's.
+SCAN_TOP_NETLISTS := $(TOP)/final.v $(SLICE)/final.v
+SCAN_TOP_FILES := rtl/vcat_pkg.sv $(SCAN_MACROS) tests/scan/scan_shift_top_tb.sv
+SCAN_TOP_LONG_CHAIN := 63
+$(CHECKS)/scan_lengths_top.args: $(SLICE)/logs/place.log $(TOP)/logs/place.log
+	mkdir -p $(CHECKS)
+	for slice in 0 1 2 3; do \
+	  sed -n 's/^SCAN chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(SLICE)/logs/place.log \
+	    | awk -v base=$$((15 * slice)) '{print "+length" ($$1 + base) "=" $$2}'; \
+	done > $@
+	sed -n 's/^SCAN chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(TOP)/logs/place.log >> $@
+	test $$(wc -l < $@) -eq 64 || { echo "scan_lengths_top: $$(wc -l < $@) chain lengths, not 64"; exit 1; }
+
+.PHONY: scan-sim-top scan-sim-top-test
+scan-sim-top: $(CHECKS)/scan_lengths_top.args
+	@for netlist in $(SCAN_TOP_NETLISTS); do test -f $$netlist || { echo "scan-sim-top: no netlist $$netlist"; exit 1; }; done
+	$(call four_state_sim,scan_shift_top_tb,$(SCAN_TOP_FILES) $(SCAN_TOP_NETLISTS) $$(cat $(CHECKS)/scan_lengths_top.args)) \
+	  > $(CHECKS)/scan_top.log 2>&1 || { tail -20 $(CHECKS)/scan_top.log; exit 1; }
+	grep "^SCAN PASS" $(CHECKS)/scan_top.log
+
+# Chain 63, which crosses from pclk to core_clk behind its lockup latch, given one flop too many
+# must fail alone.
+scan-sim-top-test: $(CHECKS)/scan_lengths_top.args
+	@for netlist in $(SCAN_TOP_NETLISTS); do test -f $$netlist || { echo "scan-sim-top-test: no netlist $$netlist"; exit 1; }; done
+	length=$$(sed -n 's/^+length$(SCAN_TOP_LONG_CHAIN)=//p' $(CHECKS)/scan_lengths_top.args); \
+	  ! $(call four_state_sim,scan_shift_top_tb,$(SCAN_TOP_FILES) $(SCAN_TOP_NETLISTS) \
+	  +length$(SCAN_TOP_LONG_CHAIN)=$$((length + 1)) $$(cat $(CHECKS)/scan_lengths_top.args)) > $(CHECKS)/scan_top_long.log 2>&1
+	grep -q "^SCAN chain $(SCAN_TOP_LONG_CHAIN) length [0-9]* FAIL" $(CHECKS)/scan_top_long.log
+	grep "SCAN FAIL: 1 of" $(CHECKS)/scan_top_long.log
+
 # The reset check must fail on a netlist whose al_ready flip-flop has lost its reset and holds its
 # own output.
 RESET_CASE := tests/cases/reset/al_ready_unreset.pl
@@ -318,7 +350,8 @@ ci: bench-checks groute route eco reports early check-floorplan check-flow final
 # SIGN-OFF
 # Every level to GDS with its views, the sign-off command on each, then the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test reset-sim reset-sim-test bist-netlist bist-netlist-test \
+SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test \
+  bist-netlist bist-netlist-test \
   flat-timing flat-timing-test current-density current-density-test check-floorplan equiv
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds

@@ -183,8 +183,9 @@ bench run is exercised. Some of them still miss their figure, and some covers ar
 * DR-7: sign-off times ``shift`` with ``scan_en`` free at both levels, and flat timing does the same
   across both levels (``runs/flat_timing.rst``).
 * DR-9: ``make scan-sim`` shifts through all 15 chains of the stitched slice netlist, in four and in
-  two states, and ``make scan-sim-test`` fails on a crossed chain; the top's own four chains are not
-  simulated.
+  two states, and ``make scan-sim-test`` fails on a crossed chain. ``make scan-sim-top`` shifts
+  through all 64 chains of the block's final netlists in four states, the top's own four with the
+  lockup latch included, and ``make scan-sim-top-test`` fails on a chain given one flop too many.
 * DR-12: the floorplan check measures utilization on the placed and the routed slice, and the
   outline was fixed at RTL freeze from the first full pass's routed slice at 64%
   (``doc/budgets.rst``).

@@ -277,8 +277,7 @@ figure. The ones that matter most to the chip are:
 * The throughput goal. The slowest slice takes 14.28 bytes per cycle in the workload run, against
   16 (``runs/throughput.rst``).
 * Mutants. The slice's bench catches 25 of its 30 mutants, one short of the bar.
-* Test. The macros' functional inputs are not observed by scan (``scan_macro_inputs``), and no
-  shift simulation runs through the top's own four chains.
+* Test. The macros' functional inputs are not observed by scan (``scan_macro_inputs``).
 * The slices' port budgets of 1.5 ns are held by the slice's own sign-off. Whether each path at
   the top stays within its share is not checked on its own; flat timing across both levels, which
   times those paths whole, passes in every mode (``runs/flat_timing.rst``).

@@ -368,8 +368,6 @@ Not covered
   with no scan flip-flop behind them, and BIST drives the macros through their BIST ports instead,
   so neither scan nor BIST observes that logic. Observation flip-flops are not built, and
   ``signoff/pending`` lists this as ``scan_macro_inputs``.
-* The top's four chains. No shift simulation has run through them, and none has run through the
-  slices' chains from the top's ports.
 * Capture. No pattern set has been generated, and no fault coverage is measured.
 * BIST timing on the netlist. ``make bist-netlist`` runs March C- on the block netlist with the
   slice netlist in all four slices, four-state and without delays (``runs/bist_netlist.rst``), so
