@@ -73,7 +73,7 @@
       "+test=lcas +seed=4",
       "+test=contract +seed=5",
       "+test=bist +seed=6",
-      "+test=bist_fault +sram_fault=2,3,300,17",
+      "+test=bist_fault +sram_fault_mask=0FFFEFFF,300,17",
       "+test=reset_alone +seed=11 +sram_fill=random +verilator+rand+reset+2",
       "+test=reset_sweep +seed=12 +verilator+rand+reset+2",
       "+test=memfill +sram_fill=ones +seed=13"

@@ -140,3 +140,14 @@ reason = "words held while the request or acknowledge is high, read only behind 
 # The kit's extra rules run on one core and, over 10,000 cells, are left out at a release too.
 [decks]
 extra_rules = false
+
+# COVERAGE
+[[coverage.exclude]]
+module = "bist_seq"
+text = ["end else if (count != '1) begin"]
+reason = "BIST_CYCLES saturates only in a run of 65,535 cycles or more, which needs the deframers to hold ready low for about 59,000 cycles of the quiesce, over 0.4 ms of simulated time"
+
+[[coverage.exclude]]
+module = "stage_write"
+text = ["discard_count <= discard_sum[32] ? '1 : discard_sum[31:0];"]
+reason = "DISCARD_COUNT saturates only after 2**32 discarded sets, which no simulation reaches"

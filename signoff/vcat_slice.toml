@@ -71,3 +71,9 @@ reason = "the mux-D flip-flops are swapped in after the floorplan and stitched b
 # The kit's extra rules run on one core and, over 10,000 cells, are left out at a release too.
 [decks]
 extra_rules = false
+
+# COVERAGE
+[[coverage.exclude]]
+module = "stage_write"
+text = ["discard_count <= discard_sum[32] ? '1 : discard_sum[31:0];"]
+reason = "DISCARD_COUNT saturates only after 2**32 discarded sets, which no simulation reaches"
