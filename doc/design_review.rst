@@ -174,10 +174,10 @@ All twelve bench runs pass on the RTL of the README's commit, so every finding w
 bench run is exercised. Some of them still miss their figure, and some covers are not built:
 
 * DR-1, DR-3 and DR-11: the runs pass byte for byte, but ``FIGURE slice_bytes_per_cycle`` is 15.92
-  for the 192-member group, 14.0 for STS-3c-1v beside STS-1-189v and 15.36 for sizes 2 to 7,
-  against 16.0. The read scheduler makes band k+2 of a column wait until band k has left the
-  buffer, and the drain serves sets in the order their reads started, so a mid-size set behind a
-  long one loses read cycles. This is listed under the goals in ``signoff/pending``.
+  for the 192-member group, 13.91 for STS-3c-1v beside STS-1-189v (14.0 on the longer runs of the
+  whole sign-off passes) and 15.36 for sizes 2 to 7, against 16.0. The read scheduler makes band
+  k+2 of a column wait until band k has left the buffer, and the drain serves sets in the order
+  their reads started, so a mid-size set behind a long one loses read cycles. This is listed under the goals in ``signoff/pending``.
 * DR-6: sign-off's gate simulation runs every bench run on the slice's synthesized and final
   netlists from three random starts and from all ones, and passes (``runs/signoff.rst``).
 * DR-7: sign-off times ``shift`` with ``scan_en`` free at both levels, and flat timing does the same

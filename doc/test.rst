@@ -296,17 +296,18 @@ Cycle count
      - ``BIST_CYCLES``
      - limit
    * - ``bist``, seed 6, started with traffic present
-     - 6,229
-     - 6,220
+     - 6,234
+     - 6,226
      - 12,000
-   * - ``bist_fault``, bit 17 of address 300 of ``u_slice2.u_stage2`` reads 1
-     - 6,241
-     - 6,229
+   * - ``bist_fault``, bit 17 of address 300 (44 in the 256-word macros) reads 1 in 27 macros
+     - 6,197
+     - 6,187
      - 12,000
 
 ``BIST_CYCLES`` counts from the request's arrival in the core domain, so it reads a few cycles less
 than the testbench's figure, which runs from the end of the APB write to the ``bist_done`` port. The
-fault run reads ``BIST_RESULT`` = 0x0002_0000 (bit 17), as the numbering below gives. Both runs are
+fault run injects the fault into every macro but macro 5 of slice 1 and reads ``BIST_RESULT`` =
+0x0FFF_EFFF, as the numbering below gives. Both runs are
 RTL simulations with the testbench's SRAM models, not the kit's.
 
 Macro numbering

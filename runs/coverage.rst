@@ -5,7 +5,7 @@ Sign-off's coverage check runs the twelve bench runs on the RTL and counts the l
 branches they reach (``signoff run signoff/vcat_sink.toml --only coverage``, and the same for
 ``vcat_slice``). The bar is 90% of each. The first measurement, with the bench as it stood before
 the mutant work, already passed at both levels. It left one piece of reachable logic and two
-saturating counters unreached.
+saturating counters unreached, one of them at the top only.
 
 .. list-table:: Coverage over all twelve runs
    :header-rows: 1
@@ -50,7 +50,13 @@ Exclusions
 
 The two branches left are the saturation of 16-bit and 32-bit counters. They stand as
 ``[[coverage.exclude]]`` entries under ``# COVERAGE`` at the end of ``signoff/vcat_sink.toml`` and
-``signoff/vcat_slice.toml``.
+``signoff/vcat_slice.toml``. Each entry matches two points, and with them both levels reach 100% of
+lines and branches: 1,614 lines and 619 branches at the top, 1,269 lines and 469 branches in the
+slice. The top's check reads::
+
+  PASS  coverage     5 of 5 items passed, 284 s
+        note: 2 of 802 points left out, in bist_seq: BIST_CYCLES saturates only in a run of ...
+        note: 2 of 802 points left out, in stage_write: DISCARD_COUNT saturates only after ...
 
 .. list-table::
    :header-rows: 1
