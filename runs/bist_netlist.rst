@@ -42,8 +42,9 @@ The run simulates 446,876 cells and 28 SRAM models.
 Results
 -------
 
-The clean run (``+test=bist +seed=6``) passes with the same figures as the RTL bench of that time (6,230 cycles; the bench of the mutant tests reads 6,234 on the RTL). Then each macro in
-turn reads one bit stuck at 1 (``+test=bist_fault``), and each of these 28 runs passes only where
+The clean run (``+test=bist +seed=6``) passes with the same figures as the RTL bench of that time
+(6,230 cycles; the bench of the mutant tests reads 6,234 on the RTL). Then each macro in turn reads
+one bit stuck at 1 (``+test=bist_fault``), and each of these 28 runs passes only where
 ``BIST_RESULT`` reads back that macro's bit alone over APB. Every macro's result therefore reaches
 its own bit of the register.
 
