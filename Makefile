@@ -352,7 +352,7 @@ ci: bench-checks groute route eco reports early check-floorplan check-flow final
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test \
   bist-netlist bist-netlist-test \
-  flat-timing flat-timing-test current-density current-density-test check-floorplan equiv
+  flat-timing flat-timing-signoff flat-timing-test current-density current-density-test check-floorplan equiv
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/vcat_slice.toml -j $(THREADS)

@@ -13,18 +13,45 @@ $(FLAT_SESSIONS): flat-%: $(FLAT_INPUTS)
 	@rm -f $(FLAT)/$(subst -,_,$*).rpt
 	-$(call layout,flat_timing,vcat_sink,MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) FLAT_DIR=$(FLAT),_$(subst -,_,$*))
 
+# Verdict over the six session reports in one folder
+define flat_summary
+@failed=0; \
+for mode in $(MODES); do \
+  for corner in $(FLAT_CORNERS); do \
+    report=$(1)/$${mode}_$${corner}.rpt; \
+    grep -s "^FLAT $$mode $$corner setup_wns" $$report || echo "FLAT $$mode $$corner no report in $$report"; \
+    grep -s "^FLAT FAIL\|^FLAT $$mode $$corner time" $$report; \
+    grep -qs "^FLAT PASS $$mode $$corner" $$report || failed=$$((failed + 1)); \
+  done; \
+done; \
+echo "FLAT $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; \
+test $$failed -eq 0
+endef
+
 flat-timing: $(FLAT_SESSIONS)
-	@failed=0; \
-	for mode in $(MODES); do \
-	  for corner in $(FLAT_CORNERS); do \
-	    report=$(FLAT)/$${mode}_$${corner}.rpt; \
-	    grep -s "^FLAT $$mode $$corner setup_wns" $$report || echo "FLAT $$mode $$corner no report in $$report"; \
-	    grep -s "^FLAT FAIL\|^FLAT $$mode $$corner time" $$report; \
-	    grep -qs "^FLAT PASS $$mode $$corner" $$report || failed=$$((failed + 1)); \
-	  done; \
-	done; \
-	echo "FLAT $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; \
-	test $$failed -eq 0
+	$(call flat_summary,$(FLAT))
+
+# SIGN-OFF PARASITICS
+# The same sessions on the SPEFs that sign-off extracted from each level's final layout. The layout
+# tool's extraction reads less wire capacitance than sign-off's, so these slacks are the ones to trust.
+# They exist only after signoff-slice and signoff-top, which empty and refill their folders.
+FLAT_SIGNOFF := $(TOP)/flat_signoff
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+FLAT_SIGNOFF_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),flat-signoff-$(mode)-$(corner)))
+
+.PHONY: flat-timing-signoff $(FLAT_SIGNOFF_SESSIONS)
+$(FLAT_SIGNOFF_SESSIONS): flat-signoff-%: $(TOP)/final.odb $(SLICE)/final.odb
+	@rm -f $(FLAT_SIGNOFF)/$(subst -,_,$*).rpt
+	@corner=$(SIGNOFF_CORNER_$(lastword $(subst -, ,$*))); \
+	for spef in build/signoff/vcat_sink/parasitics/$$corner.spef build/signoff/vcat_slice/parasitics/$$corner.spef; do \
+	  test -f $$spef || { echo "flat-signoff-$*: $$spef is missing"; exit 1; }; done
+	-$(call layout,flat_timing,vcat_sink,MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) FLAT_DIR=$(FLAT_SIGNOFF) \
+	  TOP_SPEF=build/signoff/vcat_sink/parasitics/$(SIGNOFF_CORNER_$(lastword $(subst -, ,$*))).spef \
+	  SLICE_SPEF=build/signoff/vcat_slice/parasitics/$(SIGNOFF_CORNER_$(lastword $(subst -, ,$*))).spef,_signoff_$(subst -,_,$*))
+
+flat-timing-signoff: $(FLAT_SIGNOFF_SESSIONS)
+	$(call flat_summary,$(FLAT_SIGNOFF))
 
 # The case times scan shift with core_clk at the mission period, which the scan budgets alone exceed.
 # The session must fail on setup, with every net annotated and no hold failure.

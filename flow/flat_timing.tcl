@@ -33,10 +33,20 @@ proc unannotated {} {
   return [list $whole $partial]
 }
 
+# The flow's own SPEFs unless others are named, such as sign-off's extraction of each level.
+set top_spef $build/final_$corner.spef
+set slice_spef build/vcat_slice/views/vcat_slice_$corner.spef
+if {[info exists ::env(TOP_SPEF)]} {
+  set top_spef $::env(TOP_SPEF)
+}
+if {[info exists ::env(SLICE_SPEF)]} {
+  set slice_spef $::env(SLICE_SPEF)
+}
+
 set failures {}
-set spefs [list vcat_sink $build/final_$corner.spef]
+set spefs [list vcat_sink $top_spef]
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  lappend spefs $slice build/vcat_slice/views/vcat_slice_$corner.spef
+  lappend spefs $slice $slice_spef
 }
 set spef_lines {}
 set slice_drivers {}
