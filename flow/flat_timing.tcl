@@ -72,10 +72,49 @@ foreach {path spef} $spefs {
 if {[llength [lsort -unique $slice_drivers]] != 1} {
   lappend failures "the slice SPEF annotated $slice_drivers drivers in the four slices"
 }
+# A driver whose net has no load, such as an input port that the logic never reads, gets no
+# parasitics from sign-off's extraction. It loads nothing and times nothing, so it is counted apart.
+proc driver_loads {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    set net [get_nets -quiet -of_objects $port]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  return [expr {$ends - 1}]
+}
+
 lassign [unannotated] whole partial
-lappend spef_lines "FLAT $mode $corner spef unannotated $whole partial $partial"
-if {$whole || $partial} {
-  lappend failures "$whole drivers without parasitics and $partial with only part of them"
+set unloaded {}
+if {$whole} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set section none
+  foreach text_line [split $text "\n"] {
+    set name [string trim $text_line]
+    if {[regexp {^Found [0-9]+ unannotated} $name]} {
+      set section whole
+    } elseif {[regexp {^Found [0-9]+ partially} $name]} {
+      set section partial
+    } elseif {$name ne "" && $section eq "whole"} {
+      if {[driver_loads $name] == 0} {
+        lappend unloaded $name
+      } else {
+        lappend spef_lines "FLAT $mode $corner spef without parasitics $name"
+      }
+    } elseif {$name ne ""} {
+      lappend spef_lines "FLAT $mode $corner spef partial $name"
+    }
+  }
+}
+set loaded [expr {$whole - [llength $unloaded]}]
+lappend spef_lines "FLAT $mode $corner spef unannotated $loaded partial $partial"
+lappend spef_lines "FLAT $mode $corner spef unloaded [llength $unloaded] [join $unloaded " "]"
+if {$loaded || $partial} {
+  lappend failures "$loaded drivers without parasitics and $partial with only part of them"
 }
 
 # CONSTRAINTS
