@@ -123,7 +123,12 @@ $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call layout,eco,vcat_sink)
 
-$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
+$(TOP)/eco_scan.stamp: $(TOP)/eco.odb FORCE
+	@scripts/stamp $@ $< flow/eco_scan.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/eco_scan.odb: $(TOP)/eco_scan.stamp
+	$(call layout,eco_scan,vcat_sink)
+
+$(TOP)/final.stamp: $(TOP)/eco_scan.odb FORCE
 	@scripts/stamp $@ $< flow/final.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(SLICE_VIEWS)
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call layout,final,vcat_sink)

@@ -1,6 +1,11 @@
 source flow/load.tcl
 
-read_db $build/eco.odb
+# The top's last repair is on its scan outputs, after the mission repair.
+if {[info exists final_source]} {
+  read_db $build/$final_source.odb
+} else {
+  read_db $build/eco.odb
+}
 
 # FILL
 # Plain fill cells only, since the decap cells break the Metal1 spacing rule beside some neighbours.

@@ -79,6 +79,7 @@ set cts_max_skew 0.2
 set hold_margin 0.25                   ;# flat timing reads the port budgets from a later mean arrival
 set setup_margin 0.2                   ;# sign-off reads about 8% more wire capacitance than the flow
 set eco_setup_margin 0.2               ;# on the routed layout, before fill
+set final_source eco_scan               ;# the scan outputs' hold repair comes last
 
 # ROUTING
 set min_layer Metal2

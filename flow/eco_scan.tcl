@@ -1,0 +1,52 @@
+source flow/load.tcl
+
+read_db $build/eco.odb
+set ::clock_tree_built 1
+read_sdc constraints/${design}_shift.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_layer-$max_layer
+set_dont_use $dont_use
+
+# SCAN OUTPUTS ONLY
+# The mission modes leave the scan ports untimed, so the routed repair never saw their hold. Flat
+# timing counts their budgets from the mean clock arrival over the slices' registers as well, about
+# 0.15 ns later than the top alone does, so they need the hold margin that the mission ports have.
+# The repair here aims at the scan outputs alone. These exceptions exist only in this session and
+# keep every other shift path as the mission repair left it.
+set scan_outputs [get_ports scan_out*]
+set other_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend other_outputs $port
+  }
+}
+set_false_path -hold -to [all_registers -data_pins]
+set_false_path -hold -to $other_outputs
+foreach block $hard_blocks {
+  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name == $block" *] -filter "direction == input"]
+}
+report_checks -path_delay min -to $scan_outputs -format end -group_path_count 4
+
+foreach {name ohms} $::cut_resistance {
+  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
+set start [clock seconds]
+file delete $build/reports/eco_scan_drc.rpt
+repair_routed $platform/rcx_patterns.rules 0.0 $hold_margin \
+  [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_layer -output_drc $build/reports/eco_scan_drc.rpt]
+set seconds [expr {[clock seconds] - $start}]
+report_checks -path_delay min -to $scan_outputs -format end -group_path_count 4
+
+# VIOLATIONS
+if {[file exists $build/reports/eco_scan_drc.rpt]} {
+  set violations [route_violations $build/reports/eco_scan_drc.rpt]
+} elseif {[file exists $build/reports/eco_drc.rpt]} {
+  set violations [route_violations $build/reports/eco_drc.rpt]
+} else {
+  set violations [route_violations $build/reports/route_drc.rpt]
+}
+puts "ECO $design scan outputs drc $violations seconds $seconds"
+check_antennas
+
+write_db $build/eco_scan.odb
+write_def $build/eco_scan.def
