@@ -340,6 +340,7 @@ include tools/checks_equiv.mk
 include tests/gates/gates.mk
 include flow/flat_timing.mk
 include scripts/current_density.mk
+include scripts/antenna.mk
 include model/model.mk
 
 # The bench, its mutants and, from RTL freeze on, its coverage, at each level.
@@ -357,7 +358,7 @@ ci: bench-checks groute route eco reports early check-floorplan check-flow final
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test \
   bist-netlist bist-netlist-test \
-  flat-timing flat-timing-signoff flat-timing-test current-density current-density-test check-floorplan equiv
+  flat-timing flat-timing-signoff flat-timing-test current-density current-density-test antenna-strict antenna-strict-test check-floorplan equiv
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/vcat_slice.toml -j $(THREADS)
