@@ -1,7 +1,7 @@
 name,figure,value
 vcat_sink,bench_bist_cycles,6234
 vcat_sink,bench_slice_bytes_per_cycle,14.39
-vcat_sink,cell_area_um2,501262
+vcat_sink,cell_area_um2,501286
 vcat_sink,core_area_um2,2.3704e+07
 vcat_sink,die_area_um2,2.42973e+07
 vcat_sink,excepted_endpoints,2572
@@ -13,7 +13,7 @@ vcat_sink,power_mw,451.043
 vcat_sink,setup_slack_ns,0.931799
 vcat_sink,synth_cells,16101
 vcat_sink,timed_endpoints,37652
-vcat_sink,wire_length_um,2.798e+06
+vcat_sink,wire_length_um,2.79802e+06
 vcat_slice,bench_bist_cycles,6234
 vcat_slice,bench_slice_bytes_per_cycle,14.39
 vcat_slice,cell_area_um2,2.23344e+06
