@@ -39,8 +39,8 @@ Findings on the plan
    * - DR-4
      - a gather width under 16 cannot carry 192 one-member groups, and does not size the slice
      - serious
-     - the gather width stays at 16; first synthesis records the cell counts
-     - bench run ``mixes`` with 192 one-member groups; cell counts in ``runs/``
+     - the gather width stays at 16, since a trial at 10 with the two-set drain came out 2,900 cells larger
+     - bench run ``mixes`` with 192 one-member groups; cell counts at 16 and 10 in ``runs/first_synthesis.rst``
    * - DR-5
      - a page switch applied at one instant splits a column set or deadlocks the slice
      - serious
@@ -75,7 +75,7 @@ Findings on the plan
      - the slice's cell and area estimate is far too low
      - serious
      - the estimate is redone from the first synthesis and the planned size corrected from it
-     - first-synthesis cell and area counts in ``runs/``
+     - first-synthesis cell and area counts at 16 and 10 in ``runs/first_synthesis.rst``
    * - DR-11
      - band-order reads lose read slots when N mod 4 is 2 or 3 (12 bytes per cycle at N = 6)
      - serious

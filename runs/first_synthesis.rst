@@ -55,14 +55,137 @@ What it decided
 Gather width
 ------------
 
-Every count above is at a gather width of 16 bytes. The RTL has no build at 10: a width under 16
-needs the drain that carries the tail of one set and the head of the next in one cycle (review
-finding DR-4), and the specification's throughput goal of 16 bytes per cycle rules such a width
-out. By the plan's own finding the width does not size the corner-turn buffer (12,288 flip-flops)
-or the arrival counts (3,072); it sizes the drain, the rotation and the merge. In the latest
-netlist those parts are the gather streams of ``corner_turn`` and ``rotate_merge``, so a width of
-10 could not bring the slice near the planned 26,000 cells. The planned size is corrected from the
-figure of 76,758 cells instead, and the lock's ceiling of 78,000 is held by 1,242 cells.
+Every count above is at a gather width of 16 bytes. After RTL freeze we made the width one package
+parameter (``GATHER_BYTES``) in a trial copy of the RTL and built the slice at 16 and at 10. The
+trial is not in the repository, and the frozen RTL stays at 16. The width sizes the plane
+gather's output rotation, the piece register, the merge and the small-set gather. It does not
+size the band planes (12,288 flip-flops), the small-set buffer or the arrival counts (3,072).
+
+At 16 the RTL gives the same design as before. At 10 the drain takes at most 10 bytes per
+cycle, and a piece that ends a set with 8 bytes or fewer also takes the head of the oldest small
+set not yet started. Every set is 16 x N bytes, a whole number of words, so the tail of a set
+always completes the word in lane 0. The head then starts lane 1 with an empty residue and
+leaves the residue of its own group, so one residue read and one write per piece still suffice.
+The slice's second lane carries its own group (``df_group1``), which the top already passes
+through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - cells
+     - registers
+     - area, macros included
+     - estimate against 7.843 ns
+     - size check, logic cells
+   * - W = 16
+     - 76,758
+     - 23,146
+     - 2.545 mm2
+     - met with 0.06 ns to spare
+     - 73,685
+   * - W = 10, two-set drain
+     - 79,640
+     - 23,171
+     - 2.569 mm2
+     - met with 0.03 ns to spare
+     - 76,796
+   * - W = 10, one set per piece
+     - 79,325
+     - 23,171
+     - 2.570 mm2
+     - met with 0.04 ns to spare
+     - not run
+   * - W = 10, one set per piece, gather on a 10-byte grid
+     - 78,469
+     - 23,171
+     - 2.559 mm2
+     - met with 0.04 ns to spare
+     - not run
+
+The last two rows come from synthesis runs alone, on a copy of the RTL with the head turned off.
+The last also restricts the small-set gather to positions that are multiples of 10. Neither
+variant is kept. The size check counted against its ceiling of 78,000, and both of its builds
+passed.
+
+At 10 the slice is larger, not smaller. Synthesis with the hierarchy kept gives the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - W = 16
+     - W = 10, two-set drain
+   * - ``corner_turn``
+     - 41,732
+     - 43,858
+   * - ``rotate_merge``
+     - 2,382
+     - 2,152
+   * - ``slice_egress``
+     - 2,361
+     - 2,503
+
+* The plane gather chooses among 24 words in each of its 16 column classes whatever the width,
+  because a window can start at any column. A narrower width trims only the final rotation.
+* At 16 a small set of N members leaves in exactly N pieces, so each byte of a piece chooses among
+  at most 28 places. At 10 a set needs more pieces than members, and with the two-set drain a piece
+  can start at any byte, so the gather must view the entry in stream order for each count and
+  shift it. That costs more than the narrower merge and rotation save.
+* The egress keeps a group per lane, 32 more flip-flops.
+
+The top does not change with the width. No top-level file reads ``GATHER_BYTES``, and the
+slice's ports are the same at both widths, so the top's own 15,476 cells stand.
+
+What was run at 10
+~~~~~~~~~~~~~~~~~~
+
+* Synthesis of the slice at both widths with the project's make targets.
+* Sign-off's size check at both widths (``--only size``).
+* Equivalence at 16. The netlist of the parameterized RTL is byte for byte that of the
+  unchanged RTL, and the equivalence checker proved it equal to the unchanged RTL in 25 s. The
+  netlist at 10 was also proved equal to its own RTL.
+* The bench at 10 (``--only lock,design,bench``). All twelve runs ended in BENCH PASS, so every
+  word of every group was checked against the model. The runs took 43 s together, over the
+  bench's 40 s, since a slower drain lengthens them.
+
+Throughput at 10 is below the goal of 16 everywhere, as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slowest slice, bytes per cycle
+     - slices
+   * - workload
+     - 9.600
+     - 9.600, 9.600, 9.830, 9.600
+   * - mix 1
+     - 9.600 (ones, 192 one-member groups)
+     - 9.600, 10.050, 10.200, 10.000
+   * - mix 2
+     - 8.320 (sts3c)
+     - 9.950, 10.190, 8.320, 9.850
+
+The span run measured 12 edges for sets of 1, 3 and 4 members and 13 for 2, 5 and 192, within
+the limit of 13.
+
+What the width decided
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A width of 10 gives no saving at any drain we built, so the slice stays at 16.
+* With the two-set drain, 192 one-member groups reach 9.6 bytes per cycle. That is above the
+  payload of a full OC-192 (about 9.1 bytes per cycle at 127.5 MHz). One STS-3c-1v group beside
+  an STS-1-189v group reaches only 8.32, below it.
+
+Not done at 10
+~~~~~~~~~~~~~~
+
+* Heads are taken from small sets only. A set of 8 or more members never gives its head to
+  another set's last piece.
+* The 8.32 of the sts3c slice was not traced. The drain serves the oldest ready set, which holds
+  the STS-3c sets behind the long set's drain, as at 16.
+* No layout, gate-level simulation, coverage or mutant run was made at 10.
 
 Not checked
 -----------
