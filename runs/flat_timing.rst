@@ -269,8 +269,54 @@ With a hold margin of 0.25 ns at the top, all six sessions passed::
   FLAT 0 of 6 sessions failed
 
 The SPEFs of this run come from the flow's own extraction, which reads about 8% less wire
-capacitance than sign-off's (``runs/signoff.rst``), so the setup slacks are somewhat optimistic. The
-flat run on sign-off's own parasitics was not made.
+capacitance than sign-off's (``runs/signoff.rst``), so the setup slacks are somewhat optimistic.
+
+Fourth run, on sign-off's parasitics
+------------------------------------
+
+``make flat-timing-signoff`` runs the same six sessions on the SPEFs that sign-off extracts from
+each level's final layout in its whole run (``build/signoff/<level>/parasitics``). We first ran it
+by hand on the slice's whole run and the top's run of the layout above. Two things failed in every
+session.
+
+* Four drivers had no parasitics: ``apb_penable`` and ``apb_pprot[0]`` to ``apb_pprot[2]``. The
+  slave never reads them, so their nets have no load, and sign-off's extraction writes no such net.
+  The script now counts a driver without a load apart and fails only on the others.
+* Hold at the fast corner in ``shift`` failed by 44 ps on ``scan_out[63]``, from
+  ``u_bist_seq.buffer_empty_q[3]``. The mission modes leave the scan ports untimed, so the routed
+  repair had never seen this output, and flat timing counts its budget from the mean arrival over
+  the slices' registers as well, as with the east outputs above. The top's own run read +0.13 ns
+  on it.
+
+::
+
+  u_bist_seq.buffer_empty_q[3]$_DFF_PP0_/CLK   1.30
+  scan_out[63] (out)                           1.53   data arrival time
+  u_slice1/u_stage_write....row[7]$_DFF_PP0_/CLK   1.58   data required time
+                                              -0.04   slack (VIOLATED)
+
+The top now has one more stage after the routed repair (``flow/eco_scan.tcl``). It reads the
+``shift`` constraints, keeps the repair to the scan outputs by hold exceptions that exist only in
+that session, and repairs their hold to the top's margin of 0.25 ns, routing and extracting again.
+It inserted two hold buffers on ``scan_out[63]`` in 5 s with no router violation, and left every
+other path as it was.
+
+Run at commit 76e0a81, on the slice's whole sign-off run of the frozen layout and the top's whole
+run after the new stage, all six sessions passed, with 0 drivers without parasitics and the four
+unloaded drivers listed::
+
+  FLAT func slow setup_wns 0.099 setup_tns 0.000 hold_wns 0.239
+  FLAT func fast setup_wns 2.775 setup_tns 0.000 hold_wns 0.082
+  FLAT bist slow setup_wns 0.097 setup_tns 0.000 hold_wns 0.239
+  FLAT bist fast setup_wns 2.775 setup_tns 0.000 hold_wns 0.082
+  FLAT shift slow setup_wns 5.152 setup_tns 0.000 hold_wns 0.239
+  FLAT shift fast setup_wns 6.665 setup_tns 0.000 hold_wns 0.082
+  FLAT 0 of 6 sessions failed
+
+The worst setup path at the slow corner is the slice's own (+0.099 ns into
+``u_corner_turn.piece_data[29]``), the same as in the slice's sign-off run, so the top adds nothing
+to it. The flow's SPEFs of the same build also pass all six sessions (``make flat-timing``: func
++0.534 ns, hold +0.084 ns at worst). Sessions took 19 to 30 s each on 4 threads.
 
 Self-test
 ---------
@@ -288,5 +334,6 @@ What was not run
 * The typical corner.
 * Crosstalk. The SPEFs were extracted for timing, without coupling capacitance.
 * Slew, capacitance and fanout limits, and the slew on the clock tree, in the flat view.
-* Sign-off's own timing of either level on these databases.
+* A bad-input test of the sign-off parasitics sessions apart from ``make flat-timing-test``, which
+  runs the same script on the flow's SPEFs.
 * The top-level comparison above covers ``func`` alone.
