@@ -207,3 +207,79 @@ The mended constraints give the same layout, and a second whole run at commit 1b
 
 The levels check stays open while the slice's run is open on its mutants, and the goals check on
 the throughput (14.0 bytes per cycle for the slowest slice against 16).
+
+Whole runs with the current bench
+---------------------------------
+
+The bench with the mutant survivors' tests and the two coverage exclusions was run in whole
+sign-off runs of both levels, with ``--record``. The slice's layout is the frozen one above, and
+the slice passes every check::
+
+  PASS  mutants      2 of 2 items passed, 2072 s
+  SIGNOFF PASS vcat_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The top was then built again with the repair of its scan outputs' hold in ``shift``
+(``flow/eco_scan.tcl``, two hold buffers on ``scan_out[63]``, see ``runs/flat_timing.rst``) and
+judged at commit 6db46c8. It passes every check but the throughput goal, and the levels check now
+reads the slice's pass::
+
+  PASS  levels       ...  build/signoff/vcat_slice/report.json says PASS
+  OPEN  goals        1 of 2 items passed, 0 s
+        fail bench_min_slice_bytes_per_cycle: 13.91 (at least 16)
+  SIGNOFF OPEN vcat_sink (not signed off): 29 passed; open: goals
+
+.. list-table:: Whole runs with the current bench
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - setup slack, slow corner: func, bist, shift
+     - +0.099, +0.267, +2.846 ns
+     - +0.932, +0.932, +5.152 ns
+   * - hold slack, fast corner: func, bist, shift
+     - +0.082, +0.086, +0.044 ns
+     - +0.236, +0.236, +0.081 ns
+   * - power at the typical corner, workload activity
+     - 101.9 mW
+     - 451.0 mW
+   * - static IR drop
+     - 0.049% (limit 2%)
+     - 0.19% (limit 1%)
+   * - DRC, LVS
+     - pass, pass
+     - pass, pass
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, all and control
+     - 27 of 30 (90%), 18 of 20
+     - 27 of 30 (90%), 20 of 20
+   * - throughput, slowest slice over the runs
+     - not judged at this level
+     - 13.91 bytes per cycle (goal 16)
+   * - BIST cycles
+     - 6,234
+     - 6,234
+
+Power fell by 4 mW in the slice and 17 mW at the top against the runs above, since the shorter
+workload run of the current bench has a different activity. ``runs/signoff.csv`` holds both runs'
+figures. The project's own checks that read these runs' files, flat timing on sign-off's
+parasitics (``make flat-timing-signoff``) and the strict antenna check of the top's GDS
+(``make antenna-strict``), are recorded in ``runs/flat_timing.rst`` and below.
+
+Strict antenna check of the top
+-------------------------------
+
+The kit's antenna deck takes any diffusion on a net as a diode, even where only a metal above the
+layer judged joins it, so a slice's gate driven across the slice's edge can pass there with its
+lower metals already too long. ``make antenna-strict`` runs a copy of the deck, made at run time,
+that counts diffusion only where it is joined at the layer judged, on the top's GDS with the
+slices' own layouts in it. On the top of the first full pass (commit 1bc7e7d) it found no violation
+of any of its 31 rules, in 56 minutes and 7.0 GB on one core::
+
+  ANTENNA build/antenna/vcat_sink.lyrdb rules 31 violations 0
+  ANTENNA PASS
+
+Its bad-input test (``make antenna-strict-test``) lays one gate on a 10 x 10 um Metal1 plate with
+no diffusion on the net, which fails on Ant.b_Metal1 and on the cumulative rules above it.
