@@ -275,10 +275,11 @@ The kit's antenna deck takes any diffusion on a net as a diode, even where only 
 layer judged joins it, so a slice's gate driven across the slice's edge can pass there with its
 lower metals already too long. ``make antenna-strict`` runs a copy of the deck, made at run time,
 that counts diffusion only where it is joined at the layer judged, on the top's GDS with the
-slices' own layouts in it. On the top of the first full pass (commit 1bc7e7d) it found no violation
-of any of its 31 rules, in 56 minutes and 7.0 GB on one core::
+slices' own layouts in it. Run by hand with the same edits of the deck, before the make target
+existed, on the top of the first full pass (commit 1bc7e7d), it found no violation of any of its 31
+rules, in 56 minutes and 7.0 GB on one core. The report, read by ``scripts/antenna_items``::
 
-  ANTENNA build/antenna/vcat_sink.lyrdb rules 31 violations 0
+  ANTENNA top_strict.lyrdb rules 31 violations 0
   ANTENNA PASS
 
 Its bad-input test (``make antenna-strict-test``) lays one gate on a 10 x 10 um Metal1 plate with
