@@ -280,3 +280,53 @@ placed in the core.
      -
      -
      - ``flat_timing.rst``
+   * - W = 10 with the two-set drain (trial, not kept)
+     - vcat_slice
+     - synthesis
+     - +0.03 ns (estimate)
+     -
+     -
+     -
+     -
+     - 2.57 mm2 (79,640 cells)
+     - ``first_synthesis.rst``
+   * - frozen outline, current bench, whole sign-off run (SIGNOFF PASS)
+     - vcat_slice
+     - GDS, sign-off
+     - +0.099 ns (bist +0.267 ns)
+     - 0
+     - +0.044 ns
+     - free tracks
+     - 0
+     - 3.12 mm2 (63.9%)
+     - ``signoff.rst``
+   * - scan outputs' hold repaired in shift, whole sign-off run
+     - vcat_sink
+     - GDS, sign-off
+     - +0.932 ns (shift +5.152 ns)
+     - 0
+     - +0.081 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``signoff.rst``
+   * - flat timing on sign-off's parasitics, before the scan output repair
+     - both
+     - flat timing
+     - +0.099 ns
+     - 0
+     - -0.044 ns (shift, ``scan_out[63]``)
+     -
+     -
+     -
+     - ``flat_timing.rst``
+   * - flat timing on sign-off's parasitics, after it
+     - both
+     - flat timing
+     - +0.099 ns (bist +0.097 ns)
+     - 0
+     - +0.082 ns
+     -
+     -
+     -
+     - ``flat_timing.rst``
