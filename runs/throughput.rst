@@ -325,3 +325,108 @@ for two reasons. The goal stays missed for the workload and three mix slices, so
 the item, and the slice would synthesize to 80,340 cells, over the 78,000 that sign-off's size
 check allows (1.5 times the specification's 52,000), which the frozen slice meets at 76,751. The
 three open causes above need a reviewed change of the plan, and the size ceiling with them.
+
+Second attempt
+--------------
+
+This attempt is not finished, so it changes no figure of the RTL. It measured the first attempt
+again on the present bench, traced the slices that still miss 16 bytes per cycle, and began a
+change to ``read_sched`` that is not yet wired or tested.
+
+What limits the slices now
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the first attempt applied, the bench's slowest slices are workload slices 1, 0 and 3 and the
+small slice of the first mix run. We gave the paced mode of the unit testbench the slices' own
+base columns (``+sizes=7@37,1t@44,...``), and it then agrees with the bench to within 0.1.
+
+* Workload slice 1 (3, 1, 7, 1, 1, 90, 2, 7, 12t, 44). The 12t group's slot stops its beats for
+  21 cycles in every round of 213, because its set completes just after the 90-member set starts
+  and is read only after it (14.43). This is the open cause of plane sets read in arrival order.
+* Workload slice 0 (37, 3, 4, 13, 5t, 5, 8t, 17t, 12t, 4). While the 37-member set is read, four
+  plane sets complete, the plane pending queue (four entries) is full, and ``set_ready`` holds the
+  completing beat of the five-member group for 13 cycles in every 205. A queue of eight entries
+  only moved the loss to the 17t group's slot (14.96), so the cause is the read order, not the
+  queue.
+* Workload slice 3 (21 groups, many of them STS-3c groups of 1 to 10 members). Beats wait 3 or 4
+  cycles at a time on ``set_ready`` for groups 10 and 14. This was not traced further.
+* Small slice. One cycle is lost for every set of two members after a set of seven, eight times
+  in a round (15.36), the open cause of two small entries.
+
+Change begun
+~~~~~~~~~~~~
+
+``read_sched`` gets an interrupted set: a plane set of at most half the current set's size that
+completes while the current set is in band 0 or 1 (no following set, a plane slot free, another
+group) opens at once, and the banks' positions of the current set are saved and restored when the
+short set retires. The short set takes the current sequence number and the interrupted one the
+next, so every bank still passes sets in sequence order. The corner turn must add one to the
+sequence of the interrupted slot when ``rs_start_urgent`` arrives, and must hold that slot's sampled
+position while ``rs_hold`` is asserted. That part, the wiring in ``vcat_slice`` and the unit
+testbench's port list are not written, so the patch does not build.
+
+Results
+~~~~~~~
+
+``signoff run signoff/vcat_sink.toml --only lock,design,bench -j 3`` on the frozen RTL, and the same
+bench built by hand with the first attempt applied. Figures are bytes accepted per cycle.
+
+.. list-table:: Bench
+   :header-rows: 1
+
+   * - run
+     - slice
+     - frozen
+     - first attempt
+   * - workload
+     - 0
+     - 15.040
+     - 15.000
+   * - workload
+     - 1
+     - 14.390
+     - 14.530
+   * - workload
+     - 2
+     - 15.760
+     - 16.000
+   * - workload
+     - 3
+     - 14.500
+     - 15.090
+   * - mix 1 (ones, small, one192, sixes)
+     - 0 to 3
+     - 16.000, 15.360, 15.920, 16.000
+     - 16.000, 15.360, 16.000, 16.000
+   * - mix 2 (sevens, big190, sts3c, eights)
+     - 0 to 3
+     - 16.000, 16.000, 13.910, 16.000
+     - 16.000, 16.000, 16.000, 16.000
+
+The minimum over the runs is 13.91 frozen and 14.53 with the first attempt. Every run of the frozen
+sink bench ended in BENCH PASS. The first attempt's workload and mix runs passed in the hand-built
+bench, and its other nine runs were not run.
+
+.. list-table:: Unit testbench, paced, with the bench's base columns (first attempt)
+   :header-rows: 1
+
+   * - slice
+     - bytes per cycle
+   * - workload 0, 1, 2, 3
+     - 15.03, 14.43, 16.00, 15.14
+   * - small, sts3c, one192, big190
+     - 15.36, 16.00, 16.00, 16.00
+
+The frozen slice synthesizes to 76,758 cells with 23,146 registers and meets 7.843 ns with 0.06 ns
+to spare by the estimate, and the size check counts 76,751 against 78,000. By module (with the
+hierarchy kept, 77,920 cells) the corner turn holds 41,732, ``stage_write`` 17,196 and
+``read_sched`` 7,777. No size or synthesis run was made with any change.
+
+Not run
+~~~~~~~
+
+The slice bench, the unit testbench on four seeds, the size check and synthesis of a changed RTL
+were not run, and the interrupted set is untested. The goal of 16 bytes per cycle is still missed.
+The interruption should lift workload slice 1 and help slice 0. The small slice needs a third small
+entry, or a third entry of two tiles for sets of one or two members. Both come on top of the first
+attempt's 80,340 cells, above the 78,000 ceiling, so cells must be saved in the corner turn.
