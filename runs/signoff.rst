@@ -282,5 +282,11 @@ rules, in 56 minutes and 7.0 GB on one core. The report, read by ``scripts/anten
   ANTENNA top_strict.lyrdb rules 31 violations 0
   ANTENNA PASS
 
+``make antenna-strict`` then ran on the top of commit 6db46c8 (the build of the whole runs above),
+in 4,079 s on one core beside other jobs, with the same verdict::
+
+  ANTENNA build/antenna/vcat_sink.lyrdb rules 31 violations 0
+  ANTENNA PASS
+
 Its bad-input test (``make antenna-strict-test``) lays one gate on a 10 x 10 um Metal1 plate with
 no diffusion on the net, which fails on Ant.b_Metal1 and on the cumulative rules above it.
