@@ -219,6 +219,14 @@ check-floorplan: $(SLICE)/place.odb $(TOP)/place.odb $(SLICE)/final.odb $(TOP)/f
 	scripts/check_floorplan vcat_sink routed
 	scripts/check_floorplan_test
 
+# Every functional input of every SRAM in the routed slice reaches an observation register.
+.PHONY: check-macro-observe check-macro-observe-test
+check-macro-observe: $(SLICE)/final.odb
+	scripts/check_macro_observe $(SLICE)/final.def
+
+check-macro-observe-test: $(SLICE)/final.odb
+	scripts/check_macro_observe_test
+
 # The last stage that each level reaches.
 check-flow: reports
 	scripts/check_flow vcat_slice eco
@@ -351,14 +359,16 @@ bench-slice:
 bench-top:
 	signoff run signoff/vcat_sink.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
-ci: bench-checks groute route eco reports early check-floorplan check-flow final equiv
+ci: bench-checks groute route eco reports early check-floorplan check-flow final check-macro-observe \
+  check-macro-observe-test equiv
 
 # SIGN-OFF
 # Every level to GDS with its views, the sign-off command on each, then the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test \
   bist-netlist bist-netlist-test \
-  flat-timing flat-timing-signoff flat-timing-test current-density current-density-test antenna-strict antenna-strict-test check-floorplan equiv
+  flat-timing flat-timing-signoff flat-timing-test current-density current-density-test antenna-strict antenna-strict-test \
+  check-floorplan check-macro-observe check-macro-observe-test equiv
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/vcat_slice.toml -j $(THREADS)

@@ -1,4 +1,4 @@
-// Two-port 256x32 SRAM with its BIST port and a capture register on each read port.
+// Two-port 256x32 SRAM with its BIST port, a capture register on each read port and observation of its inputs.
 module sram_2p_256x32 (
   input  logic        clk,
 
@@ -78,6 +78,36 @@ module sram_2p_256x32 (
   always_ff @(posedge clk) begin
     a_rdata <= a_dout;
     b_rdata <= b_dout;
+  end
+
+  // OBSERVATION REGISTERS
+  // No scan flop sits behind the functional inputs, so XOR trees fold them into eight registers by
+  // the pins. Bit i of the pin vector goes to register i mod 8, which keeps the copies of a byte
+  // strobe, the enables of one port and the address bits of one weight in different trees, because
+  // equal or complementary nets in one tree cancel.
+  // The vector is kept, so that every tree starts at the pin nets themselves.
+  // The registers run on the free clock, so they are timed in every mode like the rest of the slice.
+  localparam int OBSERVE_FLOPS = 8;
+  localparam int OBSERVE_ROWS  = 19;
+
+  (* keep *) logic [OBSERVE_ROWS-1:0][OBSERVE_FLOPS-1:0] observed;
+  logic [OBSERVE_FLOPS-1:0]                              observe_next;
+  (* keep *) logic [OBSERVE_FLOPS-1:0]                   observe;  // read only by the scan chains
+
+  assign observed = {a_din, b_din, a_bm, b_bm, a_addr, 2'b00, b_addr, a_men, a_wen, a_ren, b_men, b_wen, b_ren};
+
+  for (genvar flop = 0; flop < OBSERVE_FLOPS; flop++) begin : g_observe
+    logic [OBSERVE_ROWS-1:0] column;
+
+    for (genvar row = 0; row < OBSERVE_ROWS; row++) begin : g_row
+      assign column[row] = observed[row][flop];
+    end
+
+    assign observe_next[flop] = ^column;
+  end
+
+  always_ff @(posedge clk) begin
+    observe <= observe_next;
   end
 
 endmodule
