@@ -38,6 +38,7 @@ if {$trunk_clock ne ""} {
   estimate_parasitics -placement
 }
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 join_fences
 detailed_placement
 check_placement -verbose

@@ -81,6 +81,7 @@ if {$groute_repair} {
   global_route -start_incremental
   repair_nets -max_wire_length $max_wire
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  buffer_bare_ports $port_buffer
   join_fences
   detailed_placement
   global_route -end_incremental

@@ -133,3 +133,35 @@ proc extract_layout {} {
   }
   extract_routed $::platform/rcx_patterns.rules
 }
+
+# PORT BUFFERS
+# Timing repair can take out the buffer that buffer_ports put on a port and leave the port on logic,
+# which sign-off rejects. Each port found so gets a buffer again, next to the port.
+proc buffer_bare_ports {cell} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]
+          && ![string match sg13g2_antenna* $master]} {
+        set bare 1
+      }
+    }
+    if {!$bare || [llength [get_clocks -quiet [$bterm getName]]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    puts "PORT buffer added on [$bterm getName]"
+    incr added
+  }
+  return $added
+}
