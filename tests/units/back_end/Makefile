@@ -19,7 +19,10 @@ lint:
 	cd $(ROOT) && verilator --lint-only -Wall $(HERE)/lint.vlt $(LINT_FILES) --top-module corner_turn
 
 # BUILD
-$(BUILD)/Vtb_back_end: $(addprefix $(ROOT)/,$(HERE)/files.f $(HERE)/tb_back_end.sv rtl/read_sched.sv rtl/corner_turn.sv)
+# The build follows every source in its file list, kit models aside.
+listed = $(addprefix $(ROOT)/,$(filter rtl/% tests/%,$(shell cat $(ROOT)/$(1))))
+
+$(BUILD)/Vtb_back_end: $(addprefix $(ROOT)/,$(HERE)/files.f $(HERE)/tb_back_end.sv) $(call listed,$(HERE)/files.f)
 	mkdir -p $(BUILD) && cd $(ROOT) && verilator $(VERILATOR_FLAGS) -f $(HERE)/files.f --top-module tb_back_end -Mdir $(BUILD)
 
 # RUNS
