@@ -430,3 +430,275 @@ were not run, and the interrupted set is untested. The goal of 16 bytes per cycl
 The interruption should lift workload slice 1 and help slice 0. The small slice needs a third small
 entry, or a third entry of two tiles for sets of one or two members. Both come on top of the first
 attempt's 80,340 cells, above the 78,000 ceiling, so cells must be saved in the corner turn.
+
+Second attempt, finished: interrupted plane sets
+------------------------------------------------
+
+We finished the interrupted plane set begun in the second attempt, on top of the first attempt,
+and added three rules to the corner turn's drain that the traces asked for. The worst slice of the
+sink bench rises from 14.53 (first attempt) to 15.29 bytes per cycle, and workload slice 1 and the
+33-beside-159 case reach 16.00. The goal of 16 is still missed by workload slices 0 and 3 and by
+the small slice. Every run of both benches ends in BENCH PASS, every unit run passes its data
+checks on four seeds, and the size check counts 77,441 cells against its ceiling of 78,000.
+
+The work is on the frozen RTL, without the SRAM observation registers, which came later
+(``runs/macro_observe.rst``).
+
+What the change does
+~~~~~~~~~~~~~~~~~~~~
+
+``read_sched`` interrupts the current plane set for a short one as begun: a plane set of at most
+half the current set's size, of another group, that completes while the current set is in band 0
+or 1, with no following set and a free plane slot. The banks' positions are saved and restored when
+the short set retires, the short set takes the current sequence number and the interrupted one the
+next. We wrote the corner turn's part: on ``rs_start_urgent`` it adds one to the sequence of the
+other plane slot, and while ``rs_hold`` is asserted it keeps that slot's sampled position and its
+new "wholly sampled" bit, because the banks' positions then belong to the short set.
+
+Built that way, the change made things worse (unit testbench, paced, with the bench's base
+columns): workload slice 1 fell from 14.43 to 14.23, slice 0 from 15.03 to 14.72, and flooded
+33 beside 159 from 14.36 to 13.95. In slice 1 the 44-member set interrupted the 90-member set. The
+drain kept to the older set, so the 44-member set held its plane slot until the 90-member set had
+been read, and the 12t set that completed next could not start. Its slot stopped beats for 54
+cycles in every 438.
+
+Three drain rules followed, each from a trace:
+
+* An urgent set counts as older than the set it interrupts, so it drains while it is read and its
+  slot frees for the next short set. Alone this gave 14.98 for slice 1. The trace then showed the
+  drain taking 4-byte pieces at the front of the short set, lane 0 of band 0, while the interrupted
+  set had 335 bytes ready, and the resumed set waiting in band 2 for its own band 0::
+
+    TRACE 2455 c0.008* c0.009* c0.010* c0.011* | chosen 0010 len 4 avail 335/4
+    TRACE 2522 c2.001. c2.002. c2.003. c2.000. | chosen 0010 len 8 avail 351/8
+
+* Between the two plane slots, a set that can give a whole piece (16 sampled bytes, or the rest
+  of a wholly sampled set) goes before an older one that cannot. Slice 1 and 33 beside 159 then
+  gave 16.00, slice 0 15.20, three STS-3c-8v groups beside 24 and 96 15.26 (13.09 before).
+* While a bank waits for a busy entry, ``read_sched`` says so (``rs_drain_wait``, registered), and
+  the set still being read goes first with a whole piece, before small sets as well. Its next band
+  can only be read once its own earlier band has left. Before this rule, in slice 0, an 8t set
+  waited in band 2 while the drain finished the 37-member set::
+
+    TRACE 1671 c2.000. c2.001. c2.002. c2.003. | chosen 0010 len 16 avail 36/73 pos 0/519
+
+  This lifted slice 0 to 15.28 and slice 3 from 15.14 to 15.30. When both plane sets qualify the
+  older one goes, so the choice stays one-hot.
+
+Specification text for the read scheduling, the corner turn and the throughput was written with
+it, and the unit testbench ran the bench's four workload slices at their own base columns. Neither
+is in the repository, for the reason given under the decision below.
+
+Tried and left out, each before the last drain rule:
+
+* An urgent start for any smaller set, not only one of half the size. Sets of 8 to 10 members then
+  interrupted each other, and slice 3 fell from 14.77 to 14.41 (measured without the third region).
+* An urgent start up to band 2. It gave slice 0 15.28 against 15.12 without the third region, but
+  15.13 against 15.20 with it.
+* A plane pending queue of eight entries. Slice 3 rose from 15.14 to 15.23 and slice 0 by 0.01.
+  Two syntheses put its cost at 34 and 879 cells, and the size margin cannot take the second.
+* Leaving out the third region of a piece. The size check then counts 74,780 cells, but slice 3 of
+  the bench falls to 14.70.
+
+Results
+~~~~~~~
+
+``signoff run signoff/vcat_sink.toml --only lock,design,bench -j 3``: 16 of 16 items pass, every
+run ends in BENCH PASS. The same for ``vcat_slice``: 15 of 15. Figures are bytes accepted per cycle.
+
+.. list-table:: Bench
+   :header-rows: 1
+
+   * - run
+     - slice
+     - frozen
+     - first attempt
+     - this attempt
+   * - workload
+     - 0, 1, 2, 3
+     - 15.040, 14.390, 15.760, 14.500
+     - 15.000, 14.530, 16.000, 15.090
+     - 15.490, 16.000, 16.000, 15.290
+   * - mix 1 (ones, small, one192, sixes)
+     - 0 to 3
+     - 16.000, 15.360, 15.920, 16.000
+     - 16.000, 15.360, 16.000, 16.000
+     - 16.000, 15.360, 16.000, 16.000
+   * - mix 2 (sevens, big190, sts3c, eights)
+     - 0 to 3
+     - 16.000, 16.000, 13.910, 16.000
+     - 16.000, 16.000, 16.000, 16.000
+     - 16.000, 16.000, 16.000, 16.000
+
+``make -C tests/units/back_end bench`` passes on seeds 1 to 4 with the same figures on every seed.
+The span stays within four edges for every set size.
+
+.. list-table:: Unit testbench, paced, with the bench's base columns
+   :header-rows: 1
+
+   * - slice
+     - first attempt
+     - this attempt
+   * - workload 0, 1, 2, 3
+     - 15.03, 14.43, 16.00, 15.14
+     - 15.28, 16.00, 16.00, 15.30
+   * - small, sts3c, one192, big190
+     - 15.36, 16.00, 16.00, 16.00
+     - 15.36, 16.00, 16.00, 16.00
+   * - three STS-3c-8v beside 24 and 96 (no base columns)
+     - 13.09
+     - 15.28
+
+.. list-table:: Unit testbench, flooded
+   :header-rows: 1
+
+   * - members
+     - first attempt
+     - this attempt
+   * - 1 to 8, 12, 15 to 17, 19, 20
+     - 16.00
+     - 16.00
+   * - 9, 10, 11
+     - 14.89, 14.54, 14.67
+     - 14.89, 14.54, 14.67
+   * - 13, 14, 18
+     - 15.57, 15.45, 15.56
+     - 15.57, 15.45, 15.56
+   * - 1 beside 189
+     - 15.99
+     - 15.99
+   * - 33 beside 159
+     - 14.36
+     - 16.00
+
+What is left
+~~~~~~~~~~~~
+
+* Workload slice 0 (15.28 in the unit testbench). The 37-member set is interrupted three times a
+  round, and the plane sets that complete after its band 1 wait in order. The plane queue is at
+  four for most of edges 1649 to 1703, and ``set_ready`` holds the completing beat of the 3-member group
+  for 9 cycles in every 201. After the 37-member set the 8t set waits in bands 2 and 3 for its own
+  drain, and the next set for the 37-member set's slot::
+
+    SETS 1649 current 37/5 following 0/35 pending 4 small 0
+    TRACE 1664 c2.000. c2.001. c2.002. c2.003. | chosen 0001 len 16 avail 73/36 pos 519/0
+    TRACE 1672 w0.007. w0.004. w0.005. w0.006. credit 0 | chosen 0001 len 9 avail 9/36
+    PACED 1695 .. 1703 group 1 member 2 slot 0 held 0 free 1 last 1 ready 0
+
+* Workload slice 3 (15.30). Sets of 8 to 10 members wait for their own earlier band, the open
+  cause of two bands per column, in 159 of 2,000 cycles (139 of them while the drain serves a plane
+  set), and the full queue then holds beats of groups 10 and 14 for 2 to 4 cycles::
+
+    TRACE 1596 c2.002. c2.003. c2.000. c1.006* | chosen 0001 len 16 avail 34/0 pos 0/144
+
+* Small slice (15.36): unchanged, it needs a third small entry.
+
+Cost
+~~~~
+
+``make build/vcat_slice/synth/vcat_slice.v`` and ``signoff run signoff/vcat_slice.toml --only
+lock,design,size -j 3``. The size check counts cells with buffers and ties aside, which our earlier
+comparisons did not: the frozen slice counts 73,685 there against 76,751 synthesized, so the first
+attempt's 80,340 was not the figure that the ceiling applies to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - synthesis
+     - size check
+     - registers
+     - estimate against 7.843 ns
+   * - frozen
+     - 76,758
+     - 73,685
+     - 23,146
+     - met with 0.06 ns to spare
+   * - this attempt
+     - 80,837
+     - 77,441
+     - 23,374
+     - met with 0.01 ns to spare
+
+With the hierarchy kept, the corner turn grows from 41,732 to 44,631 cells and ``read_sched``
+from 7,777 to 8,938, and ``stage_write`` stays at about 17,150. The latest path of the estimate now
+runs from ``rs_start_small`` to the plane slot's sampled position, through the hold of the
+interrupted slot. The margin to the ceiling is 559 cells.
+
+Not run
+~~~~~~~
+
+Mutants, coverage, gate-level simulation, equivalence and the layout flow were not run, so timing
+rests on the synthesis estimate alone. The unit testbench's Makefile builds without ``--assert``,
+so its RTL assertions do not fire there; a separate build with ``--assert`` passed on all four seeds
+and on the paced runs. The interruption changes the read order of the plan and has had no design
+review. The goal of 16 bytes per cycle is still missed by three slices.
+
+Review of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change alters the plan's read order, so it was reviewed as the plan was, by working cases
+through it in the back-end unit testbench with modes added for the purpose (random groups under a
+drain allowed 40 to 100% of cycles, 240 runs; the random runs with BIST, resets and a page switch,
+60 seeds; pairs of sets one edge apart). No data was lost or misordered and no run deadlocked,
+across 42,937 early slot writes and about 10,400 interruptions, 151 BIST cycles and 11 resets among
+them. Four faults were shown, all lesser:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - fix proposed
+   * - the 13-cycle span no longer holds when a later set interrupts
+     - a 100-member set followed one edge later by a 50-member set: the first set's first eight
+       bytes reach the piece register 64 edges after its acceptance, against 4 alone (40 beside 20:
+       27; 40 beside 7, read between tiles as before: 13)
+     - state the span only for a set that no later set passes
+   * - the specification's read progress is a member number, not a count
+     - 16 members at base 0: after bank 3 reads members 0 and 4 it shows 8, not 2
+     - correct the text
+   * - no test caught a wrong bank in the early slot write's choice
+     - a mutant of ``column[1:0] + 2'd3`` in ``member_read`` passed every bench
+     - a unit test that holds the release and shows each member's band 3 bank unread; it fails
+       on three wrong-bank mutations and passes on the change
+   * - the front-end unit testbenches kept old binaries after an RTL edit
+     - a mutant run passed on the unchanged build
+     - fixed in the repository: the builds now follow every listed source
+
+Whole run of the slice with it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the observation registers of ``runs/macro_observe.rst`` beside it, both levels went through
+the flow (routed repair: slice setup +0.596 ns, hold +0.100 ns; top +0.721 ns, +0.250 ns), and the
+slice was judged in a whole run (``signoff run signoff/vcat_slice.toml -j 6``). It failed three
+checks::
+
+  FAIL  size         1 of 2 items passed
+          fail cells: 78241 cells (at most 78000), buffers and ties aside; 52000 planned
+  FAIL  rtl          4 of 7 items passed
+          fail registers: 64 of 23393 registers' next states differ from the RTL:
+            u_corner_turn.decision_window_high[0], ...
+          fail loops: only in the RTL: the loop through u_corner_turn.window_plane[30], ...
+  FAIL  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught
+
+Setup (+0.318 ns) and hold (+0.081 ns), the bench (slowest slice 15.29), coverage and every other
+check passed. The RTL's window selects for the third region form combinational loops that the
+netlist does not have, and the netlist's next state of 64 decision registers differs from the
+RTL's, so the netlist is not shown to be the RTL. The two new survivors are in ``rotate_merge`` and
+in the corner turn's plane words.
+
+Decision
+~~~~~~~~
+
+The change is not taken into the RTL. Together with the observation registers the slice exceeds
+the size ceiling by 241 cells, and without them scan would not reach the macro inputs again. Its
+RTL holds loops that synthesis resolves differently, the slice's mutant score falls under the bar,
+and the review's span finding would need the interface changed. The goal of 16 bytes per cycle is
+missed by both attempts (14.53 and 15.29 at worst). What limits the second attempt is the read of
+plane sets in completion order past band 1 (workload slice 0), two bands per column in the buffer
+for sets of 8 to 10 members (slice 3), and the two small entries (small slice). Each needs cells,
+and the slice with its observation registers has 3,654 left under the ceiling (74,346 counted with
+buffers and ties aside, ``runs/macro_observe.rst``), against the 3,756 that the second attempt
+adds.
