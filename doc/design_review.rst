@@ -164,8 +164,9 @@ Cases from the second reading
      - neither scan nor BIST tests the logic ending at macro inputs or at clock-gate enables
      - serious
      - the clock gates take ``scan_en`` as their test enable, so capture exercises the functional
-       enables; observation of the macro inputs is not built yet
-     - open: listed in ``signoff/pending`` until the observation flops exist
+       enables; each SRAM wrapper folds its functional inputs into eight observation flip-flops on
+       the chains
+     - ``make check-macro-observe`` on the routed slice, with ``make check-macro-observe-test``
 
 Where the covering runs stand
 -----------------------------
@@ -191,4 +192,6 @@ bench run is exercised. Some of them still miss their figure, and some covers ar
   (``doc/budgets.rst``).
 * DR-13: the per-macro read-path and input-hold figures are in ``runs/``; see there for whether
   the early macro clock is built.
-* SR-6: the macros' functional inputs are not observed by scan; listed in ``signoff/pending``.
+* SR-6: every functional input pin of the seven macros reaches an observation register in the
+  routed slice (``make check-macro-observe``). No pattern set or fault simulation measures the
+  coverage that this gives.

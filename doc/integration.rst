@@ -272,12 +272,10 @@ Open items
 ----------
 
 The block is not signed off. ``signoff/pending`` lists every check that does not pass yet, with its
-figure. The ones that matter most to the chip are:
+figure. Open for the chip are:
 
-* The throughput goal. The slowest slice takes 14.28 bytes per cycle in the workload run, against
-  16 (``runs/throughput.rst``).
-* Mutants. The slice's bench catches 25 of its 30 mutants, one short of the bar.
-* Test. The macros' functional inputs are not observed by scan (``scan_macro_inputs``).
+* The throughput goal. The slowest slice takes 13.91 bytes per cycle with STS-3c-1v beside
+  STS-1-189v, and 14.39 in the workload run, against 16 (``runs/throughput.rst``).
 * The slices' port budgets of 1.5 ns are held by the slice's own sign-off. Whether each path at
   the top stays within its share is not checked on its own; flat timing across both levels, which
   times those paths whole, passes in every mode (``runs/flat_timing.rst``).

@@ -295,7 +295,9 @@ BIST cycles
 Scan chains
    The first synthesis gave 23,177 flip-flops per slice, more than the
    plan's 19,000. Fifteen chains of at most 1,700 take 25,500, so each holds
-   about 1,550 with room for growth. The top's own flip-flops (stations,
+   about 1,550 with room for growth. The eight observation flip-flops of
+   each SRAM's inputs (``doc/test.rst``) add 56, for 1,546 or 1,547 a
+   chain in the routed slice. The top's own flip-flops (stations,
    buffers, relays, register block, sequencers; 4,519) take four chains, one
    of them starting on ``pclk``. The top's scan ports carry 4 x 15 + 4 = 64
    chains.
@@ -309,9 +311,12 @@ Outline
 RTL freeze
 ----------
 
-The RTL was frozen after the first full pass, at the RTL of commit ce57481,
-which no later commit of ``rtl/`` has changed. The first full pass took both
-levels to GDS and whole sign-off runs, and none of its reports asked for an
-RTL change. The throughput goal of 16 bytes per cycle for every mix is still
+The RTL was frozen after the first full pass, at the RTL of commit ce57481.
+The first full pass took both levels to GDS and whole sign-off runs, and none
+of its reports asked for an RTL change. The throughput goal of 16 bytes per cycle for every mix is still
 missed (``signoff/pending``). A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, and is recorded in ``runs/``.
+
+One such change has been made since. The SRAM wrappers gained observation
+registers for the macros' functional inputs, for the review finding SR-6.
+It leaves the mission and BIST logic as it was (``runs/macro_observe.rst``).

@@ -27,8 +27,8 @@ through buffers only. The top's own flip-flops form four more chains on bits 60 
    * - ``vcat_slice`` (each of ``u_slice0`` to ``u_slice3``)
      - 15
      - 15s to 15s+14 for slice s
-     - 23,146
-     - 1,543 (chains 0 to 13), 1,544 (chain 14)
+     - 23,202
+     - 1,546 (chains 0, 5 and 10), 1,547 (the other twelve)
      - ``core_clk``
      - none
    * - ``vcat_sink``, own logic
@@ -39,9 +39,9 @@ through buffers only. The top's own flip-flops form four more chains on bits 60 
      - ``core_clk``, with chain 63 starting on ``pclk``
      - ``scan_lockup_63``
 
-The block holds 97,103 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
+The block holds 97,327 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
 within 10% of each other at each level. The slices' chains set the shift length, so a tester that
-loads all 64 chains at once needs 1,544 shift cycles, or 61.8 us at 40 ns.
+loads all 64 chains at once needs 1,547 shift cycles, or 61.9 us at 40 ns.
 
 .. list-table:: Slice chains, with the top-level bits for slices 0 to 3
    :header-rows: 1
@@ -52,57 +52,60 @@ loads all 64 chains at once needs 1,544 shift cycles, or 61.8 us at 40 ns.
      - units, largest share first
    * - 0
      - 0, 15, 30, 45
-     - 1,543
-     - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, ``u_config``, order table capture
-       registers, and ``u_rst_sync`` at its head
+     - 1,546
+     - ``u_stage_write``, ``u_ingress``, ``u_config``, order table capture registers, and
+       ``u_rst_sync`` at its head
    * - 1
      - 1, 16, 31, 46
-     - 1,543
-     - ``u_stage_write``, ``u_order_lookup``, ``u_config``, order table capture registers
+     - 1,547
+     - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, ``u_config``, order table capture and
+       observation registers
    * - 2
      - 2, 17, 32, 47
-     - 1,543
+     - 1,547
      - ``u_stage_write``, ``u_order_lookup``, order table capture registers
    * - 3
      - 3, 18, 33, 48
-     - 1,543
-     - ``u_stage_write``, capture registers of staging banks 0 and 2
+     - 1,547
+     - ``u_stage_write``, ``u_order_lookup``, capture and observation registers of staging banks 0
+       and 2, ``u_mbist``, three observation registers of staging banks 1 and 3
    * - 4
      - 4, 19, 34, 49
-     - 1,543
+     - 1,547
      - ``u_read_sched``, ``u_corner_turn``, ``u_stage_write``, ``u_mbist``, capture registers of all
-       four staging banks
+       four staging banks, the other observation registers of staging banks 1 and 3
    * - 5
      - 5, 20, 35, 50
-     - 1,543
+     - 1,546
      - ``u_corner_turn``, ``u_rotate_merge``, capture registers of staging banks 1 and 3
    * - 6
      - 6, 21, 36, 51
-     - 1,543
-     - ``u_corner_turn``, residue capture registers, ``u_rotate_merge``
+     - 1,547
+     - ``u_corner_turn``, ``u_rotate_merge``, residue capture registers
    * - 7
      - 7, 22, 37, 52
-     - 1,543
-     - ``u_corner_turn``, residue capture registers
+     - 1,547
+     - ``u_corner_turn``, residue capture registers, four residue observation registers
    * - 8
      - 8, 23, 38, 53
-     - 1,543
-     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``, residue capture registers
+     - 1,547
+     - ``u_corner_turn``, ``u_rotate_merge``, residue capture registers, the other twelve residue
+       observation registers
    * - 9
      - 9, 24, 39, 54
-     - 1,543
-     - ``u_corner_turn``, ``u_egress``
+     - 1,547
+     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``
    * - 10
      - 10, 25, 40, 55
-     - 1,543
+     - 1,546
      - ``u_corner_turn``, ``u_egress``
-   * - 11 to 13
-     - 11 to 13, 26 to 28, 41 to 43, 56 to 58
-     - 1,543 each
-     - ``u_corner_turn``
-   * - 14
-     - 14, 29, 44, 59
-     - 1,544
+   * - 11
+     - 11, 26, 41, 56
+     - 1,547
+     - ``u_corner_turn``, ``u_egress``
+   * - 12 to 14
+     - 12 to 14, 27 to 29, 42 to 44, 57 to 59
+     - 1,547 each
      - ``u_corner_turn``
 
 .. list-table:: Top chains
@@ -211,6 +214,51 @@ flip-flops, and each engine's ``BIST_EN`` register is on a chain, so a shift can
 Pattern generation must treat each macro as a black box with unknown outputs, so the capture
 registers under its read ports capture unknown data. The macros' contents are undefined after scan
 test.
+
+Observation of the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging write rotation, the column adder and the residue and order-table addressing end at
+macro pins, where no scan flip-flop would capture a fault. Each SRAM wrapper therefore folds its
+152 functional input pins (both ports' data, bit masks, addresses and enables, with the 256-word
+macros' address padded by two constant bits) into eight observation flip-flops through XOR trees.
+Pin vector bit i feeds register i mod 8, so the eight copies of one byte strobe, the three enables
+of one port and the same address bit of the two ports fall into different trees, since equal nets
+in one tree cancel. The pin vector and the registers are kept through synthesis, so every tree
+starts at the nets that reach the pins.
+
+.. list-table:: Observation registers in each slice
+   :header-rows: 1
+
+   * - wrapper
+     - macros
+     - flip-flops
+   * - ``sram_2p_512x32`` (``u_stage0`` to ``u_stage3``)
+     - 4
+     - 8 each
+   * - ``sram_2p_256x32`` (``u_order``, ``u_residue0``, ``u_residue1``)
+     - 3
+     - 8 each
+
+The registers run on ``core_clk`` without a gate and have no reset, and their outputs are read only
+by the chains. They capture in every capture cycle and shift with their chains, and the paths into
+them are timed in every mode like any other register's. The 56 registers of a slice are stitched
+with the rest by location (see the table above).
+
+A first version clocked them through a gate that only ``test_mode`` opened, so that they would not
+toggle in mission mode. The ``func`` and ``bist`` constraints hold ``test_mode`` at 0, so the
+registers had no clock there and flat timing found their D inputs unconstrained. In ``shift`` their
+clock came 0.27 ns after that of the chain's registers before them, which left 7 ps of hold
+(``runs/macro_observe.rst``). The free clock costs 56 clock pins a slice.
+
+``make check-macro-observe`` reads the routed slice and follows every observation register's D
+input back through logic cells. It counts a macro input pin as observed where the pin's net, or a
+net before it through buffers, inverters and delay cells, lies in one of those cones, and as
+constant where a tie cell drives it. It skips the BIST, clock and delay-select pins. On the routed
+slice it reports 1,058 pins of the 7 macros observed or constant and none missed.
+``make check-macro-observe-test`` cuts the tree off staging bank 0's ``A_DIN[5]`` in a copy of the
+routed slice (``tests/cases/observe/cut_tree_input.tcl``) and shows that the check then fails on
+that pin alone, and that it fails on a missing layout.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -365,10 +413,9 @@ to 27.
 Not covered
 -----------
 
-* The macros' functional inputs. The staging write rotation and the column adder end at macro pins
-  with no scan flip-flop behind them, and BIST drives the macros through their BIST ports instead,
-  so neither scan nor BIST observes that logic. Observation flip-flops are not built, and
-  ``signoff/pending`` lists this as ``scan_macro_inputs``.
+* Fault coverage of the observation trees. ``make check-macro-observe`` shows structurally that
+  every functional macro input reaches an observation register, but no fault simulation has
+  measured how many faults behind the pins the registers detect.
 * Capture. No pattern set has been generated, and no fault coverage is measured.
 * BIST timing on the netlist. ``make bist-netlist`` runs March C- on the block netlist with the
   slice netlist in all four slices, four-state and without delays (``runs/bist_netlist.rst``), so

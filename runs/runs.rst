@@ -330,3 +330,43 @@ placed in the core.
      -
      -
      - ``flat_timing.rst``
+   * - observation registers clocked only in test, whole sign-off run (failed, not kept)
+     - vcat_slice
+     - GDS, sign-off
+     - +0.178 ns
+     - 0
+     - +0.083 ns
+     - free tracks
+     - 0
+     - 3.15 mm2
+     - ``macro_observe.rst``
+   * - observation registers on the free clock, whole sign-off run (SIGNOFF PASS)
+     - vcat_slice
+     - GDS, sign-off
+     - +0.179 ns (bist +0.183 ns)
+     - 0
+     - +0.057 ns
+     - free tracks
+     - 0
+     - 3.14 mm2 (64.3%)
+     - ``macro_observe.rst``
+   * - the same slice in the top, whole sign-off run (open on the throughput goal)
+     - vcat_sink
+     - GDS, sign-off
+     - +0.979 ns (shift +2.176 ns)
+     - 0
+     - +0.161 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``macro_observe.rst``
+   * - flat timing of that layout on sign-off's parasitics
+     - both
+     - flat timing
+     - +0.179 ns
+     - 0
+     - +0.064 ns
+     -
+     -
+     -
+     - ``macro_observe.rst``
