@@ -134,12 +134,11 @@ throughput goal alone, as before. Flat timing ran on both the flow's and sign-of
      - slice 0.169, top 0.354
      - slice 0.173, top 0.399
 
-The project's other checks passed on this build: the scan shift through the 15 slice chains and
-the 64 block chains, the strict antenna check of the top's GDS (0 violations of its 31 rules, 54
-minutes on one core), the four-state reset check, March C- on the block netlist (6,220 cycles, each
-macro's injected fault in its own bit), equivalence of both
-final netlists, the floorplan and scan check (routed slice utilization 64.3%) and the flow check,
-each with its bad-input test where it has one.
+The project's other checks passed on this build: the scan shift through the 15 slice chains and the
+64 block chains, the strict antenna check of the top's GDS (0 violations of its 31 rules, 54 minutes
+on one core), the four-state reset check, March C- on the block netlist (6,220 cycles, each macro's
+injected fault in its own bit), equivalence of both final netlists, the floorplan and scan check
+(routed slice utilization 64.3%) and the flow check, each with its bad-input test where it has one.
 
 ``make check-macro-observe`` on the second version's routed slice reports every functional input
 pin of the seven macros observed or constant::
