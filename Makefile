@@ -227,6 +227,16 @@ check-macro-observe: $(SLICE)/final.odb
 check-macro-observe-test: $(SLICE)/final.odb
 	scripts/check_macro_observe_test
 
+# The chain stitch must stop on a scan flip-flop that no clock reaches.
+.PHONY: scan-stitch-test
+scan-stitch-test: $(SLICE)/floorplan.odb
+	mkdir -p $(SLICE)/checks
+	DESIGN=vcat_slice BUILD=$(SLICE) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR_TOOL) -exit \
+	  tests/cases/scan/unclocked_flop.tcl > $(SLICE)/checks/scan_stitch_test.log 2>&1 \
+	  && { echo "scan-stitch-test: the stitch went on without a clock"; exit 1; } || true
+	grep -q "^CASE unclocked" $(SLICE)/checks/scan_stitch_test.log
+	grep "scan stitch: 1 flip-flops without a clock" $(SLICE)/checks/scan_stitch_test.log
+
 # The last stage that each level reaches.
 check-flow: reports
 	scripts/check_flow vcat_slice eco
@@ -360,7 +370,7 @@ bench-top:
 	signoff run signoff/vcat_sink.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 ci: bench-checks groute route eco reports early check-floorplan check-flow final check-macro-observe \
-  check-macro-observe-test equiv
+  check-macro-observe-test scan-stitch-test equiv
 
 # SIGN-OFF
 # Every level to GDS with its views, the sign-off command on each, then the project's own checks.

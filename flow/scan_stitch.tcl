@@ -27,15 +27,23 @@ proc q_net {block inst} {
 }
 
 # FLOPS BY DOMAIN
-set domain_of {}
+# A flip-flop that no clock reaches in this mode would form a chain of its own, so it stops the
+# stitch instead.
 set flops {}
+set unclocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
     continue
   }
   set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
-  set clock [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "none"}]
-  dict lappend flops $clock $inst
+  if {![llength $clocks]} {
+    lappend unclocked [$inst getName]
+    continue
+  }
+  dict lappend flops [get_name [lindex $clocks 0]] $inst
+}
+if {[llength $unclocked]} {
+  error "scan stitch: [llength $unclocked] flip-flops without a clock, first [lrange $unclocked 0 4]"
 }
 
 # SYNCHRONIZER PAIRS
