@@ -16,6 +16,9 @@ module corner_turn
   input  logic [7:0]        rs_start_count,
   input  logic [3:0]        rs_start_sequence,
   input  logic              rs_start_small_entry,
+  input  logic              rs_start_urgent,     // the started set interrupts the other plane slot
+  input  logic              rs_hold,             // the interrupted set is not being read
+  input  logic              rs_drain_wait,       // a bank waits for the drain to free an entry
   input  logic [3:0]        rs_word_valid,
   input  logic [3:0]        rs_word_plane,
   input  logic [3:0][7:0]   rs_word_entry,
@@ -262,6 +265,7 @@ module corner_turn
   logic [1:0][7:0]            slot_remaining;      // bytes left in the region
   logic [1:0][7:0]            slot_column;         // column of the next member
   logic [1:0][11:0]           slot_sampled;        // stream position of the first byte not yet sampled
+  logic [1:0]                 slot_complete;       // every byte of the set is sampled
   logic [1:0][2:0]            small_count;
   logic [1:0][2:0]            small_tiles;         // tiles sampled so far
   logic [1:0][2:0]            small_piece;
@@ -276,6 +280,30 @@ module corner_turn
   assign start_slot  = set_valid[0];
   assign start_entry = start_small ? {1'b1, rs_start_small_entry} : {1'b0, start_slot};
 
+  // INTERRUPTED SLOT
+  // An urgent set starts while the other plane slot holds the set that it
+  // interrupts, since the scheduler keeps no other plane set in flight then.
+  // That slot's position stays where its reads stopped until they resume.
+  logic       start_urgent;
+  logic       held_slot;
+  logic [1:0] slot_hold;
+
+  assign start_urgent = start_plane && rs_start_urgent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_slot <= 1'b0;
+    end else if (start_urgent) begin
+      held_slot <= !start_slot;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      slot_hold[slot] = rs_hold && (start_urgent ? !start_slot : held_slot) == 1'(slot);
+    end
+  end
+
   // READ PROGRESS
   // A member is ready once its word has been sampled. Each bank reads one
   // residue class of a band in member order, so within the first band that
@@ -285,7 +313,8 @@ module corner_turn
   // off the path into the choice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_sampled <= '0;
+      slot_sampled  <= '0;
+      slot_complete <= '0;
     end else begin
       for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
         logic            starting;
@@ -339,7 +368,12 @@ module corner_turn
         endcase
         low_pair  = limit[0] < limit[1] ? limit[0] : limit[1];
         high_pair = limit[2] < limit[3] ? limit[2] : limit[3];
-        if (open_band[2]) begin
+        if (!slot_hold[slot]) begin
+          slot_complete[slot] <= open_band[2];
+        end
+        if (slot_hold[slot]) begin
+          slot_sampled[slot] <= slot_sampled[slot];
+        end else if (open_band[2]) begin
           slot_sampled[slot] <= {band_offset, 2'd0};
         end else begin
           slot_sampled[slot] <= {band_offset, 2'd0} + {4'd0, low_pair < high_pair ? low_pair : high_pair};
@@ -354,6 +388,7 @@ module corner_turn
   // start of the next region (the head). Every figure here depends on the
   // slot alone, so it is worked out beside the choice.
   logic [1:0]      plane_ready;
+  logic [1:0]      plane_full;                     // a piece of 16 bytes, or the last piece
   logic [1:0]      plane_done;
   logic [1:0][4:0] piece_total;
   logic [1:0][4:0] tail_length;
@@ -377,6 +412,7 @@ module corner_turn
       available = slot_sampled[slot] - slot_position[slot];
 
       plane_ready[slot] = set_valid[slot] && available != 12'd0;
+      plane_full[slot]  = set_valid[slot] && (available[11:4] != 8'd0 || (slot_complete[slot] && available != 12'd0));
       limit             = available >= 12'd16 ? 5'd16 : available[4:0];
       tail_length[slot] = remaining < {3'd0, limit} ? remaining[4:0] : limit;
       rest              = limit - tail_length[slot];
@@ -440,18 +476,57 @@ module corner_turn
   end
 
   // CHOICE
-  // The oldest set with a byte ready is served; a younger set is passed over
-  // while an older set of its own group is still held.
+  // A small set with a piece ready goes before every plane set, since its
+  // entry is needed again within a few cycles, while a plane set can wait
+  // for its planes. Within each kind the oldest set with a byte ready is
+  // served, so the small entries still free in order. A set waits while an
+  // older set of its own group is held, and a small set that cannot go
+  // holds back no plane set, which may be the one it waits for.
+  // A plane set that can give a whole piece goes before an older one that
+  // cannot. The front of a set being read gives only 4 bytes a cycle in
+  // lane 0, and the other set's sampled bytes would wait meanwhile. While
+  // a bank waits for an entry, the set still being read goes first, since
+  // its next band can only be read once its own earlier band has left.
   logic [SETS-1:0] ready;
   logic [SETS-1:0] chosen;
   logic [SETS-1:0] done;
+  logic [SETS-1:0] in_order;                       // no older set of the group is held
+  logic [SETS-1:0] first_ready;                    // oldest ready set of its kind
+  logic [1:0]      first_full;                     // oldest plane set with a whole piece
+  logic [1:0]      reading;                        // not wholly sampled, while a read waits
+  logic [1:0]      first_wanted;                   // the oldest of those
+  logic            small_first;
+  logic            plane_whole;
 
   assign ready = {small_ready, plane_ready};
   assign done  = {small_done, plane_done};
 
   always_comb begin
     for (int set = 0; set < SETS; set++) begin
-      chosen[set] = piece_allow && ready[set] && (set_older[set] & ready) == '0 && set_same[set] == '0;
+      logic [SETS-1:0] kind;
+      kind             = set < PLANE_SLOTS ? 4'b0011 : 4'b1100;
+      in_order[set]    = set_same[set] == '0;
+      first_ready[set] = ready[set] && in_order[set] && (set_older[set] & kind & ready) == '0;
+    end
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      first_full[slot] = plane_full[slot] && in_order[slot] && (set_older[slot][1:0] & plane_full) == '0;
+    end
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      reading[slot] = rs_drain_wait && plane_full[slot] && in_order[slot] && !slot_complete[slot] && !slot_hold[slot];
+    end
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      first_wanted[slot] = reading[slot] && (set_older[slot][1:0] & reading) == '0;
+    end
+    small_first = |first_ready[3:2];
+    plane_whole = |first_full;
+    for (int set = 0; set < SETS; set++) begin
+      if (set >= PLANE_SLOTS) begin
+        chosen[set] = piece_allow && first_ready[set] && first_wanted == 2'b00;
+      end else if (first_wanted != 2'b00) begin
+        chosen[set] = piece_allow && first_wanted[set];
+      end else begin
+        chosen[set] = piece_allow && !small_first && (plane_whole ? first_full[set] : first_ready[set]);
+      end
     end
   end
 
@@ -476,6 +551,12 @@ module corner_turn
   assign start_mask = rs_start_valid ? SETS'(1) << start_entry : '0;
   assign valid_next = (set_valid & ~retire) | start_mask;
 
+  // An urgent set is drained ahead of the set that it interrupted, so that
+  // its slot frees as soon as its reads end and the next short set can go.
+  logic [SETS-1:0] urgent_mask;
+
+  assign urgent_mask = start_urgent ? SETS'(1) << !start_slot : '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_valid <= '0;
@@ -491,12 +572,12 @@ module corner_turn
       for (int set = 0; set < SETS; set++) begin
         if (start_mask[set]) begin
           set_group[set] <= rs_start_group;
-          set_older[set] <= set_valid & ~retire;
+          set_older[set] <= set_valid & ~retire & ~urgent_mask;
           for (int other = 0; other < SETS; other++) begin
             set_same[set][other] <= set_valid[other] && !retire[other] && set_group[other] == rs_start_group;
           end
         end else begin
-          set_older[set] <= set_older[set] & ~retire;
+          set_older[set] <= (set_older[set] & ~retire) | (urgent_mask[set] ? start_mask : '0);
           set_same[set]  <= set_same[set] & ~retire;
         end
       end
@@ -515,6 +596,9 @@ module corner_turn
       slot_column    <= '0;
     end else begin
       for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+        if (start_urgent && start_slot != 1'(slot)) begin
+          slot_sequence[slot] <= slot_sequence[slot] + 4'd1;
+        end
         if (start_plane && start_slot == 1'(slot)) begin
           slot_sequence[slot]  <= rs_start_sequence;
           slot_base[slot]      <= rs_start_entry;

@@ -19,6 +19,10 @@ module read_sched
   output logic            release_valid,
   output logic [7:0]      release_group,
   output logic            release_slot,
+  output logic            read_valid,            // a plane set is being read
+  output logic [7:0]      read_group,
+  output logic            read_slot,
+  output logic [3:0][7:0] read_done,             // per bank: sequence number below which its band 3 words are sampled
 
   // STAGING PORT B
   output logic [3:0]      stage_b_men,
@@ -33,6 +37,9 @@ module read_sched
   output logic [7:0]      rs_start_count,
   output logic [3:0]      rs_start_sequence,
   output logic            rs_start_small_entry,
+  output logic            rs_start_urgent,       // the set interrupts the current one
+  output logic            rs_hold,               // the interrupted set is not being read
+  output logic            rs_drain_wait,         // a bank waits for the drain to free an entry
   output logic [3:0]      rs_word_valid,
   output logic [3:0]      rs_word_plane,
   output logic [3:0][7:0] rs_word_entry,
@@ -140,6 +147,7 @@ module read_sched
   logic       small_candidate_valid;
   set_t       small_candidate;
   logic       small_start;
+  logic       current_opened;                      // the current plane set's first two tiles are read
   logic       small_issue;
   set_t       small_now;
   logic [2:0] small_now_tile;
@@ -148,7 +156,8 @@ module read_sched
 
   assign small_candidate_valid = small_pending_count != 3'd0 || (incoming_valid && incoming_small);
   assign small_candidate       = small_pending_count != 3'd0 ? small_pending[small_pending_head] : incoming;
-  assign small_start           = !small_active && small_candidate_valid && (small_credit != 2'd0 || rs_small_pop);
+  assign small_start           = !small_active && small_candidate_valid && (small_credit != 2'd0 || rs_small_pop)
+                                 && current_opened;
   assign small_issue           = small_active || small_start;
   assign small_now             = small_active ? small_set : small_candidate;
   assign small_now_tile        = small_active ? small_tile : 3'd0;
@@ -177,6 +186,17 @@ module read_sched
   logic            plane_start;
   logic            plane_started;
   logic [2:0]      lowest_rank;
+  logic            urgent_start;
+  logic            plane_open;
+  logic [3:0]      open_wait;
+
+  // INTERRUPTED SET
+  logic            suspended;
+  set_t            saved_set;
+  logic [3:0][1:0] saved_band;
+  logic [3:0][7:0] saved_member;
+  logic [3:0][7:0] saved_column;
+  logic [3:0]      saved_last;
 
   assign plane_candidate_valid = plane_pending_count != 3'd0 || (incoming_valid && !incoming_small);
   assign plane_candidate       = plane_pending_count != 3'd0 ? plane_pending[plane_pending_head] : incoming;
@@ -196,10 +216,36 @@ module read_sched
     end
   end
 
+  // A set that completes later starts only after the current set's first two
+  // tiles, which hold its first eight bytes. Its own first word is then
+  // captured at least one edge after those eight bytes can be chosen, so the
+  // current set's first piece leaves the drain first.
+  always_comb begin
+    current_opened = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (current_valid && !bank_wait[bank] && !bank_following[bank] && bank_band[bank] == 2'd0
+          && bank_member[bank][7:3] == 5'd0) begin
+        current_opened = 1'b0;
+      end
+    end
+  end
+
   // The plane side is worked out as if no small set were read, and a small
   // tile holds it only at the registers, off the path from the drain.
-  assign plane_start   = plane_candidate_valid && plane_credit != 2'd0 && !following_valid && (|bank_wait) && lead_ok;
-  assign plane_started = plane_start && !small_issue;
+  assign plane_start   = plane_candidate_valid && plane_credit != 2'd0 && !following_valid && (|bank_wait) && lead_ok
+                         && !suspended;
+
+  // A short plane set that completes while a set at least twice its size is
+  // in its first two bands is read next, and the longer set resumes after
+  // it. The short set is then never held for the whole of a long read,
+  // which an STS-3c set (next beat within 129 - N cycles) cannot afford.
+  assign urgent_start  = plane_candidate_valid && plane_credit != 2'd0 && current_valid && !following_valid && !suspended
+                         && bank_wait == '0 && !lowest_rank[1] && current_opened
+                         && {plane_candidate.count, 1'b0} <= {1'b0, current_set.count}
+                         && plane_candidate.group != current_set.group;
+  assign plane_open    = plane_start || urgent_start;
+  assign open_wait     = bank_wait | {4{urgent_start}};
+  assign plane_started = plane_open && !small_issue;
 
   // BUSY BITS
   // An entry is busy from the read of a word into it until the drain takes
@@ -216,6 +262,7 @@ module read_sched
   // against both ranges first and takes the valid bits last.
   logic [3:0]      plane_issue;
   logic [3:0]      plane_issued;
+  logic [3:0]      bank_held;
   logic [3:0][7:0] word_column;
   logic [3:0]      word_slot;
   logic [3:0]      word_plane;
@@ -230,7 +277,7 @@ module read_sched
       logic [INDEXES-1:0] group_busy;
       logic               held;
       start_column[bank] = first_column(plane_candidate.base, 2'(bank));
-      if (bank_wait[bank]) begin
+      if (open_wait[bank]) begin
         band              = 2'd0;
         word_column[bank] = start_column[bank];
         word_slot[bank]   = plane_candidate.slot;
@@ -253,8 +300,9 @@ module read_sched
         default: group_busy = busy[1][(bank + 1) % 4];
       endcase
       held = group_busy[index] && (hit & rs_clear_valid) == 2'b00;
-      if (bank_wait[bank]) begin
-        plane_issue[bank] = plane_start && !held;
+      bank_held[bank] = held && !bank_wait[bank];
+      if (open_wait[bank]) begin
+        plane_issue[bank] = plane_open && !held;
       end else begin
         plane_issue[bank] = {1'b0, bank_following[bank], bank_band[bank]} <= {1'b0, lowest_rank} + 4'd1 && !held;
       end
@@ -275,7 +323,7 @@ module read_sched
   logic [3:0]      new_last;
   logic            retire;
 
-  assign start_as_current     = plane_start && !current_valid;
+  assign start_as_current     = (plane_start && !current_valid) || urgent_start;
   assign following_next_valid = following_valid || (plane_start && current_valid);
   assign following_next       = following_valid ? following_set : plane_candidate;
 
@@ -295,7 +343,7 @@ module read_sched
       logic [1:0] switch_member;
 
       // Position after a start
-      if (bank_wait[bank] && plane_start) begin
+      if (open_wait[bank] && plane_open) begin
         base     = plane_candidate.base;
         count    = plane_candidate.count;
         column   = start_column[bank];
@@ -303,7 +351,7 @@ module read_sched
         band     = 2'd0;
         last     = member + 8'd4 >= count;
         new_wait[bank]      = 1'b0;
-        new_following[bank] = current_valid;
+        new_following[bank] = current_valid && !urgent_start;
       end else begin
         base     = bank_following[bank] ? following_set.base : current_set.base;
         count    = bank_following[bank] ? following_set.count : current_set.count;
@@ -450,6 +498,12 @@ module read_sched
       bank_column     <= '0;
       bank_last       <= '0;
       plane_credit    <= 2'(PLANE_QUEUE);
+      suspended       <= 1'b0;
+      saved_set       <= '0;
+      saved_band      <= '0;
+      saved_member    <= '0;
+      saved_column    <= '0;
+      saved_last      <= '0;
     end else if (bist_active) begin
       current_valid   <= 1'b0;
       following_valid <= 1'b0;
@@ -458,6 +512,7 @@ module read_sched
       bank_following  <= '0;
       bank_band       <= '0;
       plane_credit    <= 2'(PLANE_QUEUE);
+      suspended       <= 1'b0;
     end else begin
       plane_credit <= plane_credit - 2'(plane_started) + 2'(rs_plane_pop);
       if (!small_issue) begin
@@ -466,7 +521,28 @@ module read_sched
         bank_member <= new_member;
         bank_column <= new_column;
         bank_last   <= new_last;
-        if (retire) begin
+        if (urgent_start) begin
+          suspended    <= 1'b1;
+          saved_set    <= current_set;
+          saved_band   <= bank_band;
+          saved_member <= bank_member;
+          saved_column <= bank_column;
+          saved_last   <= bank_last;
+        end
+
+        // The interrupted set takes the sequence after the short one, so
+        // every bank still passes the sets in sequence order.
+        if (retire && suspended) begin
+          suspended      <= 1'b0;
+          current_set    <= saved_set;
+          head_sequence  <= head_sequence + 4'd1;
+          bank_wait      <= '0;
+          bank_following <= '0;
+          bank_band      <= saved_band;
+          bank_member    <= saved_member;
+          bank_column    <= saved_column;
+          bank_last      <= saved_last;
+        end else if (retire) begin
           current_valid   <= following_next_valid;
           current_set     <= following_next;
           following_valid <= 1'b0;
@@ -605,6 +681,8 @@ module read_sched
       rs_start_count       <= '0;
       rs_start_sequence    <= '0;
       rs_start_small_entry <= 1'b0;
+      rs_start_urgent      <= 1'b0;
+      rs_drain_wait        <= 1'b0;
       rs_word_valid        <= '0;
       rs_word_plane        <= '0;
       rs_word_entry        <= '0;
@@ -614,10 +692,13 @@ module read_sched
       rs_tile_shift        <= '0;
     end else if (bist_active) begin
       rs_start_valid <= 1'b0;
+      rs_drain_wait  <= 1'b0;
       rs_word_valid  <= '0;
       rs_tile_valid  <= 1'b0;
     end else begin
       rs_start_valid <= small_start || plane_started;
+      rs_start_urgent <= urgent_start && !small_issue;
+      rs_drain_wait   <= |bank_held;
       if (small_start) begin
         rs_start_small       <= 1'b1;
         rs_start_group       <= small_candidate.group;
@@ -628,7 +709,7 @@ module read_sched
         rs_start_group    <= plane_candidate.group;
         rs_start_entry    <= plane_candidate.base;
         rs_start_count    <= plane_candidate.count;
-        rs_start_sequence <= current_valid ? head_sequence + 4'd1 : head_sequence;
+        rs_start_sequence <= current_valid && !urgent_start ? head_sequence + 4'd1 : head_sequence;
       end
       rs_word_valid <= plane_issued;
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -687,6 +768,60 @@ module read_sched
       release_slot  <= release_next_slot;
     end
   end
+
+  // READ PROGRESS
+  // Bank b reads the last word of member m when m + base + 3 = b (mod 4),
+  // in band 3 and in member order. The progress is registered once more
+  // after the address, so a write to a member's row that this allows comes
+  // at least one edge after the macro sampled the member's last read. A set
+  // that retires is shown as wholly read for one more cycle, until its
+  // release has reached the staging write.
+  logic       retired;
+  logic [7:0] retired_group;
+  logic       retired_slot;
+  logic [7:0] retired_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retired       <= 1'b0;
+      retired_group <= '0;
+      retired_slot  <= 1'b0;
+      retired_count <= '0;
+      read_valid    <= 1'b0;
+      read_group    <= '0;
+      read_slot     <= 1'b0;
+      read_done     <= '0;
+    end else if (bist_active) begin
+      retired    <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      retired       <= retire && !small_issue;
+      retired_group <= current_set.group;
+      retired_slot  <= current_set.slot;
+      retired_count <= current_set.count;
+      if (retired) begin
+        read_valid <= 1'b1;
+        read_group <= retired_group;
+        read_slot  <= retired_slot;
+        read_done  <= {4{retired_count}};
+      end else begin
+        read_valid <= current_valid;
+        read_group <= current_set.group;
+        read_slot  <= current_set.slot;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (bank_wait[bank] || bank_following[bank]) begin
+            read_done[bank] <= current_set.count;
+          end else if (bank_band[bank] == 2'd3) begin
+            read_done[bank] <= bank_member[bank];
+          end else begin
+            read_done[bank] <= 8'd0;
+          end
+        end
+      end
+    end
+  end
+
+  assign rs_hold = suspended;
 
   assign rs_idle = small_pending_count == 3'd0 && plane_pending_count == 3'd0 && !small_active && !current_valid
                    && !release_next_valid && !release_valid;

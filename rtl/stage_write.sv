@@ -39,6 +39,10 @@ module stage_write
   input  logic             release_valid,
   input  logic [7:0]       release_group,
   input  logic             release_slot,
+  input  logic             read_valid,
+  input  logic [7:0]       read_group,
+  input  logic             read_slot,
+  input  logic [3:0][7:0]  read_done,
 
   // REGISTERS
   input  logic             reg_write,
@@ -91,6 +95,7 @@ module stage_write
   logic [1:0]              slot_last;
   logic [1:0][8:0]         slot_row;
   logic [1:0]              slot_held;
+  logic [1:0]              slot_read;            // the member's row of the complete set has been read
   logic [1:0]              slot_stall;
   logic                    held;
   logic                    last;
@@ -164,13 +169,22 @@ module stage_write
   // Both slots are judged side by side and the slot picks the result last.
   // A member that was not synchronized starts over, so the generations left
   // from its earlier beats do not count.
+  // A beat may go into a slot whose set is still being read once the
+  // member's last word has been read, so the next set of a large group
+  // fills behind the reads. The beat that would complete that next set
+  // still waits for the release.
+  logic [7:0] member_read;
+
+  assign member_read = read_done[column[1:0] + 2'd3];
+
   always_comb begin
     for (int index = 0; index < 2; index++) begin
       next_arrivals[index] = group_rows[index][7:0] + 8'd1;
       slot_last[index]     = group_rows[index][7:0] >= count_less;
       slot_row[index]      = slot_last[index] ? {!group_generation[index], 8'd0} : {group_generation[index], next_arrivals[index]};
       slot_held[index]     = member_synced && (member_generation[index] == group_generation[index]);
-      slot_stall[index]    = group_complete[index] || (slot_last[index] && !set_free);
+      slot_read[index]     = read_valid && (read_group == group) && (read_slot == 1'(index)) && (beat_seq < member_read);
+      slot_stall[index]    = (group_complete[index] && (slot_last[index] || !slot_read[index])) || (slot_last[index] && !set_free);
     end
   end
 

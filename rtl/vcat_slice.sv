@@ -117,6 +117,10 @@ module vcat_slice
   logic                              release_valid;
   logic [7:0]                        release_group;
   logic                              release_slot;
+  logic                              read_valid;
+  logic [7:0]                        read_group;
+  logic                              read_slot;
+  logic [3:0][7:0]                   read_done;
 
   // READ SCHEDULER TO CORNER TURN
   logic                              rs_start_valid;
@@ -126,6 +130,9 @@ module vcat_slice
   logic [7:0]                        rs_start_count;
   logic [3:0]                        rs_start_sequence;
   logic                              rs_start_small_entry;
+  logic                              rs_start_urgent;
+  logic                              rs_hold;
+  logic                              rs_drain_wait;
   logic [3:0]                        rs_word_valid;
   logic [3:0]                        rs_word_plane;
   logic [3:0][7:0]                   rs_word_entry;
@@ -309,6 +316,10 @@ module vcat_slice
     .release_valid (release_valid),
     .release_group (release_group),
     .release_slot  (release_slot),
+    .read_valid    (read_valid),
+    .read_group    (read_group),
+    .read_slot     (read_slot),
+    .read_done     (read_done),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -334,6 +345,10 @@ module vcat_slice
     .release_valid        (release_valid),
     .release_group        (release_group),
     .release_slot         (release_slot),
+    .read_valid           (read_valid),
+    .read_group           (read_group),
+    .read_slot            (read_slot),
+    .read_done            (read_done),
     .stage_b_men          (stage_b_men),
     .stage_b_ren          (stage_b_ren),
     .stage_b_addr         (stage_b_addr),
@@ -344,6 +359,9 @@ module vcat_slice
     .rs_start_count       (rs_start_count),
     .rs_start_sequence    (rs_start_sequence),
     .rs_start_small_entry (rs_start_small_entry),
+    .rs_start_urgent      (rs_start_urgent),
+    .rs_hold              (rs_hold),
+    .rs_drain_wait        (rs_drain_wait),
     .rs_word_valid        (rs_word_valid),
     .rs_word_plane        (rs_word_plane),
     .rs_word_entry        (rs_word_entry),
@@ -375,6 +393,9 @@ module vcat_slice
     .rs_start_count       (rs_start_count),
     .rs_start_sequence    (rs_start_sequence),
     .rs_start_small_entry (rs_start_small_entry),
+    .rs_start_urgent      (rs_start_urgent),
+    .rs_hold              (rs_hold),
+    .rs_drain_wait        (rs_drain_wait),
     .rs_word_valid        (rs_word_valid),
     .rs_word_plane        (rs_word_plane),
     .rs_word_entry        (rs_word_entry),

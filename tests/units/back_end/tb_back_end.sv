@@ -21,6 +21,10 @@ module tb_back_end;
   logic            release_valid;
   logic [7:0]      release_group;
   logic            release_slot;
+  logic            read_valid;
+  logic [7:0]      read_group;
+  logic            read_slot;
+  logic [3:0][7:0] read_done;
   logic [3:0]      stage_b_men;
   logic [3:0]      stage_b_ren;
   logic [3:0][8:0] stage_b_addr;
@@ -41,6 +45,9 @@ module tb_back_end;
   logic [7:0]      rs_start_count;
   logic [3:0]      rs_start_sequence;
   logic            rs_start_small_entry;
+  logic            rs_start_urgent;
+  logic            rs_hold;
+  logic            rs_drain_wait;
   logic [3:0]      rs_word_valid;
   logic [3:0]      rs_word_plane;
   logic [3:0][7:0] rs_word_entry;
@@ -301,7 +308,8 @@ module tb_back_end;
       bist_remaining = 2 + random_below(6);
     end
     piece_allow <= random_below(100) < allow_percent;
-    if (rst_n && set_ready && present_enable && !bist_active && bist_remaining == 0 && sets_in < present_limit) begin
+    paced_beat();
+    if (rst_n && set_ready && present_enable && !paced && !bist_active && bist_remaining == 0 && sets_in < present_limit) begin
       for (int step = 0; step < group_total; step++) begin
         int index;
         int slot;
@@ -324,6 +332,167 @@ module tb_back_end;
     end
   end
 
+  // PACED BEATS
+  // With paced set, one beat a cycle arrives in timeslot order, as from the
+  // aligner: STS-3c members take timeslots t, t + 64 and t + 128, and STS-1
+  // members fill the rest. A beat waits while its slot still holds a set,
+  // and until the cycle after the release would reach the staging write,
+  // unless the scheduler shows the member's last word of that set as read
+  // and the beat does not complete the next set.
+  logic paced = 1'b0;
+  int   group_kind [MEMBERS];
+  int   timeslot_index [192];
+  int   timeslot_member [192];
+  int   timeslots;
+  int   timeslot;
+  int   member_beats [MEMBERS][MEMBERS];
+  int   set_arrivals [MEMBERS][2];
+  int   release_edge [MEMBERS][2];
+  longint beats_in;
+
+  task automatic schedule_timeslots();
+    int owner [192];
+    int third;
+    int next;
+    for (int slot = 0; slot < 192; slot++) begin
+      owner[slot] = -1;
+    end
+    third = 0;
+    for (int index = 0; index < group_total; index++) begin
+      if (group_kind[index] == 3) begin
+        for (int member = 0; member < group_count[index]; member++) begin
+          for (int copy = 0; copy < 3; copy++) begin
+            owner[third + 64 * copy] = index;
+            timeslot_member[third + 64 * copy] = member;
+          end
+          third++;
+        end
+      end
+    end
+    next = 0;
+    for (int index = 0; index < group_total; index++) begin
+      if (group_kind[index] == 1) begin
+        for (int member = 0; member < group_count[index]; member++) begin
+          while (next < 192 && owner[next] >= 0) begin
+            next++;
+          end
+          if (next >= 192) begin
+            $fatal(1, "paced groups need more than 192 timeslots");
+          end
+          owner[next] = index;
+          timeslot_member[next] = member;
+        end
+      end
+    end
+    timeslots = 0;
+    for (int slot = 0; slot < 192; slot++) begin
+      if (owner[slot] >= 0) begin
+        timeslot_index[timeslots]  = owner[slot];
+        timeslot_member[timeslots] = timeslot_member[slot];
+        timeslots++;
+      end
+    end
+    timeslot = 0;
+    beats_in = 0;
+    for (int index = 0; index < group_total; index++) begin
+      for (int member = 0; member < group_count[index]; member++) begin
+        member_beats[index][member] = 0;
+      end
+      set_arrivals[index][0] = 0;
+      set_arrivals[index][1] = 0;
+      release_edge[index][0] = 0;
+      release_edge[index][1] = 0;
+    end
+  endtask
+
+  logic            early_read_valid;
+  logic [7:0]      early_read_group;
+  logic            early_read_slot;
+  logic [3:0][7:0] early_read_done;
+  logic [31:0]     member_words [MEMBERS][2][MEMBERS][4];
+  logic [3:0][8:0] sampled_address;
+  logic [3:0]      sampled_enable;
+
+  always @(posedge clk) begin
+    sampled_address <= stage_b_addr;
+    sampled_enable  <= stage_b_men & stage_b_ren;
+  end
+
+  // A member's row is written at its beat. The macro samples a read
+  // address one edge after the scheduler registers it, so a write must miss
+  // both the address in flight and the one registered now.
+  task automatic write_member(int index, int slot, int member);
+    int column;
+    column = (group_base[index] + member) % 256;
+    for (int word = 0; word < 4; word++) begin
+      int bank;
+      bank = (word + column) % 4;
+      if ((sampled_enable[bank] && sampled_address[bank] == 9'(slot * 256 + column))
+          || (stage_b_men[bank] && stage_b_addr[bank] == 9'(slot * 256 + column))) begin
+        $error("write to row %0d of bank %0d meets a read", slot * 256 + column, bank);
+        errors++;
+      end
+      member_words[index][slot][member][word] = next_random();
+      staging[bank][slot * 256 + column] = member_words[index][slot][member][word];
+    end
+  endtask
+
+  task automatic finish_set(int index, int slot);
+    for (int position = 0; position < 16; position++) begin
+      for (int member = 0; member < group_count[index]; member++) begin
+        push_byte(group_id[index], member_words[index][slot][member][position / 4][8 * (position % 4) +: 8]);
+      end
+    end
+    set_sizes[group_id[index]][(set_head[group_id[index]] + set_total[group_id[index]]) % 4] = 16 * group_count[index];
+    set_total[group_id[index]]++;
+  endtask
+
+  task automatic paced_beat();
+    if (rst_n && paced && present_enable) begin
+      int index;
+      int member;
+      int slot;
+      logic last;
+      logic free;
+      logic read;
+      index  = timeslot_index[timeslot];
+      member = timeslot_member[timeslot];
+      slot   = member_beats[index][member] % 2;
+      last   = set_arrivals[index][slot] == group_count[index] - 1;
+      read   = early_read_valid && int'(early_read_group) == group_id[index] && int'(early_read_slot) == slot
+               && member < int'(early_read_done[(group_base[index] + member + 3) % 4]);
+      free   = (!group_slot_held[index][slot] && edge_count >= release_edge[index][slot] + 1) || (!last && read);
+      if (edge_count >= trace_first && edge_count <= trace_last) begin
+        $display("PACED %0d group %0d member %0d slot %0d held %0d free %0d last %0d ready %0d read %0d/%0d/%0d done %0d %0d %0d %0d",
+                 edge_count, index, member, slot, group_slot_held[index][slot], free, last, set_ready,
+                 early_read_valid, early_read_group, early_read_slot,
+                 early_read_done[0], early_read_done[1], early_read_done[2], early_read_done[3]);
+      end
+      if (free && (!last || set_ready)) begin
+        member_beats[index][member]++;
+        beats_in++;
+        timeslot = (timeslot + 1) % timeslots;
+        set_arrivals[index][slot]++;
+        write_member(index, slot, member);
+        if (last) begin
+          set_arrivals[index][slot] = 0;
+          finish_set(index, slot);
+          group_slot_held[index][slot] = 1'b1;
+          set_valid <= 1'b1;
+          set_group <= 8'(group_id[index]);
+          set_slot  <= 1'(slot);
+          set_base  <= 8'(group_base[index]);
+          set_count <= 8'(group_count[index]);
+          sets_in++;
+        end
+      end
+    end
+    early_read_valid = read_valid;
+    early_read_group = read_group;
+    early_read_slot  = read_slot;
+    early_read_done  = read_done;
+  endtask
+
   // CHECKS
   logic       lookup_was_valid [2];
   logic [7:0] lookup_was_group [2];
@@ -343,10 +512,29 @@ module tb_back_end;
   int span_edge;
   int span_bytes;
 
+  // SPAN OF EACH GROUP
+  int group_accept_edge [MEMBERS];
+  int group_start_edge [MEMBERS];
+  int group_span_edge [MEMBERS];
+  int group_span_bytes [MEMBERS];
+
   always @(posedge clk) begin
     edge_count++;
     if (set_valid && set_ready) begin
       accept_edge = edge_count;
+      group_accept_edge[set_group] = edge_count;
+      group_start_edge[set_group]  = -1;
+      group_span_edge[set_group]   = -1;
+      group_span_bytes[set_group]  = 0;
+    end
+    if (rs_start_valid && group_start_edge[rs_start_group] < 0) begin
+      group_start_edge[rs_start_group] = edge_count - 1;
+    end
+    if (piece_valid && group_span_edge[piece_group] < 0) begin
+      group_span_bytes[piece_group] += int'(piece_length);
+      if (group_span_bytes[piece_group] >= 8) begin
+        group_span_edge[piece_group] = edge_count - 1;
+      end
     end
     if (piece_valid && span_edge < 0) begin
       span_bytes += int'(piece_length);
@@ -424,6 +612,7 @@ module tb_back_end;
           errors++;
         end else begin
           group_slot_held[index][release_slot] = 1'b0;
+          release_edge[index][release_slot] = edge_count;
         end
       end
       lookup_was_valid[1] = lookup_was_valid[0];
@@ -511,12 +700,96 @@ module tb_back_end;
     check_drained("span");
   endtask
 
-  // A count of 0 takes the two groups of first and second members instead.
-  task automatic throughput_run(int count, int warm, int window, int first = 0, int second = 0);
+  // Two sets of other groups taken one edge apart. The first has no set
+  // ahead of it, so its first eight bytes must be in the piece register four
+  // edges after it was taken. The second must get there four edges after its
+  // own start.
+  task automatic span_pair_run(int first, int second);
+    int first_edges;
+    int second_edges;
+    int second_wait;
+    reset_device();
+    group_total    = 2;
+    group_id[0]    = 5;
+    group_count[0] = first;
+    group_id[1]    = 9;
+    group_count[1] = second;
+    clear_entries();
+    for (int index = 0; index < 2; index++) begin
+      group_base[index] = random_base(group_count[index]);
+      if (group_base[index] < 0) begin
+        $fatal(1, "groups of %0d and %0d members do not fit", first, second);
+      end
+      take_columns(group_base[index], group_count[index]);
+    end
+    for (int group = 0; group < MEMBERS; group++) begin
+      group_accept_edge[group] = -1;
+    end
+    clear_reference();
+    allow_percent  = 100;
+    bist_percent   = 0;
+    present_limit  = 2;
+    present_enable = 1'b1;
+    repeat (400) @(posedge clk);
+    present_enable = 1'b0;
+    first_edges  = group_span_edge[5] - group_accept_edge[5];
+    second_edges = group_span_edge[9] - group_start_edge[9];
+    second_wait  = group_start_edge[9] - group_accept_edge[9];
+    $display("FIGURE back_end_pair_span_edges %0d+%0d %0d %0d+%0d", first, second, first_edges, second_wait,
+             second_edges);
+    if (group_accept_edge[9] != group_accept_edge[5] + 1) begin
+      $error("pair %0d+%0d: sets taken at edges %0d and %0d, not one apart", first, second,
+             group_accept_edge[5], group_accept_edge[9]);
+      errors++;
+    end
+    if (group_span_edge[5] < 0 || first_edges > 4) begin
+      $error("pair %0d+%0d: first set's first eight bytes at edge +%0d", first, second, first_edges);
+      errors++;
+    end
+    if (group_span_edge[9] < 0 || group_start_edge[9] < 0 || second_edges > 4) begin
+      $error("pair %0d+%0d: second set's first eight bytes at edge +%0d after its start", first, second,
+             second_edges);
+      errors++;
+    end
+    drain(2000);
+    check_drained("span pair");
+  endtask
+
+  // Groups of the sizes listed, at consecutive columns, as many times over as
+  // fit into the slice.
+  task automatic listed_groups(string sizes);
+    int list [$];
+    int value;
+    int column;
+    value = 0;
+    for (int index = 0; index <= sizes.len(); index++) begin
+      if (index == sizes.len() || sizes[index] == ",") begin
+        list.push_back(value);
+        value = 0;
+      end else begin
+        value = 10 * value + int'(sizes[index] - "0");
+      end
+    end
+    group_total = 0;
+    column = 0;
+    while (column + list[group_total % list.size()] <= MEMBERS) begin
+      group_id[group_total]    = (group_total * 37) % MEMBERS;
+      group_base[group_total]  = column;
+      group_count[group_total] = list[group_total % list.size()];
+      column += group_count[group_total];
+      group_total++;
+    end
+  endtask
+
+  // A count of 0 takes the two groups of first and second members instead,
+  // and a count of -1 the listed sizes.
+  task automatic throughput_run(int count, int warm, int window, int first = 0, int second = 0, string sizes = "");
     longint start_bytes;
     reset_device();
-    if (count != 0) begin
+    if (count > 0) begin
       uniform_groups(count);
+    end else if (count < 0) begin
+      listed_groups(sizes);
     end else begin
       group_total    = 2;
       group_id[0]    = 3;
@@ -534,8 +807,10 @@ module tb_back_end;
     repeat (warm) @(posedge clk);
     start_bytes = bytes_out;
     repeat (window) @(posedge clk);
-    if (count != 0) begin
+    if (count > 0) begin
       $display("FIGURE back_end_bytes_per_cycle %0d %0.2f", count, real'(bytes_out - start_bytes) / real'(window));
+    end else if (count < 0) begin
+      $display("FIGURE back_end_bytes_per_cycle %s %0.2f", sizes, real'(bytes_out - start_bytes) / real'(window));
     end else begin
       $display("FIGURE back_end_bytes_per_cycle %0d+%0d %0.2f", first, second,
                real'(bytes_out - start_bytes) / real'(window));
@@ -543,6 +818,66 @@ module tb_back_end;
     present_enable = 1'b0;
     drain(20000);
     check_drained("throughput");
+  endtask
+
+  // Groups of the listed sizes, a size with the suffix t being STS-3c, sent
+  // as paced beats. The figure is the beats taken per cycle, as the aligner
+  // sees them.
+  task automatic paced_run(string sizes, int warm, int window);
+    int     list [$];
+    int     kinds [$];
+    int     bases [$];
+    int     column;
+    logic   in_base;
+    longint start_beats;
+    reset_device();
+    in_base = 1'b0;
+    for (int index = 0; index < sizes.len(); index++) begin
+      if (sizes[index] == "t") begin
+        kinds[kinds.size() - 1] = 3;
+      end else if (sizes[index] == "@") begin
+        in_base = 1'b1;
+        bases[bases.size() - 1] = 0;
+      end else if (sizes[index] == ",") begin
+        in_base = 1'b0;
+      end else if (in_base) begin
+        bases[bases.size() - 1] = 10 * bases[bases.size() - 1] + int'(sizes[index] - "0");
+      end else begin
+        if (index == 0 || sizes[index - 1] == ",") begin
+          list.push_back(0);
+          kinds.push_back(1);
+          bases.push_back(-1);
+        end
+        list[list.size() - 1] = 10 * list[list.size() - 1] + int'(sizes[index] - "0");
+      end
+    end
+    group_total = list.size();
+    column = 0;
+    for (int index = 0; index < group_total; index++) begin
+      if (bases[index] >= 0) begin
+        column = bases[index];
+      end
+      group_id[index]    = (index * 37 + 5) % MEMBERS;
+      group_base[index]  = column;
+      group_count[index] = list[index];
+      group_kind[index]  = kinds[index];
+      column += list[index];
+    end
+    clear_reference();
+    schedule_timeslots();
+    allow_percent  = 100;
+    bist_percent   = 0;
+    paced          = 1'b1;
+    present_enable = 1'b1;
+    repeat (warm) @(posedge clk);
+    start_beats = beats_in;
+    repeat (window) @(posedge clk);
+    $display("FIGURE back_end_paced_bytes_per_cycle %s %0.2f", sizes, 16.0 * real'(beats_in - start_beats) / real'(window));
+    present_enable = 1'b0;
+    @(negedge clk);
+    paced = 1'b0;
+    drain(20000);
+    check_drained("paced");
   endtask
 
   // With reset_midway the reset comes in full traffic, and sets are offered
@@ -621,9 +956,55 @@ module tb_back_end;
     return 1'b0;
   endfunction
 
+  // TRACE
+  // With +trace_first and +trace_last every cycle of that edge range prints the banks'
+  // positions, the start conditions and the drain's choice.
+  int trace_first = -1;
+  int trace_last = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && edge_count >= trace_first && edge_count <= trace_last) begin
+      string banks;
+      banks = "";
+      for (int bank = 0; bank < 4; bank++) begin
+        banks = {banks, $sformatf(" %s%0d.%03d%s", u_read_sched.bank_wait[bank] ? "w" : (u_read_sched.bank_following[bank] ? "f" : "c"),
+                                  u_read_sched.bank_band[bank], u_read_sched.bank_member[bank],
+                                  u_read_sched.plane_issued[bank] ? "*" : (u_read_sched.small_issue ? "s" : "."))};
+      end
+      $display("SETS %0d current %0d/%0d following %0d/%0d pending %0d small %0d", edge_count,
+               u_read_sched.current_valid ? u_read_sched.current_set.count : 0, u_read_sched.current_set.group,
+               u_read_sched.following_valid ? u_read_sched.following_set.count : 0, u_read_sched.following_set.group,
+               u_read_sched.plane_pending_count, u_read_sched.small_pending_count);
+      $display("TRACE %0d%s cand %0d credit %0d follow %0d lead %0d start %0d small %0d%0d | ready %b chosen %b len %0d avail %0d/%0d pos %0d/%0d",
+               edge_count, banks, u_read_sched.plane_candidate_valid, u_read_sched.plane_credit,
+               u_read_sched.following_valid, u_read_sched.lead_ok, u_read_sched.plane_started,
+               u_read_sched.small_candidate_valid, u_read_sched.small_issue,
+               u_corner_turn.ready, u_corner_turn.chosen,
+               u_corner_turn.chosen[0] ? u_corner_turn.piece_total[0] : (u_corner_turn.chosen[1] ? u_corner_turn.piece_total[1] : 0),
+               u_corner_turn.slot_sampled[0] - u_corner_turn.slot_position[0],
+               u_corner_turn.slot_sampled[1] - u_corner_turn.slot_position[1],
+               u_corner_turn.slot_position[0], u_corner_turn.slot_position[1]);
+      if (u_read_sched.small_candidate_valid || u_corner_turn.set_valid[3:2] != 2'b00) begin
+        $display("TRACE %0d small tile %0d/%0d credit %0d pop %0d | entry tiles %0d %0d pieces %0d/%0d %0d/%0d",
+                 edge_count, u_read_sched.small_now_tile, u_read_sched.small_now.count, u_read_sched.small_credit,
+                 u_corner_turn.rs_small_pop, u_corner_turn.small_tiles[0], u_corner_turn.small_tiles[1],
+                 u_corner_turn.small_piece[0], u_corner_turn.small_count[0],
+                 u_corner_turn.small_piece[1], u_corner_turn.small_count[1]);
+      end
+    end
+  end
+
   int span_sizes [] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 64, 189, 192};
+  // The last four are the sink bench's workload slices 0 to 3 at their own base columns.
+  string paced_mixes [] = '{"1t,189", "189", "190", "191", "192", "190,2", "8t,8t,8t,24,96", "3,1,7,1,1,90,2,7,12t,44",
+                            "2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,6,2",
+                            "37@58,3@95,4@98,13@102,5t@115,5@121,8t@126,17t@134,12t@151,4@163",
+                            "3@24,1@27,7@28,1@35,1@36,90@37,2@127,7@129,12t@136,44@148",
+                            "3@42,63t@45",
+                            {"7@37,1t@44,8@45,4t@53,2t@57,1t@59,3@60,8t@64,9@72,7@81,1t@89,2@90,8@92,3t@100,",
+                             "4@103,4@107,7t@111,8t@118,4@126,10t@130,1@140"}};
   int throughput_sizes [] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20,
-                              64, 189, 190, 192};
+                              64, 189, 190, 191, 192};
 
   initial begin
     int seed;
@@ -640,6 +1021,8 @@ module tb_back_end;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("window=%d", window));
     void'($value$plusargs("mode=%s", mode));
+    void'($value$plusargs("trace_first=%d", trace_first));
+    void'($value$plusargs("trace_last=%d", trace_last));
     random_state = 32'h9E37_79B9 ^ 32'(seed);
     errors = 0;
     edge_count = 0;
@@ -655,6 +1038,9 @@ module tb_back_end;
       foreach (span_sizes[index]) begin
         span_run(span_sizes[index]);
       end
+      span_pair_run(100, 50);
+      span_pair_run(40, 20);
+      span_pair_run(40, 7);
     end
     if (mode == "all" || mode == "random") begin
       random_run(cycles, 100, 0, 1'b0, 1'b0);
@@ -664,7 +1050,32 @@ module tb_back_end;
       random_run(cycles, 90, 10, 1'b1, 1'b1);
       page_run(cycles, 30);
     end
+    if (mode == "size") begin
+      string sizes;
+      int count;
+      int first;
+      int second;
+      count = 0;
+      first = 0;
+      second = 0;
+      void'($value$plusargs("size=%d", count));
+      void'($value$plusargs("first=%d", first));
+      void'($value$plusargs("second=%d", second));
+      if ($value$plusargs("sizes=%s", sizes)) begin
+        count = -1;
+      end
+      throughput_run(count, warm, window, first, second, sizes);
+    end
+    if (mode == "paced") begin
+      string sizes;
+      sizes = "1t,189";
+      void'($value$plusargs("sizes=%s", sizes));
+      paced_run(sizes, 2 * warm, 2 * window);
+    end
     if (mode == "all" || mode == "throughput") begin
+      foreach (paced_mixes[index]) begin
+        paced_run(paced_mixes[index], 2 * warm, 2 * window);
+      end
       foreach (throughput_sizes[index]) begin
         throughput_run(throughput_sizes[index], warm, window);
       end

@@ -7,3 +7,5 @@ lint_off -rule UNUSEDPARAM -file "*vcat_pkg.sv" -match "*SCAN_CHAINS*"
 lint_off -rule SYNCASYNCNET -file "*rtl/vcat_slice.sv" -match "*slice_rst_n*"
 // The kit's memory models are not the project's text.
 lint_off -file "*sg13g2_sram/verilog/*"
+// The SRAM observation registers are read only by the scan chains, which are stitched later.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_2p_*x32.sv" -match "*'observe'*"

@@ -98,6 +98,10 @@ module tb_stage_write;
   logic             release_valid;
   logic [7:0]       release_group;
   logic             release_slot;
+  logic             read_valid = 1'b0;
+  logic [7:0]       read_group = '0;
+  logic             read_slot = 1'b0;
+  logic [3:0][7:0]  read_done = '0;
 
   // BENCH STATE
   beat_t            beats [$];
@@ -114,6 +118,7 @@ module tb_stage_write;
   int               accepted = 0;
   int               waited = 0;
   logic             hold_reads = 1'b0;
+  logic             hold_release = 1'b0;
   logic             traffic_page = 1'b0;         // page whose entries new sets follow
   logic [15:0]      table_entry [2][256];
 
@@ -228,6 +233,10 @@ module tb_stage_write;
     .release_valid (release_valid),
     .release_group (release_group),
     .release_slot  (release_slot),
+    .read_valid    (read_valid),
+    .read_group    (read_group),
+    .read_slot     (read_slot),
+    .read_done     (read_done),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -338,11 +347,14 @@ module tb_stage_write;
   // READ SCHEDULER MODEL
   // Reads every member of a presented set on port B, one member a cycle in
   // all four banks, checks the words against the beats sent, then releases.
+  // While hold_release is set, the release of a set that has been read
+  // waits until it falls.
   logic       reading = 1'b0;
   set_t       current;
   int         issue_member;
   logic [2:0] stage_valid;
   int         stage_member [3];
+  logic       release_waiting = 1'b0;
 
   always @(posedge clk) begin
     logic [127:0] beat;
@@ -353,9 +365,15 @@ module tb_stage_write;
     set_ready     <= rst_n && ($urandom_range(0, 99) < ready_percent);
     stage_b_men   <= '0;
     if (!rst_n) begin
-      reading     <= 1'b0;
-      stage_valid <= '0;
+      reading         <= 1'b0;
+      stage_valid     <= '0;
+      release_waiting <= 1'b0;
     end else begin
+      if (release_waiting && !hold_release) begin
+        release_valid   <= 1'b1;
+        release_waiting <= 1'b0;
+      end
+
       if (set_valid && set_ready) begin
         pending.push_back('{group: set_group, slot: set_slot, base: set_base, count: set_count});
       end
@@ -376,7 +394,8 @@ module tb_stage_write;
         end
         if (stage_member[2] == int'(current.count) - 1) begin
           sets_checked[group]++;
-          release_valid <= 1'b1;
+          release_valid   <= !hold_release;
+          release_waiting <= hold_release;
           release_group <= current.group;
           release_slot  <= current.slot;
           reading       <= 1'b0;
@@ -452,6 +471,28 @@ module tb_stage_write;
       offered_set   <= shown;
       write_before  <= stage_a_wen[0];
       write_address <= stage_a_addr[0];
+    end
+  end
+
+  // STAGING WRITE MONITOR
+  // Counts the port A writes to one staging row, and to the rows of one
+  // group's slot.
+  int watch_row = -1;
+  int watch_row_writes = 0;
+  int watch_base = 0;
+  int watch_count = 0;
+  int watch_slot = 0;
+  int watch_slot_writes = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && stage_a_men[0] && stage_a_wen[0]) begin
+      if (int'(stage_a_addr[0]) == watch_row) begin
+        watch_row_writes++;
+      end
+      if ((int'(stage_a_addr[0][8]) == watch_slot)
+          && (((int'(stage_a_addr[0][7:0]) - watch_base) & 8'hFF) < watch_count)) begin
+        watch_slot_writes++;
+      end
     end
   end
 
@@ -634,6 +675,7 @@ module tb_stage_write;
     set_entry(41, 0, 120);
     set_entry(42, 200, 120);
     set_entry(43, 2, 150);
+    set_entry(50, 16, 22);
     read_word(8'd6, word);
     check(word == 32'h0708_0404, "order word read back");
     read_word(8'd95, word);
@@ -736,6 +778,81 @@ module tb_stage_write;
     check(waited > waited_before, "ready held low during the wait");
     read_word(8'h88, word);
     check(word == 32'd0, "no drops while waiting");
+
+    // EARLY SLOT WRITE
+    // Group 50 has 16 members from column 22, so both slots hold a plane
+    // set. Set A (slot 0) is read but not released, and set B (slot 1) is
+    // complete. A beat of set C goes into slot 0 only while the read
+    // progress shows its member's band 3 word as read: word 3 of member m
+    // lies in bank (22 + m + 3) mod 4. That bank first shows nothing read
+    // and the other three everything, then all four show everything.
+    begin
+      beat_t list [$];
+      int    member;
+      int    last_bank;
+      int    writes_before;
+      set_enables(1, 32'h0004_0E00);
+      hold_reads = 1'b1;
+      groups     = '{50};
+      send_traffic(groups, 2, 1'b1);
+      repeat (150) @(posedge clk);
+      check((beats.size() == 0) && (pending.size() == 2), "two complete sets of group 50 held");
+      @(negedge clk);
+      hold_release = 1'b1;
+      hold_reads   = 1'b0;
+      while (!reading) begin
+        @(negedge clk);
+      end
+      hold_reads = 1'b1;
+      while (reading) begin
+        @(negedge clk);
+      end
+      repeat (4) @(negedge clk);
+      check(release_waiting && (pending.size() == 1), "set A read and its release held");
+
+      watch_base  = 22;
+      watch_count = 16;
+      watch_slot  = 0;
+      watch_slot_writes = 0;
+      add_set(50, 1'b0, list);
+      read_valid = 1'b1;
+      read_group = 8'd50;
+      read_slot  = 1'b0;
+      for (int index = 0; index < 4; index++) begin
+        member    = int'(list[index].seq);
+        last_bank = (22 + member + 3) % 4;
+        watch_row = 22 + member;
+        watch_row_writes = 0;
+        for (int bank = 0; bank < 4; bank++) begin
+          read_done[bank] = (bank == last_bank) ? 8'd0 : 8'd16;
+        end
+        beats.push_back(list[index]);
+        repeat (40) @(negedge clk);
+        check(watch_row_writes == 0, $sformatf("member %0d waits while its band 3 bank %0d shows no read", member, last_bank));
+        read_done = {4{8'd16}};
+        repeat (20) @(negedge clk);
+        check(watch_row_writes == 1, $sformatf("member %0d written once its last word is read", member));
+      end
+
+      // Every beat but the completing one fills behind the read.
+      for (int index = 4; index < 16; index++) begin
+        beats.push_back(list[index]);
+      end
+      repeat (80) @(negedge clk);
+      check(watch_slot_writes == 15, "beats of set C written before the release of set A");
+      check(!set_valid && (pending.size() == 1), "completing beat of set C waits for the release");
+      read_valid   = 1'b0;
+      read_done    = '0;
+      hold_release = 1'b0;
+      repeat (40) @(negedge clk);
+      check(watch_slot_writes == 16, "completing beat written after the release");
+      watch_row   = -1;
+      watch_count = 0;
+      hold_reads  = 1'b0;
+      wait_quiet(4000);
+      read_word(8'h88, word);
+      check(word == 32'd0, "no drops in the early slot write");
+    end
 
     // SET REGISTER HELD
     // With read_sched never ready, the first set waits in the register and
