@@ -70,6 +70,7 @@ if {$diode_count} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file mkdir $build/reports
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 
