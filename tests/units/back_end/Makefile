@@ -2,12 +2,14 @@ ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/units/back_end
 HERE  := tests/units/back_end
 
-VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+THREADS ?= 4
+
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
                    --x-initial unique --x-assign unique
 
 SEEDS ?= 1 2 3 4
 
-.PHONY: all lint bench
+.PHONY: all lint bench review
 
 all: lint bench
 
@@ -29,3 +31,39 @@ $(BUILD)/Vtb_back_end: $(addprefix $(ROOT)/,$(HERE)/files.f $(HERE)/tb_back_end.
 # Every run starts from random register contents.
 bench: $(BUILD)/Vtb_back_end
 	cd $(ROOT) && for seed in $(SEEDS); do $< +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed || exit 1; done
+
+# REVIEW RUNS
+# A run is named mode.seed, and each writes its own log ending in its exit status.
+REVIEW       := $(BUILD)/review
+REVIEW_SEEDS ?= 1 2 3 4 5 6 7 8
+REVIEW_MODES := span_sweep span_random paced_40 paced_70 paced_100 random_cov
+REVIEW_RUNS  := $(foreach mode,$(REVIEW_MODES),$(addprefix $(mode).,$(REVIEW_SEEDS)))
+
+review_span_sweep  := +mode=span_sweep
+review_span_random := +mode=span_random
+review_paced_40    := +mode=paced_random +allow=40
+review_paced_70    := +mode=paced_random +allow=70
+review_paced_100   := +mode=paced_random +allow=100
+review_random_cov  := +mode=random_cov
+
+review_seed = $(subst .,,$(suffix $*))
+
+$(REVIEW)/%.log: $(BUILD)/Vtb_back_end
+	mkdir -p $(REVIEW)
+	cd $(ROOT) && timeout 600 $< +verilator+rand+reset+2 +verilator+seed+$(review_seed) +seed=$(review_seed) \
+	  $(review_$(basename $*)) > $@.part 2>&1; echo "exit $$?" >> $@.part
+	mv $@.part $@
+
+review: $(BUILD)/Vtb_back_end
+	rm -rf $(REVIEW)
+	$(MAKE) --no-print-directory -j $(THREADS) $(REVIEW_RUNS:%=$(REVIEW)/%.log) > $(BUILD)/review.log
+	@failed=0; \
+	for run in $(REVIEW_RUNS); do \
+	  log=$(REVIEW)/$$run.log; \
+	  status=PASS; \
+	  grep -qx 'exit 0' $$log || { status=FAIL; failed=$$((failed + 1)); }; \
+	  figures=$$(sed -n -e 's/^FIGURE span_[a-z]* //p' -e 's/^COUNTS [a-z_]* //p' -e 's/^paced random: //p' $$log | tr '\n' ' '); \
+	  printf '%-16s %s %s\n' $$run $$status "$$figures"; \
+	done; \
+	echo "review: $$failed of $(words $(REVIEW_RUNS)) runs failed"; \
+	test $$failed -eq 0

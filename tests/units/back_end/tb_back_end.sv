@@ -118,7 +118,10 @@ module tb_back_end;
   int         set_head [MEMBERS];
   int         set_total [MEMBERS];
   int         set_offset [MEMBERS];
-  int         errors;
+  // The error count starts at its declaration, because Verilator folds a reset
+  // in the initial block into the final check and misses errors counted in
+  // timed tasks.
+  int         errors = 0;
   longint     bytes_out;
   int         pieces_out;
   int         sets_in;
@@ -297,6 +300,8 @@ module tb_back_end;
   int   allow_percent = 100;
   int   bist_percent = 0;
   int   bist_remaining = 0;
+  int   present_gap = 0;                 // idle edges after each offered set
+  int   gap_wait = 0;
 
   always @(negedge clk) begin
     set_valid <= 1'b0;
@@ -309,7 +314,10 @@ module tb_back_end;
     end
     piece_allow <= random_below(100) < allow_percent;
     paced_beat();
-    if (rst_n && set_ready && present_enable && !paced && !bist_active && bist_remaining == 0 && sets_in < present_limit) begin
+    if (gap_wait > 0) begin
+      gap_wait--;
+    end else if (rst_n && set_ready && present_enable && !paced && !bist_active && bist_remaining == 0
+                 && sets_in < present_limit) begin
       for (int step = 0; step < group_total; step++) begin
         int index;
         int slot;
@@ -326,6 +334,7 @@ module tb_back_end;
           set_base  <= 8'(group_base[index]);
           set_count <= 8'(group_count[index]);
           sets_in++;
+          gap_wait = present_gap;
           break;
         end
       end
@@ -469,6 +478,9 @@ module tb_back_end;
                  early_read_done[0], early_read_done[1], early_read_done[2], early_read_done[3]);
       end
       if (free && (!last || set_ready)) begin
+        if (group_slot_held[index][slot]) begin
+          early_writes++;
+        end
         member_beats[index][member]++;
         beats_in++;
         timeslot = (timeslot + 1) % timeslots;
@@ -755,21 +767,30 @@ module tb_back_end;
     check_drained("span pair");
   endtask
 
+  // Comma-separated sizes
+  typedef int size_list [$];
+
+  function automatic size_list parse_sizes(string text);
+    size_list list;
+    int       value;
+    value = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        list.push_back(value);
+        value = 0;
+      end else begin
+        value = 10 * value + int'(text[index] - "0");
+      end
+    end
+    return list;
+  endfunction
+
   // Groups of the sizes listed, at consecutive columns, as many times over as
   // fit into the slice.
   task automatic listed_groups(string sizes);
     int list [$];
-    int value;
     int column;
-    value = 0;
-    for (int index = 0; index <= sizes.len(); index++) begin
-      if (index == sizes.len() || sizes[index] == ",") begin
-        list.push_back(value);
-        value = 0;
-      end else begin
-        value = 10 * value + int'(sizes[index] - "0");
-      end
-    end
+    list = parse_sizes(sizes);
     group_total = 0;
     column = 0;
     while (column + list[group_total % list.size()] <= MEMBERS) begin
@@ -880,6 +901,68 @@ module tb_back_end;
     check_drained("paced");
   endtask
 
+  // Random STS-1 and STS-3c groups as paced beats, drained at allow percent
+  task automatic paced_random_run(int allow, int window);
+    logic used_id [MEMBERS];
+    int   slots_used;
+    reset_device();
+    clear_entries();
+    for (int group = 0; group < MEMBERS; group++) begin
+      used_id[group] = 1'b0;
+    end
+    group_total = 0;
+    slots_used = 0;
+    for (int attempt = 0; attempt < 400 && slots_used < 192; attempt++) begin
+      int count;
+      int kind;
+      int base;
+      int pick;
+      pick = random_below(10);
+      count = pick < 4 ? 1 + random_below(SMALL_MAX) : (pick < 8 ? 8 + random_below(25) : 33 + random_below(160));
+      kind = random_below(3) == 0 ? 3 : 1;
+      if (slots_used + kind * count > 192) begin
+        kind = 1;
+      end
+      if (slots_used + kind * count > 192) begin
+        count = 192 - slots_used;
+      end
+      base = random_base(count);
+      if (base >= 0 && count > 0) begin
+        int id;
+        id = random_below(MEMBERS);
+        while (used_id[id]) begin
+          id = (id + 1) % MEMBERS;
+        end
+        used_id[id] = 1'b1;
+        take_columns(base, count);
+        group_id[group_total]    = id;
+        group_base[group_total]  = base;
+        group_count[group_total] = count;
+        group_kind[group_total]  = kind;
+        group_total++;
+        slots_used += kind * count;
+      end
+    end
+    clear_reference();
+    schedule_timeslots();
+    clear_counts();
+    clear_spans();
+    allow_percent  = allow;
+    bist_percent   = 0;
+    paced          = 1'b1;
+    present_enable = 1'b1;
+    repeat (window) @(posedge clk);
+    present_enable = 1'b0;
+    @(negedge clk);
+    paced = 1'b0;
+    allow_percent = 100;
+    drain(50000);
+    check_drained("paced_random");
+    $display("paced random: %0d groups, %0d timeslots, allow %0d, %0d beats, %0d sets", group_total, slots_used, allow,
+             beats_in, sets_in);
+    report_counts("paced_random");
+  endtask
+
   // With reset_midway the reset comes in full traffic, and sets are offered
   // again from the first cycle in which set_ready rises.
   task automatic random_run(int cycles, int allow, int bist, logic pair, logic reset_midway);
@@ -956,6 +1039,242 @@ module tb_back_end;
     return 1'b0;
   endfunction
 
+  // SCHEDULER COUNTS
+  int urgent_starts;
+  int early_writes;                      // beats into a slot that still holds a set
+  int suspended_cycles;
+  int small_while_suspended;
+  int bist_while_suspended;
+  int bist_cycles;
+  int resets;
+  int resets_while_suspended;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (!bist_active && u_read_sched.urgent_start && !u_read_sched.small_issue) begin
+        urgent_starts++;
+      end
+      if (u_read_sched.suspended) begin
+        suspended_cycles++;
+      end
+      if (u_read_sched.suspended && u_read_sched.small_issue) begin
+        small_while_suspended++;
+      end
+      if (u_read_sched.suspended && bist_active) begin
+        bist_while_suspended++;
+      end
+      if (bist_active) begin
+        bist_cycles++;
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    resets++;
+    if (u_read_sched.suspended) begin
+      resets_while_suspended++;
+    end
+  end
+
+  task automatic clear_counts();
+    urgent_starts = 0;
+    early_writes = 0;
+    suspended_cycles = 0;
+    small_while_suspended = 0;
+    bist_while_suspended = 0;
+    bist_cycles = 0;
+    resets = 0;
+    resets_while_suspended = 0;
+  endtask
+
+  task automatic report_counts(string phase);
+    $display("COUNTS %s urgent %0d early %0d suspended %0d small_while_suspended %0d bist %0d bist_while_suspended %0d resets %0d resets_while_suspended %0d",
+             phase, urgent_starts, early_writes, suspended_cycles, small_while_suspended, bist_cycles,
+             bist_while_suspended, resets, resets_while_suspended);
+  endtask
+
+  // SPAN OF EVERY SET
+  // Each group queues the edges at which its sets were taken and started,
+  // and the set's span ends when its first eight bytes are out.
+  int   span_clock;
+  int   taken_edge [MEMBERS][4];
+  int   taken_head [MEMBERS];
+  int   taken_total [MEMBERS];
+  int   started_edge [MEMBERS][4];
+  int   started_head [MEMBERS];
+  int   started_total [MEMBERS];
+  int   set_bytes_out [MEMBERS];
+  int   last_span [MEMBERS];
+  logic span_print = 1'b0;
+
+  always @(posedge clk) begin
+    span_clock++;
+    if (!rst_n || bist_active) begin
+      for (int group = 0; group < MEMBERS; group++) begin
+        taken_total[group] = 0;
+        started_total[group] = 0;
+        set_bytes_out[group] = 0;
+      end
+    end else begin
+      if (set_valid && set_ready) begin
+        int group;
+        group = int'(set_group);
+        taken_edge[group][(taken_head[group] + taken_total[group]) % 4] = span_clock;
+        taken_total[group]++;
+        if (span_print) begin
+          $display("SPANEDGE %0d group %0d accepted", span_clock, group);
+        end
+      end
+      if (rs_start_valid) begin
+        int group;
+        group = int'(rs_start_group);
+        started_edge[group][(started_head[group] + started_total[group]) % 4] = span_clock - 1;
+        started_total[group]++;
+        if (span_print) begin
+          $display("SPANEDGE %0d group %0d started urgent %0d small %0d", span_clock - 1, group, rs_start_urgent,
+                   rs_start_small);
+        end
+      end
+      if (piece_valid) begin
+        int group;
+        int earlier;
+        group = int'(piece_group);
+        earlier = set_bytes_out[group];
+        set_bytes_out[group] += int'(piece_length);
+        if (earlier < 8 && set_bytes_out[group] >= 8 && taken_total[group] > 0) begin
+          int span;
+          int from_start;
+          span = span_clock - 1 - taken_edge[group][taken_head[group]];
+          taken_head[group] = (taken_head[group] + 1) % 4;
+          taken_total[group]--;
+          from_start = -1;
+          if (started_total[group] > 0) begin
+            from_start = span_clock - 1 - started_edge[group][started_head[group]];
+            started_head[group] = (started_head[group] + 1) % 4;
+            started_total[group]--;
+          end
+          last_span[group] = span;
+          if (span_print) begin
+            $display("SPANEDGE %0d group %0d first eight bytes, span %0d, from start %0d", span_clock - 1, group, span,
+                     from_start);
+          end
+        end
+        if (set_bytes_out[group] >= 16 * members_of(group)) begin
+          set_bytes_out[group] = 0;
+        end
+      end
+    end
+  end
+
+  function automatic int members_of(int id);
+    int index;
+    index = index_of(id);
+    return index < 0 ? 1 : group_count[index];
+  endfunction
+
+  task automatic clear_spans();
+    for (int group = 0; group < MEMBERS; group++) begin
+      last_span[group] = -1;
+    end
+  endtask
+
+  // SPAN CHAINS
+  // Sets of different groups are taken gap + 1 edges apart. The first has
+  // no set ahead of it, so it must meet the single set's span of four edges.
+  int chain_worst;
+  int chain_failures;
+  int chain_urgent;
+  int chain_small;
+
+  task automatic span_chain_run(int sizes [$], int gap, logic verbose);
+    reset_device();
+    clear_counts();
+    clear_spans();
+    clear_entries();
+    group_total = sizes.size();
+    for (int index = 0; index < group_total; index++) begin
+      group_id[index]    = 11 + 13 * index;
+      group_count[index] = sizes[index];
+      group_base[index]  = random_base(sizes[index]);
+      // Side by side from a random column when random bases leave no room
+      if (group_base[index] < 0) begin
+        int column;
+        int total;
+        total = 0;
+        foreach (sizes[other]) begin
+          total += sizes[other];
+        end
+        column = random_below(MEMBERS + 1 - total);
+        for (int other = 0; other < group_total; other++) begin
+          group_base[other] = column % 256;
+          column += sizes[other];
+        end
+        clear_entries();
+        for (int other = 0; other < group_total; other++) begin
+          if (!columns_free(group_base[other], sizes[other])) begin
+            $fatal(1, "chain of %0d members does not fit", total);
+          end
+          take_columns(group_base[other], sizes[other]);
+          group_id[other]    = 11 + 13 * other;
+          group_count[other] = sizes[other];
+        end
+        break;
+      end
+      take_columns(group_base[index], group_count[index]);
+    end
+    clear_reference();
+    allow_percent  = 100;
+    bist_percent   = 0;
+    present_limit  = group_total;
+    present_gap    = gap;
+    span_print     = verbose;
+    present_enable = 1'b1;
+    repeat (40 + group_total * (gap + 1)) @(posedge clk);
+    present_enable = 1'b0;
+    present_gap    = 0;
+    drain(4000);
+    check_drained("span chain");
+    span_print     = 1'b0;
+    if (sets_in != group_total) begin
+      $error("chain: %0d of %0d sets taken", sets_in, group_total);
+      errors++;
+    end
+    if (last_span[group_id[0]] < 0 || last_span[group_id[0]] > 4) begin
+      chain_failures++;
+      errors++;
+      if (chain_failures <= 40) begin
+        string text;
+        text = "";
+        foreach (sizes[index]) begin
+          text = {text, $sformatf(" %0d@%0d", sizes[index], group_base[index])};
+        end
+        $display("SPANFAIL chain%s gap %0d: first set's first eight bytes at +%0d, urgent %0d", text, gap,
+                 last_span[group_id[0]], urgent_starts);
+      end
+    end
+    if (last_span[group_id[0]] > chain_worst) begin
+      chain_worst = last_span[group_id[0]];
+    end
+    chain_urgent += urgent_starts;
+    foreach (sizes[index]) begin
+      if (index > 0 && sizes[index] <= SMALL_MAX) begin
+        chain_small++;
+      end
+    end
+  endtask
+
+  task automatic clear_chains();
+    chain_worst = 0;
+    chain_failures = 0;
+    chain_urgent = 0;
+    chain_small = 0;
+  endtask
+
+  task automatic report_chains(string mode, int runs);
+    $display("FIGURE %s runs %0d worst %0d failing %0d urgent %0d later_small %0d", mode, runs, chain_worst,
+             chain_failures, chain_urgent, chain_small);
+  endtask
+
   // TRACE
   // With +trace_first and +trace_last every cycle of that edge range prints the banks'
   // positions, the start conditions and the drain's choice.
@@ -1024,7 +1343,6 @@ module tb_back_end;
     void'($value$plusargs("trace_first=%d", trace_first));
     void'($value$plusargs("trace_last=%d", trace_last));
     random_state = 32'h9E37_79B9 ^ 32'(seed);
-    errors = 0;
     edge_count = 0;
     span_edge = 0;
     for (int bank = 0; bank < 4; bank++) begin
@@ -1050,6 +1368,112 @@ module tb_back_end;
       random_run(cycles, 90, 10, 1'b1, 1'b1);
       page_run(cycles, 30);
     end
+    if (mode == "span_all") begin
+      for (int count = 1; count <= MEMBERS; count++) begin
+        span_run(count);
+      end
+    end
+    if (mode == "span_chain") begin
+      string text;
+      int sizes [$];
+      int gap;
+      int verbose;
+      text = "100,50";
+      gap = 0;
+      verbose = 1;
+      void'($value$plusargs("sizes=%s", text));
+      void'($value$plusargs("gap=%d", gap));
+      void'($value$plusargs("verbose=%d", verbose));
+      sizes = parse_sizes(text);
+      span_chain_run(sizes, gap, verbose != 0);
+      report_counts("span_chain");
+      $display("FIGURE span_chain %s gap %0d first %0d", text, gap, last_span[group_id[0]]);
+      for (int index = 1; index < group_total; index++) begin
+        $display("FIGURE span_chain_later %0d members %0d span %0d", index, group_count[index],
+                 last_span[group_id[index]]);
+      end
+    end
+    if (mode == "span_sweep") begin
+      int first_low;
+      int first_high;
+      int total;
+      first_low = 1;
+      first_high = MEMBERS;
+      void'($value$plusargs("first_low=%d", first_low));
+      void'($value$plusargs("first_high=%d", first_high));
+      clear_chains();
+      total = 0;
+      for (int first = first_low; first <= first_high; first++) begin
+        int seconds [$];
+        seconds = '{1, 2, 3, 7};
+        if (first >= 16) begin
+          seconds.push_back(8);
+          seconds.push_back(first / 2);
+        end
+        if (first / 2 + 1 >= 8 && first / 2 + 1 <= MEMBERS - first) begin
+          seconds.push_back(first / 2 + 1);
+        end
+        foreach (seconds[index]) begin
+          if (first + seconds[index] <= MEMBERS) begin
+            for (int gap = 0; gap <= 5; gap++) begin
+              int sizes [$];
+              sizes = '{first, seconds[index]};
+              span_chain_run(sizes, gap, 1'b0);
+              total++;
+              if (first >= 16 && first + seconds[index] + 7 <= MEMBERS) begin
+                sizes = '{first, 7, seconds[index]};
+                span_chain_run(sizes, gap, 1'b0);
+                total++;
+              end
+            end
+          end
+        end
+      end
+      report_chains("span_sweep", total);
+    end
+    if (mode == "span_random") begin
+      int runs;
+      runs = 2000;
+      void'($value$plusargs("runs=%d", runs));
+      clear_chains();
+      for (int run = 0; run < runs; run++) begin
+        int sizes [$];
+        int total;
+        int later;
+        sizes.delete();
+        sizes.push_back(1 + random_below(MEMBERS));
+        total = sizes[0];
+        later = 1 + random_below(3);
+        for (int index = 0; index < later; index++) begin
+          int size;
+          int pick;
+          pick = random_below(3);
+          size = pick == 0 ? 1 + random_below(SMALL_MAX)
+                           : (pick == 1 ? 8 + random_below(sizes[0] / 2 + 1) : 1 + random_below(MEMBERS));
+          if (total + size <= MEMBERS) begin
+            sizes.push_back(size);
+            total += size;
+          end
+        end
+        span_chain_run(sizes, random_below(9), 1'b0);
+      end
+      report_chains("span_random", runs);
+    end
+    if (mode == "paced_random") begin
+      int allow;
+      allow = 100;
+      void'($value$plusargs("allow=%d", allow));
+      paced_random_run(allow, cycles);
+    end
+    if (mode == "random_cov") begin
+      clear_counts();
+      random_run(cycles, 70, 0, 1'b0, 1'b1);
+      random_run(cycles, 80, 30, 1'b0, 1'b0);
+      random_run(cycles, 90, 10, 1'b1, 1'b1);
+      random_run(cycles, 60, 20, 1'b0, 1'b1);
+      page_run(cycles, 30);
+      report_counts("random_cov");
+    end
     if (mode == "size") begin
       string sizes;
       int count;
@@ -1070,7 +1494,16 @@ module tb_back_end;
       string sizes;
       sizes = "1t,189";
       void'($value$plusargs("sizes=%s", sizes));
+      clear_counts();
       paced_run(sizes, 2 * warm, 2 * window);
+      report_counts(sizes);
+    end
+    if (mode == "paced_mixes") begin
+      foreach (paced_mixes[index]) begin
+        clear_counts();
+        paced_run(paced_mixes[index], 2 * warm, 2 * window);
+        report_counts(paced_mixes[index]);
+      end
     end
     if (mode == "all" || mode == "throughput") begin
       foreach (paced_mixes[index]) begin
