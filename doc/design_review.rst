@@ -168,17 +168,87 @@ Cases from the second reading
        the chains
      - ``make check-macro-observe`` on the routed slice, with ``make check-macro-observe-test``
 
+Review of the throughput change
+-------------------------------
+
+The interrupted plane set, the drain order and the early slot write change the plan's read order,
+so they were reviewed as the plan was, by working cases through the back-end and stage-write unit
+testbenches with modes added for the purpose (random groups under a restricted drain, random runs
+with BIST, resets and a page switch, pairs and chains of sets accepted a few edges apart). The
+findings on the first version of the change are IR-1 to IR-4, and the version in the RTL carries
+their fixes. The second review, of that version, found IR-5 and no fault of the design: no data
+was lost or misordered, no run deadlocked and no span exceeded its bound in about 36,000 span cases
+and 400 random runs, with about 15,000 interruptions and 17,511 early slot writes among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - IR-1
+     - a set of 100 members completes with no set ahead of it, and a set of 50 members of another
+       group completes one edge later and interrupts it at its first read; the first eight bytes of
+       the 100-member set reach the piece register 64 edges after its acceptance instead of 4 (40
+       then 20 members: 27; 40 then 7, read between the tiles: 13)
+     - lesser
+     - neither a small set nor a short plane set starts before every bank has passed members 0 to 7
+       of the current set's band 0, its first two tiles
+     - back-end unit run ``span_pair_run`` with sets accepted one edge apart (100 and 50, 40 and 20,
+       40 and 7 members), which fails on all three pairs without the rule
+   * - IR-2
+     - the text gave ``read_done`` as how many of a bank's band 3 members have been read, while the
+       scheduler shows the sequence number below which they are read; for 16 members at base 0,
+       bank 3 shows 8 after reading members 0 and 4, where the text gave 2, and a staging write
+       built to the text would hold member 4's beat
+     - lesser
+     - the read scheduling text states the sequence number, and N once the bank has finished the set
+     - stage-write unit bench, early slot write section, which drives only the values on which both
+       readings agree (nothing read, everything read)
+   * - IR-3
+     - choosing the wrong bank for a member's last word in the staging write (the bank index
+       ``column + 3`` with either bit of the constant or column bit 0 inverted) lets a beat into a
+       complete slot before its member's last word is read, and every bench passed
+     - lesser
+     - a test from the specification: with one set read and its release held, a beat of the next set
+       waits while its member's band 3 bank shows nothing read and the other three banks show
+       everything, is written once all four show everything, and the completing beat waits for the
+       release
+     - ``make -C tests/units/front_end stage_write``, early slot write section, which fails on all
+       three mutations
+   * - IR-4
+     - the front-end unit Makefile rebuilt its testbench binaries only when the file lists or the
+       testbench changed, so a run after an RTL edit tested the old RTL and passed
+     - lesser
+     - the binaries also depend on every RTL file in ``stage_write.f``, ``rotate_merge.f`` and
+       ``slice.f``
+     - a mutated ``stage_write.sv`` fails the unit bench without deleting the build
+   * - IR-5
+     - a 189-member group, paced at base 0: member 0's next beat is taken into slot 1 while that
+       slot's set is still being read (members 185 to 188 of band 3 unread), 21 times in one run,
+       where the interface said that such a beat waits until the read has finished, and the
+       specification still gave the old read order and drain order
+     - lesser
+     - the interface states the early slot write, and the specification the interruption, the two-tile
+       rule, the drain order and ``read_done``
+     - back-end unit runs ``paced_random``, which count the early slot writes, and ``span_sweep`` and
+       ``span_random`` for the span with later sets (``make -C tests/units/back_end review``)
+
 Where the covering runs stand
 -----------------------------
 
 All twelve bench runs pass on the RTL of the README's commit, so every finding whose cover is a
 bench run is exercised. Some of them still miss their figure, and some covers are not built:
 
-* DR-1, DR-3 and DR-11: the runs pass byte for byte, but ``FIGURE slice_bytes_per_cycle`` is 15.92
-  for the 192-member group, 13.91 for STS-3c-1v beside STS-1-189v (14.0 on the longer runs of the
-  whole sign-off passes) and 15.36 for sizes 2 to 7, against 16.0. The read scheduler makes band
-  k+2 of a column wait until band k has left the buffer, and the drain serves sets in the order
-  their reads started, so a mid-size set behind a long one loses read cycles. This is listed under the goals in ``signoff/pending``.
+* DR-1, DR-3 and DR-11: the runs pass byte for byte, and ``FIGURE slice_bytes_per_cycle`` is 16.0
+  for the 192-member group and for STS-3c-1v beside STS-1-189v, but 15.36 for sizes 2 to 7 and
+  14.88 for the slowest slice of the workload run, against 16.0. Pieces of groups of 9 to 15
+  members cover two lane regions only, plane sets that complete late in a long set's read wait in
+  order, and two small entries are too few after sets of six or seven members
+  (``runs/throughput.rst``). This is listed under the goals in ``signoff/pending``.
 * DR-6: sign-off's gate simulation runs every bench run on the slice's synthesized and final
   netlists from three random starts and from all ones, and passes (``runs/signoff.rst``).
 * DR-7: sign-off times ``shift`` with ``scan_en`` free at both levels, and flat timing does the same

@@ -126,8 +126,10 @@ A beat is accepted and dropped, and counted in ``DROP_COUNT``, when:
   contract).
 
 A beat that would go into a staging slot whose complete set has not yet been
-read waits: ``ready`` stays low until the slot is free. The slice never
-deadlocks on a beat that breaks the contract.
+read waits, with ``ready`` low, until its member's words of that set have
+been read. A beat that would complete the next set in that slot waits until
+the whole set has been read. The slice never deadlocks on a beat that breaks
+the contract.
 
 Deframer words (east edge)
 --------------------------
@@ -310,7 +312,8 @@ Requests that meet
      - takes effect between two beats; see Group enables
    * - beat for a slot whose complete set is being read
      - 
-     - waits on ``ready`` until the read of that set has finished
+     - waits on ``ready`` until its member's words of that set have been read, or the whole set
+       if the beat would complete the next one
    * - two pieces of one group in consecutive cycles
      - 
      - both are merged in order, with no gap

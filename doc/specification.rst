@@ -137,7 +137,10 @@ each bank holds exactly N words, one of each column.
 ``stage_write`` keeps, per group and slot, an 8-bit arrival count, and per
 group and slot a complete bit that is set when the count reaches N and
 cleared when ``read_sched`` releases the set. A beat for a slot whose
-complete bit is set waits. Per member (by column) it keeps the slot toggle,
+complete bit is set waits, unless that set is the plane set being read and
+the member's last word of it has been read. The next set of a large group
+therefore fills behind the reads, and only the beat that would complete it
+waits for the release. Per member (by column) it keeps the slot toggle,
 a bit that shows the member has been synchronized by an ``mfs`` beat since
 its group was enabled, and per slot and column a bit that shows the member
 has a beat in the slot's incomplete set. The checks of ``doc/interface.rst``
@@ -159,7 +162,38 @@ A bank may not start band k+2 while any bank is still in band k, and a bank
 waits while the buffer entry that its next word needs is still held by an
 earlier band of the same column. Sets of at most ``SMALL_MAX`` (7) members go
 to the small-set buffer instead of the band planes, and are read between the
-tiles of a larger set as soon as they complete (DR-3).
+tiles of a larger set as soon as they complete (DR-3). Plane sets are read in
+the order they complete, with one exception.
+
+A plane set of at most half the current set's size, of another group, is
+read at once when it completes while the current set is in band 0 or 1, no
+following set has started and a plane slot of the corner turn is free. Every
+bank leaves the current set in the same cycle and keeps its position, and
+the current set resumes from there when the short set retires. Only one set
+is interrupted at a time, and a resumed set may be interrupted again. The
+short set takes the current sequence number and the interrupted set the next
+one, so every bank still passes the sets in sequence order. The corner turn
+is told by ``rs_start_urgent`` beside the start. It adds one to the
+interrupted slot's sequence then, and holds that slot's sampled position
+while ``rs_hold`` is asserted, since the banks' positions belong to the
+short set in that time.
+
+Neither a small set nor a short plane set starts before every bank has
+passed members 0 to 7 of the current plane set's band 0, which are its
+first two tiles. The later set's first word is then captured at least one
+edge after the current set's first eight bytes can be chosen, so the
+current set's first piece leaves first and its span is kept.
+
+For the staging write, ``read_sched`` shows its current plane set
+(``read_valid``, ``read_group``, ``read_slot``; the short set while one is
+read) and, per bank, ``read_done``: the sequence number below which every
+member whose band 3 word that bank reads has been read. It is 0 while the
+bank is in bands 0 to 2, and N once the bank has finished the set, while it
+waits, or for the retiring set. These are registered one edge after the
+read address, so a write that they allow reaches the macro at least one
+edge after the macro sampled the member's last read. A retiring set is
+shown as wholly read for one cycle, until its release has reached the
+staging write.
 
 Corner turn
 ~~~~~~~~~~~
@@ -179,9 +213,26 @@ The drain takes one piece of up to 16 bytes of one group's stream per cycle.
 A piece of a band-plane set is the tail of one lane region (byte b of members
 x to N-1 of band k) and the head of the next (byte b+1, or byte 0 of band
 k+1, from member 0). Two gather streams serve it, one at column B + x and one
-at column B. The drain serves sets in the order their reads started; it takes
-a piece of a younger set of another group when the oldest set has no byte
-ready. A piece may be any length from 1 to 16 bytes.
+at column B. A piece may be any length from 1 to 16 bytes.
+
+A small set with a piece ready is served before every plane set, because its
+entry is needed again within a few cycles. Within each kind the drain serves
+the oldest set with a byte ready, so small entries free in order. A set
+waits while an older set of its own group is held, and a small set waiting
+so holds back no plane set.
+
+Between the two plane slots, a set that can give a whole piece (16 sampled
+bytes, or the rest of a wholly sampled set) goes before an older one that
+cannot. The front of a set that is being read gives only four bytes a cycle
+in lane 0, and the other slot's sampled bytes would otherwise wait behind
+it. A short set that interrupts another counts as the older of the two, so
+it drains as it is read and its slot frees for the next short set, while
+the interrupted set's sampled bytes fill the cycles in which the short set
+has no whole piece. While a bank waits for a busy entry (``rs_drain_wait``,
+registered in ``read_sched``), the plane set that is still being read goes
+first with a whole piece, before small sets as well, because its next band
+can only be read once its own earlier band has left. A set that waits for
+an older set of its own group is not preferred.
 
 The word of the tile captured in the current cycle is taken from the capture
 registers, not from the buffer, so the first piece is registered at edge 10.
@@ -241,7 +292,10 @@ Slice size
    2.55 mm2 with its macros. The band planes, the small-set buffer and the
    arrival counts alone hold 17,150 flip-flops, and the two gather streams
    with their readiness logic are most of the rest. The top's own logic is
-   16,107 cells.
+   16,107 cells. With the SRAM observation registers, the early slot write,
+   the drain order and the interrupted plane set, the slice synthesizes to
+   79,452 cells and 23,361 registers, of which sign-off's size check counts
+   76,225 (buffers and ties aside) against its ceiling of 78,000.
 
 Staging slots
    A member's beats alternate between two slots, so a set in one slot may
@@ -262,6 +316,60 @@ Corner turn
    k+2 reaches a column 2N/16 + 3m/16 cycles after band k has left it. Two
    planes of 192 columns by 4 bytes (12,288 flip-flops) therefore suffice
    for every N of 16 or more, with a busy bit per entry as the guard.
+
+Throughput
+   Beats arrive at one a cycle and the banks read one beat's worth a
+   cycle, so a cycle in which the banks or the drain wait while a set is
+   complete is lost for good, and a slice gives 16 bytes per cycle only if
+   neither ever waits in steady state. Each bank reads exactly N words of
+   a set, so the reads lose no slot for any N.
+
+   A set of an STS-1 group completes at member N-1's beat, and member m's
+   beat for the same slot comes 385 - N + m cycles later. Member m's last
+   word is read about 3N/4 + m/4 + 4 cycles after the completing beat when
+   the set is read at once, so with the early write the slot stops no
+   member for any N up to 192. A release after the whole set needs N + 4
+   cycles and would stop member 0 of a group of 191 or more for a cycle or
+   two each round. An STS-3c group has 129 - N + m cycles instead, which
+   holds for all 64 STS-3c members a slice can carry, again if the set is
+   read at once. Small sets are read between the tiles of a longer set.
+   Read in order, an STS-3c set of 8 or more members would wait for the
+   plane set ahead of it, 111 cycles against about 117 behind a 90-member
+   set cut by small tiles. The interruption reads it at once while the long
+   set is in its first two bands, which covers half of the long set's read
+   time. A plane set that completes later than that, or while another set
+   is interrupted, or that is more than half the current set's size, still
+   waits in order, and with four such sets in the pending queue every
+   completing beat waits for the queue.
+
+   The drain gives 16 bytes a cycle whenever 16 sampled bytes of one set
+   lie in two lane regions. That holds for N of 16 or more. For N of 8 to
+   15 a 16-byte piece that starts late in a region needs the start of the
+   region after next, so pieces of 16 bytes and of N to 15 bytes alternate
+   (N = 9: 144 bytes in 11 cycles when such sets follow each other). Band
+   k+2 of member m needs byte 3 of band k gone. The drain takes lanes 1 to
+   3 of band k only once band k is sampled, about N/4 + 2 cycles after its
+   first read, and reaches byte 3 of member m (2N + m)/16 cycles later,
+   while the read of band k+2 is due N/2 + m/4 cycles after band k's. This
+   holds for N of 16 or more with the drain at the set's front. For N of 8
+   to 15 the banks wait about two cycles a set. A short set behind a long
+   one would wait for the long set's last band, about 3N/16 cycles of it,
+   if the drain kept to the older set, so a whole piece of the younger set
+   goes first while its reads wait.
+
+   A small entry frees when its set's last piece is chosen, 2 to 4 cycles
+   after its last tile (4 for N of 6 and 7), and the set two later starts
+   then. A set of one or two members after a set of six or seven therefore
+   costs a cycle.
+
+   The slice therefore does not give 16 bytes per cycle for every mix. In
+   the back-end unit testbench it does for groups of 1 to 8, 12, 15 to 17,
+   19 and 20 members repeated, and for an STS-3c-1v group beside an
+   STS-1-189v group. Groups of 9 to 11, 13, 14 and 18 members, runs of small
+   sets of six or seven members followed by one or two, and mixes in which
+   several plane sets complete during a long set's last two bands fall
+   short. ``runs/throughput.rst`` gives the
+   measured figures, and ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte
@@ -296,10 +404,10 @@ Scan chains
    The first synthesis gave 23,177 flip-flops per slice, more than the
    plan's 19,000. Fifteen chains of at most 1,700 take 25,500, so each holds
    about 1,550 with room for growth. The eight observation flip-flops of
-   each SRAM's inputs (``doc/test.rst``) add 56, for 1,546 or 1,547 a
-   chain in the routed slice. The top's own flip-flops (stations,
-   buffers, relays, register block, sequencers; 4,519) take four chains, one
-   of them starting on ``pclk``. The top's scan ports carry 4 x 15 + 4 = 64
+   each SRAM's inputs (``doc/test.rst``) add 56, and the throughput change
+   brings the routed slice to 23,361, so a chain holds 1,557 or 1,558. The
+   top's own flip-flops (stations, buffers, relays, register block,
+   sequencers; 4,519) take four chains, one of them starting on ``pclk``. The top's scan ports carry 4 x 15 + 4 = 64
    chains.
 
 Outline
@@ -317,6 +425,10 @@ of its reports asked for an RTL change. The throughput goal of 16 bytes per cycl
 missed (``signoff/pending``). A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, and is recorded in ``runs/``.
 
-One such change has been made since. The SRAM wrappers gained observation
+Two such changes have been made since. The SRAM wrappers gained observation
 registers for the macros' functional inputs, for the review finding SR-6.
 It leaves the mission and BIST logic as it was (``runs/macro_observe.rst``).
+For the throughput goal, the read scheduler, the corner turn and the staging
+write gained the interrupted plane set, the drain order and the early slot
+write described above (``runs/throughput.rst``, third attempt), reviewed as
+the plan was (``doc/design_review.rst``, IR-1 to IR-5).
