@@ -274,8 +274,9 @@ Open items
 The block is not signed off. ``signoff/pending`` lists every check that does not pass yet, with its
 figure. Open for the chip are:
 
-* The throughput goal. The slowest slice takes 13.91 bytes per cycle with STS-3c-1v beside
-  STS-1-189v, and 14.39 in the workload run, against 16 (``runs/throughput.rst``).
+* The throughput goal. The slowest slice takes 14.88 bytes per cycle in the workload run against
+  16, and groups of 9 to 11, 13, 14 and 18 members repeated fall short too (``runs/throughput.rst``).
+  An aligner that sends at full rate sees ``ready`` low for those cycles.
 * The slices' port budgets of 1.5 ns are held by the slice's own sign-off. Whether each path at
   the top stays within its share is not checked on its own; flat timing across both levels, which
   times those paths whole, passes in every mode (``runs/flat_timing.rst``).

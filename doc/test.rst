@@ -27,8 +27,8 @@ through buffers only. The top's own flip-flops form four more chains on bits 60 
    * - ``vcat_slice`` (each of ``u_slice0`` to ``u_slice3``)
      - 15
      - 15s to 15s+14 for slice s
-     - 23,202
-     - 1,546 (chains 0, 5 and 10), 1,547 (the other twelve)
+     - 23,361
+     - 1,557 (chains 0, 1, 3, 5, 6, 8, 10, 11 and 13), 1,558 (the other six)
      - ``core_clk``
      - none
    * - ``vcat_sink``, own logic
@@ -39,9 +39,9 @@ through buffers only. The top's own flip-flops form four more chains on bits 60 
      - ``core_clk``, with chain 63 starting on ``pclk``
      - ``scan_lockup_63``
 
-The block holds 97,327 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
+The block holds 97,963 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
 within 10% of each other at each level. The slices' chains set the shift length, so a tester that
-loads all 64 chains at once needs 1,547 shift cycles, or 61.9 us at 40 ns.
+loads all 64 chains at once needs 1,558 shift cycles, or 62.3 us at 40 ns.
 
 .. list-table:: Slice chains, with the top-level bits for slices 0 to 3
    :header-rows: 1
@@ -52,60 +52,69 @@ loads all 64 chains at once needs 1,547 shift cycles, or 61.9 us at 40 ns.
      - units, largest share first
    * - 0
      - 0, 15, 30, 45
-     - 1,546
-     - ``u_stage_write``, ``u_ingress``, ``u_config``, order table capture registers, and
-       ``u_rst_sync`` at its head
+     - 1,557
+     - ``u_stage_write``, ``u_config``, order table capture registers, ``u_rst_sync``, one order
+       table observation register
    * - 1
      - 1, 16, 31, 46
-     - 1,547
-     - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, ``u_config``, order table capture and
+     - 1,557
+     - ``u_stage_write``, ``u_config``, order table capture registers, the other seven order table
        observation registers
    * - 2
      - 2, 17, 32, 47
-     - 1,547
-     - ``u_stage_write``, ``u_order_lookup``, order table capture registers
+     - 1,558
+     - ``u_stage_write``, ``u_ingress``, ``u_order_lookup``, order table capture registers
    * - 3
      - 3, 18, 33, 48
-     - 1,547
-     - ``u_stage_write``, ``u_order_lookup``, capture and observation registers of staging banks 0
-       and 2, ``u_mbist``, three observation registers of staging banks 1 and 3
+     - 1,557
+     - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, capture and observation registers of
+       staging banks 0 and 2
    * - 4
      - 4, 19, 34, 49
-     - 1,547
-     - ``u_read_sched``, ``u_corner_turn``, ``u_stage_write``, ``u_mbist``, capture registers of all
-       four staging banks, the other observation registers of staging banks 1 and 3
+     - 1,558
+     - ``u_read_sched``, ``u_corner_turn``, ``u_stage_write``, ``u_mbist``, capture registers of
+       all four staging banks, observation registers of staging banks 1 and 3
    * - 5
      - 5, 20, 35, 50
-     - 1,546
-     - ``u_corner_turn``, ``u_rotate_merge``, capture registers of staging banks 1 and 3
+     - 1,557
+     - ``u_corner_turn``, capture registers of staging banks 1 and 3
    * - 6
      - 6, 21, 36, 51
-     - 1,547
-     - ``u_corner_turn``, ``u_rotate_merge``, residue capture registers
+     - 1,557
+     - ``u_corner_turn``, residue and staging bank 1 capture registers
    * - 7
      - 7, 22, 37, 52
-     - 1,547
-     - ``u_corner_turn``, residue capture registers, four residue observation registers
+     - 1,558
+     - ``u_corner_turn``, residue capture registers, ``u_rotate_merge``, one residue observation
+       register
    * - 8
      - 8, 23, 38, 53
-     - 1,547
-     - ``u_corner_turn``, ``u_rotate_merge``, residue capture registers, the other twelve residue
+     - 1,557
+     - ``u_corner_turn``, ``u_rotate_merge``, residue capture registers, the other fifteen residue
        observation registers
    * - 9
      - 9, 24, 39, 54
-     - 1,547
-     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``
+     - 1,558
+     - ``u_corner_turn``, ``u_rotate_merge``
    * - 10
      - 10, 25, 40, 55
-     - 1,546
+     - 1,557
      - ``u_corner_turn``, ``u_egress``
    * - 11
      - 11, 26, 41, 56
-     - 1,547
+     - 1,557
      - ``u_corner_turn``, ``u_egress``
-   * - 12 to 14
-     - 12 to 14, 27 to 29, 42 to 44, 57 to 59
-     - 1,547 each
+   * - 12
+     - 12, 27, 42, 57
+     - 1,558
+     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``
+   * - 13
+     - 13, 28, 43, 58
+     - 1,557
+     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``
+   * - 14
+     - 14, 29, 44, 59
+     - 1,558
      - ``u_corner_turn``
 
 .. list-table:: Top chains

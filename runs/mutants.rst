@@ -97,6 +97,12 @@ the top's mutants 18 and 91, a band-plane entry of slice 3 written in every cycl
 What still survives
 -------------------
 
+The throughput change of the third attempt (``runs/throughput.rst``) moved part of the draw, so
+the survivors below are those of the runs on its RTL (``signoff run signoff/vcat_slice.toml --only
+lock,design,bench,mutants,coverage -j 4`` and the same for ``vcat_sink`` with ``-j 3``). The slice
+catches 27 of 30 and 15 of 20 in control logic, the top 26 of 30 and 17 of 20, so both levels meet
+both bars, the top's first draw with nothing to spare.
+
 .. list-table::
    :header-rows: 1
 
@@ -123,10 +129,14 @@ What still survives
      - the order table's port B read enable held on during a write
      - The capture register then holds the word written. The register block answers a write with
        PRDATA 0, and every ``ORDER`` read reads the macro again.
-   * - slice, control, 95
+   * - slice, control, 96
      - ``scan_done`` without reset
      - It is read only while ``switching`` is high, which is reset, and cleared in the cycle in
        which a switch starts.
+   * - slice, control, 101
+     - the read progress shown to the staging write kept running while ``bist_active`` is high
+     - BIST starts only once the slice is idle, so no plane set is being read and ``read_valid``
+       goes to 0 one cycle later in either case. The staging write takes no beat while BIST runs.
    * - top, all, 11
      - ``test_mode`` stuck at 0 in slice 0's reset synchronizer
      - It shows only in test mode, in which the bench never runs traffic. The scan shift
@@ -142,6 +152,19 @@ What still survives
        than one member, and the pairs of group numbers now drawn do not. Every group number has
        traffic of several members in some slice, but not in every slice, which would take about
        four times the traffic of the ``contract`` sweep.
+   * - top, all, 27
+     - slice 2's early slot write reading the progress of the wrong bank (bit 1 of ``column[1:0]
+       + 2'd3`` inverted)
+     - It does change the output when a member's beat for a slot comes while that slot's set is
+       still being read and the wrong bank has passed the member but the right one has not. The
+       banks of one set stay within a tile of each other, and in the bench's mixes the beat comes
+       well after the member's last word is read, so no run meets that window. The stage-write unit
+       bench (``make -C tests/units/front_end stage_write``, early slot write section) fails on this
+       mutation and on the two others of review finding IR-3. No bench run for it was written.
+   * - top, control, 97
+     - slice 2's corner turn keeping its registered drain decision while ``bist_active`` is high
+     - BIST starts only once the slice is idle, so the drain has no set to choose from and the
+       register loads an invalid decision either way.
 
 Run time
 --------

@@ -370,3 +370,33 @@ placed in the core.
      -
      -
      - ``macro_observe.rst``
+   * - third throughput attempt, whole sign-off run (SIGNOFF PASS)
+     - vcat_slice
+     - GDS, sign-off
+     - +0.196 ns (bist +0.512 ns)
+     - 0
+     - +0.078 ns
+     - free tracks
+     - 0
+     - 3.17 mm2 (64.7%)
+     - ``throughput.rst``
+   * - the same slice in the top, whole sign-off run (open on the throughput goal)
+     - vcat_sink
+     - GDS, sign-off
+     - +0.783 ns (shift +3.381 ns)
+     - 0
+     - +0.065 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``throughput.rst``
+   * - flat timing of that layout on sign-off's parasitics
+     - both
+     - flat timing
+     - +0.196 ns
+     - 0
+     - +0.065 ns
+     -
+     -
+     -
+     - ``throughput.rst``

@@ -702,3 +702,299 @@ for sets of 8 to 10 members (slice 3), and the two small entries (small slice). 
 and the slice with its observation registers has 3,654 left under the ceiling (74,346 counted with
 buffers and ties aside, ``runs/macro_observe.rst``), against the 3,756 that the second attempt
 adds.
+
+Third attempt: interrupted plane sets without the third region
+--------------------------------------------------------------
+
+The third attempt keeps what the second one showed to work and drops what made it fail sign-off.
+It is the second attempt without the third lane region of a piece, with the review's span finding
+fixed in the design instead of in the interface. It is in the RTL (commit 333318b).
+
+What the change does
+~~~~~~~~~~~~~~~~~~~~
+
+* A piece again covers at most two lane regions, as in the frozen RTL. The third region cost about
+  3,300 cells, and its window selects formed the combinational loops that sign-off's RTL check
+  found. The loops came from writing ``window_plane[slot][lane[0]]`` and then
+  ``[slot][!lane[0]]`` in one combinational block. Yosys' ``check`` on ``corner_turn`` reports
+  128 logic loops for the second attempt and none for this one. Verilator's lint reports none for
+  either, so it cannot see this kind of loop.
+* The early slot write, the small sets' priority in the drain, the interrupted plane set and the
+  three drain rules of the second attempt are kept unchanged.
+* Neither a small set nor an urgent plane set starts before every bank has passed members 0 to 7
+  of the current plane set's band 0 (``current_opened`` in ``read_sched``). This is the fix for
+  review finding IR-1. The later set's first word is then captured at least one edge after the
+  current set's first eight bytes can be chosen, so the current set's first piece leaves first.
+  Gating the urgent start alone still gave 13 edges for 40 members followed by 7, because small
+  sets are read between the tiles too.
+
+The span rule cost nothing in any unit throughput run: all 53 figures are the same with and
+without it, on all four seeds. The new back-end unit run ``span_pair_run`` accepts two sets one
+edge apart and checks each set's first eight bytes within four edges of its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair of set sizes
+     - with the rule
+     - without it
+     - urgent start gated alone
+   * - 100, then 50
+     - 4
+     - 64, fails
+     - 4
+   * - 40, then 20
+     - 4
+     - 27, fails
+     - 4
+   * - 40, then 7
+     - 4
+     - 13, fails
+     - 13, fails
+
+Nine more pairs (120 and 60, 16 and 8, 64 and 32, 40 and 8, 100 and 1, 8 and 3, 9 and 4, 150 and
+40, 20 and 10) passed in a build with ``--assert`` on seeds 1 to 4. The stage-write unit test for
+review finding IR-3 passes on the design (1,100 to 1,107 checks a seed) and fails with four checks
+on each of the three wrong-bank mutations of ``read_done[column[1:0] + 2'd3]``.
+
+Results
+~~~~~~~
+
+``signoff run signoff/vcat_sink.toml --only lock,design,bench -j 6``: 16 of 16 items pass, and
+every run ends in BENCH PASS. The slice's bench gives the same figures (15 of 15). Figures are
+bytes accepted per cycle.
+
+.. list-table:: Bench
+   :header-rows: 1
+
+   * - run
+     - slice
+     - frozen
+     - second attempt
+     - this attempt
+   * - workload
+     - 0, 1, 2, 3
+     - 15.040, 14.390, 15.760, 14.500
+     - 15.490, 16.000, 16.000, 15.290
+     - 15.400, 16.000, 16.000, 14.880
+   * - mix 1 (ones, small, one192, sixes)
+     - 0 to 3
+     - 16.000, 15.360, 15.920, 16.000
+     - 16.000, 15.360, 16.000, 16.000
+     - 16.000, 15.360, 16.000, 16.000
+   * - mix 2 (sevens, big190, sts3c, eights)
+     - 0 to 3
+     - 16.000, 16.000, 13.910, 16.000
+     - 16.000, 16.000, 16.000, 16.000
+     - 16.000, 16.000, 16.000, 16.000
+
+The minimum over the runs is 14.88 (workload slice 3), against 13.91 frozen and 15.29 for the
+second attempt. ``make -C tests/units/back_end bench`` passes on seeds 1 to 4 with the same
+figures on every seed.
+
+.. list-table:: Unit testbench, paced with the bench's base columns, and flooded
+   :header-rows: 1
+
+   * - case
+     - second attempt
+     - this attempt
+   * - workload 0, 1, 2, 3
+     - 15.28, 16.00, 16.00, 15.30
+     - 15.20, 16.00, 16.00, 14.84
+   * - small, sts3c, one192, big190
+     - 15.36, 16.00, 16.00, 16.00
+     - 15.36, 16.00, 16.00, 16.00
+   * - three STS-3c-8v beside 24 and 96
+     - 15.28
+     - 15.28
+   * - flooded 9, 10, 11
+     - 14.89, 14.54, 14.67
+     - 13.09, 13.33, 14.67
+   * - flooded 13, 14, 18
+     - 15.57, 15.45, 15.56
+     - 14.86, 15.45, 15.56
+   * - flooded 33 beside 159, 1 beside 189
+     - 16.00, 15.99
+     - 16.00, 15.99
+
+What limits it
+~~~~~~~~~~~~~~
+
+In the paced trace of workload slice 3 (edges 1200 to 3600) the aligner is stalled in 173 of
+2,401 cycles, and in every one of them ``set_ready`` is low because the plane queue is full
+(``pending 4 small 0``). The plane sets of 9 and 10 members drain in pieces of 16 and of 12 to 14
+bytes, because a piece covers two regions only::
+
+  TRACE 1941 c2.004* c2.005* c2.006* c2.007* ... | chosen 0001 len 14 avail 34/0 pos 46/128
+  TRACE 1944 c3.007* c3.004* c3.009* w0.006* ... | chosen 0001 len 12 avail 32/0 pos 88/128
+
+Two further changes were tried on this attempt and left out:
+
+* A separate ``set_ready`` for small and plane sets: slice 3 rose to 14.91, and slice 0 fell to
+  15.12.
+* The third region again, written without the loops (the two dynamic-index writes as static
+  ``if (lane[0])`` branches): Yosys then reports no problem, slice 3 returns to 15.30 in the unit
+  testbench and the unit bench passes, but the size check counts 78,216 cells, 216 over the
+  ceiling.
+
+Cost
+~~~~
+
+``make build/vcat_slice/synth/vcat_slice.v`` and ``signoff run signoff/vcat_slice.toml --only
+lock,design,size -j 6``, both with the observation registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - synthesis
+     - size check
+     - registers
+     - estimate against 7.843 ns
+   * - frozen with the observation registers
+     - 77,373
+     - 74,346 (routed)
+     - 23,202
+     - met
+   * - this attempt
+     - 79,452
+     - 76,225
+     - 23,361
+     - met with 0.18 ns to spare
+
+The latest path of the estimate runs from ``u_corner_turn.capture_word_entry[16]`` to
+``u_corner_turn.piece_data[64]``.
+
+Review
+~~~~~~
+
+The change was reviewed again in the back-end unit testbench, with the span swept for first sets of
+1 to 192 members followed 1 to 6 edges later by sets of 1, 2, 3, 7, 8, half or half plus one of
+that size (13,176 cases a seed, two seeds), random chains of up to four sets (5,000 a seed, three
+seeds), 120 random paced runs at drain allowances of 40, 70 and 100%, and 200 random runs with BIST,
+resets and a page switch. No data was lost or misordered, no run deadlocked, and the first eight
+bytes of every set reached the piece register within four edges of its start. The runs held about
+15,000 interruptions, 17,511 early slot writes, 27,159 BIST cycles (529 of them while a set was
+suspended) and 1,400 resets (44 while suspended). Builds without the two-tile rule gave the same
+throughput figures and interruption counts in the 13 paced mixes, so the rule takes away no
+interruption that the throughput needs.
+
+The one finding, IR-5 in ``doc/design_review.rst``, was that the interface and the specification
+still described the frozen read order and slot release. They now describe the change. The review
+also measured two STS-3c mixes under 16 in the unit testbench, with and without the rule: an
+STS-3c-16v group beside six STS-3c-8v groups gives 15.30, because the plane queue is full and the
+completing beat of an 8-member set waits 3 cycles in every 67, and STS-3c-32v beside two STS-3c-16v
+groups gives 15.83.
+
+Whole runs
+~~~~~~~~~~
+
+Both levels were rebuilt from a clean build folder with ``make handoff THREADS=4`` on commit
+8e632d0 (the change, and a congestion report folder that the global route stage now makes), and
+judged in whole runs (``signoff run signoff/vcat_slice.toml -j 4 --record``, then the top with
+``-j 8``). The slice gave SIGNOFF PASS with 28 checks::
+
+  PASS  size         2 of 2 items passed, 18 s
+  PASS  rtl          7 of 7 items passed, 3429 s
+  PASS  slack        60 of 60 items passed, 2945 s
+  PASS  mutants      2 of 2 items passed, 4088 s
+  SIGNOFF PASS vcat_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table:: Slice, frozen RTL with the observation registers and this attempt
+   :header-rows: 1
+
+   * - figure
+     - before (commit c01c4cc)
+     - this attempt
+   * - cells counted by the size check (synthesized)
+     - 74,346 (77,373)
+     - 76,225 (79,452)
+   * - registers
+     - 23,202
+     - 23,361
+   * - setup slack, slow corner: func, bist, shift
+     - +0.179, +0.183, +2.856 ns
+     - +0.196, +0.512, +3.290 ns
+   * - hold slack, fast corner: func, shift
+     - +0.070, +0.057 ns
+     - +0.078, +0.078 ns
+   * - clock skew
+     - 0.26 ns
+     - 0.32 ns
+   * - routed utilization
+     - 64.3%
+     - 64.7%
+   * - power, workload activity
+     - 105.2 mW
+     - 108.7 mW
+   * - static IR drop
+     - 0.048%
+     - 0.045%
+   * - mutants caught, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 15 of 20
+
+The top gave SIGNOFF OPEN with 29 checks passed, open on the throughput goal alone::
+
+  OPEN  goals        1 of 2 items passed, 0 s
+          fail bench_min_slice_bytes_per_cycle: 14.88 (at least 16)
+  SIGNOFF OPEN vcat_sink (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Top and flat timing, before and with this attempt
+   :header-rows: 1
+
+   * - figure
+     - before (commit c01c4cc)
+     - this attempt
+   * - top setup slack, slow corner: func and bist, shift
+     - +0.979, +2.176 ns
+     - +0.783, +3.381 ns
+   * - top hold slack, fast corner: func, shift
+     - +0.199, +0.161 ns
+     - +0.234, +0.065 ns
+   * - top power, workload activity
+     - 464.3 mW
+     - 478.6 mW
+   * - top static IR drop
+     - 0.19%
+     - 0.22% (2.6 mV)
+   * - top mutants caught, all and control
+     - 27 of 30, 20 of 20
+     - 26 of 30, 17 of 20
+   * - flat timing on sign-off's parasitics, setup and hold (``make flat-timing-signoff``)
+     - +0.179, +0.064 ns
+     - +0.196, +0.065 ns
+   * - flat timing on the flow's parasitics (``make flat-timing``)
+     - +0.488, +0.056 ns
+     - +0.492, +0.068 ns
+   * - current density, worst of the limit, slice and top
+     - 0.173, 0.399
+     - 0.199, 0.454
+   * - strict antenna check of the top's GDS (``make antenna-strict``)
+     - 0 violations
+     - 0 violations of 31 rules (3,361 s)
+   * - 512x32 and 256x32 read path slack, worst macro; input hold at the fast corner
+     - +0.49, +1.59 ns; +0.10 ns
+     - +0.60, +1.15 ns; +0.10 ns
+
+On the same build ``make scan-sim`` (15 chains of 1,557 or 1,558), ``scan-sim-top`` (64 chains),
+``reset-sim``, ``bist-netlist`` (6,220 cycles), ``equiv``, ``check-floorplan`` (routed utilization
+64.7%), ``check-macro-observe`` (1,058 of 1,058 pins), ``check-flow``, ``scan-stitch-test`` and
+every ``-test`` target of these checks passed.
+
+Decision
+~~~~~~~~
+
+The change is taken into the RTL. It raises the slowest slice of the sink bench from 13.91 to 14.88
+bytes per cycle, keeps the span, fits the size ceiling with 1,775 cells to spare on the synthesized
+netlist, and its layout goes through the flow and the whole sign-off run like the frozen slice's
+(``runs/runs.rst``). The goal of 16 bytes per cycle is missed by all three attempts: 14.53 (first),
+15.29 (second, over the size ceiling and not shown equal to its netlist) and 14.88 (this one, in
+the RTL). It stays in ``signoff/pending`` with the figure of this attempt. What limits it:
+
+* pieces cover two lane regions only, so groups of 9 to 11, 13 and 14 members drain in pieces
+  of 16 and of 12 to 15 bytes. A third region (the first and second attempts) costs about 2,000
+  cells, more than the 1,775 that the size ceiling leaves;
+* plane sets that complete after a long set's band 1, or while another set is interrupted, wait
+  in completion order, and with four of them pending every completing beat waits;
+* two small entries are too few when a set of one or two members follows one of six or seven.
