@@ -708,7 +708,9 @@ Third attempt: interrupted plane sets without the third region
 
 The third attempt keeps what the second one showed to work and drops what made it fail sign-off.
 It is the second attempt without the third lane region of a piece, with the review's span finding
-fixed in the design instead of in the interface. It is in the RTL (commit 333318b).
+fixed in the design instead of in the interface. It is in the RTL (commit 333318b), and with it the unit testbench's paced mode and traces
+(``+mode=paced``, ``+sizes=``, ``+trace_first``, ``+trace_last``) are in the repository, so the
+commands of this section run on the present RTL.
 
 What the change does
 ~~~~~~~~~~~~~~~~~~~~
