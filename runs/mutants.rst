@@ -99,9 +99,11 @@ What still survives
 
 The throughput change of the third attempt (``runs/throughput.rst``) moved part of the draw, so
 the survivors below are those of the runs on its RTL (``signoff run signoff/vcat_slice.toml --only
-lock,design,bench,mutants,coverage -j 4`` and the same for ``vcat_sink`` with ``-j 3``). The slice
-catches 27 of 30 and 15 of 20 in control logic, the top 26 of 30 and 17 of 20, so both levels meet
-both bars, the top's first draw with nothing to spare.
+lock,design,bench,mutants,coverage -j 4`` and the same for ``vcat_sink`` with ``-j 3``; CI's run on
+the same RTL drew and caught the same). The slice catches 27 of 30 and 15 of 20 in control logic,
+the top 26 of 30 and 17 of 20, so both levels meet both bars, the top's first draw with nothing to
+spare. Sign-off's mutant runs use the sink bench alone, so the unit benches' catches below do not
+count there.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +139,21 @@ both bars, the top's first draw with nothing to spare.
      - the read progress shown to the staging write kept running while ``bist_active`` is high
      - BIST starts only once the slice is idle, so no plane set is being read and ``read_valid``
        goes to 0 one cycle later in either case. The staging write takes no beat while BIST runs.
+       The back-end unit bench, which starts BIST in mid-traffic, fails on it (``random_cov`` runs
+       of ``make -C tests/units/back_end review``: the progress names a slot that holds no set).
+   * - slice, control, 104
+     - the read progress always showing the current set as wholly read (``if (retired)`` taken in
+       every cycle)
+     - It changes what the staging write may do: a beat can overwrite a word of the set being read.
+       In the sink bench's mixes every set is read long before a member's next beat for its slot
+       comes, so no beat meets that window. The back-end unit bench now checks the progress shown
+       against its own count of reads, and its staging model fails any write over an unread word of
+       a complete set; ``make -C tests/units/back_end bench`` fails on this mutant at once.
+   * - slice, control, 110
+     - the two-tile rule's band test stuck at 0 (``current_opened`` always true)
+     - It only lengthens the span of a set that a later set follows within two cycles, which no
+       sink bench run arranges. The back-end unit bench's ``span`` pairs and the review's
+       ``span_sweep`` and ``span_random`` runs fail on it.
    * - top, all, 11
      - ``test_mode`` stuck at 0 in slice 0's reset synchronizer
      - It shows only in test mode, in which the bench never runs traffic. The scan shift
@@ -160,11 +177,20 @@ both bars, the top's first draw with nothing to spare.
        banks of one set stay within a tile of each other, and in the bench's mixes the beat comes
        well after the member's last word is read, so no run meets that window. The stage-write unit
        bench (``make -C tests/units/front_end stage_write``, early slot write section) fails on this
-       mutation and on the two others of review finding IR-3. No bench run for it was written.
+       mutation and on the two others of review finding IR-3. No sink bench run for it was written.
    * - top, control, 97
      - slice 2's corner turn keeping its registered drain decision while ``bist_active`` is high
      - BIST starts only once the slice is idle, so the drain has no set to choose from and the
        register loads an invalid decision either way.
+   * - top, control, 98
+     - slice 1's read progress cleared in every cycle outside BIST instead of during it
+     - The staging write then never writes early and every beat waits for the release, as in the
+       frozen RTL, so only the throughput can change, and the bench prints that figure without
+       failing on it. Built with the condition as ``!bist_active``, the back-end unit bench fails on
+       seeds 1 and 2 of ``bench``: during its BIST the progress names a slot that holds no set.
+   * - top, control, 100
+     - slice 0's BIST engine holding state bit 0 at 1 while it waits in ``ENTER``
+     - ``ENTER`` is encoded 3'b001, so the bit is already 1 there and nothing changes.
 
 Run time
 --------

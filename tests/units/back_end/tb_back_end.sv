@@ -70,18 +70,35 @@ module tb_back_end;
 
   // STAGING BANKS
   // Port B samples its address at an edge and the wrapper captures the word
-  // at the next one.
+  // at the next one. Each row also records whether its word belongs to a
+  // complete set and whether port B has sampled it since it was written.
   logic [31:0]      staging [4][512];
+  logic             row_complete [4][512];
+  logic             row_unread [4][512];
   logic [3:0][31:0] macro_dout;
 
   always @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (stage_b_men[bank] && stage_b_ren[bank]) begin
         macro_dout[bank] <= staging[bank][stage_b_addr[bank]];
+        row_unread[bank][stage_b_addr[bank]] = 1'b0;
       end
     end
     stage_b_rdata <= macro_dout;
   end
+
+  function automatic logic row_owed(int bank, int row);
+    return row_complete[bank][row] && row_unread[bank][row];
+  endfunction
+
+  function automatic void clear_rows();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int row = 0; row < 512; row++) begin
+        row_complete[bank][row] = 1'b0;
+        row_unread[bank][row]   = 1'b0;
+      end
+    end
+  endfunction
 
   // RANDOM NUMBERS
   logic [31:0] random_state = 32'h1234_5678;
@@ -140,6 +157,7 @@ module tb_back_end;
   endfunction
 
   task automatic clear_reference();
+    clear_rows();
     for (int group = 0; group < MEMBERS; group++) begin
       expected_head[group] = 0;
       expected_size[group] = 0;
@@ -151,6 +169,32 @@ module tb_back_end;
       group_slot_held[index][0] = 1'b0;
       group_slot_held[index][1] = 1'b0;
       group_next_slot[index] = 0;
+    end
+  endtask
+
+  // A word of a complete set must be read before its row is written again.
+  int row_errors = 0;
+
+  task automatic stage_word(int bank, int row, logic [31:0] value);
+    if (row_owed(bank, row)) begin
+      if (row_errors < 10) begin
+        $error("row %0d of bank %0d written before its word of a complete set was read", row, bank);
+      end
+      row_errors++;
+      errors++;
+    end
+    staging[bank][row]      = value;
+    row_complete[bank][row] = 1'b0;
+    row_unread[bank][row]   = 1'b1;
+  endtask
+
+  task automatic complete_rows(int index, int slot);
+    for (int member = 0; member < group_count[index]; member++) begin
+      int column;
+      column = (group_base[index] + member) % 256;
+      for (int word = 0; word < 4; word++) begin
+        row_complete[(word + column) % 4][slot * 256 + column] = 1'b1;
+      end
     end
   endtask
 
@@ -171,9 +215,10 @@ module tb_back_end;
         for (int lane = 0; lane < 4; lane++) begin
           beat[member][4 * word + lane] = value[8 * lane +: 8];
         end
-        staging[(word + column) % 4][slot * 256 + column] = value;
+        stage_word((word + column) % 4, slot * 256 + column, value);
       end
     end
+    complete_rows(index, slot);
     for (int position = 0; position < 16; position++) begin
       for (int member = 0; member < count; member++) begin
         push_byte(group_id[index], beat[member][position]);
@@ -304,6 +349,7 @@ module tb_back_end;
   int   gap_wait = 0;
 
   always @(negedge clk) begin
+    check_read_progress();
     set_valid <= 1'b0;
     if (bist_remaining > 0) begin
       bist_remaining = bist_remaining - 1;
@@ -442,11 +488,12 @@ module tb_back_end;
         errors++;
       end
       member_words[index][slot][member][word] = next_random();
-      staging[bank][slot * 256 + column] = member_words[index][slot][member][word];
+      stage_word(bank, slot * 256 + column, member_words[index][slot][member][word]);
     end
   endtask
 
   task automatic finish_set(int index, int slot);
+    complete_rows(index, slot);
     for (int position = 0; position < 16; position++) begin
       for (int member = 0; member < group_count[index]; member++) begin
         push_byte(group_id[index], member_words[index][slot][member][position / 4][8 * (position % 4) +: 8]);
@@ -503,6 +550,65 @@ module tb_back_end;
     early_read_group = read_group;
     early_read_slot  = read_slot;
     early_read_done  = read_done;
+  endtask
+
+  // READ PROGRESS
+  // The shown set must be complete and not yet released. Per bank, read_done
+  // must be 0 while one of the bank's band 0 to 2 words of the set is unread,
+  // and otherwise the first member whose band 3 word in that bank is unread,
+  // or N when none is. The check comes ahead of the beats written at the same
+  // falling edge.
+  int progress_errors = 0;
+
+  task automatic check_read_progress();
+    int index;
+    int slot;
+    int first_unread [4];
+    logic early_unread [4];
+    if (!rst_n || !read_valid) begin
+      return;
+    end
+    index = index_of(int'(read_group));
+    slot  = int'(read_slot);
+    if (index < 0 || !group_slot_held[index][slot]) begin
+      if (progress_errors < 10) begin
+        $error("read progress shows group %0d slot %0d, which holds no set", read_group, read_slot);
+      end
+      progress_errors++;
+      errors++;
+      return;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      first_unread[bank] = group_count[index];
+      early_unread[bank] = 1'b0;
+    end
+    for (int member = group_count[index] - 1; member >= 0; member--) begin
+      int column;
+      column = (group_base[index] + member) % 256;
+      for (int word = 0; word < 4; word++) begin
+        int bank;
+        bank = (word + column) % 4;
+        if (row_owed(bank, slot * 256 + column)) begin
+          if (word == 3) begin
+            first_unread[bank] = member;
+          end else begin
+            early_unread[bank] = 1'b1;
+          end
+        end
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      int expected;
+      expected = early_unread[bank] ? 0 : first_unread[bank];
+      if (int'(read_done[bank]) != expected) begin
+        if (progress_errors < 10) begin
+          $error("read_done[%0d] is %0d for group %0d slot %0d, expected %0d", bank, read_done[bank], read_group,
+                 read_slot, expected);
+        end
+        progress_errors++;
+        errors++;
+      end
+    end
   endtask
 
   // CHECKS
