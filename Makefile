@@ -19,7 +19,8 @@ files_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 TOP_RTL := $(call files_of,design.json)
 SLICE_RTL := $(call files_of,designs/vcat_slice.json)
 MODES := func bist shift
-SLICE_SDC := $(foreach mode,$(MODES) view,constraints/vcat_slice_$(mode).sdc) constraints/vcat_slice_ports.sdc
+SLICE_SDC := $(foreach mode,$(MODES) view,constraints/vcat_slice_$(mode).sdc) constraints/vcat_slice_ports.sdc \
+  constraints/vcat_slice_budgets.tcl
 TOP_SDC := $(foreach mode,$(MODES),constraints/vcat_sink_$(mode).sdc) constraints/vcat_sink_ports.sdc
 LAYOUT_SCRIPTS := flow/load.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS)
 
@@ -357,6 +358,7 @@ scan-sim-test: $(CHECKS)/cells.v $(CHECKS)/scan_lengths.args
 include tools/checks_equiv.mk
 include tests/gates/gates.mk
 include flow/flat_timing.mk
+include flow/budgets.mk
 include scripts/current_density.mk
 include scripts/antenna.mk
 include model/model.mk
@@ -370,7 +372,7 @@ bench-top:
 	signoff run signoff/vcat_sink.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 ci: bench-checks groute route eco reports early check-floorplan check-flow final check-macro-observe \
-  check-macro-observe-test scan-stitch-test equiv
+  check-macro-observe-test scan-stitch-test check-budgets equiv
 
 # SIGN-OFF
 # Every level to GDS with its views, the sign-off command on each, then the project's own checks.
@@ -378,7 +380,7 @@ ci: bench-checks groute route eco reports early check-floorplan check-flow final
 SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test \
   bist-netlist bist-netlist-test \
   flat-timing flat-timing-signoff flat-timing-test current-density current-density-test antenna-strict antenna-strict-test \
-  check-floorplan check-macro-observe check-macro-observe-test equiv
+  check-floorplan check-macro-observe check-macro-observe-test check-budgets check-budgets-test equiv
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/vcat_slice.toml -j $(THREADS)

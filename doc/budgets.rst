@@ -2,8 +2,9 @@ Slice outline and port budgets
 ==============================
 
 The slice is hardened once and placed four times at the top, so its outline and its port budgets
-follow from the top's floorplan. This note derives both. The numbers in the slice's SDC
-(``constraints/vcat_slice_ports.sdc``) and in its sign-off configuration are the ones given here.
+follow from the top's floorplan. This note derives both. The budgets and their ports stand in
+``constraints/vcat_slice_budgets.tcl``, which the slice's port SDC sources, and the slice's sign-off
+configuration repeats its bars.
 
 Outline
 -------
@@ -76,9 +77,13 @@ arrival at the registers. The slice gets the rest. Each figure below is the slow
   signals and take the same 1.5 ns.
 * ``core_rst_n`` reaches the slice straight from the top's port and is released by the slice's own
   synchronizer (``u_rst_sync``) beside its west edge. The port has no input delay, only a bound on
-  the way to that synchronizer: 2.0 ns in ``func`` and ``bist``, of which the top's port bound of
-  5.0 ns leaves about 3 ns for the route down the west strip. In ``shift`` the synchronizer passes
-  the port through to every register, and the bound is the scan budget below.
+  the way to that synchronizer: 2.0 ns in ``func`` and ``bist``. The top bounds the release from its
+  north-edge pin to every synchronizer at 10 ns (``constraints/vcat_sink_ports.sdc``), so the slice's
+  2.0 ns leaves 8.0 ns for the route down the west strip to the slice's pin, about 4.8 mm to
+  ``u_slice0``. In ``shift`` the synchronizer passes the port through to every register, and the
+  slice's bound is the scan budget of 10 ns below, against the top's 20 ns from the pin to every
+  register of the block, which leaves 10 ns for the same route. All of these lie far inside the
+  minimum reset of 200 ns.
 * The scan ports pass from the top's north-edge ports, with their own 8 ns, down the same route
   to the slice's west edge, so the slice's scan budget in shift is 10 ns of the 40 ns period.
   ``scan_en`` takes 10 ns as well.
@@ -128,51 +133,123 @@ Clock latency
 -------------
 
 The budgets count from the mean clock arrival at the slice's own registers, which the slice's timing
-views place 2.11 ns after its clock pin at the slow corner, 1.41 ns at the typical and 0.99 ns at the
-fast one (``max_clock_tree_path`` at the smallest slew, from the routed slice). The top's clock trunk
-clocks each slice's pin that much ahead of the strips' registers, so that a station and the slice
-registers behind it see the same edge at the slow corner. At the fast corner the strips' registers
-come up to 0.21 ns early, since their balancing buffers speed up more than the slice's tree, and
-hold repair at the top covers the difference.
+views place 2.11 ns after its clock pin at the slow corner, 1.48 ns at the typical and 1.11 ns at
+the fast one (``max_clock_tree_path`` at the smallest slew, views of the routed slice of commit
+8e632d0). The slice's whole sign-off run of that commit gives 2.08, 1.37 and 0.97 ns as the mean.
+The top's clock trunk clocks each slice's pin that much ahead of the strips' registers, so that a
+station and the slice registers behind it see the same edge at the slow corner. At the fast corner
+the strips' registers come up to 0.21 ns early, since their balancing buffers speed up more than the
+slice's tree, and hold repair at the top covers the difference.
 
 Check against the top
 ---------------------
 
-The top at global route gives the arrival at each slice pin directly. Counted from the slice's mean
-register clock (its pin's clock arrival plus 2.11 ns), at the slow corner:
+``make check-budgets`` measures what the routed top leaves each slice. It reads the top's final
+layout with its extracted parasitics and the slices' timing views, one session for each mode and
+corner, and judges every signal pin of ``u_slice0`` to ``u_slice3`` against the budget that
+``constraints/vcat_slice_budgets.tcl`` gives its port. The slice's port SDC sources the same file,
+so the numbers and the port lists stand only there.
 
-.. list-table:: Time taken outside ``u_slice0``
+The reference is the slice's mean register clock, since the slice's constraints count from there
+(``at_mean_arrival``). A session on the slice's own final layout measures the mean latency from its
+clock port to its registers in each mode and corner. The top adds it to the clock arrival at the
+slice's ``core_clk`` pin, midway between early and late. The view's ``max_clock_tree_path`` then
+corrects the latency for the slew at that pin. The view's own figure runs to the latest register
+and lies about 0.1 ns above the mean at both corners (2.11 against 2.01 ns slow, 1.11 against
+1.01 ns fast), so it is not used alone.
+
+With ``T`` the period, ``R`` the reference, and the slice's own uncertainties (0.25 ns setup and
+0.05 ns hold, read from its mode SDC), the check counts:
+
+* setup at the slow corner, for an input: latest arrival at the pin less ``R``, within the budget;
+* setup for an output: ``T + R - 0.25 - required``, where required is the top's latest required time
+  at the pin. The slice's ``set_output_delay -max`` takes the budget and its own uncertainty off the
+  same cycle, so the top's uncertainty, already inside required, is not counted again;
+* hold at the fast corner, for an input: earliest arrival less ``R``, at least 0;
+* hold for an output: ``R + 0.05 - required``, at least 0, where required is the top's earliest
+  required time at the pin. This is the slice's ``set_output_delay -min 0``.
+
+Required times come from the top's own analysis with its derates and reconvergence credit. The
+release of ``core_rst_n`` is unclocked and counts from the top's port. Its arrival at the slice pin
+plus the slice's own bound (2.0 ns in ``func`` and ``bist``, the scan budget of 10 ns in ``shift``)
+must fit in the top's bound (10 ns, 20 ns in ``shift``). It has no hold check.
+
+A pin without a timed path is listed with its reason and counted: the scan ports in ``func`` and
+``bist``, which the slice's SDC cuts, pins held by case analysis or a tie (``scan_en`` outside
+``shift``, ``test_mode``), and the reset in hold. Any other pin with a budget and no path, a pattern
+that matches no pin of the view, or a session that stops fails the check. Each session writes
+``build/vcat_sink/checks/budgets/MODE_CORNER.rpt`` with every pin's figure. The summary prints the
+worst pin of each slice and ends in ``BUDGETS PASS`` or ``BUDGETS FAIL: N pins over``, with each pin
+counted once. ``make check-budgets-test`` runs the check on two cases in ``tests/cases/budgets``
+(a station budget of 0.3 ns, and a port list with a pin that the slice lacks) and passes only when
+both fail as expected.
+
+Results
+~~~~~~~
+
+The first run read the final layouts in build3 at commit 9405873 and gave ``BUDGETS FAIL: 481 pins
+over``. Each mode and corner took 2 s or less, and each slice session 2 to 4 s. ``func`` and
+``bist`` gave the same worst pins.
+
+.. list-table:: Worst pin of each slice, build3
    :header-rows: 1
 
-   * - pin
-     - from
-     - used
-     - budget
-   * - ``al_data[0]``, ``al_valid``
-     - ``u_in_station0``
-     - 0.43 ns, 0.48 ns
-     - 1.5 ns
-   * - ``cfg_valid``, ``bist_start``
-     - ``u_slice_relay0``
-     - 1.07 ns, 0.90 ns
-     - 1.5 ns
-   * - ``cfg_wdata[0]``
-     - ``u_slice_relay0``
-     - 1.51 ns
-     - 1.5 ns
-   * - ``df_ready``
-     - ``u_out_buffer0``
-     - 2.07 ns
-     - 1.5 ns
-   * - ``core_rst_n``
-     - top port
-     - 4.26 ns after the edge, within the top's 5.0 ns bound
-     - bound
+   * - slice
+     - setup, ``func`` and ``bist``
+     - setup, ``shift``
+     - hold, every mode
+   * - ``u_slice0``
+     - ``bist_fail[3]`` 3.24 ns of 1.5
+     - ``scan_en`` 16.78 ns of 10
+     - ``cfg_wdata[2]`` -0.030 ns
+   * - ``u_slice1``
+     - ``cfg_rdata[20]`` 3.43 ns of 1.5
+     - ``scan_en`` 14.31 ns of 10
+     - ``cfg_wdata[15]`` -0.027 ns
+   * - ``u_slice2``
+     - ``al_ready`` 2.72 ns of 1.5
+     - ``scan_en`` 14.86 ns of 10
+     - ``cfg_wdata[26]`` -0.002 ns
+   * - ``u_slice3``
+     - ``al_ready`` 2.64 ns of 1.5
+     - ``scan_en`` 14.15 ns of 10
+     - ``cfg_wdata[0]`` -0.065 ns
 
-The top's own timing passes on both misses, with 4.54 ns of slack on ``cfg_wdata[0]`` and 1.54 ns
-on ``df_ready``, because the slice's paths behind those pins are shorter than its budget assumes.
-The budget is still the contract that the slice signs off against, so both must come back inside
-it: the registers of ``u_slice_relay0`` spread up to 2.2 mm north of their slice's pins along the
-west strip, and the 0.2 mm from ``u_out_buffer0.slice_ready`` to ``df_ready`` passes five repair
-cells of the weakest size. Fencing each relay and out_buffer beside its slice, or a
-bound on these nets at the top, is open.
+.. list-table:: Pins over their budget in each session, build3
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, fast
+   * - ``func``
+     - 101
+     - 285
+   * - ``bist``
+     - 101
+     - 285
+   * - ``shift``
+     - 195
+     - 286
+
+We see three kinds of miss:
+
+* Outputs to the relay and station registers. The top's path from ``cfg_rdata``, ``bist_fail``
+  and ``al_ready`` to its capturing register takes up to 3.4 ns of the cycle, mostly chains of
+  sg13g2_buf_1 repair buffers on the long wires to relay registers that stand far from their slice.
+  The earlier global-route measurement looked at inputs only.
+* ``df_ready`` of ``u_slice0`` arrives 2.19 ns after the reference (2.07 ns at global route), and
+  ``scan_en`` in ``shift`` uses 14 to 17 ns of its 10 ns, since its tree from the north edge is
+  slow.
+* In hold, inputs from the relay and station registers (``al_data``, ``cfg_wdata``, ``cfg_addr``)
+  arrive up to 0.07 ns before the slice's mean register clock at the fast corner, because the
+  strips' registers are clocked early there.
+
+``cfg_wdata[0]`` of ``u_slice0``, 1.51 ns at global route, now uses 0.77 ns. The top's own timing
+passes on all of these pins, because the slice's paths behind them are shorter than the budget
+assumes. The budget is still the contract that the slice signs off against, so they must come back
+inside it. Fencing each relay and output buffer beside its slice, or a bound on these nets at the
+top, is open.
+
+``bist_active`` is held by case analysis inside the slice in ``bist``, but the top's case analysis
+on the sequencer's register does not reach the slice pin, so the pin has a path at the top. The
+check times it there against the control budget, which the slice itself does not ask for.
