@@ -159,14 +159,9 @@ gds: $(SLICE)/final.gds $(TOP)/final.gds
 views: $(SLICE_VIEWS)
 
 # HAND-OFF
-# The block's GDS, the slice's abstract, its timing views, netlist and parasitics per corner, and the
-# constraints by mode.
-HANDOFF_SDC := $(foreach file,$(SLICE_SDC) $(TOP_SDC),$(SLICE)/views/$(notdir $(file)))
-$(SLICE)/views/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-handoff: $(TOP)/final.gds $(SLICE_VIEWS) $(SLICE_VIEW_EXTRAS) $(HANDOFF_SDC) $(TOP_SPEFS)
-	@ls -l $(TOP)/final.gds $(SLICE)/final.gds $(SLICE)/views/*
+# The block's GDS, abstract, netlist, timing views and parasitics, the slice's beside them, and
+# stand-alone constraints of both levels by mode and corner, collected in build/handoff.
+include flow/handoff.mk
 
 # REPORTS
 # Timing of each level and stage in every mode, setup at the slow corner and hold at the fast one.
@@ -380,7 +375,8 @@ ci: bench-checks groute route eco reports early check-floorplan check-flow final
 SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test \
   bist-netlist bist-netlist-test \
   flat-timing flat-timing-signoff flat-timing-test current-density current-density-test antenna-strict antenna-strict-test \
-  check-floorplan check-macro-observe check-macro-observe-test check-budgets check-budgets-test equiv
+  check-floorplan check-macro-observe check-macro-observe-test check-budgets check-budgets-test equiv \
+  handoff-sdc-check handoff-sdc-check-test handoff-lef-check-test
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/vcat_slice.toml -j $(THREADS)

@@ -1,0 +1,1 @@
+s/\[get_ports {al_valid}\]/[get_ports {al_vaild}]/
