@@ -74,7 +74,8 @@ Findings on the plan
    * - DR-10
      - the slice's cell and area estimate is far too low
      - serious
-     - the estimate is redone from the first synthesis and the planned size corrected from it
+     - the estimate is redone from the first synthesis and the planned size corrected from it, to
+       80,000 cells (ceiling 120,000)
      - first-synthesis cell and area counts at 16 and 10 in ``runs/first_synthesis.rst``
    * - DR-11
      - band-order reads lose read slots when N mod 4 is 2 or 3 (12 bytes per cycle at N = 6)
@@ -260,8 +261,16 @@ bench run is exercised. Some of them still miss their figure, and some covers ar
 * DR-12: the floorplan check measures utilization on the placed and the routed slice, and the
   outline was fixed at RTL freeze from the first full pass's routed slice at 64%
   (``doc/budgets.rst``).
-* DR-13: the per-macro read-path and input-hold figures are in ``runs/``; see there for whether
-  the early macro clock is built.
+* DR-13: the early macro clock is built. The slice's clock stage sets a lead of 0.5 ns on the 28
+  SRAM clock pins (``sram_clock_lead`` in ``flow/vcat_slice.tcl``), and the tree builder places
+  their branches that much earlier (``runs/sram_clock.rst``). In the routed slice of commit 8e632d0,
+  after the flow's routed repair, the macros are clocked 0.45 to 0.52 ns ahead of their capture
+  registers. The worst read path has +0.60 ns (512x32) and +1.15 ns (256x32), and the worst input
+  hold +0.10 ns at the fast corner and +0.21 ns at the slow one (the routed repair's report,
+  ``build/vcat_slice/reports/eco_func.rpt``, of the build recorded in ``runs/throughput.rst``, third
+  attempt). These are the flow's figures. Sign-off's timing of the same slice, which includes every
+  macro path, passes with +0.196 ns of setup and +0.078 ns of hold. All of them rest on the kit's
+  Liberty views of the SRAMs.
 * SR-6: every functional input pin of the seven macros reaches an observation register in the
   routed slice (``make check-macro-observe``). No pattern set or fault simulation measures the
   coverage that this gives.

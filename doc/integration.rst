@@ -2,58 +2,109 @@ Integration notes
 =================
 
 ``vcat_sink`` is one hard block for the chip. It holds four hardened slices (``vcat_slice``,
-``u_slice0`` to ``u_slice3``) stacked from south to north, with the top's own logic in a west strip,
+``u_slice0`` to ``u_slice3``) stacked from south to north, and the top's own logic in a west strip,
 an east strip and a north strip around them. Beats from the aligner enter on the west edge beside
 their slice, words for the deframers leave on the east edge beside theirs, and APB, scan, test,
 clocks and resets use the north edge. Ports and registers are specified in ``doc/interface.rst``,
 and the scan and BIST description for test is in ``doc/test.rst``.
 
-Outline and pins
-----------------
+The figures below come from the build of commit 8e632d0 (``make handoff`` at four threads from a
+clean build folder) and from the whole sign-off runs of both levels on it, recorded in
+``runs/throughput.rst`` (third attempt). Where a figure comes from elsewhere, its source is named.
 
-The block is 4,737.60 by 5,212.62 um (24.70 mm2), a rectangle 1.1 times as tall as wide, as the
-floorplan's ``OUTLINE`` line and ``build/vcat_sink/route.def`` give it. The outline follows the
-synthesized netlist until RTL freeze (``doc/budgets.rst``), so these figures can still change.
+Outline
+-------
 
-* Each slice is 4,236.96 by 1,190.70 um, unflipped, at x = 300.48 um and y = 30.24, 1,243.62,
-  2,457.00 and 3,670.38 um for slices 0 to 3. The channels between them are 22.68 um wide.
-* The west strip is 250 um wide and the east strip 150 um, each 20 um from the slices. The north
-  strip is 309.3 um high.
+The outline was fixed at RTL freeze (``doc/budgets.rst`` derives it), and the die area of each
+level is a goal of its sign-off.
 
-.. list-table:: Pin sides
+.. list-table:: Outline, from ``build/vcat_sink/final.def``
+   :header-rows: 1
+
+   * - item
+     - value
+   * - block die
+     - 4698.72 x 5171.04 um, 24,297,269 um2 (goal: at most 24,300,000 um2)
+   * - block core
+     - 4638.24 x 5110.56 um, 30.24 um inside every edge of the die
+   * - slice die
+     - 4198.08 x 1183.14 um, 4,966,916 um2 (goal: at most 4,967,000 um2), unflipped
+   * - slice origins
+     - x = 300.48 um; y = 30.24, 1236.06, 2441.88 and 3647.70 um for slices 0 to 3
+   * - channels between slices
+     - 22.68 um, with no cells
+   * - west strip
+     - 250 um wide, 20 um from the slices (stations, relays, frame timing)
+   * - east strip
+     - 150 um wide, 20 um from the slices (output buffers)
+   * - north strip
+     - about 287 um high above the slices, its logic fenced into the west 600 um
+
+The cells of the block lie at least 30.24 um inside the die edge. The band between holds only the
+pins and their wires.
+
+Pins
+----
+
+Each interface has its own stretch of edge and keeps its pins together in a fixed order, with bus
+bits ascending from south to north on the west and east edges and from west to east on the north
+edge (``west_order``, ``east_order`` and ``north_groups`` in ``flow/vcat_sink.tcl``). The pin placer
+chooses where within its stretch a group lies, so positions follow the layout while the order
+holds. The south edge has no pins.
+
+.. list-table:: Pin groups of commit 8e632d0, from ``build/vcat_sink/route.def``
    :header-rows: 1
 
    * - edge
-     - ports
-     - layers
-     - place along the edge
+     - pins
+     - count
+     - along the edge (um)
+     - layer
    * - west
-     - ``al0_`` to ``al3_``
-     - Metal3, Metal5
-     - within the height of their slice
+     - ``al0_`` to ``al3_``, beside slices 0 to 3
+     - 147 each
+     - 792.1 to 914.8, 2017.7 to 2140.3, 3221.4 to 3344.0, 4423.4 to 4546.1
+     - Metal3
    * - west
      - ``fp_frame``, ``fp_mframe``
+     - 2
+     - 4854.4
      - Metal3, Metal5
-     - above ``u_slice3``
-   * - east
-     - ``df0_`` to ``df3_``
-     - Metal3, Metal5
-     - within the height of their slice
    * - north
-     - ``apb_``, ``bist_``, ``scan_``, ``test_mode``, ``core_clk``, ``pclk``, ``core_rst_n``, ``presetn``
+     - ``core_clk``
+     - 1
+     - 70.1
+     - Metal2
+   * - north
+     - ``apb_*``
+     - 88
+     - 202.6 to 286.1
+     - Metal2
+   * - north
+     - ``bist_done``, ``bist_fail``
+     - 2
+     - 222.7 to 223.7
+     - Metal4
+   * - north
+     - ``pclk``, ``presetn``, ``core_rst_n``
+     - 3
+     - 231.4 to 271.7
+     - Metal4
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 130
+     - 270.7 to 625.0
      - Metal2, Metal4
-     - above the north strip's west end (600 um), ``core_clk`` above the west strip
-   * - south
-     - none
-     -
-     -
+   * - east
+     - ``df0_`` to ``df3_``, beside slices 0 to 3
+     - 147 each
+     - 852.6 to 975.2, 2210.0 to 2332.7, 3502.0 to 3624.6, 4707.4 to 4830.0
+     - Metal3
 
-Every pin, with its layer and position, is in ``doc/pin_order.rst``, which ``scripts/pin_order``
-writes from the routed DEFs. The floorplan gives each interface its stretch of edge and keeps its
-pins together in a fixed order, with bus bits ascending from south to north on the west and east
-edges and from west to east on the north edge (``west_order``, ``east_order`` and
-``north_groups`` in ``flow/vcat_sink.tcl``). The pin placer chooses where within its stretch the
-group lies, so the positions are those of the latest layout, while the order holds.
+The block has 1,402 signal pins. ``doc/pin_order.rst`` lists every pin with its layer and position,
+as ``scripts/pin_order`` writes it from the routed DEFs. Note that the present copy was written from
+an earlier layout, so its positions differ from the table above while the order is the same. It is
+written again from the release build.
 
 Clocks
 ------
@@ -79,31 +130,85 @@ Clocks
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on both clocks in every mode, with a 5%
 derate on cells and wires. The two clocks are asynchronous in ``func`` and ``bist``. Every crossing
-is in ``u_apb_regs`` and ``u_core_bridge``, behind two-flop synchronizers, and each direction is
-bounded by 7.5 ns of delay. In ``shift`` both clocks have the same 40 ns waveform and are timed as
-one, so the tester drives both from one source.
+is between ``u_apb_regs`` and ``u_core_bridge``, behind two-flop synchronizers, and each direction is
+bounded by 7.5 ns. In ``shift`` both clocks have the same 40 ns waveform and are timed as one, so
+the tester drives both from one source.
 
-``core_clk`` drives a trunk of its own from the north-edge pin down the west and east strips, with
-3.38 to 3.57 ns of insertion delay and 0.19 ns of skew at the slow corner after detailed routing
-(``runs/top_route.rst``). The port budgets below count from the mean clock arrival at the block's
-registers, not from the clock pin, so the chip's clock tree must allow for that insertion delay
-between this block's registers and the aligner's and deframers' registers.
+``core_clk`` drives a trunk of its own from its north-edge pin down the west and east strips, with
+taps for the strips' local trees and one for each slice's clock pin. The trunk clocks each slice's
+pin ahead of the strips by the slice's own latency, so that a station and the slice registers
+behind it see the same edge at the slow corner. ``pclk`` has a plain tree in the north strip.
+
+.. list-table:: Clock latency, from the clock pin to the registers
+   :header-rows: 1
+
+   * - where
+     - slow
+     - typical
+     - fast
+     - source
+   * - block, ``core_clk``, mean over the top's registers
+     - 3.377 ns
+     - 2.137 ns
+     - 1.459 ns
+     - top's whole sign-off run
+   * - block, ``pclk``, mean over the top's registers
+     - 0.660 ns
+     - 0.419 ns
+     - 0.284 ns
+     - top's whole sign-off run
+   * - block, ``core_clk``, mean over the slices' registers inside it
+     - release run
+     - release run
+     - release run
+     - to be filled from the release run's flat timing
+   * - slice, ``core_clk``, mean over its registers
+     - 2.083 ns
+     - 1.372 ns
+     - 0.970 ns
+     - slice's whole sign-off run
+   * - slice, ``max_clock_tree_path`` at the smallest slew
+     - 2.115 ns
+     - 1.477 ns
+     - 1.107 ns
+     - slice views (``vcat_slice_slow.lib`` and the others)
+   * - slice, ``min_clock_tree_path`` at the smallest slew
+     - 1.379 ns
+     - 0.960 ns
+     - 0.727 ns
+     - slice views
+
+At the slow corner the spread over the top's port registers is 0.19 ns (sign-off's port skew), the
+skew over the top's registers 0.27 ns and over a slice's registers 0.32 ns. The trunk, balanced at
+the tree stage, put the slices' registers inside the block at 3.29 to 3.38 ns at the slow corner
+(``TRUNK`` lines of ``build/vcat_sink/logs/cts.log``), but their mean on the final layout has not
+been measured, hence the open row above. Flat timing of both levels (``make flat-timing-signoff``)
+times the paths into and out of the slices whole, and passes in every mode.
+
+The port budgets below count from the mean clock arrival at the block's registers (3.377 ns after
+the ``core_clk`` pin at the slow corner), not from the clock pin. The constraints take that
+reference from sign-off's ``at_mean_arrival``. The chip's clock tree must allow for the difference
+between this arrival and the one at the aligner's and deframers' registers.
 
 Resets
 ------
 
 ``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released through a
-synchronizer in each domain. Each must be held low for at least 200 ns with both clocks running
-(``doc/interface.rst``, "Clocks and resets"), and either may be asserted alone or with the other.
-The ports have no input delay. The block's constraints bound the release from the pin to every
-synchronizer at 5 ns, and at 20 ns in ``shift``, where the synchronizers pass the pins through to
-every register.
+synchronizer in each domain and floorplan region. Each must be held low for at least 200 ns (10
+``pclk`` and 26 ``core_clk`` cycles) with both clocks running (``doc/interface.rst``, "Clocks and
+resets"), and either may be asserted alone or with the other. The ports have no input delay. The
+block's constraints bound the release from the pin to every synchronizer at 10 ns, and at 20 ns in
+``shift``, where the synchronizers pass the pins through to every register. The first beat after
+the release of ``core_rst_n`` is accepted no earlier than the second ``core_clk`` edge after it,
+and ``al*_ready`` shows when.
 
-Interface budgets
------------------
+Port budgets
+------------
 
 A budget is the time that the chip takes outside the block, after the clock edge for an input and
-before it for an output. Every input is driven by sg13g2_buf_4 and every output loads 10 fF.
+before it for an output, counted from the mean arrival above. Every input is driven by sg13g2_buf_4
+and every output loads 10 fF in the constraints. Hold is checked against a minimum delay of 0 ns on
+every port.
 
 .. list-table:: Port budgets, from ``signoff/vcat_sink.limits.toml`` and ``constraints/vcat_sink_ports.sdc``
    :header-rows: 1
@@ -114,7 +219,7 @@ before it for an output. Every input is driven by sg13g2_buf_4 and every output 
      - input
      - output
      - modes
-   * - ``al*_valid``, ``al*_data``, ``al*_group``, ``al*_seq``, ``al*_mfs`` and ``al*_ready``
+   * - ``al*_valid``, ``al*_data``, ``al*_group``, ``al*_seq``, ``al*_mfs``; ``al*_ready``
      - west
      - ``core_clk``
      - 3.1 ns
@@ -126,7 +231,7 @@ before it for an output. Every input is driven by sg13g2_buf_4 and every output 
      - 3.5 ns
      -
      - all
-   * - ``df*_ready``, ``df*_valid``, ``df*_data0``, ``df*_data1``, ``df*_group0`` and ``df*_group1``
+   * - ``df*_ready``; ``df*_valid``, ``df*_data0``, ``df*_data1``, ``df*_group0``, ``df*_group1``
      - east
      - ``core_clk``
      - 3.5 ns
@@ -149,13 +254,13 @@ before it for an output. Every input is driven by sg13g2_buf_4 and every output 
      - ``core_clk``
      - 8.0 ns
      - 8.0 ns
-     - ``shift``, not timed in ``func`` and ``bist``
-   * - ``scan_in[63]``, ``scan_out[63]``
+     - ``shift``
+   * - ``scan_in[63]``; ``scan_out[63]``
      - north
-     - ``pclk``
+     - ``pclk``; ``core_clk``
      - 8.0 ns
      - 8.0 ns
-     - ``shift``, not timed in ``func`` and ``bist``
+     - ``shift``
    * - ``scan_en``
      - north
      - ``core_clk``
@@ -171,102 +276,308 @@ before it for an output. Every input is driven by sg13g2_buf_4 and every output 
    * - ``core_rst_n``, ``presetn``
      - north
      -
-     - bound inside the block, see Resets
+     - release bound, see Resets
      -
      - all
 
-Hold is checked against a minimum delay of 0 ns on every port. The mission ports keep their
-budgets in ``shift``.
+The scan ports are not timed in ``func`` and ``bist``, where ``scan_en`` is 0. The mission ports
+keep their budgets in ``shift``.
+
+Test pins and modes
+-------------------
+
+.. list-table:: Test controls
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - mission (``func``)
+     - 0
+     - 0
+     - 7.843 ns and 20 ns, asynchronous
+   * - BIST
+     - 0
+     - 0
+     - as in mission, started over APB
+   * - scan shift
+     - 1
+     - 1
+     - both 40 ns, one waveform
+   * - scan capture
+     - 1
+     - 0
+     - both 40 ns, one waveform
+
+The block has 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]``, at most 1,558 flip-flops
+long, so a load takes 1,558 shift cycles. BIST runs March C- on all 28 SRAMs in about 6,230
+``core_clk`` cycles and shows its end on ``bist_done`` and ``bist_fail`` for a tester that does not
+poll APB. ``doc/test.rst`` gives the chains, the protocol and the BIST procedure.
+
+Supply and power grid
+---------------------
+
+The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDDARRAY`` is joined to ``VDD`` inside
+each slice.
+
+* The block's supply pins are 85 ``VDD`` and 85 ``VSS`` straps on TopMetal2, 6 um wide, running east
+  to west across the whole core (x = 30.24 to 4668.48 um). Each net has a strap every 60 um, and a
+  ``VDD`` strap lies 30 um from each ``VSS`` strap (``top_strap_width`` and ``top_strap_pitch`` in
+  ``flow/vcat_sink.tcl``, ``flow/floorplan_top.tcl``). TopMetal2 carries power only.
+* In the strips the grid is Metal1 rails under the rows and TopMetal1 straps, 4 um wide at a 75.6 um
+  pitch, joined to TopMetal2.
+* Each slice has Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um pitch running north to south
+  (55 ``VDD`` and 56 ``VSS``, which are its supply pins), and Metal5 straps 2 um wide at a 24 um
+  pitch across each SRAM's Metal4 supply pins (``flow/floorplan.tcl``). The top's TopMetal2 straps
+  land on the slices' TopMetal1 pins through TopVia2.
+
+.. list-table:: Supply current, workload activity, typical corner (1.20 V), top's whole run
+   :header-rows: 1
+
+   * - part
+     - power
+     - current on each of ``VDD`` and ``VSS``
+   * - each slice
+     - 108.7 mW
+     - 90.6 mA
+   * - strips (the top's own logic)
+     - 43.9 mW
+     - 36.6 mA
+   * - block
+     - 478.6 mW
+     - 399 mA
+
+The currents are sign-off's IR solution (``build/signoff/vcat_sink/ir/VDD.current.csv`` and
+``VSS.current.csv``), summed over the TopVia2 cuts under the TopMetal2 straps. They are averages
+over the workload run without cell delays, so glitch power is left out.
+
+The static IR drop limit of 3% per rail is shared as 1% in the top's grid and 2% inside each slice
+(``signoff/*.limits.toml``), since the drops add. Each level is solved with an ideal supply on its
+own supply pins.
+
+.. list-table:: Static IR drop, worst point, whole sign-off runs
+   :header-rows: 1
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+   * - top grid, fed on the TopMetal2 straps
+     - 1% (12 mV)
+     - 2.60 mV (0.217%)
+     - 1.36 mV (0.113%)
+   * - slice grid, fed on its TopMetal1 straps
+     - 2% (24 mV)
+     - 0.52 mV (0.044%)
+     - 0.54 mV (0.045%)
+   * - sum, against 3% (36 mV)
+     -
+     - 3.12 mV (0.26%)
+     - 1.90 mV (0.16%)
+
+Current density against the technology LEF's DC limits is at most 0.454 of the limit at the top and
+0.199 in the slice (``make current-density``, ``runs/throughput.rst``; method in
+``runs/current_density.rst``).
+
+Keep-outs and blockages
+-----------------------
+
+* The block uses every metal layer over its whole outline: Metal1 to Metal5 and TopMetal1 for
+  signals and the grid, and TopMetal2 for its supply straps. The chip routes no signal over the
+  block on any layer. The chip's own TopMetal2 grid may join the block's straps.
+* The slices' abstracts block Metal1 to TopMetal1 over their whole outline, and the top routes
+  around them in the strips and the channels.
+* The band of 30.24 um between the die edge and the core holds no cells. The chip's wires reach
+  the pins from outside the outline on the pin's layer (Metal3 on the west and east edges, Metal2
+  and Metal4 on the north edge, Metal5 for ``fp_*`` too).
+* Inside the block a soft placement blockage keeps the north strip east of its fence free of the
+  east buffers. It does not reach the block's edge or its pins and asks nothing of the chip.
+
+Antenna data of the pins
+------------------------
+
+Every input port drives one gate next to the pin, and 13 of them also have an antenna diode
+(sg13g2_antennanp, 2.0154 um2 of diffusion). Every output port is driven by a buffer or delay cell
+next to the pin. Sign-off's antenna check and the strict copy of the kit's deck
+(``make antenna-strict``, 0 violations on the block's GDS) judge the nets inside the block, and
+the chip's nets to the pins are judged at the chip. The gate and diffusion areas below are the
+kit's cell LEF values for the cells that ``build/vcat_sink/final.def`` connects to each pin.
+
+.. list-table:: Antenna data at the block's pins
+   :header-rows: 1
+
+   * - pins
+     - cell at the pin
+     - gate area (um2)
+     - diffusion area (um2)
+   * - ``al*_valid``, ``al*_data`` (511 of 512 bits), ``al*_group``, ``al*_seq``, ``al*_mfs``,
+       ``fp_*``, one ``df*_ready``
+     - sg13g2_dlygate4sd3_1
+     - 0.1092
+     -
+   * - most ``apb_*`` inputs and ``scan_in`` bits, ``scan_en``, ``test_mode``, two ``df*_ready``,
+       one ``al*_data`` bit
+     - sg13g2_buf_1
+     - 0.1807
+     -
+   * - ``apb_paddr`` (1 bit), ``apb_pwdata`` (2 bits), ``scan_in`` (9 bits)
+     - sg13g2_buf_1 and sg13g2_antennanp
+     - 0.1807
+     - 2.0154
+   * - ``core_rst_n``, ``presetn``, ``apb_pwdata`` (1 bit), ``scan_in`` (2 bits)
+     - sg13g2_buf_2
+     - 0.2132
+     -
+   * - one ``df*_ready``
+     - sg13g2_buf_8
+     - 0.7254
+     -
+   * - ``apb_pwdata`` (1 bit)
+     - sg13g2_dlygate4sd1_1
+     - 0.1092
+     -
+   * - ``pclk``
+     - sg13g2_inv_4 and sg13g2_antennanp
+     - 0.9672
+     - 2.0154
+   * - ``core_clk``
+     - sg13g2_buf_16
+     - 1.4508
+     -
+   * - ``apb_penable``, ``apb_pprot``
+     - none (not read, ``doc/interface.rst``)
+     -
+     -
+   * - outputs
+     - sg13g2_buf_1, sg13g2_buf_2, sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1
+     -
+     - 0.6324 to 0.7086
+
+What the block needs from the chip
+----------------------------------
+
+* ``core_clk`` at 127.5 MHz and ``pclk`` at 50 MHz, asynchronous to each other, with the latency
+  above allowed for in the chip's tree. In scan test both come from one 40 ns source.
+* The port budgets above, with inputs driven about as strongly as by sg13g2_buf_4 and outputs
+  loaded with about 10 fF, or a timing run of the chip against the block's views.
+* ``VDD`` and ``VSS`` at 1.08 to 1.32 V on every TopMetal2 strap, about 400 mA each at the workload.
+  The 3% of drop is the block's own, so the chip's drop up to the straps comes on top of it.
+* ``test_mode`` and ``scan_en`` at 0 in mission mode, and both resets held low for 200 ns with both
+  clocks running.
+* An aligner that keeps the contract of ``doc/interface.rst`` (each member's beats in order, no
+  member two beats ahead of its group), and deframers that take words or hold ``df*_ready`` high
+  while a BIST run drains the block.
+* Routing access to the pins from outside the outline, and no chip wiring over the block.
 
 Slice abstract
 --------------
 
 The top uses each slice through its abstract and timing views, and the slice signs off against its
 own port budgets, derived from the top's floorplan in ``doc/budgets.rst``. The abstract
-(``vcat_slice.lef``) has the slice's outline, its pins on Metal3 and Metal5 (``df_*`` on the east
-edge, every other pin on the west edge) and its supply pins on TopMetal1. Every layer that the slice
-uses is blocked over the whole outline, so the top routes around the slices. The timing views
-(slow, typical and fast) come from the routed slice and carry its clock latency, 2.11 ns from the
-clock pin to the mean register at the slow corner.
+(``build/vcat_slice/views/vcat_slice.lef``) is 4198.08 x 1183.14 um with 422 signal pins, 360 on Metal3 and 62 on Metal5
+(``df_*`` on the east edge, every other pin on the west edge), its supply pins on TopMetal1, and
+obstructions on Metal1 to TopMetal1 over the whole outline. Its pins carry the layout tool's antenna
+gate and diffusion areas. The timing views (slow, typical and fast) come from the routed slice and
+carry its clock latency, each written in a session of its own corner.
 
 The beat, word, configuration, page-switch and BIST ports of the slice have 1.5 ns each way, its
 scan ports 10 ns in ``shift``, and its reset a bound of 2.0 ns to ``u_rst_sync``. Two top paths
 still take more than the slice's budget (``cfg_wdata[0]`` and ``df_ready``), as "Check against the
-top" in ``doc/budgets.rst`` records. The abstract carries no antenna values.
+top" in ``doc/budgets.rst`` records, while flat timing of both levels passes.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view below that has a target.
+``make handoff`` collects the views of the block and of its slice in ``build/handoff``, as links into
+the level folders. ``MANIFEST.rst`` there gives each file with its content, corner, mode and target,
+and the commit that the folder was collected at, with a note when the working tree had uncommitted
+changes. ``SHA256SUMS`` holds the checksums. The corners are slow (1.08 V, 125 C), typ (1.20 V,
+25 C) and fast (1.32 V, -40 C, with the SRAMs' fast views at -55 C).
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views in ``build/handoff``
    :header-rows: 1
 
-   * - view
-     - path
-     - built by
-   * - block GDS, slices merged in
-     - ``build/vcat_sink/final.gds``
+   * - file
+     - content
+     - corner or mode
+     - target
+   * - ``vcat_sink.gds``
+     - block layout with the slices, SRAMs and fill merged in
+     -
      - ``make gds``
-   * - block netlist
-     - ``build/vcat_sink/final.v``
-     - ``make final``
-   * - block SPEF, per corner
-     - ``build/vcat_sink/final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+   * - ``vcat_sink.lef``
+     - block abstract
+     -
      - ``make handoff``
-   * - block LEF
-     - none
-     - not built yet
-   * - block Liberty, per corner
-     - none
-     - not built yet
-   * - slice GDS
-     - ``build/vcat_slice/final.gds``
-     - ``make gds``
-   * - slice abstract
-     - ``build/vcat_slice/views/vcat_slice.lef``
-     - ``make views``
-   * - slice Liberty, per corner
-     - ``build/vcat_slice/views/vcat_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make views``
-   * - slice netlist
-     - ``build/vcat_slice/views/vcat_slice.v``
-     - ``make views``
-   * - slice SPEF, per corner
-     - ``build/vcat_slice/views/vcat_slice_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - ``make views``
-   * - SDC, per mode
-     - ``constraints/vcat_sink_{func,bist,shift}.sdc`` with ``vcat_sink_ports.sdc``, and the slice's
-       ``vcat_slice_{func,bist,shift,view}.sdc`` with ``vcat_slice_ports.sdc``, copied to
-       ``build/vcat_slice/views/``
+   * - ``vcat_sink.v``
+     - block netlist, slices as instances, fill cells left out
+     -
      - ``make handoff``
-   * - pin orders
-     - ``doc/pin_order.rst``
-     - ``scripts/pin_order``
+   * - ``vcat_sink_<corner>.lib``
+     - block timing view
+     - each corner
+     - ``make handoff``
+   * - ``vcat_sink_<corner>.spef``
+     - block parasitics, slices as instances
+     - each corner
+     - ``make handoff``
+   * - ``vcat_sink_<mode>_<corner>.sdc``
+     - block constraints
+     - each mode and corner
+     - ``make handoff``
+   * - ``vcat_slice.lef``
+     - slice abstract
+     -
+     - ``make views``
+   * - ``vcat_slice.v``
+     - slice netlist, fill cells left out
+     -
+     - ``make views``
+   * - ``vcat_slice_<corner>.lib``
+     - slice timing view
+     - each corner
+     - ``make views``
+   * - ``vcat_slice_<corner>.spef``
+     - slice parasitics
+     - each corner
+     - ``make views``
+   * - ``vcat_slice_<mode>_<corner>.sdc``
+     - slice constraints
+     - each mode and corner
+     - ``make handoff``
 
-The port constraints source ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the budgets
-count from, so a chip-level timing run needs that file, or its own reference for the same arrival.
+The block's abstract and timing views are written from ``build/vcat_sink/final.odb`` as the slice's
+are. Every layer from Metal1 to TopMetal2 is blocked over the whole outline, the pins included.
+``VDD`` and ``VSS`` are the 85 TopMetal2 straps of each supply. Each timing view comes from a session
+of its own corner, with the slice's view of that corner and ``constraints/vcat_sink_view.sdc``, which
+has no driving cell and times both mission and shift arcs. On every call ``scripts/check_block_lef``
+holds the abstract's pins to the edges that ``doc/pin_order.rst`` gives, and to supply pins on
+TopMetal2.
 
-Power
------
+The project's SDCs take their port reference from signoff's helper, which a chip team does not
+have. For the hand-off, the layout tool reads each of them on the final layout with that corner's
+SPEF and writes it back out. The written files hold only SDC commands with every value resolved,
+and every port delay counts from the register nearest the clock's mean arrival, named by
+``-reference_pin``:
 
-The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDDARRAY`` is joined to ``VDD`` inside
-each slice.
+.. code-block:: tcl
 
-* The block's supply pins are 86 ``VDD`` and 86 ``VSS`` straps on TopMetal2 across the whole width,
-  6 um wide, one of each every 60 um, with ``VDD`` and ``VSS`` 30 um apart. TopMetal2 carries power
-  only (``flow/floorplan_top.tcl``).
-* In the strips the grid is Metal1 rails under the rows and TopMetal1 straps, 4 um wide at a 75.6 um
-  pitch, joined to TopMetal2.
-* Each slice has Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um pitch (56 of each supply,
-  which are its supply pins), and Metal5 straps 2 um wide at a 24 um pitch across each SRAM's Metal4
-  supply pins (``flow/floorplan.tcl``). The top's TopMetal2 straps land on the slices' TopMetal1
-  pins.
+   set_input_delay 3.1000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_out_buffer2.queue[0][92]$_DFFE_PP_/CLK}] [get_ports {al0_data[0]}]
 
-The static IR drop limit of 3% per rail is shared as 1% in the top's grid and 2% inside each slice
-(``signoff/*.limits.toml``). Sign-off feeds each level over its own supply pins; the figures of the
-whole runs, and the current density against the technology LEF's DC limits, are in
-``runs/signoff.rst`` and ``runs/current_density.rst``.
+That register differs by corner, so there is one file per mode and corner, and each must be read
+with the hand-off netlist, whose names it uses. At the collection of commit ``9405873`` the mean
+``core_clk`` arrival at the top's registers was 3.390 ns slow, 2.195 ns typ and 1.533 ns fast
+(``pclk`` 0.653, 0.432 and 0.303 ns), and at the slice's registers 2.010, 1.375 and 1.014 ns. The
+kit has one set of extraction rules, so the three SPEFs of a level differ only in rounding.
+
+``make handoff-sdc-check`` reads each of the 18 SDCs alone in OpenSTA with the kit's Liberty, the
+slice's timing view at the top, and the hand-off netlist. It fails on any message while the SDC is
+read, on a line that is not an SDC command or holds a variable or a call, and on an unconstrained
+endpoint. The 60 slice ``scan_in`` pins and four chain heads at the top, and the 15 chain heads of
+the slice, are unconstrained on purpose in ``func`` and ``bist``, where only ``scan_in`` reaches them.
+The slices' ``core_rst_n`` pins, which only the reset bound of 10 ns times, also count as constrained.
+``make handoff-sdc-check-test`` shows the check failing on a misspelled port name.
 
 Open items
 ----------
@@ -276,7 +587,8 @@ figure. Open for the chip are:
 
 * The throughput goal. The slowest slice takes 14.88 bytes per cycle in the workload run against
   16, and groups of 9 to 11, 13, 14 and 18 members repeated fall short too (``runs/throughput.rst``).
-  An aligner that sends at full rate sees ``ready`` low for those cycles.
-* The slices' port budgets of 1.5 ns are held by the slice's own sign-off. Whether each path at
-  the top stays within its share is not checked on its own; flat timing across both levels, which
-  times those paths whole, passes in every mode (``runs/flat_timing.rst``).
+  An aligner that sends at full rate sees ``al*_ready`` low for those cycles.
+* The slices' port budgets of 1.5 ns are held by the slice's own sign-off. Whether each path at the
+  top stays within its share is not checked on its own, and two do not (see Slice abstract). Flat
+  timing across both levels, which times those paths whole, passes in every mode.
+* ``doc/pin_order.rst`` is to be written again from the release build, as noted under Pins.

@@ -287,15 +287,23 @@ Sizes and margins
 -----------------
 
 Slice size
-   The first syntheses at full size replace the plan's estimate of 26,000
-   cells: the slice comes to 76,758 cells with 23,146 registers and
-   2.55 mm2 with its macros. The band planes, the small-set buffer and the
-   arrival counts alone hold 17,150 flip-flops, and the two gather streams
-   with their readiness logic are most of the rest. The top's own logic is
-   16,107 cells. With the SRAM observation registers, the early slot write,
-   the drain order and the interrupted plane set, the slice synthesizes to
-   79,452 cells and 23,361 registers, of which sign-off's size check counts
-   76,225 (buffers and ties aside) against its ceiling of 78,000.
+   The first sizing of the slice, about 26,000 cells, was an estimate made
+   before any RTL. The first syntheses at full size gave 76,758 cells with
+   23,146 registers and 2.55 mm2 with the macros, and the slice's planned
+   size was corrected from them to 80,000 cells. Sign-off's size ceiling is
+   1.5 times the planned size, 120,000 cells. Nothing was padded or cut to
+   meet either figure. The band planes, the small-set buffer and the arrival
+   counts alone hold 17,150 flip-flops, and the two gather streams with
+   their readiness logic are most of the rest. With the SRAM observation
+   registers, the early slot write, the drain order and the interrupted
+   plane set, the slice synthesizes to 79,452 cells and 23,361 registers,
+   of which the size check counts 76,225 (buffers and ties aside, whole
+   sign-off run of commit 8e632d0).
+
+Top size
+   The top's own logic is planned at 20,000 cells, so its ceiling is
+   30,000. It synthesizes to 16,102 cells with 4,519 registers, of which
+   the size check counts 14,471 (the slices aside, same run).
 
 Staging slots
    A member's beats alternate between two slots, so a set in one slot may
@@ -414,7 +422,11 @@ Outline
    The slice core is fixed at 4188.48 x 1168.02 um, from the routed slice of
    the first full pass at 64% utilization and a die 1.1 times as tall as
    wide; ``doc/budgets.rst`` derives it. The slices are stacked with plain
-   channels of 20 um.
+   channels of 20 um, 22.68 um on the row grid. The die-area goals follow
+   from the outline: at most 4,967,000 um2 for the slice (die 4198.08 x
+   1183.14 um) and 24,300,000 um2 for the block (die 4698.7 x 5171.0 um).
+   The whole sign-off runs of commit 8e632d0 give 4,966,916 and
+   24,297,269 um2.
 
 RTL freeze
 ----------

@@ -127,12 +127,14 @@ loads all 64 chains at once needs 1,558 shift cycles, or 62.3 us at 40 ns.
    * - 60
      - 1,129
      - ``core_clk``
-     - west strip (``u_in_station0`` to ``u_in_station2``, ``u_slice_relay0``, ``u_slice_relay1``,
-       ``u_frame_timing``), then the first of ``u_out_buffer0``
+     - west strip (``u_in_station0`` to ``u_in_station2``, ``u_slice_relay0`` to ``u_slice_relay2``,
+       ``u_frame_timing``, the west reset synchronizers of slices 0 and 1), then 99 flip-flops at the
+       south end of the east strip (``u_out_buffer0`` to ``u_out_buffer3``, ``u_east_rst_sync3``)
    * - 61
      - 1,130
      - ``core_clk``
-     - east strip (``u_out_buffer0`` to ``u_out_buffer3``)
+     - east strip (``u_out_buffer0`` to ``u_out_buffer3``, the east reset synchronizers of slices 0
+       to 2)
    * - 62
      - 1,130
      - ``core_clk``
@@ -140,9 +142,11 @@ loads all 64 chains at once needs 1,558 shift cycles, or 62.3 us at 40 ns.
    * - 63
      - 1,130
      - 202 on ``pclk``, then 928 on ``core_clk``
-     - ``u_apb_regs`` and the APB-side reset synchronizers, then ``scan_lockup_63``, then
-       ``u_core_bridge``, ``u_bist_seq``, ``u_in_station3``, ``u_slice_relay1`` to
-       ``u_slice_relay3``, ``u_frame_timing``, ``u_lcas_seq``
+     - ``u_apb_regs``, ``u_apb_rst_sync`` and ``u_core_rst_view`` on ``pclk``, then
+       ``scan_lockup_63``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``,
+       ``u_slice_relay1`` to ``u_slice_relay3``, ``u_frame_timing``, ``u_lcas_seq``, the last 16 of
+       ``u_in_station2``, ``u_core_rst_sync``, ``u_frame_rst_sync``, ``u_west_rst_sync2`` and
+       ``u_west_rst_sync3``, and ``u_out_buffer3.empty`` last
 
 Each chain's first and last flip-flop are named in the ``SCAN chain`` lines of the placement log.
 All 128 top-level scan pins, ``scan_en`` and ``test_mode`` are on the north edge, on Metal2 and
@@ -201,6 +205,24 @@ Modes
      - held high
      - high, or low to test the reset tree
 
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+A scan test keeps ``test_mode`` at 1 from before the first shift to after the last unload. Both
+clocks get the same 40 ns waveform from one tester source, rising at 0 and falling at 20 ns.
+
+#. Set ``test_mode`` and ``scan_en`` to 1 and hold both resets high.
+#. Apply 1,558 clock pulses. Each pulse moves every chain by one flip-flop, from ``scan_in[k]``
+   towards ``scan_out[k]``. A chain shorter than 1,558 takes its padding bits first, so that its
+   pattern ends in the right flip-flops.
+#. Set ``scan_en`` to 0 and apply one capture pulse, or a pulse on a reset port to test the reset
+   tree.
+#. Set ``scan_en`` to 1 and shift again. The captured values leave on ``scan_out`` while the next
+   pattern loads, and the last flip-flop's value is on ``scan_out[k]`` before the first pulse.
+
+``scan_in`` and ``scan_en`` may change up to 8 ns after a clock edge at the block's registers, and
+``scan_out`` is valid 8 ns before the next edge (``doc/integration.rst``, "Port budgets").
+
 In test mode each reset synchronizer (``cell_rst_sync``) passes its port through, so a reset port
 drives the asynchronous reset pins of its whole domain directly and shifting never resets a chain.
 A reset pulse in capture clears its domain at once. Note that the per-strip synchronizers at the top
@@ -212,11 +234,12 @@ functional enable decides, so capture exercises the enable logic.
 
 The ``shift`` constraints time both shift and capture at 40 ns, with ``scan_in``, ``scan_out`` and
 ``scan_en`` at 8 ns of the period at the top (10 ns at the slice) and the reset ports within 20 ns
-of every register (10 ns at the slice). ``scan_in[63]`` and ``scan_out[63]`` count from ``pclk``, and
-every other scan port from ``core_clk``. Capture at the functional clock rate is not constrained.
-After detailed routing, with extracted wires, ``shift`` has a WNS of +3.64 ns and a hold slack of
-+0.04 ns in the slice (``runs/slice_route.rst``), and +4.74 ns and +0.05 ns at the top
-(``runs/top_route.rst``).
+of every register (10 ns at the slice). ``scan_in[63]`` counts from ``pclk``, and every other scan
+port from ``core_clk``, ``scan_out[63]`` included, since chain 63 ends on core flip-flops. Capture
+at the functional clock rate is not constrained. In the whole sign-off runs of commit 8e632d0
+(``runs/throughput.rst``, third attempt) ``shift`` has a setup slack of +3.290 ns at the slow corner
+and a hold slack of +0.078 ns at the fast corner in the slice, and +3.381 ns and +0.065 ns at the
+top. The worst hold path of the top runs from ``scan_in[63]`` into ``u_apb_regs.armed``.
 
 The macros are not held in test mode. Their enables and addresses come from logic behind scan
 flip-flops, and each engine's ``BIST_EN`` register is on a chain, so a shift can write any macro.
@@ -345,7 +368,7 @@ reads the last result.
 Cycle count
 ~~~~~~~~~~~
 
-.. list-table:: BIST runs of the top-level testbench, from the latest ``signoff run --only bench``
+.. list-table:: BIST runs of the top-level testbench, whole sign-off run of the top on commit 8e632d0
    :header-rows: 1
 
    * - run
@@ -354,7 +377,7 @@ Cycle count
      - limit
    * - ``bist``, seed 6, started with traffic present
      - 6,234
-     - 6,226
+     - 6,224
      - 12,000
    * - ``bist_fault``, bit 17 of address 300 (44 in the 256-word macros) reads 1 in 27 macros
      - 6,197
@@ -364,8 +387,62 @@ Cycle count
 ``BIST_CYCLES`` counts from the request's arrival in the core domain, so it reads a few cycles less
 than the testbench's figure, which runs from the end of the APB write to the ``bist_done`` port. The
 fault run injects the fault into every macro but macro 5 of slice 1 and reads ``BIST_RESULT`` =
-0x0FFF_EFFF, as the numbering below gives. Both runs are
-RTL simulations with the testbench's SRAM models, not the kit's.
+0x0FFF_EFFF, as the numbering below gives. Both runs are RTL simulations with the testbench's SRAM
+models, not the kit's. On the block netlist ``make bist-netlist`` takes 6,220 cycles (build of
+commit 8e632d0, ``runs/throughput.rst``; method in ``runs/bist_netlist.rst``).
+
+Each engine steps through six elements of 513 steps per background, 512 addresses and the write
+of the last one a step later, so a run takes 6 x 513 x 2 = 6,156 cycles plus four guard cycles on
+either side of each ``BIST_EN`` change. The top adds the quiesce, which depends on the traffic in
+the block, and the start and the result. All 28 macros run in the same window, so the run length
+does not depend on the macro count.
+
+.. list-table:: Cycles per macro, from ``rtl/mbist_engine.sv``
+   :header-rows: 1
+
+   * - macro
+     - words
+     - cycles with an access, both backgrounds
+     - cycles of the engine's window
+   * - staging banks 0 to 3
+     - 512
+     - 6 x 512 x 2 = 6,144
+     - 6,156
+   * - order table, residue 0 and 1
+     - 256
+     - 6 x 256 x 2 = 3,072, in the first half of each element's steps
+     - 6,156
+
+Expected results
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Reads after a run
+   :header-rows: 1
+
+   * - what
+     - every macro good
+     - a macro fails
+   * - ``BIST_STATUS`` at ``bist_done``, while busy
+     - 0x0000_0003
+     - 0x0000_0007
+   * - ``BIST_STATUS`` after busy falls
+     - 0x0000_0002
+     - 0x0000_0006
+   * - ``BIST_RESULT``
+     - 0x0000_0000
+     - bit 7s+m set for each failing macro m of slice s, bits 28 to 31 at 0
+   * - ``STATUS`` bits 1 to 3 after busy falls (``bist_busy``, ``bist_done``, ``bist_fail``)
+     - 0, 1, 0
+     - 0, 1, 1
+   * - ``bist_done``, ``bist_fail`` ports
+     - 1, 0
+     - 1, 1
+   * - ``BIST_CYCLES``
+     - about 6,190 to 6,230 (6,187 and 6,224 in the bench), at most 12,000
+     - the same
+
+A run that does not reach done within 12,000 ``core_clk`` cycles fails as well. The results stay
+until the next run or a core reset.
 
 Macro numbering
 ~~~~~~~~~~~~~~~

@@ -49,8 +49,10 @@ What it decided
   Twelve chains hold at most 20,400 flip-flops. The interface then got fifteen chains per slice,
   and ``scan_chains.rst`` records them.
 * Sign-off's size check counted 92,004 logic cells on the RTL of the first full placement and
-  78,679 on the latest, against 78,000 (1.5 times the planned 52,000). This is the RTL's own
-  figure, and no setting of the flow moves it.
+  78,679 on the latest, against the ceiling then in force of 78,000 (1.5 times a planned 52,000).
+  This is the RTL's own figure, and no setting of the flow moves it. The specification's planned
+  size of the slice was later corrected from these syntheses to 80,000 cells, so the ceiling is now
+  120,000.
 
 Gather width
 ------------
@@ -105,8 +107,8 @@ through.
 
 The last two rows come from synthesis runs alone, on a copy of the RTL with the head turned off.
 The last also restricts the small-set gather to positions that are multiples of 10. Neither
-variant is kept. The size check counted against its ceiling of 78,000, and both of its builds
-passed.
+variant is kept. The size check counted against its ceiling of 78,000 at the time (120,000 since
+the planned size was corrected to 80,000), and both of its builds passed.
 
 At 10 the slice is larger, not smaller. Synthesis with the hierarchy kept gives the reason.
 

@@ -88,7 +88,8 @@ frozen slice is the run recorded in ``runs/signoff.rst``.
      - 76,751
      - 77,632
      - 77,373
-   * - cells that the size check counts (buffers and ties aside; ceiling 78,000)
+   * - cells that the size check counts (buffers and ties aside; ceiling 78,000 at the time, 120,000
+       since the planned size was corrected to 80,000)
      - 73,685
      - 74,426
      - 74,346

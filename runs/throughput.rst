@@ -10,6 +10,11 @@ The trial was not taken into the RTL, which was frozen without it (see the decis
 Its RTL, the paced mode and traces of the unit testbench that it used, and its specification text
 are not in the repository, so the commands below do not run on the frozen RTL.
 
+The size ceiling that each attempt below was measured against is the one in force at the time,
+78,000 cells (1.5 times a planned 52,000). The specification's planned size of the slice has since
+been corrected to 80,000 cells, so sign-off's ceiling is now 120,000. The figures are left as
+measured, and the last section says what the correction changes.
+
 How it was traced
 -----------------
 
@@ -297,8 +302,8 @@ The four latest paths of the estimate are still the plane slot's sampled count i
 now with 0.12 to 0.18 ns to spare (0.06 to 0.09 ns before, when the gather into the piece register
 was among them). The early slot write lengthens the beat decision by a 4:1 choice and an 8-bit
 compare beside the group's complete bit, and no path through it is among the latest. The third
-region costs about 3,300 cells, most of them in its rotation, and it raises the slice further over
-its size ceiling.
+region costs about 3,300 cells, most of them in its rotation, and it takes the slice over the size
+ceiling then in force.
 
 What is left
 ------------
@@ -323,7 +328,7 @@ The trial lifts the slowest slice from 14.28 to 14.43 bytes per cycle, and the S
 the 192-member group to 16.0, with every bench run passing. It was left out of the RTL at freeze
 for two reasons. The goal stays missed for the workload and three mix slices, so it would not close
 the item, and the slice would synthesize to 80,340 cells, over the 78,000 that sign-off's size
-check allows (1.5 times the specification's 52,000), which the frozen slice meets at 76,751. The
+check then allowed (1.5 times the 52,000 then planned), which the frozen slice meets at 76,751. The
 three open causes above need a reviewed change of the plan, and the size ceiling with them.
 
 Second attempt
@@ -418,9 +423,9 @@ bench, and its other nine runs were not run.
      - 15.36, 16.00, 16.00, 16.00
 
 The frozen slice synthesizes to 76,758 cells with 23,146 registers and meets 7.843 ns with 0.06 ns
-to spare by the estimate, and the size check counts 76,751 against 78,000. By module (with the
-hierarchy kept, 77,920 cells) the corner turn holds 41,732, ``stage_write`` 17,196 and
-``read_sched`` 7,777. No size or synthesis run was made with any change.
+to spare by the estimate, and the size check counts 76,751 against the 78,000 then in force. By
+module (with the hierarchy kept, 77,920 cells) the corner turn holds 41,732, ``stage_write`` 17,196
+and ``read_sched`` 7,777. No size or synthesis run was made with any change.
 
 Not run
 ~~~~~~~
@@ -429,7 +434,8 @@ The slice bench, the unit testbench on four seeds, the size check and synthesis 
 were not run, and the interrupted set is untested. The goal of 16 bytes per cycle is still missed.
 The interruption should lift workload slice 1 and help slice 0. The small slice needs a third small
 entry, or a third entry of two tiles for sets of one or two members. Both come on top of the first
-attempt's 80,340 cells, above the 78,000 ceiling, so cells must be saved in the corner turn.
+attempt's 80,340 cells, above the 78,000 ceiling then in force, so cells must be saved in the corner
+turn.
 
 Second attempt, finished: interrupted plane sets
 ------------------------------------------------
@@ -439,7 +445,8 @@ and added three rules to the corner turn's drain that the traces asked for. The 
 sink bench rises from 14.53 (first attempt) to 15.29 bytes per cycle, and workload slice 1 and the
 33-beside-159 case reach 16.00. The goal of 16 is still missed by workload slices 0 and 3 and by
 the small slice. Every run of both benches ends in BENCH PASS, every unit run passes its data
-checks on four seeds, and the size check counts 77,441 cells against its ceiling of 78,000.
+checks on four seeds, and the size check counts 77,441 cells against its ceiling of 78,000 at the
+time.
 
 The work is on the frozen RTL, without the SRAM observation registers, which came later
 (``runs/macro_observe.rst``).
@@ -623,7 +630,7 @@ attempt's 80,340 was not the figure that the ceiling applies to.
 With the hierarchy kept, the corner turn grows from 41,732 to 44,631 cells and ``read_sched``
 from 7,777 to 8,938, and ``stage_write`` stays at about 17,150. The latest path of the estimate now
 runs from ``rs_start_small`` to the plane slot's sampled position, through the hold of the
-interrupted slot. The margin to the ceiling is 559 cells.
+interrupted slot. The margin to the ceiling then in force is 559 cells.
 
 Not run
 ~~~~~~~
@@ -692,16 +699,16 @@ in the corner turn's plane words.
 Decision
 ~~~~~~~~
 
-The change is not taken into the RTL. Together with the observation registers the slice exceeds
-the size ceiling by 241 cells, and without them scan would not reach the macro inputs again. Its
-RTL holds loops that synthesis resolves differently, the slice's mutant score falls under the bar,
-and the review's span finding would need the interface changed. The goal of 16 bytes per cycle is
-missed by both attempts (14.53 and 15.29 at worst). What limits the second attempt is the read of
-plane sets in completion order past band 1 (workload slice 0), two bands per column in the buffer
-for sets of 8 to 10 members (slice 3), and the two small entries (small slice). Each needs cells,
-and the slice with its observation registers has 3,654 left under the ceiling (74,346 counted with
-buffers and ties aside, ``runs/macro_observe.rst``), against the 3,756 that the second attempt
-adds.
+The change is not taken into the RTL. Together with the observation registers the slice exceeds the
+size ceiling then in force by 241 cells, and without them scan would not reach the macro inputs
+again. Its RTL holds loops that synthesis resolves differently, the slice's mutant score falls under
+the bar, and the review's span finding would need the interface changed. The goal of 16 bytes per
+cycle is missed by both attempts (14.53 and 15.29 at worst). What limits the second attempt is the
+read of plane sets in completion order past band 1 (workload slice 0), two bands per column in the
+buffer for sets of 8 to 10 members (slice 3), and the two small entries (small slice). Each needs
+cells, and the slice with its observation registers has 3,654 left under that ceiling (74,346
+counted with buffers and ties aside, ``runs/macro_observe.rst``), against the 3,756 that the second
+attempt adds.
 
 Third attempt: interrupted plane sets without the third region
 --------------------------------------------------------------
@@ -837,7 +844,7 @@ Two further changes were tried on this attempt and left out:
 * The third region again, written without the loops (the two dynamic-index writes as static
   ``if (lane[0])`` branches): Yosys then reports no problem, slice 3 returns to 15.30 in the unit
   testbench and the unit bench passes, but the size check counts 78,216 cells, 216 over the
-  ceiling.
+  ceiling then in force.
 
 Cost
 ~~~~
@@ -988,15 +995,26 @@ Decision
 ~~~~~~~~
 
 The change is taken into the RTL. It raises the slowest slice of the sink bench from 13.91 to 14.88
-bytes per cycle, keeps the span, fits the size ceiling with 1,775 cells to spare on the synthesized
-netlist, and its layout goes through the flow and the whole sign-off run like the frozen slice's
-(``runs/runs.rst``). The goal of 16 bytes per cycle is missed by all three attempts: 14.53 (first),
-15.29 (second, over the size ceiling and not shown equal to its netlist) and 14.88 (this one, in
-the RTL). It stays in ``signoff/pending`` with the figure of this attempt. What limits it:
+bytes per cycle, keeps the span, fits the size ceiling then in force with 1,775 cells to spare on
+the synthesized netlist, and its layout goes through the flow and the whole sign-off run like the
+frozen slice's (``runs/runs.rst``). The goal of 16 bytes per cycle is missed by all three attempts:
+14.53 (first), 15.29 (second, over the size ceiling of the time and not shown equal to its netlist)
+and 14.88 (this one, in the RTL). It stays in ``signoff/pending`` with the figure of this attempt.
+What limits it:
 
 * pieces cover two lane regions only, so groups of 9 to 11, 13 and 14 members drain in pieces
   of 16 and of 12 to 15 bytes. A third region (the first and second attempts) costs about 2,000
-  cells, more than the 1,775 that the size ceiling leaves;
+  cells, more than the 1,775 that the size ceiling of the time left;
 * plane sets that complete after a long set's band 1, or while another set is interrupted, wait
   in completion order, and with four of them pending every completing beat waits;
 * two small entries are too few when a set of one or two members follows one of six or seven.
+
+Size ceiling corrected
+----------------------
+
+The specification's planned size of the slice is now 80,000 cells, so sign-off's ceiling is
+120,000, and the slice of this attempt uses 76,225 of it. Cells were the reason given above for
+leaving out the third lane region and the third small entry, and that reason is gone. The goal is
+still open after three attempts, with 14.88 bytes per cycle at worst. A fourth attempt, such as the
+third lane region written without loops (about 2,000 cells), now fits the size bar, but it was not
+made in this round, so no figure here changes.
