@@ -29,6 +29,7 @@ TOP := build/vcat_sink
 CORNERS := slow typ fast
 SLICE_VIEWS := $(SLICE)/views/vcat_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/views/vcat_slice_$(corner).lib)
 SLICE_VIEW_EXTRAS := $(SLICE)/views/vcat_slice.v $(foreach corner,$(CORNERS),$(SLICE)/views/vcat_slice_$(corner).spef)
+SLICE_BUDGET_VIEWS := $(SLICE)/views/vcat_slice_budget_slow.lib $(SLICE)/views/vcat_slice_budget_fast.lib
 
 .PHONY: all synth floorplan place cts groute route eco final gds views handoff reports images early check-floorplan check-flow bench-checks ci signoff tool-versions clean FORCE
 all: groute route views reports
@@ -99,18 +100,21 @@ $(TOP)/floorplan.stamp: $(TOP)/synth/vcat_sink.v FORCE
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call layout,floorplan_top,vcat_sink)
 
-$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
-	@scripts/stamp $@ $< flow/place.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/place.stamp: $(TOP)/floorplan.odb $(SLICE_BUDGET_VIEWS) FORCE
+	@scripts/stamp $@ $< flow/place.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
+	  $(SLICE_BUDGET_VIEWS)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout,place,vcat_sink)
 
-$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@scripts/stamp $@ $< flow/cts.tcl flow/clock_trunk.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/cts.stamp: $(TOP)/place.odb $(SLICE_BUDGET_VIEWS) FORCE
+	@scripts/stamp $@ $< flow/cts.tcl flow/clock_trunk.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
+	  $(SLICE_BUDGET_VIEWS)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call layout,cts,vcat_sink)
 
-$(TOP)/groute.stamp: $(TOP)/cts.odb FORCE
-	@scripts/stamp $@ $< flow/groute.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/groute.stamp: $(TOP)/cts.odb $(SLICE_BUDGET_VIEWS) FORCE
+	@scripts/stamp $@ $< flow/groute.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
+	  $(SLICE_BUDGET_VIEWS)
 $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(call layout,groute,vcat_sink)
 
@@ -119,8 +123,9 @@ $(TOP)/route.stamp: $(TOP)/groute.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call layout,route,vcat_sink)
 
-$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@scripts/stamp $@ $< flow/eco.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+$(TOP)/eco.stamp: $(TOP)/route.odb $(SLICE_BUDGET_VIEWS) FORCE
+	@scripts/stamp $@ $< flow/eco.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
+	  $(SLICE_BUDGET_VIEWS)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call layout,eco,vcat_sink)
 
@@ -167,14 +172,14 @@ include flow/handoff.mk
 # Timing of each level and stage in every mode, setup at the slow corner and hold at the fast one.
 STAGES := place cts groute route eco
 SLICE_STAGES := $(STAGES)
-TOP_STAGES := $(STAGES)
+TOP_STAGES := $(STAGES) eco_scan
 REPORTS := $(foreach stage,$(SLICE_STAGES),$(SLICE)/reports/$(stage).done) $(foreach stage,$(TOP_STAGES),$(TOP)/reports/$(stage).done)
 define report_rule
 build/%/reports/$(1).done: build/%/$(1).odb flow/report.tcl
 	$$(foreach mode,$$(MODES),$$(call layout,report,$$*,STAGE=$(1) MODE=$$(mode),_$(1)_$$(mode))$$(newline))
 	@touch $$@
 endef
-$(foreach stage,$(STAGES),$(eval $(call report_rule,$(stage))))
+$(foreach stage,$(STAGES) eco_scan,$(eval $(call report_rule,$(stage))))
 reports: $(REPORTS)
 	@grep -h "^REPORT" $(foreach done,$(REPORTS),$(foreach mode,$(MODES),$(done:.done=)_$(mode).rpt))
 
@@ -236,7 +241,7 @@ scan-stitch-test: $(SLICE)/floorplan.odb
 # The last stage that each level reaches.
 check-flow: reports
 	scripts/check_flow vcat_slice eco
-	scripts/check_flow vcat_sink eco
+	scripts/check_flow vcat_sink eco_scan
 
 # SCAN AND RESET SIMULATION
 # Both read the slice netlist that make route wrote last, and the scan shift takes each chain's
@@ -371,12 +376,17 @@ ci: bench-checks groute route eco reports early check-floorplan check-flow final
 
 # SIGN-OFF
 # Every level to GDS with its views, the sign-off command on each, then the project's own checks.
-# Each step runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test \
-  bist-netlist bist-netlist-test \
-  flat-timing flat-timing-signoff flat-timing-test current-density current-density-test antenna-strict antenna-strict-test \
-  check-floorplan check-macro-observe check-macro-observe-test check-budgets check-budgets-test equiv \
-  handoff-sdc-check handoff-sdc-check-test handoff-lef-check-test
+# The steps run in three lanes side by side, each step even when an earlier one failed, and those
+# that read sign-off's parasitics and currents run once both levels' runs are done. Each step's
+# output goes to its own log, and the target fails at the end if any step did.
+SIGNOFF_LANE_1 := signoff-slice
+SIGNOFF_LANE_2 := signoff-top antenna-strict antenna-strict-test
+SIGNOFF_LANE_3 := scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test bist-netlist \
+  bist-netlist-test flat-timing flat-timing-test check-floorplan check-macro-observe check-macro-observe-test \
+  check-budgets check-budgets-test equiv handoff-sdc-check handoff-sdc-check-test handoff-lef-check-test
+SIGNOFF_LAST := flat-timing-signoff current-density current-density-test
+SIGNOFF_STEPS := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3) $(SIGNOFF_LAST)
+SIGNOFF_LOGS := build/signoff_steps
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/vcat_slice.toml -j $(THREADS)
@@ -384,12 +394,28 @@ signoff-slice: $(SLICE)/final.gds
 signoff-top: $(TOP)/final.gds $(SLICE_VIEWS)
 	signoff run signoff/vcat_sink.toml -j $(THREADS)
 
+# $(call signoff_steps,STEPS): each step in turn, its verdict on one line
+define signoff_steps
+for step in $(1); do \
+  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+    echo "STEP $$step passed"; \
+  else \
+    echo "STEP $$step FAILED ($(SIGNOFF_LOGS)/$$step.log)"; touch $(SIGNOFF_LOGS)/$$step.failed; \
+  fi; \
+done
+endef
+
 signoff: handoff
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step THREADS=$(THREADS) || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@( $(call signoff_steps,$(SIGNOFF_LANE_1)) ) & \
+	( $(call signoff_steps,$(SIGNOFF_LANE_2)) ) & \
+	( $(call signoff_steps,$(SIGNOFF_LANE_3)) ) & \
+	wait
+	@$(call signoff_steps,$(SIGNOFF_LAST))
+	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	passed=$$(ls $(SIGNOFF_LOGS)/*.log | wc -l); \
+	test "$$passed" -eq $(words $(SIGNOFF_STEPS)) || { echo "SIGNOFF STEPS: $$passed logs for $(words $(SIGNOFF_STEPS)) steps"; exit 1; }; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED: $$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED: $(SIGNOFF_STEPS)"
 
 tool-versions:

@@ -3,6 +3,7 @@
 set station_budget 1.5
 set control_budget 1.5
 set test_budget 10.0
+set scan_budget 20.0
 set reset_release_budget 2.0
 
 # PORTS
@@ -27,8 +28,8 @@ set port_budgets {
   control_inputs control_budget
   control_outputs control_budget
   bist_select control_budget
-  scan_inputs test_budget
-  scan_outputs test_budget
-  scan_enable test_budget
+  scan_inputs scan_budget
+  scan_outputs scan_budget
+  scan_enable scan_budget
   reset_input reset_release_budget
 }

@@ -66,3 +66,15 @@ check-budgets-test: budgets-test-tight budgets-test-missing
 	grep "^BUDGET ERROR func slow word_inputs pattern df_resume matches no pin of the slice" $(BUDGETS_TEST)/missing/func_slow.rpt
 	grep -q "^BUDGETS func slow ERROR" $(BUDGETS_TEST)/missing/func_slow.rpt
 	! grep -q "^BUDGETS func slow \(PASS\|FAIL\)" $(BUDGETS_TEST)/missing/func_slow.rpt
+
+# BUDGET VIEWS
+# The top's repair times the paths to and from each slice against the slice's port budgets, counted
+# from the slice's mean register clock at the slow and the fast corner.
+$(SLICE)/views/vcat_slice_budget_slow.lib: $(SLICE)/views/vcat_slice_slow.lib $(BUDGETS_DIR)/slice_func_slow.latency \
+  constraints/vcat_slice_budgets.tcl constraints/vcat_slice_func.sdc scripts/budget_view
+	scripts/budget_view $< constraints/vcat_slice_budgets.tcl $$(awk '{print $$4}' $(word 2,$^)) setup \
+	  constraints/vcat_slice_func.sdc $@
+$(SLICE)/views/vcat_slice_budget_fast.lib: $(SLICE)/views/vcat_slice_fast.lib $(BUDGETS_DIR)/slice_func_fast.latency \
+  constraints/vcat_slice_budgets.tcl constraints/vcat_slice_func.sdc scripts/budget_view
+	scripts/budget_view $< constraints/vcat_slice_budgets.tcl $$(awk '{print $$4}' $(word 2,$^)) hold \
+	  constraints/vcat_slice_func.sdc $@

@@ -1,5 +1,6 @@
 # Usage: MODE=func, bist or shift and CORNER=slow or fast, with CHECK_DIR for the report and
-# SLICE_LATENCY from flow/budgets_latency.tcl; BUDGETS names another budgets file.
+# SLICE_LATENCY from flow/budgets_latency.tcl; BUDGETS names another budgets file, and STAGE a
+# database before the final one.
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set ::env(CORNERS) $corner
@@ -68,10 +69,17 @@ proc view_latency_at {slew} {
 }
 
 # TOP
-read_db $build/final.odb
-read_spef $build/final_$corner.spef
+# A stage before the final one is read with its global routes, to judge a floorplan early.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/vcat_sink_$mode.sdc
+if {$stage eq "final"} {
+  read_spef $build/final_$corner.spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
+}
 if {![info exists ::reset_bound]} {
   error "constraints/vcat_sink_$mode.sdc sets no reset_bound"
 }

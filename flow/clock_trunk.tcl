@@ -149,9 +149,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # SLICE LATENCY
-# A slice's registers are clocked that much after its clock pin.
-set slice_latency [view_latency $view_library]
-puts "TRUNK slice latency from the view $slice_latency ns"
+# A slice's registers are clocked that much after its clock pin. The strips' registers are balanced
+# that much and the lag later, since their pad buffers speed up more than the slice's tree at the
+# fast corner, and the slices' budgets then leave hold and setup room at both corners.
+set slice_latency [expr {[view_latency $view_library] + $strip_clock_lag}]
+puts "TRUNK slice latency from the view $slice_latency ns, with the strips' lag"
 
 proc latency_of {group} {
   lassign [dict get $::groups $group] tap node pins

@@ -7,23 +7,19 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use $dont_use
 
-# SCAN OUTPUTS ONLY
+# HOLD IN SHIFT
 # The mission modes leave the scan ports untimed, so the routed repair never saw their hold. Flat
 # timing counts their budgets from the mean clock arrival over the slices' registers as well, about
 # 0.15 ns later than the top alone does, so they need the hold margin that the mission ports have.
-# The repair here aims at the scan outputs alone. These exceptions exist only in this session and
-# keep every other shift path as the mission repair left it.
+# Shift also counts the mission ports from a later mean arrival than func, since test_mode opens
+# every clock gate, so a port input that holds in func by the margin can miss here. The repair takes
+# every hold miss of shift but those into and out of the slices, whose budget views the mission
+# repair already met. These exceptions exist only in this session.
 set scan_outputs [get_ports scan_out*]
-set other_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_name $port]]} {
-    lappend other_outputs $port
-  }
-}
-set_false_path -hold -to [all_registers -data_pins]
-set_false_path -hold -to $other_outputs
 foreach block $hard_blocks {
-  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name == $block" *] -filter "direction == input"]
+  set block_cells [get_cells -filter "ref_name == $block" *]
+  set_false_path -hold -to [get_pins -of_objects $block_cells -filter "direction == input"]
+  set_false_path -hold -through [get_pins -of_objects $block_cells -filter "direction == output"]
 }
 report_checks -path_delay min -to $scan_outputs -format end -group_path_count 4
 
@@ -45,7 +41,7 @@ if {[file exists $build/reports/eco_scan_drc.rpt]} {
 } else {
   set violations [route_violations $build/reports/route_drc.rpt]
 }
-puts "ECO $design scan outputs drc $violations seconds $seconds"
+puts "ECO_SCAN $design drc $violations seconds $seconds"
 check_antennas
 
 write_db $build/eco_scan.odb

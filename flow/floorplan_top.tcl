@@ -120,6 +120,155 @@ foreach strip $fenced_strips {
   }
   puts "STRIP $strip: $members cells"
 }
+# SLICE NEIGHBOURS
+# Each slice's station and relay registers stay in the west strip beside the slice's own west pins, and
+# its output buffer in the east strip beside its east pins, so that the wires to the slice stay within
+# its port budgets. A region spans the slice's pins on that side that its cells reach, leaving out the
+# test and reset nets that reach every cell, and grows about their middle to the height that its cells
+# need at the neighbour density.
+# The cells near a net, up to three logic cells away on either side. Synthesis flattened the top, so
+# only registers keep their module's name, and a slice pin often meets them through a gate or two.
+proc net_cells {net {depth 3}} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    lappend cells $cell
+    if {$depth == 0 || [[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL"} {
+      continue
+    }
+    foreach other [$cell getITerms] {
+      set next [$other getNet]
+      if {$next eq "NULL" || $next eq $net || [$next getSigType] ne "SIGNAL" || [llength [$next getITerms]] > $::neighbour_fanout} {
+        continue
+      }
+      lappend cells {*}[net_cells $next [expr {$depth - 1}]]
+    }
+  }
+  return $cells
+}
+proc pin_span {inst side patterns} {
+  set low {}
+  set high {}
+  set outline [$inst getBBox]
+  set edge [expr {$side eq "west" ? [$outline xMin] : [$outline xMax]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::neighbour_fanout} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $edge) > [$box dx] + [$box dy]} {
+      continue
+    }
+    set reached 0
+    foreach cell [net_cells $net] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$cell getName]]} {
+          set reached 1
+        }
+      }
+    }
+    if {!$reached} {
+      continue
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend low $y
+    lappend high $y
+  }
+  if {![llength $low]} {
+    error "no pin of [$inst getName] reaches [join $patterns {, }]"
+  }
+  list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
+}
+# Synthesis flattened the top, so only the registers keep their module's name. The gates between
+# them join the group whose cells alone they meet, a few rounds out, so that the fence does not push
+# them away from their registers.
+proc grow_groups {groups rounds} {
+  set block [ord::get_db_block]
+  set owner [dict create]
+  dict for {key cells} $groups {
+    foreach cell $cells {
+      dict set owner $cell $key
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" && ![dict exists $owner $inst]} {
+      dict set owner $inst fenced
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set joins {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $owner $inst] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      set keys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::neighbour_fanout} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[dict exists $owner [$other getInst]]} {
+            lappend keys [dict get $owner [$other getInst]]
+          }
+        }
+      }
+      set keys [lsort -unique $keys]
+      if {[llength $keys] == 1 && [lindex $keys 0] ne "fenced"} {
+        lappend joins $inst [lindex $keys 0]
+      }
+    }
+    foreach {inst key} $joins {
+      dict set owner $inst $key
+      dict lappend groups $key $inst
+    }
+  }
+  return $groups
+}
+
+set groups [dict create]
+foreach name $slices {
+  set index [regsub {\D+} $name ""]
+  foreach {side patterns} [string map [list %i $index] $slice_neighbours] {
+    set members {}
+    foreach cell [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$cell getName]]} {
+          lappend members $cell
+          break
+        }
+      }
+    }
+    dict set groups [list $name $side] $members
+  }
+}
+set groups [grow_groups $groups $neighbour_rounds]
+dict for {key members} $groups {
+  lassign $key name side
+  set inst [$block findInst $name]
+  set index [regsub {\D+} $name ""]
+  set patterns [dict get [string map [list %i $index] $slice_neighbours] $side]
+  set slice_box [$inst getBBox]
+  set area 0.0
+  foreach cell $members {
+    set master [$cell getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  lassign [dict get $strip_boxes $side] lx - ux -
+  lassign [pin_span $inst $side $patterns] low high
+  set middle [expr {($low + $high) / 2.0 / $dbu}]
+  set height [expr {max(($high - $low) / double($dbu), $area / ($ux - $lx) / $neighbour_density)}]
+  set ly [expr {max($middle - $height / 2, [$slice_box yMin] / double($dbu))}]
+  set uy [expr {min($middle + $height / 2, [$slice_box yMax] / double($dbu))}]
+  set region [odb::dbRegion_create $block ${name}_$side]
+  odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+  foreach cell $members {
+    $region addInst $cell
+  }
+  puts [format "NEIGHBOURS %s %s: %d cells, %.0f um2, y %.1f to %.1f um" $name $side [llength $members] $area $ly $uy]
+}
+
 # The rest of the north strip carries only the clock trunk's north run. A soft blockage keeps the
 # placer from spreading the east buffers into it, and still lets the trunk and repair buffers in.
 set spare [odb::dbBlockage_create $block [expr {round(($north_high + $strip_gap) * $dbu)}] [expr {round($north_low * $dbu)}] \

@@ -1,3 +1,4 @@
+set block_budgets 1
 source flow/load.tcl
 
 read_db $build/cts.odb

@@ -80,3 +80,9 @@ handoff-sdc-check: $(HANDOFF)/MANIFEST.rst
 # The check must fail on the slice's func constraints with one port name misspelled.
 handoff-sdc-check-test: $(HANDOFF)/MANIFEST.rst
 	scripts/check_handoff_sdc_test $(HANDOFF)
+
+# PIN ORDERS
+# The pin orders for the aligner and deframer owners come from the final layouts of both levels.
+.PHONY: pin-order
+pin-order: $(TOP)/final.odb $(SLICE)/final.odb
+	scripts/pin_order $(TOP)/final.def $(SLICE)/final.def doc/pin_order.rst

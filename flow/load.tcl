@@ -23,7 +23,9 @@ foreach block $hard_blocks {
 }
 
 # LIBERTY
-# Setup is judged at the slow corner and hold at the fast one, both in one session.
+# Setup is judged at the slow corner and hold at the fast one, both in one session. A session that
+# repairs the top sets block_budgets first, and then times the paths to and from each hardened block
+# against the block's port budgets (its budget views), not against its own paths.
 set cell_corner(slow) slow_1p08V_125C
 set cell_corner(fast) fast_1p32V_m40C
 set cell_corner(typ) typ_1p20V_25C
@@ -42,7 +44,11 @@ foreach corner $corners {
     read_liberty -corner $corner $sram_dir/lib/${macro}_$sram_corner($corner).lib
   }
   foreach block $hard_blocks {
-    read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+    if {[info exists ::block_budgets] && $corner in {slow fast}} {
+      read_liberty -corner $corner build/$block/views/${block}_budget_$corner.lib
+    } else {
+      read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+    }
   }
 }
 

@@ -1,3 +1,4 @@
+set block_budgets 1
 source flow/load.tcl
 
 read_db $build/floorplan.odb
@@ -72,6 +73,42 @@ dict for {name members} $synchronizers {
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
+
+# HARDENED BLOCK INPUTS
+# A net that reaches a block's input and many other loads (slice_ready to df_ready, the scan_en port)
+# would reach the pin deep in the repair's buffer tree, past the block's budget. Its other loads move
+# behind a buffer of their own, so the pin stays on the net's driver.
+set block_pin_splits 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hard_blocks} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set skipped 0
+    foreach pattern $block_pin_skip {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set skipped 1
+      }
+    }
+    if {$skipped || ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set others {}
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && $sink ne $iterm} {
+        lappend others [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      }
+    }
+    if {[llength $others] <= $block_pin_fanout} {
+      continue
+    }
+    insert_buffer -buffer_cell $block_pin_buffer -load_pins $others -buffer_name block_pin_split \
+      -net_name block_pin_split_net
+    incr block_pin_splits
+  }
+}
+puts "BLOCK PINS $block_pin_splits inputs split from their drivers' other loads"
 
 # PORTS AND FANOUT
 # The test controls are held by case analysis here, and their nets are buffered too.

@@ -9,7 +9,7 @@ if {$stage ne "place"} {
 }
 read_sdc constraints/${design}_$mode.sdc
 source $platform/setRC.tcl
-if {$stage in {route eco}} {
+if {$stage in {route eco eco_scan}} {
   extract_layout
 } elseif {$stage eq "groute"} {
   estimate_parasitics -global_routing

@@ -18,7 +18,14 @@ set strip_groups {
   east {u_out_buffer* u_east_rst_sync*}
   north {u_apb_regs.* u_core_bridge.* u_bist_seq.* u_lcas_seq.* u_core_rst_sync.* u_apb_rst_sync.* u_core_rst_view.*}
 }
-set fenced_strips {north}               ;# the west and east strips follow their ports unaided
+set fenced_strips {north}               ;# the west and east strips follow their slices
+set slice_neighbours {
+  west {u_in_station%i.* u_slice_relay%i.*}
+  east {u_out_buffer%i.*}
+}
+set neighbour_density 0.5
+set neighbour_fanout 20                 ;# wider nets are test and reset nets
+set neighbour_rounds 4
 
 # PINS
 set west_pins {al* fp_*}
@@ -59,6 +66,9 @@ set place_density 0.60
 set place_repair_timing 1
 set max_wire 1000.0                    ;# longest unbuffered wire
 set port_buffer sg13g2_buf_1            ;# for a port that repair left on logic
+set block_pin_fanout 2                  ;# loads beside a slice input that its driver keeps
+set block_pin_buffer sg13g2_buf_4
+set block_pin_skip {core_clk test_mode core_rst_n}   ;# the clock, and test and reset nets held or bounded alone
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # CLOCK TREE
@@ -73,14 +83,15 @@ set trunk_pitch 1000.0                 ;# between trunk buffers
 set trunk_layers Metal5-TopMetal1
 set trunk_north_offset 20.0            ;# the north run, above the north channel
 set balance_tolerance 0.05             ;# latency left between a group and the latest
+set strip_clock_lag 0.1                ;# strips after the slice view's latest register, see doc/budgets.rst
 set view_library build/vcat_slice/views/vcat_slice_slow.lib
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.2
-set hold_margin 0.25                   ;# flat timing reads the port budgets from a later mean arrival
+set hold_margin 0.05                   ;# the slices' budget views carry their hold budgets
 set setup_margin 0.2                   ;# sign-off reads about 8% more wire capacitance than the flow
 set eco_setup_margin 0.2               ;# on the routed layout, before fill
-set final_source eco_scan               ;# the scan outputs' hold repair comes last
+set final_source eco_scan               ;# the shift mode's hold repair comes last
 
 # ROUTING
 set min_layer Metal2

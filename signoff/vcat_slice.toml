@@ -30,16 +30,16 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 20.0]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
