@@ -1,10 +1,12 @@
 # BUDGETS
-# Against the mean register clock of core_clk, as derived in doc/budgets.rst.
+# Against the mean register clock of core_clk, as derived in doc/budgets.rst. An input may change as
+# early as input_min_delay before that clock.
 set station_budget 1.5
 set control_budget 1.5
 set test_budget 10.0
 set scan_budget 20.0
 set reset_release_budget 2.0
+set input_min_delay -0.2
 
 # PORTS
 set beat_inputs {al_valid al_data* al_group* al_seq* al_mfs}

@@ -69,12 +69,16 @@ check-budgets-test: budgets-test-tight budgets-test-missing
 
 # BUDGET VIEWS
 # The top's repair times the paths to and from each slice against the slice's port budgets, counted
-# from the slice's mean register clock at the slow and the fast corner.
+# from the slice's mean register clock at the slow and the fast corner. The top's hold margin of
+# 0.25 ns (flow/vcat_sink.tcl) serves its own ports, whose budgets flat timing counts from a later
+# mean arrival. At the slices' pins 0.15 ns is enough, and more would cost their setup budgets, so
+# the views ease their hold checks by the difference.
+BUDGET_HOLD_EASE := 0.1
 $(SLICE)/views/vcat_slice_budget_slow.lib: $(SLICE)/views/vcat_slice_slow.lib $(BUDGETS_DIR)/slice_func_slow.latency \
   constraints/vcat_slice_budgets.tcl constraints/vcat_slice_func.sdc scripts/budget_view
 	scripts/budget_view $< constraints/vcat_slice_budgets.tcl $$(awk '{print $$4}' $(word 2,$^)) setup \
-	  constraints/vcat_slice_func.sdc $@
+	  constraints/vcat_slice_func.sdc $(BUDGET_HOLD_EASE) $@
 $(SLICE)/views/vcat_slice_budget_fast.lib: $(SLICE)/views/vcat_slice_fast.lib $(BUDGETS_DIR)/slice_func_fast.latency \
   constraints/vcat_slice_budgets.tcl constraints/vcat_slice_func.sdc scripts/budget_view
 	scripts/budget_view $< constraints/vcat_slice_budgets.tcl $$(awk '{print $$4}' $(word 2,$^)) hold \
-	  constraints/vcat_slice_func.sdc $@
+	  constraints/vcat_slice_func.sdc $(BUDGET_HOLD_EASE) $@

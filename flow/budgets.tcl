@@ -19,6 +19,7 @@ foreach {list budget_name} [$budgets_reader eval {set port_budgets}] {
 }
 set reset_release_budget [$budgets_reader eval {set reset_release_budget}]
 set test_budget [$budgets_reader eval {set test_budget}]
+set input_min_delay [$budgets_reader eval {set input_min_delay}]
 set scan_lists {scan_inputs scan_outputs}
 set reset_list reset_input
 interp delete $budgets_reader
@@ -215,7 +216,7 @@ foreach slice $slices {
     } elseif {$direction eq "input"} {
       set arrival [extreme min [list [pin_value $pin arrival_min_rise] [pin_value $pin arrival_min_fall]]]
       set used [expr {$arrival eq "" ? "" : $arrival - $reference}]
-      set budget 0.0
+      set budget $input_min_delay
     } elseif {$check eq "setup"} {
       set required [pin_required $pin max]
       set used [expr {$required eq "" ? "" : $period + $reference - $setup_uncertainty - $required}]
@@ -237,7 +238,7 @@ foreach slice $slices {
       }
       continue
     }
-    set margin [expr {$check eq "setup" ? $budget - $used : $used}]
+    set margin [expr {$check eq "setup" ? $budget - $used : $used - $budget}]
     lappend lines [format "BUDGET %s %s %s %s %s %s %.3f budget %.3f margin %.3f" \
       $mode $corner $slice $name $direction $check $used $budget $margin]
     if {$margin < 0} {

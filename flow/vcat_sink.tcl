@@ -83,12 +83,12 @@ set trunk_pitch 1000.0                 ;# between trunk buffers
 set trunk_layers Metal5-TopMetal1
 set trunk_north_offset 20.0            ;# the north run, above the north channel
 set balance_tolerance 0.05             ;# latency left between a group and the latest
-set strip_clock_lag 0.1                ;# strips after the slice view's latest register, see doc/budgets.rst
+set strip_clock_lag 0.2                ;# strips after the slice view's latest register, see doc/budgets.rst
 set view_library build/vcat_slice/views/vcat_slice_slow.lib
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.2
-set hold_margin 0.05                   ;# the slices' budget views carry their hold budgets
+set hold_margin 0.25                   ;# flat timing reads the port budgets from a later mean arrival
 set setup_margin 0.2                   ;# sign-off reads about 8% more wire capacitance than the flow
 set eco_setup_margin 0.2               ;# on the routed layout, before fill
 set final_source eco_scan               ;# the shift mode's hold repair comes last

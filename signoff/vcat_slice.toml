@@ -23,7 +23,7 @@ sdc = ["constraints/vcat_slice_shift.sdc"]
 # scan from the north-edge ports. The reset is asynchronous and keeps only a bound in the SDC.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 1.5]
+input_ns = [-0.2, 1.5]
 output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 10

@@ -4,6 +4,7 @@ set station_budget 0.3
 set control_budget 1.5
 set test_budget 10.0
 set reset_release_budget 2.0
+set input_min_delay -0.2
 
 # PORTS
 set beat_inputs {al_valid al_data* al_group* al_seq* al_mfs}
