@@ -70,6 +70,13 @@ arrival at the registers. The slice gets the rest. Each figure below is the slow
   short wire come to about 0.75 ns. An output needs the far register's setup (0.3 ns) and the same
   wire and buffer. We give both directions 1.5 ns, which leaves room for one repeater and the skew
   between the two trees.
+* In hold, an input may change up to 0.2 ns before the slice's mean register clock (its minimum
+  input delay is -0.2 ns), and an output changes no earlier than that clock. The strips' registers
+  are balanced to the slice's at the slow corner, and their pad buffers speed up more than the
+  slice's tree at the fast corner, so there they are clocked up to 0.3 ns early. Delay on the top's
+  side costs 2.3 times as much at the slow corner and eats the setup budget of the same pin, while
+  the slice's own paths from its inputs have several nanoseconds of setup slack, so the slice
+  takes that part of the hold window.
 * The configuration, page-switch and BIST signals pass a relay register for each slice
   (``u_slice_relay0`` to ``u_slice_relay3``), meant to stand in the west strip beside the slice's
   pins. The long route down from the north strip, about 4 mm to ``u_slice0``, then lies between two
@@ -81,12 +88,16 @@ arrival at the registers. The slice gets the rest. Each figure below is the slow
   north-edge pin to every synchronizer at 10 ns (``constraints/vcat_sink_ports.sdc``), so the slice's
   2.0 ns leaves 8.0 ns for the route down the west strip to the slice's pin, about 4.8 mm to
   ``u_slice0``. In ``shift`` the synchronizer passes the port through to every register, and the
-  slice's bound is the scan budget of 10 ns below, against the top's 20 ns from the pin to every
-  register of the block, which leaves 10 ns for the same route. All of these lie far inside the
-  minimum reset of 200 ns.
+  slice's bound is 10 ns, against the top's 20 ns from the pin to every register of the block, which
+  leaves 10 ns for the same route. All of these lie far inside the minimum reset of 200 ns.
 * The scan ports pass from the top's north-edge ports, with their own 8 ns, down the same route
-  to the slice's west edge, so the slice's scan budget in shift is 10 ns of the 40 ns period.
-  ``scan_en`` takes 10 ns as well.
+  to the slice's west edge. That route is up to 4.8 mm long (to ``u_slice0``), the flow's mission
+  mode does not time it, and the top's hold repair puts delay on it at the fast corner, so it took
+  up to 9.3 ns at the top (``runs/slice_budgets.rst``). The slice's scan budget in shift is
+  therefore 20 ns of the 40 ns period, 12 ns for that route. ``scan_en`` takes 20 ns as well. The
+  slice's own scan paths leave over 11 ns of slack at that budget (its shift mode on the routed
+  slice: 11.8 ns from ``scan_en``, 15.0 ns from ``scan_in``, 14.6 ns to ``scan_out``). An earlier
+  derivation gave 10 ns, which counted only 2 ns for the route.
 
 .. list-table:: Slice port budgets against ``core_clk``
    :header-rows: 1
@@ -118,12 +129,12 @@ arrival at the registers. The slice gets the rest. Each figure below is the slow
      - ``func``, ``bist`` (10 ns to every register in ``shift``)
    * - ``scan_in*``, ``scan_out*``
      - west
-     - 10 ns
-     - 10 ns
+     - 20 ns
+     - 20 ns
      - ``shift``, and cut in ``func`` and ``bist``, where ``scan_en`` is held low
    * - ``scan_en``
      - west
-     - 10 ns
+     - 20 ns
      -
      - ``shift``
 
@@ -135,11 +146,13 @@ Clock latency
 The budgets count from the mean clock arrival at the slice's own registers, which the slice's timing
 views place 2.11 ns after its clock pin at the slow corner, 1.48 ns at the typical and 1.11 ns at
 the fast one (``max_clock_tree_path`` at the smallest slew, views of the routed slice of commit
-8e632d0). The slice's whole sign-off run of that commit gives 2.08, 1.37 and 0.97 ns as the mean.
-The top's clock trunk clocks each slice's pin that much ahead of the strips' registers, so that a
-station and the slice registers behind it see the same edge at the slow corner. At the fast corner
-the strips' registers come up to 0.21 ns early, since their balancing buffers speed up more than the
-slice's tree, and hold repair at the top covers the difference.
+8e632d0). That figure runs to the latest register, and the mean lies about 0.1 ns earlier (2.01 ns
+slow, 1.01 ns fast, measured on the slice's own layout). The top's clock trunk clocks each slice's
+pin ahead of the strips' registers by the view's figure and a lag of 0.2 ns (``strip_clock_lag``),
+so on the routed top the strips' registers are clocked after the slice's mean by about 0.3 to 0.6
+ns at the slow corner and come close to it at the fast one. The outputs into the strips gain that
+time at the slow corner, where the enable trees behind ``al_ready`` and ``df_ready`` need it, and
+the inputs from the strips have room to spare there (``runs/slice_budgets.rst``).
 
 Check against the top
 ---------------------
@@ -165,13 +178,14 @@ With ``T`` the period, ``R`` the reference, and the slice's own uncertainties (0
 * setup for an output: ``T + R - 0.25 - required``, where required is the top's latest required time
   at the pin. The slice's ``set_output_delay -max`` takes the budget and its own uncertainty off the
   same cycle, so the top's uncertainty, already inside required, is not counted again;
-* hold at the fast corner, for an input: earliest arrival less ``R``, at least 0;
+* hold at the fast corner, for an input: earliest arrival less ``R``, at least the slice's minimum
+  input delay of -0.2 ns;
 * hold for an output: ``R + 0.05 - required``, at least 0, where required is the top's earliest
   required time at the pin. This is the slice's ``set_output_delay -min 0``.
 
 Required times come from the top's own analysis with its derates and reconvergence credit. The
 release of ``core_rst_n`` is unclocked and counts from the top's port. Its arrival at the slice pin
-plus the slice's own bound (2.0 ns in ``func`` and ``bist``, the scan budget of 10 ns in ``shift``)
+plus the slice's own bound (2.0 ns in ``func`` and ``bist``, 10 ns in ``shift``)
 must fit in the top's bound (10 ns, 20 ns in ``shift``). It has no hold check.
 
 A pin without a timed path is listed with its reason and counted: the scan ports in ``func`` and
@@ -187,69 +201,8 @@ both fail as expected.
 Results
 ~~~~~~~
 
-The first run read the final layouts in build3 at commit 9405873 and gave ``BUDGETS FAIL: 481 pins
-over``. Each mode and corner took 2 s or less, and each slice session 2 to 4 s. ``func`` and
-``bist`` gave the same worst pins.
-
-.. list-table:: Worst pin of each slice, build3
-   :header-rows: 1
-
-   * - slice
-     - setup, ``func`` and ``bist``
-     - setup, ``shift``
-     - hold, every mode
-   * - ``u_slice0``
-     - ``bist_fail[3]`` 3.24 ns of 1.5
-     - ``scan_en`` 16.78 ns of 10
-     - ``cfg_wdata[2]`` -0.030 ns
-   * - ``u_slice1``
-     - ``cfg_rdata[20]`` 3.43 ns of 1.5
-     - ``scan_en`` 14.31 ns of 10
-     - ``cfg_wdata[15]`` -0.027 ns
-   * - ``u_slice2``
-     - ``al_ready`` 2.72 ns of 1.5
-     - ``scan_en`` 14.86 ns of 10
-     - ``cfg_wdata[26]`` -0.002 ns
-   * - ``u_slice3``
-     - ``al_ready`` 2.64 ns of 1.5
-     - ``scan_en`` 14.15 ns of 10
-     - ``cfg_wdata[0]`` -0.065 ns
-
-.. list-table:: Pins over their budget in each session, build3
-   :header-rows: 1
-
-   * - mode
-     - setup, slow
-     - hold, fast
-   * - ``func``
-     - 101
-     - 285
-   * - ``bist``
-     - 101
-     - 285
-   * - ``shift``
-     - 195
-     - 286
-
-We see three kinds of miss:
-
-* Outputs to the relay and station registers. The top's path from ``cfg_rdata``, ``bist_fail``
-  and ``al_ready`` to its capturing register takes up to 3.4 ns of the cycle, mostly chains of
-  sg13g2_buf_1 repair buffers on the long wires to relay registers that stand far from their slice.
-  The earlier global-route measurement looked at inputs only.
-* ``df_ready`` of ``u_slice0`` arrives 2.19 ns after the reference (2.07 ns at global route), and
-  ``scan_en`` in ``shift`` uses 14 to 17 ns of its 10 ns, since its tree from the north edge is
-  slow.
-* In hold, inputs from the relay and station registers (``al_data``, ``cfg_wdata``, ``cfg_addr``)
-  arrive up to 0.07 ns before the slice's mean register clock at the fast corner, because the
-  strips' registers are clocked early there.
-
-``cfg_wdata[0]`` of ``u_slice0``, 1.51 ns at global route, now uses 0.77 ns. The top's own timing
-passes on all of these pins, because the slice's paths behind them are shorter than the budget
-assumes. The budget is still the contract that the slice signs off against, so they must come back
-inside it. Fencing each relay and output buffer beside its slice, or a bound on these nets at the
-top, is open.
-
-``bist_active`` is held by case analysis inside the slice in ``bist``, but the top's case analysis
-on the sequencer's register does not reach the slice pin, so the pin has a path at the top. The
-check times it there against the control budget, which the slice itself does not ask for.
+The runs that brought the top within every budget, with the worst pins before and after, are in
+``runs/slice_budgets.rst``. ``bist_active`` is held by case analysis inside the slice in ``bist``,
+but the top's case analysis on the sequencer's register does not reach the slice pin, so the pin
+has a path at the top. The check times it there against the control budget, which the slice itself
+does not ask for.

@@ -482,9 +482,8 @@ gate and diffusion areas. The timing views (slow, typical and fast) come from th
 carry its clock latency, each written in a session of its own corner.
 
 The beat, word, configuration, page-switch and BIST ports of the slice have 1.5 ns each way, its
-scan ports 10 ns in ``shift``, and its reset a bound of 2.0 ns to ``u_rst_sync``. Two top paths
-still take more than the slice's budget (``cfg_wdata[0]`` and ``df_ready``), as "Check against the
-top" in ``doc/budgets.rst`` records, while flat timing of both levels passes.
+scan ports 20 ns in ``shift``, and its reset a bound of 2.0 ns to ``u_rst_sync``. The top keeps
+every slice pin within its budget (``make check-budgets``, ``runs/slice_budgets.rst``).
 
 Hand-off views
 --------------

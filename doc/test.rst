@@ -233,7 +233,7 @@ Every clock gate (``cell_clkgate`` on sg13g2_slgcp_1, 1,166 in each slice and no
 functional enable decides, so capture exercises the enable logic.
 
 The ``shift`` constraints time both shift and capture at 40 ns, with ``scan_in``, ``scan_out`` and
-``scan_en`` at 8 ns of the period at the top (10 ns at the slice) and the reset ports within 20 ns
+``scan_en`` at 8 ns of the period at the top (20 ns at the slice) and the reset ports within 20 ns
 of every register (10 ns at the slice). ``scan_in[63]`` counts from ``pclk``, and every other scan
 port from ``core_clk``, ``scan_out[63]`` included, since chain 63 ends on core flip-flops. Capture
 at the functional clock rate is not constrained. In the whole sign-off runs of commit 8e632d0
