@@ -94,16 +94,106 @@ aimed at the top's mutant 16, the first stage of status synchronizer 25 (result 
 24 eight-member groups over all 192 columns, the smallest sets that use the band planes. It catches
 the top's mutants 18 and 91, a band-plane entry of slice 3 written in every cycle.
 
+Tests for the early slot write, the two-tile rule and the group rows
+--------------------------------------------------------------------
+
+Four survivors of the draw on the third throughput attempt's RTL change what the interface
+specifies, so the sink bench now arranges the traffic that shows them. We wrote the runs from
+``doc/interface.rst`` and checked each one first on a scratch copy of the RTL with the mutation made
+by hand, outside the repository. The draw and the RTL are unchanged.
+
+**Pairs of sets (``span``).** After its single sets, the span run sends pairs in slices 0, 2 and
+3. A plane set of 12 to 40 members is followed by a set of another group whose last beat is
+taken one or two cycles after the plane set's last beat. The second group's earlier beats go
+first, so nothing is ahead of the plane set and its first word must still be taken within 13
+edges. The second set has a set ahead of it, so its span is not checked. The followers are small
+sets of one to three members and plane sets of half the leader's size (8 and 20 members), which
+the interruption reads next. With the two-tile rule's band test stuck for all four banks, the
+follower starts before the leader's first two tiles, and the run fails::
+
+  BENCH FAIL: slice 0 group 5: first word of a set of 16 taken 14 edges after its last beat
+
+The drawn mutant 110 sticks the test of one bank only, and it still survives (see below).
+
+The pair of 16 and 8 members in slice 3 also stands in for the top's mutant 102, slice 3's corner
+turn holding the wrong slot in the cycle in which a short set interrupts a longer one. Slice 3's
+random layout in ``backpressure`` used to catch it, and that layout changed with the run (``slice
+3 group 27: word 50d0a73d62ba8d6a, expected ca09abb9c1af8ea1 (set of 16)``).
+
+**Large groups behind a slow deframer (``backpressure``).** Slice 2 now carries an STS-1-96v
+group and an STS-3c-32v group, and its deframer is ready in 30% of cycles. A member's next beats
+for a slot then come while the set in that slot is still being read, and each waits until the
+member's own words of that set have been read, as the interface specifies. The other slices keep
+their random layouts, and once the aligner is done the sets left behind drain with ``ready``
+high. A beat that is written too early overwrites words that have not been read, so the words of
+that set come out changed:
+
+* slice mutant 104, the progress always showing the current set as wholly read (``slice 2 group
+  101: word 0381de1d99570df6, expected 0381de790f167c45 (set of 32)``);
+* top mutant 27, slice 2's early write reading the progress of bank c + 1 instead of c + 3
+  (``slice 2 group 101: word c6d95a923e5199de, expected c6d95a923e516bfe (set of 32)``).
+
+The STS-3c members send three beats a round, so they come back to slot 0 without an ``mfs`` beat.
+That keeps the top's mutant 25, member 127 of slice 2 always taking slot 1, which slice 2's old
+random layout caught. The member at column 127 is member 31 of the STS-3c group.
+
+**Row sweep (``mixes`` 1 and 2, ``backpressure``).** Each of these runs writes a page of
+two-member groups into the standby page of every slice while its own traffic goes on: groups 0 to
+63 in the first mix, 64 to 127 in the second, and 128 to 191 in ``backpressure``, from column 32s
+of slice s upwards. A group that the run's own plan already carries with two or more members is
+left out (slice 1's groups 0 to 41 in the first mix, slice 3's groups 111 to 127 in the second).
+The frames shorten to 12 cycles at the same time, still eight to a multiframe. Once the run's own
+beats are taken, the switch is requested, and the sweep's first ``mfs`` beats take it in every
+slice. Every member
+sends two beats, so every group completes one set in each slot. Every group number of every slice
+therefore completes sets of two or more members in both slots in one of these runs. With the
+slot 1 row of group 152 in slice 1 never written (top mutant 26), that set never completes::
+
+  BENCH FAIL: 4 words of complete sets did not come out within 20000 cycles
+
 What still survives
 -------------------
 
-The throughput change of the third attempt (``runs/throughput.rst``) moved part of the draw, so
-the survivors below are those of the runs on its RTL (``signoff run signoff/vcat_slice.toml --only
-lock,design,bench,mutants,coverage -j 4`` and the same for ``vcat_sink`` with ``-j 3``; CI's run on
-the same RTL drew and caught the same). The slice catches 27 of 30 and 15 of 20 in control logic,
-the top 26 of 30 and 17 of 20, so both levels meet both bars, the top's first draw with nothing to
-spare. Sign-off's mutant runs use the sink bench alone, so the unit benches' catches below do not
-count there.
+The survivors below are those of the runs with the new tests, on the RTL of the third throughput
+attempt (``runs/throughput.rst``), from which the draw is unchanged::
+
+  signoff run signoff/vcat_sink.toml --only lock,design,bench,mutants,coverage --out build/signoff/hb_top -j 4
+  signoff run signoff/vcat_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/hb_slice -j 4
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - level
+     - draw
+     - bar
+     - before the new tests
+     - with them
+   * - ``vcat_slice``
+     - all modules
+     - 26 of 30
+     - 27 of 30
+     - 27 of 30
+   * - ``vcat_slice``
+     - control logic
+     - 14 of 20
+     - 15 of 20
+     - 16 of 20 (104 in ``backpressure``)
+   * - ``vcat_sink``
+     - all modules
+     - 26 of 30
+     - 26 of 30
+     - 28 of 30 (26 and 27 in ``backpressure``)
+   * - ``vcat_sink``
+     - control logic
+     - 14 of 20
+     - 17 of 20
+     - 17 of 20
+
+Coverage is unchanged at 100% of lines and branches at both levels (1,724 lines and 647 branches
+at the top, 1,379 and 497 in the slice, with the exclusions of ``runs/coverage.rst``). The
+top's mutants 25 and 102 are caught by the new slice 2 layout and the pairs in slice 3, and 106
+moved from the second mix to ``workload``. Sign-off's mutant runs use the sink bench alone, so the
+unit benches' catches below do not count there.
 
 .. list-table::
    :header-rows: 1
@@ -141,19 +231,15 @@ count there.
        goes to 0 one cycle later in either case. The staging write takes no beat while BIST runs.
        The back-end unit bench, which starts BIST in mid-traffic, fails on it (``random_cov`` runs
        of ``make -C tests/units/back_end review``: the progress names a slot that holds no set).
-   * - slice, control, 104
-     - the read progress always showing the current set as wholly read (``if (retired)`` taken in
-       every cycle)
-     - It changes what the staging write may do: a beat can overwrite a word of the set being read.
-       In the sink bench's mixes every set is read long before a member's next beat for its slot
-       comes, so no beat meets that window. The back-end unit bench now checks the progress shown
-       against its own count of reads, and its staging model fails any write over an unread word of
-       a complete set; ``make -C tests/units/back_end bench`` fails on this mutant at once.
    * - slice, control, 110
-     - the two-tile rule's band test stuck at 0 (``current_opened`` always true)
-     - It only lengthens the span of a set that a later set follows within two cycles, which no
-       sink bench run arranges. The back-end unit bench's ``span`` pairs and the review's
-       ``span_sweep`` and ``span_random`` runs fail on it.
+     - the two-tile rule's band test of one bank stuck at 0
+     - The rule's loop over the four banks gives four copies of the test, and the mutant sticks one.
+       A set with nothing ahead of it opens in all four banks in the same cycle, and every bank
+       passes members 0 to 7 of band 0 in the first two tiles, so the other three copies hold the
+       later set just as long. A bank lags only where the set opened while an earlier set was
+       still being read, and the span of a set with another ahead of it is free. With all four
+       copies stuck, the ``span`` pairs fail at once. The back-end unit bench's ``span`` pairs and
+       the review's ``span_sweep`` and ``span_random`` runs were recorded as failing on it.
    * - top, all, 11
      - ``test_mode`` stuck at 0 in slice 0's reset synchronizer
      - It shows only in test mode, in which the bench never runs traffic. The scan shift
@@ -162,22 +248,6 @@ count there.
      - the front terms of slice 1's ``slice_idle`` stuck at 1
      - As slice mutant 13, for ``issue_valid`` and ``set_valid`` as well: a beat leaves these
        stages within the quiet window unless a busy read scheduler holds it.
-   * - top, all, 26
-     - the slot 1 row of group 152 in slice 1 never clocked by a write
-     - It does change the output: the group's slot 1 sets never complete. Slice 1 carries group
-       152 only in random layouts. The first run's ``workload`` layout held it as a group of more
-       than one member, and the pairs of group numbers now drawn do not. Every group number has
-       traffic of several members in some slice, but not in every slice, which would take about
-       four times the traffic of the ``contract`` sweep.
-   * - top, all, 27
-     - slice 2's early slot write reading the progress of the wrong bank (bit 1 of ``column[1:0]
-       + 2'd3`` inverted)
-     - It does change the output when a member's beat for a slot comes while that slot's set is
-       still being read and the wrong bank has passed the member but the right one has not. The
-       banks of one set stay within a tile of each other, and in the bench's mixes the beat comes
-       well after the member's last word is read, so no run meets that window. The stage-write unit
-       bench (``make -C tests/units/front_end stage_write``, early slot write section) fails on this
-       mutation and on the two others of review finding IR-3. No sink bench run for it was written.
    * - top, control, 97
      - slice 2's corner turn keeping its registered drain decision while ``bist_active`` is high
      - BIST starts only once the slice is idle, so the drain has no set to choose from and the
@@ -270,3 +340,82 @@ random layouts keep their sizes and columns, so the ``workload`` run's slowest s
 14.39 bytes per cycle against 14.28 over the longer window. The ``sts3c`` slice of the second
 ``mixes`` run reads 13.91 against 14.0, and the other mix slices read as before. Run one after the other on the shared
 machine, the runs took 52.6 s of CPU before and 32.6 s after.
+
+The tests for the last survivors add traffic to three runs, and two runs lost time that no check
+needed to pay for it:
+
+* ``contract`` checks the register map during its first multiframe of traffic instead of in an
+  idle multiframe before it. The run fails if the checks outlast that multiframe.
+* ``bist`` uses frames of 9 cycles instead of 27, ten to a multiframe as before, so the half point
+  still lies an odd number of cycles (45) before the next pulse.
+* In ``mixes`` the row sweep's switch waits for the mix's sets itself, so the separate drain goes.
+
+.. list-table:: Simulated time of the runs that changed, in microseconds
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+     - what changed
+   * - ``mixes``, 1
+     - 51
+     - 57
+     - row sweep of groups 0 to 63
+   * - ``mixes``, 2
+     - 32
+     - 40
+     - row sweep of groups 64 to 127
+   * - ``span``
+     - 23
+     - 23
+     - thirteen pairs of sets, in parallel with slice 1's sets of 192 members
+   * - ``backpressure``
+     - 33
+     - 42
+     - large groups in slice 2, row sweep of groups 128 to 191
+   * - ``contract``
+     - 51
+     - 43
+     - register map checked during the first multiframe
+   * - ``bist``
+     - 73
+     - 70
+     - frames of 9 cycles
+   * - all twelve
+     - 471
+     - 483
+     -
+
+Most of the sweep's cost is its 384 order table words, about 0.19 µs each, since a page of the
+order table holds only 96 two-member groups and each word takes two. They are written while
+the runs' own traffic goes on, so the sweep adds its switch and its one multiframe of beats to
+each run, and in the mixes the writes that outlast the traffic. The bench check's time depends on
+the machine's load. Run back to back on the shared machine, the bench as committed before this
+change took 25.9 s (``signoff run signoff/vcat_sink.toml --only design,bench -j 4`` in a copy of
+the checkout) and the new one 27.5 s (``--only lock,design,bench``, ``build/signoff/hb_bench``).
+Under other loads the figures spread widely:
+
+.. list-table:: The bench check's time, in seconds
+   :header-rows: 1
+
+   * - run
+     - committed bench
+     - new bench
+   * - back to back, ``--only design,bench``
+     - 25.9
+     - 27.5
+   * - mutant runs (``hb_top``, ``hb_slice``)
+     -
+     - 31.3 (top), 36.7 (slice)
+   * - the last whole runs (``build/signoff/vcat_sink``, ``vcat_slice``)
+     - 42.5 (top), 34.7 (slice)
+     -
+   * - single runs under other loads
+     - 38.2
+     - 41.7
+
+The run of 41.7 s is the only one of the new bench over 40 s, and sign-off noted it. The committed
+bench was over the limit once as well. The back-to-back pair and the run of 41.7 s came before the
+last two changes (slice 2's STS-3c group and slice 3's pair of 16 and 8 members), which leave the
+simulated times as they are. In like conditions the new tests cost about 6%, so the margin to
+40 s is thinner than before and depends on the load of the machine.
