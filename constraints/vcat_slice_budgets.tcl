@@ -1,6 +1,7 @@
 # BUDGETS
-# Against the mean register clock of core_clk, as derived in doc/budgets.rst. An input may change as
-# early as input_min_delay before that clock.
+# Against the mean register clock of core_clk, as derived in doc/budgets.rst. A mission input may
+# change as early as input_min_delay before that clock; the scan inputs, which the slice's own repair
+# never times, keep 0.
 set station_budget 1.5
 set control_budget 1.5
 set test_budget 10.0

@@ -44,12 +44,12 @@ set_false_path -hold -from [get_ports $reset_input]
 # SCAN, WEST EDGE
 # The scan ports keep their shift budget in every mode, and the mission modes cut them below.
 set_input_delay {*}$core -max $scan_budget [get_ports $scan_inputs]
-set_input_delay {*}$core -min $input_min_delay [get_ports $scan_inputs]
+set_input_delay {*}$core -min 0.0 [get_ports $scan_inputs]
 set_output_delay {*}$core -max $scan_budget [get_ports $scan_outputs]
 set_output_delay {*}$core -min 0.0 [get_ports $scan_outputs]
 if {$sdc_mode in {shift view}} {
   set_input_delay {*}$core -max $scan_budget [get_ports $scan_enable]
-  set_input_delay {*}$core -min $input_min_delay [get_ports $scan_enable]
+  set_input_delay {*}$core -min 0.0 [get_ports $scan_enable]
 }
 
 # MISSION MODES

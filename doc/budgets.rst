@@ -70,8 +70,10 @@ arrival at the registers. The slice gets the rest. Each figure below is the slow
   short wire come to about 0.75 ns. An output needs the far register's setup (0.3 ns) and the same
   wire and buffer. We give both directions 1.5 ns, which leaves room for one repeater and the skew
   between the two trees.
-* In hold, an input may change up to 0.2 ns before the slice's mean register clock (its minimum
-  input delay is -0.2 ns), and an output changes no earlier than that clock. The strips' registers
+* In hold, a mission input may change up to 0.2 ns before the slice's mean register clock (its
+  minimum input delay is -0.2 ns), and an output changes no earlier than that clock. The scan
+  inputs keep a minimum of 0, since the slice's flow repairs hold in its mission mode only, where
+  they are cut. The strips' registers
   are balanced to the slice's at the slow corner, and their pad buffers speed up more than the
   slice's tree at the fast corner, so there they are clocked up to 0.3 ns early. Delay on the top's
   side costs 2.3 times as much at the slow corner and eats the setup budget of the same pin, while
@@ -179,7 +181,7 @@ With ``T`` the period, ``R`` the reference, and the slice's own uncertainties (0
   at the pin. The slice's ``set_output_delay -max`` takes the budget and its own uncertainty off the
   same cycle, so the top's uncertainty, already inside required, is not counted again;
 * hold at the fast corner, for an input: earliest arrival less ``R``, at least the slice's minimum
-  input delay of -0.2 ns;
+  input delay (-0.2 ns, 0 for the scan inputs);
 * hold for an output: ``R + 0.05 - required``, at least 0, where required is the top's earliest
   required time at the pin. This is the slice's ``set_output_delay -min 0``.
 

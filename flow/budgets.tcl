@@ -216,7 +216,7 @@ foreach slice $slices {
     } elseif {$direction eq "input"} {
       set arrival [extreme min [list [pin_value $pin arrival_min_rise] [pin_value $pin arrival_min_fall]]]
       set used [expr {$arrival eq "" ? "" : $arrival - $reference}]
-      set budget $input_min_delay
+      set budget [expr {$list in $scan_lists || $list eq "scan_enable" ? 0.0 : $input_min_delay}]
     } elseif {$check eq "setup"} {
       set required [pin_required $pin max]
       set used [expr {$required eq "" ? "" : $period + $reference - $setup_uncertainty - $required}]
