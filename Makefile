@@ -377,10 +377,12 @@ ci: bench-checks groute route eco reports early check-floorplan check-flow final
 # SIGN-OFF
 # Every level to GDS with its views, the sign-off command on each, then the project's own checks.
 # The steps run in three lanes side by side, each step even when an earlier one failed, and those
-# that read sign-off's parasitics and currents run once both levels' runs are done. Each step's
-# output goes to its own log, and the target fails at the end if any step did.
-SIGNOFF_LANE_1 := signoff-slice
-SIGNOFF_LANE_2 := signoff-top antenna-strict antenna-strict-test
+# that read sign-off's parasitics and currents run once both levels' runs are done. The top's run
+# follows the slice's in one lane, since its DRC and LVS take the slice's layout as checked from the
+# slice's report. Each step's output goes to its own log, and the target fails at the end if any
+# step did.
+SIGNOFF_LANE_1 := signoff-slice signoff-top
+SIGNOFF_LANE_2 := antenna-strict antenna-strict-test
 SIGNOFF_LANE_3 := scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-sim reset-sim-test bist-netlist \
   bist-netlist-test flat-timing flat-timing-test check-floorplan check-macro-observe check-macro-observe-test \
   check-budgets check-budgets-test equiv handoff-sdc-check handoff-sdc-check-test handoff-lef-check-test
