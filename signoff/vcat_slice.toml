@@ -20,10 +20,12 @@ sdc = ["constraints/vcat_slice_shift.sdc"]
 
 # PORT BUDGETS
 # Derived from the top's floorplan in doc/budgets.rst: stations and relays beside the west and east edges,
-# scan from the north-edge ports. The reset is asynchronous and keeps only a bound in the SDC.
+# scan from the north-edge ports. The reset is asynchronous and keeps only a bound in the SDC. The
+# mission inputs' minimum of -0.2 ns in the SDC lies within the 0 given here, which the scan ports'
+# entries can then only keep, not loosen.
 [[timing.port]]
 name = "*"
-input_ns = [-0.2, 1.5]
+input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
