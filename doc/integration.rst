@@ -102,9 +102,8 @@ holds. The south edge has no pins.
      - Metal3
 
 The block has 1,402 signal pins. ``doc/pin_order.rst`` lists every pin with its layer and position,
-as ``scripts/pin_order`` writes it from the routed DEFs. Note that the present copy was written from
-an earlier layout, so its positions differ from the table above while the order is the same. It is
-written again from the release build.
+as ``scripts/pin_order`` (``make pin-order``) writes it from both levels' final layouts of the
+release build.
 
 Clocks
 ------
@@ -136,8 +135,9 @@ the tester drives both from one source.
 
 ``core_clk`` drives a trunk of its own from its north-edge pin down the west and east strips, with
 taps for the strips' local trees and one for each slice's clock pin. The trunk clocks each slice's
-pin ahead of the strips by the slice's own latency, so that a station and the slice registers
-behind it see the same edge at the slow corner. ``pclk`` has a plain tree in the north strip.
+pin ahead of the strips by the slice's own latency and a lag of 0.2 ns, so that the strips'
+registers are clocked a little after the slice's registers at the slow corner and close to them at
+the fast one (``doc/budgets.rst``). ``pclk`` has a plain tree in the north strip.
 
 .. list-table:: Clock latency, from the clock pin to the registers
    :header-rows: 1
@@ -148,25 +148,30 @@ behind it see the same edge at the slow corner. ``pclk`` has a plain tree in the
      - fast
      - source
    * - block, ``core_clk``, mean over the top's registers
-     - 3.377 ns
-     - 2.137 ns
-     - 1.459 ns
-     - top's whole sign-off run
+     - 3.924 ns
+     - 2.469 ns
+     - 1.672 ns
+     - top's whole sign-off run, release run
    * - block, ``pclk``, mean over the top's registers
-     - 0.660 ns
-     - 0.419 ns
-     - 0.284 ns
-     - top's whole sign-off run
+     - 1.232 ns
+     - 0.765 ns
+     - 0.496 ns
+     - top's whole sign-off run, release run
    * - block, ``core_clk``, mean over the slices' registers inside it
-     - release run
-     - release run
-     - release run
-     - to be filled from the release run's flat timing
+     - 3.69 to 3.86 ns
+     - not measured
+     - 1.74 to 1.83 ns
+     - ``make check-budgets``, the four slices' references, release run
+   * - block, ``core_clk``, ``max_clock_tree_path``
+     - 4.135 ns
+     - 2.693 ns
+     - 1.903 ns
+     - block views (``vcat_sink_slow.lib`` and the others), release run
    * - slice, ``core_clk``, mean over its registers
-     - 2.083 ns
-     - 1.372 ns
-     - 0.970 ns
-     - slice's whole sign-off run
+     - 2.185 ns
+     - 1.412 ns
+     - 0.978 ns
+     - slice's whole sign-off run, release run
    * - slice, ``max_clock_tree_path`` at the smallest slew
      - 2.115 ns
      - 1.477 ns
@@ -178,17 +183,19 @@ behind it see the same edge at the slow corner. ``pclk`` has a plain tree in the
      - 0.727 ns
      - slice views
 
-At the slow corner the spread over the top's port registers is 0.19 ns (sign-off's port skew), the
-skew over the top's registers 0.27 ns and over a slice's registers 0.32 ns. The trunk, balanced at
-the tree stage, put the slices' registers inside the block at 3.29 to 3.38 ns at the slow corner
-(``TRUNK`` lines of ``build/vcat_sink/logs/cts.log``), but their mean on the final layout has not
-been measured, hence the open row above. Flat timing of both levels (``make flat-timing-signoff``)
-times the paths into and out of the slices whole, and passes in every mode.
+At the slow corner the spread over the top's port registers is 0.24 ns (sign-off's port skew), the
+skew over the top's registers 0.44 ns and over a slice's registers 0.23 ns (release run). The
+slices' registers inside the block are clocked 3.69 to 3.86 ns after the block's ``core_clk`` pin at
+the slow corner and 1.74 to 1.83 ns at the fast one, from the clock arrival at each slice's pin and
+the slice's mean latency, as ``make check-budgets`` counts them. Flat timing of both levels (``make
+flat-timing-signoff``) times the paths into and out of the slices whole, and passes in every mode.
 
-The port budgets below count from the mean clock arrival at the block's registers (3.377 ns after
-the ``core_clk`` pin at the slow corner), not from the clock pin. The constraints take that
-reference from sign-off's ``at_mean_arrival``. The chip's clock tree must allow for the difference
-between this arrival and the one at the aligner's and deframers' registers.
+The port budgets below count from the mean clock arrival at the block's registers (3.924 ns after
+the ``core_clk`` pin at the slow corner, 2.469 ns typical, 1.672 ns fast), not from the clock pin.
+The project's constraints take that reference from sign-off's ``at_mean_arrival``; the hand-off
+SDCs carry it resolved, as a ``-reference_pin`` on the register at that arrival in each corner. The
+chip's clock tree must allow for the difference between this arrival and the one at the aligner's
+and deframers' registers.
 
 Resets
 ------

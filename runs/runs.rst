@@ -400,3 +400,33 @@ placed in the core.
      -
      -
      - ``throughput.rst``
+   * - release run of 0519c24, slice budgets kept at the top, whole sign-off run
+     - vcat_slice
+     - GDS, sign-off
+     - +0.172 ns (bist +0.511 ns)
+     - 0
+     - +0.085 ns
+     - free tracks
+     - 0
+     - 3.17 mm2 (64.7%)
+     - ``release.rst``, ``slice_budgets.rst``
+   * - the same top, whole sign-off run
+     - vcat_sink
+     - GDS, sign-off
+     - +0.426 ns (shift +4.120 ns)
+     - 0
+     - +0.226 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``release.rst``, ``slice_budgets.rst``
+   * - flat timing of that layout on sign-off's parasitics
+     - both
+     - flat timing
+     - +0.172 ns
+     - 0
+     - +0.085 ns
+     -
+     -
+     -
+     - ``release.rst``
