@@ -3,45 +3,46 @@ Release 1.0
 
 Release 1.0 hands over ``vcat_sink``, the VCAT sink byte reassembler, as one hard block: the block
 GDS with its four ``vcat_slice`` partitions merged in, the views listed under "Hand-off views" in
-``doc/integration.rst``, the pin orders, and the scan and BIST description (``doc/test.rst``).
+``doc/integration.rst`` and in the hand-off folder's manifest, the pin orders
+(``doc/pin_order.rst``), the slice's port budgets (``doc/budgets.rst``), and the scan and BIST
+description (``doc/test.rst``).
 
-The release is commit RELEASE_COMMIT. Until the release run is made on it, the figures below come
-from the build of commit 8e632d0 (``make handoff`` at four threads from a clean build folder) and
-from the whole sign-off runs on that build, recorded in ``runs/throughput.rst`` (third attempt). The
-commits after 8e632d0 that have landed so far change no RTL, constraint or layout script. The limits
-were revised after those runs: the slice's planned size is now 80,000 cells and the top's 20,000,
-and both levels gained a goal on their die area. Against them the build gives 76,225 cells in the
-slice (ceiling 120,000), 14,471 at the top (ceiling 30,000), and die areas of 4,966,916 um2 (slice,
-at most 4,967,000) and 24,297,269 um2 (block, at most 24,300,000). The release run judges the new
-limits, and the figures here are then replaced by its own.
+The release is commit 0519c24. Its figures come from the release run on that commit
+(``runs/release.rst``), a clean checkout with an empty build folder at four threads. The top's whole
+run and the steps that read it ran again in the same build after the order of the sign-off steps
+was corrected (commit 7243785, which changes nothing else).
 
 The block is **not signed off**. The slice passes its whole sign-off run. The top passes every check
 but the throughput goal, which three attempts have missed, and the release goes out from the best
 routed database with that goal open.
 
-What is signed off
-------------------
+What was run and what passed
+----------------------------
 
-.. list-table:: Whole runs and project checks, build of commit 8e632d0
+.. list-table:: Release run of commit 0519c24 (``runs/release.rst``)
    :header-rows: 1
 
    * - run
      - result
      - main figures
-   * - ``signoff run signoff/vcat_slice.toml``
-     - SIGNOFF PASS, 28 checks
-     - setup +0.196 ns (func), +0.512 ns (bist), +3.290 ns (shift); hold +0.078 ns; 76,225 cells
-       counted by the size check; utilization 64.7%; 108.7 mW; IR drop 0.045%
-   * - ``signoff run signoff/vcat_sink.toml``
-     - SIGNOFF OPEN, 29 checks passed, open on the throughput goal alone
-     - setup +0.783 ns (func and bist), +3.381 ns (shift); hold +0.065 ns; 14,471 cells of its own;
-       478.6 mW; IR drop 0.217%; BIST 6,234 cycles
+   * - slice, whole sign-off run
+     - SIGNOFF FAIL on one item (``sdc``, a wrong entry of the configuration); with the entry corrected, the whole run on the same build gives SIGNOFF PASS, 30 checks
+     - setup +0.172 ns (func), +0.511 ns (bist), +4.144 ns (shift); hold +0.085 ns; 76,225 cells
+       counted by the size check; utilization 64.7%; 109.6 mW; IR drop 0.044%
+   * - top, whole sign-off run
+     - SIGNOFF FAIL, 28 passed; failed: ``levels`` (it read the slice's first report), ``record``
+       (figures recorded before the budget work); open: the throughput goal
+     - setup +0.426 ns (func and bist), +4.120 ns (shift); hold +0.226 ns; 14,407 cells of its own;
+       487.9 mW; IR drop 0.65%; BIST 6,234 cycles; DRC and LVS pass
    * - flat timing of both levels on sign-off's parasitics (``make flat-timing-signoff``)
      - pass in all three modes at the slow and fast corners
-     - setup +0.196 ns, hold +0.065 ns
+     - setup +0.172 ns, hold +0.085 ns
    * - flat timing on the flow's parasitics (``make flat-timing``)
      - pass
-     - setup +0.492 ns, hold +0.068 ns
+     - setup +0.514 ns, hold +0.100 ns
+   * - slice port budgets at the top (``make check-budgets``)
+     - pass
+     - 1,680 pins, setup margin 0.117 ns and hold margin 0.217 ns at worst
    * - scan shift through the 15 slice chains and the 64 block chains (``make scan-sim``,
        ``make scan-sim-top``)
      - pass
@@ -55,21 +56,24 @@ What is signed off
    * - equivalence of both levels' final netlists to the RTL (``make equiv``)
      - pass
      - see the limits below
-   * - floorplan and scan check, flow check (``make check-floorplan``, ``make check-flow``)
+   * - floorplan and scan check (``make check-floorplan``)
      - pass
      - routed slice utilization 64.7%
    * - observation of the SRAM inputs (``make check-macro-observe``)
      - pass
      - 1,058 of 1,058 pins observed or constant
-   * - current density (``make current-density``)
+   * - hand-off constraints read alone (``make handoff-sdc-check``)
      - pass
-     - 0.199 (slice) and 0.454 (top) of the DC limit at worst
+     - 18 of 18 files
    * - strict antenna check of the block's GDS (``make antenna-strict``)
      - pass
      - 0 violations of 31 rules
+   * - current density (``make current-density``)
+     - fail at the top
+     - slice 0.153 of the DC limit; top VDD 0.753, VSS 1.016 on one Metal1 rail
 
 Each project check has a ``-test`` target that shows it failing on a bad input kept in
-``tests/cases/``, and each passed on the same build. DRC and LVS pass at both levels with no waiver,
+``tests/cases/``, and each passed in the same run. DRC and LVS pass at both levels with no waiver,
 and the router left no violation.
 
 What is open
@@ -94,9 +98,11 @@ the ceiling is 120,000 cells, so a fourth attempt (such as the third lane region
 about 2,000 cells) would fit, but none was made for this release (``runs/throughput.rst``). An
 aligner that sends at full rate sees ``al*_ready`` low in the cycles lost.
 
-A ``signoff run --release`` admits nothing open, so the top cannot pass it while the goal is
-missed. The release run is therefore the whole run of each level and ``make signoff``, as for the
-build above.
+A ``signoff run --release`` admits nothing open, so the top's cannot pass while the goal is open.
+In the release run both ``--release`` runs were stopped by the kernel for lack of memory and gave
+no verdict. Current density at the top is open too: one VSS rail on Metal1 in the east strip beside
+``u_slice1`` carries 1.016 of the DC limit, since the output buffers' cells now stand packed there
+between TopMetal1 straps 75.6 um apart; a closer strap pitch over the strips' regions is the fix.
 
 Skipped, waived and estimated
 -----------------------------
@@ -148,10 +154,13 @@ The build needs the tools in the README and in ``tools/README.rst``. From a clea
     make handoff THREADS=4
     make signoff THREADS=4
 
-``make handoff`` synthesizes both levels, takes them through the layout to GDS and writes the
-hand-off views. ``make signoff`` does the same and then runs the whole sign-off of the slice, then
-of the top, and every project check with its ``-test`` target. Every step runs even when an earlier
-one fails, and the target fails at the end if any did. ``THREADS`` sets the threads of every tool
-and defaults to 4. The build of commit 8e632d0 ran ``make handoff`` at four threads, the slice's
-whole run at four (``--record``) and the top's at eight. Only one whole sign-off run should go at a
-time. The strict antenna check alone takes about an hour on one core (3,361 s on that build).
+``make handoff`` builds both levels to GDS with every view (about nine minutes on this machine),
+and collects them in ``build/handoff`` with ``MANIFEST.rst``. ``make signoff`` runs the whole
+sign-off of each level and every project check, and takes about an hour and a half. The flow
+repeats exactly at a fixed thread count.
+
+Every step of ``make signoff`` runs even when an earlier one fails, its output goes to
+``build/signoff_steps``, and the target fails at the end if any step did. ``THREADS`` sets the
+threads of every tool and defaults to 4. The strict antenna check alone takes about an hour on one
+core. Two whole sign-off runs of the slice at once, beside a CI run and the other steps, ran this
+machine's 47 GB out of memory once.
