@@ -332,8 +332,10 @@ each slice.
   to west across the whole core (x = 30.24 to 4668.48 um). Each net has a strap every 60 um, and a
   ``VDD`` strap lies 30 um from each ``VSS`` strap (``top_strap_width`` and ``top_strap_pitch`` in
   ``flow/vcat_sink.tcl``, ``flow/floorplan_top.tcl``). TopMetal2 carries power only.
-* In the strips the grid is Metal1 rails under the rows and TopMetal1 straps, 4 um wide at a 75.6 um
-  pitch, joined to TopMetal2.
+* Outside the slices the grid is Metal1 rails under the rows and TopMetal1 straps, 4 um wide at a
+  75.6 um pitch, joined to TopMetal2. The west and east strips, where the stations and output
+  buffers draw the most current per row, have a second set of straps a quarter pitch off the first,
+  so that each rail via there collects half as much rail.
 * Each slice has Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um pitch running north to south
   (55 ``VDD`` and 56 ``VSS``, which are its supply pins), and Metal5 straps 2 um wide at a 24 um
   pitch across each SRAM's Metal4 supply pins (``flow/floorplan.tcl``). The top's TopMetal2 straps

@@ -285,6 +285,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strip_strap_width -pitch $strip_strap_pitch -offset [expr {$strip_strap_pitch / 4}]
+# The stations and output buffers draw the most current per row, and one VSS rail via beside an output
+# buffer took 1.016 of Metal1's DC limit with straps 75.6 um apart. A second set of straps in the west
+# and east strips, a quarter pitch off the first, halves the rail that each via there collects.
+set half_pitch [expr {$strip_strap_pitch / 2}]
+foreach {low high} [list $margin_x $west_high $east_low [expr {$die_width - $margin_x}]] {
+  set first [expr {ceil(($low - $margin_x - $half_pitch) / $strip_strap_pitch) * $strip_strap_pitch + $half_pitch}]
+  set count [expr {int(($high - $margin_x - $first - $half_pitch - $strip_strap_width / 2) / $strip_strap_pitch) + 1}]
+  puts [format "GRID strip straps from %.2f um, %d pairs" [expr {$margin_x + $first}] $count]
+  add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strip_strap_width -pitch $strip_strap_pitch -offset $first -number_of_straps $count
+}
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

@@ -430,3 +430,23 @@ placed in the core.
      -
      -
      - ``release.rst``
+   * - top grid, TopMetal1 strap pitch 50.4 um everywhere
+     - vcat_sink
+     - GDS
+     - +0.50 ns (flow)
+     - 0
+     - +0.25 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``current_density_top.rst`` (two slice pins over budget)
+   * - top grid, second set of strip straps a quarter pitch off the first
+     - vcat_sink
+     - GDS, sign-off's power and IR
+     - +0.40 ns (flow)
+     - 0
+     - +0.25 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``current_density_top.rst``
