@@ -389,12 +389,14 @@ SIGNOFF_LANE_3 := scan-sim scan-sim-test scan-sim-top scan-sim-top-test reset-si
 SIGNOFF_LAST := flat-timing-signoff current-density current-density-test
 SIGNOFF_STEPS := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3) $(SIGNOFF_LAST)
 SIGNOFF_LOGS := build/signoff_steps
+# SIGNOFF_FLAGS=--record makes a whole run write its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(SLICE)/final.gds
-	signoff run signoff/vcat_slice.toml -j $(THREADS)
+	signoff run signoff/vcat_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP)/final.gds $(SLICE_VIEWS)
-	signoff run signoff/vcat_sink.toml -j $(THREADS)
+	signoff run signoff/vcat_sink.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # $(call signoff_steps,STEPS): each step in turn, its verdict on one line
 define signoff_steps
