@@ -129,10 +129,12 @@ $(TOP)/eco.stamp: $(TOP)/route.odb $(SLICE_BUDGET_VIEWS) FORCE
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call layout,eco,vcat_sink)
 
+# The top's last repair reads hooks of its own, so the slice's stages keep their inputs.
+TOP_LIMIT_HOOKS := tools/hooks_limits.tcl
 $(TOP)/eco_scan.stamp: $(TOP)/eco.odb FORCE
-	@scripts/stamp $@ $< flow/eco_scan.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS)
+	@scripts/stamp $@ $< flow/eco_scan.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_LIMIT_HOOKS) $(TOP_SDC) $(SLICE_VIEWS)
 $(TOP)/eco_scan.odb: $(TOP)/eco_scan.stamp
-	$(call layout,eco_scan,vcat_sink)
+	$(call layout,eco_scan,vcat_sink,LAYOUT_HOOKS=$(TOP_LIMIT_HOOKS))
 
 $(TOP)/final.stamp: $(TOP)/eco_scan.odb FORCE
 	@scripts/stamp $@ $< flow/final.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(SLICE_VIEWS)

@@ -14,7 +14,8 @@ set_dont_use $dont_use
 # Shift also counts the mission ports from a later mean arrival than func, since test_mode opens
 # every clock gate, so a port input that holds in func by the margin can miss here. The repair takes
 # every hold miss of shift but those into and out of the slices, whose budget views the mission
-# repair already met. These exceptions exist only in this session.
+# repair already met. These exceptions exist only in this session. Being the last repair, it also
+# mends the capacitance and slew limits with the margins that sign-off's slow corner needs.
 set scan_outputs [get_ports scan_out*]
 foreach block $hard_blocks {
   set block_cells [get_cells -filter "ref_name == $block" *]
@@ -28,7 +29,7 @@ foreach {name ohms} $::cut_resistance {
 }
 set start [clock seconds]
 file delete $build/reports/eco_scan_drc.rpt
-repair_routed $platform/rcx_patterns.rules 0.0 $hold_margin \
+repair_routed_limits $platform/rcx_patterns.rules 0.0 $hold_margin $eco_cap_margin $eco_slew_margin \
   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_layer -output_drc $build/reports/eco_scan_drc.rpt]
 set seconds [expr {[clock seconds] - $start}]
 report_checks -path_delay min -to $scan_outputs -format end -group_path_count 4
