@@ -148,24 +148,24 @@ the fast one (``doc/budgets.rst``). ``pclk`` has a plain tree in the north strip
      - fast
      - source
    * - block, ``core_clk``, mean over the top's registers
-     - 3.924 ns
-     - 2.469 ns
-     - 1.672 ns
+     - 3.929 ns
+     - 2.477 ns
+     - 1.680 ns
      - top's whole sign-off run, release run
    * - block, ``pclk``, mean over the top's registers
-     - 1.232 ns
-     - 0.765 ns
-     - 0.496 ns
+     - 1.171 ns
+     - 0.752 ns
+     - 0.505 ns
      - top's whole sign-off run, release run
    * - block, ``core_clk``, mean over the slices' registers inside it
-     - 3.69 to 3.86 ns
+     - 3.66 to 3.74 ns
      - not measured
-     - 1.74 to 1.83 ns
+     - 1.72 to 1.77 ns
      - ``make check-budgets``, the four slices' references, release run
    * - block, ``core_clk``, ``max_clock_tree_path``
-     - 4.135 ns
-     - 2.693 ns
-     - 1.903 ns
+     - 4.136 ns
+     - 2.706 ns
+     - 1.918 ns
      - block views (``vcat_sink_slow.lib`` and the others), release run
    * - slice, ``core_clk``, mean over its registers
      - 2.185 ns
@@ -183,10 +183,10 @@ the fast one (``doc/budgets.rst``). ``pclk`` has a plain tree in the north strip
      - 0.727 ns
      - slice views
 
-At the slow corner the spread over the top's port registers is 0.24 ns (sign-off's port skew), the
-skew over the top's registers 0.44 ns and over a slice's registers 0.23 ns (release run). The
-slices' registers inside the block are clocked 3.69 to 3.86 ns after the block's ``core_clk`` pin at
-the slow corner and 1.74 to 1.83 ns at the fast one, from the clock arrival at each slice's pin and
+At the slow corner the spread over the top's port registers is 0.29 ns (sign-off's port skew), the
+skew over the top's registers 0.55 ns and over a slice's registers 0.23 ns (release run). The
+slices' registers inside the block are clocked 3.66 to 3.74 ns after the block's ``core_clk`` pin at
+the slow corner and 1.72 to 1.77 ns at the fast one, from the clock arrival at each slice's pin and
 the slice's mean latency, as ``make check-budgets`` counts them. Flat timing of both levels (``make
 flat-timing-signoff``) times the paths into and out of the slices whole, and passes in every mode.
 
@@ -341,31 +341,32 @@ each slice.
   pitch across each SRAM's Metal4 supply pins (``flow/floorplan.tcl``). The top's TopMetal2 straps
   land on the slices' TopMetal1 pins through TopVia2.
 
-.. list-table:: Supply current, workload activity, typical corner (1.20 V), top's whole run
+.. list-table:: Supply current, workload activity, typical corner (1.20 V), release run
    :header-rows: 1
 
    * - part
      - power
      - current on each of ``VDD`` and ``VSS``
    * - each slice
-     - 108.7 mW
-     - 90.6 mA
+     - 109.6 mW
+     - 91.3 mA
    * - strips (the top's own logic)
-     - 43.9 mW
-     - 36.6 mA
+     - 49.5 mW
+     - 41.2 mA
    * - block
-     - 478.6 mW
-     - 399 mA
+     - 487.8 mW
+     - 406.5 mA
 
-The currents are sign-off's IR solution (``build/signoff/vcat_sink/ir/VDD.current.csv`` and
-``VSS.current.csv``), summed over the TopVia2 cuts under the TopMetal2 straps. They are averages
+The block's current is sign-off's IR solution (``build/signoff/vcat_sink/ir/VDD.current.csv`` and
+``VSS.current.csv``), summed over the TopVia2 cuts under the TopMetal2 straps, and the parts' are
+their power over 1.20 V. They are averages
 over the workload run without cell delays, so glitch power is left out.
 
 The static IR drop limit of 3% per rail is shared as 1% in the top's grid and 2% inside each slice
 (``signoff/*.limits.toml``), since the drops add. Each level is solved with an ideal supply on its
 own supply pins.
 
-.. list-table:: Static IR drop, worst point, whole sign-off runs
+.. list-table:: Static IR drop, worst point, release run
    :header-rows: 1
 
    * - level
@@ -374,20 +375,20 @@ own supply pins.
      - ``VSS``
    * - top grid, fed on the TopMetal2 straps
      - 1% (12 mV)
-     - 2.60 mV (0.217%)
-     - 1.36 mV (0.113%)
+     - 2.47 mV (0.206%)
+     - 1.76 mV (0.147%)
    * - slice grid, fed on its TopMetal1 straps
      - 2% (24 mV)
-     - 0.52 mV (0.044%)
-     - 0.54 mV (0.045%)
+     - 0.53 mV (0.044%)
+     - 0.49 mV (0.041%)
    * - sum, against 3% (36 mV)
      -
-     - 3.12 mV (0.26%)
-     - 1.90 mV (0.16%)
+     - 3.00 mV (0.25%)
+     - 2.25 mV (0.19%)
 
-Current density against the technology LEF's DC limits is at most 0.454 of the limit at the top and
-0.199 in the slice (``make current-density``, ``runs/throughput.rst``; method in
-``runs/current_density.rst``).
+Current density against the technology LEF's DC limits is at most 0.614 of the limit at the top and
+0.153 in the slice (``make current-density``, release run; method in ``runs/current_density.rst``,
+the strips' second set of straps in ``runs/current_density_top.rst``).
 
 Keep-outs and blockages
 -----------------------

@@ -7,33 +7,40 @@ GDS with its four ``vcat_slice`` partitions merged in, the views listed under "H
 (``doc/pin_order.rst``), the slice's port budgets (``doc/budgets.rst``), and the scan and BIST
 description (``doc/test.rst``).
 
-The release is commit 0519c24. Its figures come from the release run on that commit
-(``runs/release.rst``), a clean checkout with an empty build folder at four threads. The top's whole
-run and the steps that read it ran again in the same build after the order of the sign-off steps
-was corrected (commit 7243785, which changes nothing else).
+The release is commit d568e8a. Its figures come from the release run (``runs/release.rst``): a
+clean checkout of commit b31faae with an empty build folder at four threads, in which the top was
+rebuilt after two fixes to its last repair (commits b14cac2 to d568e8a) and every step but the
+slice's whole run ran again. No input of the slice's stages changed in those commits, so the
+slice's layout is the clean build's.
 
-The block is **not signed off**. The slice passes its whole sign-off run. The top passes every check
-but the throughput goal, which three attempts have missed, and the release goes out from the best
-routed database with that goal open.
+The block is **not signed off**. The slice passes its whole sign-off run and ``signoff run
+--release``. The top passes every check but the throughput goal, which three attempts have missed,
+and the release goes out from the best routed database with that goal open.
 
 What was run and what passed
 ----------------------------
 
-.. list-table:: Release run of commit 0519c24 (``runs/release.rst``)
+.. list-table:: Release run (``runs/release.rst``)
    :header-rows: 1
 
    * - run
      - result
      - main figures
    * - slice, whole sign-off run
-     - SIGNOFF FAIL on one item (``sdc``, a wrong entry of the configuration); with the entry corrected, the whole run on the same build gives SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks (the 30th, ``record``, wrote the figures)
      - setup +0.172 ns (func), +0.511 ns (bist), +4.144 ns (shift); hold +0.085 ns; 76,225 cells
        counted by the size check; utilization 64.7%; 109.6 mW; IR drop 0.044%
+   * - slice, ``signoff run --release``
+     - SIGNOFF PASS, 30 checks
+     - the same
    * - top, whole sign-off run
-     - SIGNOFF FAIL, 28 passed; failed: ``levels`` (it read the slice's first report), ``record``
-       (figures recorded before the budget work); open: the throughput goal
-     - setup +0.426 ns (func and bist), +4.120 ns (shift); hold +0.226 ns; 14,407 cells of its own;
-       487.9 mW; IR drop 0.65%; BIST 6,234 cycles; DRC and LVS pass
+     - SIGNOFF OPEN, 29 checks passed; open: the throughput goal
+     - setup +0.404 ns (func and bist), +4.141 ns (shift); hold +0.206 ns; 14,407 cells of its own;
+       487.8 mW; IR drop 0.21%; BIST 6,234 cycles; DRC and LVS pass
+   * - top, ``signoff run --release``
+     - SIGNOFF FAIL, 30 checks passed, failed: ``goals`` (the throughput goal, which a release run
+       admits only when met)
+     - the same
    * - flat timing of both levels on sign-off's parasitics (``make flat-timing-signoff``)
      - pass in all three modes at the slow and fast corners
      - setup +0.172 ns, hold +0.085 ns
@@ -42,7 +49,7 @@ What was run and what passed
      - setup +0.514 ns, hold +0.100 ns
    * - slice port budgets at the top (``make check-budgets``)
      - pass
-     - 1,680 pins, setup margin 0.117 ns and hold margin 0.217 ns at worst
+     - 1,680 pins, setup margin 0.051 ns and hold margin 0.059 ns at worst
    * - scan shift through the 15 slice chains and the 64 block chains (``make scan-sim``,
        ``make scan-sim-top``)
      - pass
@@ -69,8 +76,8 @@ What was run and what passed
      - pass
      - 0 violations of 31 rules
    * - current density (``make current-density``)
-     - fail at the top
-     - slice 0.153 of the DC limit; top VDD 0.753, VSS 1.016 on one Metal1 rail
+     - pass
+     - slice 0.153 of the DC limit; top 0.614 (VDD) and 0.533 (VSS)
 
 Each project check has a ``-test`` target that shows it failing on a bad input kept in
 ``tests/cases/``, and each passed in the same run. DRC and LVS pass at both levels with no waiver,
@@ -98,11 +105,8 @@ the ceiling is 120,000 cells, so a fourth attempt (such as the third lane region
 about 2,000 cells) would fit, but none was made for this release (``runs/throughput.rst``). An
 aligner that sends at full rate sees ``al*_ready`` low in the cycles lost.
 
-A ``signoff run --release`` admits nothing open, so the top's cannot pass while the goal is open.
-In the release run both ``--release`` runs were stopped by the kernel for lack of memory and gave
-no verdict. Current density at the top is open too: one VSS rail on Metal1 in the east strip beside
-``u_slice1`` carries 1.016 of the DC limit, since the output buffers' cells now stand packed there
-between TopMetal1 straps 75.6 um apart; a closer strap pitch over the strips' regions is the fix.
+A ``signoff run --release`` admits nothing open, so the top's fails while the goal is open. In the
+release run it passed every other check (30).
 
 Skipped, waived and estimated
 -----------------------------
@@ -163,4 +167,5 @@ Every step of ``make signoff`` runs even when an earlier one fails, its output g
 ``build/signoff_steps``, and the target fails at the end if any step did. ``THREADS`` sets the
 threads of every tool and defaults to 4. The strict antenna check alone takes about an hour on one
 core. Two whole sign-off runs of the slice at once, beside a CI run and the other steps, ran this
-machine's 47 GB out of memory once.
+machine's 47 GB out of memory once, and two of the top's beside a CI run and the antenna check
+did again.

@@ -450,3 +450,43 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``current_density_top.rst``
+   * - release run of 1.0, clean build of b31faae, whole sign-off run
+     - vcat_slice
+     - GDS, sign-off, ``--release``
+     - +0.172 ns (bist +0.511 ns)
+     - 0
+     - +0.085 ns
+     - free tracks
+     - 0
+     - 3.17 mm2 (64.7%)
+     - ``release.rst``
+   * - the same build's top, whole sign-off run (one capacitance limit over)
+     - vcat_sink
+     - GDS, sign-off
+     - +0.405 ns
+     - 0
+     - +0.209 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``release.rst``
+   * - the top rebuilt in that build on d568e8a, whole sign-off run and ``--release``
+     - vcat_sink
+     - GDS, sign-off, ``--release``
+     - +0.404 ns (shift +4.141 ns)
+     - 0
+     - +0.206 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``release.rst``
+   * - flat timing of that layout on sign-off's parasitics
+     - both
+     - flat timing
+     - +0.172 ns
+     - 0
+     - +0.085 ns
+     -
+     -
+     -
+     - ``release.rst``

@@ -187,3 +187,12 @@ held.
      - slice input hold budget -0.2 ns, hold margin 0.25 ns with the views eased by 0.1 ns, lag 0.2 ns
      - none
      - +0.117 ns
+
+Later, with the strip straps
+----------------------------
+
+The second set of TopMetal1 straps in the west and east strips (``runs/current_density_top.rst``)
+moved the strips' cells and routes, and the release run of 1.0 (``runs/release.rst``) keeps less
+in hand. ``make check-budgets`` still passes, with 0.051 to 0.110 ns of setup budget left at
+``df_ready`` of each slice and 0.059 ns of hold at ``u_slice3`` ``scan_in[0]`` in ``shift``, the
+worst of every mode.
