@@ -162,8 +162,10 @@ A bank may not start band k+2 while any bank is still in band k, and a bank
 waits while the buffer entry that its next word needs is still held by an
 earlier band of the same column. Sets of at most ``SMALL_MAX`` (7) members go
 to the small-set buffer instead of the band planes, and are read between the
-tiles of a larger set as soon as they complete (DR-3). Plane sets are read in
-the order they complete, with one exception.
+tiles of a larger set as soon as they complete (DR-3). Complete sets wait
+in two queues, four small sets and eight plane sets, and a completing beat
+waits while either queue is full. Plane sets are read in the order they
+complete, with one exception.
 
 A plane set of at most half the current set's size, of another group, is
 read at once when it completes while the current set is in band 0 or 1, no
@@ -204,16 +206,31 @@ due. The buffer is two band planes of 192 columns by 4 bytes (1,536 bytes),
 indexed by column and chosen by band parity (DR-1). Because it is indexed by
 column, sets of different groups share it without conflict.
 
-Sets of at most seven members use a separate small-set buffer of two
-entries, each holding seven whole beats (224 bytes in all). Within a small set
+Sets of at most seven members use a separate small-set buffer of three
+entries, each holding seven whole beats (336 bytes in all). Within a small set
 every byte has a fixed place, so a piece is a fixed permutation chosen by
-(N, piece number).
+(N, piece number). The permutation is decoded into one of its 28 options, and
+the tile captured in the piece's cycle into a bypass bit per tile, a cycle
+before the gather, so the gather starts from registers.
 
 The drain takes one piece of up to 16 bytes of one group's stream per cycle.
 A piece of a band-plane set is the tail of one lane region (byte b of members
-x to N-1 of band k) and the head of the next (byte b+1, or byte 0 of band
-k+1, from member 0). Two gather streams serve it, one at column B + x and one
-at column B. A piece may be any length from 1 to 16 bytes.
+x to N-1 of band k), the head of the next (byte b+1, or byte 0 of band k+1,
+from member 0) and, when the head is the whole region, the third: the start
+of the region after that, from member 0. A piece may be any length from 1
+to 16 bytes.
+
+Two gather streams serve it, one for each lane parity, and each is a window
+of 16 columns with one plane and one lane chosen per window. The tail's
+window starts at column B + x and the head's at B. The third lies two lanes
+after the tail, in the tail's parity. A piece reaches it only when the tail
+and a whole region leave room in 16 bytes, so only in sets of 8 to 14
+members, whose columns all lie in one window from B. Its members (0 to t-1, with t at most x) come before
+the tail's first member, so the tail's window then starts at B, and its
+classes below B + t read the third's plane and lane. The third takes a third
+rotation of that window. No window depends on another, so the gather has no
+combinational loop. The byte masks of the three parts, the third's classes,
+plane and lane are registered with the decision.
 
 A small set with a piece ready is served before every plane set, because its
 entry is needed again within a few cycles. Within each kind the drain serves
@@ -296,9 +313,11 @@ Slice size
    counts alone hold 17,150 flip-flops, and the two gather streams with
    their readiness logic are most of the rest. With the SRAM observation
    registers, the early slot write, the drain order and the interrupted
-   plane set, the slice synthesizes to 79,452 cells and 23,361 registers,
-   of which the size check counts 76,225 (buffers and ties aside, whole
-   sign-off run of commit 8e632d0).
+   plane set, the slice synthesized to 79,452 cells and 23,361 registers
+   (release 1.0). The third region of a piece, the third small entry, the
+   eight-set plane queue and the decoded small-set selects bring it to
+   83,663 cells and 24,492 registers (``runs/throughput.rst``, fourth
+   attempt).
 
 Top size
    The top's own logic is planned at 20,000 cells, so its ceiling is
@@ -347,43 +366,45 @@ Throughput
    set is in its first two bands, which covers half of the long set's read
    time. A plane set that completes later than that, or while another set
    is interrupted, or that is more than half the current set's size, still
-   waits in order, and with four such sets in the pending queue every
-   completing beat waits for the queue.
+   waits in order. The plane queue holds eight such sets, since with four
+   the completing beat of a set waited for a full queue in two of the sink
+   bench's workload slices (``runs/throughput.rst``).
 
    The drain gives 16 bytes a cycle whenever 16 sampled bytes of one set
-   lie in two lane regions. That holds for N of 16 or more. For N of 8 to
-   15 a 16-byte piece that starts late in a region needs the start of the
-   region after next, so pieces of 16 bytes and of N to 15 bytes alternate
-   (N = 9: 144 bytes in 11 cycles when such sets follow each other). Band
-   k+2 of member m needs byte 3 of band k gone. The drain takes lanes 1 to
-   3 of band k only once band k is sampled, about N/4 + 2 cycles after its
-   first read, and reaches byte 3 of member m (2N + m)/16 cycles later,
-   while the read of band k+2 is due N/2 + m/4 cycles after band k's. This
-   holds for N of 16 or more with the drain at the set's front. For N of 8
-   to 15 the banks wait about two cycles a set. A short set behind a long
-   one would wait for the long set's last band, about 3N/16 cycles of it,
-   if the drain kept to the older set, so a whole piece of the younger set
-   goes first while its reads wait.
+   are there, since a piece takes up to three lane regions and a plane set
+   has at least eight members. Band k+2 of member m needs byte 3 of band k
+   gone. The drain takes lanes 1 to 3 of band k only once band k is sampled,
+   about N/4 + 2 cycles after its first read, and reaches byte 3 of member m
+   (2N + m)/16 cycles later, while the read of band k+2 is due N/2 + m/4
+   cycles after band k's. This holds for N of 16 or more with the drain at
+   the set's front (N/8 against 2 cycles). For N of 8 to 15 the banks wait
+   about two cycles a band, and with the rounding of pieces to the set's
+   bands some larger sizes lose a cycle now and then (18). The two band
+   planes are the limit there, and more buffer for short plane sets (a third
+   plane, or whole-set entries for 8 to 15 members) would remove it. A short
+   set behind a long one would wait for the long set's last band, about
+   3N/16 cycles of it, if the drain kept to the older set, so a whole piece
+   of the younger set goes first while its reads wait.
 
    A small entry frees when its set's last piece is chosen, 2 to 4 cycles
-   after its last tile (4 for N of 6 and 7), and the set two later starts
-   then. A set of one or two members after a set of six or seven therefore
-   costs a cycle.
+   after its last tile (4 for N of 6 and 7). With three entries the set
+   three later starts then, so sets of one or two members after a set of six
+   or seven no longer wait.
 
    The slice therefore does not give 16 bytes per cycle for every mix. In
    the back-end unit testbench it does for groups of 1 to 8, 12, 15 to 17,
-   19 and 20 members repeated, and for an STS-3c-1v group beside an
-   STS-1-189v group. Groups of 9 to 11, 13, 14 and 18 members, runs of small
-   sets of six or seven members followed by one or two, and mixes in which
-   several plane sets complete during a long set's last two bands fall
-   short. ``runs/throughput.rst`` gives the
-   measured figures, and ``signoff/pending`` the goal.
+   19 and more members repeated, for every run of small sets, and for an
+   STS-3c-1v group beside an STS-1-189v group. Groups of 9 to 11, 13, 14 and
+   18 members repeated fall short, and so do mixes in which plane sets of 8
+   to 15 members make up much of the load, since each is read at less than
+   the full rate. ``runs/throughput.rst`` gives the measured figures, and
+   ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte
    leaves, and for N of 7 or less two bands of one column are held at once.
-   Two entries of seven whole beats (1,792 flip-flops) let one small set be
-   read while the previous one drains.
+   Three entries of seven whole beats (2,688 flip-flops) let one small set
+   be read while the two before it drain.
 
 Residue forwarding depth
    A piece registered at edge N had its residue read at edge N-1, and the
@@ -412,8 +433,9 @@ Scan chains
    The first synthesis gave 23,177 flip-flops per slice, more than the
    plan's 19,000. Fifteen chains of at most 1,700 take 25,500, so each holds
    about 1,550 with room for growth. The eight observation flip-flops of
-   each SRAM's inputs (``doc/test.rst``) add 56, and the throughput change
-   brings the routed slice to 23,361, so a chain holds 1,557 or 1,558. The
+   each SRAM's inputs (``doc/test.rst``) add 56, and the throughput changes
+   bring the synthesized slice to 24,492, so a chain holds 1,632 or 1,633
+   and fifteen chains still suffice. The
    top's own flip-flops (stations, buffers, relays, register block,
    sequencers; 4,519) take four chains, one of them starting on ``pclk``. The top's scan ports carry 4 x 15 + 4 = 64
    chains.
@@ -443,4 +465,7 @@ It leaves the mission and BIST logic as it was (``runs/macro_observe.rst``).
 For the throughput goal, the read scheduler, the corner turn and the staging
 write gained the interrupted plane set, the drain order and the early slot
 write described above (``runs/throughput.rst``, third attempt), reviewed as
-the plan was (``doc/design_review.rst``, IR-1 to IR-5).
+the plan was (``doc/design_review.rst``, IR-1 to IR-5). For release 1.1 they
+gained the third region of a piece, a third small entry, an eight-set plane
+queue and the decoded small-set selects described above (``runs/throughput.rst``,
+fourth attempt), reviewed again (``doc/design_review.rst``, TR rows).
