@@ -15,7 +15,7 @@ module corner_turn
   input  logic [7:0]        rs_start_entry,      // column of member 0
   input  logic [7:0]        rs_start_count,
   input  logic [3:0]        rs_start_sequence,
-  input  logic              rs_start_small_entry,
+  input  logic [1:0]        rs_start_small_entry,
   input  logic              rs_start_urgent,     // the started set interrupts the other plane slot
   input  logic              rs_hold,             // the interrupted set is not being read
   input  logic              rs_drain_wait,       // a bank waits for the drain to free an entry
@@ -23,7 +23,7 @@ module corner_turn
   input  logic [3:0]        rs_word_plane,
   input  logic [3:0][7:0]   rs_word_entry,
   input  logic              rs_tile_valid,
-  input  logic              rs_tile_entry,
+  input  logic [1:0]        rs_tile_entry,
   input  logic [2:0]        rs_tile_index,
   input  logic [1:0]        rs_tile_shift,
   input  logic [3:0][5:0]   rs_bank_band,
@@ -51,7 +51,9 @@ module corner_turn
 
   localparam int BLOCKS      = MEMBERS / 16;
   localparam int PLANE_SLOTS = 2;
-  localparam int SETS        = 4;                  // plane slots 0 and 1, small entries 2 and 3
+  localparam int SMALL_ENTRIES = 3;
+  localparam int SETS        = PLANE_SLOTS + SMALL_ENTRIES;   // plane slots 0 and 1, small entries 2 to 4
+  localparam int SMALL_OPTIONS = SMALL_MAX * (SMALL_MAX + 1) / 2;   // (count, piece) pairs
 
   // SMALL-SET LAYOUT
   // Word k of member m is read by relative bank (m + k) mod 4 as its tile-th
@@ -102,14 +104,14 @@ module corner_turn
   logic [3:0]      sampled_word_plane;
   logic [3:0][7:0] sampled_word_entry;
   logic            sampled_tile_valid;
-  logic            sampled_tile_entry;
+  logic [1:0]      sampled_tile_entry;
   logic [2:0]      sampled_tile_index;
   logic [1:0]      sampled_tile_shift;
   logic [3:0]      capture_word_valid;
   logic [3:0]      capture_word_plane;
   logic [3:0][7:0] capture_word_entry;
   logic            capture_tile_valid;
-  logic            capture_tile_entry;
+  logic [1:0]      capture_tile_entry;
   logic [2:0]      capture_tile_index;
   logic [1:0]      capture_tile_shift;
 
@@ -119,14 +121,14 @@ module corner_turn
       sampled_word_plane <= '0;
       sampled_word_entry <= '0;
       sampled_tile_valid <= 1'b0;
-      sampled_tile_entry <= 1'b0;
+      sampled_tile_entry <= '0;
       sampled_tile_index <= '0;
       sampled_tile_shift <= '0;
       capture_word_valid <= '0;
       capture_word_plane <= '0;
       capture_word_entry <= '0;
       capture_tile_valid <= 1'b0;
-      capture_tile_entry <= 1'b0;
+      capture_tile_entry <= '0;
       capture_tile_index <= '0;
       capture_tile_shift <= '0;
     end else begin
@@ -210,7 +212,7 @@ module corner_turn
 
   // SMALL-SET BUFFER
   logic [3:0][31:0] capture_rotated;
-  logic [1:0][SMALL_MAX-1:0][3:0][31:0] small_word;
+  logic [SMALL_ENTRIES-1:0][SMALL_MAX-1:0][3:0][31:0] small_word;
 
   always_comb begin
     for (int rel_bank = 0; rel_bank < 4; rel_bank++) begin
@@ -218,13 +220,13 @@ module corner_turn
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_small_entry
+  for (genvar entry = 0; entry < SMALL_ENTRIES; entry++) begin : g_small_entry
     for (genvar tile = 0; tile < SMALL_MAX; tile++) begin : g_tile
       logic             write;
       logic             write_clock;
       logic [3:0][31:0] words;
 
-      assign write = capture_tile_valid && capture_tile_entry == 1'(entry) && capture_tile_index == 3'(tile);
+      assign write = capture_tile_valid && capture_tile_entry == 2'(entry) && capture_tile_index == 3'(tile);
 
       cell_clkgate u_clkgate (
         .clk     (clk),
@@ -266,19 +268,19 @@ module corner_turn
   logic [1:0][7:0]            slot_column;         // column of the next member
   logic [1:0][11:0]           slot_sampled;        // stream position of the first byte not yet sampled
   logic [1:0]                 slot_complete;       // every byte of the set is sampled
-  logic [1:0][2:0]            small_count;
-  logic [1:0][2:0]            small_tiles;         // tiles sampled so far
-  logic [1:0][2:0]            small_piece;
+  logic [SMALL_ENTRIES-1:0][2:0] small_count;
+  logic [SMALL_ENTRIES-1:0][2:0] small_tiles;      // tiles sampled so far
+  logic [SMALL_ENTRIES-1:0][2:0] small_piece;
 
   logic       start_plane;
   logic       start_small;
   logic       start_slot;
-  logic [1:0] start_entry;
+  logic [2:0] start_entry;
 
   assign start_plane = rs_start_valid && !rs_start_small;
   assign start_small = rs_start_valid && rs_start_small;
   assign start_slot  = set_valid[0];
-  assign start_entry = start_small ? {1'b1, rs_start_small_entry} : {1'b0, start_slot};
+  assign start_entry = start_small ? 3'(PLANE_SLOTS) + {1'b0, rs_start_small_entry} : {2'd0, start_slot};
 
   // INTERRUPTED SLOT
   // An urgent set starts while the other plane slot holds the set that it
@@ -384,15 +386,18 @@ module corner_turn
 
   // PLANE PIECES
   // A piece takes up to 16 sampled bytes from the position on: the rest of
-  // its lane region (the tail) and, when that reaches the last member, the
-  // start of the next region (the head). Every figure here depends on the
-  // slot alone, so it is worked out beside the choice.
+  // its lane region (the tail), when that reaches the last member the next
+  // region from member 0 (the head), and when the head is the whole region
+  // the start of the region after it (the third). A plane set has at least
+  // eight members, so the third never ends its region. Every figure here
+  // depends on the slot alone, so it is worked out beside the choice.
   logic [1:0]      plane_ready;
   logic [1:0]      plane_full;                     // a piece of 16 bytes, or the last piece
   logic [1:0]      plane_done;
   logic [1:0][4:0] piece_total;
   logic [1:0][4:0] tail_length;
   logic [1:0][4:0] head_length;
+  logic [1:0][4:0] third_length;
   logic [1:0][3:0] next_region;
   logic [1:0][7:0] next_remaining;
   logic [1:0][7:0] next_column;
@@ -404,6 +409,7 @@ module corner_turn
       logic [11:0] available;
       logic [4:0]  limit;
       logic [4:0]  rest;
+      logic [4:0]  rest_after_head;
       logic        tail_end;
       logic        head_end;
 
@@ -417,15 +423,17 @@ module corner_turn
       tail_length[slot] = remaining < {3'd0, limit} ? remaining[4:0] : limit;
       rest              = limit - tail_length[slot];
       head_length[slot] = count < {3'd0, rest} ? count[4:0] : rest;
-      piece_total[slot] = tail_length[slot] + head_length[slot];
       tail_end          = {3'd0, tail_length[slot]} == remaining;
       head_end          = tail_end && {3'd0, head_length[slot]} == count;
+      rest_after_head   = rest - head_length[slot];
+      third_length[slot] = head_end ? rest_after_head : 5'd0;
+      piece_total[slot] = tail_length[slot] + head_length[slot] + third_length[slot];
 
       next_region[slot] = slot_region[slot] + 4'(tail_end) + 4'(head_end);
       plane_done[slot]  = (slot_region[slot] == 4'd15 && tail_end) || (slot_region[slot] == 4'd14 && head_end);
       if (head_end) begin
-        next_remaining[slot] = count;
-        next_column[slot]    = slot_base[slot];
+        next_remaining[slot] = count - {3'd0, third_length[slot]};
+        next_column[slot]    = slot_base[slot] + {3'd0, third_length[slot]};
       end else if (tail_end) begin
         next_remaining[slot] = count - {3'd0, head_length[slot]};
         next_column[slot]    = slot_base[slot] + {3'd0, head_length[slot]};
@@ -437,10 +445,10 @@ module corner_turn
   end
 
   // BUFFER RELEASES
-  // Byte 3 of a word leaves in lane 3: in the tail from lane 3 and in the
-  // head from lane 2. Once a band's lane 0 has left, all of the band is
-  // sampled, so these lengths follow from the position alone and are ready
-  // early; only the choice comes late.
+  // Byte 3 of a word leaves in lane 3: in the tail from lane 3, in the head
+  // from lane 2 and in the third from lane 1. Once a band's lane 0 has left,
+  // all of the band is sampled, so these lengths follow from the position
+  // alone and are ready early; only the choice comes late.
   logic [1:0]      clear_possible;
 
   always_comb begin
@@ -448,14 +456,17 @@ module corner_turn
       logic [7:0] count;
       logic [7:0] remaining;
       logic [4:0] head_room;
-      count     = slot_count[slot];
-      remaining = slot_remaining[slot];
-      head_room = 5'd16 - remaining[4:0];
+      logic [8:0] two_regions;
+      count       = slot_count[slot];
+      remaining   = slot_remaining[slot];
+      head_room   = 5'd16 - remaining[4:0];
+      two_regions = {1'b0, remaining} + {1'b0, count};
       rs_clear_plane[slot] = slot_region[slot][2];
       rs_clear_entry[slot] = slot_region[slot][1:0] == 2'd3 ? slot_column[slot] : slot_base[slot];
       case (slot_region[slot][1:0])
         2'd3:    rs_clear_length[slot] = remaining >= 8'd16 ? 5'd16 : remaining[4:0];
         2'd2:    rs_clear_length[slot] = remaining >= 8'd16 ? 5'd0 : (count < {3'd0, head_room} ? count[4:0] : head_room);
+        2'd1:    rs_clear_length[slot] = two_regions >= 9'd16 ? 5'd0 : 5'd16 - two_regions[4:0];
         default: rs_clear_length[slot] = 5'd0;
       endcase
       clear_possible[slot] = rs_clear_length[slot] != 5'd0;
@@ -463,11 +474,11 @@ module corner_turn
   end
 
   // SMALL PIECES
-  logic [1:0] small_ready;
-  logic [1:0] small_done;
+  logic [SMALL_ENTRIES-1:0] small_ready;
+  logic [SMALL_ENTRIES-1:0] small_done;
 
   always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
+    for (int entry = 0; entry < SMALL_ENTRIES; entry++) begin
       logic [2:0] need;
       need               = SMALL_NEED[{small_count[entry], small_piece[entry]}];
       small_ready[entry] = set_valid[2 + entry] && small_tiles[entry] > need;
@@ -504,7 +515,7 @@ module corner_turn
   always_comb begin
     for (int set = 0; set < SETS; set++) begin
       logic [SETS-1:0] kind;
-      kind             = set < PLANE_SLOTS ? 4'b0011 : 4'b1100;
+      kind             = set < PLANE_SLOTS ? SETS'(2'b11) : ~SETS'(2'b11);
       in_order[set]    = set_same[set] == '0;
       first_ready[set] = ready[set] && in_order[set] && (set_older[set] & kind & ready) == '0;
     end
@@ -517,7 +528,7 @@ module corner_turn
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
       first_wanted[slot] = reading[slot] && (set_older[slot][1:0] & reading) == '0;
     end
-    small_first = |first_ready[3:2];
+    small_first = |first_ready[SETS-1:PLANE_SLOTS];
     plane_whole = |first_full;
     for (int set = 0; set < SETS; set++) begin
       if (set >= PLANE_SLOTS) begin
@@ -539,7 +550,7 @@ module corner_turn
   end
 
   assign rs_plane_pop   = |(chosen[1:0] & done[1:0]);
-  assign rs_small_pop   = |(chosen[3:2] & done[3:2]);
+  assign rs_small_pop   = |(chosen[SETS-1:PLANE_SLOTS] & done[SETS-1:PLANE_SLOTS]);
   assign rs_clear_valid = chosen[1:0] & clear_possible;
 
   // SET UPDATE
@@ -624,13 +635,13 @@ module corner_turn
       small_tiles <= '0;
       small_piece <= '0;
     end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (start_small && rs_start_small_entry == 1'(entry)) begin
+      for (int entry = 0; entry < SMALL_ENTRIES; entry++) begin
+        if (start_small && rs_start_small_entry == 2'(entry)) begin
           small_count[entry] <= rs_start_count[2:0];
           small_tiles[entry] <= 3'(rs_tile_valid);
           small_piece[entry] <= 3'd0;
         end else begin
-          if (rs_tile_valid && rs_tile_entry == 1'(entry)) begin
+          if (rs_tile_valid && rs_tile_entry == 2'(entry)) begin
             small_tiles[entry] <= small_tiles[entry] + 3'd1;
           end
           if (chosen[2 + entry]) begin
@@ -649,6 +660,11 @@ module corner_turn
   logic [1:0][1:0][7:0] window_start;              // [slot][parity]
   logic [1:0][1:0]      window_plane;
   logic [1:0][1:0]      window_high;
+  logic [1:0]           third_plane;
+  logic [1:0]           third_high;
+  logic [1:0][1:0][15:0] third_classes;            // [slot][parity]: classes that read the third
+  logic [1:0][15:0]     tail_mask;                 // piece bytes taken from the tail
+  logic [1:0][15:0]     front_mask;                // piece bytes taken from the tail or the head
 
   always_comb begin
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
@@ -661,12 +677,24 @@ module corner_turn
       head_band = lane == 2'd3 ? !band : band;
       head_high = lane[1] ^ lane[0];
       tail_parity[slot] = lane[0];
+      third_plane[slot] = lane[1] ? !band : band;
+      third_high[slot]  = !lane[1];
+      for (int column_class = 0; column_class < 16; column_class++) begin
+        logic [3:0] member;
+        member = 4'(column_class) - slot_base[slot][3:0];
+        third_classes[slot][0][column_class] = !lane[0] && {1'b0, member} < third_length[slot];
+        third_classes[slot][1][column_class] = lane[0] && {1'b0, member} < third_length[slot];
+      end
+      for (int position = 0; position < 16; position++) begin
+        tail_mask[slot][position]  = 5'(position) < tail_length[slot];
+        front_mask[slot][position] = 5'(position) < tail_length[slot] + head_length[slot];
+      end
       if (lane[0]) begin
-        window_start[slot] = {slot_column[slot], slot_base[slot]};
+        window_start[slot] = {third_length[slot] != 5'd0 ? slot_base[slot] : slot_column[slot], slot_base[slot]};
         window_plane[slot] = {band, head_band};
         window_high[slot]  = {lane[1], head_high};
       end else begin
-        window_start[slot] = {slot_base[slot], slot_column[slot]};
+        window_start[slot] = {slot_base[slot], third_length[slot] != 5'd0 ? slot_base[slot] : slot_column[slot]};
         window_plane[slot] = {head_band, band};
         window_high[slot]  = {head_high, lane[1]};
       end
@@ -682,12 +710,17 @@ module corner_turn
   logic [1:0][7:0] decision_window_start;          // first column of each window, by lane parity
   logic [1:0] decision_window_plane;
   logic [1:0] decision_window_high;                // lane 2 or 3 rather than 0 or 1
-  logic [4:0] decision_tail_length;
-  logic [3:0] decision_tail_rotation;              // class of the first byte of the tail and of the head
+  logic [15:0] decision_tail_mask;
+  logic [15:0] decision_front_mask;
+  logic [3:0] decision_tail_rotation;              // class of the first byte of the tail, head and third
   logic [3:0] decision_head_rotation;
-  logic       decision_small_entry;
-  logic [2:0] decision_small_count;
-  logic [2:0] decision_small_piece;
+  logic [3:0] decision_third_rotation;
+  logic       decision_third_plane;
+  logic       decision_third_high;
+  logic [1:0][15:0] decision_third_classes;        // [parity]
+  logic [1:0] decision_small_entry;
+  logic [SMALL_OPTIONS-1:0] decision_small_option;   // one-hot (count, piece)
+  logic [SMALL_MAX-1:0]     decision_small_bypass;   // the tile captured in the piece's cycle
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,12 +732,17 @@ module corner_turn
       decision_window_start   <= '0;
       decision_window_plane   <= '0;
       decision_window_high    <= '0;
-      decision_tail_length    <= '0;
+      decision_tail_mask      <= '0;
+      decision_front_mask     <= '0;
       decision_tail_rotation  <= '0;
       decision_head_rotation  <= '0;
-      decision_small_entry    <= 1'b0;
-      decision_small_count    <= '0;
-      decision_small_piece    <= '0;
+      decision_third_rotation <= '0;
+      decision_third_plane    <= 1'b0;
+      decision_third_high     <= 1'b0;
+      decision_third_classes  <= '0;
+      decision_small_entry    <= '0;
+      decision_small_option   <= '0;
+      decision_small_bypass   <= '0;
     end else if (bist_active) begin
       decision_valid <= 1'b0;
     end else begin
@@ -718,18 +756,31 @@ module corner_turn
           decision_window_start   <= window_start[slot];
           decision_window_plane   <= window_plane[slot];
           decision_window_high    <= window_high[slot];
-          decision_tail_length    <= tail_length[slot];
+          decision_tail_mask      <= tail_mask[slot];
+          decision_front_mask     <= front_mask[slot];
           decision_tail_rotation  <= slot_column[slot][3:0];
           decision_head_rotation  <= slot_base[slot][3:0] - tail_length[slot][3:0];
+          decision_third_rotation <= slot_base[slot][3:0] - tail_length[slot][3:0] - head_length[slot][3:0];
+          decision_third_plane    <= third_plane[slot];
+          decision_third_high     <= third_high[slot];
+          decision_third_classes  <= third_classes[slot];
         end
       end
-      for (int entry = 0; entry < 2; entry++) begin
+      for (int entry = 0; entry < SMALL_ENTRIES; entry++) begin
         if (chosen[2 + entry]) begin
           decision_small       <= 1'b1;
           decision_length      <= 5'd16;
-          decision_small_entry <= 1'(entry);
-          decision_small_count <= small_count[entry];
-          decision_small_piece <= small_piece[entry];
+          decision_small_entry <= 2'(entry);
+          for (int count = 1; count <= SMALL_MAX; count++) begin
+            for (int piece = 0; piece < count; piece++) begin
+              decision_small_option[count * (count - 1) / 2 + piece] <= small_count[entry] == 3'(count)
+                                                                         && small_piece[entry] == 3'(piece);
+            end
+          end
+          for (int tile = 0; tile < SMALL_MAX; tile++) begin
+            decision_small_bypass[tile] <= sampled_tile_valid && sampled_tile_entry == 2'(entry)
+                                           && sampled_tile_index == 3'(tile);
+          end
         end
       end
     end
@@ -739,7 +790,11 @@ module corner_turn
   // The tail lies in one lane and the head in the next, of the other
   // parity, so each gather stream is a window of 16 entries over the lanes
   // of one parity. Each class of a window chooses one of 24 words and one of
-  // two lanes, and each window is rotated into stream order.
+  // two lanes, and each window is rotated into stream order. The third lies
+  // two lanes after the tail, in the tail's parity, and only in sets of 9 to
+  // 14 members, whose columns all fit one window from the base. Its members
+  // come before the tail's first member, so the tail's window starts at the
+  // base then, and its classes of the third read their own plane and lane.
   logic [1:0][15:0][7:0] window;
 
   always_comb begin
@@ -747,10 +802,12 @@ module corner_turn
       for (int column_class = 0; column_class < 16; column_class++) begin
         logic [7:0]  start;
         logic        plane;
+        logic        high;
         logic [3:0]  block;
         logic [31:0] word;
         start = decision_window_start[parity];
-        plane = decision_window_plane[parity];
+        plane = decision_third_classes[parity][column_class] ? decision_third_plane : decision_window_plane[parity];
+        high  = decision_third_classes[parity][column_class] ? decision_third_high : decision_window_high[parity];
         block = block_of(4'(column_class) < start[3:0] ? start[7:4] + 4'd1 : start[7:4]);
         word  = '0;
         for (int candidate = 0; candidate < BLOCKS; candidate++) begin
@@ -763,7 +820,7 @@ module corner_turn
         if (bus_valid[plane][column_class % 4] && bus_index[plane][column_class % 4] == {block, 2'(column_class / 4)}) begin
           word = bus_data[plane][column_class % 4];
         end
-        window[parity][column_class] = word[8 * {decision_window_high[parity], 1'(parity)} +: 8];
+        window[parity][column_class] = word[8 * {high, 1'(parity)} +: 8];
       end
     end
   end
@@ -779,10 +836,17 @@ module corner_turn
     for (int position = 0; position < 16; position++) begin
       logic [3:0] tail_class;
       logic [3:0] head_class;
-      tail_class = 4'(position) + decision_tail_rotation;
-      head_class = 4'(position) + decision_head_rotation;
-      plane_piece[8 * position +: 8] = 5'(position) < decision_tail_length ? tail_window[tail_class]
-                                                                           : head_window[head_class];
+      logic [3:0] third_class;
+      tail_class  = 4'(position) + decision_tail_rotation;
+      head_class  = 4'(position) + decision_head_rotation;
+      third_class = 4'(position) + decision_third_rotation;
+      if (decision_tail_mask[position]) begin
+        plane_piece[8 * position +: 8] = tail_window[tail_class];
+      end else if (decision_front_mask[position]) begin
+        plane_piece[8 * position +: 8] = head_window[head_class];
+      end else begin
+        plane_piece[8 * position +: 8] = tail_window[third_class];
+      end
     end
   end
 
@@ -791,8 +855,6 @@ module corner_turn
   // is one fixed permutation of the entry. Each byte of the piece ORs the
   // options that take it from one place, so it chooses among places, not
   // options.
-  localparam int SMALL_OPTIONS = SMALL_MAX * (SMALL_MAX + 1) / 2;
-
   function automatic logic [SMALL_OPTIONS-1:0][GATHER_BYTES-1:0][6:0] small_source_table();
     small_source_table = '0;
     for (int count = 1; count <= SMALL_MAX; count++) begin
@@ -820,7 +882,7 @@ module corner_turn
   always_comb begin
     for (int tile = 0; tile < SMALL_MAX; tile++) begin
       for (int rel_bank = 0; rel_bank < 4; rel_bank++) begin
-        if (capture_tile_valid && capture_tile_entry == decision_small_entry && capture_tile_index == 3'(tile)) begin
+        if (decision_small_bypass[tile]) begin
           small_view[tile][rel_bank] = capture_rotated[rel_bank];
         end else begin
           small_view[tile][rel_bank] = small_word[decision_small_entry][tile][rel_bank];
@@ -829,14 +891,7 @@ module corner_turn
     end
   end
 
-  always_comb begin
-    for (int count = 1; count <= SMALL_MAX; count++) begin
-      for (int piece = 0; piece < count; piece++) begin
-        small_option[count * (count - 1) / 2 + piece] = decision_small_count == 3'(count)
-                                                        && decision_small_piece == 3'(piece);
-      end
-    end
-  end
+  assign small_option = decision_small_option;
 
   always_comb begin
     for (int index = 0; index < GATHER_BYTES; index++) begin
@@ -895,6 +950,7 @@ module corner_turn
       case (slot_region[slot][1:0])
         2'd3:    clear_wrong[slot] = chosen[slot] && rs_clear_length[slot] != tail_length[slot];
         2'd2:    clear_wrong[slot] = chosen[slot] && rs_clear_length[slot] != head_length[slot];
+        2'd1:    clear_wrong[slot] = chosen[slot] && rs_clear_length[slot] != third_length[slot];
         default: clear_wrong[slot] = 1'b0;
       endcase
     end

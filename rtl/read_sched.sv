@@ -36,7 +36,7 @@ module read_sched
   output logic [7:0]      rs_start_entry,        // column of member 0
   output logic [7:0]      rs_start_count,
   output logic [3:0]      rs_start_sequence,
-  output logic            rs_start_small_entry,
+  output logic [1:0]      rs_start_small_entry,
   output logic            rs_start_urgent,       // the set interrupts the current one
   output logic            rs_hold,               // the interrupted set is not being read
   output logic            rs_drain_wait,         // a bank waits for the drain to free an entry
@@ -44,7 +44,7 @@ module read_sched
   output logic [3:0]      rs_word_plane,
   output logic [3:0][7:0] rs_word_entry,
   output logic            rs_tile_valid,
-  output logic            rs_tile_entry,
+  output logic [1:0]      rs_tile_entry,
   output logic [2:0]      rs_tile_index,
   output logic [1:0]      rs_tile_shift,
   output logic [3:0][5:0] rs_bank_band,          // {sequence, band} of each bank's next word
@@ -61,8 +61,9 @@ module read_sched
 );
 
   localparam int PENDING_DEPTH = 4;
+  localparam int PLANE_DEPTH   = 8;
   localparam int PLANE_QUEUE   = 2;
-  localparam int SMALL_ENTRIES = 2;
+  localparam int SMALL_ENTRIES = 3;
   localparam int BLOCKS        = MEMBERS / 16;
   localparam int INDEXES       = MEMBERS / 4;    // buffer entries of one residue
 
@@ -132,16 +133,16 @@ module read_sched
   set_t       small_pending [PENDING_DEPTH];
   logic [1:0] small_pending_head;
   logic [2:0] small_pending_count;
-  set_t       plane_pending [PENDING_DEPTH];
-  logic [1:0] plane_pending_head;
-  logic [2:0] plane_pending_count;
+  set_t       plane_pending [PLANE_DEPTH];
+  logic [2:0] plane_pending_head;
+  logic [3:0] plane_pending_count;
 
   // SMALL-SET READ STATE
   logic       small_active;
   set_t       small_set;
   logic [2:0] small_tile;
-  logic       small_entry;
-  logic       small_write_entry;
+  logic [1:0] small_entry;
+  logic [1:0] small_write_entry;
   logic [1:0] small_credit;
 
   logic       small_candidate_valid;
@@ -151,7 +152,7 @@ module read_sched
   logic       small_issue;
   set_t       small_now;
   logic [2:0] small_now_tile;
-  logic       small_now_entry;
+  logic [1:0] small_now_entry;
   logic       small_last;
 
   assign small_candidate_valid = small_pending_count != 3'd0 || (incoming_valid && incoming_small);
@@ -198,8 +199,8 @@ module read_sched
   logic [3:0][7:0] saved_column;
   logic [3:0]      saved_last;
 
-  assign plane_candidate_valid = plane_pending_count != 3'd0 || (incoming_valid && !incoming_small);
-  assign plane_candidate       = plane_pending_count != 3'd0 ? plane_pending[plane_pending_head] : incoming;
+  assign plane_candidate_valid = plane_pending_count != 4'd0 || (incoming_valid && !incoming_small);
+  assign plane_candidate       = plane_pending_count != 4'd0 ? plane_pending[plane_pending_head] : incoming;
 
   // A waiting bank may open the next set once every other bank has reached
   // band 3, and a bank may run one band ahead of the slowest.
@@ -406,16 +407,16 @@ module read_sched
   logic plane_pop_pending;
   logic plane_push_pending;
   logic [2:0] small_count_next;
-  logic [2:0] plane_count_next;
+  logic [3:0] plane_count_next;
 
   assign small_pop_pending  = small_start && small_pending_count != 3'd0;
-  assign plane_pop_pending  = plane_started && plane_pending_count != 3'd0;
+  assign plane_pop_pending  = plane_started && plane_pending_count != 4'd0;
   assign small_push_pending = incoming_valid && incoming_small
                               && !(small_start && small_pending_count == 3'd0);
   assign plane_push_pending = incoming_valid && !incoming_small
-                              && !(plane_started && plane_pending_count == 3'd0);
+                              && !(plane_started && plane_pending_count == 4'd0);
   assign small_count_next   = small_pending_count + 3'(small_push_pending) - 3'(small_pop_pending);
-  assign plane_count_next   = plane_pending_count + 3'(plane_push_pending) - 3'(plane_pop_pending);
+  assign plane_count_next   = plane_pending_count + 4'(plane_push_pending) - 4'(plane_pop_pending);
 
   // PENDING SETS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -427,6 +428,8 @@ module read_sched
       set_ready           <= 1'b0;
       for (int index = 0; index < PENDING_DEPTH; index++) begin
         small_pending[index] <= '0;
+      end
+      for (int index = 0; index < PLANE_DEPTH; index++) begin
         plane_pending[index] <= '0;
       end
     end else if (bist_active) begin
@@ -440,17 +443,17 @@ module read_sched
         small_pending[small_pending_head + small_pending_count[1:0]] <= incoming;
       end
       if (plane_push_pending) begin
-        plane_pending[plane_pending_head + plane_pending_count[1:0]] <= incoming;
+        plane_pending[plane_pending_head + plane_pending_count[2:0]] <= incoming;
       end
       if (small_pop_pending) begin
         small_pending_head <= small_pending_head + 2'd1;
       end
       if (plane_pop_pending) begin
-        plane_pending_head <= plane_pending_head + 2'd1;
+        plane_pending_head <= plane_pending_head + 3'd1;
       end
       small_pending_count <= small_count_next;
       plane_pending_count <= plane_count_next;
-      set_ready           <= small_count_next < 3'(PENDING_DEPTH) && plane_count_next < 3'(PENDING_DEPTH);
+      set_ready           <= small_count_next < 3'(PENDING_DEPTH) && plane_count_next < 4'(PLANE_DEPTH);
     end
   end
 
@@ -460,21 +463,21 @@ module read_sched
       small_active      <= 1'b0;
       small_set         <= '0;
       small_tile        <= '0;
-      small_entry       <= 1'b0;
-      small_write_entry <= 1'b0;
+      small_entry       <= '0;
+      small_write_entry <= '0;
       small_credit      <= 2'(SMALL_ENTRIES);
     end else if (bist_active) begin
       small_active      <= 1'b0;
       small_tile        <= '0;
-      small_entry       <= 1'b0;
-      small_write_entry <= 1'b0;
+      small_entry       <= '0;
+      small_write_entry <= '0;
       small_credit      <= 2'(SMALL_ENTRIES);
     end else begin
       small_credit <= small_credit - 2'(small_start) + 2'(rs_small_pop);
       if (small_start) begin
         small_set         <= small_candidate;
         small_entry       <= small_write_entry;
-        small_write_entry <= !small_write_entry;
+        small_write_entry <= small_write_entry == 2'(SMALL_ENTRIES - 1) ? 2'd0 : small_write_entry + 2'd1;
       end
       if (small_issue) begin
         small_active <= !small_last;
@@ -680,14 +683,14 @@ module read_sched
       rs_start_entry       <= '0;
       rs_start_count       <= '0;
       rs_start_sequence    <= '0;
-      rs_start_small_entry <= 1'b0;
+      rs_start_small_entry <= '0;
       rs_start_urgent      <= 1'b0;
       rs_drain_wait        <= 1'b0;
       rs_word_valid        <= '0;
       rs_word_plane        <= '0;
       rs_word_entry        <= '0;
       rs_tile_valid        <= 1'b0;
-      rs_tile_entry        <= 1'b0;
+      rs_tile_entry        <= '0;
       rs_tile_index        <= '0;
       rs_tile_shift        <= '0;
     end else if (bist_active) begin
@@ -823,7 +826,7 @@ module read_sched
 
   assign rs_hold = suspended;
 
-  assign rs_idle = small_pending_count == 3'd0 && plane_pending_count == 3'd0 && !small_active && !current_valid
+  assign rs_idle = small_pending_count == 3'd0 && plane_pending_count == 4'd0 && !small_active && !current_valid
                    && !release_next_valid && !release_valid;
 
   // CHECKS
@@ -839,7 +842,7 @@ module read_sched
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
                    !(incoming_valid && small_pending_count == 3'(PENDING_DEPTH) && incoming_small));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-                   !(incoming_valid && plane_pending_count == 3'(PENDING_DEPTH) && !incoming_small));
+                   !(incoming_valid && plane_pending_count == 4'(PLANE_DEPTH) && !incoming_small));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) column_residue_bad == '0);
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) $onehot0(rs_clear_valid));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) (busy_set & busy & ~busy_clear) == '0);

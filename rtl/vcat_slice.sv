@@ -129,7 +129,7 @@ module vcat_slice
   logic [7:0]                        rs_start_entry;
   logic [7:0]                        rs_start_count;
   logic [3:0]                        rs_start_sequence;
-  logic                              rs_start_small_entry;
+  logic [1:0]                        rs_start_small_entry;
   logic                              rs_start_urgent;
   logic                              rs_hold;
   logic                              rs_drain_wait;
@@ -137,7 +137,7 @@ module vcat_slice
   logic [3:0]                        rs_word_plane;
   logic [3:0][7:0]                   rs_word_entry;
   logic                              rs_tile_valid;
-  logic                              rs_tile_entry;
+  logic [1:0]                        rs_tile_entry;
   logic [2:0]                        rs_tile_index;
   logic [1:0]                        rs_tile_shift;
   logic [3:0][5:0]                   rs_bank_band;
