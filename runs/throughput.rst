@@ -34,6 +34,22 @@ tile, and the drain's choice (bit 0 and 1 for the plane slots, 2 and 3 for the s
 the piece length and the bytes available in each plane slot. In a paced run a ``PACED`` line
 shows each beat offered, whether its slot still holds a set and whether it may be written.
 
+``make -C tests/units/back_end table`` (``+mode=table``) measures a fixed list of cases in one
+run of a few seconds:
+
+* flooded, every group size from 1 to 192, and 33 beside 159 and 1 beside 189;
+* paced, the four slices of each of the sink bench's runs ``workload``, ``mixes +mix=1`` and
+  ``mixes +mix=2``, with the bench's group sizes, STS-3c groups and base columns;
+* paced, STS-3c-16v beside six STS-3c-8v, STS-3c-32v beside two STS-3c-16v, and sets of 7 and 2
+  members alternating;
+* paced, eight random mixes over all 192 timeslots, drawn as the sink bench draws its workload.
+
+Each case prints one line: ``TABLE``, its name, bytes per cycle, and the data checks that it ran
+(bytes, pieces and sets compared with the reference, staging writes, read progress cycles and
+releases) with its error count. A random case also lists its sizes, which ``+mode=paced
++sizes=`` takes as they are. The target fails if any check fails or a case checks no data. In a
+size list, ``6@10x32`` stands for 32 groups of six members at consecutive columns from column 10.
+
 Causes found
 ------------
 

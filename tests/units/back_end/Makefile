@@ -4,12 +4,12 @@ HERE  := tests/units/back_end
 
 THREADS ?= 4
 
-VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
                    --x-initial unique --x-assign unique
 
 SEEDS ?= 1 2 3 4
 
-.PHONY: all lint bench review
+.PHONY: all lint bench table review
 
 all: lint bench
 
@@ -31,6 +31,19 @@ $(BUILD)/Vtb_back_end: $(addprefix $(ROOT)/,$(HERE)/files.f $(HERE)/tb_back_end.
 # Every run starts from random register contents.
 bench: $(BUILD)/Vtb_back_end
 	cd $(ROOT) && for seed in $(SEEDS); do $< +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed || exit 1; done
+
+# THROUGHPUT TABLE
+# The whole table takes a few seconds in one process, so it is not split.
+# The simulator stops at its first $error unless told otherwise, and the
+# higher limit lets every case report its own checks.
+TABLE_LOG := $(BUILD)/table.log
+
+table: $(BUILD)/Vtb_back_end
+	cd $(ROOT) && timeout 300 $< +verilator+rand+reset+2 +verilator+error+limit+1000 +mode=table > $(TABLE_LOG) 2>&1; \
+	  echo "exit $$?" >> $(TABLE_LOG)
+	@grep '^TABLE ' $(TABLE_LOG) || true
+	@grep -E '%Error|%Fatal|^table:|^exit' $(TABLE_LOG) | head -40
+	@grep -qx 'exit 0' $(TABLE_LOG) && grep -qx 'PASS back_end' $(TABLE_LOG)
 
 # REVIEW RUNS
 # A run is named mode.seed, and each writes its own log ending in its exit status.

@@ -143,6 +143,14 @@ module tb_back_end;
   int         pieces_out;
   int         sets_in;
 
+  // CHECK COUNTS
+  longint     checked_bytes = 0;
+  longint     checked_pieces = 0;
+  longint     checked_sets = 0;
+  longint     checked_writes = 0;
+  longint     checked_progress = 0;
+  longint     checked_releases = 0;
+
   function automatic logic [7:0] take_byte(int group);
     logic [7:0] value;
     value = expected[group][expected_head[group]];
@@ -176,6 +184,7 @@ module tb_back_end;
   int row_errors = 0;
 
   task automatic stage_word(int bank, int row, logic [31:0] value);
+    checked_writes++;
     if (row_owed(bank, row)) begin
       if (row_errors < 10) begin
         $error("row %0d of bank %0d written before its word of a complete set was read", row, bank);
@@ -597,6 +606,7 @@ module tb_back_end;
         end
       end
     end
+    checked_progress++;
     for (int bank = 0; bank < 4; bank++) begin
       int expected;
       expected = early_unread[bank] ? 0 : first_unread[bank];
@@ -702,8 +712,10 @@ module tb_back_end;
             $error("group %0d stream ran out", group);
             errors++;
           end else begin
+            checked_pieces++;
             for (int position = 0; position < int'(piece_length); position++) begin
               logic [7:0] want;
+              checked_bytes++;
               want = take_byte(group);
               if (piece_data[8 * position +: 8] != want) begin
                 if (errors < 20) begin
@@ -716,6 +728,7 @@ module tb_back_end;
           end
           set_offset[group] += int'(piece_length);
           if (set_offset[group] >= set_sizes[group][set_head[group]]) begin
+            checked_sets++;
             set_head[group] = (set_head[group] + 1) % 4;
             set_total[group]--;
             set_offset[group] = 0;
@@ -729,6 +742,7 @@ module tb_back_end;
           $error("release of group %0d slot %0d, which holds no set", release_group, release_slot);
           errors++;
         end else begin
+          checked_releases++;
           group_slot_held[index][release_slot] = 1'b0;
           release_edge[index][release_slot] = edge_count;
         end
@@ -908,6 +922,9 @@ module tb_back_end;
     end
   endtask
 
+  // Figure of the last throughput or paced run
+  real run_figure;
+
   // A count of 0 takes the two groups of first and second members instead,
   // and a count of -1 the listed sizes.
   task automatic throughput_run(int count, int warm, int window, int first = 0, int second = 0, string sizes = "");
@@ -934,13 +951,13 @@ module tb_back_end;
     repeat (warm) @(posedge clk);
     start_bytes = bytes_out;
     repeat (window) @(posedge clk);
+    run_figure = real'(bytes_out - start_bytes) / real'(window);
     if (count > 0) begin
-      $display("FIGURE back_end_bytes_per_cycle %0d %0.2f", count, real'(bytes_out - start_bytes) / real'(window));
+      $display("FIGURE back_end_bytes_per_cycle %0d %0.2f", count, run_figure);
     end else if (count < 0) begin
-      $display("FIGURE back_end_bytes_per_cycle %s %0.2f", sizes, real'(bytes_out - start_bytes) / real'(window));
+      $display("FIGURE back_end_bytes_per_cycle %s %0.2f", sizes, run_figure);
     end else begin
-      $display("FIGURE back_end_bytes_per_cycle %0d+%0d %0.2f", first, second,
-               real'(bytes_out - start_bytes) / real'(window));
+      $display("FIGURE back_end_bytes_per_cycle %0d+%0d %0.2f", first, second, run_figure);
     end
     present_enable = 1'b0;
     drain(20000);
@@ -949,24 +966,41 @@ module tb_back_end;
 
   // Groups of the listed sizes, a size with the suffix t being STS-3c, sent
   // as paced beats. The figure is the beats taken per cycle, as the aligner
-  // sees them.
+  // sees them. An entry such as 6@10x32 stands for 32 groups of six members
+  // at consecutive columns from column 10.
   task automatic paced_run(string sizes, int warm, int window);
     int     list [$];
     int     kinds [$];
     int     bases [$];
     int     column;
     logic   in_base;
+    logic   in_repeat;
+    int     copies;
     longint start_beats;
     reset_device();
     in_base = 1'b0;
-    for (int index = 0; index < sizes.len(); index++) begin
-      if (sizes[index] == "t") begin
+    in_repeat = 1'b0;
+    copies = 0;
+    for (int index = 0; index <= sizes.len(); index++) begin
+      if (index == sizes.len() || sizes[index] == ",") begin
+        for (int copy = 1; copy < copies; copy++) begin
+          list.push_back(list[list.size() - 1]);
+          kinds.push_back(kinds[kinds.size() - 1]);
+          bases.push_back(-1);
+        end
+        in_base = 1'b0;
+        in_repeat = 1'b0;
+        copies = 0;
+      end else if (sizes[index] == "t") begin
         kinds[kinds.size() - 1] = 3;
       end else if (sizes[index] == "@") begin
         in_base = 1'b1;
         bases[bases.size() - 1] = 0;
-      end else if (sizes[index] == ",") begin
+      end else if (sizes[index] == "x") begin
         in_base = 1'b0;
+        in_repeat = 1'b1;
+      end else if (in_repeat) begin
+        copies = 10 * copies + int'(sizes[index] - "0");
       end else if (in_base) begin
         bases[bases.size() - 1] = 10 * bases[bases.size() - 1] + int'(sizes[index] - "0");
       end else begin
@@ -999,7 +1033,8 @@ module tb_back_end;
     repeat (warm) @(posedge clk);
     start_beats = beats_in;
     repeat (window) @(posedge clk);
-    $display("FIGURE back_end_paced_bytes_per_cycle %s %0.2f", sizes, 16.0 * real'(beats_in - start_beats) / real'(window));
+    run_figure = 16.0 * real'(beats_in - start_beats) / real'(window);
+    $display("FIGURE back_end_paced_bytes_per_cycle %s %0.2f", sizes, run_figure);
     present_enable = 1'b0;
     @(negedge clk);
     paced = 1'b0;
@@ -1420,16 +1455,166 @@ module tb_back_end;
   end
 
   int span_sizes [] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 64, 189, 192};
-  // The last four are the sink bench's workload slices 0 to 3 at their own base columns.
+  // The last twelve are the sink bench's slices 0 to 3 of its workload run,
+  // of mix 1 and of mix 2, at their own base columns.
+  localparam int BENCH_SLICES = 12;
+
   string paced_mixes [] = '{"1t,189", "189", "190", "191", "192", "190,2", "8t,8t,8t,24,96", "3,1,7,1,1,90,2,7,12t,44",
                             "2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,6,2",
                             "37@58,3@95,4@98,13@102,5t@115,5@121,8t@126,17t@134,12t@151,4@163",
                             "3@24,1@27,7@28,1@35,1@36,90@37,2@127,7@129,12t@136,44@148",
                             "3@42,63t@45",
                             {"7@37,1t@44,8@45,4t@53,2t@57,1t@59,3@60,8t@64,9@72,7@81,1t@89,2@90,8@92,3t@100,",
-                             "4@103,4@107,7t@111,8t@118,4@126,10t@130,1@140"}};
+                             "4@103,4@107,7t@111,8t@118,4@126,10t@130,1@140"},
+                            "1@20x192",
+                            {"2@30,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,2,3,5,6,7,",
+                             "6,2"},
+                            "192@37",
+                            "6@10x32",
+                            "7@5x27,3@194",
+                            "190@3,2@193",
+                            "1t@189,189@0",
+                            "8@40x24"};
+  string bench_slice_names [BENCH_SLICES] = '{"workload_slice0", "workload_slice1", "workload_slice2", "workload_slice3",
+                                              "mix1_slice0_ones", "mix1_slice1_small", "mix1_slice2_one192",
+                                              "mix1_slice3_sixes", "mix2_slice0_sevens", "mix2_slice1_big190",
+                                              "mix2_slice2_sts3c", "mix2_slice3_eights"};
   int throughput_sizes [] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20,
                               64, 189, 190, 191, 192};
+
+  // THROUGHPUT TABLE
+  // Every case starts from a random state of its own, so that its figure and
+  // data do not depend on the cases run before it.
+  int table_cases;
+  int table_failures;
+
+  task automatic table_case(string name, logic paced_case, int count, int first, int second, string sizes,
+                            string listed, int warm, int window);
+    longint bytes_before;
+    longint pieces_before;
+    longint sets_before;
+    longint writes_before;
+    longint progress_before;
+    longint releases_before;
+    int     errors_before;
+    string  line;
+    bytes_before    = checked_bytes;
+    pieces_before   = checked_pieces;
+    sets_before     = checked_sets;
+    writes_before   = checked_writes;
+    progress_before = checked_progress;
+    releases_before = checked_releases;
+    errors_before   = errors;
+    random_state    = 32'h9E37_79B9 ^ 32'(1000 + table_cases);
+    run_figure      = 0.0;
+    if (paced_case) begin
+      paced_run(sizes, 2 * warm, 2 * window);
+    end else begin
+      throughput_run(count, warm, window, first, second);
+    end
+
+    // A case that checked no data has not shown anything.
+    if (checked_bytes == bytes_before || checked_sets == sets_before) begin
+      $error("table case %s checked no data", name);
+      errors++;
+    end
+    line = $sformatf("TABLE %s %0.2f bytes %0d pieces %0d sets %0d writes %0d progress %0d releases %0d errors %0d",
+                     name, run_figure, checked_bytes - bytes_before, checked_pieces - pieces_before,
+                     checked_sets - sets_before, checked_writes - writes_before, checked_progress - progress_before,
+                     checked_releases - releases_before, errors - errors_before);
+    if (listed != "") begin
+      line = {line, " sizes ", listed};
+    end
+    $display("%s", line);
+    table_cases++;
+    if (errors != errors_before) begin
+      table_failures++;
+    end
+  endtask
+
+  // STS-1 and STS-3c groups over all 192 timeslots, as the sink bench draws
+  // its workload: mostly one to eight members, else up to the largest size,
+  // and about three in ten STS-3c. Columns run on from a random start below
+  // 65 with a few gaps, so that they stay distinct modulo 192.
+  function automatic string random_mix(int seed);
+    int    largest_sizes [4] = '{24, 48, 96, 192};
+    int    largest;
+    int    left;
+    int    column;
+    int    spare;
+    int    taken;
+    string text;
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    largest = largest_sizes[random_below(4)];
+    left    = 192;
+    column  = random_below(256 - MEMBERS + 1);
+    spare   = 0;
+    taken   = 0;
+    text    = "";
+    while (left > 0) begin
+      int size;
+      int kind;
+      kind = (left >= 3 && taken < 64 && random_below(100) < 30) ? 3 : 1;
+      size = random_below(100) < 70 ? 1 + random_below(8) : 1 + random_below(largest);
+      if (size * kind > left) begin
+        size = left / kind;
+      end
+      if (kind == 3 && taken + size > 64) begin
+        size = 64 - taken;
+      end
+      if (kind == 3) begin
+        taken += size;
+        spare += 2 * size;
+      end
+      if (spare > 0 && random_below(100) < 15) begin
+        column++;
+        spare--;
+      end
+      if (text != "") begin
+        text = {text, ","};
+      end
+      if (kind == 3) begin
+        text = {text, $sformatf("%0dt@%0d", size, column)};
+      end else begin
+        text = {text, $sformatf("%0d@%0d", size, column)};
+      end
+      column += size;
+      left   -= size * kind;
+    end
+    return text;
+  endfunction
+
+  task automatic table_run(int warm, int window, int random_seeds);
+    table_cases = 0;
+    table_failures = 0;
+
+    // Flooded
+    for (int count = 1; count <= MEMBERS; count++) begin
+      table_case($sformatf("flooded_%0d", count), 1'b0, count, 0, 0, "", "", warm, window);
+    end
+    table_case("flooded_33_159", 1'b0, 0, 33, 159, "", "", warm, window);
+    table_case("flooded_1_189", 1'b0, 0, 1, 189, "", "", warm, window);
+
+    // Paced, the sink bench's slices
+    for (int index = 0; index < BENCH_SLICES; index++) begin
+      table_case({"paced_", bench_slice_names[index]}, 1'b1, 0, 0, 0,
+                 paced_mixes[paced_mixes.size() - BENCH_SLICES + index], "", warm, window);
+    end
+
+    // Paced, STS-3c and small patterns
+    table_case("paced_3c16_6x3c8", 1'b1, 0, 0, 0, "16t,8tx6", "", warm, window);
+    table_case("paced_3c32_2x3c16", 1'b1, 0, 0, 0, "32t,16tx2", "", warm, window);
+    table_case("paced_7_2", 1'b1, 0, 0, 0,
+               "7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2", "", warm, window);
+
+    // Paced, random mixes
+    for (int seed = 1; seed <= random_seeds; seed++) begin
+      string sizes;
+      sizes = random_mix(seed);
+      table_case($sformatf("paced_random_seed%0d", seed), 1'b1, 0, 0, 0, sizes, sizes, warm, window);
+    end
+    $display("table: %0d cases, %0d with failed checks", table_cases, table_failures);
+  endtask
 
   initial begin
     int seed;
@@ -1603,6 +1788,12 @@ module tb_back_end;
       clear_counts();
       paced_run(sizes, 2 * warm, 2 * window);
       report_counts(sizes);
+    end
+    if (mode == "table") begin
+      int random_seeds;
+      random_seeds = 8;
+      void'($value$plusargs("random_seeds=%d", random_seeds));
+      table_run(warm, window, random_seeds);
     end
     if (mode == "paced_mixes") begin
       foreach (paced_mixes[index]) begin
