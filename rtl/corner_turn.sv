@@ -1,6 +1,7 @@
 // Corner-turn buffer: holds staging words and drains each set's byte-interleaved stream in pieces.
 module corner_turn
-  import vcat_pkg::BANKS, vcat_pkg::MEMBERS, vcat_pkg::SMALL_MAX, vcat_pkg::GATHER_BYTES;
+  import vcat_pkg::BANKS, vcat_pkg::MEMBERS, vcat_pkg::SMALL_MAX, vcat_pkg::SMALL_ENTRIES, vcat_pkg::PAIR_ENTRIES, vcat_pkg::PAIR_MAX,
+          vcat_pkg::SIDE_MAX, vcat_pkg::PLANE_SLOTS, vcat_pkg::GATHER_BYTES;
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -15,15 +16,15 @@ module corner_turn
   input  logic [7:0]        rs_start_entry,      // column of member 0
   input  logic [7:0]        rs_start_count,
   input  logic [3:0]        rs_start_sequence,
-  input  logic [1:0]        rs_start_small_entry,
+  input  logic [2:0]        rs_start_small_entry,
   input  logic              rs_start_urgent,     // the started set interrupts the other plane slot
   input  logic              rs_hold,             // the interrupted set is not being read
   input  logic              rs_drain_wait,       // a bank waits for the drain to free an entry
   input  logic [3:0]        rs_word_valid,
-  input  logic [3:0]        rs_word_plane,
+  input  logic [3:0][1:0]   rs_word_plane,
   input  logic [3:0][7:0]   rs_word_entry,
   input  logic              rs_tile_valid,
-  input  logic [1:0]        rs_tile_entry,
+  input  logic [2:0]        rs_tile_entry,
   input  logic [2:0]        rs_tile_index,
   input  logic [1:0]        rs_tile_shift,
   input  logic [3:0][5:0]   rs_bank_band,
@@ -32,11 +33,11 @@ module corner_turn
 
   // TO READ SCHEDULER
   output logic              rs_plane_pop,
-  output logic              rs_small_pop,
-  output logic [1:0]        rs_clear_valid,
-  output logic [1:0]        rs_clear_plane,
-  output logic [1:0][7:0]   rs_clear_entry,      // column of the first member released
-  output logic [1:0][4:0]   rs_clear_length,
+  output logic [SMALL_ENTRIES-1:0] rs_small_pop,
+  output logic [PLANE_SLOTS-1:0] rs_clear_valid,
+  output logic [PLANE_SLOTS-1:0][1:0] rs_clear_plane,
+  output logic [PLANE_SLOTS-1:0][7:0] rs_clear_entry,   // column of the first member released
+  output logic [PLANE_SLOTS-1:0][4:0] rs_clear_length,
 
   // PIECES
   output logic              lookup_valid,
@@ -50,9 +51,8 @@ module corner_turn
 );
 
   localparam int BLOCKS      = MEMBERS / 16;
-  localparam int PLANE_SLOTS = 2;
-  localparam int SMALL_ENTRIES = 3;
-  localparam int SETS        = PLANE_SLOTS + SMALL_ENTRIES;   // plane slots 0 and 1, small entries 2 to 4
+  localparam int SETS        = PLANE_SLOTS + SMALL_ENTRIES;   // plane slots first, then small entries
+  localparam logic [SETS-1:0] PLANE_KIND = SETS'((1 << PLANE_SLOTS) - 1);
   localparam int SMALL_OPTIONS = SMALL_MAX * (SMALL_MAX + 1) / 2;   // (count, piece) pairs
 
   // SMALL-SET LAYOUT
@@ -101,17 +101,17 @@ module corner_turn
   // The sampled stage sees each read at the edge where the macro samples it;
   // the capture stage sees it while its data sits in the capture registers.
   logic [3:0]      sampled_word_valid;
-  logic [3:0]      sampled_word_plane;
+  logic [3:0][1:0] sampled_word_plane;
   logic [3:0][7:0] sampled_word_entry;
   logic            sampled_tile_valid;
-  logic [1:0]      sampled_tile_entry;
+  logic [2:0]      sampled_tile_entry;
   logic [2:0]      sampled_tile_index;
   logic [1:0]      sampled_tile_shift;
   logic [3:0]      capture_word_valid;
-  logic [3:0]      capture_word_plane;
+  logic [3:0][1:0] capture_word_plane;
   logic [3:0][7:0] capture_word_entry;
   logic            capture_tile_valid;
-  logic [1:0]      capture_tile_entry;
+  logic [2:0]      capture_tile_entry;
   logic [2:0]      capture_tile_index;
   logic [1:0]      capture_tile_shift;
 
@@ -166,9 +166,9 @@ module corner_turn
         logic       far_hit;
         near_bank = 2'(residue + plane);
         far_bank  = 2'(residue + plane + 2);
-        near_hit  = capture_word_valid[near_bank] && capture_word_plane[near_bank] == 1'(plane)
+        near_hit  = capture_word_valid[near_bank] && capture_word_plane[near_bank] == 2'(plane)
                     && capture_word_entry[near_bank][1:0] == 2'(residue);
-        far_hit   = capture_word_valid[far_bank] && capture_word_plane[far_bank] == 1'(plane)
+        far_hit   = capture_word_valid[far_bank] && capture_word_plane[far_bank] == 2'(plane)
                     && capture_word_entry[far_bank][1:0] == 2'(residue);
         bus_valid[plane][residue] = near_hit || far_hit;
         bus_index[plane][residue] = near_hit ? capture_word_entry[near_bank][7:2] : capture_word_entry[far_bank][7:2];
@@ -210,6 +210,63 @@ module corner_turn
     end
   end
 
+  // SIDE PLANES
+  // Bands 2 and 3 of a plane set of at most SIDE_MAX members go to side
+  // planes 2 and 3, indexed by column modulo 32, so such a set holds all
+  // four bands of a column at once. Side plane p, residue r is written by
+  // bank r + p + 2 alone. Sets of other groups may meet on an entry, and the
+  // scheduler's busy bits keep them apart.
+  localparam int SIDE_BLOCKS = SIDE_MAX / 16;
+
+  logic [1:0][3:0]       side_bus_valid;
+  logic [1:0][3:0][2:0]  side_bus_index;           // column / 4 modulo 8
+  logic [1:0][3:0][31:0] side_bus_data;
+
+  always_comb begin
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int residue = 0; residue < 4; residue++) begin
+        logic [1:0] bank;
+        bank = 2'(residue + plane + 2);
+        side_bus_valid[plane][residue] = capture_word_valid[bank] && capture_word_plane[bank] == 2'(plane + 2)
+                                         && capture_word_entry[bank][1:0] == 2'(residue);
+        side_bus_index[plane][residue] = capture_word_entry[bank][4:2];
+        side_bus_data[plane][residue]  = stage_b_rdata[bank];
+      end
+    end
+  end
+
+  logic [1:0][SIDE_BLOCKS-1:0][15:0][31:0] side_word;
+
+  for (genvar plane = 0; plane < 2; plane++) begin : g_side_plane
+    for (genvar block = 0; block < SIDE_BLOCKS; block++) begin : g_block
+      for (genvar column_class = 0; column_class < 16; column_class++) begin : g_entry
+        logic        write;
+        logic        write_clock;
+        logic [31:0] word;
+
+        assign write = side_bus_valid[plane][column_class % 4]
+                       && side_bus_index[plane][column_class % 4] == 3'(block * 4 + column_class / 4);
+
+        cell_clkgate u_clkgate (
+          .clk     (clk),
+          .enable  (write),
+          .scan_en (scan_en),
+          .gclk    (write_clock)
+        );
+
+        always_ff @(posedge write_clock or negedge rst_n) begin
+          if (!rst_n) begin
+            word <= '0;
+          end else begin
+            word <= side_bus_data[plane][column_class % 4];
+          end
+        end
+
+        assign side_word[plane][block][column_class] = word;
+      end
+    end
+  end
+
   // SMALL-SET BUFFER
   logic [3:0][31:0] capture_rotated;
   logic [SMALL_ENTRIES-1:0][SMALL_MAX-1:0][3:0][31:0] small_word;
@@ -220,13 +277,22 @@ module corner_turn
     end
   end
 
+  // The last entries hold the two tiles of a set of one or two members.
   for (genvar entry = 0; entry < SMALL_ENTRIES; entry++) begin : g_small_entry
-    for (genvar tile = 0; tile < SMALL_MAX; tile++) begin : g_tile
+    localparam int ENTRY_TILES = entry >= SMALL_ENTRIES - PAIR_ENTRIES ? PAIR_MAX : SMALL_MAX;
+
+    for (genvar tile = ENTRY_TILES; tile < SMALL_MAX; tile++) begin : g_absent
+      for (genvar rel_bank = 0; rel_bank < 4; rel_bank++) begin : g_word
+        assign small_word[entry][tile][rel_bank] = '0;
+      end
+    end
+
+    for (genvar tile = 0; tile < ENTRY_TILES; tile++) begin : g_tile
       logic             write;
       logic             write_clock;
       logic [3:0][31:0] words;
 
-      assign write = capture_tile_valid && capture_tile_entry == 2'(entry) && capture_tile_index == 3'(tile);
+      assign write = capture_tile_valid && capture_tile_entry == 3'(entry) && capture_tile_index == 3'(tile);
 
       cell_clkgate u_clkgate (
         .clk     (clk),
@@ -258,51 +324,62 @@ module corner_turn
   logic [SETS-1:0][7:0]       set_group;
   logic [SETS-1:0][SETS-1:0]  set_older;           // sets started before this one, still held
   logic [SETS-1:0][SETS-1:0]  set_same;            // the older sets of this set's group
-  logic [1:0][3:0]            slot_sequence;
-  logic [1:0][7:0]            slot_base;           // column of member 0
-  logic [1:0][7:0]            slot_count;
-  logic [1:0][9:0]            slot_triple;         // 3 x count
-  logic [1:0][11:0]           slot_position;
-  logic [1:0][3:0]            slot_region;         // 4 x band + lane
-  logic [1:0][7:0]            slot_remaining;      // bytes left in the region
-  logic [1:0][7:0]            slot_column;         // column of the next member
-  logic [1:0][11:0]           slot_sampled;        // stream position of the first byte not yet sampled
-  logic [1:0]                 slot_complete;       // every byte of the set is sampled
+  logic [PLANE_SLOTS-1:0][3:0] slot_sequence;
+  logic [PLANE_SLOTS-1:0][7:0] slot_base;           // column of member 0
+  logic [PLANE_SLOTS-1:0][7:0] slot_count;
+  logic [PLANE_SLOTS-1:0]     slot_side;           // bands 2 and 3 in the side planes
+  logic [PLANE_SLOTS-1:0][9:0] slot_triple;         // 3 x count
+  logic [PLANE_SLOTS-1:0][11:0] slot_position;
+  logic [PLANE_SLOTS-1:0][3:0] slot_region;         // 4 x band + lane
+  logic [PLANE_SLOTS-1:0][7:0] slot_remaining;      // bytes left in the region
+  logic [PLANE_SLOTS-1:0][7:0] slot_column;         // column of the next member
+  logic [PLANE_SLOTS-1:0][11:0] slot_sampled;        // stream position of the first byte not yet sampled
+  logic [PLANE_SLOTS-1:0]     slot_complete;       // every byte of the set is sampled
   logic [SMALL_ENTRIES-1:0][2:0] small_count;
   logic [SMALL_ENTRIES-1:0][2:0] small_tiles;      // tiles sampled so far
   logic [SMALL_ENTRIES-1:0][2:0] small_piece;
 
   logic       start_plane;
   logic       start_small;
-  logic       start_slot;
+  logic [1:0] start_slot;                          // first free plane slot
   logic [2:0] start_entry;
 
   assign start_plane = rs_start_valid && !rs_start_small;
   assign start_small = rs_start_valid && rs_start_small;
-  assign start_slot  = set_valid[0];
-  assign start_entry = start_small ? 3'(PLANE_SLOTS) + {1'b0, rs_start_small_entry} : {2'd0, start_slot};
+  assign start_slot  = !set_valid[0] ? 2'd0 : (!set_valid[1] ? 2'd1 : 2'd2);
+  assign start_entry = start_small ? 3'(PLANE_SLOTS) + rs_start_small_entry : {1'b0, start_slot};
 
   // INTERRUPTED SLOT
-  // An urgent set starts while the other plane slot holds the set that it
-  // interrupts, since the scheduler keeps no other plane set in flight then.
-  // That slot's position stays where its reads stopped until they resume.
-  logic       start_urgent;
-  logic       held_slot;
-  logic [1:0] slot_hold;
+  // An urgent set takes the sequence number of the set it interrupts, which
+  // names that set's slot. The slot's position stays where its reads
+  // stopped until they resume.
+  logic                   start_urgent;
+  logic [1:0]             held_slot;
+  logic [1:0]             interrupted_slot;
+  logic [PLANE_SLOTS-1:0] slot_hold;
 
   assign start_urgent = start_plane && rs_start_urgent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_slot <= 1'b0;
+      held_slot <= '0;
     end else if (start_urgent) begin
-      held_slot <= !start_slot;
+      held_slot <= interrupted_slot;
+    end
+  end
+
+  always_comb begin
+    interrupted_slot = '0;
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      if (set_valid[slot] && slot_sequence[slot] == rs_start_sequence) begin
+        interrupted_slot = 2'(slot);
+      end
     end
   end
 
   always_comb begin
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
-      slot_hold[slot] = rs_hold && (start_urgent ? !start_slot : held_slot) == 1'(slot);
+      slot_hold[slot] = rs_hold && (start_urgent ? interrupted_slot : held_slot) == 2'(slot);
     end
   end
 
@@ -331,7 +408,7 @@ module corner_turn
         logic [7:0]      low_pair;
         logic [7:0]      high_pair;
         logic [9:0]      band_offset;              // open band x count
-        starting        = start_plane && start_slot == 1'(slot);
+        starting        = start_plane && start_slot == 2'(slot);
         sequence_number = starting ? rs_start_sequence : slot_sequence[slot];
         residue         = starting ? rs_start_entry[1:0] : slot_base[slot][1:0];
         count           = starting ? rs_start_count : slot_count[slot];
@@ -370,10 +447,12 @@ module corner_turn
         endcase
         low_pair  = limit[0] < limit[1] ? limit[0] : limit[1];
         high_pair = limit[2] < limit[3] ? limit[2] : limit[3];
-        if (!slot_hold[slot]) begin
+        // A wholly sampled set stays so, however far the banks' sequence
+        // numbers move on while it drains.
+        if (!slot_hold[slot] && !(slot_complete[slot] && !starting)) begin
           slot_complete[slot] <= open_band[2];
         end
-        if (slot_hold[slot]) begin
+        if (slot_hold[slot] || (slot_complete[slot] && !starting)) begin
           slot_sampled[slot] <= slot_sampled[slot];
         end else if (open_band[2]) begin
           slot_sampled[slot] <= {band_offset, 2'd0};
@@ -391,16 +470,16 @@ module corner_turn
   // the start of the region after it (the third). A plane set has at least
   // eight members, so the third never ends its region. Every figure here
   // depends on the slot alone, so it is worked out beside the choice.
-  logic [1:0]      plane_ready;
-  logic [1:0]      plane_full;                     // a piece of 16 bytes, or the last piece
-  logic [1:0]      plane_done;
-  logic [1:0][4:0] piece_total;
-  logic [1:0][4:0] tail_length;
-  logic [1:0][4:0] head_length;
-  logic [1:0][4:0] third_length;
-  logic [1:0][3:0] next_region;
-  logic [1:0][7:0] next_remaining;
-  logic [1:0][7:0] next_column;
+  logic [PLANE_SLOTS-1:0]      plane_ready;
+  logic [PLANE_SLOTS-1:0]      plane_full;         // a piece of 16 bytes, or the last piece
+  logic [PLANE_SLOTS-1:0]      plane_done;
+  logic [PLANE_SLOTS-1:0][4:0] piece_total;
+  logic [PLANE_SLOTS-1:0][4:0] tail_length;
+  logic [PLANE_SLOTS-1:0][4:0] head_length;
+  logic [PLANE_SLOTS-1:0][4:0] third_length;
+  logic [PLANE_SLOTS-1:0][3:0] next_region;
+  logic [PLANE_SLOTS-1:0][7:0] next_remaining;
+  logic [PLANE_SLOTS-1:0][7:0] next_column;
 
   always_comb begin
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
@@ -449,7 +528,7 @@ module corner_turn
   // from lane 2 and in the third from lane 1. Once a band's lane 0 has left,
   // all of the band is sampled, so these lengths follow from the position
   // alone and are ready early; only the choice comes late.
-  logic [1:0]      clear_possible;
+  logic [PLANE_SLOTS-1:0] clear_possible;
 
   always_comb begin
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
@@ -461,7 +540,7 @@ module corner_turn
       remaining   = slot_remaining[slot];
       head_room   = 5'd16 - remaining[4:0];
       two_regions = {1'b0, remaining} + {1'b0, count};
-      rs_clear_plane[slot] = slot_region[slot][2];
+      rs_clear_plane[slot] = {slot_side[slot] && slot_region[slot][3], slot_region[slot][2]};
       rs_clear_entry[slot] = slot_region[slot][1:0] == 2'd3 ? slot_column[slot] : slot_base[slot];
       case (slot_region[slot][1:0])
         2'd3:    rs_clear_length[slot] = remaining >= 8'd16 ? 5'd16 : remaining[4:0];
@@ -481,7 +560,7 @@ module corner_turn
     for (int entry = 0; entry < SMALL_ENTRIES; entry++) begin
       logic [2:0] need;
       need               = SMALL_NEED[{small_count[entry], small_piece[entry]}];
-      small_ready[entry] = set_valid[2 + entry] && small_tiles[entry] > need;
+      small_ready[entry] = set_valid[PLANE_SLOTS + entry] && small_tiles[entry] > need;
       small_done[entry]  = small_piece[entry] == small_count[entry] - 3'd1;
     end
   end
@@ -503,9 +582,11 @@ module corner_turn
   logic [SETS-1:0] done;
   logic [SETS-1:0] in_order;                       // no older set of the group is held
   logic [SETS-1:0] first_ready;                    // oldest ready set of its kind
-  logic [1:0]      first_full;                     // oldest plane set with a whole piece
-  logic [1:0]      reading;                        // not wholly sampled, while a read waits
-  logic [1:0]      first_wanted;                   // the oldest of those
+  logic [PLANE_SLOTS-1:0] first_full;              // oldest plane set with a whole piece
+  logic [PLANE_SLOTS-1:0] reading;                 // not wholly sampled, while a read waits
+  logic [PLANE_SLOTS-1:0] first_wanted;            // the oldest of those
+  logic [PLANE_SLOTS-1:0] finishing;               // the next piece is the set's last
+  logic [PLANE_SLOTS-1:0] first_finishing;
   logic            small_first;
   logic            plane_whole;
 
@@ -515,25 +596,33 @@ module corner_turn
   always_comb begin
     for (int set = 0; set < SETS; set++) begin
       logic [SETS-1:0] kind;
-      kind             = set < PLANE_SLOTS ? SETS'(2'b11) : ~SETS'(2'b11);
+      kind             = set < PLANE_SLOTS ? PLANE_KIND : ~PLANE_KIND;
       in_order[set]    = set_same[set] == '0;
       first_ready[set] = ready[set] && in_order[set] && (set_older[set] & kind & ready) == '0;
     end
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
-      first_full[slot] = plane_full[slot] && in_order[slot] && (set_older[slot][1:0] & plane_full) == '0;
+      first_full[slot] = plane_full[slot] && in_order[slot] && (set_older[slot][PLANE_SLOTS-1:0] & plane_full) == '0;
     end
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
       reading[slot] = rs_drain_wait && plane_full[slot] && in_order[slot] && !slot_complete[slot] && !slot_hold[slot];
     end
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
-      first_wanted[slot] = reading[slot] && (set_older[slot][1:0] & reading) == '0;
+      first_wanted[slot] = reading[slot] && (set_older[slot][PLANE_SLOTS-1:0] & reading) == '0;
+    end
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      finishing[slot] = plane_full[slot] && plane_done[slot] && in_order[slot];
+    end
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      first_finishing[slot] = finishing[slot] && (set_older[slot][PLANE_SLOTS-1:0] & finishing) == '0;
     end
     small_first = |first_ready[SETS-1:PLANE_SLOTS];
     plane_whole = |first_full;
     for (int set = 0; set < SETS; set++) begin
       if (set >= PLANE_SLOTS) begin
-        chosen[set] = piece_allow && first_ready[set] && first_wanted == 2'b00;
-      end else if (first_wanted != 2'b00) begin
+        chosen[set] = piece_allow && first_ready[set] && first_wanted == '0;
+      end else if (first_finishing != '0 && !small_first) begin
+        chosen[set] = piece_allow && first_finishing[set];
+      end else if (first_wanted != '0) begin
         chosen[set] = piece_allow && first_wanted[set];
       end else begin
         chosen[set] = piece_allow && !small_first && (plane_whole ? first_full[set] : first_ready[set]);
@@ -549,9 +638,9 @@ module corner_turn
     end
   end
 
-  assign rs_plane_pop   = |(chosen[1:0] & done[1:0]);
-  assign rs_small_pop   = |(chosen[SETS-1:PLANE_SLOTS] & done[SETS-1:PLANE_SLOTS]);
-  assign rs_clear_valid = chosen[1:0] & clear_possible;
+  assign rs_plane_pop   = |(chosen[PLANE_SLOTS-1:0] & done[PLANE_SLOTS-1:0]);
+  assign rs_small_pop   = chosen[SETS-1:PLANE_SLOTS] & done[SETS-1:PLANE_SLOTS];
+  assign rs_clear_valid = chosen[PLANE_SLOTS-1:0] & clear_possible;
 
   // SET UPDATE
   logic [SETS-1:0] retire;
@@ -562,11 +651,18 @@ module corner_turn
   assign start_mask = rs_start_valid ? SETS'(1) << start_entry : '0;
   assign valid_next = (set_valid & ~retire) | start_mask;
 
-  // An urgent set is drained ahead of the set that it interrupted, so that
-  // its slot frees as soon as its reads end and the next short set can go.
+  // An urgent set is drained ahead of every plane set of another group, so
+  // that its band 0 leaves before its band 2 is due and its slot frees as
+  // soon as its reads end. A set of its own group stays older, since the
+  // urgent set waits for it.
   logic [SETS-1:0] urgent_mask;
 
-  assign urgent_mask = start_urgent ? SETS'(1) << !start_slot : '0;
+  always_comb begin
+    urgent_mask = '0;
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      urgent_mask[slot] = start_urgent && set_valid[slot] && set_group[slot] != rs_start_group;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -600,6 +696,7 @@ module corner_turn
       slot_sequence  <= '0;
       slot_base      <= '0;
       slot_count     <= '0;
+      slot_side      <= '0;
       slot_triple    <= '0;
       slot_position  <= '0;
       slot_region    <= '0;
@@ -607,13 +704,14 @@ module corner_turn
       slot_column    <= '0;
     end else begin
       for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
-        if (start_urgent && start_slot != 1'(slot)) begin
+        if (start_urgent && interrupted_slot == 2'(slot)) begin
           slot_sequence[slot] <= slot_sequence[slot] + 4'd1;
         end
-        if (start_plane && start_slot == 1'(slot)) begin
+        if (start_plane && start_slot == 2'(slot)) begin
           slot_sequence[slot]  <= rs_start_sequence;
           slot_base[slot]      <= rs_start_entry;
           slot_count[slot]     <= rs_start_count;
+          slot_side[slot]      <= rs_start_count <= 8'(SIDE_MAX);
           slot_triple[slot]    <= {2'd0, rs_start_count} + {1'b0, rs_start_count, 1'b0};
           slot_position[slot]  <= '0;
           slot_region[slot]    <= '0;
@@ -636,15 +734,15 @@ module corner_turn
       small_piece <= '0;
     end else begin
       for (int entry = 0; entry < SMALL_ENTRIES; entry++) begin
-        if (start_small && rs_start_small_entry == 2'(entry)) begin
+        if (start_small && rs_start_small_entry == 3'(entry)) begin
           small_count[entry] <= rs_start_count[2:0];
           small_tiles[entry] <= 3'(rs_tile_valid);
           small_piece[entry] <= 3'd0;
         end else begin
-          if (rs_tile_valid && rs_tile_entry == 2'(entry)) begin
+          if (rs_tile_valid && rs_tile_entry == 3'(entry)) begin
             small_tiles[entry] <= small_tiles[entry] + 3'd1;
           end
-          if (chosen[2 + entry]) begin
+          if (chosen[PLANE_SLOTS + entry]) begin
             small_piece[entry] <= small_piece[entry] + 3'd1;
           end
         end
@@ -656,28 +754,34 @@ module corner_turn
   // The tail lies in lane l of band k and the head in the next lane, lane 0
   // of band k + 1 after lane 3, so each window's start, plane and lane
   // follow from the slot alone and are registered with the decision.
-  logic [1:0]           tail_parity;
-  logic [1:0][1:0][7:0] window_start;              // [slot][parity]
-  logic [1:0][1:0]      window_plane;
-  logic [1:0][1:0]      window_high;
-  logic [1:0]           third_plane;
-  logic [1:0]           third_high;
-  logic [1:0][1:0][15:0] third_classes;            // [slot][parity]: classes that read the third
-  logic [1:0][15:0]     tail_mask;                 // piece bytes taken from the tail
-  logic [1:0][15:0]     front_mask;                // piece bytes taken from the tail or the head
+  logic [PLANE_SLOTS-1:0]            tail_parity;
+  logic [PLANE_SLOTS-1:0][1:0][7:0]  window_start;    // [slot][parity]
+  logic [PLANE_SLOTS-1:0][1:0][1:0]  window_plane;
+  logic [PLANE_SLOTS-1:0][1:0]       window_high;
+  logic [PLANE_SLOTS-1:0][1:0]       third_plane;
+  logic [PLANE_SLOTS-1:0]            third_high;
+  logic [PLANE_SLOTS-1:0][1:0][15:0] third_classes;   // [slot][parity]: classes that read the third
+  logic [PLANE_SLOTS-1:0][15:0]      tail_mask;       // piece bytes taken from the tail
+  logic [PLANE_SLOTS-1:0][15:0]      front_mask;      // piece bytes taken from the tail or the head
 
   always_comb begin
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
       logic [1:0] lane;
-      logic       band;
-      logic       head_band;
+      logic [1:0] band;
+      logic [1:0] head_band;
+      logic [1:0] third_band;
+      logic [1:0] plane;
+      logic [1:0] head_plane;
       logic       head_high;
-      lane      = slot_region[slot][1:0];
-      band      = slot_region[slot][2];
-      head_band = lane == 2'd3 ? !band : band;
-      head_high = lane[1] ^ lane[0];
+      lane       = slot_region[slot][1:0];
+      band       = slot_region[slot][3:2];
+      head_band  = lane == 2'd3 ? band + 2'd1 : band;
+      third_band = lane[1] ? band + 2'd1 : band;
+      plane      = {slot_side[slot] && band[1], band[0]};
+      head_plane = {slot_side[slot] && head_band[1], head_band[0]};
+      head_high  = lane[1] ^ lane[0];
       tail_parity[slot] = lane[0];
-      third_plane[slot] = lane[1] ? !band : band;
+      third_plane[slot] = {slot_side[slot] && third_band[1], third_band[0]};
       third_high[slot]  = !lane[1];
       for (int column_class = 0; column_class < 16; column_class++) begin
         logic [3:0] member;
@@ -691,11 +795,11 @@ module corner_turn
       end
       if (lane[0]) begin
         window_start[slot] = {third_length[slot] != 5'd0 ? slot_base[slot] : slot_column[slot], slot_base[slot]};
-        window_plane[slot] = {band, head_band};
+        window_plane[slot] = {plane, head_plane};
         window_high[slot]  = {lane[1], head_high};
       end else begin
         window_start[slot] = {slot_base[slot], third_length[slot] != 5'd0 ? slot_base[slot] : slot_column[slot]};
-        window_plane[slot] = {head_band, band};
+        window_plane[slot] = {head_plane, plane};
         window_high[slot]  = {head_high, lane[1]};
       end
     end
@@ -708,17 +812,17 @@ module corner_turn
   logic [4:0] decision_length;
   logic       decision_tail_parity;                // lane parity of the tail
   logic [1:0][7:0] decision_window_start;          // first column of each window, by lane parity
-  logic [1:0] decision_window_plane;
+  logic [1:0][1:0] decision_window_plane;
   logic [1:0] decision_window_high;                // lane 2 or 3 rather than 0 or 1
   logic [15:0] decision_tail_mask;
   logic [15:0] decision_front_mask;
   logic [3:0] decision_tail_rotation;              // class of the first byte of the tail, head and third
   logic [3:0] decision_head_rotation;
   logic [3:0] decision_third_rotation;
-  logic       decision_third_plane;
+  logic [1:0] decision_third_plane;
   logic       decision_third_high;
   logic [1:0][15:0] decision_third_classes;        // [parity]
-  logic [1:0] decision_small_entry;
+  logic [2:0] decision_small_entry;
   logic [SMALL_OPTIONS-1:0] decision_small_option;   // one-hot (count, piece)
   logic [SMALL_MAX-1:0]     decision_small_bypass;   // the tile captured in the piece's cycle
 
@@ -737,7 +841,7 @@ module corner_turn
       decision_tail_rotation  <= '0;
       decision_head_rotation  <= '0;
       decision_third_rotation <= '0;
-      decision_third_plane    <= 1'b0;
+      decision_third_plane    <= '0;
       decision_third_high     <= 1'b0;
       decision_third_classes  <= '0;
       decision_small_entry    <= '0;
@@ -767,10 +871,10 @@ module corner_turn
         end
       end
       for (int entry = 0; entry < SMALL_ENTRIES; entry++) begin
-        if (chosen[2 + entry]) begin
+        if (chosen[PLANE_SLOTS + entry]) begin
           decision_small       <= 1'b1;
           decision_length      <= 5'd16;
-          decision_small_entry <= 2'(entry);
+          decision_small_entry <= 3'(entry);
           for (int count = 1; count <= SMALL_MAX; count++) begin
             for (int piece = 0; piece < count; piece++) begin
               decision_small_option[count * (count - 1) / 2 + piece] <= small_count[entry] == 3'(count)
@@ -778,7 +882,7 @@ module corner_turn
             end
           end
           for (int tile = 0; tile < SMALL_MAX; tile++) begin
-            decision_small_bypass[tile] <= sampled_tile_valid && sampled_tile_entry == 2'(entry)
+            decision_small_bypass[tile] <= sampled_tile_valid && sampled_tile_entry == 3'(entry)
                                            && sampled_tile_index == 3'(tile);
           end
         end
@@ -801,24 +905,36 @@ module corner_turn
     for (int parity = 0; parity < 2; parity++) begin
       for (int column_class = 0; column_class < 16; column_class++) begin
         logic [7:0]  start;
-        logic        plane;
+        logic [1:0]  plane;
         logic        high;
         logic [3:0]  block;
+        logic        side_block;
         logic [31:0] word;
         start = decision_window_start[parity];
         plane = decision_third_classes[parity][column_class] ? decision_third_plane : decision_window_plane[parity];
         high  = decision_third_classes[parity][column_class] ? decision_third_high : decision_window_high[parity];
-        block = block_of(4'(column_class) < start[3:0] ? start[7:4] + 4'd1 : start[7:4]);
-        word  = '0;
-        for (int candidate = 0; candidate < BLOCKS; candidate++) begin
-          if (block == 4'(candidate)) begin
-            word = plane_word[plane][candidate][column_class];
+        block      = block_of(4'(column_class) < start[3:0] ? start[7:4] + 4'd1 : start[7:4]);
+        side_block = 4'(column_class) < start[3:0] ? !start[4] : start[4];
+        word       = '0;
+        if (plane[1]) begin
+          word = side_word[plane[0]][side_block][column_class];
+        end else begin
+          for (int candidate = 0; candidate < BLOCKS; candidate++) begin
+            if (block == 4'(candidate)) begin
+              word = plane_word[plane[0]][candidate][column_class];
+            end
           end
         end
 
         // The word captured in this cycle is written at the next edge.
-        if (bus_valid[plane][column_class % 4] && bus_index[plane][column_class % 4] == {block, 2'(column_class / 4)}) begin
-          word = bus_data[plane][column_class % 4];
+        if (plane[1]) begin
+          if (side_bus_valid[plane[0]][column_class % 4]
+              && side_bus_index[plane[0]][column_class % 4] == {side_block, 2'(column_class / 4)}) begin
+            word = side_bus_data[plane[0]][column_class % 4];
+          end
+        end else if (bus_valid[plane[0]][column_class % 4]
+                     && bus_index[plane[0]][column_class % 4] == {block, 2'(column_class / 4)}) begin
+          word = bus_data[plane[0]][column_class % 4];
         end
         window[parity][column_class] = word[8 * {high, 1'(parity)} +: 8];
       end
@@ -939,11 +1055,11 @@ module corner_turn
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) $onehot0(chosen));
-  assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(start_plane && set_valid[1:0] == 2'b11));
-  assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(start_small && set_valid[2 + rs_start_small_entry]));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(start_plane && set_valid[PLANE_SLOTS-1:0] == '1));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(start_small && set_valid[start_entry]));
 
   // The early release lengths must match the region that holds lane 3.
-  logic [1:0] clear_wrong;
+  logic [PLANE_SLOTS-1:0] clear_wrong;
 
   always_comb begin
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin

@@ -1,6 +1,7 @@
 // Read scheduler: reads complete column sets from port B of the four staging banks.
 module read_sched
-  import vcat_pkg::BANKS, vcat_pkg::MEMBERS, vcat_pkg::SMALL_MAX;
+  import vcat_pkg::BANKS, vcat_pkg::MEMBERS, vcat_pkg::SMALL_MAX, vcat_pkg::SMALL_ENTRIES, vcat_pkg::PAIR_ENTRIES, vcat_pkg::PAIR_MAX,
+          vcat_pkg::SIDE_MAX, vcat_pkg::PLANE_SLOTS;
 (
   input  logic            clk,
   input  logic            rst_n,
@@ -36,15 +37,15 @@ module read_sched
   output logic [7:0]      rs_start_entry,        // column of member 0
   output logic [7:0]      rs_start_count,
   output logic [3:0]      rs_start_sequence,
-  output logic [1:0]      rs_start_small_entry,
+  output logic [2:0]      rs_start_small_entry,
   output logic            rs_start_urgent,       // the set interrupts the current one
   output logic            rs_hold,               // the interrupted set is not being read
   output logic            rs_drain_wait,         // a bank waits for the drain to free an entry
   output logic [3:0]      rs_word_valid,
-  output logic [3:0]      rs_word_plane,
+  output logic [3:0][1:0] rs_word_plane,
   output logic [3:0][7:0] rs_word_entry,
   output logic            rs_tile_valid,
-  output logic [1:0]      rs_tile_entry,
+  output logic [2:0]      rs_tile_entry,
   output logic [2:0]      rs_tile_index,
   output logic [1:0]      rs_tile_shift,
   output logic [3:0][5:0] rs_bank_band,          // {sequence, band} of each bank's next word
@@ -53,19 +54,18 @@ module read_sched
 
   // FROM CORNER TURN
   input  logic            rs_plane_pop,
-  input  logic            rs_small_pop,
-  input  logic [1:0]      rs_clear_valid,        // one port per plane slot, late in the cycle
-  input  logic [1:0]      rs_clear_plane,
-  input  logic [1:0][7:0] rs_clear_entry,        // column of the first member released
-  input  logic [1:0][4:0] rs_clear_length
+  input  logic [SMALL_ENTRIES-1:0] rs_small_pop,  // per entry, its set's last piece
+  input  logic [PLANE_SLOTS-1:0] rs_clear_valid,  // one port per plane slot, late in the cycle
+  input  logic [PLANE_SLOTS-1:0][1:0] rs_clear_plane,
+  input  logic [PLANE_SLOTS-1:0][7:0] rs_clear_entry,   // column of the first member released
+  input  logic [PLANE_SLOTS-1:0][4:0] rs_clear_length
 );
 
   localparam int PENDING_DEPTH = 4;
   localparam int PLANE_DEPTH   = 8;
-  localparam int PLANE_QUEUE   = 2;
-  localparam int SMALL_ENTRIES = 3;
   localparam int BLOCKS        = MEMBERS / 16;
   localparam int INDEXES       = MEMBERS / 4;    // buffer entries of one residue
+  localparam int SIDE_INDEXES  = SIDE_MAX / 4;
 
   typedef struct packed {
     logic [7:0] group;
@@ -141,9 +141,10 @@ module read_sched
   logic       small_active;
   set_t       small_set;
   logic [2:0] small_tile;
-  logic [1:0] small_entry;
-  logic [1:0] small_write_entry;
-  logic [1:0] small_credit;
+  logic [2:0] small_entry;
+  logic [SMALL_ENTRIES-1:0] small_free;
+  logic [2:0] small_pick;                          // entry for the candidate
+  logic       small_pick_valid;
 
   logic       small_candidate_valid;
   set_t       small_candidate;
@@ -152,18 +153,41 @@ module read_sched
   logic       small_issue;
   set_t       small_now;
   logic [2:0] small_now_tile;
-  logic [1:0] small_now_entry;
+  logic [2:0] small_now_entry;
   logic       small_last;
 
   assign small_candidate_valid = small_pending_count != 3'd0 || (incoming_valid && incoming_small);
   assign small_candidate       = small_pending_count != 3'd0 ? small_pending[small_pending_head] : incoming;
-  assign small_start           = !small_active && small_candidate_valid && (small_credit != 2'd0 || rs_small_pop)
-                                 && current_opened;
+  assign small_start           = !small_active && small_candidate_valid && small_pick_valid && current_opened;
   assign small_issue           = small_active || small_start;
   assign small_now             = small_active ? small_set : small_candidate;
   assign small_now_tile        = small_active ? small_tile : 3'd0;
-  assign small_now_entry       = small_active ? small_entry : small_write_entry;
+  assign small_now_entry       = small_active ? small_entry : small_pick;
   assign small_last            = small_now_tile == small_now.count[2:0] - 3'd1;
+
+  // A set of one or two members takes a free short entry first, and any set
+  // the first free whole entry. An entry freed in this cycle may be taken at
+  // once.
+  always_comb begin
+    logic [SMALL_ENTRIES-1:0] free;
+    free             = small_free | rs_small_pop;
+    small_pick       = '0;
+    small_pick_valid = 1'b0;
+    for (int entry = SMALL_ENTRIES - PAIR_ENTRIES - 1; entry >= 0; entry--) begin
+      if (free[entry]) begin
+        small_pick       = 3'(entry);
+        small_pick_valid = 1'b1;
+      end
+    end
+    if (small_candidate.count <= 8'(PAIR_MAX)) begin
+      for (int entry = SMALL_ENTRIES - 1; entry >= SMALL_ENTRIES - PAIR_ENTRIES; entry--) begin
+        if (free[entry]) begin
+          small_pick       = 3'(entry);
+          small_pick_valid = 1'b1;
+        end
+      end
+    end
+  end
 
   // BAND-PLANE READ STATE
   // Each bank keeps the column of its next word. Bank b reads band k from
@@ -254,6 +278,7 @@ module read_sched
   // (b - k) mod 4, so the band names the residue and the plane, and each
   // bank looks up one bit in a group of 48.
   logic [1:0][3:0][INDEXES-1:0] busy;              // [plane][residue][entry / 4]
+  logic [1:0][3:0][SIDE_INDEXES-1:0] side_busy;    // [band - 2][residue][column / 4 modulo 8]
 
   // PLANE WORD ISSUE
   // A waiting bank that opens the candidate reads band 0 at once; its rank
@@ -266,7 +291,7 @@ module read_sched
   logic [3:0]      bank_held;
   logic [3:0][7:0] word_column;
   logic [3:0]      word_slot;
-  logic [3:0]      word_plane;
+  logic [3:0][1:0] word_plane;                     // 0 and 1 by band parity, 2 and 3 the side planes
   logic [3:0][1:0] word_band;
   logic [3:0][7:0] start_column;
 
@@ -274,8 +299,10 @@ module read_sched
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [1:0]         band;
       logic [5:0]         index;
-      logic [1:0]         hit;
+      logic [PLANE_SLOTS-1:0] hit;
       logic [INDEXES-1:0] group_busy;
+      logic [SIDE_INDEXES-1:0] side_group_busy;
+      logic               side;
       logic               held;
       start_column[bank] = first_column(plane_candidate.base, 2'(bank));
       if (open_wait[bank]) begin
@@ -287,11 +314,18 @@ module read_sched
         word_column[bank] = bank_column[bank];
         word_slot[bank]   = bank_following[bank] ? following_set.slot : current_set.slot;
       end
-      word_plane[bank]   = band[0];
+      if (open_wait[bank]) begin
+        side = plane_candidate.count <= 8'(SIDE_MAX);
+      end else if (bank_following[bank]) begin
+        side = following_set.count <= 8'(SIDE_MAX);
+      end else begin
+        side = current_set.count <= 8'(SIDE_MAX);
+      end
+      word_plane[bank]   = {side && band[1], band[0]};
       word_band[bank]    = band;
       index              = entry_of_column(word_column[bank])[7:2];
-      for (int port = 0; port < PLANE_QUEUE; port++) begin
-        hit[port] = rs_clear_plane[port] == band[0]
+      for (int port = 0; port < PLANE_SLOTS; port++) begin
+        hit[port] = rs_clear_plane[port] == word_plane[bank]
                     && in_range(word_column[bank], rs_clear_entry[port], rs_clear_length[port]);
       end
       case (band)
@@ -300,7 +334,12 @@ module read_sched
         2'd2:    group_busy = busy[0][(bank + 2) % 4];
         default: group_busy = busy[1][(bank + 1) % 4];
       endcase
-      held = group_busy[index] && (hit & rs_clear_valid) == 2'b00;
+      side_group_busy = band[0] ? side_busy[1][(bank + 1) % 4] : side_busy[0][(bank + 2) % 4];
+      if (word_plane[bank][1]) begin
+        held = side_group_busy[word_column[bank][4:2]] && (hit & rs_clear_valid) == '0;
+      end else begin
+        held = group_busy[index] && (hit & rs_clear_valid) == '0;
+      end
       bank_held[bank] = held && !bank_wait[bank];
       if (open_wait[bank]) begin
         plane_issue[bank] = plane_open && !held;
@@ -464,20 +503,17 @@ module read_sched
       small_set         <= '0;
       small_tile        <= '0;
       small_entry       <= '0;
-      small_write_entry <= '0;
-      small_credit      <= 2'(SMALL_ENTRIES);
+      small_free        <= '1;
     end else if (bist_active) begin
       small_active      <= 1'b0;
       small_tile        <= '0;
       small_entry       <= '0;
-      small_write_entry <= '0;
-      small_credit      <= 2'(SMALL_ENTRIES);
+      small_free        <= '1;
     end else begin
-      small_credit <= small_credit - 2'(small_start) + 2'(rs_small_pop);
+      small_free <= (small_free | rs_small_pop) & ~(small_start ? SMALL_ENTRIES'(1) << small_pick : '0);
       if (small_start) begin
         small_set         <= small_candidate;
-        small_entry       <= small_write_entry;
-        small_write_entry <= small_write_entry == 2'(SMALL_ENTRIES - 1) ? 2'd0 : small_write_entry + 2'd1;
+        small_entry       <= small_pick;
       end
       if (small_issue) begin
         small_active <= !small_last;
@@ -500,7 +536,7 @@ module read_sched
       bank_member     <= '0;
       bank_column     <= '0;
       bank_last       <= '0;
-      plane_credit    <= 2'(PLANE_QUEUE);
+      plane_credit    <= 2'(PLANE_SLOTS);
       suspended       <= 1'b0;
       saved_set       <= '0;
       saved_band      <= '0;
@@ -514,7 +550,7 @@ module read_sched
       bank_wait       <= '1;
       bank_following  <= '0;
       bank_band       <= '0;
-      plane_credit    <= 2'(PLANE_QUEUE);
+      plane_credit    <= 2'(PLANE_SLOTS);
       suspended       <= 1'b0;
     end else begin
       plane_credit <= plane_credit - 2'(plane_started) + 2'(rs_plane_pop);
@@ -569,15 +605,25 @@ module read_sched
   // columns holds entries of block b modulo 12.
   logic [1:0][3:0][INDEXES-1:0] busy_clear;
   logic [1:0][3:0][INDEXES-1:0] busy_set;
+  logic [1:0][3:0][SIDE_INDEXES-1:0] side_busy_clear;
+  logic [1:0][3:0][SIDE_INDEXES-1:0] side_busy_set;
   logic                         clear_valid;
-  logic                         clear_plane;
+  logic [1:0]                   clear_plane;
   logic [7:0]                   clear_column;
   logic [4:0]                   clear_length;
 
-  assign clear_valid  = rs_clear_valid != 2'b00;
-  assign clear_plane  = rs_clear_valid[1] ? rs_clear_plane[1] : rs_clear_plane[0];
-  assign clear_column = rs_clear_valid[1] ? rs_clear_entry[1] : rs_clear_entry[0];
-  assign clear_length = rs_clear_valid[1] ? rs_clear_length[1] : rs_clear_length[0];
+  // At most one slot releases in a cycle, so the ranges are ORed.
+  always_comb begin
+    clear_valid  = rs_clear_valid != '0;
+    clear_plane  = '0;
+    clear_column = '0;
+    clear_length = '0;
+    for (int port = 0; port < PLANE_SLOTS; port++) begin
+      clear_plane  = clear_plane | (rs_clear_valid[port] ? rs_clear_plane[port] : 2'd0);
+      clear_column = clear_column | (rs_clear_valid[port] ? rs_clear_entry[port] : 8'd0);
+      clear_length = clear_length | (rs_clear_valid[port] ? rs_clear_length[port] : 5'd0);
+    end
+  end
 
   always_comb begin
     logic [BLOCKS-1:0] first_block;
@@ -589,18 +635,23 @@ module read_sched
       next_block[block]  = {1'b0, wrapped} == 5'(block) || {1'b0, wrapped} == 5'(block + BLOCKS);
     end
     busy_clear = '0;
+    side_busy_clear = '0;
     for (int column_class = 0; column_class < 16; column_class++) begin
       logic [3:0]        position;
       logic              covered;
       logic [BLOCKS-1:0] block;
-      position = 4'(column_class) - clear_column[3:0];
-      covered  = clear_valid && {1'b0, position} < clear_length;
-      block    = 4'(column_class) < clear_column[3:0] ? next_block : first_block;
+      logic              side_block;
+      position   = 4'(column_class) - clear_column[3:0];
+      covered    = clear_valid && {1'b0, position} < clear_length;
+      block      = 4'(column_class) < clear_column[3:0] ? next_block : first_block;
+      side_block = 4'(column_class) < clear_column[3:0] ? !clear_column[4] : clear_column[4];
       for (int plane = 0; plane < 2; plane++) begin
         for (int candidate = 0; candidate < BLOCKS; candidate++) begin
           busy_clear[plane][column_class % 4][candidate * 4 + column_class / 4] =
-            covered && clear_plane == 1'(plane) && block[candidate];
+            covered && clear_plane == 2'(plane) && block[candidate];
         end
+        side_busy_clear[plane][column_class % 4][{side_block, 2'(column_class / 4)}] =
+          covered && clear_plane == 2'(plane + 2);
       end
     end
   end
@@ -615,7 +666,8 @@ module read_sched
         logic       far_hit;
         logic [5:0] index;
         near_hit = plane_issued[(residue + plane) % 4] && word_band[(residue + plane) % 4] == 2'(plane);
-        far_hit  = plane_issued[(residue + plane + 2) % 4] && word_band[(residue + plane + 2) % 4] == 2'(plane + 2);
+        far_hit  = plane_issued[(residue + plane + 2) % 4] && word_band[(residue + plane + 2) % 4] == 2'(plane + 2)
+                   && !word_plane[(residue + plane + 2) % 4][1];
         index    = near_hit ? entry_of_column(word_column[(residue + plane) % 4])[7:2]
                             : entry_of_column(word_column[(residue + plane + 2) % 4])[7:2];
         for (int candidate = 0; candidate < INDEXES; candidate++) begin
@@ -625,13 +677,33 @@ module read_sched
     end
   end
 
+  // Side plane p holds band p + 2, so residue r is written by bank r + p + 2
+  // alone.
+  always_comb begin
+    side_busy_set = '0;
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int residue = 0; residue < 4; residue++) begin
+        logic       hit;
+        logic [1:0] bank;
+        bank = 2'(residue + plane + 2);
+        hit  = plane_issued[bank] && word_plane[bank] == 2'(plane + 2);
+        for (int candidate = 0; candidate < SIDE_INDEXES; candidate++) begin
+          side_busy_set[plane][residue][candidate] = hit && word_column[bank][4:2] == 3'(candidate);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= '0;
+      busy      <= '0;
+      side_busy <= '0;
     end else if (bist_active) begin
-      busy <= '0;
+      busy      <= '0;
+      side_busy <= '0;
     end else begin
-      busy <= (busy & ~busy_clear) | busy_set;
+      busy      <= (busy & ~busy_clear) | busy_set;
+      side_busy <= (side_busy & ~side_busy_clear) | side_busy_set;
     end
   end
 
@@ -706,7 +778,7 @@ module read_sched
         rs_start_small       <= 1'b1;
         rs_start_group       <= small_candidate.group;
         rs_start_count       <= small_candidate.count;
-        rs_start_small_entry <= small_write_entry;
+        rs_start_small_entry <= small_pick;
       end else if (plane_started) begin
         rs_start_small    <= 1'b0;
         rs_start_group    <= plane_candidate.group;
@@ -846,5 +918,7 @@ module read_sched
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) column_residue_bad == '0);
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) $onehot0(rs_clear_valid));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) (busy_set & busy & ~busy_clear) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active)
+                   (side_busy_set & side_busy & ~side_busy_clear) == '0);
 
 endmodule

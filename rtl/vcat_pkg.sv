@@ -7,9 +7,14 @@ package vcat_pkg;
   localparam int BANKS         = 4;
   localparam int GATHER_BYTES  = 16;    // W, bytes drained per cycle
   localparam int SMALL_MAX     = 7;     // largest set held whole by the small-set path
+  localparam int SMALL_ENTRIES = 5;     // small-set entries
+  localparam int PAIR_ENTRIES  = 2;     // the last small entries, which hold two beats only
+  localparam int PAIR_MAX      = 2;     // largest set for those entries
+  localparam int SIDE_MAX      = 32;    // largest plane set whose bands 2 and 3 use the side planes
+  localparam int PLANE_SLOTS   = 3;     // plane sets held by the corner turn at once
 
   // SCAN
-  localparam int SLICE_CHAINS  = 15;
+  localparam int SLICE_CHAINS  = 17;
   localparam int TOP_CHAINS    = 4;
   localparam int SCAN_CHAINS   = 4 * SLICE_CHAINS + TOP_CHAINS;
 

@@ -129,26 +129,26 @@ module vcat_slice
   logic [7:0]                        rs_start_entry;
   logic [7:0]                        rs_start_count;
   logic [3:0]                        rs_start_sequence;
-  logic [1:0]                        rs_start_small_entry;
+  logic [2:0]                        rs_start_small_entry;
   logic                              rs_start_urgent;
   logic                              rs_hold;
   logic                              rs_drain_wait;
   logic [3:0]                        rs_word_valid;
-  logic [3:0]                        rs_word_plane;
+  logic [3:0][1:0]                   rs_word_plane;
   logic [3:0][7:0]                   rs_word_entry;
   logic                              rs_tile_valid;
-  logic [1:0]                        rs_tile_entry;
+  logic [2:0]                        rs_tile_entry;
   logic [2:0]                        rs_tile_index;
   logic [1:0]                        rs_tile_shift;
   logic [3:0][5:0]                   rs_bank_band;
   logic [3:0][7:0]                   rs_bank_member;
   logic                              rs_idle;
   logic                              rs_plane_pop;
-  logic                              rs_small_pop;
-  logic [1:0]                        rs_clear_valid;
-  logic [1:0]                        rs_clear_plane;
-  logic [1:0][7:0]                   rs_clear_entry;
-  logic [1:0][4:0]                   rs_clear_length;
+  logic [SMALL_ENTRIES-1:0]          rs_small_pop;
+  logic [PLANE_SLOTS-1:0]            rs_clear_valid;
+  logic [PLANE_SLOTS-1:0][1:0]       rs_clear_plane;
+  logic [PLANE_SLOTS-1:0][7:0]       rs_clear_entry;
+  logic [PLANE_SLOTS-1:0][4:0]       rs_clear_length;
 
   // PIECES
   logic                              lookup_valid;

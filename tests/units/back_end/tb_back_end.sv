@@ -44,26 +44,26 @@ module tb_back_end;
   logic [7:0]      rs_start_entry;
   logic [7:0]      rs_start_count;
   logic [3:0]      rs_start_sequence;
-  logic [1:0]      rs_start_small_entry;
+  logic [2:0]      rs_start_small_entry;
   logic            rs_start_urgent;
   logic            rs_hold;
   logic            rs_drain_wait;
   logic [3:0]      rs_word_valid;
-  logic [3:0]      rs_word_plane;
+  logic [3:0][1:0] rs_word_plane;
   logic [3:0][7:0] rs_word_entry;
   logic            rs_tile_valid;
-  logic [1:0]      rs_tile_entry;
+  logic [2:0]      rs_tile_entry;
   logic [2:0]      rs_tile_index;
   logic [1:0]      rs_tile_shift;
   logic [3:0][5:0] rs_bank_band;
   logic [3:0][7:0] rs_bank_member;
   logic            rs_idle;
   logic            rs_plane_pop;
-  logic            rs_small_pop;
-  logic [1:0]      rs_clear_valid;
-  logic [1:0]      rs_clear_plane;
-  logic [1:0][7:0] rs_clear_entry;
-  logic [1:0][4:0] rs_clear_length;
+  logic [vcat_pkg::SMALL_ENTRIES-1:0] rs_small_pop;
+  logic [vcat_pkg::PLANE_SLOTS-1:0]      rs_clear_valid;
+  logic [vcat_pkg::PLANE_SLOTS-1:0][1:0] rs_clear_plane;
+  logic [vcat_pkg::PLANE_SLOTS-1:0][7:0] rs_clear_entry;
+  logic [vcat_pkg::PLANE_SLOTS-1:0][4:0] rs_clear_length;
 
   read_sched u_read_sched (.*);
   corner_turn u_corner_turn (.*);
@@ -1444,12 +1444,15 @@ module tb_back_end;
                u_corner_turn.slot_sampled[0] - u_corner_turn.slot_position[0],
                u_corner_turn.slot_sampled[1] - u_corner_turn.slot_position[1],
                u_corner_turn.slot_position[0], u_corner_turn.slot_position[1]);
-      if (u_read_sched.small_candidate_valid || u_corner_turn.set_valid[3:2] != 2'b00) begin
-        $display("TRACE %0d small tile %0d/%0d credit %0d pop %0d | entry tiles %0d %0d pieces %0d/%0d %0d/%0d",
-                 edge_count, u_read_sched.small_now_tile, u_read_sched.small_now.count, u_read_sched.small_credit,
+      if (u_read_sched.small_candidate_valid || u_corner_turn.set_valid[7:3] != 5'b00000) begin
+        $display("TRACE %0d small tile %0d/%0d free %b pop %b | entry tiles %0d %0d %0d %0d pieces %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
+                 edge_count, u_read_sched.small_now_tile, u_read_sched.small_now.count, u_read_sched.small_free,
                  u_corner_turn.rs_small_pop, u_corner_turn.small_tiles[0], u_corner_turn.small_tiles[1],
+                 u_corner_turn.small_tiles[2], u_corner_turn.small_tiles[3],
                  u_corner_turn.small_piece[0], u_corner_turn.small_count[0],
-                 u_corner_turn.small_piece[1], u_corner_turn.small_count[1]);
+                 u_corner_turn.small_piece[1], u_corner_turn.small_count[1],
+                 u_corner_turn.small_piece[2], u_corner_turn.small_count[2],
+                 u_corner_turn.small_piece[3], u_corner_turn.small_count[3]);
       end
     end
   end
