@@ -162,10 +162,13 @@ A bank may not start band k+2 while any bank is still in band k, and a bank
 waits while the buffer entry that its next word needs is still held by an
 earlier band of the same column. Sets of at most ``SMALL_MAX`` (7) members go
 to the small-set buffer instead of the band planes, and are read between the
-tiles of a larger set as soon as they complete (DR-3). Complete sets wait
-in two queues, four small sets and eight plane sets, and a completing beat
-waits while either queue is full. Plane sets are read in the order they
-complete, with one exception.
+tiles of a larger set as soon as they complete (DR-3). A small set starts
+only with a free entry of the small-set buffer: a set of one or two members
+takes a free short entry first, and any small set the first free whole
+entry. A plane set starts only with a free plane slot of the corner turn,
+which holds three. Complete sets wait in two queues, four small sets and
+eight plane sets, and a completing beat waits while either queue is full.
+Plane sets are read in the order they complete, with one exception.
 
 A plane set of at most half the current set's size, of another group, is
 read at once when it completes while the current set is in band 0 or 1, no
@@ -175,10 +178,11 @@ the current set resumes from there when the short set retires. Only one set
 is interrupted at a time, and a resumed set may be interrupted again. The
 short set takes the current sequence number and the interrupted set the next
 one, so every bank still passes the sets in sequence order. The corner turn
-is told by ``rs_start_urgent`` beside the start. It adds one to the
-interrupted slot's sequence then, and holds that slot's sampled position
-while ``rs_hold`` is asserted, since the banks' positions belong to the
-short set in that time.
+is told by ``rs_start_urgent`` beside the start, and finds the interrupted
+set as the plane slot that holds the start's sequence number. It adds one
+to that slot's sequence then, and holds its sampled position while
+``rs_hold`` is asserted, since the banks' positions belong to the short set
+in that time.
 
 Neither a small set nor a short plane set starts before every bank has
 passed members 0 to 7 of the current plane set's band 0, which are its
@@ -206,8 +210,21 @@ due. The buffer is two band planes of 192 columns by 4 bytes (1,536 bytes),
 indexed by column and chosen by band parity (DR-1). Because it is indexed by
 column, sets of different groups share it without conflict.
 
-Sets of at most seven members use a separate small-set buffer of three
-entries, each holding seven whole beats (336 bytes in all). Within a small set
+Bands 2 and 3 of a plane set of at most ``SIDE_MAX`` (32) members go to two
+side planes of 32 columns by 4 bytes instead, indexed by column modulo 32, so
+such a set holds all four bands of a column at once and a band is written
+again only four bands after it was read. Columns of different groups can
+meet on a side entry, and the busy bits keep them apart as they do within
+one group: the later word waits until the earlier one's byte 3 has left.
+
+The corner turn holds up to three plane sets in its plane slots, so a set
+can be read while the two before it drain. A set that has been wholly
+sampled stays so until it retires, however far the banks' sequence numbers
+move on meanwhile.
+
+Sets of at most seven members use a separate small-set buffer of five
+entries: three whole entries of seven beats and two short entries of two
+beats for sets of one or two members (400 bytes in all). Within a small set
 every byte has a fixed place, so a piece is a fixed permutation chosen by
 (N, piece number). The permutation is decoded into one of its 28 options, and
 the tile captured in the piece's cycle into a bypass bit per tile, a cycle
@@ -221,7 +238,7 @@ of the region after that, from member 0. A piece may be any length from 1
 to 16 bytes.
 
 Two gather streams serve it, one for each lane parity, and each is a window
-of 16 columns with one plane and one lane chosen per window. The tail's
+of 16 columns with one plane (of the four) and one lane chosen per window. The tail's
 window starts at column B + x and the head's at B. The third lies two lanes
 after the tail, in the tail's parity. A piece reaches it only when the tail
 and a whole region leave room in 16 bytes, so only in sets of 8 to 14
@@ -234,22 +251,28 @@ plane and lane are registered with the decision.
 
 A small set with a piece ready is served before every plane set, because its
 entry is needed again within a few cycles. Within each kind the drain serves
-the oldest set with a byte ready, so small entries free in order. A set
-waits while an older set of its own group is held, and a small set waiting
-so holds back no plane set.
+the oldest set with a byte ready. A set waits while an older set of its own
+group is held, and a small set waiting so holds back no plane set.
 
-Between the two plane slots, a set that can give a whole piece (16 sampled
-bytes, or the rest of a wholly sampled set) goes before an older one that
-cannot. The front of a set that is being read gives only four bytes a cycle
-in lane 0, and the other slot's sampled bytes would otherwise wait behind
-it. A short set that interrupts another counts as the older of the two, so
-it drains as it is read and its slot frees for the next short set, while
-the interrupted set's sampled bytes fill the cycles in which the short set
-has no whole piece. While a bank waits for a busy entry (``rs_drain_wait``,
-registered in ``read_sched``), the plane set that is still being read goes
-first with a whole piece, before small sets as well, because its next band
-can only be read once its own earlier band has left. A set that waits for
-an older set of its own group is not preferred.
+Among the plane slots, in this order:
+
+* while a bank waits for a busy entry (``rs_drain_wait``, registered in
+  ``read_sched``), the plane set that is still being read goes first with a
+  whole piece, before small sets as well, because its next band can only be
+  read once its own earlier band has left;
+* otherwise, unless a small set goes, a plane set whose next piece is its
+  last goes first, since that piece frees its slot and its last entries;
+* otherwise a set that can give a whole piece (16 sampled bytes, or the rest
+  of a wholly sampled set) goes before an older one that cannot. The front
+  of a set that is being read gives only four bytes a cycle in lane 0, and
+  the other slots' sampled bytes would otherwise wait behind it.
+
+A short set that interrupts another counts as older than every plane set of
+another group that is held, so its band 0 leaves before its band 2 is due
+and its slot frees as soon as its reads end. A held set of its own group
+stays older, since the short set waits for it. Within each rule the oldest
+set goes first, and a set that waits for an older set of its own group is
+not preferred.
 
 The word of the tile captured in the current cycle is taken from the capture
 registers, not from the buffer, so the first piece is registered at edge 10.
@@ -309,15 +332,15 @@ Slice size
    23,146 registers and 2.55 mm2 with the macros, and the slice's planned
    size was corrected from them to 80,000 cells. Sign-off's size ceiling is
    1.5 times the planned size, 120,000 cells. Nothing was padded or cut to
-   meet either figure. The band planes, the small-set buffer and the arrival
-   counts alone hold 17,150 flip-flops, and the two gather streams with
-   their readiness logic are most of the rest. With the SRAM observation
-   registers, the early slot write, the drain order and the interrupted
-   plane set, the slice synthesized to 79,452 cells and 23,361 registers
-   (release 1.0). The third region of a piece, the third small entry, the
-   eight-set plane queue and the decoded small-set selects bring it to
-   83,663 cells and 24,492 registers (``runs/throughput.rst``, fourth
-   attempt).
+   meet either figure. The band and side planes, the small-set buffer and
+   the arrival counts alone hold 20,608 flip-flops, and the two gather
+   streams with their readiness logic are most of the rest. With the SRAM
+   observation registers, the early slot write, the drain order and the
+   interrupted plane set, the slice synthesized to 79,452 cells and 23,361
+   registers (release 1.0). The release 1.1 path (third region, side planes,
+   three plane slots, five small entries, eight-set plane queue) brings it
+   to 95,620 cells and 27,322 registers (``runs/throughput.rst``, fourth
+   attempt), under the ceiling of 120,000.
 
 Top size
    The top's own logic is planned at 20,000 cells, so its ceiling is
@@ -343,6 +366,15 @@ Corner turn
    k+2 reaches a column 2N/16 + 3m/16 cycles after band k has left it. Two
    planes of 192 columns by 4 bytes (12,288 flip-flops) therefore suffice
    for every N of 16 or more, with a busy bit per entry as the guard.
+
+   For smaller N the drain of band k's lane 3 starts about N/4 + 2 + 2N/16
+   cycles after band k's first read, and band k+2 is due N/2 cycles after
+   it, so two planes hold only for N/8 of 2 or more. Side planes for bands 2
+   and 3 put the next write of a column four bands after its read, 3N/8 - 2
+   cycles of slack, enough for every plane set (N of 8 or more). With the
+   rounding of pieces at band ends the back-end unit testbench still showed
+   losses up to 22 members, so the side planes serve sets of up to 32
+   members, the next power of two (2,048 flip-flops and 64 busy bits).
 
 Throughput
    Beats arrive at one a cycle and the banks read one beat's worth a
@@ -370,41 +402,40 @@ Throughput
    the completing beat of a set waited for a full queue in two of the sink
    bench's workload slices (``runs/throughput.rst``).
 
+   With two plane slots a set could start only once the set before the last
+   had drained, and the banks waited whenever the drain of a long set ran
+   late (workload slice 0 of the sink bench, 15.72). Three slots let the
+   reads run one set further ahead. A fourth was tried and gave less, since
+   the drain then spreads over more sets and each slot frees later.
+
    The drain gives 16 bytes a cycle whenever 16 sampled bytes of one set
    are there, since a piece takes up to three lane regions and a plane set
-   has at least eight members. Band k+2 of member m needs byte 3 of band k
-   gone. The drain takes lanes 1 to 3 of band k only once band k is sampled,
-   about N/4 + 2 cycles after its first read, and reaches byte 3 of member m
-   (2N + m)/16 cycles later, while the read of band k+2 is due N/2 + m/4
-   cycles after band k's. This holds for N of 16 or more with the drain at
-   the set's front (N/8 against 2 cycles). For N of 8 to 15 the banks wait
-   about two cycles a band, and with the rounding of pieces to the set's
-   bands some larger sizes lose a cycle now and then (18). The two band
-   planes are the limit there, and more buffer for short plane sets (a third
-   plane, or whole-set entries for 8 to 15 members) would remove it. A short
-   set behind a long one would wait for the long set's last band, about
-   3N/16 cycles of it, if the drain kept to the older set, so a whole piece
-   of the younger set goes first while its reads wait.
+   has at least eight members. With the side planes no plane set of 8 to 32
+   members waits for its own earlier band. A set behind a long one would
+   wait for the long set's last band, about 3N/16 cycles of it, if the
+   drain kept to the older set, so a whole piece of the younger set goes
+   first while its reads wait.
 
    A small entry frees when its set's last piece is chosen, 2 to 4 cycles
-   after its last tile (4 for N of 6 and 7). With three entries the set
-   three later starts then, so sets of one or two members after a set of six
-   or seven no longer wait.
+   after its last tile (4 for N of 6 and 7). After a set of six or seven,
+   sets of one or two members take one or two tiles each, so up to four of
+   them can start before the large entry frees. Three whole entries and two
+   short ones cover every run of small sets of up to five sets that the
+   back-end unit testbench tried (all 3,501 patterns, ``runs/throughput.rst``).
 
-   The slice therefore does not give 16 bytes per cycle for every mix. In
-   the back-end unit testbench it does for groups of 1 to 8, 12, 15 to 17,
-   19 and more members repeated, for every run of small sets, and for an
-   STS-3c-1v group beside an STS-1-189v group. Groups of 9 to 11, 13, 14 and
-   18 members repeated fall short, and so do mixes in which plane sets of 8
-   to 15 members make up much of the load, since each is read at less than
-   the full rate. ``runs/throughput.rst`` gives the measured figures, and
-   ``signoff/pending`` the goal.
+   In the back-end unit testbench the slice gives 16 bytes per cycle for
+   every group size from 1 to 192 repeated, for every run of small sets
+   tried, for all twelve slices of the sink bench's runs and for the STS-3c
+   patterns. Of 40 random mixes, three fall short (15.36 to 15.62): every
+   lost cycle there is one in which all three plane slots are held while
+   the next plane set waits. ``runs/throughput.rst`` gives the measured
+   figures, and ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte
    leaves, and for N of 7 or less two bands of one column are held at once.
-   Three entries of seven whole beats (2,688 flip-flops) let one small set
-   be read while the two before it drain.
+   Three entries of seven whole beats and two of two beats (3,200
+   flip-flops) let one small set be read while those before it drain.
 
 Residue forwarding depth
    A piece registered at edge N had its residue read at edge N-1, and the
@@ -433,12 +464,12 @@ Scan chains
    The first synthesis gave 23,177 flip-flops per slice, more than the
    plan's 19,000. Fifteen chains of at most 1,700 take 25,500, so each holds
    about 1,550 with room for growth. The eight observation flip-flops of
-   each SRAM's inputs (``doc/test.rst``) add 56, and the throughput changes
-   bring the synthesized slice to 24,492, so a chain holds 1,632 or 1,633
-   and fifteen chains still suffice. The
-   top's own flip-flops (stations, buffers, relays, register block,
-   sequencers; 4,519) take four chains, one of them starting on ``pclk``. The top's scan ports carry 4 x 15 + 4 = 64
-   chains.
+   each SRAM's inputs (``doc/test.rst``) add 56. The release 1.1 path brings
+   the slice to 27,322, more than sixteen chains take (27,200), so each
+   slice has seventeen chains of about 1,607. The top's own flip-flops
+   (stations, buffers, relays, register block, sequencers; 4,519) take four
+   chains, one of them starting on ``pclk``. The top's scan ports carry
+   4 x 17 + 4 = 72 chains.
 
 Outline
    The slice core is fixed at 4188.48 x 1168.02 um, from the routed slice of
