@@ -65,10 +65,13 @@ $(SLICE)/route.stamp: $(SLICE)/groute.odb FORCE
 $(SLICE)/route.odb: $(SLICE)/route.stamp
 	$(call layout,route,vcat_slice)
 
+# The last repair of each level reads hooks of its own, so the stages before it keep their inputs.
+# The slice's is its eco stage, the top's its eco_scan stage.
+LIMIT_HOOKS := tools/hooks_limits.tcl
 $(SLICE)/eco.stamp: $(SLICE)/route.odb FORCE
-	@scripts/stamp $@ $< flow/eco.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+	@scripts/stamp $@ $< flow/eco.tcl flow/limits.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(LIMIT_HOOKS) $(SLICE_SDC)
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp
-	$(call layout,eco,vcat_slice)
+	$(call layout,eco,vcat_slice,LAYOUT_HOOKS=$(LIMIT_HOOKS))
 
 $(SLICE)/final.stamp: $(SLICE)/eco.odb FORCE
 	@scripts/stamp $@ $< flow/final.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS)
@@ -124,17 +127,16 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call layout,route,vcat_sink)
 
 $(TOP)/eco.stamp: $(TOP)/route.odb $(SLICE_BUDGET_VIEWS) FORCE
-	@scripts/stamp $@ $< flow/eco.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
+	@scripts/stamp $@ $< flow/eco.tcl flow/limits.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
 	  $(SLICE_BUDGET_VIEWS)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call layout,eco,vcat_sink)
 
-# The top's last repair reads hooks of its own, so the slice's stages keep their inputs.
-TOP_LIMIT_HOOKS := tools/hooks_limits.tcl
 $(TOP)/eco_scan.stamp: $(TOP)/eco.odb FORCE
-	@scripts/stamp $@ $< flow/eco_scan.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_LIMIT_HOOKS) $(TOP_SDC) $(SLICE_VIEWS)
+	@scripts/stamp $@ $< flow/eco_scan.tcl flow/limits.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(LIMIT_HOOKS) $(TOP_SDC) \
+	  $(SLICE_VIEWS)
 $(TOP)/eco_scan.odb: $(TOP)/eco_scan.stamp
-	$(call layout,eco_scan,vcat_sink,LAYOUT_HOOKS=$(TOP_LIMIT_HOOKS))
+	$(call layout,eco_scan,vcat_sink,LAYOUT_HOOKS=$(LIMIT_HOOKS))
 
 $(TOP)/final.stamp: $(TOP)/eco_scan.odb FORCE
 	@scripts/stamp $@ $< flow/final.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(SLICE_VIEWS)

@@ -1,5 +1,6 @@
 set block_budgets 1
 source flow/load.tcl
+source flow/limits.tcl
 
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -14,10 +15,25 @@ set_dont_use $dont_use
 foreach {name ohms} $::cut_resistance {
   [[ord::get_db_tech] findLayer $name] setResistance $ohms
 }
+set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_layer \
+  -output_drc $build/reports/eco_drc.rpt]
+
+# LIMITS WITH MARGIN
+# Where this is the level's last repair, the limits are mended on a full extraction first and the
+# routed repair keeps them in hand. The top repairs them in its later shift-mode stage instead.
+set last_repair [expr {![info exists final_source]}]
+if {$last_repair} {
+  repair_extracted_limits $platform/rcx_patterns.rules $eco_cap_margin $eco_slew_margin
+}
+
 set start [clock seconds]
 file delete $build/reports/eco_drc.rpt
-repair_routed $platform/rcx_patterns.rules $eco_setup_margin $hold_margin \
-  [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_layer -output_drc $build/reports/eco_drc.rpt]
+if {$last_repair} {
+  repair_routed_limits $platform/rcx_patterns.rules $eco_setup_margin $hold_margin \
+    $eco_cap_margin $eco_slew_margin $route_args
+} else {
+  repair_routed $platform/rcx_patterns.rules $eco_setup_margin $hold_margin $route_args
+}
 set seconds [expr {[clock seconds] - $start}]
 
 # VIOLATIONS

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/limits.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
@@ -29,48 +30,7 @@ foreach {name ohms} $::cut_resistance {
 }
 
 # LIMITS WITH MARGIN
-# The routed repair reads most nets quickly and passed a scan enable branch at 90% of its
-# capacitance limit, which sign-off's slow corner then read over it. So the limits are repaired
-# first on a full extraction. Only the repaired cells may move, and their nets lose their wires,
-# which the routed repair below routes again.
-extract_routed $platform/rcx_patterns.rules
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_nets -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
-set repaired {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend repaired $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set nets {}
-foreach inst $repaired {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend nets $net
-    }
-  }
-}
-set nets [lsort -unique $nets]
-foreach net $nets {
-  if {[set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "LIMITS $design [llength $repaired] cells repaired, [llength $nets] nets to route again"
+repair_extracted_limits $platform/rcx_patterns.rules $eco_cap_margin $eco_slew_margin
 
 set start [clock seconds]
 file delete $build/reports/eco_scan_drc.rpt

@@ -64,6 +64,10 @@ set sram_clock_lead 0.5                ;# SRAM clock pins ahead of the registers
 set hold_margin 0.1                    ;# the SRAMs' input hold needs it at every corner
 set setup_margin 0.4                   ;# sign-off reads about 8% more wire capacitance than the flow
 set eco_setup_margin 0.5               ;# on the routed layout, before fill
+# Sign-off reads about 8% more wire capacitance than the flow and its slow corner 1.12 times that, so
+# the eco stage, the slice's last repair, keeps these percentages of each limit in hand.
+set eco_cap_margin 20
+set eco_slew_margin 10
 
 # ROUTING
 set min_layer Metal2

@@ -490,3 +490,13 @@ placed in the core.
      -
      -
      - ``release.rst``
+   * - slice eco stage with the limits mended on a full extraction first, on a build of c19acb4
+     - vcat_slice
+     - eco, sign-off's electrical check
+     - +0.57 ns (flow)
+     - 0
+     - +0.10 ns
+     - free tracks
+     - 0
+     -
+     - ``slice_limits.rst``
