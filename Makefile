@@ -109,11 +109,13 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb $(SLICE_BUDGET_VIEWS) FORCE
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout,place,vcat_sink)
 
+# The top's clock stage reads hooks of its own, which add the estimates from the extraction rules.
+TOP_TRUNK_HOOKS := tools/hooks_trunk.tcl
 $(TOP)/cts.stamp: $(TOP)/place.odb $(SLICE_BUDGET_VIEWS) FORCE
-	@scripts/stamp $@ $< flow/cts.tcl flow/clock_trunk.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
-	  $(SLICE_BUDGET_VIEWS)
+	@scripts/stamp $@ $< flow/cts.tcl flow/clock_trunk.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_TRUNK_HOOKS) $(TOP_SDC) \
+	  $(SLICE_VIEWS) $(SLICE_BUDGET_VIEWS)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
-	$(call layout,cts,vcat_sink)
+	$(call layout,cts,vcat_sink,LAYOUT_HOOKS=$(TOP_TRUNK_HOOKS))
 
 $(TOP)/groute.stamp: $(TOP)/cts.odb $(SLICE_BUDGET_VIEWS) FORCE
 	@scripts/stamp $@ $< flow/groute.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \

@@ -190,6 +190,10 @@ proc pad {pin amount x y} {
 
 # The trunk's long runs are judged on their global routes, which the placement estimate misses by up
 # to a nanosecond.
+# The estimates from here on follow the extraction rules, so that the balance sees the coupling
+# beside the trunk. The routed extraction gave the trunk's long nets 16 to 75% more wire capacitance
+# than the platform's layer values alone, and the end of the west run came 0.24 ns later once routed.
+estimate_from_rules $platform/rcx_patterns.rules
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -239,11 +243,14 @@ foreach round {1 2} {
   route_clocks
 }
 
-# The trunk, taps and pads are fixed from here on, and repair leaves them as built.
+# The trunk, taps and pads are fixed from here on, and repair leaves them as built. Their places are
+# held as well, because the legalizing after the next repairs moved 46 of them by up to 66 um, which
+# spread out the pad chains and made the north branch about 0.1 ns later.
 set built {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|tap|pad)_} [$inst getName]]} {
     lappend built [$inst getName]
+    $inst setPlacementStatus FIRM
   }
 }
 set_dont_touch [get_cells $built]

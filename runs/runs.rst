@@ -500,3 +500,34 @@ placed in the core.
      - 0
      -
      - ``slice_limits.rst``
+   * - the top rebuilt from the clock stage on the release 1.0 build, trunk balanced on estimates
+       from the extraction rules
+     - vcat_sink
+     - final, sign-off ``slack`` and ``clocks``
+     - +0.55 ns
+     - 0
+     - +0.25 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``top_clock_skew.rst``
+   * - the same, with the trunk's cells held in place instead
+     - vcat_sink
+     - final, sign-off ``slack`` and ``clocks``
+     - +0.37 ns
+     - 0
+     - +0.25 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``top_clock_skew.rst``
+   * - the same, with both
+     - vcat_sink
+     - final, sign-off ``slack`` and ``clocks``
+     - +0.67 ns
+     - 0
+     - +0.25 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``top_clock_skew.rst``

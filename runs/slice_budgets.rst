@@ -196,3 +196,8 @@ moved the strips' cells and routes, and the release run of 1.0 (``runs/release.r
 in hand. ``make check-budgets`` still passes, with 0.051 to 0.110 ns of setup budget left at
 ``df_ready`` of each slice and 0.059 ns of hold at ``u_slice3`` ``scan_in[0]`` in ``shift``, the
 worst of every mode.
+
+In that layout the clock trunk's branches had come apart after the balance. With the trunk
+balanced on estimates from the extraction rules and its cells held in place
+(``runs/top_clock_skew.rst``), every pin keeps at least 0.141 ns of its setup budget and 0.088 ns
+of its hold budget.
