@@ -807,7 +807,7 @@ module corner_turn
 
   // DECISION REGISTER
   logic       decision_valid;
-  logic       decision_small;
+  logic [15:0] decision_small_byte;                // a small piece, once per byte of the piece
   logic [7:0] decision_group;
   logic [4:0] decision_length;
   logic       decision_tail_parity;                // lane parity of the tail
@@ -822,14 +822,16 @@ module corner_turn
   logic [1:0] decision_third_plane;
   logic       decision_third_high;
   logic [1:0][15:0] decision_third_classes;        // [parity]
-  logic [2:0] decision_small_entry;
+  // The entry and bypass selects are kept once per tile and relative bank,
+  // so each drives one word of the gather rather than all 28.
+  logic [SMALL_MAX-1:0][3:0][SMALL_ENTRIES-1:0] decision_small_entry;   // one-hot
   logic [SMALL_OPTIONS-1:0] decision_small_option;   // one-hot (count, piece)
-  logic [SMALL_MAX-1:0]     decision_small_bypass;   // the tile captured in the piece's cycle
+  logic [SMALL_MAX-1:0][3:0] decision_small_bypass;  // the tile captured in the piece's cycle
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid          <= 1'b0;
-      decision_small          <= 1'b0;
+      decision_small_byte     <= '0;
       decision_group          <= '0;
       decision_length         <= '0;
       decision_tail_parity    <= 1'b0;
@@ -854,7 +856,7 @@ module corner_turn
       decision_group <= lookup_group;
       for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
         if (chosen[slot]) begin
-          decision_small          <= 1'b0;
+          decision_small_byte     <= '0;
           decision_length         <= piece_total[slot];
           decision_tail_parity    <= tail_parity[slot];
           decision_window_start   <= window_start[slot];
@@ -872,9 +874,13 @@ module corner_turn
       end
       for (int entry = 0; entry < SMALL_ENTRIES; entry++) begin
         if (chosen[PLANE_SLOTS + entry]) begin
-          decision_small       <= 1'b1;
+          decision_small_byte  <= '1;
           decision_length      <= 5'd16;
-          decision_small_entry <= 3'(entry);
+          for (int tile = 0; tile < SMALL_MAX; tile++) begin
+            for (int rel_bank = 0; rel_bank < 4; rel_bank++) begin
+              decision_small_entry[tile][rel_bank] <= SMALL_ENTRIES'(1) << entry;
+            end
+          end
           for (int count = 1; count <= SMALL_MAX; count++) begin
             for (int piece = 0; piece < count; piece++) begin
               decision_small_option[count * (count - 1) / 2 + piece] <= small_count[entry] == 3'(count)
@@ -882,8 +888,10 @@ module corner_turn
             end
           end
           for (int tile = 0; tile < SMALL_MAX; tile++) begin
-            decision_small_bypass[tile] <= sampled_tile_valid && sampled_tile_entry == 3'(entry)
-                                           && sampled_tile_index == 3'(tile);
+            for (int rel_bank = 0; rel_bank < 4; rel_bank++) begin
+              decision_small_bypass[tile][rel_bank] <= sampled_tile_valid && sampled_tile_entry == 3'(entry)
+                                                       && sampled_tile_index == 3'(tile);
+            end
           end
         end
       end
@@ -998,10 +1006,15 @@ module corner_turn
   always_comb begin
     for (int tile = 0; tile < SMALL_MAX; tile++) begin
       for (int rel_bank = 0; rel_bank < 4; rel_bank++) begin
-        if (decision_small_bypass[tile]) begin
+        if (decision_small_bypass[tile][rel_bank]) begin
           small_view[tile][rel_bank] = capture_rotated[rel_bank];
         end else begin
-          small_view[tile][rel_bank] = small_word[decision_small_entry][tile][rel_bank];
+          small_view[tile][rel_bank] = '0;
+          for (int entry = 0; entry < SMALL_ENTRIES; entry++) begin
+            if (decision_small_entry[tile][rel_bank][entry]) begin
+              small_view[tile][rel_bank] = small_view[tile][rel_bank] | small_word[entry][tile][rel_bank];
+            end
+          end
         end
       end
     end
@@ -1046,7 +1059,10 @@ module corner_turn
       if (decision_valid) begin
         piece_group  <= decision_group;
         piece_length <= decision_length;
-        piece_data   <= decision_small ? small_piece_data : plane_piece;
+        for (int position = 0; position < 16; position++) begin
+          piece_data[8 * position +: 8] <= decision_small_byte[position] ? small_piece_data[8 * position +: 8]
+                                                                         : plane_piece[8 * position +: 8];
+        end
       end
     end
   end

@@ -260,12 +260,21 @@ module read_sched
   assign plane_start   = plane_candidate_valid && plane_credit != 2'd0 && !following_valid && (|bank_wait) && lead_ok
                          && !suspended;
 
+  // A set that uses the side planes is not interrupted once any bank has read
+  // its band 2: those words hold side entries that the short set's band 2
+  // may need, and they cannot leave while the set is held.
+  logic current_side;
+  logic current_far;
+
+  assign current_side = current_set.count <= 8'(SIDE_MAX);
+  assign current_far  = bank_band[0][1] || bank_band[1][1] || bank_band[2][1] || bank_band[3][1];
+
   // A short plane set that completes while a set at least twice its size is
   // in its first two bands is read next, and the longer set resumes after
   // it. The short set is then never held for the whole of a long read,
   // which an STS-3c set (next beat within 129 - N cycles) cannot afford.
   assign urgent_start  = plane_candidate_valid && plane_credit != 2'd0 && current_valid && !following_valid && !suspended
-                         && bank_wait == '0 && !lowest_rank[1] && current_opened
+                         && bank_wait == '0 && !lowest_rank[1] && current_opened && !(current_side && current_far)
                          && {plane_candidate.count, 1'b0} <= {1'b0, current_set.count}
                          && plane_candidate.group != current_set.group;
   assign plane_open    = plane_start || urgent_start;
@@ -802,11 +811,34 @@ module read_sched
     end
   end
 
+  // The sequence number of each bank's next word is registered beside the
+  // state it follows from, so the corner turn's read progress starts from
+  // registers: head_sequence, plus one for a bank that reads the following
+  // set or waits behind the current one.
+  logic [3:0][3:0] bank_sequence;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_sequence <= '0;
+    end else if (bist_active) begin
+      bank_sequence <= '0;
+    end else if (!small_issue) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (retire && suspended) begin
+          bank_sequence[bank] <= head_sequence + 4'd1;
+        end else if (retire) begin
+          bank_sequence[bank] <= head_sequence + 4'd1 + 4'(new_wait[bank] && following_next_valid);
+        end else begin
+          bank_sequence[bank] <= head_sequence
+                                 + 4'(new_following[bank] || (new_wait[bank] && (current_valid || start_as_current)));
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [3:0] sequence_number;
-      sequence_number      = head_sequence + 4'(bank_following[bank] || (bank_wait[bank] && current_valid));
-      rs_bank_band[bank]   = {sequence_number, bank_wait[bank] ? 2'd0 : bank_band[bank]};
+      rs_bank_band[bank]   = {bank_sequence[bank], bank_wait[bank] ? 2'd0 : bank_band[bank]};
       rs_bank_member[bank] = bank_member[bank];
     end
   end
@@ -916,6 +948,17 @@ module read_sched
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
                    !(incoming_valid && plane_pending_count == 4'(PLANE_DEPTH) && !incoming_small));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) column_residue_bad == '0);
+
+  logic [3:0] sequence_wrong;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sequence_wrong[bank] = bank_sequence[bank]
+                             != head_sequence + 4'(bank_following[bank] || (bank_wait[bank] && current_valid));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active) sequence_wrong == '0);
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) $onehot0(rs_clear_valid));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) (busy_set & busy & ~busy_clear) == '0);
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
