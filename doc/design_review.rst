@@ -238,6 +238,95 @@ and 400 random runs, with about 15,000 interruptions and 17,511 early slot write
      - back-end unit runs ``paced_random``, which count the early slot writes, and ``span_sweep`` and
        ``span_random`` for the span with later sets (``make -C tests/units/back_end review``)
 
+Review of the release 1.1 path
+------------------------------
+
+The release 1.1 path (third lane region, side planes, three plane slots, five small entries,
+eight pending plane sets, the drain rules) changes the plan's buffer and read order, so it was
+reviewed twice, each time by working cases through the plan's text and the back-end unit
+testbench as a black box, with modes added in scratch copies (fixed base columns, a reset or BIST
+start at a chosen event, sweeps of small-set patterns and of two-set chains). The first review
+read the plan with the third region, three small entries and the deeper queue (TR-1 to TR-5); the
+second read the plan as built (TR-6 to TR-9). The span held in both: 13,176 swept chains and 24,000
+random chains, worst four edges from a set's start to its first eight bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TR-1
+     - flooded sets of six or seven members followed by two sets of one member (6,1,1 and 7,1,1)
+       give 14.22 and 14.40 bytes per cycle: the large entry frees four cycles after its last tile,
+       and three entries hold only two more sets
+     - serious
+     - two short entries of two beats for sets of one or two members, taken first by such sets;
+       a single one left 7,1,1,1,1 at 14.67
+     - the throughput table's small-set patterns, and a sweep of 3,501 flooded patterns of two to
+       five small sets (``runs/throughput.rst``), all at 16.00
+   * - TR-2
+     - the plan said two band planes hold for every set of 16 or more members, but flooded 22
+       members gave 15.65 and sizes 8, 12 and 15 reached 16.00 against its list
+     - lesser
+     - the sizing derived again with the piece phase at band ends; the side planes then remove the
+       loss for every plane set of up to 32 members
+     - the throughput table, every flooded size from 1 to 192 at 16.00
+   * - TR-3
+     - the slice size item still gave 17,150 flip-flops for the band planes, small-set buffer and
+       arrival counts
+     - lesser
+     - the figure corrected (20,608 with the side planes and five small entries)
+     - synthesis register count in ``runs/throughput.rst``
+   * - TR-4
+     - the plan gave no routed utilization for the larger slice in the outline fixed at RTL freeze;
+       an estimate puts it near 73%, against the floorplan check's window of 58 to 70%
+     - lesser
+     - the slice was placed and routed in the frozen outline and its utilization is reported; the
+       check's window is left as it is and the figure stands in ``signoff/pending``
+     - ``make check-floorplan`` on the routed slice (``runs/throughput.rst``)
+   * - TR-5
+     - no unit run started a reset or BIST during an interruption (``resets_while_suspended 0`` in
+       every ``random_cov`` run); a scratch mode that did found no fault in 96 runs
+     - lesser
+     - a unit mode that starts a core reset or BIST a chosen number of cycles after an interruption
+       begins, in the review runs
+     - ``make -C tests/units/back_end review``
+   * - TR-6
+     - a set of 30 members at base 0 and one of 12 members at base 32, taken 15 edges apart: the
+       short set interrupts while three banks already read the long set's band 2, whose words hold
+       side entries that the short set's band 2 shares modulo 32; neither can drain, and the back
+       end stops (also ``random_cov`` seed 8 and ``span_random`` seed 1 of the repository's bench)
+     - serious
+     - a set of up to 32 members is not interrupted once any bank is past its band 1
+     - the two failing review runs and the scratch chain, which pass after the fix; 100
+       ``random_cov`` and 12 ``span_random`` seeds pass
+   * - TR-7
+     - the plan named three short random mixes of 40; over 200 random mixes 29 fall short, the
+       worst 14.82 bytes per cycle (seed 192)
+     - serious
+     - the figures stated over 200 mixes and the cause named: two groups of up to 32 members whose
+       columns meet modulo 32 share side entries while all plane slots are held; an interrupt rule
+       that avoids such pairs lowered the loss from 14.0 to 12.5 byte-cycles over the 200 and was
+       left out
+     - ``runs/throughput.rst``; the goal stands in ``signoff/pending`` where a mix falls short
+   * - TR-8
+     - the plan gave no routed utilization for the slice as built (95,620 cells), estimated at 73.4
+       to 74.2% against 64.7% in release 1.0
+     - serious
+     - the same as TR-4
+     - ``make check-floorplan`` on the routed slice
+   * - TR-9
+     - the unit testbench's reference holds at most four sets per group, and a page run with a set
+       draining and five new sets of one member reported a piece crossing its set's end while the
+       design's pieces were right
+     - lesser
+     - the reference holds as many sets per group as the back end can hold
+     - the review's failing ``random_cov`` run with the reset at edge 3,000
+
 Where the covering runs stand
 -----------------------------
 

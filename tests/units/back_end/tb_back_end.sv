@@ -3,6 +3,11 @@ module tb_back_end;
 
   import vcat_pkg::MEMBERS, vcat_pkg::SMALL_MAX;
 
+  // A group holds at most two sets in staging and one in each plane slot or
+  // small entry, more than four after a placement change, so the reference
+  // holds sixteen.
+  localparam int REFERENCE_SETS = 16;
+
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -131,7 +136,7 @@ module tb_back_end;
   logic [7:0] expected [MEMBERS][STREAM_DEPTH];
   int         expected_head [MEMBERS];
   int         expected_size [MEMBERS];
-  int         set_sizes [MEMBERS][4];
+  int         set_sizes [MEMBERS][REFERENCE_SETS];   // sets of a group in the back end at once
   int         set_head [MEMBERS];
   int         set_total [MEMBERS];
   int         set_offset [MEMBERS];
@@ -233,7 +238,7 @@ module tb_back_end;
         push_byte(group_id[index], beat[member][position]);
       end
     end
-    set_sizes[group_id[index]][(set_head[group_id[index]] + set_total[group_id[index]]) % 4] = 16 * count;
+    set_sizes[group_id[index]][(set_head[group_id[index]] + set_total[group_id[index]]) % REFERENCE_SETS] = 16 * count;
     set_total[group_id[index]]++;
   endtask
 
@@ -508,7 +513,7 @@ module tb_back_end;
         push_byte(group_id[index], member_words[index][slot][member][position / 4][8 * (position % 4) +: 8]);
       end
     end
-    set_sizes[group_id[index]][(set_head[group_id[index]] + set_total[group_id[index]]) % 4] = 16 * group_count[index];
+    set_sizes[group_id[index]][(set_head[group_id[index]] + set_total[group_id[index]]) % REFERENCE_SETS] = 16 * group_count[index];
     set_total[group_id[index]]++;
   endtask
 
@@ -729,7 +734,7 @@ module tb_back_end;
           set_offset[group] += int'(piece_length);
           if (set_offset[group] >= set_sizes[group][set_head[group]]) begin
             checked_sets++;
-            set_head[group] = (set_head[group] + 1) % 4;
+            set_head[group] = (set_head[group] + 1) % REFERENCE_SETS;
             set_total[group]--;
             set_offset[group] = 0;
           end
