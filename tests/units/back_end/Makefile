@@ -49,15 +49,16 @@ table: $(BUILD)/Vtb_back_end
 # A run is named mode.seed, and each writes its own log ending in its exit status.
 REVIEW       := $(BUILD)/review
 REVIEW_SEEDS ?= 1 2 3 4 5 6 7 8
-REVIEW_MODES := span_sweep span_random paced_40 paced_70 paced_100 random_cov
+REVIEW_MODES := span_sweep span_random paced_40 paced_70 paced_100 random_cov event_random
 REVIEW_RUNS  := $(foreach mode,$(REVIEW_MODES),$(addprefix $(mode).,$(REVIEW_SEEDS)))
 
-review_span_sweep  := +mode=span_sweep
-review_span_random := +mode=span_random
-review_paced_40    := +mode=paced_random +allow=40
-review_paced_70    := +mode=paced_random +allow=70
-review_paced_100   := +mode=paced_random +allow=100
-review_random_cov  := +mode=random_cov
+review_span_sweep   := +mode=span_sweep
+review_span_random  := +mode=span_random
+review_paced_40     := +mode=paced_random +allow=40
+review_paced_70     := +mode=paced_random +allow=70
+review_paced_100    := +mode=paced_random +allow=100
+review_random_cov   := +mode=random_cov
+review_event_random := +mode=event_random
 
 review_seed = $(subst .,,$(suffix $*))
 

@@ -1176,6 +1176,148 @@ module tb_back_end;
     $display("page run: %0d sets, %0d pieces, %0d bytes", sets_in, pieces_out, bytes_out);
   endtask
 
+  // RESETS AND BIST AFTER EVENTS
+  // An interruption (rs_hold rising) or a piece that spans three lane regions
+  // of a plane set is followed, 0 to 3 cycles later, by a core reset or the
+  // start of a BIST run. Each event takes the next action and delay in turn,
+  // and the bins count [event][action][delay], with event 0 the interruption
+  // and action 0 the reset.
+  int     event_bins [2][2][4];
+  int     event_turn [2];
+  longint event_sets_before;
+  int     event_unchecked;
+
+  // The testbench's own offset in the set says where the piece starts.
+  function automatic logic three_region_piece();
+    int index;
+    int count;
+    int offset;
+    index = index_of(int'(piece_group));
+    if (index < 0 || set_total[piece_group] == 0) begin
+      return 1'b0;
+    end
+    count  = group_count[index];
+    offset = set_offset[piece_group];
+    return count > SMALL_MAX && (offset + int'(piece_length) - 1) / count - offset / count == 2;
+  endfunction
+
+  // One long group, short plane groups of 8 to 14 members that interrupt it
+  // and drain in three-region pieces, and small groups between them.
+  task automatic event_groups();
+    logic used_id [MEMBERS];
+    int   members;
+    clear_entries();
+    for (int group = 0; group < MEMBERS; group++) begin
+      used_id[group] = 1'b0;
+    end
+    group_total = 0;
+    members = 0;
+    for (int attempt = 0; attempt < 400 && members < MEMBERS; attempt++) begin
+      int count;
+      int base;
+      if (group_total == 0) begin
+        count = 64 + random_below(97);
+      end else begin
+        count = random_below(3) == 0 ? 1 + random_below(SMALL_MAX) : 8 + random_below(7);
+      end
+      if (count > MEMBERS - members) begin
+        count = MEMBERS - members;
+      end
+      base = random_base(count);
+      if (base >= 0) begin
+        int id;
+        id = random_below(MEMBERS);
+        while (used_id[id]) begin
+          id = (id + 1) % MEMBERS;
+        end
+        used_id[id] = 1'b1;
+        take_columns(base, count);
+        group_id[group_total]    = id;
+        group_base[group_total]  = base;
+        group_count[group_total] = count;
+        group_total++;
+        members += count;
+      end
+    end
+  endtask
+
+  task automatic event_action(logic bist);
+    if (bist) begin
+      bist_active = 1'b1;
+      bist_remaining = 2 + random_below(6);
+    end else begin
+      rst_n = 1'b0;
+      present_enable = 1'b0;
+      @(posedge clk);
+      clear_reference();
+      @(negedge clk);
+      rst_n = 1'b1;
+      present_enable = 1'b1;
+    end
+    event_sets_before = checked_sets;
+  endtask
+
+  task automatic event_run(int cycles, int allow);
+    logic hold_before;
+    int   due;
+    int   kind;
+    logic bist;
+    int   holdoff;
+    reset_device();
+    event_groups();
+    clear_reference();
+    allow_percent     = allow;
+    bist_percent      = 0;
+    present_limit     = 1 << 30;
+    present_enable    = 1'b1;
+    hold_before       = 1'b0;
+    due               = -1;
+    kind              = 0;
+    bist              = 1'b0;
+    holdoff           = 0;
+    event_sets_before = checked_sets - 1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      // A new event counts only once a set has been checked since the last
+      // reset or BIST run, and none in the last 400 cycles of traffic, so that
+      // the data checks cover the state that each one left.
+      if (rst_n && !bist_active && bist_remaining == 0 && due < 0 && holdoff == 0 && cycle < cycles - 400
+          && checked_sets != event_sets_before) begin
+        if (rs_hold && !hold_before) begin
+          kind = 0;
+          due  = event_turn[0] % 4;
+        end else if (piece_valid && three_region_piece()) begin
+          kind = 1;
+          due  = event_turn[1] % 4;
+        end
+        if (due >= 0) begin
+          bist = event_turn[kind] / 4 % 2 == 1;
+          event_turn[kind]++;
+          event_bins[kind][bist][due]++;
+        end
+      end
+      hold_before = rs_hold;
+      if (holdoff > 0) begin
+        holdoff--;
+      end
+      if (due == 0) begin
+        due = -1;
+        holdoff = 60 + random_below(200);
+        event_action(bist);
+      end else if (due > 0) begin
+        due--;
+      end
+    end
+    present_enable = 1'b0;
+    allow_percent  = 100;
+    drain(50000);
+    check_drained("event");
+    if (checked_sets == event_sets_before) begin
+      event_unchecked++;
+    end
+    $display("event run: %0d groups, %0d sets, %0d pieces, %0d bytes", group_total, sets_in, pieces_out, bytes_out);
+  endtask
+
   function automatic logic slots_held();
     for (int index = 0; index < group_total; index++) begin
       if (group_slot_held[index][0] || group_slot_held[index][1]) begin
@@ -1495,6 +1637,22 @@ module tb_back_end;
   // data do not depend on the cases run before it.
   int table_cases;
   int table_failures;
+  int table_short;
+
+  // KNOWN MISSES
+  // Cases that fall short of 16 bytes per cycle on the present RTL, each with
+  // the figure it gave. A case below its figure fails, and so does any other
+  // case below 16.00.
+  real known_misses [string] = '{
+    "flooded_1_189":       15.99,
+    "paced_random_seed5":  15.62,
+    "paced_random_seed25": 15.36,
+    "paced_random_seed38": 15.62
+  };
+
+  function automatic int hundredths(real figure);
+    return int'($floor(figure * 100.0 + 0.5));
+  endfunction
 
   task automatic table_case(string name, logic paced_case, int count, int first, int second, string sizes,
                             string listed, int warm, int window);
@@ -1506,6 +1664,7 @@ module tb_back_end;
     longint releases_before;
     int     errors_before;
     string  line;
+    real    floor;
     bytes_before    = checked_bytes;
     pieces_before   = checked_pieces;
     sets_before     = checked_sets;
@@ -1518,7 +1677,7 @@ module tb_back_end;
     if (paced_case) begin
       paced_run(sizes, 2 * warm, 2 * window);
     end else begin
-      throughput_run(count, warm, window, first, second);
+      throughput_run(count, warm, window, first, second, sizes);
     end
 
     // A case that checked no data has not shown anything.
@@ -1526,10 +1685,20 @@ module tb_back_end;
       $error("table case %s checked no data", name);
       errors++;
     end
+    // Every case must give 16 bytes per cycle, and a known miss its own figure.
+    floor = known_misses.exists(name) ? known_misses[name] : 16.0;
+    if (hundredths(run_figure) < hundredths(floor)) begin
+      $error("table case %s gives %0.2f bytes per cycle, below %0.2f", name, run_figure, floor);
+      errors++;
+      table_short++;
+    end
     line = $sformatf("TABLE %s %0.2f bytes %0d pieces %0d sets %0d writes %0d progress %0d releases %0d errors %0d",
                      name, run_figure, checked_bytes - bytes_before, checked_pieces - pieces_before,
                      checked_sets - sets_before, checked_writes - writes_before, checked_progress - progress_before,
                      checked_releases - releases_before, errors - errors_before);
+    if (known_misses.exists(name)) begin
+      line = {line, $sformatf(" known miss %0.2f", floor)};
+    end
     if (listed != "") begin
       line = {line, " sizes ", listed};
     end
@@ -1592,9 +1761,39 @@ module tb_back_end;
     return text;
   endfunction
 
+  // A pattern of STS-1 sizes repeated while it fits into the slice
+  function automatic string repeated_sizes(string pattern);
+    int    list [$];
+    int    members;
+    string text;
+    list    = parse_sizes(pattern);
+    members = 0;
+    text    = "";
+    for (int index = 0; members + list[index % list.size()] <= MEMBERS; index++) begin
+      text = text == "" ? $sformatf("%0d", list[index % list.size()])
+                        : {text, $sformatf(",%0d", list[index % list.size()])};
+      members += list[index % list.size()];
+    end
+    return text;
+  endfunction
+
+  function automatic string sizes_name(string prefix, string sizes);
+    string name;
+    name = sizes;
+    foreach (name[position]) begin
+      if (name[position] == ",") begin
+        name[position] = "_";
+      end
+    end
+    return {prefix, name};
+  endfunction
+
   task automatic table_run(int warm, int window, int random_seeds);
+    string small_runs [] = '{"6,1,1", "7,1,1", "6,2,1,1,1", "7,1,1,1,1"};
+    string passing_runs [] = '{"160,8,8,8,8", "152,8,8,8,8,8", "144,8,8,8,8,8,8"};
     table_cases = 0;
     table_failures = 0;
+    table_short = 0;
 
     // Flooded
     for (int count = 1; count <= MEMBERS; count++) begin
@@ -1602,6 +1801,19 @@ module tb_back_end;
     end
     table_case("flooded_33_159", 1'b0, 0, 33, 159, "", "", warm, window);
     table_case("flooded_1_189", 1'b0, 0, 1, 189, "", "", warm, window);
+
+    // Flooded and paced, a set of six or seven followed by sets of one or two
+    foreach (small_runs[index]) begin
+      table_case(sizes_name("flooded_", small_runs[index]), 1'b0, -1, 0, 0, small_runs[index], "", warm, window);
+      table_case(sizes_name("paced_", small_runs[index]), 1'b1, 0, 0, 0, repeated_sizes(small_runs[index]), "", warm,
+                 window);
+    end
+
+    // Flooded, a long set that drains, wholly sampled, while the sequence
+    // numbers of eight-member sets move past it
+    foreach (passing_runs[index]) begin
+      table_case(sizes_name("flooded_", passing_runs[index]), 1'b0, -1, 0, 0, passing_runs[index], "", warm, window);
+    end
 
     // Paced, the sink bench's slices
     for (int index = 0; index < BENCH_SLICES; index++) begin
@@ -1621,7 +1833,8 @@ module tb_back_end;
       sizes = random_mix(seed);
       table_case($sformatf("paced_random_seed%0d", seed), 1'b1, 0, 0, 0, sizes, sizes, warm, window);
     end
-    $display("table: %0d cases, %0d with failed checks", table_cases, table_failures);
+    $display("table: %0d cases, %0d with failed checks, %0d below their figure", table_cases, table_failures,
+             table_short);
   endtask
 
   initial begin
@@ -1773,6 +1986,39 @@ module tb_back_end;
       page_run(cycles, 30);
       report_counts("random_cov");
     end
+    if (mode == "event_random") begin
+      int runs;
+      int empty;
+      string text;
+      runs = 12;
+      void'($value$plusargs("runs=%d", runs));
+      event_unchecked = 0;
+      for (int run = 0; run < runs; run++) begin
+        event_run(cycles, 70 + random_below(31));
+      end
+      empty = 0;
+      text = "";
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int bist = 0; bist < 2; bist++) begin
+          text = {text, kind == 0 ? " hold" : " three", bist == 0 ? "_reset" : "_bist"};
+          for (int delay = 0; delay < 4; delay++) begin
+            text = {text, $sformatf(" %0d", event_bins[kind][bist][delay])};
+            if (event_bins[kind][bist][delay] == 0) begin
+              empty++;
+            end
+          end
+        end
+      end
+      $display("COUNTS event_random%s unchecked %0d", text, event_unchecked);
+      if (empty != 0) begin
+        $error("event_random: %0d of 16 event, action and delay bins were never hit", empty);
+        errors++;
+      end
+      if (event_unchecked != 0) begin
+        $error("event_random: %0d resets or BIST runs were not followed by a checked set", event_unchecked);
+        errors++;
+      end
+    end
     if (mode == "size") begin
       string sizes;
       int count;
@@ -1799,7 +2045,7 @@ module tb_back_end;
     end
     if (mode == "table") begin
       int random_seeds;
-      random_seeds = 8;
+      random_seeds = 40;
       void'($value$plusargs("random_seeds=%d", random_seeds));
       table_run(warm, window, random_seeds);
     end
