@@ -51,7 +51,7 @@ $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call layout,place,vcat_slice)
 
 $(SLICE)/cts.stamp: $(SLICE)/place.odb FORCE
-	@scripts/stamp $@ $< flow/cts.tcl flow/clock_trunk.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+	@scripts/stamp $@ $< flow/cts.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	$(call layout,cts,vcat_slice)
 

@@ -197,10 +197,12 @@ estimate_from_rules $platform/rcx_patterns.rules
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# These routes only time the trunk, so a corner left over capacity here does not stop the stage; the
+# global route stage routes the whole top again and fails on any overflow.
 proc route_clocks {} {
   join_fences
   detailed_placement
-  global_route -congestion_iterations 30
+  global_route -congestion_iterations 30 -allow_congestion
   estimate_parasitics -global_routing
 }
 
@@ -244,13 +246,12 @@ foreach round {1 2} {
 }
 
 # The trunk, taps and pads are fixed from here on, and repair leaves them as built. Their places are
-# held as well, because the legalizing after the next repairs moved 46 of them by up to 66 um, which
-# spread out the pad chains and made the north branch about 0.1 ns later.
+# left to the legalizer: held in place, they left the top's global route over capacity where the
+# north strip meets the west strip.
 set built {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|tap|pad)_} [$inst getName]]} {
     lappend built [$inst getName]
-    $inst setPlacementStatus FIRM
   }
 }
 set_dont_touch [get_cells $built]

@@ -199,3 +199,49 @@ equivalence, the scan shift and current density were not run on it. The largest 
 rebuild, and we did not look into why. The slice's clock stage lists ``flow/clock_trunk.tcl`` among
 its inputs although it does not read it, so the next build redoes the slice from its clock stage;
 these runs kept the release slice.
+
+With the release 1.1 slice
+--------------------------
+
+With the slice of release 1.1 (seventeen chains, 1,418 top pins) the top's clock stage stopped in
+its trunk routes (``GRT-0116``), and once those routes were allowed to end over capacity, the global
+route stage stopped too. The router's note names the cut between the north strip and the rest of
+the top: 1,196 nets cross it against 1,466 tracks, and the overflow lies where the north strip meets
+the west strip (x 0 to 300 um, y 4,800 to 4,900 um), on the configuration read data of
+``u_core_bridge``, the slice relays and the scan ports. We rebuilt the top from its clock stage in
+copies of one build, each variant once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk
+     - global route
+     - worst slice pin (``make check-budgets``)
+   * - release 1.0 trunk (places free, platform estimates)
+     - routes
+     - ``u_slice0`` ``df_ready`` 0.208 ns over
+   * - estimates from the rules, places free
+     - routes
+     - ``u_slice0`` ``df_ready`` 0.146 ns over, 10 pins over
+   * - estimates from the rules, places held but for the pads
+     - routes
+     - ``u_slice0`` ``df_ready`` 0.197 ns over
+   * - estimates from the rules, places held
+     - over capacity
+     - not run
+   * - the same, with the north fence 750 um wide instead of 600
+     - over capacity
+     - not run
+   * - the same, held only east of x = 600 um
+     - over capacity
+     - not run
+   * - held places, Metal2 routing adjustment 0.2 instead of 0.3
+     - over capacity
+     - not run
+
+Every variant with the trunk's places held left the global route over capacity, so the places are
+free again and the estimates from the rules stay. The trunk's own routes may end over capacity,
+since they only time the trunk; the global route stage still fails on any overflow. The slice pins
+then miss their budgets, ``df_ready`` of ``u_slice0`` by 0.146 ns. Its path starts at
+``u_out_buffer0.slice_ready``, clocked from ``clock_tap_east_4`` at 4.61 ns at the slow corner, and
+takes 0.98 ns through four buffers to the slice's 105 fF pin. This stands in ``signoff/pending``.
