@@ -256,13 +256,13 @@ every port.
      -
      - 8.0 ns
      - all
-   * - ``scan_in``, ``scan_out`` (bits 0 to 62)
+   * - ``scan_in``, ``scan_out`` (bits 0 to 70)
      - north
      - ``core_clk``
      - 8.0 ns
      - 8.0 ns
      - ``shift``
-   * - ``scan_in[63]``; ``scan_out[63]``
+   * - ``scan_in[71]``; ``scan_out[71]``
      - north
      - ``pclk``; ``core_clk``
      - 8.0 ns
@@ -317,8 +317,8 @@ Test pins and modes
      - 0
      - both 40 ns, one waveform
 
-The block has 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]``, at most 1,558 flip-flops
-long, so a load takes 1,558 shift cycles. BIST runs March C- on all 28 SRAMs in about 6,230
+The block has 72 chains on ``scan_in[71:0]`` and ``scan_out[71:0]``, at most 1,616 flip-flops
+long, so a load takes 1,616 shift cycles. BIST runs March C- on all 28 SRAMs in about 6,230
 ``core_clk`` cycles and shows its end on ``bist_done`` and ``bist_fail`` for a tester that does not
 poll APB. ``doc/test.rst`` gives the chains, the protocol and the BIST procedure.
 

@@ -2,17 +2,17 @@ Scan and BIST
 =============
 
 Every flip-flop of ``vcat_sink`` and of its four slices is a mux-D scan flip-flop
-(sg13g2_sdfrbpq_1 or sg13g2_sdfrbpq_2) on one of 64 chains, and the 28 SRAMs are tested by March C-
+(sg13g2_sdfrbpq_1 or sg13g2_sdfrbpq_2) on one of 72 chains, and the 28 SRAMs are tested by March C-
 BIST, started and read back over APB. The macros themselves are not on the chains. The chain
-figures below are those of the routed netlists, ``build/vcat_slice/route.v`` and
-``build/vcat_sink/route.v``.
+figures below are those of the final netlists, ``build/vcat_slice/final.v`` and
+``build/vcat_sink/final.v``, traced from each ``scan_in`` port through the flip-flops' scan inputs.
 
 Scan chains
 -----------
 
-Each slice has 15 chains of its own. The top passes chain k of slice s straight between the top's
-``scan_in[15s+k]`` and ``scan_out[15s+k]`` and the slice's ``scan_in[k]`` and ``scan_out[k]``,
-through buffers only. The top's own flip-flops form four more chains on bits 60 to 63.
+Each slice has 17 chains of its own. The top passes chain k of slice s straight between the top's
+``scan_in[17s+k]`` and ``scan_out[17s+k]`` and the slice's ``scan_in[k]`` and ``scan_out[k]``,
+through buffers only. The top's own flip-flops form four more chains on bits 68 to 71.
 
 .. list-table:: Chains per level, from the routed netlists
    :header-rows: 1
@@ -25,23 +25,23 @@ through buffers only. The top's own flip-flops form four more chains on bits 60 
      - clock
      - lockup latches
    * - ``vcat_slice`` (each of ``u_slice0`` to ``u_slice3``)
-     - 15
-     - 15s to 15s+14 for slice s
-     - 23,361
-     - 1,557 (chains 0, 1, 3, 5, 6, 8, 10, 11 and 13), 1,558 (the other six)
+     - 17
+     - 17s to 17s+16 for slice s
+     - 27,471
+     - 1,615 (chain 0), 1,616 (the other sixteen)
      - ``core_clk``
      - none
    * - ``vcat_sink``, own logic
      - 4
-     - 60 to 63
+     - 68 to 71
      - 4,519
      - 1,129 (chain 60), 1,130 (chains 61 to 63)
-     - ``core_clk``, with chain 63 starting on ``pclk``
-     - ``scan_lockup_63``
+     - ``core_clk``, with chain 71 starting on ``pclk``
+     - ``scan_lockup_71``
 
 The block holds 97,963 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
 within 10% of each other at each level. The slices' chains set the shift length, so a tester that
-loads all 64 chains at once needs 1,558 shift cycles, or 62.3 us at 40 ns.
+loads all 72 chains at once needs 1,616 shift cycles, or 64.6 us at 40 ns.
 
 .. list-table:: Slice chains, with the top-level bits for slices 0 to 3
    :header-rows: 1
@@ -51,70 +51,72 @@ loads all 64 chains at once needs 1,558 shift cycles, or 62.3 us at 40 ns.
      - flip-flops
      - units, largest share first
    * - 0
-     - 0, 15, 30, 45
-     - 1,557
-     - ``u_stage_write``, ``u_config``, order table capture registers, ``u_rst_sync``, one order
-       table observation register
+     - 0, 17, 34, 51
+     - 1,615
+     - ``u_stage_write``, ``u_ingress``, ``u_config``, order table registers, ``u_rst_sync``, ``u_order_lookup``
    * - 1
-     - 1, 16, 31, 46
-     - 1,557
-     - ``u_stage_write``, ``u_config``, order table capture registers, the other seven order table
-       observation registers
+     - 1, 18, 35, 52
+     - 1,616
+     - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, ``u_config``, order table registers
    * - 2
-     - 2, 17, 32, 47
-     - 1,558
-     - ``u_stage_write``, ``u_ingress``, ``u_order_lookup``, order table capture registers
+     - 2, 19, 36, 53
+     - 1,616
+     - ``u_stage_write``, ``u_order_lookup``, order table registers, ``u_read_sched``, ``u_mbist``
    * - 3
-     - 3, 18, 33, 48
-     - 1,557
-     - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, capture and observation registers of
-       staging banks 0 and 2
+     - 3, 20, 37, 54
+     - 1,616
+     - ``u_stage_write``, ``u_read_sched``, ``u_order_lookup``, staging bank 2 registers, staging bank 0 registers, staging bank 3 registers, order table registers
    * - 4
-     - 4, 19, 34, 49
-     - 1,558
-     - ``u_read_sched``, ``u_corner_turn``, ``u_stage_write``, ``u_mbist``, capture registers of
-       all four staging banks, observation registers of staging banks 1 and 3
+     - 4, 21, 38, 55
+     - 1,616
+     - ``u_read_sched``, ``u_corner_turn``, ``u_rotate_merge``, ``u_mbist``, staging bank 0 registers, staging bank 2 registers, ``u_stage_write``, staging bank 1 registers, staging bank 3 registers
    * - 5
-     - 5, 20, 35, 50
-     - 1,557
-     - ``u_corner_turn``, capture registers of staging banks 1 and 3
+     - 5, 22, 39, 56
+     - 1,616
+     - ``u_corner_turn``, ``u_rotate_merge``, staging bank 3 registers, staging bank 1 registers, ``u_read_sched``, staging bank 0 registers
    * - 6
-     - 6, 21, 36, 51
-     - 1,557
-     - ``u_corner_turn``, residue and staging bank 1 capture registers
+     - 6, 23, 40, 57
+     - 1,616
+     - ``u_corner_turn``, staging bank 3 registers, staging bank 1 registers, ``u_rotate_merge``, ``u_read_sched``, ``u_egress``
    * - 7
-     - 7, 22, 37, 52
-     - 1,558
-     - ``u_corner_turn``, residue capture registers, ``u_rotate_merge``, one residue observation
-       register
+     - 7, 24, 41, 58
+     - 1,616
+     - ``u_corner_turn``, residue 1 registers, residue 0 registers, staging bank 1 registers, ``u_read_sched``, ``u_rotate_merge``, staging bank 3 registers
    * - 8
-     - 8, 23, 38, 53
-     - 1,557
-     - ``u_corner_turn``, ``u_rotate_merge``, residue capture registers, the other fifteen residue
-       observation registers
+     - 8, 25, 42, 59
+     - 1,616
+     - ``u_corner_turn``, residue 0 registers, residue 1 registers, ``u_egress``
    * - 9
-     - 9, 24, 39, 54
-     - 1,558
-     - ``u_corner_turn``, ``u_rotate_merge``
+     - 9, 26, 43, 60
+     - 1,616
+     - ``u_corner_turn``, residue 1 registers, residue 0 registers, ``u_rotate_merge``
    * - 10
-     - 10, 25, 40, 55
-     - 1,557
-     - ``u_corner_turn``, ``u_egress``
+     - 10, 27, 44, 61
+     - 1,616
+     - ``u_corner_turn``, ``u_rotate_merge``, residue 1 registers, residue 0 registers, ``u_egress``
    * - 11
-     - 11, 26, 41, 56
-     - 1,557
-     - ``u_corner_turn``, ``u_egress``
+     - 11, 28, 45, 62
+     - 1,616
+     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``
    * - 12
-     - 12, 27, 42, 57
-     - 1,558
-     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``
+     - 12, 29, 46, 63
+     - 1,616
+     - ``u_corner_turn``, ``u_egress``
    * - 13
-     - 13, 28, 43, 58
-     - 1,557
-     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``
+     - 13, 30, 47, 64
+     - 1,616
+     - ``u_corner_turn``
    * - 14
-     - 14, 29, 44, 59
-     - 1,558
+     - 14, 31, 48, 65
+     - 1,616
+     - ``u_corner_turn``
+   * - 15
+     - 15, 32, 49, 66
+     - 1,616
+     - ``u_corner_turn``
+   * - 16
+     - 16, 33, 50, 67
+     - 1,616
      - ``u_corner_turn``
 
 .. list-table:: Top chains
@@ -143,13 +145,13 @@ loads all 64 chains at once needs 1,558 shift cycles, or 62.3 us at 40 ns.
      - 1,130
      - 202 on ``pclk``, then 928 on ``core_clk``
      - ``u_apb_regs``, ``u_apb_rst_sync`` and ``u_core_rst_view`` on ``pclk``, then
-       ``scan_lockup_63``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``,
+       ``scan_lockup_71``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``,
        ``u_slice_relay1`` to ``u_slice_relay3``, ``u_frame_timing``, ``u_lcas_seq``, the last 16 of
        ``u_in_station2``, ``u_core_rst_sync``, ``u_frame_rst_sync``, ``u_west_rst_sync2`` and
        ``u_west_rst_sync3``, and ``u_out_buffer3.empty`` last
 
 Each chain's first and last flip-flop are named in the ``SCAN chain`` lines of the placement log.
-All 128 top-level scan pins, ``scan_en`` and ``test_mode`` are on the north edge, on Metal2 and
+All 144 top-level scan pins, ``scan_en`` and ``test_mode`` are on the north edge, on Metal2 and
 Metal4. The position of every bit is in ``doc/pin_order.rst``.
 
 Order
@@ -159,7 +161,7 @@ The flip-flops are swapped for their mux-D twins after the floorplan (``flow/sca
 stitched by location after the first global placement (``flow/scan_stitch.tcl``). The stitching
 orders each clock domain's flip-flops in a serpentine over 50 um columns of the core, from west to
 east, running north in one column and south in the next. It then cuts the order into equal pieces,
-one per chain, so chain 0 starts at the slice's west edge and chain 14 ends in the east part of the
+one per chain, so chain 0 starts at the slice's west edge and chain 16 ends in the east part of the
 corner-turn buffer. The second stage of every synchronizer follows its first stage directly, so a
 first stage feeds only the next flip-flop and no chain ends on one.
 
@@ -169,8 +171,8 @@ simulation takes its lengths from those lines, and ``scripts/check_floorplan`` h
 limit and the balance.
 
 At the top the APB domain has only 202 flip-flops, too few for a chain of its own within 10% of the
-others. Chain 63 therefore takes the 928 core flip-flops nearest its last APB flip-flop, behind the
-lockup latch ``scan_lockup_63`` (sg13g2_dllrq_1, enable on the last APB flip-flop's clock, reset
+others. Chain 71 therefore takes the 928 core flip-flops nearest its last APB flip-flop, behind the
+lockup latch ``scan_lockup_71`` (sg13g2_dllrq_1, enable on the last APB flip-flop's clock, reset
 tied high). The latch holds the last APB bit while ``pclk`` is high, so the first core flip-flop
 still takes the bit from before the edge when its ``core_clk`` edge comes up to half a period after
 the ``pclk`` edge.
@@ -212,8 +214,8 @@ A scan test keeps ``test_mode`` at 1 from before the first shift to after the la
 clocks get the same 40 ns waveform from one tester source, rising at 0 and falling at 20 ns.
 
 #. Set ``test_mode`` and ``scan_en`` to 1 and hold both resets high.
-#. Apply 1,558 clock pulses. Each pulse moves every chain by one flip-flop, from ``scan_in[k]``
-   towards ``scan_out[k]``. A chain shorter than 1,558 takes its padding bits first, so that its
+#. Apply 1,616 clock pulses. Each pulse moves every chain by one flip-flop, from ``scan_in[k]``
+   towards ``scan_out[k]``. A chain shorter than 1,616 takes its padding bits first, so that its
    pattern ends in the right flip-flops.
 #. Set ``scan_en`` to 0 and apply one capture pulse, or a pulse on a reset port to test the reset
    tree.
@@ -234,12 +236,12 @@ functional enable decides, so capture exercises the enable logic.
 
 The ``shift`` constraints time both shift and capture at 40 ns, with ``scan_in``, ``scan_out`` and
 ``scan_en`` at 8 ns of the period at the top (20 ns at the slice) and the reset ports within 20 ns
-of every register (10 ns at the slice). ``scan_in[63]`` counts from ``pclk``, and every other scan
-port from ``core_clk``, ``scan_out[63]`` included, since chain 63 ends on core flip-flops. Capture
+of every register (10 ns at the slice). ``scan_in[71]`` counts from ``pclk``, and every other scan
+port from ``core_clk``, ``scan_out[71]`` included, since chain 71 ends on core flip-flops. Capture
 at the functional clock rate is not constrained. In the whole sign-off runs of commit 8e632d0
 (``runs/throughput.rst``, third attempt) ``shift`` has a setup slack of +3.290 ns at the slow corner
 and a hold slack of +0.078 ns at the fast corner in the slice, and +3.381 ns and +0.065 ns at the
-top. The worst hold path of the top runs from ``scan_in[63]`` into ``u_apb_regs.armed``.
+top. The worst hold path of the top runs from ``scan_in[71]`` into ``u_apb_regs.armed``.
 
 The macros are not held in test mode. Their enables and addresses come from logic behind scan
 flip-flops, and each engine's ``BIST_EN`` register is on a chain, so a shift can write any macro.
@@ -296,8 +298,8 @@ Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make scan-sim`` shifts a pseudo-random pattern, with a seed of its own for each chain, through all
-15 chains of the routed slice netlist at 40 ns, once in four states and once in two states from a
-random start. On ``build/vcat_slice/route.v`` it ends with ``SCAN PASS: 15 chains`` in both runs.
+17 chains of the routed slice netlist at 40 ns, once in four states and once in two states from a
+random start, and ends with ``SCAN PASS: 17 chains`` in both runs.
 ``make scan-sim-test`` shows that it fails on a netlist with one chain's input crossed and on a
 length one flop too long.
 
