@@ -35,11 +35,11 @@ through buffers only. The top's own flip-flops form four more chains on bits 68 
      - 4
      - 68 to 71
      - 4,519
-     - 1,129 (chain 60), 1,130 (chains 61 to 63)
+     - 1,129 (chain 68), 1,130 (chains 69 to 71)
      - ``core_clk``, with chain 71 starting on ``pclk``
      - ``scan_lockup_71``
 
-The block holds 97,963 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
+The block holds 114,403 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
 within 10% of each other at each level. The slices' chains set the shift length, so a tester that
 loads all 72 chains at once needs 1,616 shift cycles, or 64.6 us at 40 ns.
 
@@ -126,29 +126,27 @@ loads all 72 chains at once needs 1,616 shift cycles, or 64.6 us at 40 ns.
      - flip-flops
      - clock
      - units
-   * - 60
+   * - 68
      - 1,129
      - ``core_clk``
      - west strip (``u_in_station0`` to ``u_in_station2``, ``u_slice_relay0`` to ``u_slice_relay2``,
-       ``u_frame_timing``, the west reset synchronizers of slices 0 and 1), then 99 flip-flops at the
-       south end of the east strip (``u_out_buffer0`` to ``u_out_buffer3``, ``u_east_rst_sync3``)
-   * - 61
+       ``u_frame_timing``, the west reset synchronizers of slices 0 to 2), then 100 flip-flops at the
+       south end of the east strip (``u_out_buffer2``, ``u_out_buffer3``)
+   * - 69
      - 1,130
      - ``core_clk``
-     - east strip (``u_out_buffer0`` to ``u_out_buffer3``, the east reset synchronizers of slices 0
-       to 2)
-   * - 62
+     - east strip (``u_out_buffer0`` to ``u_out_buffer3``, the four east reset synchronizers)
+   * - 70
      - 1,130
      - ``core_clk``
      - east strip (``u_out_buffer0`` to ``u_out_buffer3``)
-   * - 63
+   * - 71
      - 1,130
      - 202 on ``pclk``, then 928 on ``core_clk``
      - ``u_apb_regs``, ``u_apb_rst_sync`` and ``u_core_rst_view`` on ``pclk``, then
-       ``scan_lockup_71``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``,
-       ``u_slice_relay1`` to ``u_slice_relay3``, ``u_frame_timing``, ``u_lcas_seq``, the last 16 of
-       ``u_in_station2``, ``u_core_rst_sync``, ``u_frame_rst_sync``, ``u_west_rst_sync2`` and
-       ``u_west_rst_sync3``, and ``u_out_buffer3.empty`` last
+       ``scan_lockup_71``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``, 105 of
+       ``u_in_station2``, ``u_slice_relay3``, ``u_slice_relay2``, ``u_frame_timing``, ``u_lcas_seq``,
+       ``u_west_rst_sync3``, ``u_frame_rst_sync`` and ``u_core_rst_sync``
 
 Each chain's first and last flip-flop are named in the ``SCAN chain`` lines of the placement log.
 All 144 top-level scan pins, ``scan_en`` and ``test_mode`` are on the north edge, on Metal2 and
