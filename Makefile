@@ -296,19 +296,23 @@ reset-sim:
 	grep "^RESET PASS" $(CHECKS)/reset.log
 
 # TOP SCAN SHIFT
-# All 64 chains of the block's final netlists at once: each slice chain takes the length that the
-# slice's stitching printed, and the top's own four chains those of the top's.
+# All chains of the block's final netlists at once: each slice chain takes the length that the
+# slice's stitching printed, and the top's own four chains those of the top's. The chain counts are
+# the package's.
 SCAN_TOP_NETLISTS := $(TOP)/final.v $(SLICE)/final.v
 SCAN_TOP_FILES := rtl/vcat_pkg.sv $(SCAN_MACROS) tests/scan/scan_shift_top_tb.sv
-SCAN_TOP_LONG_CHAIN := 63
+package_count = $(shell sed -n 's/^ *localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/vcat_pkg.sv)
+SLICE_CHAINS := $(call package_count,SLICE_CHAINS)
+SCAN_CHAINS := $(shell echo $$((4 * $(SLICE_CHAINS) + $(call package_count,TOP_CHAINS))))
+SCAN_TOP_LONG_CHAIN := $(shell echo $$(($(SCAN_CHAINS) - 1)))
 $(CHECKS)/scan_lengths_top.args: $(SLICE)/logs/place.log $(TOP)/logs/place.log
 	mkdir -p $(CHECKS)
 	for slice in 0 1 2 3; do \
 	  sed -n 's/^SCAN chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(SLICE)/logs/place.log \
-	    | awk -v base=$$((15 * slice)) '{print "+length" ($$1 + base) "=" $$2}'; \
+	    | awk -v base=$$(($(SLICE_CHAINS) * slice)) '{print "+length" ($$1 + base) "=" $$2}'; \
 	done > $@
 	sed -n 's/^SCAN chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(TOP)/logs/place.log >> $@
-	test $$(wc -l < $@) -eq 64 || { echo "scan_lengths_top: $$(wc -l < $@) chain lengths, not 64"; exit 1; }
+	test $$(wc -l < $@) -eq $(SCAN_CHAINS) || { echo "scan_lengths_top: $$(wc -l < $@) chain lengths, not $(SCAN_CHAINS)"; exit 1; }
 
 .PHONY: scan-sim-top scan-sim-top-test
 scan-sim-top: $(CHECKS)/scan_lengths_top.args
@@ -317,8 +321,8 @@ scan-sim-top: $(CHECKS)/scan_lengths_top.args
 	  > $(CHECKS)/scan_top.log 2>&1 || { tail -20 $(CHECKS)/scan_top.log; exit 1; }
 	grep "^SCAN PASS" $(CHECKS)/scan_top.log
 
-# Chain 63, which crosses from pclk to core_clk behind its lockup latch, given one flop too many
-# must fail alone.
+# The last chain, which crosses from pclk to core_clk behind its lockup latch, given one flop too
+# many must fail alone.
 scan-sim-top-test: $(CHECKS)/scan_lengths_top.args
 	@for netlist in $(SCAN_TOP_NETLISTS); do test -f $$netlist || { echo "scan-sim-top-test: no netlist $$netlist"; exit 1; }; done
 	length=$$(sed -n 's/^+length$(SCAN_TOP_LONG_CHAIN)=//p' $(CHECKS)/scan_lengths_top.args); \

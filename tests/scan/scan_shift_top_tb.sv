@@ -1,4 +1,4 @@
-// Shifts a pseudo-random pattern through all 64 scan chains of the stitched block at once.
+// Shifts a pseudo-random pattern through all scan chains of the stitched block at once.
 `timescale 1ns / 1ps
 
 module scan_shift_top_tb;
