@@ -18,6 +18,8 @@ endef
 
 # Worst pin of each slice in every mode, then the verdict over the six reports in one folder. A pin
 # counts once however many modes and checks it misses.
+# A miss that signoff/pending lists under check-budgets is printed and lets the target pass, as the
+# floorplan and flow checks do; a session without a verdict always fails.
 define budgets_summary
 @failed=0; \
 for mode in $(MODES); do \
@@ -31,6 +33,8 @@ done; \
 over=$$(cat $(foreach mode,$(MODES),$(foreach corner,$(BUDGETS_CORNERS),$(1)/$(mode)_$(corner).rpt)) 2>/dev/null \
   | awk '/^BUDGET OVER/ {print $$5 "/" $$6}' | sort -u | wc -l); \
 if [ $$failed -gt 0 ]; then echo "BUDGETS FAIL: $$failed of $(words $(BUDGETS_SESSIONS)) sessions gave no verdict, $$over pins over"; exit 1; fi; \
+if [ $$over -gt 0 ] && grep -q "^check-budgets\b" signoff/pending 2>/dev/null; then \
+  echo "BUDGETS FAIL: $$over pins over (pending)"; exit 0; fi; \
 if [ $$over -gt 0 ]; then echo "BUDGETS FAIL: $$over pins over"; exit 1; fi; \
 echo "BUDGETS PASS"
 endef

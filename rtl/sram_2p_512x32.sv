@@ -34,17 +34,47 @@ module sram_2p_512x32 (
   logic [31:0] a_dout;
   logic [31:0] b_dout;
 
+  // PIN NETS
+  // The macro's functional inputs and the observation trees read the same
+  // kept nets, so synthesis cannot give a pin a copy of its driver that the
+  // trees do not see.
+  (* keep *) logic        pin_a_men;
+  (* keep *) logic        pin_a_wen;
+  (* keep *) logic        pin_a_ren;
+  (* keep *) logic [8:0]  pin_a_addr;
+  (* keep *) logic [31:0] pin_a_din;
+  (* keep *) logic [31:0] pin_a_bm;
+  (* keep *) logic        pin_b_men;
+  (* keep *) logic        pin_b_wen;
+  (* keep *) logic        pin_b_ren;
+  (* keep *) logic [8:0]  pin_b_addr;
+  (* keep *) logic [31:0] pin_b_din;
+  (* keep *) logic [31:0] pin_b_bm;
+
+  assign pin_a_men  = a_men;
+  assign pin_a_wen  = a_wen;
+  assign pin_a_ren  = a_ren;
+  assign pin_a_addr = a_addr;
+  assign pin_a_din  = a_din;
+  assign pin_a_bm   = a_bm;
+  assign pin_b_men  = b_men;
+  assign pin_b_wen  = b_wen;
+  assign pin_b_ren  = b_ren;
+  assign pin_b_addr = b_addr;
+  assign pin_b_din  = b_din;
+  assign pin_b_bm   = b_bm;
+
   // The datasheet makes A_DLY and B_DLY mandatory at 1.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_men),
-    .A_WEN       (a_wen),
-    .A_REN       (a_ren),
-    .A_ADDR      (a_addr),
-    .A_DIN       (a_din),
+    .A_MEN       (pin_a_men),
+    .A_WEN       (pin_a_wen),
+    .A_REN       (pin_a_ren),
+    .A_ADDR      (pin_a_addr),
+    .A_DIN       (pin_a_din),
     .A_DLY       (1'b1),
     .A_DOUT      (a_dout),
-    .A_BM        (a_bm),
+    .A_BM        (pin_a_bm),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (a_bist_men),
@@ -54,14 +84,14 @@ module sram_2p_512x32 (
     .A_BIST_DIN  (a_bist_din),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
-    .B_MEN       (b_men),
-    .B_WEN       (b_wen),
-    .B_REN       (b_ren),
-    .B_ADDR      (b_addr),
-    .B_DIN       (b_din),
+    .B_MEN       (pin_b_men),
+    .B_WEN       (pin_b_wen),
+    .B_REN       (pin_b_ren),
+    .B_ADDR      (pin_b_addr),
+    .B_DIN       (pin_b_din),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout),
-    .B_BM        (b_bm),
+    .B_BM        (pin_b_bm),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en),
     .B_BIST_MEN  (b_bist_men),
@@ -94,7 +124,7 @@ module sram_2p_512x32 (
   logic [OBSERVE_FLOPS-1:0]                              observe_next;
   (* keep *) logic [OBSERVE_FLOPS-1:0]                   observe;  // read only by the scan chains
 
-  assign observed = {a_din, b_din, a_bm, b_bm, a_addr, b_addr, a_men, a_wen, a_ren, b_men, b_wen, b_ren};
+  assign observed = {pin_a_din, pin_b_din, pin_a_bm, pin_b_bm, pin_a_addr, pin_b_addr, pin_a_men, pin_a_wen, pin_a_ren, pin_b_men, pin_b_wen, pin_b_ren};
 
   for (genvar flop = 0; flop < OBSERVE_FLOPS; flop++) begin : g_observe
     logic [OBSERVE_ROWS-1:0] column;

@@ -531,3 +531,64 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``top_clock_skew.rst``
+   * - release 1.1 path with side planes, two plane slots and sixteen chains
+     - vcat_slice
+     - eco, routed utilization 72.5%
+     - +0.38 ns (flow)
+     - 0
+     - +0.10 ns
+     - free tracks
+     - 0
+     - 2.65 mm2 cells
+     - ``throughput.rst``
+   * - release 1.1 path at 696f6d1 (three plane slots, five small entries, seventeen chains)
+     - vcat_slice
+     - final, sign-off ``slack`` and ``electrical``
+     - -0.123 ns (sign-off, small gather); flow ``bist`` -0.09 ns
+     - -0.36 ns (sign-off)
+     - +0.035 ns (sign-off)
+     - free tracks
+     - 0
+     - 2.72 mm2 cells, 73.8%
+     - ``throughput.rst``
+   * - the same with the top on it
+     - vcat_sink
+     - final, sign-off ``slack`` and ``electrical``
+     - +0.441 ns (sign-off)
+     - 0
+     - +0.223 ns (sign-off)
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``throughput.rst``
+   * - replicated small-gather selects, registered bank sequence, no interrupt of a side set past
+       band 1 (550c82a)
+     - vcat_slice
+     - final, sign-off ``slack`` and ``electrical``
+     - +0.117 ns (sign-off); flow +0.53 ns
+     - 0
+     - +0.067 ns (sign-off)
+     - free tracks
+     - 0
+     - 2.73 mm2 cells, 74.0%
+     - ``throughput.rst``
+   * - the top on it, trunk places held (760d8dd)
+     - vcat_sink
+     - global route, over capacity
+     -
+     -
+     -
+     - over capacity at the north-west corner
+     -
+     - 24.3 mm2 die
+     - ``top_clock_skew.rst``
+   * - the top on it, trunk places free, estimates from the rules (314a187)
+     - vcat_sink
+     - final, ``make check-budgets``
+     - +0.39 ns (flow)
+     - 0
+     - +0.25 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``top_clock_skew.rst``
