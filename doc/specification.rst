@@ -480,8 +480,8 @@ Outline
    1183.14 um) and 24,300,000 um2 for the block (die 4698.7 x 5171.0 um).
    The whole sign-off runs of commit 8e632d0 give 4,966,916 and
    24,297,269 um2. The outline stands for release 1.1, and the routed
-   slice comes to 74.0% in it (``make check-floorplan`` on a build of
-   commit 94eba66), above the floorplan check's window of 58 to 70%. That
+   slice comes to 74.4% in it (``make check-floorplan`` on a build of
+   commit b53f22c), above the floorplan check's window of 58 to 70%. That
    slice routes with no violation and meets its timing, and the figure
    stands in ``signoff/pending``.
 
