@@ -419,3 +419,43 @@ bench was over the limit once as well. The back-to-back pair and the run of 41.7
 last two changes (slice 2's STS-3c group and slice 3's pair of 16 and 8 members), which leave the
 simulated times as they are. In like conditions the new tests cost about 6%, so the margin to
 40 s is thinner than before and depends on the load of the machine.
+
+Release 1.1 path
+----------------
+
+The bench is locked at its release 1.0 content, so a survivor of the new RTL can only be answered
+by a unit test or stand listed. In the CI run of commit b53f22c (``signoff run ... --only
+lock,design,bench,mutants,coverage -j 4``) the slice's draw passed (the control set and the whole
+set at their bars) and the top's caught 25 of 30 against 85%::
+
+  FAIL  mutants      1 of 2 items passed, 1417 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The top's survivors, and why the locked bench cannot reach them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - why no bench run sees it
+   * - 11, ``rtl/cell_rst_sync.sv:24`` in ``u_slice0``
+     - ``test_mode`` stuck at 0 in the reset synchronizer's pass-through
+     - the bench runs in mission mode only; the scan shift simulations cover the pass-through
+   * - 19, ``rtl/vcat_slice.sv:470`` in ``u_slice1``
+     - the slice's idle term without the front end's state
+     - the BIST runs quiesce the traffic before the sequencer reads ``slice_idle``
+   * - 23, ``rtl/corner_turn.sv:932`` in ``u_slice2``
+     - bit 15 of a plane word in the gather
+     - bit 15 is lane 1, which the window of lane parity 0 never takes
+   * - 24, ``rtl/read_sched.sv:270`` in ``u_slice2``
+     - ``current_far`` forced true
+     - it only stops interrupts of sets of up to 32 members, and slice 2's groups (3 and 63
+       members) have none
+   * - 29, ``rtl/corner_turn.sv:794`` in ``u_slice2``
+     - bit 0 of the head's end in the byte masks
+     - it changes only pieces with a third region, which slice 2's groups never drain
+
+Survivors 24 and 29 would be caught in a slice with sets of 8 to 32 members; the back-end unit
+table fails on both kinds of fault (``runs/throughput.rst``, tests of the new rules). The item stands
+in ``signoff/pending``.
