@@ -9,10 +9,8 @@ set_routing_layers -signal $min_layer-$max_layer
 
 # ANTENNA DIODES
 # The hardened block's view carries no antenna values, so a net across its edge can break the rule
-# in the layout while the router's check passes. Each block input, each gate that a block output
-# drives and each gate on a net that also enters a block gets a diode beside it, before the wires are
-# laid. Sign-off found the last kind at u_slice0/al_data[10], whose net also feeds a gate of the
-# west station (ratio 289 against 200 on Metal4).
+# in the layout while the router's check passes. Each block input and each gate that a block output
+# drives gets a diode beside it, before the wires are laid.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode_master getWidth]
@@ -48,14 +46,6 @@ foreach inst [$block getInsts] {
         north { set y [expr {[$outline yMax] + $diode_height}] }
       }
       add_diode $net $x $y
-      foreach sink [$net getITerms] {
-        set load [$sink getInst]
-        if {![$sink isInputSignal] || [[$load getMaster] isBlock]} {
-          continue
-        }
-        lassign [$load getLocation] x y
-        add_diode $net $x $y
-      }
     } elseif {[$iterm isOutputSignal]} {
       foreach sink [$net getITerms] {
         set load [$sink getInst]

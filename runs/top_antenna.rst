@@ -14,10 +14,10 @@ diode to every slice input and to every gate that a slice output drives, but not
 gates on a net that enters a slice, and the router's own check, which cannot see the slice's view,
 passed it.
 
-Fix
----
+Attempt
+-------
 
-``flow/groute.tcl`` now also puts a diode beside each gate on a net that enters a slice. The top
+``flow/groute.tcl`` was made to put a diode beside each gate on a net that enters a slice. The top
 then holds 3,640 diodes. The top was rebuilt from its global route stage in a copy of the same
 build, and sign-off's antenna, routing, slack and electrical checks were run on it (``signoff run
 signoff/vcat_sink.toml --only antenna,routing,slack,electrical -j 4``)::
@@ -44,7 +44,14 @@ signoff/vcat_sink.toml --only antenna,routing,slack,electrical -j 4``)::
      - +0.39 ns, +0.25 ns (the same scripts on the 696f6d1 slice)
      - +0.21 ns, +0.25 ns
 
-Not run on the rebuilt top: its whole sign-off run (DRC, LVS, power, IR drop, mutants, bench,
-gate simulation), flat timing, the budgets check and the current density. The setup slack of
-+0.033 ns is thin; the next whole run will show whether the diodes' load needs a repair margin at
-the slice inputs.
+The budgets check, run in the CI of that commit on a clean build, then found 74 slice pins over
+their budgets against 5 without the extra diodes: the diodes load the station nets into the
+slices, and ``al_data`` pins of every slice lost up to 0.15 ns of setup (``u_slice1`` ``al_data[19]``
+0.152 ns over, ``u_slice0`` ``df_ready`` 0.186 ns over)::
+
+  WORST func slow u_slice0 setup df_ready used 1.686 budget 1.500 margin -0.186
+  BUDGETS FAIL: 74 pins over (pending)
+
+So the rule was taken out again (commit after c20012e), and the antenna net stands in
+``signoff/pending``. A diode for such a gate only where its wire to the slice is long, or a diode
+placed at the gate's pin after detailed routing, are the next things to try; neither was run.
