@@ -592,3 +592,23 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``top_clock_skew.rst``
+   * - whole sign-off runs on a build of b53f22c (``make handoff``, ``make signoff``, four threads)
+     - vcat_slice
+     - sign-off, 29 checks passed, record failed
+     - +0.074 ns (sign-off, func)
+     - 0
+     - +0.078 ns
+     - free tracks
+     - 0
+     - 2.75 mm2 cells, 74.4%
+     - ``throughput.rst``
+   * - the same
+     - vcat_sink
+     - sign-off, 27 checks passed; antenna, levels and record failed, mutants open
+     - +0.272 ns (sign-off, func)
+     - 0
+     - +0.168 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``top_antenna.rst``, ``mutants.rst``
