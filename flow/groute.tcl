@@ -16,12 +16,43 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode_master getWidth]
 set diode_height [$diode_master getHeight]
 set diode_count 0
+set diode_fenced 0
+# Rows stop short of a slice by the strip gap, and the strip beside a slice is the fence of its
+# neighbour cells, which the legalizer keeps every other cell out of. A diode outside that group
+# went to the nearest free row, in 547 of 1,707 cases 30 um or more from its pin (309 over 100 um),
+# and its wire then ran all the way there and back. So a diode joins the fence of the nearest cell
+# on its net, where that fence lies within diode_reach of the place meant for it.
+set diode_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+proc box_distance {box x y} {
+  set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+  set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+  return [expr {$dx + $dy}]
+}
 proc add_diode {net x y} {
   set diode [odb::dbInst_create $::block $::diode_master "antenna_diode_$::diode_count"]
   incr ::diode_count
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
+  set nearest NULL
+  set least $::diode_reach
+  foreach iterm [$net getITerms] {
+    set region [[$iterm getInst] getRegion]
+    if {$region eq "NULL" || [$iterm getInst] eq $diode} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set distance [box_distance $box $x $y]
+      if {$distance <= $least} {
+        set least $distance
+        set nearest $region
+      }
+    }
+  }
+  if {$nearest ne "NULL"} {
+    $nearest addInst $diode
+    incr ::diode_fenced
+  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $hard_blocks} {
@@ -58,7 +89,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ANTENNA $design diodes $diode_count"
+puts "ANTENNA $design diodes $diode_count, $diode_fenced of them in a fence"
 if {$diode_count} {
   global_connect
   join_fences

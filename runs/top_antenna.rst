@@ -55,3 +55,40 @@ slices, and ``al_data`` pins of every slice lost up to 0.15 ns of setup (``u_sli
 So the rule was taken out again (commit after c20012e), and the antenna net stands in
 ``signoff/pending``. A diode for such a gate only where its wire to the slice is long, or a diode
 placed at the gate's pin after detailed routing, are the next things to try; neither was run.
+
+Cause and fix
+-------------
+
+Sign-off's antenna check is OpenROAD's ``check_antennas`` on the DEF that sign-off exports; the
+layout tool's own check reads the slice pins' gate areas, which the abstract gives on their upper
+layers only, as unseen below those layers, and so passed the net. The same OpenROAD check, run by
+hand on the top's ``final.def`` of a rebuild of commit 6d1c9b5, found the same net and nothing
+else. The net's route in that layout::
+
+  u_slice0/al_data[10] (Metal3)  -> Metal3 39 um west -> Metal4 up and down
+                                 -> Metal4 82 um south to y = 194 um -> Metal5 -> antenna_diode_11
+  antenna_diode_11 at (258.24, 158.76) um, 213 um of Manhattan distance from the pin it was meant for
+
+The diode of every slice input is placed beside the slice's edge, but rows stop short of a slice by
+the strip gap (20 um), and the strip beside a slice is the fence of that slice's stations, which
+the legalizer keeps every other cell out of. The diode, in no group, went to the nearest free row
+outside the fence. In that layout 547 of the 1,707 diodes stood 30 um or more from every pin of
+their net and 309 stood over 100 um away; each such diode drew its net's wire out to it and back,
+which is what broke the ratio at the slice pin, and which also loaded the nets into the slices.
+
+``flow/groute.tcl`` now puts each diode in the fence of the nearest cell on its net where that
+fence lies within 60 um of the place meant for the diode, so that the legalizer keeps it there. In
+the rebuild 1,526 of the 1,707 diodes joined a fence; 444 stand 30 um or more from every pin of their
+net, 81 over 100 um. The same OpenROAD check on the new ``final.def`` found no violation, and
+sign-off's antenna, routing, slack and electrical checks on that layout (``signoff run
+signoff/vcat_sink.toml --only antenna,routing,slack,electrical -j 4``, with the scan-hold change
+of ``flow/eco_scan.tcl`` in the same build) gave::
+
+  FAIL  antenna      1 of 2 items passed, 34 s
+          fail pending/*: nothing fails under the pending row vcat_sink:antenna: remove the row
+  figures: wire_length_um=3.9543e+06 period_ns=7.843 setup_slack_ns=0.31715 hold_slack_ns=0.23981
+
+with routing, slack and electrical passed. The antenna row is taken out of ``signoff/pending``.
+``make check-budgets`` on the same build: ``u_slice0`` ``df_ready`` 0.047 ns over its setup budget
+(0.096 ns before), and no hold miss left at the slices' scan inputs, after the change that
+``doc/budgets.rst`` (Check against the top) describes.
