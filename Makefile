@@ -134,9 +134,9 @@ $(TOP)/eco.stamp: $(TOP)/route.odb $(SLICE_BUDGET_VIEWS) FORCE
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call layout,eco,vcat_sink)
 
-$(TOP)/eco_scan.stamp: $(TOP)/eco.odb FORCE
+$(TOP)/eco_scan.stamp: $(TOP)/eco.odb $(SLICE_BUDGET_VIEWS) FORCE
 	@scripts/stamp $@ $< flow/eco_scan.tcl flow/limits.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(LIMIT_HOOKS) $(TOP_SDC) \
-	  $(SLICE_VIEWS)
+	  $(SLICE_VIEWS) $(SLICE_BUDGET_VIEWS)
 $(TOP)/eco_scan.odb: $(TOP)/eco_scan.stamp
 	$(call layout,eco_scan,vcat_sink,LAYOUT_HOOKS=$(LIMIT_HOOKS))
 

@@ -200,6 +200,15 @@ counted once. ``make check-budgets-test`` runs the check on two cases in ``tests
 (a station budget of 0.3 ns, and a port list with a pin that the slice lacks) and passes only when
 both fail as expected.
 
+The top's repair is timed against budget views of the slice (``scripts/budget_view``, made from
+the slice's timing views by ``flow/budgets.mk``), in which each budgeted pin's arcs are replaced by
+its budget counted from the same reference. The scan pins keep the view's own arcs there, with one
+exception: a scan input's hold is held to the reference itself (its minimum input delay of 0),
+since the mission repair never times the scan pins and the top's shift-mode repair
+(``flow/eco_scan.tcl``) then repairs their hold against the view. Before that change a scan input
+of ``u_slice3`` stood 0.035 ns under its hold budget in ``shift`` in the build of commit b53f22c
+(0.054 ns in the rebuild described in ``runs/top_antenna.rst``), and none after it.
+
 Results
 ~~~~~~~
 

@@ -76,7 +76,8 @@ check-budgets-test: budgets-test-tight budgets-test-missing
 # from the slice's mean register clock at the slow and the fast corner. The top's hold margin of
 # 0.25 ns (flow/vcat_sink.tcl) serves its own ports, whose budgets flat timing counts from a later
 # mean arrival. At the slices' pins 0.15 ns is enough, and more would cost their setup budgets, so
-# the views ease their hold checks by the difference.
+# the views ease their hold checks by the difference. A scan input's hold is held to the mean register
+# clock as well, for the top's shift-mode repair, which reads these views.
 BUDGET_HOLD_EASE := 0.1
 $(SLICE)/views/vcat_slice_budget_slow.lib: $(SLICE)/views/vcat_slice_slow.lib $(BUDGETS_DIR)/slice_func_slow.latency \
   constraints/vcat_slice_budgets.tcl constraints/vcat_slice_func.sdc scripts/budget_view

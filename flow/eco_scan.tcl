@@ -1,3 +1,4 @@
+set block_budgets 1
 source flow/load.tcl
 source flow/limits.tcl
 
@@ -15,13 +16,26 @@ set_dont_use $dont_use
 # Shift also counts the mission ports from a later mean arrival than func, since test_mode opens
 # every clock gate, so a port input that holds in func by the margin can miss here. The repair takes
 # every hold miss of shift but those into and out of the slices, whose budget views the mission
-# repair already met. These exceptions exist only in this session. Being the last repair, it also
-# mends the capacitance and slew limits with the margins that sign-off's slow corner needs.
+# repair already met. The slices' scan pins are timed in shift alone, so their hold is repaired
+# here, against the budget views as the mission repair does for the mission pins. These exceptions
+# exist only in this session. Being the last repair, it also mends the capacitance and slew limits
+# with the margins that sign-off's slow corner needs.
 set scan_outputs [get_ports scan_out*]
 foreach block $hard_blocks {
   set block_cells [get_cells -filter "ref_name == $block" *]
-  set_false_path -hold -to [get_pins -of_objects $block_cells -filter "direction == input"]
-  set_false_path -hold -through [get_pins -of_objects $block_cells -filter "direction == output"]
+  set mission_inputs {}
+  set mission_outputs {}
+  foreach pin [get_pins -of_objects $block_cells] {
+    if {[string match scan_* [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    switch [get_property $pin direction] {
+      input { lappend mission_inputs $pin }
+      output { lappend mission_outputs $pin }
+    }
+  }
+  set_false_path -hold -to $mission_inputs
+  set_false_path -hold -through $mission_outputs
 }
 report_checks -path_delay min -to $scan_outputs -format end -group_path_count 4
 
