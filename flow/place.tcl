@@ -125,6 +125,45 @@ if {$place_repair_timing} {
   repair_nets -max_wire_length $max_wire
 }
 
+# INPUT PORT BUFFERS
+# Timing-driven placement draws an input port's buffer towards its loads, and the wire from the
+# port then stays on the pin: in the build of b53f22c, df_ready's buffer stood 1.49 mm of wire from
+# its port, which gave the slice's pin 0.243 pF and took the top 0.05 ns over the pin's budget. Where
+# hold_port_buffers is set, each input port's buffer goes back beside its port, the wire moves behind
+# it, and the nets are repaired again.
+if {[info exists hold_port_buffers] && $hold_port_buffers} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+        || [llength [get_clocks -quiet [$bterm getName]]]} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    incr moved
+  }
+  puts "PORT BUFFERS $moved input buffers moved back beside their ports"
+  estimate_parasitics -placement
+  repair_nets -max_wire_length $max_wire
+  if {$place_repair_timing} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_nets -max_wire_length $max_wire
+  }
+}
+
 # LEGALIZATION
 join_fences
 detailed_placement

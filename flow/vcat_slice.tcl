@@ -53,6 +53,7 @@ set place_density 0.72
 set place_repair_timing 1
 set max_wire 1000.0                    ;# longest unbuffered wire
 set port_buffer sg13g2_buf_1            ;# for a port that repair left on logic
+set hold_port_buffers 1                ;# each input port's buffer stays beside its port
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # CLOCK TREE
