@@ -35,6 +35,7 @@ module out_buffer (
   logic [1:0]            count;
   logic [ENTRY_BITS-2:0] port_entry;
 
+  logic                  station_load;   // a copy of slice_ready for the station's 145 enables
   logic                  take;
   logic                  port_free;
   logic                  pop;
@@ -53,7 +54,10 @@ module out_buffer (
   // CONTROL
   // Ready is registered, so it stays high only while the queue can still
   // take the station's word and the one that may arrive at the next edge.
-  // Empty shows the previous cycle, like the west station's.
+  // Empty shows the previous cycle, like the west station's. The station's
+  // load enable is a second register of the same value, so that the ready
+  // register drives the slice's pin and take alone, not the station's
+  // enables as well.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       station_valid <= 1'b0;
@@ -62,6 +66,7 @@ module out_buffer (
       count         <= '0;
       port_valid    <= '0;
       slice_ready   <= 1'b0;
+      station_load  <= 1'b0;
       empty         <= 1'b0;
     end else begin
       station_valid <= take;
@@ -76,18 +81,20 @@ module out_buffer (
         port_valid[0] <= pop || bypass;
         port_valid[1] <= pop ? queue[read_pointer][ENTRY_BITS-1] : bypass && station_entry[ENTRY_BITS-1];
       end
-      slice_ready <= (3'(count_next) + 3'(take)) <= 3'(DEPTH - 1);
-      empty       <= !station_valid && count == 2'd0 && !port_valid[0];
+      slice_ready  <= (3'(count_next) + 3'(take)) <= 3'(DEPTH - 1);
+      station_load <= (3'(count_next) + 3'(take)) <= 3'(DEPTH - 1);
+      empty        <= !station_valid && count == 2'd0 && !port_valid[0];
     end
   end
 
   // DATA
-  // The station moves on at every edge, so it loads whenever ready is high.
+  // The station moves on at every edge, so it loads whenever ready is high
+  // (station_load, which equals slice_ready in every cycle).
   // The ready rule leaves a free slot for every word in the station, so the
   // word is written there whenever it is valid and only the pointer tells
   // whether it stays. Neither ready then drives an enable of the queue.
   always_ff @(posedge clk) begin
-    if (slice_ready) begin
+    if (station_load) begin
       station_entry <= slice_entry;
     end
     if (station_valid) begin
@@ -99,5 +106,8 @@ module out_buffer (
   end
 
   assign {port_group1, port_group0, port_data1, port_data0} = port_entry;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) station_load == slice_ready);
 
 endmodule
