@@ -72,3 +72,20 @@ The straps' via stacks take Metal2 to Metal5 tracks in the strips, and the place
 with them, so the slice pins keep less margin than before: every pin still meets its budget, and
 ``df_ready`` keeps 0.05 to 0.11 ns, against an aim of 0.2 ns that was already missed at 0.12 to
 0.17 ns. The whole runs of both levels follow in the release record.
+
+Release 1.1: the top's check on b53f22c
+---------------------------------------
+
+In the whole runs on the build of commit b53f22c the top's current-density check stopped on "a VDD
+current segment at (31.15, 1561.14) um with no Metal1 VDD shape". The check reads the DEF that the
+top's sign-off configuration names, ``build/vcat_sink/final.def``, and that file had been rewritten
+at 21:03 by the rebuild of the top described in ``runs/flat_timing.rst``, while
+the currents came from sign-off's drop analysis of the layout that it exported at 20:24. Run on
+that exported DEF (``scripts/check_current_density vcat_sink build/signoff/vcat_sink/ir --def
+build/signoff/vcat_sink/layout/final.def``), the check passed::
+
+  DENSITY vcat_sink VDD PASS worst 0.525 of the limit, Metal1 (183.380, 193.287) (183.525, 192.227): 0.1365 mA over 0.26 um, limit 1 mA/um (279559 wire segments, 5590 across shapes, 49860 vias)
+  DENSITY vcat_sink VSS PASS worst 0.484 of the limit, Metal1 (196.705, 3809.815) (196.855, 3810.565): 0.1209 mA over 0.25 um, limit 1 mA/um (280324 wire segments, 5413 across shapes, 53818 vias)
+  DENSITIES vcat_sink: PASS
+
+The row is taken out of ``signoff/pending``.

@@ -337,3 +337,16 @@ What was not run
 * A bad-input test of the sign-off parasitics sessions apart from ``make flat-timing-test``, which
   runs the same script on the flow's SPEFs.
 * The top-level comparison above covers ``func`` alone.
+
+Release 1.1: the miss on sign-off's parasitics of b53f22c
+---------------------------------------------------------
+
+In the whole runs on the build of commit b53f22c, ``make flat-timing-signoff`` missed by 0.552 ns
+(``func`` and ``bist``, slow corner, from ``core_rst_n`` to a reset multiplexer of the top) and
+found 1,170 top drivers without parasitics and 426 in part. The build's files show why: those
+sessions ran at 21:03 to 21:04, and the top's stages from ``route`` to ``final`` had been run again
+at 21:01 to 21:03, after commit 89bcbb4 (made while the run went on) changed ``flow/groute.tcl``.
+The sessions therefore read a new ``final.odb`` of the top against the SPEF that sign-off had
+extracted at 20:24 from the layout before it, whose nets and cells no longer matched. The figure says nothing
+of either layout, and the row is taken out of ``signoff/pending``; the next whole run on a
+consistent build judges the step again.

@@ -201,3 +201,68 @@ In that layout the clock trunk's branches had come apart after the balance. With
 balanced on estimates from the extraction rules and its cells held in place
 (``runs/top_clock_skew.rst``), every pin keeps at least 0.141 ns of its setup budget and 0.088 ns
 of its hold budget.
+
+Release 1.1
+-----------
+
+With the release 1.1 slice, the build of commit b53f22c left 5 pins over their budgets, and the
+fixes of the antenna diodes and of the scan inputs' hold (``runs/top_antenna.rst``,
+``doc/budgets.rst``) left one: ``u_slice0`` ``df_ready``, 0.047 ns over its setup budget.
+
+Its path in that layout, at the slow corner on the flow's parasitics::
+
+  u_out_buffer0.slice_ready$_DFF_PP0_/CLK   4.615 (clock)
+  .../Q  sg13g2_sdfrbpq_1                   0.440
+  _12367_ buf_2 -> _12368_ buf_8 -> _12369_ buf_16 (0.250 pF) -> u_slice0/df_ready   5.548
+
+Two causes stood behind it:
+
+* The register ``slice_ready`` drives the slice's pin, ``take`` and the load enable of the 145
+  station registers of ``out_buffer``. The top's repair made a buffer tree of that net and left
+  the slice's pin at the end of a chain of three to four buffers, with the enables on side
+  branches.
+* Inside the slice, the pin's own buffer stood 1,492 um of wire from the port (timing-driven
+  placement had drawn it towards its loads), so the pin's view showed 0.243 pF. Other inputs were
+  the same: ``scan_in[14]`` 1,474 um, ``scan_in[11]`` 947 um, ``al_data[90]`` 436 um.
+
+The fixes:
+
+* ``rtl/out_buffer.sv`` has a second register, ``station_load``, with the same next state and
+  reset as ``slice_ready``, for the station's enables; ``slice_ready`` then drives the pin and
+  ``take`` alone. An assertion holds the two equal in every cycle out of reset. On a version whose
+  copy leaves ``take`` out of its next state, the locked bench failed 2 of its 16 runs on that
+  assertion (``test=backpressure,seed=3`` and ``test=lcas,seed=4``:
+  ``out_buffer.sv:111: Assertion failed in vcat_sink_tb.dut.u_out_buffer1``); the bench then passes
+  on the design itself.
+* ``flow/place.tcl``, where ``hold_port_buffers`` is set (the slice), moves each input port's buffer
+  back beside its port after timing-driven placement and repairs the nets again. 215 buffers
+  moved. On the rebuilt slice the longest wire from an input port to its buffer is 24 um
+  (``scan_en``, 554 um, has three loads and is left as it was; its budget is 20 ns). Sign-off's
+  slack and electrical checks on that slice (``--only slack,electrical``): setup +0.071 ns, hold
+  +0.052 ns, against +0.074 ns and +0.078 ns before; both passed.
+
+``make check-budgets`` on the rebuild of the slice (from its placement) and of the top with both
+fixes: ``BUDGETS PASS``. The worst pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - setup, slow corner (margin)
+     - hold, fast corner (margin)
+   * - ``u_slice0``
+     - ``cfg_wdata[3]`` 0.217 ns
+     - ``df_data1[2]`` 0.180 ns
+   * - ``u_slice1``
+     - ``df_data1[50]`` 0.247 ns
+     - ``df_data0[36]`` 0.174 ns
+   * - ``u_slice2``
+     - ``df_data1[31]`` 0.259 ns
+     - ``df_data1[56]`` 0.182 ns
+   * - ``u_slice3``
+     - ``df_data0[37]`` 0.211 ns
+     - ``scan_out[14]`` 0.149 ns, in ``shift``
+
+An intermediate build with the slice's port buffers moved but without the second register read
+``u_slice0`` ``df_ready`` 0.169 ns over: the pin's smaller load let the repair use smaller buffers
+in the same chain, and the top's clock reached that slice 0.1 ns earlier in that layout.
