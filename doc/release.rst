@@ -1,3 +1,141 @@
+Release 1.1
+===========
+
+Release 1.1 hands over ``vcat_sink`` with the slice's revised read and drain path, which takes 16
+bytes per cycle in every slice of every run of the locked sink bench (14.88 in release 1.0). The
+hand-off is the same set of files as release 1.0's: the block GDS with its four ``vcat_slice``
+partitions merged in, the views in ``doc/integration.rst`` and the hand-off manifest, the pin
+orders (``doc/pin_order.rst``, regenerated), the slice's port budgets (``doc/budgets.rst``) and the
+scan and BIST description (``doc/test.rst``, now 17 chains per slice and 72 block chains).
+
+The release is commit 8702fe2. Its figures come from the release run (``runs/release.rst``): a clean
+checkout of that commit with an empty build folder at four threads, ``make handoff``, ``make signoff
+SIGNOFF_FLAGS=--record`` and ``signoff run --release`` on each level in a folder of its own.
+
+What changed since 1.0
+----------------------
+
+* **Read and drain path of the slice** (``doc/specification.rst``, read scheduling, corner turn,
+  throughput): a third lane region through the tail's window, side planes for bands 2 and 3 of
+  plane sets of up to 32 members, three plane slots, five small-set entries (three of 7 beats and
+  two of 2 beats), an 8-set plane queue, decoded and replicated small-gather selects, drain rules
+  (an urgent set before other groups' plane sets, a set's last piece first) and sticky
+  completeness. Reviews TR-1 to TR-9 are in ``doc/design_review.rst``; the cycle-model table of the
+  back-end unit testbench is in ``runs/throughput.rst``.
+* **Scan**: 17 chains per slice (15 in 1.0), so the block has 72 scan-in and 72 scan-out ports.
+* **Slice layout**: the last repair mends the capacitance and slew limits on a full extraction
+  first; each input port's buffer stays beside its port after timing-driven placement
+  (``runs/slice_budgets.rst``). In the RTL, the SRAM wrappers drive the macro pins from kept nets
+  that also feed the observation registers.
+* **Top**: the clock trunk is balanced on estimates from the extraction rules; each antenna diode
+  joins the fence of the nearest cell on its net (``runs/top_antenna.rst``); the slices' scan inputs
+  have their hold repaired against the budget views (``doc/budgets.rst``); ``out_buffer`` drives the
+  slice's ``df_ready`` from its own register, a copy of ``slice_ready``, instead of through the
+  station's enable tree (``runs/slice_budgets.rst``).
+
+What was run and what passed
+----------------------------
+
+.. list-table:: Release run of 1.1 (``runs/release.rst``)
+   :header-rows: 1
+
+   * - run
+     - result
+     - main figures
+   * - slice, whole sign-off run
+     - SIGNOFF PASS, 29 checks (the 30th, ``record``, wrote the figures)
+     - setup +0.071 ns (func), +0.367 ns (bist), +3.063 ns (shift); hold +0.052 ns; 96,723 cells
+       synthesized, 93,023 counted by the size check, 27,471 registers in 17 chains of 1,615 and
+       1,616; utilization 74.6%; 128.8 mW; IR drop 0.057%; 16.0 bytes per cycle
+   * - slice, ``signoff run --release``
+     - SIGNOFF PASS, 30 checks
+     - the same
+   * - top, whole sign-off run
+     - SIGNOFF OPEN, 29 checks passed; open: ``mutants`` (25 of 30 caught, at least 26)
+     - setup +0.461 ns (func and bist), +3.434 ns (shift); hold +0.228 ns; 14,388 cells of its own
+       counted, 4,523 registers in 4 chains of 1,130 and 1,131; 563.4 mW; IR drop 0.20%; 16.0 bytes
+       per cycle; BIST 6,222 cycles; DRC and LVS pass
+   * - top, ``signoff run --release``
+     - SIGNOFF FAIL, 30 checks passed; failed: ``mutants``, which a release run admits only when met
+     - the same
+   * - flat timing of both levels on sign-off's parasitics (``make flat-timing-signoff``)
+     - pass in all three modes at the slow and fast corners
+     - setup +0.069 ns, hold +0.084 ns
+   * - flat timing on the flow's parasitics (``make flat-timing``)
+     - pass
+     - setup +0.454 ns, hold +0.100 ns
+   * - slice port budgets at the top (``make check-budgets``)
+     - pass
+     - setup margin 0.211 ns and hold margin 0.149 ns at worst
+   * - scan shift through the 17 slice chains and the 72 block chains (``make scan-sim``,
+       ``make scan-sim-top``)
+     - pass
+     -
+   * - four-state reset check (``make reset-sim``)
+     - pass
+     -
+   * - March C- on the block netlist (``make bist-netlist``)
+     - pass
+     - 6,220 cycles, each macro's fault in its own bit
+   * - equivalence of both levels' final netlists to the RTL (``make equiv``)
+     - pass
+     - as limited under Release 1.0
+   * - floorplan and scan check (``make check-floorplan``)
+     - pass, with the utilization row of ``signoff/pending``
+     - routed slice utilization 74.6% against the window of 58 to 70%
+   * - observation of the SRAM inputs (``make check-macro-observe``)
+     - pass
+     - 1,058 of 1,058 pins observed or constant
+   * - hand-off constraints read alone (``make handoff-sdc-check``)
+     - pass
+     - 18 of 18 files
+   * - strict antenna check of the block's GDS (``make antenna-strict``)
+     - pass
+     - 0 violations of 31 rules
+   * - current density (``make current-density``)
+     - pass
+     - slice 0.168 of the DC limit; top 0.702 (VDD) and 0.424 (VSS)
+
+Each project check's ``-test`` target passed in the same run. DRC and LVS pass at both levels with no
+waiver, and the router left no violation.
+
+What is open
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - the top's mutant score with the locked bench
+     - 25 of 30 caught (83.3%, at least 85%); 16 of 20 in control (at least 70%)
+     - the top's draw places survivors in slice instances whose bench traffic does not reach the
+       mutated rules (no side set or three-region piece in ``u_slice2``'s groups of 3 and 63
+       members), one in a lane that no window of its parity reads, one in the scan-mode pass of a
+       reset synchronizer (``runs/mutants.rst``). The bench is locked, and the back-end unit tests
+       fail on the same kinds of fault. The item stands in ``signoff/pending``.
+   * - the routed slice's utilization
+     - 74.6% in the outline fixed at RTL freeze, against the floorplan check's window of 58 to 70%
+     - the release 1.1 read and drain path adds about 17,000 cells and the plan keeps the outline;
+       the slice routes with no violation and meets timing. The row stands in ``signoff/pending``.
+   * - throughput outside the bench
+     - 29 of 200 random mixes of the back-end unit testbench under 16 bytes per cycle (14.82 at
+       worst); four of the table's 260 cases (15.36 to 15.99)
+     - two groups whose columns meet modulo 32 share side-plane entries while all three plane
+       slots are held (``runs/throughput.rst``). Every run of the sink bench gives 16.0.
+
+A ``signoff run --release`` admits nothing open, so the top's fails while its mutant score is open.
+Without a sign-off pass at every level the block is not signed off.
+
+Rebuilding release 1.0
+----------------------
+
+Release 1.0 is commit d568e8a. From a clean checkout of that commit the steps under "Rebuilding" below
+rebuild it, with 15 chains per slice and the release 1.0 read path; its figures are in the Release
+1.0 section and in ``runs/release.rst``. Its sign-off records are the rows of ``runs/signoff.csv``
+in that commit.
+
 Release 1.0
 ===========
 

@@ -459,3 +459,11 @@ The top's survivors, and why the locked bench cannot reach them:
 Survivors 24 and 29 would be caught in a slice with sets of 8 to 32 members; the back-end unit
 table fails on both kinds of fault (``runs/throughput.rst``, tests of the new rules). The item stands
 in ``signoff/pending``.
+
+With ``out_buffer``'s copy register (``runs/slice_budgets.rst``), the top's draw on that RTL
+(``signoff run signoff/vcat_sink.toml --only mutants -j 4`` on the rebuild described there) gave the
+same result and the same five survivors of the whole set (11, 19, 23, 24, 29), with 16 of 20 caught
+in the control set::
+
+  OPEN  mutants      1 of 2 items passed, 1286 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)

@@ -1,3 +1,126 @@
+Release run, 1.1
+================
+
+The release run started from a clean clone of commit 8702fe2, checked out with an empty build
+folder (a link to a new folder under ``/var/cache``) on this machine, at four threads, at 23:16 on
+2026-12-25:
+
+* ``make handoff THREADS=4``: 612 s, both levels from synthesis to GDS with every hand-off view.
+  The working tree was clean after it, and ``build/handoff/MANIFEST.rst`` names commit
+  8702fe297da4fec48987920be72570693e38b791 with no uncommitted changes. The pin orders and layout
+  pictures had been regenerated from a build of the same flow and RTL and committed before the run
+  (commit 8702fe2), so ``make pin-order images`` was not part of it.
+* ``make signoff THREADS=4 SIGNOFF_FLAGS=--record``: 6,880 s, exit 0, ``SIGNOFF STEPS PASSED`` for
+  all 26 steps. The whole runs wrote their figures to ``runs/signoff.csv``, which is committed
+  after the run.
+* ``signoff run signoff/vcat_slice.toml --release -j 4 --out build/signoff/release_vcat_slice``,
+  started once the slice's whole run had ended, beside the top's whole run, and
+  ``signoff run signoff/vcat_sink.toml --release -j 4 --out build/signoff/release_vcat_sink``,
+  started once the top's whole run had ended.
+
+Nothing was rebuilt or changed during the run.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - main figures
+   * - ``make handoff``, both levels to GDS and every view
+     - pass, 612 s
+     - 37 files in ``build/handoff``, ``MANIFEST.rst`` and ``SHA256SUMS`` among them
+   * - slice, whole run (``make signoff``)
+     - SIGNOFF PASS, 29 passed (``record`` wrote the figures)
+     - setup +0.071 ns (func), +0.367 ns (bist), +3.063 ns (shift); hold +0.052 ns; clock skew
+       0.28 ns; 96,723 cells synthesized, 93,023 counted, 27,471 registers; utilization 74.6%;
+       128.8 mW; IR drop 0.057%; mutants 26 of 30, 15 of 20 in control; coverage 100% of lines,
+       99.8% of branches; 16.0 bytes per cycle; BIST 6,222 cycles
+   * - slice, ``signoff run --release``
+     - SIGNOFF PASS, 30 passed
+     - the same layout and figures
+   * - top, whole run (``make signoff``)
+     - SIGNOFF OPEN, 29 passed; open: ``mutants``; ``record`` wrote the figures
+     - setup +0.461 ns (func and bist), +3.434 ns (shift); hold +0.228 ns; clock skew 0.49 ns;
+       16,102 cells synthesized, 14,388 counted, 4,523 registers; 563.4 mW; IR drop 0.20%
+       (2.45 mV); mutants 25 of 30, 16 of 20 in control; coverage 100% of lines, 99.9% of branches;
+       16.0 bytes per cycle; BIST 6,222 cycles
+   * - top, ``signoff run --release``
+     - SIGNOFF FAIL, 30 passed; failed: ``mutants`` (a release run admits nothing open)
+     -
+
+Last lines of each report
+-------------------------
+
+Slice, whole run::
+
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS vcat_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Slice, ``--release``::
+
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS vcat_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top, whole run::
+
+  OPEN  mutants      1 of 2 items passed, 2528 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); ...
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN vcat_sink (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Top, ``--release``::
+
+  FAIL  mutants      1 of 2 items passed, 2388 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); ...
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL vcat_sink (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+Project checks
+--------------
+
+Every project step of ``make signoff`` passed: the scan shift through the 17 slice chains and the
+72 block chains and their tests, the four-state reset check and its test, March C- on the block
+netlist (6,220 cycles) and its test, flat timing on the flow's parasitics and on sign-off's and its
+test, the floorplan and scan check (with the utilization row of ``signoff/pending``), the SRAM
+observation check (1,058 of 1,058 pins) and its test, ``check-budgets`` and its test, equivalence of
+both levels, the hand-off SDC check (18 of 18 files) and its test, the abstract's test, the strict
+antenna check (0 violations of 31 rules) and its test, and current density and its test.
+
+.. code-block:: text
+
+   FLAT func slow setup_wns 0.454 setup_tns 0.000 hold_wns 0.218       (flow's parasitics)
+   FLAT func fast setup_wns 2.696 setup_tns 0.000 hold_wns 0.100
+   FLAT func slow setup_wns 0.069 setup_tns 0.000 hold_wns 0.237       (sign-off's parasitics)
+   FLAT func fast setup_wns 2.741 setup_tns 0.000 hold_wns 0.084
+   FLAT 0 of 6 sessions failed
+   WORST func slow u_slice3 setup df_data0[37] used 1.289 budget 1.500 margin 0.211
+   WORST shift fast u_slice3 hold scan_out[14] used 0.149 budget 0.000 margin 0.149
+   BUDGETS PASS
+   ANTENNA build/antenna/vcat_sink.lyrdb rules 31 violations 0
+   OBSERVE PASS: 1058 pins of 7 macros, 56 observation registers
+   HANDOFF SDC CHECK 0 of 18 files failed
+   DENSITY vcat_slice VDD PASS worst 0.168 of the limit, Metal1 (1282.600, 343.980) (1282.750, 343.350): 0.04373 mA over 0.26 um, limit 1 mA/um
+   DENSITY vcat_sink VDD PASS worst 0.702 of the limit, Metal1 (4622.410, 2604.927) (4622.565, 2603.750): 0.1826 mA over 0.26 um, limit 1 mA/um
+   DENSITY vcat_sink VSS PASS worst 0.424 of the limit, Metal1 (4603.945, 3318.840) (4604.065, 3318.345): 0.1103 mA over 0.26 um, limit 1 mA/um
+   SCAN PASS: 17 chains
+   SCAN PASS: 72 chains
+
+The slice's chains hold 1,615 and 1,616 flip-flops, the top's four 1,130 and 1,131.
+
 Release run, 1.0
 ================
 

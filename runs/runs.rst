@@ -612,3 +612,47 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``top_antenna.rst``, ``mutants.rst``
+   * - top rebuilt from the global route of b53f22c's flow with diodes in the fences and the scan
+       inputs' hold repaired (``--only antenna,routing,slack,electrical``)
+     - vcat_sink
+     - sign-off, those four checks passed
+     - +0.317 ns (sign-off)
+     - 0
+     - +0.240 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``top_antenna.rst``
+   * - slice rebuilt from placement with its input port buffers held at their ports, top with
+       ``out_buffer``'s copy register (``--only slack,electrical`` and ``--only
+       antenna,routing,slack,electrical``)
+     - both
+     - sign-off, those checks passed
+     - slice +0.071 ns, top +0.461 ns (sign-off)
+     - 0
+     - slice +0.052 ns, top +0.228 ns
+     - free tracks
+     - 0
+     - 2.76 mm2 cells, 74.6%
+     - ``slice_budgets.rst``
+   * - release run of 1.1, commit 8702fe2 (clean clone, ``make handoff``, ``make signoff`` with
+       ``--record``, ``--release`` at each level)
+     - vcat_slice
+     - sign-off, SIGNOFF PASS (29 passed)
+     - +0.071 ns (sign-off, func)
+     - 0
+     - +0.052 ns
+     - free tracks
+     - 0
+     - 2.76 mm2 cells, 74.6%
+     - ``release.rst``
+   * - the same
+     - vcat_sink
+     - sign-off, SIGNOFF OPEN (29 passed, mutants open)
+     - +0.461 ns (sign-off, func)
+     - 0
+     - +0.228 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``release.rst``
