@@ -42,7 +42,10 @@ domain working.
 A core reset alone (``core_rst_n`` low, ``presetn`` high):
 
 * clears the slices, the west stations, the east buffers, ``lcas_seq``,
-  ``bist_seq`` and ``frame_timing``. Beats and words in flight are lost.
+  ``bist_seq`` and ``frame_timing``. Beats and words in flight are lost,
+  and ``DROP_COUNT`` and ``DISCARD_COUNT`` are cleared.
+* drops a pending page switch (``lcas_busy`` falls). The request must be
+  written again after the reset.
 * disables every group in every slice and makes page 0 the active page.
   The order tables keep their contents, but the first beat of a group is
   never accepted before software enables the group again.
@@ -109,6 +112,8 @@ Contract of the aligner, per slice:
 * A member never leads another member of its group by two or more beats.
 * Every beat of one multiframe is sent before any beat of the next, and
   every member of a group sends its ``mfs`` beat as the same column set.
+* A multiframe may end early only when a page switch follows before the
+  beats of the next multiframe. The switch discards the incomplete sets.
 
 A *column set* of a group of N members is one beat of every member, taken as
 the k-th beat of each member counted from the same ``mfs`` beat. Its 16N
@@ -137,7 +142,8 @@ Deframer words (east edge)
 One interface per slice, prefix ``df0_`` to ``df3_``, with two word lanes.
 A transfer happens at a rising edge of ``core_clk`` where ``df*_ready`` is
 high and ``df*_valid`` is not 0; each lane whose valid bit is set carries one
-word. While ``ready`` is low, the valid bits and the lanes hold their values.
+word. Once ``df*_valid`` is not 0, the valid bits and the lanes hold their
+values until the deframer takes them.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +174,17 @@ multiple of 16 bytes, a word never straddles two sets.
 Latency and throughput
 ----------------------
 
-* Span: when a beat that completes a set is transferred at edge t, and no
-  other set is ahead of it, the first word of that set is offered on the east
-  port so that the deframer, if ready, takes it at edge t+13 at the latest.
-* Throughput: with every member of a slice assigned, the aligner always
-  valid and the deframer always ready, each slice accepts 16 bytes (one beat)
-  per cycle in steady state, for any group mix.
+* Span: when a beat that completes a set is transferred at edge t, no other
+  set is ahead of it and none completes before its first word is offered,
+  that word is offered on the east port at edge t+13 at the latest, whatever
+  ``df*_ready`` does meanwhile, and a deframer that is ready at that edge
+  takes it then. A ``GROUP_EN`` write to the slice in that time adds one
+  cycle. A set completed by a beat that waits for a page switch has no such
+  bound.
+* Throughput: with every member of a slice assigned, an even number of beats
+  per member in each multiframe, the aligner always valid and the deframer
+  always ready, each slice accepts 16 bytes (one beat) per cycle in steady
+  state, for any group mix.
 
 Frame timing (west edge)
 ------------------------
@@ -192,8 +203,9 @@ Frame timing (west edge)
      - one-cycle pulse at each multiframe start, together with ``fp_frame``
 
 The block measures the number of frames in each multiframe. No slice logic
-depends on that number. A page switch is armed at the frame that lies half
-way through the multiframe, counted from the previous multiframe's length.
+depends on that number. A page switch is armed at the start of frame
+floor(F/2), counting the frame of ``fp_mframe`` as frame 0, where F is the
+number of frames in the previous multiframe.
 The aligner's ``mfs`` beats of every slice must arrive within a quarter of a
 multiframe of the ``fp_mframe`` pulse. A beat reaches the order lookup a few cycles after its
 transfer unless the slice waits for a staging slot or the deframer holds
@@ -273,12 +285,12 @@ register reads 0.
      - RW, *core*
      - standby page of the order table. Bits 15:0 hold group 2w and bits
        31:16 group 2w+1. An entry is ``{count[15:8], base[7:0]}``: the
-       member count N and the staging column of member 0. Each ``pstrb``
-       bit writes its byte, so ``pstrb[1:0]`` write the first entry and
-       ``pstrb[3:2]`` the second.
+       member count N and the staging column of member 0. base + N must
+       not exceed 256. Each ``pstrb`` bit writes its byte, so ``pstrb[1:0]``
+       write the first entry and ``pstrb[3:2]`` the second.
 
-The STATUS bits ``bist_done`` and ``bist_fail`` equal the ``bist_done`` and
-``bist_fail`` ports.
+In ``STATUS`` and ``BIST_STATUS`` the done and fail bits return the values
+of the ``bist_done`` and ``bist_fail`` ports in the access's setup phase.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -292,12 +304,15 @@ Requests that meet
    * - write to ``ORDER``
      - a page switch is pending (``lcas_busy``)
      - PSLVERR, no write
-   * - write to ``LCAS_CTRL`` bit 0
+   * - write of 1 to ``LCAS_CTRL`` bit 0
      - a page switch is pending, or BIST is busy
      - PSLVERR, no new request
-   * - write to ``BIST_CTRL`` bit 0
+   * - write of 1 to ``BIST_CTRL`` bit 0
      - BIST is busy, or a page switch is pending
      - PSLVERR, no new run
+   * - write of 0 to ``LCAS_CTRL`` bit 0 or ``BIST_CTRL`` bit 0
+     - the core domain is out of reset
+     - no request, no error
    * - any access to ``ORDER``, ``GROUP_EN``, ``DROP_COUNT``, ``DISCARD_COUNT``
      - BIST is busy
      - PSLVERR, no effect
@@ -309,7 +324,10 @@ Requests that meet
      - the standby page as written, no error
    * - write to ``GROUP_EN``
      - traffic for that group
-     - takes effect between two beats; see Group enables
+     - takes effect between two beats, in the order in which the beats reach
+       the order lookup (see Group enables). A beat already transferred that
+       waits in the slice, for a staging slot or while the deframer holds
+       ``ready`` low, is judged after the write.
    * - beat for a slot whose complete set is being read
      - 
      - waits on ``ready`` until its member's words of that set have been read, or the whole set
@@ -342,13 +360,16 @@ all later ones use it. A slice that receives no beat switches at the second
 ``fp_mframe`` pulse after arming. ``lcas_busy`` stays high from the request
 until all four slices have switched: at most two and a half multiframes, plus
 the time to read the complete sets and 200 cycles to count the discarded
-ones. After a core reset the half-multiframe point is known only once one
-whole multiframe has been measured, so a request in the first multiframe
-after the reset is armed in the second.
+ones. The bound holds while the number of frames per multiframe is constant.
+Where it changes, the arm can slip by a multiframe. After a core reset the
+half-multiframe point is known only once one whole multiframe has been
+measured, so a request in the first multiframe after the reset is armed in
+the second.
 
-The columns of the groups in one page must be distinct modulo 192, because
-the corner-turn buffer and the per-member state are indexed by column modulo
-192. Two pages may place a group differently.
+In one page, the columns of the groups that are enabled, or that still have
+complete sets to deliver, must be distinct modulo 192, because the
+corner-turn buffer and the per-member state are indexed by column modulo 192.
+Two pages may place a group differently.
 
 BIST
 ~~~~
@@ -365,8 +386,8 @@ beats are accepted again (and dropped) until software enables groups. The
 order tables must be written again before use, because the run overwrites
 them. ``DROP_COUNT`` and ``DISCARD_COUNT`` keep their values. ``BIST_STATUS.busy``
 falls about 16 ``core_clk`` cycles after done. After an APB reset
-``bist_done`` and ``bist_fail`` stay low until the next run ends, while
-``BIST_RESULT`` still reads the last result.
+``bist_done`` and ``bist_fail`` stay low until the run under way, or the next
+one, ends, while ``BIST_RESULT`` still reads the last result.
 
 Scan and test
 -------------

@@ -361,9 +361,8 @@ Procedure
    ``DROP_COUNT``. The page that is now standby still holds the test's data, so it must be written
    before the next switch.
 
-A core reset during a run ends it and clears the results. An APB reset leaves the run going, but
-``bist_done`` and ``bist_fail`` then stay low until the next run ends, while ``BIST_RESULT`` still
-reads the last result.
+A core reset during a run ends it and clears the results. An APB reset leaves the run going. What
+the ports and registers show after each reset is given in the interface specification, section BIST.
 
 Cycle count
 ~~~~~~~~~~~
