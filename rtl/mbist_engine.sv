@@ -47,6 +47,7 @@ module mbist_engine
   logic        background;
   logic [2:0]  element;
   logic [9:0]  step;
+  logic [2:0]  idle_history;
 
   // SEQUENCE
   // BIST_EN moves only after four cycles with every macro enable low, and
@@ -55,7 +56,6 @@ module mbist_engine
     if (!rst_n) begin
       state      <= IDLE;
       guard      <= '0;
-      bist_en    <= 1'b0;
       bist_done  <= 1'b0;
       background <= 1'b0;
       element    <= '0;
@@ -71,8 +71,7 @@ module mbist_engine
         ENTER: begin
           guard <= guard + 2'd1;
           if (guard == 2'd3) begin
-            bist_en <= 1'b1;
-            state   <= SETTLE;
+            state <= SETTLE;
           end
         end
 
@@ -101,8 +100,7 @@ module mbist_engine
         DRAIN: begin
           guard <= guard + 2'd1;
           if (guard == 2'd3) begin
-            bist_en <= 1'b0;
-            state   <= LEAVE;
+            state <= LEAVE;
           end
         end
 
@@ -121,6 +119,22 @@ module mbist_engine
           end
         end
       endcase
+    end
+  end
+
+  // BIST ENABLE
+  // These registers have no reset. A core reset clears the macro enables at
+  // once, and BIST_EN falls after four cycles in IDLE, so a run that the
+  // reset ends keeps the guard of a whole run. This needs the clock to run
+  // during the reset, whose minimum length is far longer than four cycles.
+  always_ff @(posedge clk) begin
+    idle_history <= {idle_history[1:0], state == IDLE};
+    if (state == ENTER && guard == 2'd3) begin
+      bist_en <= 1'b1;
+    end else if (state == DRAIN && guard == 2'd3) begin
+      bist_en <= 1'b0;
+    end else if (state == IDLE && &idle_history) begin
+      bist_en <= 1'b0;
     end
   end
 

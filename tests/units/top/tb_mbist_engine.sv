@@ -5,9 +5,11 @@ module tb_mbist_engine;
 
   localparam int MACROS = 7;
   localparam real PERIOD_NS = 7.843;
+  localparam real RESET_NS = 200.0;   // minimum core reset
 
   logic clk;
   logic rst_n;
+  logic checking;                     // the pin checks, from the end of the first reset
   logic bist_active;
   logic bist_start;
   logic bist_done;
@@ -116,7 +118,7 @@ module tb_mbist_engine;
 
     bist_en_check u_check (
       .clk         (clk),
-      .enable      (rst_n),
+      .enable      (checking),
       .a_bist_en   (u_stage.u_macro.A_BIST_EN),
       .b_bist_en   (u_stage.u_macro.B_BIST_EN),
       .a_men       (u_stage.u_macro.A_MEN),
@@ -162,7 +164,7 @@ module tb_mbist_engine;
 
     bist_en_check u_check (
       .clk         (clk),
-      .enable      (rst_n),
+      .enable      (checking),
       .a_bist_en   (u_residue.u_macro.A_BIST_EN),
       .b_bist_en   (u_residue.u_macro.B_BIST_EN),
       .a_men       (u_residue.u_macro.A_MEN),
@@ -178,7 +180,7 @@ module tb_mbist_engine;
 
   bist_en_check u_check_order (
     .clk         (clk),
-    .enable      (rst_n),
+    .enable      (checking),
     .a_bist_en   (u_order.u_macro.A_BIST_EN),
     .b_bist_en   (u_order.u_macro.B_BIST_EN),
     .a_men       (u_order.u_macro.A_MEN),
@@ -270,8 +272,60 @@ module tb_mbist_engine;
     repeat (4) @(posedge clk);
   endtask
 
+  // RESETS IN A RUN
+  // The reset falls inside a cycle, as it reaches the engine through the
+  // synchronizer's asynchronous clear, and ends just after an edge. The
+  // top's sequencer is in the same reset, so bist_active falls with it.
+  int changes_expected;
+  int guard_before;
+  int guard_after;
+  int fewest_before;
+  int fewest_after;
+
+  task automatic reset_in_run(input int edges, input real offset_ns);
+    string name;
+    name = $sformatf("core reset %0d cycles into the run", edges);
+    bist_active = 1'b1;
+    repeat (2) @(posedge clk);
+    bist_start = 1'b1;
+    @(posedge clk);
+    bist_start = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(offset_ns);
+    if (bist_en) begin
+      changes_expected += 2;
+    end
+    rst_n       = 1'b0;
+    bist_active = 1'b0;
+    #(RESET_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("%s: BIST_EN %b, done %b, fail %b at the release", name, bist_en, bist_done, bist_fail);
+    if (bist_en !== 1'b0 || bist_done !== 1'b0 || bist_fail !== '0) begin
+      $error("%s: the run did not end with the reset", name);
+      errors++;
+    end
+    repeat (8) @(posedge clk);
+  endtask
+
+  // The order table stands for the short macros, staging bank 0 for the long ones.
+  task automatic check_guard(input string name, input int least_before, input int least_after, output int fewest_before,
+                             output int fewest_after);
+    fewest_before = u_check_order.fewest_before < g_stage[0].u_check.fewest_before ? u_check_order.fewest_before
+                                                                                    : g_stage[0].u_check.fewest_before;
+    fewest_after  = u_check_order.fewest_after < g_stage[0].u_check.fewest_after ? u_check_order.fewest_after
+                                                                                  : g_stage[0].u_check.fewest_after;
+    $display("%s: BIST_EN changes with %0d idle edges before and %0d after, at fewest", name, fewest_before, fewest_after);
+    if (fewest_before < least_before || fewest_after < least_after) begin
+      $error("%s: fewer idle edges around a BIST_EN change than %0d before and %0d after", name, least_before,
+             least_after);
+      errors++;
+    end
+  endtask
+
   initial begin
     errors      = 0;
+    checking    = 1'b0;
     fault_macro = -1;
     fault_addr  = 0;
     fault_bit   = 0;
@@ -282,6 +336,7 @@ module tb_mbist_engine;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
+    checking = 1'b1;
 
     run_bist("clean", 7'b000_0000);
     $display("FIGURE bist_engine_cycles %0d", cycles);
@@ -322,6 +377,30 @@ module tb_mbist_engine;
       $error("BIST_EN changed %0d times, expected 14", u_check_order.changes);
       errors++;
     end
+    check_guard("whole runs", 2, 2, guard_before, guard_after);
+
+    // A reset in every part of the run, March C- elements of both
+    // backgrounds among them, must leave BIST_EN to fall with the guard
+    // of a whole run and the macros to pass the next run.
+    changes_expected = 16;
+    reset_in_run(2, 1.3);
+    reset_in_run(6, 6.1);
+    reset_in_run(10, 0.4);
+    reset_in_run(521, 3.9);
+    reset_in_run(1300, 7.4);
+    reset_in_run(2573, 2.2);
+    reset_in_run(3086, 5.0);
+    reset_in_run(4000, 0.9);
+    reset_in_run(5500, 4.6);
+    reset_in_run(6163, 3.1);
+    reset_in_run(6166, 6.8);
+    run_bist("clean after the resets", 7'b000_0000);
+
+    if (g_stage[0].u_check.changes != changes_expected || u_check_order.changes != changes_expected) begin
+      $error("BIST_EN changed %0d times, expected %0d", u_check_order.changes, changes_expected);
+      errors++;
+    end
+    check_guard("with resets", guard_before, guard_after, fewest_before, fewest_after);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
