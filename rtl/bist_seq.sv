@@ -38,6 +38,7 @@ module bist_seq
   state_t      state;
   logic [4:0]  timer;
   logic [15:0] count;
+  logic [16:0] cycles_sum;
   logic        quiet;
 
   // STATUS REGISTERS
@@ -121,7 +122,7 @@ module bist_seq
           timer <= '0;
           if (&done_q) begin
             result <= fail_q;
-            cycles <= count + 16'(TAIL);
+            cycles <= cycles_sum[16] ? '1 : cycles_sum[15:0];
             state  <= LEAVE;
           end
         end
@@ -160,5 +161,9 @@ module bist_seq
       count <= count + 16'd1;
     end
   end
+
+  // The tail can take a count near its maximum past 16 bits, so the sum
+  // saturates as well.
+  assign cycles_sum = 17'(count) + 17'(TAIL);
 
 endmodule

@@ -12,6 +12,8 @@ MBIST_FILES := rtl/vcat_pkg.sv rtl/mbist_engine.sv rtl/sram_2p_256x32.sv rtl/sra
                $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(HERE)/bist_en_check.sv $(HERE)/tb_mbist_engine.sv
 
+BIST_SEQ_FILES := rtl/vcat_pkg.sv rtl/bist_seq.sv $(HERE)/tb_bist_seq.sv
+
 STATION_FILES := rtl/in_station.sv rtl/out_buffer.sv $(HERE)/tb_stations.sv
 
 APB_FILES := rtl/vcat_pkg.sv rtl/cell_rst_sync.sv rtl/cell_sync.sv rtl/apb_regs.sv rtl/core_bridge.sv \
@@ -20,13 +22,16 @@ APB_FILES := rtl/vcat_pkg.sv rtl/cell_rst_sync.sv rtl/cell_sync.sv rtl/apb_regs.
 
 SEEDS ?= 1 2 3 4 5 6 7 8
 
-.PHONY: all mbist stations apb
+.PHONY: all mbist bist_seq stations apb
 
-all: mbist stations apb
+all: mbist bist_seq stations apb
 
 # BUILDS
 $(BUILD)/mbist/Vtb_mbist_engine: $(addprefix $(ROOT)/,$(filter-out $(SRAM)/%,$(MBIST_FILES)))
 	mkdir -p $(BUILD) && cd $(ROOT) && verilator $(VERILATOR_FLAGS) -DFUNCTIONAL --top-module tb_mbist_engine -Mdir $(BUILD)/mbist $(MBIST_FILES)
+
+$(BUILD)/bist_seq/Vtb_bist_seq: $(addprefix $(ROOT)/,$(BIST_SEQ_FILES))
+	mkdir -p $(BUILD) && cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module tb_bist_seq -Mdir $(BUILD)/bist_seq $(BIST_SEQ_FILES)
 
 $(BUILD)/stations/Vtb_stations: $(addprefix $(ROOT)/,$(STATION_FILES))
 	mkdir -p $(BUILD) && cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module tb_stations -Mdir $(BUILD)/stations $(STATION_FILES)
@@ -39,6 +44,10 @@ $(BUILD)/apb/Vtb_apb_regs: $(addprefix $(ROOT)/,$(APB_FILES))
 mbist: $(BUILD)/mbist/Vtb_mbist_engine
 	cd $(ROOT) && $< +verilator+rand+reset+2 | tee $(BUILD)/mbist.log | grep -v '^- '
 	grep -q '^BENCH PASS' $(BUILD)/mbist.log
+
+bist_seq: $(BUILD)/bist_seq/Vtb_bist_seq
+	cd $(ROOT) && $< +verilator+rand+reset+2 | tee $(BUILD)/bist_seq.log | grep -v '^- '
+	grep -q '^BENCH PASS' $(BUILD)/bist_seq.log
 
 stations: $(BUILD)/stations/Vtb_stations
 	cd $(ROOT) && for seed in $(SEEDS); do \
