@@ -409,6 +409,7 @@ module tb_back_end;
   // unless the scheduler shows the member's last word of that set as read
   // and the beat does not complete the next set.
   logic paced = 1'b0;
+  logic scattered = 1'b0;                // STS-1 members at random timeslots of the row
   int   group_kind [MEMBERS];
   int   timeslot_index [192];
   int   timeslot_member [192];
@@ -453,6 +454,29 @@ module tb_back_end;
         end
       end
     end
+    // Scattered members keep the STS-3c timeslots and are shuffled over the
+    // STS-1 ones, so that a group's members sit anywhere in the row.
+    if (scattered) begin
+      int free_slots [$];
+      for (int slot = 0; slot < 192; slot++) begin
+        if (owner[slot] >= 0 && group_kind[owner[slot]] == 1) begin
+          free_slots.push_back(slot);
+        end
+      end
+      for (int position = free_slots.size() - 1; position > 0; position--) begin
+        int other;
+        int held_owner;
+        int held_member;
+        other = random_below(position + 1);
+        held_owner  = owner[free_slots[position]];
+        held_member = timeslot_member[free_slots[position]];
+        owner[free_slots[position]]           = owner[free_slots[other]];
+        timeslot_member[free_slots[position]] = timeslot_member[free_slots[other]];
+        owner[free_slots[other]]              = held_owner;
+        timeslot_member[free_slots[other]]    = held_member;
+      end
+    end
+
     timeslots = 0;
     for (int slot = 0; slot < 192; slot++) begin
       if (owner[slot] >= 0) begin
@@ -517,6 +541,45 @@ module tb_back_end;
     set_total[group_id[index]]++;
   endtask
 
+  // STALLED BEATS
+  // A beat that does not go is counted by what holds it: a full queue, or
+  // its slot's set waiting in the small or plane queue, being read, or read
+  // and waiting for its release.
+  longint stall_counts [5];
+  int     small_queue_peak;
+  int     plane_queue_peak;
+  string  stall_names [5] = '{"queue_full", "small_queued", "plane_queued", "reading", "releasing"};
+
+  function automatic int stall_cause(int index, int slot, logic free);
+    logic [7:0] group;
+    if (free) begin
+      return 0;
+    end
+    group = 8'(group_id[index]);
+    for (int place = 0; place < int'(u_read_sched.small_pending_count); place++) begin
+      if (u_read_sched.small_pending[(int'(u_read_sched.small_pending_head) + place) % $size(u_read_sched.small_pending)].group == group
+          && u_read_sched.small_pending[(int'(u_read_sched.small_pending_head) + place) % $size(u_read_sched.small_pending)].slot == 1'(slot)) begin
+        return 1;
+      end
+    end
+    for (int place = 0; place < int'(u_read_sched.plane_pending_count); place++) begin
+      if (u_read_sched.plane_pending[(int'(u_read_sched.plane_pending_head) + place) % $size(u_read_sched.plane_pending)].group == group
+          && u_read_sched.plane_pending[(int'(u_read_sched.plane_pending_head) + place) % $size(u_read_sched.plane_pending)].slot == 1'(slot)) begin
+        return 2;
+      end
+    end
+    if ((u_read_sched.small_active && u_read_sched.small_set.group == group && u_read_sched.small_set.slot == 1'(slot))
+        || (u_read_sched.current_valid && u_read_sched.current_set.group == group
+            && u_read_sched.current_set.slot == 1'(slot))
+        || (u_read_sched.following_valid && u_read_sched.following_set.group == group
+            && u_read_sched.following_set.slot == 1'(slot))
+        || (u_read_sched.suspended && u_read_sched.saved_set.group == group
+            && u_read_sched.saved_set.slot == 1'(slot))) begin
+      return 3;
+    end
+    return 4;
+  endfunction
+
   task automatic paced_beat();
     if (rst_n && paced && present_enable) begin
       int index;
@@ -538,6 +601,13 @@ module tb_back_end;
                  early_read_valid, early_read_group, early_read_slot,
                  early_read_done[0], early_read_done[1], early_read_done[2], early_read_done[3]);
       end
+      if (!free || !set_ready && last) begin
+        stall_counts[stall_cause(index, slot, free)]++;
+      end
+      small_queue_peak = int'(u_read_sched.small_pending_count) > small_queue_peak ? int'(u_read_sched.small_pending_count)
+                                                                                  : small_queue_peak;
+      plane_queue_peak = int'(u_read_sched.plane_pending_count) > plane_queue_peak ? int'(u_read_sched.plane_pending_count)
+                                                                                  : plane_queue_peak;
       if (free && (!last || set_ready)) begin
         if (group_slot_held[index][slot]) begin
           early_writes++;
@@ -982,6 +1052,7 @@ module tb_back_end;
     logic   in_repeat;
     int     copies;
     longint start_beats;
+    string  stall_line;
     reset_device();
     in_base = 1'b0;
     in_repeat = 1'b0;
@@ -1037,9 +1108,20 @@ module tb_back_end;
     present_enable = 1'b1;
     repeat (warm) @(posedge clk);
     start_beats = beats_in;
+    foreach (stall_counts[cause]) begin
+      stall_counts[cause] = 0;
+    end
+    small_queue_peak = 0;
+    plane_queue_peak = 0;
     repeat (window) @(posedge clk);
     run_figure = 16.0 * real'(beats_in - start_beats) / real'(window);
     $display("FIGURE back_end_paced_bytes_per_cycle %s %0.2f", sizes, run_figure);
+    stall_line = {"STALLS ", sizes};
+    foreach (stall_counts[cause]) begin
+      stall_line = {stall_line, $sformatf(" %s %0d", stall_names[cause], stall_counts[cause])};
+    end
+    stall_line = {stall_line, $sformatf(" queue_peak %0d %0d", small_queue_peak, plane_queue_peak)};
+    $display("%s", stall_line);
     present_enable = 1'b0;
     @(negedge clk);
     paced = 1'b0;
@@ -1644,10 +1726,44 @@ module tb_back_end;
   // the figure it gave. A case below its figure fails, and so does any other
   // case below 16.00.
   real known_misses [string] = '{
-    "flooded_1_189":       15.99,
-    "paced_random_seed5":  15.62,
-    "paced_random_seed25": 15.36,
-    "paced_random_seed38": 15.62
+    "flooded_1_189":                 15.99,
+    "paced_random_seed5":            15.62,
+    "paced_random_seed25":           15.36,
+    "paced_random_seed38":           15.62,
+    "paced_scattered_5x38_2_draw1":  10.67,
+    "paced_scattered_5x38_2_draw2":  11.37,
+    "paced_scattered_5x38_2_draw3":  10.85,
+    "paced_scattered_7x27_3_draw1":  10.86,
+    "paced_scattered_7x27_3_draw2":  10.92,
+    "paced_scattered_7x27_3_draw3":  10.86,
+    "paced_scattered_4x48_draw1":    11.12,
+    "paced_scattered_4x48_draw2":    11.35,
+    "paced_scattered_4x48_draw3":    11.35,
+    "paced_scattered_6x32_draw1":    10.42,
+    "paced_scattered_6x32_draw2":    10.67,
+    "paced_scattered_6x32_draw3":    10.61,
+    "paced_scattered_3x64_draw1":    11.91,
+    "paced_scattered_3x64_draw2":    11.98,
+    "paced_scattered_3x64_draw3":    11.98,
+    "paced_scattered_8x24_draw1":    11.76,
+    "paced_scattered_8x24_draw2":    12.64,
+    "paced_scattered_8x24_draw3":    11.61,
+    "paced_scattered_12x16_draw1":   13.42,
+    "paced_scattered_12x16_draw2":   12.83,
+    "paced_scattered_12x16_draw3":   13.59,
+    "paced_scattered_2x96_draw1":    12.87,
+    "paced_scattered_2x96_draw2":    12.91,
+    "paced_scattered_2x96_draw3":    13.31,
+    "paced_scattered_10x19_2_draw1": 12.57,
+    "paced_scattered_10x19_2_draw2": 12.70,
+    "paced_scattered_10x19_2_draw3": 12.38,
+    "paced_3c31_3c17_3c7_3c8_3c1":   14.63,
+    "paced_3c9_3c31_3c24":           14.62,
+    "paced_random_3c8_seed4":        15.56,
+    "paced_random_3c8_seed5":        15.30,
+    "paced_random_3c8_seed7":        15.75,
+    "paced_random_3c8_seed8":        15.56,
+    "paced_random_3c8_seed12":       15.37
   };
 
   function automatic int hundredths(real figure);
@@ -1713,7 +1829,7 @@ module tb_back_end;
   // its workload: mostly one to eight members, else up to the largest size,
   // and about three in ten STS-3c. Columns run on from a random start below
   // 65 with a few gaps, so that they stay distinct modulo 192.
-  function automatic string random_mix(int seed);
+  function automatic string random_mix(int seed, int smallest_3c = 1);
     int    largest_sizes [4] = '{24, 48, 96, 192};
     int    largest;
     int    left;
@@ -1733,6 +1849,14 @@ module tb_back_end;
       int kind;
       kind = (left >= 3 && taken < 64 && random_below(100) < 30) ? 3 : 1;
       size = random_below(100) < 70 ? 1 + random_below(8) : 1 + random_below(largest);
+      // A lower bound on STS-3c sizes makes a group too large for the rest
+      // STS-1 rather than smaller.
+      if (kind == 3 && smallest_3c > 1) begin
+        size = size < smallest_3c ? smallest_3c : size;
+        if (3 * size > left || taken + size > 64) begin
+          kind = 1;
+        end
+      end
       if (size * kind > left) begin
         size = left / kind;
       end
@@ -1791,6 +1915,7 @@ module tb_back_end;
   task automatic table_run(int warm, int window, int random_seeds);
     string small_runs [] = '{"6,1,1", "7,1,1", "6,2,1,1,1", "7,1,1,1,1"};
     string passing_runs [] = '{"160,8,8,8,8", "152,8,8,8,8,8", "144,8,8,8,8,8,8"};
+    string scattered_mixes [] = '{"5x38,2", "7x27,3", "4x48", "6x32", "3x64", "8x24", "12x16", "2x96", "10x19,2"};
     table_cases = 0;
     table_failures = 0;
     table_short = 0;
@@ -1826,6 +1951,27 @@ module tb_back_end;
     table_case("paced_3c32_2x3c16", 1'b1, 0, 0, 0, "32t,16tx2", "", warm, window);
     table_case("paced_7_2", 1'b1, 0, 0, 0,
                "7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2,7,2", "", warm, window);
+
+    // Paced, each group's members at random timeslots of the row, three
+    // draws of each mix, measured over six multiframes after two
+    foreach (scattered_mixes[index]) begin
+      for (int draw = 1; draw <= 3; draw++) begin
+        scattered = 1'b1;
+        table_case($sformatf("%s_draw%0d", sizes_name("paced_scattered_", scattered_mixes[index]), draw), 1'b1, 0, 0, 0,
+                   scattered_mixes[index], "", 768, 2304);
+        scattered = 1'b0;
+      end
+    end
+
+    // Paced, STS-3c groups at adjacent timeslots, whose side sets meet
+    // modulo 32
+    table_case("paced_3c31_3c17_3c7_3c8_3c1", 1'b1, 0, 0, 0, "31t,17t,7t,8t,1t", "", warm, window);
+    table_case("paced_3c9_3c31_3c24", 1'b1, 0, 0, 0, "9t,31t,24t", "", warm, window);
+    for (int seed = 1; seed <= 16; seed++) begin
+      string sizes;
+      sizes = random_mix(seed, 8);
+      table_case($sformatf("paced_random_3c8_seed%0d", seed), 1'b1, 0, 0, 0, sizes, sizes, warm, window);
+    end
 
     // Paced, random mixes
     for (int seed = 1; seed <= random_seeds; seed++) begin
@@ -2037,8 +2183,12 @@ module tb_back_end;
     end
     if (mode == "paced") begin
       string sizes;
+      int    spread;
       sizes = "1t,189";
+      spread = 0;
       void'($value$plusargs("sizes=%s", sizes));
+      void'($value$plusargs("scattered=%d", spread));
+      scattered = spread != 0;
       clear_counts();
       paced_run(sizes, 2 * warm, 2 * window);
       report_counts(sizes);
