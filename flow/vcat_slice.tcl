@@ -24,7 +24,7 @@ set macro_channel 40.0                 ;# plain channel between neighbours in a 
 set macro_halo 20.0                    ;# no cells this close to a macro
 
 # PINS
-set west_pins {core_clk core_rst_n test_mode scan_en scan_in* scan_out* al_* cfg_* lcas_* mframe page bist_* slice_idle}
+set west_pins {core_clk core_rst_n test_mode scan_en scan_in* scan_out* al_* cfg_* lcas_* mframe mframe_half page bist_* slice_idle}
 set east_pins {df_*}
 set west_order {valid ready mfs group* seq* data*}     ;# south to north, as at the top
 set east_order {valid* ready group0* data0* group1* data1*}

@@ -5,7 +5,8 @@ module frame_timing (
   input  logic       fp_frame,
   input  logic       fp_mframe,
   output logic       half_point,
-  output logic [3:0] mframe            // one register per slice
+  output logic [3:0] mframe,           // one register per slice
+  output logic [3:0] mframe_half       // one register per slice
 );
 
   // The index saturates at 8,191 frames, twice a high-order multiframe.
@@ -18,6 +19,7 @@ module frame_timing (
   logic                  started;
   logic                  measured;
   logic [COUNT_BITS-1:0] next_index;
+  logic                  half_next;
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -34,6 +36,7 @@ module frame_timing (
   // The count from reset to the first multiframe start is no length, so
   // the half point waits for the second start.
   assign next_index = mframe_q ? '0 : index + COUNT_BITS'(index != '1);
+  assign half_next  = frame_q && measured && next_index == length >> 1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,11 +57,13 @@ module frame_timing (
   // PULSES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half_point <= 1'b0;
-      mframe     <= '0;
+      half_point  <= 1'b0;
+      mframe      <= '0;
+      mframe_half <= '0;
     end else begin
-      half_point <= frame_q && measured && next_index == length >> 1;
-      mframe     <= {4{mframe_q}};
+      half_point  <= half_next;
+      mframe      <= {4{mframe_q}};
+      mframe_half <= {4{half_next}};
     end
   end
 

@@ -13,6 +13,7 @@ module slice_relay
   input  logic [3:0]              cfg_wstrb,
   input  logic                    lcas_arm,
   input  logic                    mframe,
+  input  logic                    mframe_half,
   input  logic                    bist_active,
   input  logic                    bist_start,
 
@@ -33,6 +34,7 @@ module slice_relay
   output logic [3:0]              slice_cfg_wstrb,
   output logic                    slice_lcas_arm,
   output logic                    slice_mframe,
+  output logic                    slice_mframe_half,
   output logic                    slice_bist_active,
   output logic                    slice_bist_start,
   input  logic                    slice_cfg_done,
@@ -53,6 +55,7 @@ module slice_relay
       slice_cfg_valid   <= 1'b0;
       slice_lcas_arm    <= 1'b0;
       slice_mframe      <= 1'b0;
+      slice_mframe_half <= 1'b0;
       slice_bist_active <= 1'b0;
       slice_bist_start  <= 1'b0;
       cfg_done          <= 1'b0;
@@ -64,6 +67,7 @@ module slice_relay
       slice_cfg_valid   <= cfg_valid;
       slice_lcas_arm    <= lcas_arm;
       slice_mframe      <= mframe;
+      slice_mframe_half <= mframe_half;
       slice_bist_active <= bist_active;
       slice_bist_start  <= bist_start;
       cfg_done          <= slice_cfg_done;

@@ -54,6 +54,7 @@ module stage_write
   // PAGE SWITCH
   input  logic             lcas_arm,
   input  logic             mframe,
+  input  logic             mframe_half,          // half-multiframe point
   output logic             lcas_pending
 );
 
@@ -64,14 +65,12 @@ module stage_write
   // A row per group and slot holds the arrival count and the generation,
   // which flips at each completion, behind one clock gate.
   logic [MEMBERS-1:0]      group_enable;
-  logic [MEMBERS-1:0]      epoch;                // flips at each enable
   logic [1:0][8:0]         rows [MEMBERS];
   logic [1:0][MEMBERS-1:0] complete;
 
   // MEMBER STATE
   // Members are kept by column modulo 192, as the corner turn keeps them.
   logic                    synced [MEMBERS];
-  logic                    synced_epoch [MEMBERS];
   logic                    next_slot [MEMBERS];
   logic [1:0]              held_generation [MEMBERS];   // generation of the last beat in each slot
 
@@ -84,6 +83,8 @@ module stage_write
   logic [$clog2(COLUMNS)-1:0] column;
   logic [7:0]              member;
   logic                    enabled;
+  logic                    group_late;
+  logic                    group_fresh;
   logic                    entry_bad;
   logic                    member_synced;
   logic                    slot;
@@ -111,6 +112,10 @@ module stage_write
   logic [31:0]             strobe_mask;
   logic [MEMBERS-1:0]      enable_next;
   logic [MEMBERS-1:0]      enable_rise;
+  logic [MEMBERS-1:0]      beat_of;              // the check stage holds a beat of the group
+  logic [MEMBERS-1:0]      mfs_window;           // the group's mfs set may still be arriving
+  logic [MEMBERS-1:0]      waiting;              // enabled, no mfs beat admitted yet
+  logic [MEMBERS-1:0]      admitting;            // mfs beats admitted whatever the member state
   logic [31:0]             enable_word;
   logic                    drop_clear;
   logic                    discard_clear;
@@ -138,7 +143,6 @@ module stage_write
   logic [7:0]              row_index;
   logic [1:0][8:0]         row_value;
   logic                    sync_value;
-  logic                    epoch_value;
   logic                    slot_value;
   logic [1:0]              held_value;
 
@@ -152,6 +156,8 @@ module stage_write
   assign group_rows       = rows[row_index];
   assign group_generation = {group_rows[1][8], group_rows[0][8]};
   assign enabled          = group_in_range && group_enable[group];
+  assign group_late       = waiting[group] && mfs_window[group];
+  assign group_fresh      = waiting[group] || (admitting[group] && beat_mfs);
   assign group_complete   = {complete[1][group], complete[0][group]};
 
   // MEMBER LOOKUPS
@@ -161,7 +167,7 @@ module stage_write
   assign column            = base + beat_seq;
   assign member            = {column[7] && !column[6], column[6] && !column[7], column[5:0]};
   assign entry_bad         = (member_count == 8'd0) || (member_count > 8'(MEMBERS)) || (beat_seq >= member_count);
-  assign member_synced     = synced[member] && (synced_epoch[member] == epoch[group]);
+  assign member_synced     = synced[member] && !group_fresh;
   assign member_generation = held_generation[member];
   assign slot              = beat_mfs ? 1'b0 : next_slot[member];
 
@@ -190,7 +196,7 @@ module stage_write
 
   assign held      = slot_held[slot];
   assign last      = slot_last[slot];
-  assign drop      = beat_valid && !enable_write && (!enabled || entry_bad || !(member_synced || beat_mfs) || held);
+  assign drop      = beat_valid && !enable_write && (!enabled || group_late || entry_bad || !(member_synced || beat_mfs) || held);
   assign stall     = slot_stall[slot] || enable_write;
   assign write      = beat_valid && !drop && !stall;
   assign completing = write && last;
@@ -253,13 +259,54 @@ module stage_write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_enable <= '0;
-      epoch        <= '0;
     end else if (bist_active) begin
       group_enable <= '0;
-      epoch        <= '0;
     end else begin
       group_enable <= enable_next;
-      epoch        <= epoch ^ enable_rise;
+    end
+  end
+
+  // GROUP JOIN
+  // A group joins at the first multiframe that starts after its enable. An
+  // enable that comes while the group's mfs set may still be arriving, from
+  // one of its mfs beats to its next beat without mfs or the half point,
+  // makes the group late, and every beat is dropped until that window
+  // closes. Once the group joins, its mfs beats overwrite what their
+  // members kept from earlier traffic, until the window closes again.
+  // A beat held by a register write counts as coming after the enable.
+  always_comb begin
+    for (int index = 0; index < MEMBERS; index++) begin
+      beat_of[index] = beat_valid && !enable_write && (group == 8'(index));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mfs_window <= '0;
+      waiting    <= '0;
+      admitting  <= '0;
+    end else if (bist_active) begin
+      mfs_window <= '0;
+      waiting    <= '0;
+      admitting  <= '0;
+    end else begin
+      for (int index = 0; index < MEMBERS; index++) begin
+        if (beat_of[index]) begin
+          mfs_window[index] <= beat_mfs;
+        end else if (mframe_half) begin
+          mfs_window[index] <= 1'b0;
+        end
+
+        if (enable_rise[index]) begin
+          waiting[index]   <= 1'b1;
+          admitting[index] <= 1'b0;
+        end else if (waiting[index] && !mfs_window[index] && beat_of[index] && beat_mfs) begin
+          waiting[index]   <= 1'b0;
+          admitting[index] <= 1'b1;
+        end else if (admitting[index] && (mframe_half || (beat_of[index] && !beat_mfs))) begin
+          admitting[index] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -319,7 +366,6 @@ module stage_write
   // beat in any set.
   assign restart_all   = flip || bist_active;
   assign sync_value    = !bist_active;
-  assign epoch_value   = !bist_active && epoch[group];
   assign slot_value    = !restart_all && !slot;
 
   always_comb begin
@@ -341,7 +387,6 @@ module stage_write
     logic       sync_clock;
     logic       slot_clock;
     logic       synced_q;
-    logic       synced_epoch_q;
     logic       next_slot_q;
     logic [1:0] held_q;
 
@@ -363,11 +408,9 @@ module stage_write
 
     always_ff @(posedge sync_clock or negedge rst_n) begin
       if (!rst_n) begin
-        synced_q       <= 1'b0;
-        synced_epoch_q <= 1'b0;
+        synced_q <= 1'b0;
       end else begin
-        synced_q       <= sync_value;
-        synced_epoch_q <= epoch_value;
+        synced_q <= sync_value;
       end
     end
 
@@ -382,7 +425,6 @@ module stage_write
     end
 
     assign synced[index]          = synced_q;
-    assign synced_epoch[index]    = synced_epoch_q;
     assign next_slot[index]       = next_slot_q;
     assign held_generation[index] = held_q;
   end

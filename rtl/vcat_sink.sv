@@ -447,16 +447,18 @@ module vcat_sink
   // FRAME TIMING AND PAGE SWITCH
   logic                          half_point;
   logic [3:0]                    mframe;
+  logic [3:0]                    mframe_half;
   logic [3:0]                    lcas_arm;
   logic [3:0]                    lcas_pending;
 
   frame_timing u_frame_timing (
-    .clk        (core_clk),
-    .rst_n      (frame_rst_n),
-    .fp_frame   (fp_frame),
-    .fp_mframe  (fp_mframe),
-    .half_point (half_point),
-    .mframe     (mframe)
+    .clk         (core_clk),
+    .rst_n       (frame_rst_n),
+    .fp_frame    (fp_frame),
+    .fp_mframe   (fp_mframe),
+    .half_point  (half_point),
+    .mframe      (mframe),
+    .mframe_half (mframe_half)
   );
 
   lcas_seq u_lcas_seq (
@@ -508,6 +510,7 @@ module vcat_sink
   logic [3:0][31:0]              west_cfg_rdata;
   logic [3:0]                    west_lcas_arm;
   logic [3:0]                    west_mframe;
+  logic [3:0]                    west_mframe_half;
   logic [3:0]                    west_lcas_pending;
   logic [3:0]                    west_page;
   logic [3:0]                    west_bist_active;
@@ -526,6 +529,7 @@ module vcat_sink
     .cfg_wstrb          (bridge_cfg_wstrb),
     .lcas_arm           (lcas_arm[0]),
     .mframe             (mframe[0]),
+    .mframe_half        (mframe_half[0]),
     .bist_active        (bist_active),
     .bist_start         (bist_start),
     .cfg_done           (bridge_cfg_done[0]),
@@ -542,6 +546,7 @@ module vcat_sink
     .slice_cfg_wstrb    (west_cfg_wstrb[0]),
     .slice_lcas_arm     (west_lcas_arm[0]),
     .slice_mframe       (west_mframe[0]),
+    .slice_mframe_half  (west_mframe_half[0]),
     .slice_bist_active  (west_bist_active[0]),
     .slice_bist_start   (west_bist_start[0]),
     .slice_cfg_done     (west_cfg_done[0]),
@@ -563,6 +568,7 @@ module vcat_sink
     .cfg_wstrb          (bridge_cfg_wstrb),
     .lcas_arm           (lcas_arm[1]),
     .mframe             (mframe[1]),
+    .mframe_half        (mframe_half[1]),
     .bist_active        (bist_active),
     .bist_start         (bist_start),
     .cfg_done           (bridge_cfg_done[1]),
@@ -579,6 +585,7 @@ module vcat_sink
     .slice_cfg_wstrb    (west_cfg_wstrb[1]),
     .slice_lcas_arm     (west_lcas_arm[1]),
     .slice_mframe       (west_mframe[1]),
+    .slice_mframe_half  (west_mframe_half[1]),
     .slice_bist_active  (west_bist_active[1]),
     .slice_bist_start   (west_bist_start[1]),
     .slice_cfg_done     (west_cfg_done[1]),
@@ -600,6 +607,7 @@ module vcat_sink
     .cfg_wstrb          (bridge_cfg_wstrb),
     .lcas_arm           (lcas_arm[2]),
     .mframe             (mframe[2]),
+    .mframe_half        (mframe_half[2]),
     .bist_active        (bist_active),
     .bist_start         (bist_start),
     .cfg_done           (bridge_cfg_done[2]),
@@ -616,6 +624,7 @@ module vcat_sink
     .slice_cfg_wstrb    (west_cfg_wstrb[2]),
     .slice_lcas_arm     (west_lcas_arm[2]),
     .slice_mframe       (west_mframe[2]),
+    .slice_mframe_half  (west_mframe_half[2]),
     .slice_bist_active  (west_bist_active[2]),
     .slice_bist_start   (west_bist_start[2]),
     .slice_cfg_done     (west_cfg_done[2]),
@@ -637,6 +646,7 @@ module vcat_sink
     .cfg_wstrb          (bridge_cfg_wstrb),
     .lcas_arm           (lcas_arm[3]),
     .mframe             (mframe[3]),
+    .mframe_half        (mframe_half[3]),
     .bist_active        (bist_active),
     .bist_start         (bist_start),
     .cfg_done           (bridge_cfg_done[3]),
@@ -653,6 +663,7 @@ module vcat_sink
     .slice_cfg_wstrb    (west_cfg_wstrb[3]),
     .slice_lcas_arm     (west_lcas_arm[3]),
     .slice_mframe       (west_mframe[3]),
+    .slice_mframe_half  (west_mframe_half[3]),
     .slice_bist_active  (west_bist_active[3]),
     .slice_bist_start   (west_bist_start[3]),
     .slice_cfg_done     (west_cfg_done[3]),
@@ -697,6 +708,7 @@ module vcat_sink
     .cfg_rdata    (west_cfg_rdata[0]),
     .lcas_arm     (west_lcas_arm[0]),
     .mframe       (west_mframe[0]),
+    .mframe_half  (west_mframe_half[0]),
     .lcas_pending (west_lcas_pending[0]),
     .page         (west_page[0]),
     .bist_active  (west_bist_active[0]),
@@ -734,6 +746,7 @@ module vcat_sink
     .cfg_rdata    (west_cfg_rdata[1]),
     .lcas_arm     (west_lcas_arm[1]),
     .mframe       (west_mframe[1]),
+    .mframe_half  (west_mframe_half[1]),
     .lcas_pending (west_lcas_pending[1]),
     .page         (west_page[1]),
     .bist_active  (west_bist_active[1]),
@@ -771,6 +784,7 @@ module vcat_sink
     .cfg_rdata    (west_cfg_rdata[2]),
     .lcas_arm     (west_lcas_arm[2]),
     .mframe       (west_mframe[2]),
+    .mframe_half  (west_mframe_half[2]),
     .lcas_pending (west_lcas_pending[2]),
     .page         (west_page[2]),
     .bist_active  (west_bist_active[2]),
@@ -808,6 +822,7 @@ module vcat_sink
     .cfg_rdata    (west_cfg_rdata[3]),
     .lcas_arm     (west_lcas_arm[3]),
     .mframe       (west_mframe[3]),
+    .mframe_half  (west_mframe_half[3]),
     .lcas_pending (west_lcas_pending[3]),
     .page         (west_page[3]),
     .bist_active  (west_bist_active[3]),

@@ -37,6 +37,7 @@ module vcat_slice
   // PAGE SWITCH
   input  logic                    lcas_arm,
   input  logic                    mframe,
+  input  logic                    mframe_half,         // half-multiframe point
   output logic                    lcas_pending,
   output logic                    page,
 
@@ -327,6 +328,7 @@ module vcat_slice
     .reg_rdata     (reg_rdata),
     .lcas_arm      (lcas_arm),
     .mframe        (mframe),
+    .mframe_half   (mframe_half),
     .lcas_pending  (lcas_pending)
   );
 

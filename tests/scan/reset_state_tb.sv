@@ -64,6 +64,7 @@ module reset_state_tb;
     .cfg_rdata    (cfg_rdata),
     .lcas_arm     (1'b0),
     .mframe       (1'b0),
+    .mframe_half  (1'b0),
     .lcas_pending (lcas_pending),
     .page         (page),
     .bist_active  (1'b0),

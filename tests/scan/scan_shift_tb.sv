@@ -44,6 +44,7 @@ module scan_shift_tb;
     .cfg_rdata    (),
     .lcas_arm     (1'b0),
     .mframe       (1'b0),
+    .mframe_half  (1'b0),
     .lcas_pending (),
     .page         (),
     .bist_active  (1'b0),

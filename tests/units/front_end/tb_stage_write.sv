@@ -39,6 +39,7 @@ module tb_stage_write;
   // PAGE SWITCH
   logic             lcas_arm = 1'b0;
   logic             mframe = 1'b0;
+  logic             mframe_half = 1'b0;
   logic             lcas_pending;
   logic             page;
 
@@ -244,6 +245,7 @@ module tb_stage_write;
     .reg_rdata     (reg_rdata),
     .lcas_arm      (lcas_arm),
     .mframe        (mframe),
+    .mframe_half   (mframe_half),
     .lcas_pending  (lcas_pending)
   );
 
@@ -624,6 +626,13 @@ module tb_stage_write;
     mframe = 1'b0;
   endtask
 
+  task automatic pulse_half();
+    @(negedge clk);
+    mframe_half = 1'b1;
+    @(negedge clk);
+    mframe_half = 1'b0;
+  endtask
+
   task automatic pulse_arm();
     @(negedge clk);
     lcas_arm = 1'b1;
@@ -676,6 +685,10 @@ module tb_stage_write;
     set_entry(42, 200, 120);
     set_entry(43, 2, 150);
     set_entry(50, 16, 22);
+    set_entry(60, 4, 40);
+    set_entry(61, 4, 44);
+    set_entry(62, 16, 168);
+    set_entry(63, 2, 184);
     read_word(8'd6, word);
     check(word == 32'h0708_0404, "order word read back");
     read_word(8'd95, word);
@@ -907,6 +920,93 @@ module tb_stage_write;
     repeat (40) @(posedge clk);
     hold_reads = 1'b0;
     wait_quiet(4000);
+
+    // LATE ENABLE
+    // Group 60 is enabled after members 0 and 1 have sent their mfs beats
+    // and before members 2 and 3 send theirs. That multiframe is dropped,
+    // and the next one is delivered whole.
+    send_beat(60, 0, 1'b1, 1'b1);
+    send_beat(60, 1, 1'b1, 1'b1);
+    wait_quiet(2000);
+    set_enables(1, 32'h1004_0E00);
+    send_beat(60, 2, 1'b1, 1'b1);
+    send_beat(60, 3, 1'b1, 1'b1);
+    for (int seq = 0; seq < 4; seq++) begin
+      send_beat(60, seq, 1'b0, 1'b1);
+    end
+    wait_quiet(2000);
+    pulse_half();
+    groups = '{60};
+    send_traffic(groups, 2, 1'b1);
+    wait_quiet(4000);
+    read_word(8'h88, word);
+    check(word == 32'(expected_drops), "late enable drops the partial multiframe");
+    check(sets_checked[60] == 2, "late enable delivers the next multiframe whole");
+
+    // With one beat per member a multiframe, only the half point closes the
+    // multiframe in which group 61 is enabled.
+    send_beat(61, 0, 1'b1, 1'b1);
+    send_beat(61, 1, 1'b1, 1'b1);
+    wait_quiet(2000);
+    set_enables(1, 32'h3004_0E00);
+    send_beat(61, 2, 1'b1, 1'b1);
+    send_beat(61, 3, 1'b1, 1'b1);
+    wait_quiet(2000);
+    pulse_half();
+    groups = '{61};
+    for (int frame = 0; frame < 2; frame++) begin
+      send_traffic(groups, 1, 1'b1);
+      wait_quiet(2000);
+      pulse_half();
+    end
+    read_word(8'h88, word);
+    check(word == 32'(expected_drops), "late enable of single beats drops the partial multiframe");
+    check(sets_checked[61] == 2, "late enable of single beats delivers the next multiframes");
+
+    // ENABLES WITHOUT A WRITE
+    // Groups 62 and 63 carry traffic and are disabled. Group 62 is enabled
+    // and disabled again with only unsynchronized beats between, and group
+    // 63 with none. Each must be admitted again after its last enable.
+    groups = '{62, 63};
+    set_enables(1, 32'hF004_0E00);
+    send_traffic(groups, 2, 1'b1);
+    wait_quiet(4000);
+    set_enables(1, 32'h3004_0E00);
+    for (int seq = 0; seq < 16; seq++) begin
+      send_beat(62, seq, 1'b1, 1'b1);
+    end
+    for (int seq = 0; seq < 16; seq++) begin
+      send_beat(62, seq, 1'b0, 1'b1);
+    end
+    wait_quiet(2000);
+    pulse_half();
+    set_enables(1, 32'hF004_0E00);
+    send_beat(62, 3, 1'b0, 1'b1);
+    send_beat(62, 9, 1'b0, 1'b1);
+    wait_quiet(2000);
+    set_enables(1, 32'h3004_0E00);
+    pulse_half();
+    set_enables(1, 32'hF004_0E00);
+    send_traffic(groups, 2, 1'b1);
+    wait_quiet(4000);
+    read_word(8'h88, word);
+    check(word == 32'(expected_drops), "no drops after an enable that saw no write");
+    check((sets_checked[62] == 4) && (sets_checked[63] == 4), "groups admitted after an enable that saw no write");
+
+    // Two more enables without a write, so the outcome does not rest on
+    // how many there were.
+    set_enables(1, 32'h3004_0E00);
+    for (int round = 0; round < 2; round++) begin
+      set_enables(1, 32'h3004_0E00 | 32'h8000_0000);
+      set_enables(1, 32'h3004_0E00);
+    end
+    set_enables(1, 32'hB004_0E00);
+    groups = '{63};
+    send_traffic(groups, 2, 1'b1);
+    wait_quiet(4000);
+    read_word(8'h88, word);
+    check(word == 32'(expected_drops), "no drops after three enables without a write");
+    check(sets_checked[63] == 6, "group admitted after three enables without a write");
 
     // PAGE SWITCH
     // The new page drops a member of group 12 and moves group 13.
