@@ -4,7 +4,7 @@ module apb_regs
 (
   input  logic                      pclk,
   input  logic                      rst_n,
-  input  logic                      core_rst_n,          // core reset as seen on pclk
+  input  logic                      core_rst_n,          // core reset port, asynchronous
 
   // APB
   input  logic                      psel,
@@ -88,10 +88,11 @@ module apb_regs
   );
 
   // Every status bit is a level that changes rarely. Results and cycles
-  // settle in the core domain four cycles before done rises. The bits belong
-  // to the core domain, so they are reset with its view. An APB reset alone
-  // then keeps them, and the first access after it reads the last BIST
-  // result and sees a sequencer that is still busy.
+  // settle in the core domain four cycles before done rises. The bits have no
+  // reset here, because a reset asserted asynchronously to pclk would reach
+  // the decode and the read data at any time. A core reset clears them at
+  // their source instead, and an APB reset alone keeps them, so the first
+  // access after it reads the last BIST result.
   logic [STATUS_BITS-1:0]  status_d;
   logic [STATUS_BITS-1:0]  status_q;
   logic [15:0]             cycles_q;
@@ -106,11 +107,23 @@ module apb_regs
   for (genvar i = 0; i < STATUS_BITS; i++) begin : g_status_sync
     cell_sync u_sync (
       .clk   (pclk),
-      .rst_n (core_rst_n),
+      .rst_n (1'b1),
       .d     (status_d[i]),
       .q     (status_q[i])
     );
   end
+
+  // The core reset comes at any time, so it is used only through this
+  // synchronizer. It has no reset, so it is valid as soon as an APB reset
+  // ends.
+  logic core_running;
+
+  cell_sync u_core_running_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_running)
+  );
 
   // DECODE
   logic hit_id;
@@ -162,11 +175,11 @@ module apb_regs
   logic bist_start;
   logic refused;
 
-  assign core_in_reset = !core_rst_n;
+  assign core_in_reset = !core_running;
   assign lcas_busy     = lcas_req || lcas_ack_q || lcas_busy_q;
   assign bist_busy     = bist_req || bist_ack_q || bist_busy_q;
-  assign lcas_start    = hit_lcas_ctrl && pwrite && pwdata[0];
-  assign bist_start    = hit_bist_ctrl && pwrite && pwdata[0];
+  assign lcas_start    = hit_lcas_ctrl && pwrite && pstrb[0] && pwdata[0];
+  assign bist_start    = hit_bist_ctrl && pwrite && pstrb[0] && pwdata[0];
   assign refused       = !listed
                       || (hit_core && (bist_busy || core_in_reset))
                       || (hit_order && pwrite && lcas_busy)
@@ -211,33 +224,25 @@ module apb_regs
 
   state_t state;
   logic   accept;
+  logic   launch;
 
   assign accept = state == IDLE && psel && !refused;
+  assign launch = accept && hit_core && !cfg_ack_q;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      pready    <= 1'b0;
-      pslverr   <= 1'b0;
-      prdata    <= '0;
-      cfg_req   <= 1'b0;
-      cfg_slice <= '0;
-      cfg_write <= 1'b0;
-      cfg_addr  <= '0;
-      cfg_wdata <= '0;
-      cfg_wstrb <= '0;
+      state   <= IDLE;
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
+      prdata  <= '0;
+      cfg_req <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (psel && hit_core && !refused) begin
             if (!cfg_ack_q) begin
-              cfg_req   <= 1'b1;
-              cfg_slice <= core_slice;
-              cfg_write <= pwrite;
-              cfg_addr  <= core_addr;
-              cfg_wdata <= pwdata;
-              cfg_wstrb <= pstrb;
-              state     <= CORE;
+              cfg_req <= 1'b1;
+              state   <= CORE;
             end
           end else if (psel) begin
             pready  <= 1'b1;
@@ -269,6 +274,26 @@ module apb_regs
           state   <= IDLE;
         end
       endcase
+
+      // A request left high by any state would be taken when the core
+      // leaves reset, so a core reset drops it whatever the state.
+      if (core_in_reset) begin
+        cfg_req <= 1'b0;
+      end
+    end
+  end
+
+  // COMMAND WORDS
+  // The words have no reset, because the core bridge may still be taking
+  // them when an APB reset drops the request. They are loaded only with the
+  // request, and the bus holds the same access until it is answered.
+  always_ff @(posedge pclk) begin
+    if (launch) begin
+      cfg_slice <= core_slice;
+      cfg_write <= pwrite;
+      cfg_addr  <= core_addr;
+      cfg_wdata <= pwdata;
+      cfg_wstrb <= pstrb;
     end
   end
 

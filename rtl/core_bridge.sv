@@ -144,17 +144,19 @@ module core_bridge (
       slice_cfg_addr  <= '0;
       slice_cfg_wdata <= '0;
       slice_cfg_wstrb <= '0;
-      cfg_rdata       <= '0;
-    end else begin
-      if (state == IDLE && cfg_req_q) begin
-        slice_cfg_write <= cfg_write;
-        slice_cfg_addr  <= cfg_addr;
-        slice_cfg_wdata <= cfg_wdata;
-        slice_cfg_wstrb <= cfg_wstrb;
-      end
-      if (state == ACCESS && done_q[slice]) begin
-        cfg_rdata <= rdata_q[slice];
-      end
+    end else if (state == IDLE && cfg_req_q) begin
+      slice_cfg_write <= cfg_write;
+      slice_cfg_addr  <= cfg_addr;
+      slice_cfg_wdata <= cfg_wdata;
+      slice_cfg_wstrb <= cfg_wstrb;
+    end
+  end
+
+  // The read word has no reset, because the APB domain may be taking it
+  // when a core reset drops the acknowledge.
+  always_ff @(posedge clk) begin
+    if (state == ACCESS && done_q[slice]) begin
+      cfg_rdata <= rdata_q[slice];
     end
   end
 

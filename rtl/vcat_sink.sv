@@ -90,13 +90,12 @@ module vcat_sink
   // synchronous reset net crosses the die. u_core_rst_sync serves the north
   // strip. Two groups may leave reset one cycle apart, which is safe because
   // every valid, ready and request between them is low from reset. The APB
-  // domain keeps a view of the core reset to answer for the core registers.
+  // block takes the core reset port through a synchronizer of its own.
   logic       north_rst_n;
   logic       frame_rst_n;
   logic [3:0] west_rst_n;              // west station and relay of each slice
   logic [3:0] east_rst_n;              // east buffer of each slice
   logic       apb_rst_n;
-  logic       core_rst_view_n;
 
   cell_rst_sync u_core_rst_sync (
     .clk       (core_clk),
@@ -173,15 +172,6 @@ module vcat_sink
     .rst_n     (presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
-  );
-
-  // The view leaves reset two pclk edges after the port, later than the
-  // core domain itself, so no core access is taken before the core runs.
-  cell_rst_sync u_core_rst_view (
-    .clk       (pclk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_view_n)
   );
 
   // WEST STATIONS
@@ -374,7 +364,7 @@ module vcat_sink
   apb_regs u_apb_regs (
     .pclk             (pclk),
     .rst_n            (apb_rst_n),
-    .core_rst_n       (core_rst_view_n),
+    .core_rst_n       (core_rst_n),
     .psel             (apb_psel),
     .pwrite           (apb_pwrite),
     .paddr            (apb_paddr),

@@ -31,7 +31,6 @@ module tb_apb_regs;
   logic        north_rst_n;
   logic        frame_rst_n;
   logic        apb_rst_n;
-  logic        core_rst_view_n;
 
   cell_rst_sync u_core_rst_sync (
     .clk       (core_clk),
@@ -52,13 +51,6 @@ module tb_apb_regs;
     .rst_n     (presetn),
     .test_mode (1'b0),
     .rst_n_out (apb_rst_n)
-  );
-
-  cell_rst_sync u_core_rst_view (
-    .clk       (pclk),
-    .rst_n     (core_rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (core_rst_view_n)
   );
 
   logic        psel;
@@ -95,7 +87,7 @@ module tb_apb_regs;
   apb_regs u_apb_regs (
     .pclk             (pclk),
     .rst_n            (apb_rst_n),
-    .core_rst_n       (core_rst_view_n),
+    .core_rst_n       (core_rst_n),
     .psel             (psel),
     .pwrite           (pwrite),
     .paddr            (paddr),
@@ -401,6 +393,40 @@ module tb_apb_regs;
     end
   end
 
+  // A request still high several pclk edges into a core reset would be taken
+  // when the core leaves it.
+  int core_reset_edges;
+
+  always @(posedge pclk) begin
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+    if (core_reset_edges >= 5 && cfg_req) begin
+      $error("cfg_req still high %0d pclk edges into a core reset", core_reset_edges);
+      errors++;
+    end
+  end
+
+  // Every command that the bridge sends to a slice while a test watches must
+  // be the one that test launched, whole.
+  logic        watch_commands;
+  logic [1:0]  expected_slice;
+  logic [7:0]  expected_addr;
+  logic [31:0] expected_wdata;
+  int          commands_seen;
+
+  always @(posedge core_clk) begin
+    if (watch_commands && slice_cfg_valid != 4'h0) begin
+      commands_seen <= commands_seen + 1;
+      if (slice_cfg_valid != 4'(1 << expected_slice) || slice_cfg_write !== 1'b1
+          || slice_cfg_addr !== expected_addr || slice_cfg_wdata !== expected_wdata
+          || slice_cfg_wstrb !== 4'hF) begin
+        $error("bridge sent slices %b write %b word %h data %h strobes %b, launched slice %0d word %h data %h",
+               slice_cfg_valid, slice_cfg_write, slice_cfg_addr, slice_cfg_wdata, slice_cfg_wstrb,
+               expected_slice, expected_addr, expected_wdata);
+        errors++;
+      end
+    end
+  end
+
   always @(posedge pclk) begin
     bist_done_last <= bist_done;
     bist_fail_last <= bist_fail;
@@ -435,6 +461,34 @@ module tb_apb_regs;
     end
     rdata = prdata;
     err   = pslverr;
+    @(posedge pclk);
+    #1;
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // As apb_now, but gives up after limit wait states and leaves the bus idle.
+  task automatic apb_bounded(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                             input logic [3:0] strb, input int limit, output logic [31:0] rdata,
+                             output logic err, output logic answered);
+    int waits;
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = addr;
+    pwdata  = wdata;
+    pstrb   = write ? strb : 4'd0;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits   = 0;
+    while (!pready && waits < limit) begin
+      @(negedge pclk);
+      waits++;
+    end
+    answered = pready;
+    rdata    = prdata;
+    err      = pslverr;
     @(posedge pclk);
     #1;
     psel    = 1'b0;
@@ -939,6 +993,254 @@ module tb_apb_regs;
     end
   endtask
 
+  // Bit 0 of LCAS_CTRL and BIST_CTRL acts only when its byte lane is written.
+  task automatic test_strobes();
+    $display("control writes without byte lane 0");
+    check_write(12'h020, 32'hFFFF_FFFF, 4'hE, 1'b0);
+    check_read(12'h008, 32'h0, 1'b0);
+    check_write(12'h010, 32'hFFFF_FFFF, 4'hE, 1'b0);
+    check_read(12'h008, 32'h0, 1'b0);
+    check_write(12'h020, 32'hFFFF_FFFF, 4'h0, 1'b0);
+    check_write(12'h010, 32'hFFFF_FFFF, 4'h0, 1'b0);
+    repeat (4) @(posedge pclk);
+    check_read(12'h008, 32'h0, 1'b0);
+    check_read(12'h024, 32'h0, 1'b0);
+    check_read(12'h014, {24'h0, page_before, 4'h0}, 1'b0);
+  endtask
+
+  // A core reset that falls just inside the setup window of a pclk edge must
+  // reach no register of the APB domain at that edge or the next, since only
+  // the first stage of a synchronizer may take it. Zero-delay simulation
+  // gives every register that takes the reset as data its new value at once,
+  // so an early answer shows such a register.
+  localparam real APERTURE_NS = 0.05;
+
+  task automatic test_reset_aperture();
+    logic [31:0] rdata;
+    logic        err;
+    int          waits;
+    logic [31:0] kept;
+    logic [31:0] status;
+    logic [44:0] registers_then;
+    logic [44:0] registers_now;
+    int          count_then;
+    $display("core reset inside a pclk setup window");
+
+    // Waiting access
+    read_value(order_addr(1, 20), kept);
+    count_then = slice_writes();
+    cfg_latency[1] = 40;
+    fork
+      begin
+        apb(1'b1, order_addr(1, 20), ~kept, 4'hF, rdata, err, waits);
+        if (!err) begin
+          $error("write waiting when the core reset came answered without PSLVERR");
+          errors++;
+        end
+      end
+      begin
+        wait (cfg_req === 1'b1);
+        repeat (2) @(posedge pclk);
+        #(PCLK_NS - APERTURE_NS);
+        registers_then = {pready, pslverr, prdata, cfg_req, lcas_req, bist_req, bist_done, bist_fail, u_apb_regs.state};
+        core_rst_n = 1'b0;
+        for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+          @(posedge pclk);
+          #(APERTURE_NS * 2.0);
+          registers_now = {pready, pslverr, prdata, cfg_req, lcas_req, bist_req, bist_done, bist_fail, u_apb_regs.state};
+          if (registers_now !== registers_then) begin
+            $error("a core reset %0.2f ns before a pclk edge changed APB registers %h to %h at edge %0d",
+                   APERTURE_NS, registers_then, registers_now, edge_count);
+            errors++;
+          end
+        end
+      end
+    join
+    cfg_latency[1] = 2;
+    #(RESET_NS);
+    @(negedge pclk);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    check_read(order_addr(1, 20), kept, 1'b0);
+    if (slice_writes() != count_then) begin
+      $error("the write refused by the core reset reached a slice");
+      errors++;
+    end
+
+    // STATUS read answered at the edge the reset falls before, with only
+    // the synchronized busy flag of a BIST run high. The slices stay busy,
+    // so the run waits in its drain and no engine is cut.
+    slice_idle = 4'h0;
+    check_write(12'h020, 32'h1, 4'hF, 1'b0);
+    repeat (16) @(posedge pclk);
+    read_value(12'h008, status);
+    if (status[4:0] !== 5'b00010) begin
+      $error("STATUS %h before the aperture read", status);
+      errors++;
+    end
+    @(negedge pclk);
+    fork
+      apb_now(1'b0, 12'h008, '0, '0, rdata, err, waits);
+      begin
+        #(PCLK_NS / 2.0 - APERTURE_NS);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (err || waits != 0 || rdata[4:0] !== status[4:0]) begin
+      $error("STATUS answered at the edge after a core reset %0.2f ns before it: %h err %b, expected %h",
+             APERTURE_NS, rdata, err, status);
+      errors++;
+    end
+    slice_idle = 4'hF;
+    #(RESET_NS);
+    @(negedge pclk);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    check_read(12'h008, 32'h0, 1'b0);
+  endtask
+
+  // The reset may reach the state and the request on different pclk edges.
+  // Forcing the request to miss the edge at which the state answers stands
+  // in for that, and the request must still fall before the core leaves
+  // reset, so that the refused write is never done and later accesses go on.
+  task automatic test_request_skew();
+    logic [31:0] rdata;
+    logic        err;
+    int          waits;
+    logic [31:0] kept;
+    logic        answered;
+    int          count_then;
+    $display("core reset reaching the request one edge late");
+    read_value(order_addr(3, 33), kept);
+    count_then = slice_writes();
+    cfg_latency[3] = 40;
+    fork
+      begin
+        apb(1'b1, order_addr(3, 33), ~kept, 4'hF, rdata, err, waits);
+        if (!err) begin
+          $error("write cut by the core reset answered without PSLVERR");
+          errors++;
+        end
+      end
+      begin
+        wait (cfg_req === 1'b1);
+        repeat (2) @(posedge pclk);
+        #(PCLK_NS / 2.0);
+        force u_apb_regs.cfg_req = 1'b1;
+        core_rst_n = 1'b0;
+        wait (pready === 1'b1);
+        #1;
+        release u_apb_regs.cfg_req;
+      end
+    join
+    cfg_latency[3] = 2;
+    repeat (4) @(posedge pclk);
+    #1;
+    if (cfg_req !== 1'b0) begin
+      $error("cfg_req still high in the core reset after the refused write");
+      errors++;
+    end
+    #(RESET_NS);
+    @(negedge pclk);
+    core_rst_n = 1'b1;
+    repeat (10) @(posedge pclk);
+    apb_bounded(1'b0, order_addr(3, 33), '0, '0, 100, rdata, err, answered);
+    if (!answered) begin
+      $error("core access after the core reset never answered");
+      errors++;
+      presetn = 1'b0;
+      #(RESET_NS);
+      presetn = 1'b1;
+      repeat (4) @(posedge pclk);
+    end
+    wait_core_ready();
+    check_read(order_addr(3, 33), kept, 1'b0);
+    if (slice_writes() != count_then) begin
+      $error("the write refused by the core reset was done after it");
+      errors++;
+    end
+  endtask
+
+  // A core reset that drops the acknowledge of a read after the APB side has
+  // taken it must not clear the word that the read returns.
+  task automatic test_read_under_reset();
+    logic [31:0] rdata;
+    logic        err;
+    int          waits;
+    logic [31:0] kept;
+    $display("core reset as a read is acknowledged");
+    for (int lag = 0; lag < 3; lag++) begin
+      kept = order_word(2, 40 + lag);
+      fork
+        apb(1'b0, order_addr(2, 40 + lag), '0, '0, rdata, err, waits);
+        begin
+          wait (cfg_ack === 1'b1);
+          repeat (lag) @(posedge pclk);
+          #1;
+          core_rst_n = 1'b0;
+        end
+      join
+      if (!err && rdata !== kept) begin
+        $error("read acknowledged %0d pclk edges before a core reset returned %h, word holds %h", lag, rdata, kept);
+        errors++;
+      end
+      #(RESET_NS);
+      @(negedge pclk);
+      core_rst_n = 1'b1;
+      wait_core_ready();
+    end
+  endtask
+
+  // An APB reset while the bridge is taking a launched write: the slice gets
+  // that write whole or nothing, at each core edge of the capture.
+  task automatic test_apb_reset_capture();
+    logic [31:0] rdata;
+    logic        err;
+    int          waits;
+    logic [31:0] kept;
+    logic [31:0] data;
+    int          word;
+    int          count_then;
+    $display("APB reset under the bridge's capture");
+    for (int k = 0; k < 8; k++) begin
+      word = 96 + k;
+      kept = order_word(2, word);
+      data = kept ^ 32'h5A5A_A5A5;
+      count_then = slice_writes();
+      expected_slice = 2'd2;
+      expected_addr  = 8'(word);
+      expected_wdata = data;
+      commands_seen  = 0;
+      watch_commands = 1'b1;
+      fork
+        apb(1'b1, order_addr(2, word), data, 4'hF, rdata, err, waits);
+      join_none
+      wait (cfg_req === 1'b1);
+      repeat (k / 2) @(posedge core_clk);
+      #(1.0 + 3.0 * (k % 2));
+      presetn = 1'b0;
+      disable fork;
+      psel    = 1'b0;
+      penable = 1'b0;
+      #(RESET_NS);
+      @(negedge pclk);
+      presetn = 1'b1;
+      repeat (4) @(posedge pclk);
+      watch_commands = 1'b0;
+      if (order_word(2, word) !== kept && order_word(2, word) !== data) begin
+        $error("offset %0d: word %0d holds %h, neither %h nor %h", k, word, order_word(2, word), kept, data);
+        errors++;
+      end
+      if (slice_writes() > count_then + 1 || commands_seen > 1) begin
+        $error("offset %0d: %0d commands and %0d writes for one launched write", k, commands_seen,
+               slice_writes() - count_then);
+        errors++;
+      end
+      wait_core_ready();
+      check_read(order_addr(2, word), order_word(2, word), 1'b0);
+    end
+  endtask
+
   // RUN
   int seed;
 
@@ -958,6 +1260,9 @@ module tb_apb_regs;
     frame_timer    = 0;
     frame_index    = 0;
     half_edge      = 100;
+    watch_commands = 1'b0;
+    commands_seen  = 0;
+    core_reset_edges = 0;
     for (int s = 0; s < 4; s++) begin
       cfg_latency[s]  = s + 1;
       west_skew[s]    = CORE_NS * $urandom_range(99) / 100.0;
@@ -979,13 +1284,18 @@ module tb_apb_regs;
     repeat (4) @(posedge pclk);
 
     test_map();
+    test_strobes();
     test_core_registers();
     test_lcas();
     test_bist(28'h0A0_0200, 30);
     test_bist(28'h0, 0);
     test_lcas();
     test_core_reset();
+    test_reset_aperture();
+    test_request_skew();
+    test_read_under_reset();
     test_apb_reset();
+    test_apb_reset_capture();
     test_reset_sweep(0, 90);
     test_reset_sweep(1, 90);
     test_reset_sweep(2, 90);
