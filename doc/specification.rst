@@ -166,8 +166,10 @@ tiles of a larger set as soon as they complete (DR-3). A small set starts
 only with a free entry of the small-set buffer: a set of one or two members
 takes a free short entry first, and any small set the first free whole
 entry. A plane set starts only with a free plane slot of the corner turn,
-which holds three. Complete sets wait in two queues, four small sets and
-eight plane sets, and a completing beat waits while either queue is full.
+which holds three. Complete sets wait in two queues, 32 small sets and
+24 plane sets, and a completing beat waits while either queue is full.
+Each queue keeps a copy of its oldest set in a register of its own, so the
+read side never selects from the whole queue.
 Plane sets are read in the order they complete, with one exception.
 
 A plane set of at most half the current set's size, of another group, is
@@ -398,9 +400,17 @@ Throughput
    set is in its first two bands, which covers half of the long set's read
    time. A plane set that completes later than that, or while another set
    is interrupted, or that is more than half the current set's size, still
-   waits in order. The plane queue holds eight such sets, since with four
-   the completing beat of a set waited for a full queue in two of the sink
-   bench's workload slices (``runs/throughput.rst``).
+   waits in order.
+
+   These figures take each group's members in consecutive timeslots. The
+   aligner may place them anywhere in the row, and then a set completes up
+   to a whole row after its first beat, so the sets of many groups complete
+   together at scattered times and wait to be read. With members at random
+   timeslots (groups of 2 to 12 members filling the slice), up to 27 small
+   and 17 plane sets waited at once in the back-end unit testbench, and the
+   queues hold 32 and 24. With 16 small sets, mixes of groups of 2 to 7
+   members gave 13.4 to 15.8 bytes per cycle, and with 12 plane sets, mixes
+   of groups of 8 and 10 gave 13.2 to 15.2 (``runs/repairs.rst``).
 
    With two plane slots a set could start only once the set before the last
    had drained, and the banks waited whenever the drain of a long set ran

@@ -61,8 +61,10 @@ module read_sched
   input  logic [PLANE_SLOTS-1:0][4:0] rs_clear_length
 );
 
-  localparam int PENDING_DEPTH = 4;
-  localparam int PLANE_DEPTH   = 8;
+  localparam int PENDING_DEPTH = 32;
+  localparam int PLANE_DEPTH   = MEMBERS / (SMALL_MAX + 1);   // every plane group of a full slice
+  localparam int SMALL_BITS    = $clog2(PENDING_DEPTH);
+  localparam int PLANE_BITS    = $clog2(PLANE_DEPTH);
   localparam int BLOCKS        = MEMBERS / 16;
   localparam int INDEXES       = MEMBERS / 4;    // buffer entries of one residue
   localparam int SIDE_INDEXES  = SIDE_MAX / 4;
@@ -73,6 +75,13 @@ module read_sched
     logic [7:0] base;
     logic [7:0] count;
   } set_t;
+
+  typedef struct packed {
+    logic [7:0] group;
+    logic       slot;
+    logic [7:0] base;
+    logic [2:0] count;
+  } small_t;
 
   // SMALL-SET READ ORDER
   // Relative bank r = (bank - base) mod 4 reads, band by band, the members m
@@ -130,12 +139,18 @@ module read_sched
   assign incoming_small = set_count <= 8'(SMALL_MAX);
 
   // PENDING SETS
-  set_t       small_pending [PENDING_DEPTH];
-  logic [1:0] small_pending_head;
-  logic [2:0] small_pending_count;
-  set_t       plane_pending [PLANE_DEPTH];
-  logic [2:0] plane_pending_head;
-  logic [3:0] plane_pending_count;
+  // Each queue keeps a copy of its oldest set in a register of its own, so
+  // the candidate comes from that register whatever the depth.
+  small_t                small_pending [PENDING_DEPTH];
+  small_t                small_front;
+  logic [SMALL_BITS-1:0] small_pending_head;
+  logic [SMALL_BITS:0]   small_pending_count;
+  set_t                  plane_pending [PLANE_DEPTH];
+  set_t                  plane_front;
+  logic [PLANE_BITS-1:0] plane_pending_head;
+  logic [PLANE_BITS:0]   plane_pending_count;
+  logic                  small_waiting;            // small_pending_count is not 0
+  logic                  plane_waiting;
 
   // SMALL-SET READ STATE
   logic       small_active;
@@ -156,8 +171,10 @@ module read_sched
   logic [2:0] small_now_entry;
   logic       small_last;
 
-  assign small_candidate_valid = small_pending_count != 3'd0 || (incoming_valid && incoming_small);
-  assign small_candidate       = small_pending_count != 3'd0 ? small_pending[small_pending_head] : incoming;
+  assign small_candidate_valid = small_waiting || (incoming_valid && incoming_small);
+  assign small_candidate       = small_waiting ? '{group: small_front.group, slot: small_front.slot,
+                                                               base: small_front.base, count: {5'd0, small_front.count}}
+                                                             : incoming;
   assign small_start           = !small_active && small_candidate_valid && small_pick_valid && current_opened;
   assign small_issue           = small_active || small_start;
   assign small_now             = small_active ? small_set : small_candidate;
@@ -223,8 +240,8 @@ module read_sched
   logic [3:0][7:0] saved_column;
   logic [3:0]      saved_last;
 
-  assign plane_candidate_valid = plane_pending_count != 4'd0 || (incoming_valid && !incoming_small);
-  assign plane_candidate       = plane_pending_count != 4'd0 ? plane_pending[plane_pending_head] : incoming;
+  assign plane_candidate_valid = plane_waiting || (incoming_valid && !incoming_small);
+  assign plane_candidate       = plane_waiting ? plane_front : incoming;
 
   // A waiting bank may open the next set once every other bank has reached
   // band 3, and a bank may run one band ahead of the slowest.
@@ -454,25 +471,45 @@ module read_sched
   logic small_push_pending;
   logic plane_pop_pending;
   logic plane_push_pending;
-  logic [2:0] small_count_next;
-  logic [3:0] plane_count_next;
+  logic [SMALL_BITS:0] small_count_next;
+  logic [PLANE_BITS:0] plane_count_next;
 
-  assign small_pop_pending  = small_start && small_pending_count != 3'd0;
-  assign plane_pop_pending  = plane_started && plane_pending_count != 4'd0;
+  assign small_pop_pending  = small_start && small_waiting;
+  assign plane_pop_pending  = plane_started && plane_waiting;
   assign small_push_pending = incoming_valid && incoming_small
-                              && !(small_start && small_pending_count == 3'd0);
+                              && !(small_start && !small_waiting);
   assign plane_push_pending = incoming_valid && !incoming_small
-                              && !(plane_started && plane_pending_count == 4'd0);
-  assign small_count_next   = small_pending_count + 3'(small_push_pending) - 3'(small_pop_pending);
-  assign plane_count_next   = plane_pending_count + 4'(plane_push_pending) - 4'(plane_pop_pending);
+                              && !(plane_started && !plane_waiting);
+  assign small_count_next   = small_pending_count + (SMALL_BITS+1)'(small_push_pending) - (SMALL_BITS+1)'(small_pop_pending);
+  assign plane_count_next   = plane_pending_count + (PLANE_BITS+1)'(plane_push_pending) - (PLANE_BITS+1)'(plane_pop_pending);
+
+  // The plane queue is not a power of two deep, so its places wrap by hand.
+  logic [SMALL_BITS-1:0] small_write;
+  logic [SMALL_BITS-1:0] small_second;
+  logic [PLANE_BITS-1:0] plane_write;
+  logic [PLANE_BITS-1:0] plane_second;
+  logic [PLANE_BITS:0]   plane_place;
+  small_t                incoming_entry;
+
+  assign small_write    = small_pending_head + small_pending_count[SMALL_BITS-1:0];
+  assign small_second   = small_pending_head + 1'b1;
+  assign plane_place    = {1'b0, plane_pending_head} + plane_pending_count;
+  assign plane_write    = plane_place >= (PLANE_BITS+1)'(PLANE_DEPTH) ? PLANE_BITS'(plane_place - (PLANE_BITS+1)'(PLANE_DEPTH))
+                                                                      : plane_place[PLANE_BITS-1:0];
+  assign plane_second   = plane_pending_head == PLANE_BITS'(PLANE_DEPTH - 1) ? '0 : plane_pending_head + 1'b1;
+  assign incoming_entry = '{group: set_group, slot: set_slot, base: set_base, count: set_count[2:0]};
 
   // PENDING SETS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       small_pending_head  <= '0;
       small_pending_count <= '0;
+      small_waiting       <= 1'b0;
+      small_front         <= '0;
       plane_pending_head  <= '0;
       plane_pending_count <= '0;
+      plane_waiting       <= 1'b0;
+      plane_front         <= '0;
       set_ready           <= 1'b0;
       for (int index = 0; index < PENDING_DEPTH; index++) begin
         small_pending[index] <= '0;
@@ -483,25 +520,42 @@ module read_sched
     end else if (bist_active) begin
       small_pending_head  <= '0;
       small_pending_count <= '0;
+      small_waiting       <= 1'b0;
       plane_pending_head  <= '0;
       plane_pending_count <= '0;
+      plane_waiting       <= 1'b0;
       set_ready           <= 1'b0;
     end else begin
       if (small_push_pending) begin
-        small_pending[small_pending_head + small_pending_count[1:0]] <= incoming;
+        small_pending[small_write] <= incoming_entry;
       end
       if (plane_push_pending) begin
-        plane_pending[plane_pending_head + plane_pending_count[2:0]] <= incoming;
+        plane_pending[plane_write] <= incoming;
       end
+
+      // Front copies
       if (small_pop_pending) begin
-        small_pending_head <= small_pending_head + 2'd1;
+        small_front <= small_pending_count == (SMALL_BITS+1)'(1) ? incoming_entry : small_pending[small_second];
+      end else if (!small_waiting) begin
+        small_front <= incoming_entry;
       end
       if (plane_pop_pending) begin
-        plane_pending_head <= plane_pending_head + 3'd1;
+        plane_front <= plane_pending_count == (PLANE_BITS+1)'(1) ? incoming : plane_pending[plane_second];
+      end else if (!plane_waiting) begin
+        plane_front <= incoming;
+      end
+
+      if (small_pop_pending) begin
+        small_pending_head <= small_second;
+      end
+      if (plane_pop_pending) begin
+        plane_pending_head <= plane_second;
       end
       small_pending_count <= small_count_next;
+      small_waiting       <= small_count_next != '0;
       plane_pending_count <= plane_count_next;
-      set_ready           <= small_count_next < 3'(PENDING_DEPTH) && plane_count_next < 4'(PLANE_DEPTH);
+      plane_waiting       <= plane_count_next != '0;
+      set_ready           <= small_count_next < (SMALL_BITS+1)'(PENDING_DEPTH) && plane_count_next < (PLANE_BITS+1)'(PLANE_DEPTH);
     end
   end
 
@@ -930,7 +984,7 @@ module read_sched
 
   assign rs_hold = suspended;
 
-  assign rs_idle = small_pending_count == 3'd0 && plane_pending_count == 4'd0 && !small_active && !current_valid
+  assign rs_idle = !small_waiting && !plane_waiting && !small_active && !current_valid
                    && !release_next_valid && !release_valid;
 
   // CHECKS
@@ -944,10 +998,16 @@ module read_sched
 
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) !(small_start && plane_started));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-                   !(incoming_valid && small_pending_count == 3'(PENDING_DEPTH) && incoming_small));
+                   !(incoming_valid && small_pending_count == (SMALL_BITS+1)'(PENDING_DEPTH) && incoming_small));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-                   !(incoming_valid && plane_pending_count == 4'(PLANE_DEPTH) && !incoming_small));
+                   !(incoming_valid && plane_pending_count == (PLANE_BITS+1)'(PLANE_DEPTH) && !incoming_small));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active) column_residue_bad == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active)
+                   small_waiting == (small_pending_count != '0) && plane_waiting == (plane_pending_count != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active)
+                   !small_waiting || small_front == small_pending[small_pending_head]);
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active)
+                   !plane_waiting || plane_front == plane_pending[plane_pending_head]);
 
   logic [3:0] sequence_wrong;
 
