@@ -62,7 +62,7 @@ module read_sched
 );
 
   localparam int PENDING_DEPTH = 32;
-  localparam int PLANE_DEPTH   = MEMBERS / (SMALL_MAX + 1);   // every plane group of a full slice
+  localparam int PLANE_DEPTH   = MEMBERS / (SMALL_MAX + 1);   // plane groups that fit a slice
   localparam int SMALL_BITS    = $clog2(PENDING_DEPTH);
   localparam int PLANE_BITS    = $clog2(PLANE_DEPTH);
   localparam int BLOCKS        = MEMBERS / 16;

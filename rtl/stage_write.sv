@@ -85,11 +85,14 @@ module stage_write
   logic                    enabled;
   logic                    group_late;
   logic                    group_fresh;
+  logic                    join_first;           // the mfs beat that starts the group's join
+  logic                    join_broken;          // the join's mfs set lost a member
   logic                    entry_bad;
   logic                    member_synced;
   logic                    slot;
   logic [1:0][8:0]         group_rows;
-  logic [1:0]              group_generation;
+  logic [1:0][8:0]         beat_rows;            // group rows as the beat sees them
+  logic [1:0]              beat_generation;
   logic [1:0]              member_generation;
   logic [1:0]              group_complete;
   logic [1:0][7:0]         next_arrivals;
@@ -112,7 +115,7 @@ module stage_write
   logic [31:0]             strobe_mask;
   logic [MEMBERS-1:0]      enable_next;
   logic [MEMBERS-1:0]      enable_rise;
-  logic [MEMBERS-1:0]      beat_of;              // the check stage holds a beat of the group
+  logic [MEMBERS-1:0]      beat_of;              // a beat of the group leaves the check stage
   logic [MEMBERS-1:0]      mfs_window;           // the group's mfs set may still be arriving
   logic [MEMBERS-1:0]      waiting;              // enabled, no mfs beat admitted yet
   logic [MEMBERS-1:0]      admitting;            // mfs beats admitted whatever the member state
@@ -154,10 +157,13 @@ module stage_write
   assign group            = beat_group;
   assign row_index        = scan_active ? scan_index : group;
   assign group_rows       = rows[row_index];
-  assign group_generation = {group_rows[1][8], group_rows[0][8]};
   assign enabled          = group_in_range && group_enable[group];
   assign group_late       = waiting[group] && mfs_window[group];
   assign group_fresh      = waiting[group] || (admitting[group] && beat_mfs);
+  assign join_first       = waiting[group] && !mfs_window[group] && beat_mfs;
+  assign join_broken      = admitting[group] && !beat_mfs && (group_rows[0][7:0] != 8'd0);
+  assign beat_rows        = join_first ? '0 : group_rows;
+  assign beat_generation  = {beat_rows[1][8], beat_rows[0][8]};
   assign group_complete   = {complete[1][group], complete[0][group]};
 
   // MEMBER LOOKUPS
@@ -185,10 +191,10 @@ module stage_write
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
-      next_arrivals[index] = group_rows[index][7:0] + 8'd1;
-      slot_last[index]     = group_rows[index][7:0] >= count_less;
-      slot_row[index]      = slot_last[index] ? {!group_generation[index], 8'd0} : {group_generation[index], next_arrivals[index]};
-      slot_held[index]     = member_synced && (member_generation[index] == group_generation[index]);
+      next_arrivals[index] = beat_rows[index][7:0] + 8'd1;
+      slot_last[index]     = beat_rows[index][7:0] >= count_less;
+      slot_row[index]      = slot_last[index] ? {!beat_generation[index], 8'd0} : {beat_generation[index], next_arrivals[index]};
+      slot_held[index]     = member_synced && (member_generation[index] == beat_generation[index]);
       slot_read[index]     = read_valid && (read_group == group) && (read_slot == 1'(index)) && (beat_seq < member_read);
       slot_stall[index]    = (group_complete[index] && (slot_last[index] || !slot_read[index])) || (slot_last[index] && !set_free);
     end
@@ -196,7 +202,7 @@ module stage_write
 
   assign held      = slot_held[slot];
   assign last      = slot_last[slot];
-  assign drop      = beat_valid && !enable_write && (!enabled || group_late || entry_bad || !(member_synced || beat_mfs) || held);
+  assign drop      = beat_valid && !enable_write && (!enabled || group_late || join_broken || entry_bad || !(member_synced || beat_mfs) || held);
   assign stall     = slot_stall[slot] || enable_write;
   assign write      = beat_valid && !drop && !stall;
   assign completing = write && last;
@@ -271,12 +277,19 @@ module stage_write
   // enable that comes while the group's mfs set may still be arriving, from
   // one of its mfs beats to its next beat without mfs or the half point,
   // makes the group late, and every beat is dropped until that window
-  // closes. Once the group joins, its mfs beats overwrite what their
-  // members kept from earlier traffic, until the window closes again.
-  // A beat held by a register write counts as coming after the enable.
+  // closes. The first mfs beat of the join sees both rows of the group as
+  // empty, and the join's mfs beats overwrite what their members kept from
+  // earlier traffic, up to the group's first beat without mfs. A beat held
+  // by a register write counts as coming after the enable.
+  // A half point that falls between the group's mfs beats (a multiframe of
+  // one frame, or a change in its length) can close the window early and
+  // let part of a set join. That set is still incomplete at the group's
+  // first beat without mfs, which the contract lets come only after every
+  // mfs beat. The beat is dropped and the group waits for the next
+  // multiframe, instead of holding that set for good.
   always_comb begin
     for (int index = 0; index < MEMBERS; index++) begin
-      beat_of[index] = beat_valid && !enable_write && (group == 8'(index));
+      beat_of[index] = beat_done && (group == 8'(index));
     end
   end
 
@@ -303,7 +316,8 @@ module stage_write
         end else if (waiting[index] && !mfs_window[index] && beat_of[index] && beat_mfs) begin
           waiting[index]   <= 1'b0;
           admitting[index] <= 1'b1;
-        end else if (admitting[index] && (mframe_half || (beat_of[index] && !beat_mfs))) begin
+        end else if (admitting[index] && beat_of[index] && !beat_mfs) begin
+          waiting[index]   <= join_broken;
           admitting[index] <= 1'b0;
         end
       end
@@ -315,7 +329,11 @@ module stage_write
   // value, so a row bit needs no multiplexer of its own. The late slot
   // decides only which row is clocked, not the value.
   assign clear_all = bist_active || flip;
-  assign row_value = (clear_all || enable_write) ? '0 : slot_row;
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      row_value[index] = (clear_all || enable_write || (join_first && (slot != 1'(index)))) ? '0 : slot_row[index];
+    end
+  end
 
   for (genvar index = 0; index < MEMBERS; index++) begin : g_group
     for (genvar slot_index = 0; slot_index < 2; slot_index++) begin : g_slot
@@ -323,7 +341,8 @@ module stage_write
       logic       row_clock;
       logic [8:0] row;
 
-      assign row_enable = clear_all || enable_rise[index] || (write && (group == 8'(index)) && (slot == 1'(slot_index)));
+      assign row_enable = clear_all || enable_rise[index]
+                          || (write && (group == 8'(index)) && ((slot == 1'(slot_index)) || join_first));
 
       cell_clkgate u_clkgate (
         .clk     (clk),
@@ -373,11 +392,11 @@ module stage_write
       if (restart_all) begin
         held_value[index] = 1'b1;
       end else if (slot == 1'(index)) begin
-        held_value[index] = group_generation[index];
+        held_value[index] = beat_generation[index];
       end else if (member_synced) begin
         held_value[index] = member_generation[index];
       end else begin
-        held_value[index] = !group_generation[index];
+        held_value[index] = !beat_generation[index];
       end
     end
   end

@@ -654,6 +654,7 @@ module tb_stage_write;
     int          groups [$];
     int          waited_before;
     int          missing;
+    int          sets_before;
     int          page_before;
     int          discards;
 
@@ -1007,6 +1008,58 @@ module tb_stage_write;
     read_word(8'h88, word);
     check(word == 32'(expected_drops), "no drops after three enables without a write");
     check(sets_checked[63] == 6, "group admitted after three enables without a write");
+
+    // HALF POINT INSIDE THE MFS SET
+    // Group 60 is enabled between the mfs beats of members 1 and 2, and the
+    // half point falls before member 2's, as with a multiframe of one frame.
+    // Members 2 and 3 join, the join is let go at the group's next beat, and
+    // the next multiframe is delivered whole.
+    sets_before = sets_checked[60];
+    groups = '{60};
+    send_traffic(groups, 2, 1'b1);
+    wait_quiet(4000);
+    set_enables(1, 32'hA004_0E00);
+    send_beat(60, 0, 1'b1, 1'b1);
+    send_beat(60, 1, 1'b1, 1'b1);
+    wait_quiet(2000);
+    set_enables(1, 32'hB004_0E00);
+    pulse_half();
+    send_beat(60, 2, 1'b1, 1'b0);
+    send_beat(60, 3, 1'b1, 1'b0);
+    for (int seq = 0; seq < 4; seq++) begin
+      send_beat(60, seq, 1'b0, 1'b1);
+    end
+    wait_quiet(2000);
+    pulse_half();
+    send_traffic(groups, 2, 1'b1);
+    wait_quiet(4000);
+    read_word(8'h88, word);
+    check(word == 32'(expected_drops), "a join cut by the half point drops the rest of its multiframe");
+    check(sets_checked[60] == sets_before + 4, "a join cut by the half point delivers the next multiframe");
+
+    // With one beat per member a multiframe and no half point since the
+    // enable, group 61's window stays open, and the group joins only after
+    // the next half point.
+    sets_before = sets_checked[61];
+    set_enables(1, 32'h9004_0E00);
+    send_beat(61, 0, 1'b1, 1'b1);
+    send_beat(61, 1, 1'b1, 1'b1);
+    wait_quiet(2000);
+    set_enables(1, 32'hB004_0E00);
+    send_beat(61, 2, 1'b1, 1'b1);
+    send_beat(61, 3, 1'b1, 1'b1);
+    wait_quiet(2000);
+    for (int seq = 0; seq < 4; seq++) begin
+      send_beat(61, seq, 1'b1, 1'b1);
+    end
+    wait_quiet(2000);
+    pulse_half();
+    groups = '{61};
+    send_traffic(groups, 1, 1'b1);
+    wait_quiet(2000);
+    read_word(8'h88, word);
+    check(word == 32'(expected_drops), "single beats before a half point are dropped");
+    check(sets_checked[61] == sets_before + 1, "single beats join after the half point");
 
     // PAGE SWITCH
     // The new page drops a member of group 12 and moves group 13.
