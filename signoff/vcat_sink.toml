@@ -105,9 +105,24 @@ reason = "each slice releases the raw core reset through its own cell_rst_sync, 
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "presetn"]
+from = ["core_rst_n"]
+to = ["u_core_rst_sync*", "u_frame_rst_sync*", "u_west_rst_sync*", "u_east_rst_sync*"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously and released through cell_rst_sync"
+reason = "the two flip-flops of each core_clk release synchronizer, cleared by the port and released on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_rst_sync*"]
+modes = ["func", "bist"]
+reason = "the two flip-flops of the pclk release synchronizer, cleared by the port and released on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_apb_regs.u_core_running_sync*"]
+modes = ["func", "bist"]
+reason = "the APB block learns of the core reset as a level, through cell_sync on pclk"
 
 [[crossing]]
 scheme = "other"
@@ -142,10 +157,11 @@ reason = "words held while the request or acknowledge is high, read only behind 
 extra_rules = false
 
 # COVERAGE
-[[coverage.exclude]]
-module = "bist_seq"
-text = ["end else if (count != '1) begin"]
-reason = "BIST_CYCLES saturates only in a run of 65,535 cycles or more, which needs the deframers to hold ready low for about 59,000 cycles of the quiesce, over 0.4 ms of simulated time"
+# The BIST sequencer's own testbench runs BIST_CYCLES into saturation, which the sink bench cannot
+# reach in its time.
+[[extra_bench]]
+top = "tb_bist_seq"
+files = ["tests/units/top/tb_bist_seq.sv"]
 
 [[coverage.exclude]]
 module = "stage_write"

@@ -55,8 +55,9 @@ model = ["tb/sram_model_pkg.sv", "tb/sram_2p_model.sv", "tb/RM_IHPSG13_2P_256x32
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_rst_sync*"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously and released through cell_rst_sync"
+reason = "the two flip-flops of the release synchronizer, cleared by the port and released on core_clk"
 
 [[crossing]]
 scheme = "other"

@@ -89,6 +89,7 @@ module tb_bist_seq;
     longint done_edge;
     longint expected;
     logic [15:0] cycles_at_done;
+    int          held;
 
     foreach (run_fail[s]) begin
       run_fail[s] = MACROS'($urandom);
@@ -98,21 +99,24 @@ module tb_bist_seq;
     @(negedge clk);
     request_edge = edge_count;
     request      = 1'b0;
-    fork
-      if (hold_edges > 0) begin
-        buffer_empty = 4'b0000;
-        repeat (hold_edges) @(negedge clk);
+
+    // The buffers stay full for hold_edges, and a watchdog waits for done.
+    // This is one loop rather than a fork, which the coverage build of the
+    // simulator does not compile.
+    held = 0;
+    if (hold_edges > 0) begin
+      buffer_empty = 4'b0000;
+    end
+    while (!done || held < hold_edges) begin
+      @(negedge clk);
+      held++;
+      if (held == hold_edges) begin
         buffer_empty = 4'b1111;
       end
-      begin
-        while (!done) begin
-          @(negedge clk);
-          if (edge_count - request_edge > 200000) begin
-            $fatal(1, "%s: no done after %0d cycles", name, edge_count - request_edge);
-          end
-        end
+      if (edge_count - request_edge > 200000) begin
+        $fatal(1, "%s: no done after %0d cycles", name, edge_count - request_edge);
       end
-    join
+    end
     done_edge      = edge_count;
     cycles_at_done = cycles;
     run_edges      = done_edge - request_edge;
