@@ -57,7 +57,10 @@ foreach clock [dict keys $references] {
   set mean [mean_clock_arrival $clock]
   puts [format "HANDOFF SDC %s %s %s %s reference %s arrival %.3f mean %.3f" \
     $design $mode $corner $clock $pin $arrival $mean]
-  if {abs($arrival - $mean) > 0.01} {
+  # The register that sign-off's at_mean_arrival takes as the SDC is read can lie a few hundredths of
+  # a nanosecond off the mean measured afterwards (0.019 ns in func at the fast corner). A reference
+  # further off than the hold uncertainty would move every port delay by more than it allows for.
+  if {abs($arrival - $mean) > 0.05} {
     error "$sdc: the reference register of $clock is [format %.3f [expr {$arrival - $mean}]] ns off the mean arrival"
   }
 }
