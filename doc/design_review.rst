@@ -327,6 +327,80 @@ random chains, worst four edges from a set's start to its first eight bytes.
      - the reference holds as many sets per group as the back end can hold
      - the review's failing ``random_cov`` run with the reset at edge 3,000
 
+Review of the repairs after release 1.1
+---------------------------------------
+
+The repairs of ``runs/repairs.rst`` change the plan in three places: a group enabled by
+``GROUP_EN`` joins whole at a multiframe boundary, the APB block takes the core reset only through a
+synchronizer and keeps its command words through an APB reset, and the read scheduler's queues of
+complete sets hold 32 small and 24 plane sets. The review worked cases through the interface
+description, the specification and the RTL of the join, the APB block and the queues, with short
+scratch simulations of the unit testbenches. Cases that found no fault: enables before, at and
+after the first ``mfs`` beat of a set, enables and disables in quick succession with and without
+beats between, a first ``mfs`` beat stalled on a complete slot across a disable and enable, BIST and
+core resets during a join, an enable during a page switch, an APB reset in each phase of a core
+access, accesses in the first ``pclk`` edges after the core reset falls and rises, and the queues'
+front copies, bypass and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1
+     - group of four enabled inside its ``mfs`` window, and a half point (a multiframe of one frame,
+       or a change in length) before the ``mfs`` beats of members 2 and 3: they join alone, members
+       0 and 1 keep their old generation, and every later beat of the group is dropped as held until
+       software enables it again
+     - serious
+     - the join's first beat sees both rows of the group as empty, and a join whose ``mfs`` set is
+       still incomplete at the group's next beat without ``mfs`` is let go; the group joins at the
+       next multiframe. A group with one beat per member a multiframe sends no such beat and stays
+       misaligned, which Group enables states
+     - ``make -C tests/units/front_end stage_write``, HALF POINT INSIDE THE MFS SET, which failed on
+       the RTL before the fix (sets of group 60 presented with wrong data, DROP_COUNT wrong)
+   * - RV-2
+     - one beat per member in a multiframe and no half point yet (first multiframe after a core
+       reset, or no ``fp_mframe``): the window stays open and the group joins a multiframe later
+       than Group enables said, or never
+     - serious
+     - the rule in Group enables states that the window closes only at a half point for such
+       groups and when the first half point comes
+     - the same section's second case (joins only after the half point)
+   * - RV-3
+     - a core-register write that the core domain has done, with the core reset before the
+       acknowledge reaches the APB block: PSLVERR, yet an ``ORDER`` word holds the new value after
+       the reset; a reset after the acknowledge: no error
+     - serious
+     - Clocks and resets states both outcomes, and that software writes an ``ORDER`` word again
+       after a refused write
+     - the rule only; no test writes an ``ORDER`` word across a core reset at these points
+   * - RV-4
+     - a write of 1 to ``LCAS_CTRL`` in the first ``pclk`` edge after ``core_rst_n`` falls answers
+       without error, and the reset drops the request
+     - lesser
+     - Requests that meet judges by the synchronized view (``STATUS.core_reset``), and Clocks and
+       resets says that such a request is dropped
+     - the rule only
+   * - RV-5
+     - three rules still spoke of a member synchronized since its group's enable (Aligner beats'
+       drop list, the staging write in the specification, Frame timing)
+     - lesser
+     - the first two restated from Group enables; Frame timing's sentence that no slice logic
+       depends on the number of frames still holds, since the slices take the half point as a pulse
+     - documents
+   * - RV-6
+     - the specification's slice size, register count and chain lengths predate the deeper queues
+       (about 1,190 more flip-flops a slice), and the plane queue's comment claimed a bound it does
+       not give
+     - lesser
+     - figures taken from the new synthesis and layout, comment corrected
+     - ``runs/repairs.rst``, the sign-off run of the new layout
+
 Where the covering runs stand
 -----------------------------
 

@@ -51,19 +51,28 @@ A core reset alone (``core_rst_n`` low, ``presetn`` high):
   never accepted before software enables the group again.
 * holds ``al*_ready`` and ``df*_valid`` low from the first edge of the reset
   until two ``core_clk`` edges after its release.
-* leaves the APB register block running. While the core domain is in reset,
-  and until it has left reset, an APB access to a register of the core domain
-  (marked *core* below) completes at once with PSLVERR and has no effect.
-  An access that was waiting for the core domain when the reset came also
-  completes with PSLVERR. ``STATUS.core_reset`` reads 1 during that time.
-  BIST results are cleared; ``bist_done`` and ``bist_fail`` fall.
+* leaves the APB register block running. The block sees the core reset
+  through a two-stage synchronizer on ``pclk``, from the second ``pclk``
+  edge after ``core_rst_n`` falls to the second edge after it rises. In that
+  time an APB access to a register of the core domain (marked *core* below)
+  completes at once with PSLVERR and has no effect, and
+  ``STATUS.core_reset`` reads 1. An access that was waiting for the core
+  domain when the block saw the reset completes with PSLVERR. The core
+  domain may already have done it: an ``ORDER`` write may then be in the
+  table, which keeps its contents, so software writes it again after the
+  reset. An access that the core domain answered before the block saw the
+  reset completes without error. A write of 1 to ``LCAS_CTRL`` or
+  ``BIST_CTRL`` bit 0 in the two edges before the block saw the reset is
+  answered without error, and the reset drops its request. BIST results are
+  cleared; ``bist_done`` and ``bist_fail`` fall by the third ``pclk`` edge.
 
 An APB reset alone (``presetn`` low, ``core_rst_n`` high):
 
 * clears the APB register block, its handshakes and the ``bist_done`` and
   ``bist_fail`` outputs. ``apb_pready`` is low while ``presetn`` is low.
 * leaves traffic running. A configuration access that the core domain had
-  already taken completes there. The group enables, the order tables and any
+  already taken completes there, whole: the reset does not clear the
+  command that the core domain reads. The group enables, the order tables and any
   page switch or BIST run already under way are not affected.
 
 The first APB access after the release of ``presetn`` may start on the first
@@ -125,7 +134,8 @@ A beat is accepted and dropped, and counted in ``DROP_COUNT``, when:
 
 * its group is disabled, or its group's entry in the active page has a member
   count of 0 or more than 192, or its sequence number is not below the count;
-* its member has not sent an ``mfs`` beat since its group was enabled;
+* its group has not yet joined after its enable, or has let go of a join
+  (see Group enables);
 * the slice already holds a beat of the same member for the incomplete set
   that the beat would join (the member is two beats ahead, which breaks the
   contract).
@@ -244,7 +254,8 @@ register reads 0.
    * - 0x010
      - ``LCAS_CTRL``
      - WO
-     - writing 1 to bit 0 requests a page switch in all four slices
+     - writing 1 to bit 0 with ``pstrb[0]`` set requests a page switch in
+       all four slices
    * - 0x014
      - ``LCAS_STATUS``
      - RO
@@ -252,7 +263,8 @@ register reads 0.
    * - 0x020
      - ``BIST_CTRL``
      - WO
-     - writing 1 to bit 0 starts BIST on all 28 macros
+     - writing 1 to bit 0 with ``pstrb[0]`` set starts BIST on all 28
+       macros
    * - 0x024
      - ``BIST_STATUS``
      - RO
@@ -292,6 +304,11 @@ register reads 0.
 In ``STATUS`` and ``BIST_STATUS`` the done and fail bits return the values
 of the ``bist_done`` and ``bist_fail`` ports in the access's setup phase.
 
+``GROUP_EN`` and ``ORDER`` write only the bytes whose ``pstrb`` bit is set.
+``LCAS_CTRL`` and ``BIST_CTRL`` act on bit 0 only when ``pstrb[0]`` is set.
+Any write to ``DROP_COUNT`` or ``DISCARD_COUNT`` clears it, whatever
+``pstrb`` holds. The other registers are read-only.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -304,20 +321,21 @@ Requests that meet
    * - write to ``ORDER``
      - a page switch is pending (``lcas_busy``)
      - PSLVERR, no write
-   * - write of 1 to ``LCAS_CTRL`` bit 0
+   * - write of 1 to ``LCAS_CTRL`` bit 0, ``pstrb[0]`` set
      - a page switch is pending, or BIST is busy
      - PSLVERR, no new request
-   * - write of 1 to ``BIST_CTRL`` bit 0
+   * - write of 1 to ``BIST_CTRL`` bit 0, ``pstrb[0]`` set
      - BIST is busy, or a page switch is pending
      - PSLVERR, no new run
-   * - write of 0 to ``LCAS_CTRL`` bit 0 or ``BIST_CTRL`` bit 0
+   * - write of 0 to ``LCAS_CTRL`` bit 0 or ``BIST_CTRL`` bit 0, or with
+       ``pstrb[0]`` clear
      - the core domain is out of reset
      - no request, no error
    * - any access to ``ORDER``, ``GROUP_EN``, ``DROP_COUNT``, ``DISCARD_COUNT``
      - BIST is busy
      - PSLVERR, no effect
    * - any *core* access, any write to ``LCAS_CTRL`` or ``BIST_CTRL``
-     - the core domain is in reset
+     - the block sees the core domain in reset (``STATUS.core_reset``)
      - PSLVERR, no effect
    * - read of ``ORDER``
      - a page switch is pending
@@ -341,11 +359,37 @@ Group enables
 
 Writing 1 to a ``GROUP_EN`` bit that was 0 enables the group. In the same
 cycle the slice forgets every beat that it holds of the group's incomplete
-sets and marks all members unsynchronized. A member is admitted from its
-next ``mfs`` beat; earlier beats are dropped and counted. Sets of the group
-that were complete before the enable are delivered first. Writing 0
-disables the group at once: later beats are dropped and counted, and
-complete sets are still delivered.
+sets. The group joins at a multiframe boundary, with all its members in the
+same multiframe:
+
+* If an ``mfs`` beat of the group has reached the order lookup since the
+  group's last beat without ``mfs`` and since the last half-multiframe point,
+  the group's multiframe is under way. The group joins at the next
+  multiframe.
+* Otherwise the group joins at the multiframe whose ``mfs`` beats come next.
+
+Every member is admitted from its ``mfs`` beat of that multiframe, whatever
+the slice kept of its earlier beats. The group's beats before it are
+dropped and counted in ``DROP_COUNT``. Sets of the group that were complete
+before the enable are delivered first. Writing 0 disables the group at
+once: later beats are dropped and counted, and complete sets are still
+delivered. Each write of 1 to a bit that was 0 starts the join again,
+however many enables and disables came before it.
+
+The rule needs a half-multiframe point between two ``mfs`` column sets of
+the group. The first half point comes in the second multiframe after a core
+reset, and none comes without ``fp_mframe`` pulses. Until then a group with
+one beat per member in a multiframe, whose every beat carries ``mfs``, keeps
+its window open and joins only after a half point. A half point that falls
+between the group's ``mfs`` beats (a multiframe of one frame, or a change in
+the number of frames) can let the members after it join alone. The slice
+then lets the join go at the group's next beat without ``mfs``, because the
+join's set is still incomplete. That beat and the rest of the multiframe are
+dropped and counted, and the group joins at the next multiframe. The beats
+already written for the cut set are not counted. A group with one beat per
+member in a multiframe sends no beat without ``mfs``, so for such a group a
+half point between its ``mfs`` beats after an enable leaves the group
+misaligned until it is enabled again.
 
 Page switch
 ~~~~~~~~~~~

@@ -41,8 +41,11 @@ The two clocks are asynchronous. Every crossing is at the top, in
 
 ``core_rst_n`` and ``presetn`` are asserted asynchronously and released
 through ``cell_rst_sync``, which passes the port through while
-``test_mode`` is 1. The APB domain also synchronizes the core reset, so that
-it can answer for it (``core_reset`` in ``STATUS``). The core reset is released
+``test_mode`` is 1. The APB domain takes the core reset port through a
+``cell_sync`` of its own and uses only that synchronized level, so that it
+can answer for the core domain (``core_reset`` in ``STATUS``). The APB
+block's command words and the core bridge's read word have no reset, since
+the other domain may be reading them when a reset comes. The core reset is released
 separately in each floorplan region: the north strip, each west station group,
 each east buffer group, frame timing, and inside each slice (``u_rst_sync``),
 so that no reset net crosses the die synchronously. The slices take the raw
@@ -141,9 +144,12 @@ complete bit is set waits, unless that set is the plane set being read and
 the member's last word of it has been read. The next set of a large group
 therefore fills behind the reads, and only the beat that would complete it
 waits for the release. Per member (by column) it keeps the slot toggle,
-a bit that shows the member has been synchronized by an ``mfs`` beat since
-its group was enabled, and per slot and column a bit that shows the member
-has a beat in the slot's incomplete set. The checks of ``doc/interface.rst``
+a bit that shows the member has been synchronized by an ``mfs`` beat, and
+per slot and column a bit that shows the member has a beat in the slot's
+incomplete set. Per group it keeps the ``mfs`` window and the join state of
+Group enables in ``doc/interface.rst``: while a group joins, its ``mfs``
+beats ignore what their members kept, and the join's first beat sees both
+rows of the group as empty. The checks of ``doc/interface.rst``
 decide between write, drop and wait.
 
 Read scheduling
@@ -342,7 +348,9 @@ Slice size
    registers (release 1.0). The release 1.1 path (third region, side planes,
    three plane slots, five small entries, eight-set plane queue) brings it
    to 95,620 cells and 27,322 registers (``runs/throughput.rst``, fourth
-   attempt), under the ceiling of 120,000.
+   attempt). The repairs after release 1.1 (queues of 32 small and 24 plane
+   sets, the group join state) bring it to 103,840 cells and 28,663
+   registers (``runs/repairs.rst``), under the ceiling of 120,000.
 
 Top size
    The top's own logic is planned at 20,000 cells, so its ceiling is
@@ -476,7 +484,8 @@ Scan chains
    about 1,550 with room for growth. The eight observation flip-flops of
    each SRAM's inputs (``doc/test.rst``) add 56. The release 1.1 path brings
    the slice to 27,322, more than sixteen chains take (27,200), so each
-   slice has seventeen chains of about 1,607. The top's own flip-flops
+   slice has seventeen chains. The repairs after release 1.1 bring it to
+   28,663, so the chains hold about 1,686 each, under 1,700. The top's own flip-flops
    (stations, buffers, relays, register block, sequencers; 4,519) take four
    chains, one of them starting on ``pclk``. The top's scan ports carry
    4 x 17 + 4 = 72 chains.
