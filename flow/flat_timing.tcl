@@ -145,9 +145,12 @@ foreach {check slack} [list setup $setup_wns hold $hold_wns] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# Two kinds are expected. In func and bist, scan_en = 0 leaves each chain's first scan-data pin with
+# Three kinds are expected. In func and bist, scan_en = 0 leaves each chain's first scan-data pin with
 # no timed path from its scan_in port. The APB inputs that the block ignores (PENABLE is implied by
-# the access phase, PPROT is not decoded) drive nothing.
+# the access phase, PPROT is not decoded) drive nothing. In shift the core reset's view on pclk
+# passes the port through, so the first stage of the APB block's synchronizer of that view sees only
+# core_rst_n, which has no input delay and is timed by its set_max_delay alone. Sign-off's own
+# constrained check counts that bound, and this session lists the pin as unconstrained.
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0
 regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $setup_text - unconstrained
@@ -163,6 +166,9 @@ foreach text [split $setup_text "\n"] {
     continue
   }
   if {$name in {apb_penable apb_pprot[0] apb_pprot[1] apb_pprot[2]}} {
+    continue
+  }
+  if {$mode eq "shift" && [string match {u_apb_regs.u_core_running_sync.meta*/D} $name]} {
     continue
   }
   lappend unexpected $name

@@ -16,7 +16,7 @@ set north_fence_width 600.0            ;# about 45,000 um2 of cells at a quarter
 set strip_groups {
   west {u_in_station* u_slice_relay* u_west_rst_sync* u_frame_timing.* u_frame_rst_sync.*}
   east {u_out_buffer* u_east_rst_sync*}
-  north {u_apb_regs.* u_core_bridge.* u_bist_seq.* u_lcas_seq.* u_core_rst_sync.* u_apb_rst_sync.*}
+  north {u_apb_regs.* u_core_bridge.* u_bist_seq.* u_lcas_seq.* u_core_rst_sync.* u_apb_rst_sync.* u_core_rst_view.*}
 }
 set fenced_strips {north}               ;# the west and east strips follow their slices
 set slice_neighbours {

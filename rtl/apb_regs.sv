@@ -4,7 +4,7 @@ module apb_regs
 (
   input  logic                      pclk,
   input  logic                      rst_n,
-  input  logic                      core_rst_n,          // core reset port, asynchronous
+  input  logic                      core_rst_n,          // core reset as seen on pclk
 
   // APB
   input  logic                      psel,
@@ -113,9 +113,9 @@ module apb_regs
     );
   end
 
-  // The core reset comes at any time, so it is used only through this
-  // synchronizer. It has no reset, so it is valid as soon as an APB reset
-  // ends.
+  // The core reset's view asserts at any time, so it is used only through
+  // this synchronizer. It has no reset, so it is valid as soon as an APB
+  // reset ends.
   logic core_running;
 
   cell_sync u_core_running_sync (

@@ -90,12 +90,14 @@ module vcat_sink
   // synchronous reset net crosses the die. u_core_rst_sync serves the north
   // strip. Two groups may leave reset one cycle apart, which is safe because
   // every valid, ready and request between them is low from reset. The APB
-  // block takes the core reset port through a synchronizer of its own.
+  // block takes a view of the core reset, released on pclk, and uses it as
+  // data only through a synchronizer of its own.
   logic       north_rst_n;
   logic       frame_rst_n;
   logic [3:0] west_rst_n;              // west station and relay of each slice
   logic [3:0] east_rst_n;              // east buffer of each slice
   logic       apb_rst_n;
+  logic       core_rst_view_n;
 
   cell_rst_sync u_core_rst_sync (
     .clk       (core_clk),
@@ -172,6 +174,15 @@ module vcat_sink
     .rst_n     (presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
+  );
+
+  // The view turns the asynchronous port into a pclk register, so that the
+  // synchronizer inside the APB block samples a timed path.
+  cell_rst_sync u_core_rst_view (
+    .clk       (pclk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_view_n)
   );
 
   // WEST STATIONS
@@ -364,7 +375,7 @@ module vcat_sink
   apb_regs u_apb_regs (
     .pclk             (pclk),
     .rst_n            (apb_rst_n),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_view_n),
     .psel             (apb_psel),
     .pwrite           (apb_pwrite),
     .paddr            (apb_paddr),

@@ -106,9 +106,9 @@ reason = "each slice releases the raw core reset through its own cell_rst_sync, 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_rst_sync*", "u_frame_rst_sync*", "u_west_rst_sync*", "u_east_rst_sync*"]
+to = ["u_core_rst_sync*", "u_frame_rst_sync*", "u_west_rst_sync*", "u_east_rst_sync*", "u_core_rst_view*"]
 modes = ["func", "bist"]
-reason = "the two flip-flops of each core_clk release synchronizer, cleared by the port and released on core_clk"
+reason = "the two flip-flops of each release synchronizer, cleared by the port and released on its own clock (core_clk, and pclk for the APB block's view)"
 
 [[crossing]]
 scheme = "reset"
@@ -116,13 +116,6 @@ from = ["presetn"]
 to = ["u_apb_rst_sync*"]
 modes = ["func", "bist"]
 reason = "the two flip-flops of the pclk release synchronizer, cleared by the port and released on pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_apb_regs.u_core_running_sync*"]
-modes = ["func", "bist"]
-reason = "the APB block learns of the core reset as a level, through cell_sync on pclk"
 
 [[crossing]]
 scheme = "other"

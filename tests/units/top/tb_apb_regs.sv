@@ -53,6 +53,15 @@ module tb_apb_regs;
     .rst_n_out (apb_rst_n)
   );
 
+  logic        core_rst_view_n;
+
+  cell_rst_sync u_core_rst_view (
+    .clk       (pclk),
+    .rst_n     (core_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (core_rst_view_n)
+  );
+
   logic        psel;
   logic        penable;
   logic        pwrite;
@@ -87,7 +96,7 @@ module tb_apb_regs;
   apb_regs u_apb_regs (
     .pclk             (pclk),
     .rst_n            (apb_rst_n),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_view_n),
     .psel             (psel),
     .pwrite           (pwrite),
     .paddr            (paddr),
@@ -1011,7 +1020,7 @@ module tb_apb_regs;
   // A core reset that falls just inside the setup window of a pclk edge must
   // reach no register of the APB domain at that edge or the next, since only
   // the first stage of a synchronizer may take it. Zero-delay simulation
-  // gives every register that takes the reset as data its new value at once,
+  // gives every register that takes the view as data its new value at once,
   // so an early answer shows such a register.
   localparam real APERTURE_NS = 0.05;
 
