@@ -11,7 +11,7 @@ set beat_inputs {al_valid al_data* al_group* al_seq* al_mfs}
 set beat_outputs {al_ready}
 set word_inputs {df_ready}
 set word_outputs {df_valid* df_data* df_group*}
-set control_inputs {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_wstrb* lcas_arm mframe bist_start}
+set control_inputs {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_wstrb* lcas_arm mframe mframe_half bist_start}
 set control_outputs {cfg_done cfg_rdata* lcas_pending page bist_done bist_fail* slice_idle}
 set bist_select {bist_active}
 set scan_inputs {scan_in*}

@@ -10,7 +10,8 @@ foreach lef [glob $sram_dir/lef/RM_IHPSG13_2P_*x32_c2_bm_bist.lef] {
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
-# The tree taps the pin's net or a net before the buffers and delay cells that lead to the pin.
+# The tree taps the pin's net or a net before the buffers, inverters and delay cells that lead to
+# the pin.
 set macro [$block findInst u_stage0.u_macro]
 set chain [list $macro]
 set net [[$macro findITerm {A_DIN[5]}] getNet]
@@ -26,7 +27,8 @@ while {$net ne "NULL"} {
     }
   }
   set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
-  if {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]} {
+  if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]
+      && ![string match sg13g2_dlygate* $master]} {
     break
   }
   lappend chain $driver
