@@ -58,8 +58,8 @@ foreach clock [dict keys $references] {
   puts [format "HANDOFF SDC %s %s %s %s reference %s arrival %.3f mean %.3f" \
     $design $mode $corner $clock $pin $arrival $mean]
   # The register that sign-off's at_mean_arrival takes as the SDC is read can lie a few hundredths of
-  # a nanosecond off the mean measured afterwards (0.019 ns in func at the fast corner). A reference
-  # further off than the hold uncertainty would move every port delay by more than it allows for.
+  # a nanosecond off the mean measured afterwards. A reference further off than the hold uncertainty
+  # would move every port delay by more than it allows for.
   if {abs($arrival - $mean) > 0.05} {
     error "$sdc: the reference register of $clock is [format %.3f [expr {$arrival - $mean}]] ns off the mean arrival"
   }
