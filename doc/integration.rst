@@ -193,7 +193,10 @@ flat-timing-signoff``) times the paths into and out of the slices whole, and pas
 The port budgets below count from the mean clock arrival at the block's registers (3.924 ns after
 the ``core_clk`` pin at the slow corner, 2.469 ns typical, 1.672 ns fast), not from the clock pin.
 The project's constraints take that reference from sign-off's ``at_mean_arrival``; the hand-off
-SDCs carry it resolved, as a ``-reference_pin`` on the register at that arrival in each corner. The
+SDCs carry it resolved, as a ``-reference_pin`` on the register that it takes in each corner. That
+register lies within 0.05 ns of the mean, which the hand-off step checks. In the layout of the
+README's run it lies within 0.002 ns in every mode and corner, and an earlier layout of the same RTL
+gave 0.019 ns at the fast corner. The
 chip's clock tree must allow for the difference between this arrival and the one at the aligner's
 and deframers' registers.
 

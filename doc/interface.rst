@@ -53,7 +53,7 @@ A core reset alone (``core_rst_n`` low, ``presetn`` high):
   until two ``core_clk`` edges after its release.
 * leaves the APB register block running. The block sees the core reset
   through a two-stage synchronizer on ``pclk``, from the second ``pclk``
-  edge after ``core_rst_n`` falls to the second edge after it rises. In that
+  edge after ``core_rst_n`` falls to the fourth edge after it rises. In that
   time an APB access to a register of the core domain (marked *core* below)
   completes at once with PSLVERR and has no effect, and
   ``STATUS.core_reset`` reads 1. An access that was waiting for the core

@@ -41,9 +41,10 @@ The two clocks are asynchronous. Every crossing is at the top, in
 
 ``core_rst_n`` and ``presetn`` are asserted asynchronously and released
 through ``cell_rst_sync``, which passes the port through while
-``test_mode`` is 1. The APB domain takes the core reset port through a
-``cell_sync`` of its own and uses only that synchronized level, so that it
-can answer for the core domain (``core_reset`` in ``STATUS``). The APB
+``test_mode`` is 1. The APB domain keeps a view of the core reset,
+released on ``pclk`` by its own ``cell_rst_sync``, and uses it only
+through a ``cell_sync``, so that it can answer for the core domain
+(``core_reset`` in ``STATUS``). The APB
 block's command words and the core bridge's read word have no reset, since
 the other domain may be reading them when a reset comes. The core reset is released
 separately in each floorplan region: the north strip, each west station group,
@@ -354,8 +355,8 @@ Slice size
 
 Top size
    The top's own logic is planned at 20,000 cells, so its ceiling is
-   30,000. It synthesizes to 16,102 cells with 4,519 registers, of which
-   the size check counts 14,471 (the slices aside, same run).
+   30,000. It synthesizes to 16,119 cells with 4,533 registers after the
+   repairs of ``runs/repairs.rst``, far under the ceiling.
 
 Staging slots
    A member's beats alternate between two slots, so a set in one slot may
@@ -486,7 +487,7 @@ Scan chains
    the slice to 27,322, more than sixteen chains take (27,200), so each
    slice has seventeen chains. The repairs after release 1.1 bring it to
    28,663, so the chains hold about 1,686 each, under 1,700. The top's own flip-flops
-   (stations, buffers, relays, register block, sequencers; 4,519) take four
+   (stations, buffers, relays, register block, sequencers; 4,533) take four
    chains, one of them starting on ``pclk``. The top's scan ports carry
    4 x 17 + 4 = 72 chains.
 

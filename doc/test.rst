@@ -27,21 +27,21 @@ through buffers only. The top's own flip-flops form four more chains on bits 68 
    * - ``vcat_slice`` (each of ``u_slice0`` to ``u_slice3``)
      - 17
      - 17s to 17s+16 for slice s
-     - 27,471
-     - 1,615 (chain 0), 1,616 (the other sixteen)
+     - 28,663
+     - 1,686 (chains 0 to 15), 1,687 (chain 16)
      - ``core_clk``
      - none
    * - ``vcat_sink``, own logic
      - 4
      - 68 to 71
-     - 4,519
-     - 1,129 (chain 68), 1,130 (chains 69 to 71)
+     - 4,533
+     - 1,133 (chains 68 to 70), 1,134 (chain 71)
      - ``core_clk``, with chain 71 starting on ``pclk``
      - ``scan_lockup_71``
 
-The block holds 114,403 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
+The block holds 119,185 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
 within 10% of each other at each level. The slices' chains set the shift length, so a tester that
-loads all 72 chains at once needs 1,616 shift cycles, or 64.6 us at 40 ns.
+loads all 72 chains at once needs 1,687 shift cycles, or 67.5 us at 40 ns.
 
 .. list-table:: Slice chains, with the top-level bits for slices 0 to 3
    :header-rows: 1
@@ -52,71 +52,71 @@ loads all 72 chains at once needs 1,616 shift cycles, or 64.6 us at 40 ns.
      - units, largest share first
    * - 0
      - 0, 17, 34, 51
-     - 1,615
-     - ``u_stage_write``, ``u_ingress``, ``u_config``, order table registers, ``u_rst_sync``, ``u_order_lookup``
+     - 1,686
+     - ``u_stage_write``, ``u_ingress``, ``u_config``, order table registers, ``u_rst_sync``
    * - 1
      - 1, 18, 35, 52
-     - 1,616
+     - 1,686
      - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, ``u_config``, order table registers
    * - 2
      - 2, 19, 36, 53
-     - 1,616
-     - ``u_stage_write``, ``u_order_lookup``, order table registers, ``u_read_sched``, ``u_mbist``
+     - 1,686
+     - ``u_stage_write``, ``u_order_lookup``, order table registers, ``u_read_sched``
    * - 3
      - 3, 20, 37, 54
-     - 1,616
-     - ``u_stage_write``, ``u_read_sched``, ``u_order_lookup``, staging bank 2 registers, staging bank 0 registers, staging bank 3 registers, order table registers
+     - 1,686
+     - ``u_stage_write``, ``u_read_sched``, ``u_order_lookup``, staging bank 2 registers, staging bank 0 registers
    * - 4
      - 4, 21, 38, 55
-     - 1,616
-     - ``u_read_sched``, ``u_corner_turn``, ``u_rotate_merge``, ``u_mbist``, staging bank 0 registers, staging bank 2 registers, ``u_stage_write``, staging bank 1 registers, staging bank 3 registers
+     - 1,686
+     - ``u_read_sched``, staging bank 0 registers, staging bank 2 registers, ``u_stage_write``, ``u_rotate_merge``, ``u_mbist``, staging bank 3 registers, staging bank 1 registers
    * - 5
      - 5, 22, 39, 56
-     - 1,616
-     - ``u_corner_turn``, ``u_rotate_merge``, staging bank 3 registers, staging bank 1 registers, ``u_read_sched``, staging bank 0 registers
+     - 1,686
+     - ``u_corner_turn``, ``u_read_sched``, ``u_rotate_merge``, ``u_mbist``, staging bank 1 registers, staging bank 3 registers, staging bank 2 registers, staging bank 0 registers
    * - 6
      - 6, 23, 40, 57
-     - 1,616
-     - ``u_corner_turn``, staging bank 3 registers, staging bank 1 registers, ``u_rotate_merge``, ``u_read_sched``, ``u_egress``
+     - 1,686
+     - ``u_corner_turn``, staging bank 3 registers, staging bank 1 registers, ``u_rotate_merge``, ``u_egress``
    * - 7
      - 7, 24, 41, 58
-     - 1,616
-     - ``u_corner_turn``, residue 1 registers, residue 0 registers, staging bank 1 registers, ``u_read_sched``, ``u_rotate_merge``, staging bank 3 registers
+     - 1,686
+     - ``u_corner_turn``, ``u_rotate_merge``, residue 0 registers, residue 1 registers, ``u_egress``, staging bank 1 registers, ``u_read_sched``, staging bank 3 registers, staging bank 2 registers
    * - 8
      - 8, 25, 42, 59
-     - 1,616
-     - ``u_corner_turn``, residue 0 registers, residue 1 registers, ``u_egress``
+     - 1,686
+     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``, residue 1 registers, residue 0 registers, ``u_read_sched``
    * - 9
      - 9, 26, 43, 60
-     - 1,616
-     - ``u_corner_turn``, residue 1 registers, residue 0 registers, ``u_rotate_merge``
+     - 1,686
+     - ``u_corner_turn``, ``u_egress``
    * - 10
      - 10, 27, 44, 61
-     - 1,616
-     - ``u_corner_turn``, ``u_rotate_merge``, residue 1 registers, residue 0 registers, ``u_egress``
+     - 1,686
+     - ``u_corner_turn``
    * - 11
      - 11, 28, 45, 62
-     - 1,616
-     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``
+     - 1,686
+     - ``u_corner_turn``
    * - 12
      - 12, 29, 46, 63
-     - 1,616
-     - ``u_corner_turn``, ``u_egress``
+     - 1,686
+     - ``u_corner_turn``
    * - 13
      - 13, 30, 47, 64
-     - 1,616
+     - 1,686
      - ``u_corner_turn``
    * - 14
      - 14, 31, 48, 65
-     - 1,616
+     - 1,686
      - ``u_corner_turn``
    * - 15
      - 15, 32, 49, 66
-     - 1,616
+     - 1,686
      - ``u_corner_turn``
    * - 16
      - 16, 33, 50, 67
-     - 1,616
+     - 1,687
      - ``u_corner_turn``
 
 .. list-table:: Top chains
@@ -127,26 +127,27 @@ loads all 72 chains at once needs 1,616 shift cycles, or 64.6 us at 40 ns.
      - clock
      - units
    * - 68
-     - 1,129
+     - 1,133
      - ``core_clk``
      - west strip (``u_in_station0`` to ``u_in_station2``, ``u_slice_relay0`` to ``u_slice_relay2``,
-       ``u_frame_timing``, the west reset synchronizers of slices 0 to 2), then 100 flip-flops at the
-       south end of the east strip (``u_out_buffer2``, ``u_out_buffer3``)
+       ``u_frame_timing``, the west reset synchronizers of slices 0 to 2), then 98 flip-flops at the
+       south end of the east strip (``u_out_buffer2``, ``u_out_buffer3``, ``u_east_rst_sync2``)
    * - 69
-     - 1,130
+     - 1,133
      - ``core_clk``
-     - east strip (``u_out_buffer0`` to ``u_out_buffer3``, the four east reset synchronizers)
+     - east strip (``u_out_buffer0`` to ``u_out_buffer3``, the east reset synchronizers of slices 0,
+       1 and 3)
    * - 70
-     - 1,130
+     - 1,133
      - ``core_clk``
      - east strip (``u_out_buffer0`` to ``u_out_buffer3``)
    * - 71
-     - 1,130
-     - 202 on ``pclk``, then 928 on ``core_clk``
+     - 1,134
+     - 204 on ``pclk``, then 930 on ``core_clk``
      - ``u_apb_regs``, ``u_apb_rst_sync`` and ``u_core_rst_view`` on ``pclk``, then
-       ``scan_lockup_71``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``, 105 of
-       ``u_in_station2``, ``u_slice_relay3``, ``u_slice_relay2``, ``u_frame_timing``, ``u_lcas_seq``,
-       ``u_west_rst_sync3``, ``u_frame_rst_sync`` and ``u_core_rst_sync``
+       ``scan_lockup_71``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``,
+       ``u_slice_relay3``, 88 of ``u_in_station2``, ``u_slice_relay2``, ``u_frame_timing``,
+       ``u_lcas_seq``, ``u_west_rst_sync3``, ``u_frame_rst_sync`` and ``u_core_rst_sync``
 
 Each chain's first and last flip-flop are named in the ``SCAN chain`` lines of the placement log.
 All 144 top-level scan pins, ``scan_en`` and ``test_mode`` are on the north edge, on Metal2 and

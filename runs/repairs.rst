@@ -84,8 +84,11 @@ pattern in the other direction.
 
 **Byte lane 0.** ``LCAS_CTRL`` and ``BIST_CTRL`` decoded ``pwdata[0]`` without ``pstrb[0]``.
 
-Mend (commit a3488ab): the view is gone and the port reaches ``apb_regs`` only through a
-``cell_sync`` of its own (``u_core_running_sync``). The status synchronizers have no reset, since a
+Mend (commit a3488ab): ``apb_regs`` uses the core reset only through a ``cell_sync`` of its own
+(``u_core_running_sync``). That commit fed the port to it directly, which left the synchronizer's
+first stage with no timed path from the unclocked port: flat timing of the new layout listed its D
+pin as an unconstrained endpoint in every mode. The view came back (commit after feca306) as the
+synchronizer's only source, so the synchronizer samples a ``pclk`` register. The status synchronizers have no reset, since a
 core reset clears their sources. A core reset drops ``cfg_req`` in every state. The command words
 and the bridge's read word have no reset and load only with their request or acknowledge. Bit 0 of
 both control registers acts only with ``pstrb[0]``. We looked for the same pattern elsewhere: the
@@ -183,6 +186,11 @@ N members completes up to 128 cycles after its first beat and takes about N cycl
 the sets ahead of it. Two staging slots per member cannot cover both at 16 bytes per cycle. A
 third slot would need a deeper staging memory than the four 512-row banks. The miss is listed in
 ``signoff/pending`` with its worst figure, 14.62.
+
+Over 200 random mixes (``+mode=table +random_seeds=200``) 173 give 16.00, against 171 on the
+release 1.1 RTL, and the least is 14.82 (seed 192) as before, whose cause ``runs/throughput.rst``
+gives: two groups of up to 32 members share side-plane entries while all three plane slots are
+held.
 
 The table now passes its 305 cases with these known misses: ``flooded_1_189`` 15.99, three random
 mixes 15.36 to 15.62, the two STS-3c mixes above and five random STS-3c mixes 15.30 to 15.96. One of
