@@ -316,7 +316,7 @@ set enable [[$block findBTerm scan_en] getNet]
 set fanout [llength [$enable getITerms]]
 report scan_enable_tree [expr {$fanout <= 64}] "scan_en port drives $fanout pins"
 
-# A hardened block's chain reaches its top port through buffers and inverter pairs alone.
+# A hardened block's chain reaches its top port through buffers, delay cells and inverter pairs alone.
 proc reaches_port {net port} {
   set queue [list [list $net 0]]
   set seen {}
@@ -335,7 +335,7 @@ proc reaches_port {net port} {
     foreach iterm [sinks_of $net] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match "sg13g2_buf_*" $master]} {
+      if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
         lappend queue [list [[$inst findITerm X] getNet] $parity]
       } elseif {[string match "sg13g2_inv_*" $master]} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
