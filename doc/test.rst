@@ -12,7 +12,8 @@ Scan chains
 
 Each slice has 17 chains of its own. The top passes chain k of slice s straight between the top's
 ``scan_in[17s+k]`` and ``scan_out[17s+k]`` and the slice's ``scan_in[k]`` and ``scan_out[k]``,
-through buffers only. The top's own flip-flops form four more chains on bits 68 to 71.
+through buffers and the shift repair's delay cells only. The top's own flip-flops form four more
+chains on bits 68 to 71.
 
 .. list-table:: Chains per level, from the routed netlists
    :header-rows: 1
