@@ -594,13 +594,14 @@ The slices' ``core_rst_n`` pins, which only the reset bound of 10 ns times, also
 Open items
 ----------
 
-The block is not signed off. ``signoff/pending`` lists every check that does not pass yet, with its
-figure. Open for the chip are:
+``signoff/pending`` lists every check that does not pass yet, with its figure, and the README gives
+the state of sign-off. Open for the chip are:
 
-* The throughput goal. The slowest slice takes 14.88 bytes per cycle in the workload run against
-  16, and groups of 9 to 11, 13, 14 and 18 members repeated fall short too (``runs/throughput.rst``).
-  An aligner that sends at full rate sees ``al*_ready`` low for those cycles.
-* The slices' port budgets of 1.5 ns are held by the slice's own sign-off. Whether each path at the
-  top stays within its share is not checked on its own, and two do not (see Slice abstract). Flat
-  timing across both levels, which times those paths whole, passes in every mode.
-* ``doc/pin_order.rst`` is to be written again from the release build, as noted under Pins.
+* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but in the
+  back-end unit testbench mixes with STS-3c groups fall to 14.62 at worst, and 27 of 200 random
+  mixes to 14.82 (``runs/repairs.rst``). An aligner that sends at full rate sees ``al*_ready`` low
+  for the cycles lost.
+* A group with one beat per member in a multiframe needs the half-multiframe point to fall outside
+  its ``mfs`` beats when it is enabled, or it stays misaligned until it is enabled again
+  (``doc/interface.rst``, Group enables).
+* The routed slice's utilization, 77.6% in the outline fixed at RTL freeze from 64%.
