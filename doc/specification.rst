@@ -350,7 +350,7 @@ Slice size
    three plane slots, five small entries, eight-set plane queue) brings it
    to 95,620 cells and 27,322 registers (``runs/throughput.rst``, fourth
    attempt). The repairs after release 1.1 (queues of 32 small and 24 plane
-   sets, the group join state) bring it to 103,840 cells and 28,663
+   sets, the group join state) bring it to 103,833 cells and 28,663
    registers (``runs/repairs.rst``), under the ceiling of 120,000.
 
 Top size

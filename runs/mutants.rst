@@ -467,3 +467,62 @@ in the control set::
 
   OPEN  mutants      1 of 2 items passed, 1286 s
           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Repairs after release 1.1
+-------------------------
+
+The repairs of ``runs/repairs.rst`` changed the RTL under the top's draw. On commit 3b7a3f4's RTL
+(``signoff run signoff/vcat_sink.toml --only mutants -j 4``, with the extra bench of ``bist_seq``
+that the configuration now names) the whole draw caught 26 of 30 and the control draw 15 of 20,
+both at their bars, and with the sink bench alone as well (86.7% and 75.0%)::
+
+  FAIL  mutants      2 of 3 items passed, 1400 s
+          fail pending/*: nothing fails under the pending row vcat_sink:mutants: remove the row
+          note: all: 86.7% by the design's own bench alone, which is what binds at a release
+
+The failed item was the stale pending row, which then went. Mutant 29 of the earlier draw is no
+longer drawn, and the draw's mutant 24 is now a band bit of ``current_far`` in ``u_slice2``.
+Survivors of the whole draw: 11 (``cell_rst_sync`` pass-through in test mode), 19 (slice idle term
+in ``u_slice1``), 23 (bit 15 of a plane word in ``u_slice2``) and 24. Survivors of the control draw:
+96 and 98 (``u_slice1``'s read scheduler and corner turn under BIST), 105 (``mframe_half`` stuck at
+1 in the window of ``u_slice0``'s group join), 108 (the multiframe-seen flag of ``u_slice2``) and
+109 (the corner turn's decision clear under BIST in ``u_slice3``). Mutant 105 keeps the window
+closed, so a late enable joins at once. The sink bench never enables a group inside a window. The
+same change made by hand to ``stage_write`` in a scratch copy fails the unit testbench of
+``stage_write`` (``late enable drops the partial multiframe``, and sets of group 61 with wrong
+data), which does not count in the mutant check.
+
+The slice's draw moved as well. In the CI run of commit 1a8cd0f (``signoff run
+signoff/vcat_slice.toml --only lock,design,bench,mutants,coverage -j 4``) it caught 24 of 30 of the
+whole draw, against 26 in release 1.1, and 15 of 20 of the control draw::
+
+  FAIL  mutants      1 of 2 items passed, 1715 s
+          fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - why no bench run sees it
+   * - 3, ``rtl/stage_write.sv:316``
+     - group 130's ``mfs`` window ignored as a join starts
+     - only an enable inside that group's window reaches it; the bench's own check_window keeps its
+       enables away from mfs beats (read, not traced in a run)
+   * - 11, ``rtl/sram_2p_256x32.sv:68``
+     - the order table macro's BIST clock inverted
+     - not traced
+   * - 13, ``rtl/vcat_slice.sv:472``
+     - the front end's busy term of ``slice_idle`` stuck at idle
+     - not traced
+   * - 14, ``rtl/corner_turn.sv:613``
+     - a term of the corner turn's finishing condition stuck at 0
+     - not traced
+   * - 18, ``rtl/read_sched.sv:199``
+     - bit 6 of a small set's count stuck at 0 in a compare
+     - a small set has at most 7 members, so the bit is always 0
+   * - 25, ``rtl/read_sched.sv:813``
+     - ``rs_tile_index`` without its reset
+     - not traced
+
+The item stands in ``signoff/pending``. No extra bench was tried for the slice in this session.
