@@ -207,3 +207,74 @@ synchronizers of each port as its targets, and a ``synchroniser`` entry takes th
 **Coverage exclusion.** The exclusion of BIST_CYCLES saturation in ``bist_seq`` is gone. The unit
 testbench of ``bist_seq`` runs as an extra bench of the top's configuration, so coverage counts the
 branch in a whole run. An extra bench does not count at ``--release``.
+
+Sign-off of the new layout
+--------------------------
+
+The repaired RTL was laid out at both levels from synthesis, at four threads, from commit 34ccae4:
+``make handoff THREADS=4`` (the manifest names that commit with no uncommitted changes), then ``make
+signoff THREADS=4 SIGNOFF_FLAGS=--record``, in a build folder emptied first. Nothing was rebuilt
+during the run. Three earlier layouts of the same RTL decided fixes that the run then carried:
+
+* a build at eight threads of commit 10835f1, whose hand-off step refused a reference register
+  0.019 ns off the mean arrival at the fast corner (commit 1a1b2e6 bounds the distance by the hold
+  uncertainty);
+* a sign-off run of commit feca306, stopped after its project steps, in which flat timing listed the
+  APB block's new synchronizer as unconstrained (commit 3b7a3f4 restores the core reset's view as its
+  source), ``check-budgets`` found three scan outputs of ``u_slice3`` up to 0.040 ns over their hold
+  budget (commit f179824), and two check cases had gone stale (commit c5e3948);
+* CI's build of commit d69d810 at four threads, whose floorplan check counted 65 of 68 slice chains
+  reaching their top ports, the shift repair's new delay cells not being followed (commit e968e8e).
+
+The layout at eight threads was not kept: the Makefile's default and CI build at four, so the run
+used four.
+
+``make handoff THREADS=4`` took about 15 minutes and ``make signoff`` 2 hours 53 minutes, exit 2
+with ``SIGNOFF STEPS FAILED: signoff-slice signoff-top``. Every project step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - main figures
+   * - slice, whole run
+     - SIGNOFF FAIL, 28 passed, mutants failed
+     - setup +0.068 ns (func), +0.338 ns (bist), +3.052 ns (shift); hold +0.081 ns; clock skew
+       0.26 ns; 103,833 cells synthesized, 99,846 counted, 28,663 registers; utilization 77.6%;
+       136.2 mW; IR drop 0.102%; mutants 24 of 30, 15 of 20 in control; coverage 100% of lines,
+       99.8% of branches; 16.0 bytes per cycle; BIST 6,222 cycles
+   * - top, whole run
+     - SIGNOFF FAIL, 28 passed, clocks and levels failed
+     - setup +0.370 ns (func, bist), +2.611 ns (shift); hold +0.239 ns; clock skew 0.58 ns; clock
+       slew 159 ps at the typical corner; 16,115 cells synthesized, 14,393 counted, 4,533 registers;
+       593.2 mW; IR drop 0.21%; mutants 26 of 30, 15 of 20 in control; coverage 100% of lines,
+       99.9% of branches
+   * - slice, ``--only mutants`` again, with the pending row
+     - OPEN
+     - 24 of 30, the same survivors
+   * - project steps
+     - all passed
+     - flat timing on sign-off's parasitics setup +0.067 ns, hold +0.087 ns; current density slice
+       0.157, top 0.463 of the limit; check-budgets worst 0.111 ns setup, 0.181 ns hold; March C-
+       on the block netlist 6,220 cycles; 0 of 31 strict antenna rules violated
+
+The slice's report::
+
+  FAIL  mutants      1 of 2 items passed, 6111 s
+          fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+  SIGNOFF FAIL vcat_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's report::
+
+  FAIL  clocks       21 of 24 items passed, 2499 s
+          fail slew/func/typ_1p20V_25C: 159.27 ps (at most 150), u_out_buffer0.queue[1][121]$_DFFE_PP_/CLK; 3 of 4534 pins over
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail vcat_slice: build/signoff/vcat_slice/report.json says FAIL
+  SIGNOFF FAIL vcat_sink (not signed off): 28 passed; failed: clocks, levels; not applicable: frozen, rebuilt, faults, record
+
+The slice's row for its mutant score was committed after the run had read ``signoff/pending``, so
+the run counts it as failed; the row for the top's clock slew was written after the run. The slew
+miss is at the typical corner only, at three clock pins of ``u_out_buffer0`` in the east strip; its
+cause was not traced in this session, and no ECO was tried.
+

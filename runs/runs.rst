@@ -656,3 +656,24 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``release.rst``
+   * - repairs after release 1.1, commit 34ccae4 (``make handoff`` and ``make signoff`` with
+       ``--record``, four threads)
+     - vcat_slice
+     - sign-off, SIGNOFF FAIL (28 passed, mutants failed)
+     - +0.068 ns (sign-off, func)
+     - 0
+     - +0.081 ns
+     - free tracks
+     - 0
+     - 2.91 mm2 cells, 77.6%
+     - ``repairs.rst``
+   * - the same
+     - vcat_sink
+     - sign-off, SIGNOFF FAIL (28 passed, clocks and levels failed)
+     - +0.370 ns (sign-off, func)
+     - 0
+     - +0.239 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``repairs.rst``
