@@ -359,8 +359,8 @@ front copies, bypass and wrap.
      - serious
      - the join's first beat sees both rows of the group as empty, and a join whose ``mfs`` set is
        still incomplete at the group's next beat without ``mfs`` is let go; the group joins at the
-       next multiframe. A group with one beat per member a multiframe sends no such beat and stays
-       misaligned, which Group enables states
+       next multiframe. Frame timing requires a constant number of frames per multiframe, at least
+       2, so a half point never falls among a multiframe's ``mfs`` beats
      - ``make -C tests/units/front_end stage_write``, HALF POINT INSIDE THE MFS SET, which failed on
        the RTL before the fix (sets of group 60 presented with wrong data, DROP_COUNT wrong)
    * - RV-2

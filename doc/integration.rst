@@ -601,7 +601,4 @@ the state of sign-off. Open for the chip are:
   back-end unit testbench mixes with STS-3c groups fall to 14.62 at worst, and 27 of 200 random
   mixes to 14.82 (``runs/repairs.rst``). An aligner that sends at full rate sees ``al*_ready`` low
   for the cycles lost.
-* A group with one beat per member in a multiframe needs the half-multiframe point to fall outside
-  its ``mfs`` beats when it is enabled, or it stays misaligned until it is enabled again
-  (``doc/interface.rst``, Group enables).
 * The routed slice's utilization, 77.6% in the outline fixed at RTL freeze from 64%.

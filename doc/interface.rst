@@ -134,8 +134,7 @@ A beat is accepted and dropped, and counted in ``DROP_COUNT``, when:
 
 * its group is disabled, or its group's entry in the active page has a member
   count of 0 or more than 192, or its sequence number is not below the count;
-* its group has not yet joined after its enable, or has let go of a join
-  (see Group enables);
+* its group has not yet joined after its enable (see Group enables);
 * the slice already holds a beat of the same member for the incomplete set
   that the beat would join (the member is two beats ahead, which breaks the
   contract).
@@ -212,10 +211,10 @@ Frame timing (west edge)
      - in
      - one-cycle pulse at each multiframe start, together with ``fp_frame``
 
-The block measures the number of frames in each multiframe. No slice logic
-depends on that number. A page switch is armed at the start of frame
-floor(F/2), counting the frame of ``fp_mframe`` as frame 0, where F is the
-number of frames in the previous multiframe.
+The number of frames per multiframe must be constant and at least 2. The
+block measures it, and no slice logic depends on it. A page switch is armed
+at the start of frame floor(F/2), counting the frame of ``fp_mframe`` as
+frame 0, where F is the number of frames in the previous multiframe.
 The aligner's ``mfs`` beats of every slice must arrive within a quarter of a
 multiframe of the ``fp_mframe`` pulse. A beat reaches the order lookup a few cycles after its
 transfer unless the slice waits for a staging slot or the deframer holds
@@ -380,16 +379,7 @@ The rule needs a half-multiframe point between two ``mfs`` column sets of
 the group. The first half point comes in the second multiframe after a core
 reset, and none comes without ``fp_mframe`` pulses. Until then a group with
 one beat per member in a multiframe, whose every beat carries ``mfs``, keeps
-its window open and joins only after a half point. A half point that falls
-between the group's ``mfs`` beats (a multiframe of one frame, or a change in
-the number of frames) can let the members after it join alone. The slice
-then lets the join go at the group's next beat without ``mfs``, because the
-join's set is still incomplete. That beat and the rest of the multiframe are
-dropped and counted, and the group joins at the next multiframe. The beats
-already written for the cut set are not counted. A group with one beat per
-member in a multiframe sends no beat without ``mfs``, so for such a group a
-half point between its ``mfs`` beats after an enable leaves the group
-misaligned until it is enabled again.
+its window open and joins only after a half point.
 
 Page switch
 ~~~~~~~~~~~
@@ -404,8 +394,7 @@ all later ones use it. A slice that receives no beat switches at the second
 ``fp_mframe`` pulse after arming. ``lcas_busy`` stays high from the request
 until all four slices have switched: at most two and a half multiframes, plus
 the time to read the complete sets and 200 cycles to count the discarded
-ones. The bound holds while the number of frames per multiframe is constant.
-Where it changes, the arm can slip by a multiframe. After a core reset the
+ones. After a core reset the
 half-multiframe point is known only once one whole multiframe has been
 measured, so a request in the first multiframe after the reset is armed in
 the second.
