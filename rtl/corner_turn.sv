@@ -1,7 +1,7 @@
 // Corner-turn buffer: holds staging words and drains each set's byte-interleaved stream in pieces.
 module corner_turn
   import vcat_pkg::BANKS, vcat_pkg::MEMBERS, vcat_pkg::SMALL_MAX, vcat_pkg::SMALL_ENTRIES, vcat_pkg::PAIR_ENTRIES, vcat_pkg::PAIR_MAX,
-          vcat_pkg::SIDE_MAX, vcat_pkg::PLANE_SLOTS, vcat_pkg::GATHER_BYTES;
+          vcat_pkg::SIDE_MAX, vcat_pkg::SIDE_COLUMNS, vcat_pkg::PLANE_SLOTS, vcat_pkg::GATHER_BYTES;
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -16,6 +16,7 @@ module corner_turn
   input  logic [7:0]        rs_start_entry,      // column of member 0
   input  logic [7:0]        rs_start_count,
   input  logic [3:0]        rs_start_sequence,
+  input  logic              rs_start_half,       // side-plane half of the started set
   input  logic [2:0]        rs_start_small_entry,
   input  logic              rs_start_urgent,     // the started set interrupts the other plane slot
   input  logic              rs_hold,             // the interrupted set is not being read
@@ -23,6 +24,7 @@ module corner_turn
   input  logic [3:0]        rs_word_valid,
   input  logic [3:0][1:0]   rs_word_plane,
   input  logic [3:0][7:0]   rs_word_entry,
+  input  logic [3:0]        rs_word_half,
   input  logic              rs_tile_valid,
   input  logic [2:0]        rs_tile_entry,
   input  logic [2:0]        rs_tile_index,
@@ -38,6 +40,10 @@ module corner_turn
   output logic [PLANE_SLOTS-1:0][1:0] rs_clear_plane,
   output logic [PLANE_SLOTS-1:0][7:0] rs_clear_entry,   // column of the first member released
   output logic [PLANE_SLOTS-1:0][4:0] rs_clear_length,
+  output logic [PLANE_SLOTS-1:0] rs_clear_half,
+  output logic [PLANE_SLOTS-1:0] rs_side_valid,  // the slot holds a side set
+  output logic [PLANE_SLOTS-1:0][5:0] rs_side_first,   // its first side entry
+  output logic [PLANE_SLOTS-1:0][5:0] rs_side_count,
 
   // PIECES
   output logic              lookup_valid,
@@ -53,6 +59,8 @@ module corner_turn
   localparam int BLOCKS      = MEMBERS / 16;
   localparam int SETS        = PLANE_SLOTS + SMALL_ENTRIES;   // plane slots first, then small entries
   localparam logic [SETS-1:0] PLANE_KIND = SETS'((1 << PLANE_SLOTS) - 1);
+  localparam int SLOT_BITS   = $clog2(PLANE_SLOTS);
+  localparam int ENTRY_BITS  = $clog2(SETS);
   localparam int SMALL_OPTIONS = SMALL_MAX * (SMALL_MAX + 1) / 2;   // (count, piece) pairs
 
   // SMALL-SET LAYOUT
@@ -103,6 +111,7 @@ module corner_turn
   logic [3:0]      sampled_word_valid;
   logic [3:0][1:0] sampled_word_plane;
   logic [3:0][7:0] sampled_word_entry;
+  logic [3:0]      sampled_word_half;
   logic            sampled_tile_valid;
   logic [2:0]      sampled_tile_entry;
   logic [2:0]      sampled_tile_index;
@@ -110,6 +119,7 @@ module corner_turn
   logic [3:0]      capture_word_valid;
   logic [3:0][1:0] capture_word_plane;
   logic [3:0][7:0] capture_word_entry;
+  logic [3:0]      capture_word_half;
   logic            capture_tile_valid;
   logic [2:0]      capture_tile_entry;
   logic [2:0]      capture_tile_index;
@@ -120,6 +130,7 @@ module corner_turn
       sampled_word_valid <= '0;
       sampled_word_plane <= '0;
       sampled_word_entry <= '0;
+      sampled_word_half  <= '0;
       sampled_tile_valid <= 1'b0;
       sampled_tile_entry <= '0;
       sampled_tile_index <= '0;
@@ -127,6 +138,7 @@ module corner_turn
       capture_word_valid <= '0;
       capture_word_plane <= '0;
       capture_word_entry <= '0;
+      capture_word_half  <= '0;
       capture_tile_valid <= 1'b0;
       capture_tile_entry <= '0;
       capture_tile_index <= '0;
@@ -135,6 +147,7 @@ module corner_turn
       sampled_word_valid <= bist_active ? 4'd0 : rs_word_valid;
       sampled_word_plane <= rs_word_plane;
       sampled_word_entry <= rs_word_entry;
+      sampled_word_half  <= rs_word_half;
       sampled_tile_valid <= rs_tile_valid && !bist_active;
       sampled_tile_entry <= rs_tile_entry;
       sampled_tile_index <= rs_tile_index;
@@ -142,6 +155,7 @@ module corner_turn
       capture_word_valid <= bist_active ? 4'd0 : sampled_word_valid;
       capture_word_plane <= sampled_word_plane;
       capture_word_entry <= sampled_word_entry;
+      capture_word_half  <= sampled_word_half;
       capture_tile_valid <= sampled_tile_valid && !bist_active;
       capture_tile_entry <= sampled_tile_entry;
       capture_tile_index <= sampled_tile_index;
@@ -212,14 +226,16 @@ module corner_turn
 
   // SIDE PLANES
   // Bands 2 and 3 of a plane set of at most SIDE_MAX members go to side
-  // planes 2 and 3, indexed by column modulo 32, so such a set holds all
-  // four bands of a column at once. Side plane p, residue r is written by
-  // bank r + p + 2 alone. Sets of other groups may meet on an entry, and the
-  // scheduler's busy bits keep them apart.
-  localparam int SIDE_BLOCKS = SIDE_MAX / 16;
+  // planes 2 and 3, indexed by column modulo 64 and moved by 32 in the
+  // upper half, which the scheduler chose for the set, so such a set holds
+  // all four bands of a column at once. Side plane p, residue r is written by bank r + p + 2 alone. Sets
+  // of other groups may meet on an entry, and the scheduler's busy bits keep
+  // them apart.
+  localparam int SIDE_BLOCKS = SIDE_COLUMNS / 16;
+  localparam int SIDE_BITS   = $clog2(SIDE_COLUMNS / 4);
 
   logic [1:0][3:0]       side_bus_valid;
-  logic [1:0][3:0][2:0]  side_bus_index;           // column / 4 modulo 8
+  logic [1:0][3:0][SIDE_BITS-1:0] side_bus_index;  // entry / 4
   logic [1:0][3:0][31:0] side_bus_data;
 
   always_comb begin
@@ -229,7 +245,7 @@ module corner_turn
         bank = 2'(residue + plane + 2);
         side_bus_valid[plane][residue] = capture_word_valid[bank] && capture_word_plane[bank] == 2'(plane + 2)
                                          && capture_word_entry[bank][1:0] == 2'(residue);
-        side_bus_index[plane][residue] = capture_word_entry[bank][4:2];
+        side_bus_index[plane][residue] = {capture_word_entry[bank][5] ^ capture_word_half[bank], capture_word_entry[bank][4:2]};
         side_bus_data[plane][residue]  = stage_b_rdata[bank];
       end
     end
@@ -245,7 +261,7 @@ module corner_turn
         logic [31:0] word;
 
         assign write = side_bus_valid[plane][column_class % 4]
-                       && side_bus_index[plane][column_class % 4] == 3'(block * 4 + column_class / 4);
+                       && side_bus_index[plane][column_class % 4] == SIDE_BITS'(block * 4 + column_class / 4);
 
         cell_clkgate u_clkgate (
           .clk     (clk),
@@ -317,7 +333,7 @@ module corner_turn
 
   // DRAIN STATE
   // A plane slot keeps its set where it was started; the age masks give
-  // the order of all four sets, so no queue entry ever moves. A plane set's
+  // the order of all held sets, so no queue entry ever moves. A plane set's
   // stream is 16 lane regions of N bytes, region 4k + l holding lane l of
   // band k, and its position counts bytes from the start of the set.
   logic [SETS-1:0]            set_valid;
@@ -328,6 +344,7 @@ module corner_turn
   logic [PLANE_SLOTS-1:0][7:0] slot_base;           // column of member 0
   logic [PLANE_SLOTS-1:0][7:0] slot_count;
   logic [PLANE_SLOTS-1:0]     slot_side;           // bands 2 and 3 in the side planes
+  logic [PLANE_SLOTS-1:0]     slot_half;           // side-plane half
   logic [PLANE_SLOTS-1:0][9:0] slot_triple;         // 3 x count
   logic [PLANE_SLOTS-1:0][11:0] slot_position;
   logic [PLANE_SLOTS-1:0][3:0] slot_region;         // 4 x band + lane
@@ -335,23 +352,34 @@ module corner_turn
   logic [PLANE_SLOTS-1:0][7:0] slot_column;         // column of the next member
   logic [PLANE_SLOTS-1:0][11:0] slot_sampled;        // stream position of the first byte not yet sampled
   logic [PLANE_SLOTS-1:0]     slot_complete;       // every byte of the set is sampled
+  logic [PLANE_SLOTS-1:0]     slot_past;           // band 0 of the set is wholly sampled
   logic [SMALL_ENTRIES-1:0][2:0] small_count;
   logic [SMALL_ENTRIES-1:0][2:0] small_tiles;      // tiles sampled so far
   logic [SMALL_ENTRIES-1:0][2:0] small_piece;
 
   logic       start_plane;
   logic       start_small;
-  logic [1:0] start_slot;                          // first free plane slot
-  logic [2:0] start_entry;
+  logic [SLOT_BITS-1:0] start_slot;                // first free plane slot
+  logic [ENTRY_BITS-1:0] start_entry;
 
   assign start_plane = rs_start_valid && !rs_start_small;
   assign start_small = rs_start_valid && rs_start_small;
-  assign start_slot  = !set_valid[0] ? 2'd0 : (!set_valid[1] ? 2'd1 : 2'd2);
-  assign start_entry = start_small ? 3'(PLANE_SLOTS) + rs_start_small_entry : {1'b0, start_slot};
+  always_comb begin
+    start_slot = SLOT_BITS'(PLANE_SLOTS - 1);
+    for (int slot = PLANE_SLOTS - 2; slot >= 0; slot--) begin
+      if (!set_valid[slot]) begin
+        start_slot = SLOT_BITS'(slot);
+      end
+    end
+  end
+
+  assign start_entry = start_small ? ENTRY_BITS'(PLANE_SLOTS) + ENTRY_BITS'(rs_start_small_entry) : ENTRY_BITS'(start_slot);
 
   // INTERRUPTED SLOT
   // An urgent set takes the sequence number of the set it interrupts, which
-  // names that set's slot. The slot's position stays where its reads
+  // names that set's slot. A wholly sampled set keeps an old number while
+  // it drains, which may come round again, so only a set still being read
+  // can be the interrupted one. The slot's position stays where its reads
   // stopped until they resume.
   logic                   start_urgent;
   logic [1:0]             held_slot;
@@ -371,7 +399,7 @@ module corner_turn
   always_comb begin
     interrupted_slot = '0;
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
-      if (set_valid[slot] && slot_sequence[slot] == rs_start_sequence) begin
+      if (set_valid[slot] && !slot_complete[slot] && slot_sequence[slot] == rs_start_sequence) begin
         interrupted_slot = 2'(slot);
       end
     end
@@ -394,6 +422,7 @@ module corner_turn
     if (!rst_n) begin
       slot_sampled  <= '0;
       slot_complete <= '0;
+      slot_past     <= '0;
     end else begin
       for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
         logic            starting;
@@ -408,7 +437,7 @@ module corner_turn
         logic [7:0]      low_pair;
         logic [7:0]      high_pair;
         logic [9:0]      band_offset;              // open band x count
-        starting        = start_plane && start_slot == 2'(slot);
+        starting        = start_plane && start_slot == SLOT_BITS'(slot);
         sequence_number = starting ? rs_start_sequence : slot_sequence[slot];
         residue         = starting ? rs_start_entry[1:0] : slot_base[slot][1:0];
         count           = starting ? rs_start_count : slot_count[slot];
@@ -451,6 +480,7 @@ module corner_turn
         // numbers move on while it drains.
         if (!slot_hold[slot] && !(slot_complete[slot] && !starting)) begin
           slot_complete[slot] <= open_band[2];
+          slot_past[slot]     <= (slot_past[slot] && !starting) || open_band != 3'd0;
         end
         if (slot_hold[slot] || (slot_complete[slot] && !starting)) begin
           slot_sampled[slot] <= slot_sampled[slot];
@@ -541,6 +571,7 @@ module corner_turn
       head_room   = 5'd16 - remaining[4:0];
       two_regions = {1'b0, remaining} + {1'b0, count};
       rs_clear_plane[slot] = {slot_side[slot] && slot_region[slot][3], slot_region[slot][2]};
+      rs_clear_half[slot]  = slot_half[slot];
       rs_clear_entry[slot] = slot_region[slot][1:0] == 2'd3 ? slot_column[slot] : slot_base[slot];
       case (slot_region[slot][1:0])
         2'd3:    rs_clear_length[slot] = remaining >= 8'd16 ? 5'd16 : remaining[4:0];
@@ -576,14 +607,17 @@ module corner_turn
   // cannot. The front of a set being read gives only 4 bytes a cycle in
   // lane 0, and the other set's sampled bytes would wait meanwhile. While
   // a bank waits for an entry, the set still being read goes first, since
-  // its next band can only be read once its own earlier band has left.
+  // its next band can only be read once its own earlier band has left. A
+  // set of more than SIDE_MAX members being read also goes first once its
+  // band 0 is sampled, so that band 0 has left when band 2 is read, however
+  // many older sets are still draining.
   logic [SETS-1:0] ready;
   logic [SETS-1:0] chosen;
   logic [SETS-1:0] done;
   logic [SETS-1:0] in_order;                       // no older set of the group is held
   logic [SETS-1:0] first_ready;                    // oldest ready set of its kind
   logic [PLANE_SLOTS-1:0] first_full;              // oldest plane set with a whole piece
-  logic [PLANE_SLOTS-1:0] reading;                 // not wholly sampled, while a read waits
+  logic [PLANE_SLOTS-1:0] reading;                 // not wholly sampled, and its entries wanted
   logic [PLANE_SLOTS-1:0] first_wanted;            // the oldest of those
   logic [PLANE_SLOTS-1:0] finishing;               // the next piece is the set's last
   logic [PLANE_SLOTS-1:0] first_finishing;
@@ -604,7 +638,7 @@ module corner_turn
       first_full[slot] = plane_full[slot] && in_order[slot] && (set_older[slot][PLANE_SLOTS-1:0] & plane_full) == '0;
     end
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
-      reading[slot] = rs_drain_wait && plane_full[slot] && in_order[slot] && !slot_complete[slot] && !slot_hold[slot];
+      reading[slot] = (rs_drain_wait || (slot_past[slot] && !slot_side[slot])) && plane_full[slot] && in_order[slot] && !slot_complete[slot] && !slot_hold[slot];
     end
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
       first_wanted[slot] = reading[slot] && (set_older[slot][PLANE_SLOTS-1:0] & reading) == '0;
@@ -654,13 +688,21 @@ module corner_turn
   // An urgent set is drained ahead of every plane set of another group, so
   // that its band 0 leaves before its band 2 is due and its slot frees as
   // soon as its reads end. A set of its own group stays older, since the
-  // urgent set waits for it.
+  // urgent set waits for it, and so does every set older than one of those,
+  // or the age order would close into a loop that no set can leave.
   logic [SETS-1:0] urgent_mask;
+  logic [SETS-1:0] urgent_after;                   // sets that stay older than the urgent set
 
   always_comb begin
+    urgent_after = '0;
+    for (int set = 0; set < SETS; set++) begin
+      if (set_valid[set] && set_group[set] == rs_start_group) begin
+        urgent_after = urgent_after | set_older[set] | (SETS'(1) << set);
+      end
+    end
     urgent_mask = '0;
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
-      urgent_mask[slot] = start_urgent && set_valid[slot] && set_group[slot] != rs_start_group;
+      urgent_mask[slot] = start_urgent && set_valid[slot] && !urgent_after[slot];
     end
   end
 
@@ -697,6 +739,7 @@ module corner_turn
       slot_base      <= '0;
       slot_count     <= '0;
       slot_side      <= '0;
+      slot_half      <= '0;
       slot_triple    <= '0;
       slot_position  <= '0;
       slot_region    <= '0;
@@ -707,11 +750,12 @@ module corner_turn
         if (start_urgent && interrupted_slot == 2'(slot)) begin
           slot_sequence[slot] <= slot_sequence[slot] + 4'd1;
         end
-        if (start_plane && start_slot == 2'(slot)) begin
+        if (start_plane && start_slot == SLOT_BITS'(slot)) begin
           slot_sequence[slot]  <= rs_start_sequence;
           slot_base[slot]      <= rs_start_entry;
           slot_count[slot]     <= rs_start_count;
           slot_side[slot]      <= rs_start_count <= 8'(SIDE_MAX);
+          slot_half[slot]      <= rs_start_half;
           slot_triple[slot]    <= {2'd0, rs_start_count} + {1'b0, rs_start_count, 1'b0};
           slot_position[slot]  <= '0;
           slot_region[slot]    <= '0;
@@ -747,6 +791,15 @@ module corner_turn
           end
         end
       end
+    end
+  end
+
+  // SIDE SETS HELD
+  always_comb begin
+    for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+      rs_side_valid[slot] = set_valid[slot] && slot_side[slot];
+      rs_side_first[slot] = slot_base[slot][5:0] + {slot_half[slot], 5'd0};
+      rs_side_count[slot] = slot_count[slot][5:0];
     end
   end
 
@@ -820,6 +873,7 @@ module corner_turn
   logic [3:0] decision_head_rotation;
   logic [3:0] decision_third_rotation;
   logic [1:0] decision_third_plane;
+  logic       decision_half;                       // side-plane half of the chosen set
   logic       decision_third_high;
   logic [1:0][15:0] decision_third_classes;        // [parity]
   // The entry and bypass selects are kept once per tile and relative bank,
@@ -844,6 +898,7 @@ module corner_turn
       decision_head_rotation  <= '0;
       decision_third_rotation <= '0;
       decision_third_plane    <= '0;
+      decision_half           <= 1'b0;
       decision_third_high     <= 1'b0;
       decision_third_classes  <= '0;
       decision_small_entry    <= '0;
@@ -868,6 +923,7 @@ module corner_turn
           decision_head_rotation  <= slot_base[slot][3:0] - tail_length[slot][3:0];
           decision_third_rotation <= slot_base[slot][3:0] - tail_length[slot][3:0] - head_length[slot][3:0];
           decision_third_plane    <= third_plane[slot];
+          decision_half           <= slot_half[slot];
           decision_third_high     <= third_high[slot];
           decision_third_classes  <= third_classes[slot];
         end
@@ -916,13 +972,13 @@ module corner_turn
         logic [1:0]  plane;
         logic        high;
         logic [3:0]  block;
-        logic        side_block;
+        logic [SIDE_BITS-3:0] side_block;
         logic [31:0] word;
         start = decision_window_start[parity];
         plane = decision_third_classes[parity][column_class] ? decision_third_plane : decision_window_plane[parity];
         high  = decision_third_classes[parity][column_class] ? decision_third_high : decision_window_high[parity];
         block      = block_of(4'(column_class) < start[3:0] ? start[7:4] + 4'd1 : start[7:4]);
-        side_block = 4'(column_class) < start[3:0] ? !start[4] : start[4];
+        side_block = (4'(column_class) < start[3:0] ? start[5:4] + 2'd1 : start[5:4]) ^ {decision_half, 1'b0};
         word       = '0;
         if (plane[1]) begin
           word = side_word[plane[0]][side_block][column_class];

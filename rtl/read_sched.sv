@@ -1,7 +1,7 @@
 // Read scheduler: reads complete column sets from port B of the four staging banks.
 module read_sched
   import vcat_pkg::BANKS, vcat_pkg::MEMBERS, vcat_pkg::SMALL_MAX, vcat_pkg::SMALL_ENTRIES, vcat_pkg::PAIR_ENTRIES, vcat_pkg::PAIR_MAX,
-          vcat_pkg::SIDE_MAX, vcat_pkg::PLANE_SLOTS;
+          vcat_pkg::SIDE_MAX, vcat_pkg::SIDE_COLUMNS, vcat_pkg::PLANE_SLOTS;
 (
   input  logic            clk,
   input  logic            rst_n,
@@ -37,6 +37,7 @@ module read_sched
   output logic [7:0]      rs_start_entry,        // column of member 0
   output logic [7:0]      rs_start_count,
   output logic [3:0]      rs_start_sequence,
+  output logic            rs_start_half,         // side-plane half of the started set
   output logic [2:0]      rs_start_small_entry,
   output logic            rs_start_urgent,       // the set interrupts the current one
   output logic            rs_hold,               // the interrupted set is not being read
@@ -44,6 +45,7 @@ module read_sched
   output logic [3:0]      rs_word_valid,
   output logic [3:0][1:0] rs_word_plane,
   output logic [3:0][7:0] rs_word_entry,
+  output logic [3:0]      rs_word_half,          // side-plane half of each word's set
   output logic            rs_tile_valid,
   output logic [2:0]      rs_tile_entry,
   output logic [2:0]      rs_tile_index,
@@ -58,7 +60,11 @@ module read_sched
   input  logic [PLANE_SLOTS-1:0] rs_clear_valid,  // one port per plane slot, late in the cycle
   input  logic [PLANE_SLOTS-1:0][1:0] rs_clear_plane,
   input  logic [PLANE_SLOTS-1:0][7:0] rs_clear_entry,   // column of the first member released
-  input  logic [PLANE_SLOTS-1:0][4:0] rs_clear_length
+  input  logic [PLANE_SLOTS-1:0][4:0] rs_clear_length,
+  input  logic [PLANE_SLOTS-1:0] rs_clear_half,
+  input  logic [PLANE_SLOTS-1:0] rs_side_valid,  // the slot holds a side set
+  input  logic [PLANE_SLOTS-1:0][5:0] rs_side_first,   // its first side entry
+  input  logic [PLANE_SLOTS-1:0][5:0] rs_side_count
 );
 
   localparam int PENDING_DEPTH = 32;
@@ -67,7 +73,7 @@ module read_sched
   localparam int PLANE_BITS    = $clog2(PLANE_DEPTH);
   localparam int BLOCKS        = MEMBERS / 16;
   localparam int INDEXES       = MEMBERS / 4;    // buffer entries of one residue
-  localparam int SIDE_INDEXES  = SIDE_MAX / 4;
+  localparam int SIDE_INDEXES  = SIDE_COLUMNS / 4;
 
   typedef struct packed {
     logic [7:0] group;
@@ -220,7 +226,7 @@ module read_sched
   logic [3:0][7:0] bank_member;
   logic [3:0][7:0] bank_column;
   logic [3:0]      bank_last;                      // the next word is the bank's last of its band
-  logic [1:0]      plane_credit;
+  logic [2:0]      plane_credit;
 
   logic            plane_candidate_valid;
   set_t            plane_candidate;
@@ -235,6 +241,7 @@ module read_sched
   // INTERRUPTED SET
   logic            suspended;
   set_t            saved_set;
+  logic            saved_half;
   logic [3:0][1:0] saved_band;
   logic [3:0][7:0] saved_member;
   logic [3:0][7:0] saved_column;
@@ -274,7 +281,7 @@ module read_sched
 
   // The plane side is worked out as if no small set were read, and a small
   // tile holds it only at the registers, off the path from the drain.
-  assign plane_start   = plane_candidate_valid && plane_credit != 2'd0 && !following_valid && (|bank_wait) && lead_ok
+  assign plane_start   = plane_candidate_valid && plane_credit != 3'd0 && !following_valid && (|bank_wait) && lead_ok
                          && !suspended;
 
   // A set that uses the side planes is not interrupted once any bank has read
@@ -284,13 +291,56 @@ module read_sched
   logic current_far;
 
   assign current_side = current_set.count <= 8'(SIDE_MAX);
+
+  // SIDE-PLANE HALVES
+  // A side set's entries are its columns modulo 64, moved by 32 when it
+  // takes the upper half. It takes the half in which it meets no other
+  // side set still held, so that sets of other groups rarely wait for each
+  // other's entries.
+  function automatic logic side_meet(input logic [5:0] first, input logic [5:0] count,
+                                     input logic [5:0] other_first, input logic [5:0] other_count);
+    side_meet = 6'(other_first - first) < count || 6'(first - other_first) < other_count;
+  endfunction
+
+  logic current_half;
+  logic following_half;
+  logic start_half;
+
+  always_comb begin
+    logic [1:0] meet;
+    for (int half = 0; half < 2; half++) begin
+      logic [5:0] first;
+      first      = plane_candidate.base[5:0] + {1'(half), 5'd0};
+      meet[half] = 1'b0;
+      for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
+        if (rs_side_valid[slot] && side_meet(first, plane_candidate.count[5:0], rs_side_first[slot], rs_side_count[slot])) begin
+          meet[half] = 1'b1;
+        end
+      end
+      if (current_valid && current_side
+          && side_meet(first, plane_candidate.count[5:0], current_set.base[5:0] + {current_half, 5'd0}, current_set.count[5:0])) begin
+        meet[half] = 1'b1;
+      end
+      if (following_valid && following_set.count <= 8'(SIDE_MAX)
+          && side_meet(first, plane_candidate.count[5:0], following_set.base[5:0] + {following_half, 5'd0},
+                       following_set.count[5:0])) begin
+        meet[half] = 1'b1;
+      end
+      if (suspended && saved_set.count <= 8'(SIDE_MAX)
+          && side_meet(first, plane_candidate.count[5:0], saved_set.base[5:0] + {saved_half, 5'd0}, saved_set.count[5:0])) begin
+        meet[half] = 1'b1;
+      end
+    end
+    start_half = meet[0] && !meet[1];
+  end
+
   assign current_far  = bank_band[0][1] || bank_band[1][1] || bank_band[2][1] || bank_band[3][1];
 
   // A short plane set that completes while a set at least twice its size is
   // in its first two bands is read next, and the longer set resumes after
   // it. The short set is then never held for the whole of a long read,
   // which an STS-3c set (next beat within 129 - N cycles) cannot afford.
-  assign urgent_start  = plane_candidate_valid && plane_credit != 2'd0 && current_valid && !following_valid && !suspended
+  assign urgent_start  = plane_candidate_valid && plane_credit != 3'd0 && current_valid && !following_valid && !suspended
                          && bank_wait == '0 && !lowest_rank[1] && current_opened && !(current_side && current_far)
                          && {plane_candidate.count, 1'b0} <= {1'b0, current_set.count}
                          && plane_candidate.group != current_set.group;
@@ -318,6 +368,7 @@ module read_sched
   logic [3:0][7:0] word_column;
   logic [3:0]      word_slot;
   logic [3:0][1:0] word_plane;                     // 0 and 1 by band parity, 2 and 3 the side planes
+  logic [3:0]      word_half;
   logic [3:0][1:0] word_band;
   logic [3:0][7:0] start_column;
 
@@ -329,6 +380,7 @@ module read_sched
       logic [INDEXES-1:0] group_busy;
       logic [SIDE_INDEXES-1:0] side_group_busy;
       logic               side;
+      logic               half;
       logic               held;
       start_column[bank] = first_column(plane_candidate.base, 2'(bank));
       if (open_wait[bank]) begin
@@ -342,16 +394,20 @@ module read_sched
       end
       if (open_wait[bank]) begin
         side = plane_candidate.count <= 8'(SIDE_MAX);
+        half = start_half;
       end else if (bank_following[bank]) begin
         side = following_set.count <= 8'(SIDE_MAX);
+        half = following_half;
       end else begin
         side = current_set.count <= 8'(SIDE_MAX);
+        half = current_half;
       end
+      word_half[bank]    = half;
       word_plane[bank]   = {side && band[1], band[0]};
       word_band[bank]    = band;
       index              = entry_of_column(word_column[bank])[7:2];
       for (int port = 0; port < PLANE_SLOTS; port++) begin
-        hit[port] = rs_clear_plane[port] == word_plane[bank]
+        hit[port] = rs_clear_plane[port] == word_plane[bank] && (!word_plane[bank][1] || rs_clear_half[port] == half)
                     && in_range(word_column[bank], rs_clear_entry[port], rs_clear_length[port]);
       end
       case (band)
@@ -362,7 +418,7 @@ module read_sched
       endcase
       side_group_busy = band[0] ? side_busy[1][(bank + 1) % 4] : side_busy[0][(bank + 2) % 4];
       if (word_plane[bank][1]) begin
-        held = side_group_busy[word_column[bank][4:2]] && (hit & rs_clear_valid) == '0;
+        held = side_group_busy[{word_column[bank][5] ^ half, word_column[bank][4:2]}] && (hit & rs_clear_valid) == '0;
       end else begin
         held = group_busy[index] && (hit & rs_clear_valid) == '0;
       end
@@ -599,8 +655,11 @@ module read_sched
       bank_member     <= '0;
       bank_column     <= '0;
       bank_last       <= '0;
-      plane_credit    <= 2'(PLANE_SLOTS);
+      plane_credit    <= 3'(PLANE_SLOTS);
       suspended       <= 1'b0;
+      current_half    <= 1'b0;
+      following_half  <= 1'b0;
+      saved_half      <= 1'b0;
       saved_set       <= '0;
       saved_band      <= '0;
       saved_member    <= '0;
@@ -613,10 +672,10 @@ module read_sched
       bank_wait       <= '1;
       bank_following  <= '0;
       bank_band       <= '0;
-      plane_credit    <= 2'(PLANE_SLOTS);
+      plane_credit    <= 3'(PLANE_SLOTS);
       suspended       <= 1'b0;
     end else begin
-      plane_credit <= plane_credit - 2'(plane_started) + 2'(rs_plane_pop);
+      plane_credit <= plane_credit - 3'(plane_started) + 3'(rs_plane_pop);
       if (!small_issue) begin
         bank_wait   <= new_wait;
         bank_band   <= new_band;
@@ -626,6 +685,7 @@ module read_sched
         if (urgent_start) begin
           suspended    <= 1'b1;
           saved_set    <= current_set;
+          saved_half   <= current_half;
           saved_band   <= bank_band;
           saved_member <= bank_member;
           saved_column <= bank_column;
@@ -637,6 +697,7 @@ module read_sched
         if (retire && suspended) begin
           suspended      <= 1'b0;
           current_set    <= saved_set;
+          current_half   <= saved_half;
           head_sequence  <= head_sequence + 4'd1;
           bank_wait      <= '0;
           bank_following <= '0;
@@ -647,6 +708,7 @@ module read_sched
         end else if (retire) begin
           current_valid   <= following_next_valid;
           current_set     <= following_next;
+          current_half    <= following_valid ? following_half : start_half;
           following_valid <= 1'b0;
           head_sequence   <= head_sequence + 4'd1;
           bank_following  <= '0;
@@ -654,9 +716,11 @@ module read_sched
           current_valid   <= current_valid || start_as_current;
           following_valid <= following_next_valid;
           following_set   <= following_next;
+          following_half  <= following_valid ? following_half : start_half;
           bank_following  <= new_following;
           if (start_as_current) begin
-            current_set <= plane_candidate;
+            current_set  <= plane_candidate;
+            current_half <= start_half;
           end
         end
       end
@@ -674,6 +738,7 @@ module read_sched
   logic [1:0]                   clear_plane;
   logic [7:0]                   clear_column;
   logic [4:0]                   clear_length;
+  logic                         clear_half;
 
   // At most one slot releases in a cycle, so the ranges are ORed.
   always_comb begin
@@ -681,7 +746,9 @@ module read_sched
     clear_plane  = '0;
     clear_column = '0;
     clear_length = '0;
+    clear_half   = 1'b0;
     for (int port = 0; port < PLANE_SLOTS; port++) begin
+      clear_half   = clear_half | (rs_clear_valid[port] && rs_clear_half[port]);
       clear_plane  = clear_plane | (rs_clear_valid[port] ? rs_clear_plane[port] : 2'd0);
       clear_column = clear_column | (rs_clear_valid[port] ? rs_clear_entry[port] : 8'd0);
       clear_length = clear_length | (rs_clear_valid[port] ? rs_clear_length[port] : 5'd0);
@@ -703,11 +770,11 @@ module read_sched
       logic [3:0]        position;
       logic              covered;
       logic [BLOCKS-1:0] block;
-      logic              side_block;
+      logic [1:0]        side_block;
       position   = 4'(column_class) - clear_column[3:0];
       covered    = clear_valid && {1'b0, position} < clear_length;
       block      = 4'(column_class) < clear_column[3:0] ? next_block : first_block;
-      side_block = 4'(column_class) < clear_column[3:0] ? !clear_column[4] : clear_column[4];
+      side_block = (4'(column_class) < clear_column[3:0] ? clear_column[5:4] + 2'd1 : clear_column[5:4]) ^ {clear_half, 1'b0};
       for (int plane = 0; plane < 2; plane++) begin
         for (int candidate = 0; candidate < BLOCKS; candidate++) begin
           busy_clear[plane][column_class % 4][candidate * 4 + column_class / 4] =
@@ -751,7 +818,8 @@ module read_sched
         bank = 2'(residue + plane + 2);
         hit  = plane_issued[bank] && word_plane[bank] == 2'(plane + 2);
         for (int candidate = 0; candidate < SIDE_INDEXES; candidate++) begin
-          side_busy_set[plane][residue][candidate] = hit && word_column[bank][4:2] == 3'(candidate);
+          side_busy_set[plane][residue][candidate] = hit && {word_column[bank][5] ^ word_half[bank], word_column[bank][4:2]}
+                                                             == 4'(candidate);
         end
       end
     end
@@ -818,12 +886,14 @@ module read_sched
       rs_start_entry       <= '0;
       rs_start_count       <= '0;
       rs_start_sequence    <= '0;
+      rs_start_half        <= 1'b0;
       rs_start_small_entry <= '0;
       rs_start_urgent      <= 1'b0;
       rs_drain_wait        <= 1'b0;
       rs_word_valid        <= '0;
       rs_word_plane        <= '0;
       rs_word_entry        <= '0;
+      rs_word_half         <= '0;
       rs_tile_valid        <= 1'b0;
       rs_tile_entry        <= '0;
       rs_tile_index        <= '0;
@@ -848,12 +918,14 @@ module read_sched
         rs_start_entry    <= plane_candidate.base;
         rs_start_count    <= plane_candidate.count;
         rs_start_sequence <= current_valid && !urgent_start ? head_sequence + 4'd1 : head_sequence;
+        rs_start_half     <= start_half;
       end
       rs_word_valid <= plane_issued;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (plane_issued[bank]) begin
           rs_word_plane[bank] <= word_plane[bank];
           rs_word_entry[bank] <= entry_of_column(word_column[bank]);
+          rs_word_half[bank]  <= word_half[bank];
         end
       end
       rs_tile_valid <= small_issue;

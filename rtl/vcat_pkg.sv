@@ -10,8 +10,9 @@ package vcat_pkg;
   localparam int SMALL_ENTRIES = 5;     // small-set entries
   localparam int PAIR_ENTRIES  = 2;     // the last small entries, which hold two beats only
   localparam int PAIR_MAX      = 2;     // largest set for those entries
-  localparam int SIDE_MAX      = 32;    // largest plane set whose bands 2 and 3 use the side planes
-  localparam int PLANE_SLOTS   = 3;     // plane sets held by the corner turn at once
+  localparam int SIDE_MAX      = 24;    // largest plane set whose bands 2 and 3 use the side planes
+  localparam int SIDE_COLUMNS  = 64;    // side plane entries, indexed by column modulo 64
+  localparam int PLANE_SLOTS   = 4;     // plane sets held by the corner turn at once
 
   // SCAN
   localparam int SLICE_CHAINS  = 17;

@@ -130,6 +130,7 @@ module vcat_slice
   logic [7:0]                        rs_start_entry;
   logic [7:0]                        rs_start_count;
   logic [3:0]                        rs_start_sequence;
+  logic                              rs_start_half;
   logic [2:0]                        rs_start_small_entry;
   logic                              rs_start_urgent;
   logic                              rs_hold;
@@ -137,6 +138,7 @@ module vcat_slice
   logic [3:0]                        rs_word_valid;
   logic [3:0][1:0]                   rs_word_plane;
   logic [3:0][7:0]                   rs_word_entry;
+  logic [3:0]                        rs_word_half;
   logic                              rs_tile_valid;
   logic [2:0]                        rs_tile_entry;
   logic [2:0]                        rs_tile_index;
@@ -150,6 +152,10 @@ module vcat_slice
   logic [PLANE_SLOTS-1:0][1:0]       rs_clear_plane;
   logic [PLANE_SLOTS-1:0][7:0]       rs_clear_entry;
   logic [PLANE_SLOTS-1:0][4:0]       rs_clear_length;
+  logic [PLANE_SLOTS-1:0]            rs_clear_half;
+  logic [PLANE_SLOTS-1:0]            rs_side_valid;
+  logic [PLANE_SLOTS-1:0][5:0]       rs_side_first;
+  logic [PLANE_SLOTS-1:0][5:0]       rs_side_count;
 
   // PIECES
   logic                              lookup_valid;
@@ -360,6 +366,7 @@ module vcat_slice
     .rs_start_entry       (rs_start_entry),
     .rs_start_count       (rs_start_count),
     .rs_start_sequence    (rs_start_sequence),
+    .rs_start_half        (rs_start_half),
     .rs_start_small_entry (rs_start_small_entry),
     .rs_start_urgent      (rs_start_urgent),
     .rs_hold              (rs_hold),
@@ -367,6 +374,7 @@ module vcat_slice
     .rs_word_valid        (rs_word_valid),
     .rs_word_plane        (rs_word_plane),
     .rs_word_entry        (rs_word_entry),
+    .rs_word_half         (rs_word_half),
     .rs_tile_valid        (rs_tile_valid),
     .rs_tile_entry        (rs_tile_entry),
     .rs_tile_index        (rs_tile_index),
@@ -379,7 +387,11 @@ module vcat_slice
     .rs_clear_valid       (rs_clear_valid),
     .rs_clear_plane       (rs_clear_plane),
     .rs_clear_entry       (rs_clear_entry),
-    .rs_clear_length      (rs_clear_length)
+    .rs_clear_length      (rs_clear_length),
+    .rs_clear_half        (rs_clear_half),
+    .rs_side_valid        (rs_side_valid),
+    .rs_side_first        (rs_side_first),
+    .rs_side_count        (rs_side_count)
   );
 
   corner_turn u_corner_turn (
@@ -394,6 +406,7 @@ module vcat_slice
     .rs_start_entry       (rs_start_entry),
     .rs_start_count       (rs_start_count),
     .rs_start_sequence    (rs_start_sequence),
+    .rs_start_half        (rs_start_half),
     .rs_start_small_entry (rs_start_small_entry),
     .rs_start_urgent      (rs_start_urgent),
     .rs_hold              (rs_hold),
@@ -401,6 +414,7 @@ module vcat_slice
     .rs_word_valid        (rs_word_valid),
     .rs_word_plane        (rs_word_plane),
     .rs_word_entry        (rs_word_entry),
+    .rs_word_half         (rs_word_half),
     .rs_tile_valid        (rs_tile_valid),
     .rs_tile_entry        (rs_tile_entry),
     .rs_tile_index        (rs_tile_index),
@@ -414,6 +428,10 @@ module vcat_slice
     .rs_clear_plane       (rs_clear_plane),
     .rs_clear_entry       (rs_clear_entry),
     .rs_clear_length      (rs_clear_length),
+    .rs_clear_half        (rs_clear_half),
+    .rs_side_valid        (rs_side_valid),
+    .rs_side_first        (rs_side_first),
+    .rs_side_count        (rs_side_count),
     .lookup_valid         (lookup_valid),
     .lookup_group         (lookup_group),
     .piece_valid          (piece_valid),

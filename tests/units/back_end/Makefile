@@ -58,7 +58,7 @@ review_paced_40     := +mode=paced_random +allow=40
 review_paced_70     := +mode=paced_random +allow=70
 review_paced_100    := +mode=paced_random +allow=100
 review_random_cov   := +mode=random_cov
-review_event_random := +mode=event_random
+review_event_random := +mode=event_random +runs=48
 
 review_seed = $(subst .,,$(suffix $*))
 
