@@ -193,7 +193,10 @@ Latency and throughput
 * Throughput: with every member of a slice assigned, an even number of beats
   per member in each multiframe, the aligner always valid and the deframer
   always ready, each slice accepts 16 bytes (one beat) per cycle in steady
-  state, for any group mix.
+  state for most group mixes, including mixes whose members sit anywhere in
+  the row. Some mixes lose up to 4%, where the sets held in the corner-turn
+  buffer meet on its entries: 15.37 bytes per cycle is the worst of the 489
+  mixes measured (the integration notes, Open items).
 
 Frame timing (west edge)
 ------------------------

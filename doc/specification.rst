@@ -173,7 +173,7 @@ tiles of a larger set as soon as they complete (DR-3). A small set starts
 only with a free entry of the small-set buffer: a set of one or two members
 takes a free short entry first, and any small set the first free whole
 entry. A plane set starts only with a free plane slot of the corner turn,
-which holds three. Complete sets wait in two queues, 32 small sets and
+which holds four. Complete sets wait in two queues, 32 small sets and
 24 plane sets, and a completing beat waits while either queue is full.
 Each queue keeps a copy of its oldest set in a register of its own, so the
 read side never selects from the whole queue.
@@ -219,17 +219,24 @@ due. The buffer is two band planes of 192 columns by 4 bytes (1,536 bytes),
 indexed by column and chosen by band parity (DR-1). Because it is indexed by
 column, sets of different groups share it without conflict.
 
-Bands 2 and 3 of a plane set of at most ``SIDE_MAX`` (32) members go to two
-side planes of 32 columns by 4 bytes instead, indexed by column modulo 32, so
-such a set holds all four bands of a column at once and a band is written
-again only four bands after it was read. Columns of different groups can
-meet on a side entry, and the busy bits keep them apart as they do within
-one group: the later word waits until the earlier one's byte 3 has left.
+Bands 2 and 3 of a plane set of at most ``SIDE_MAX`` (24) members go to two
+side planes of 64 entries by 4 bytes instead, so such a set holds all four
+bands of a column at once and a band is written again only four bands after
+it was read. A side set takes one of two halves when it starts: its entries
+are its columns modulo 64, or those moved by 32. ``read_sched`` gives it the
+lower half unless that half meets a side set still held (in a plane slot, or
+the current, following or interrupted set) and the upper half does not. The
+half goes to the corner turn with the start (``rs_start_half``) and with each
+word (``rs_word_half``). Entries of different groups can still meet, and the
+busy bits keep them apart as they do within one group: the later word waits
+until the earlier one's byte 3 has left. A release range of a side plane
+frees a word early only for a set of the same half.
 
-The corner turn holds up to three plane sets in its plane slots, so a set
-can be read while the two before it drain. A set that has been wholly
+The corner turn holds up to four plane sets in its plane slots, so a set
+can be read while the three before it drain. A set that has been wholly
 sampled stays so until it retires, however far the banks' sequence numbers
-move on meanwhile.
+move on meanwhile. Its sequence number may then come round again, so only a
+set still being read is taken as the interrupted one.
 
 Sets of at most seven members use a separate small-set buffer of five
 entries: three whole entries of seven beats and two short entries of two
@@ -266,9 +273,10 @@ group is held, and a small set waiting so holds back no plane set.
 Among the plane slots, in this order:
 
 * while a bank waits for a busy entry (``rs_drain_wait``, registered in
-  ``read_sched``), the plane set that is still being read goes first with a
-  whole piece, before small sets as well, because its next band can only be
-  read once its own earlier band has left;
+  ``read_sched``), or once band 0 of a set of more than ``SIDE_MAX`` members
+  is wholly sampled, the plane set that is still being read goes first with
+  a whole piece, before small sets as well, because its next band can only
+  be read once its own earlier band has left;
 * otherwise, unless a small set goes, a plane set whose next piece is its
   last goes first, since that piece frees its slot and its last entries;
 * otherwise a set that can give a whole piece (16 sampled bytes, or the rest
@@ -279,7 +287,8 @@ Among the plane slots, in this order:
 A short set that interrupts another counts as older than every plane set of
 another group that is held, so its band 0 leaves before its band 2 is due
 and its slot frees as soon as its reads end. A held set of its own group
-stays older, since the short set waits for it. Within each rule the oldest
+stays older, since the short set waits for it, and so does every set older
+than such a set, which keeps the age order free of loops. Within each rule the oldest
 set goes first, and a set that waits for an older set of its own group is
 not preferred.
 
@@ -351,7 +360,9 @@ Slice size
    to 95,620 cells and 27,322 registers (``runs/throughput.rst``, fourth
    attempt). The repairs after release 1.1 (queues of 32 small and 24 plane
    sets, the group join state) bring it to 103,833 cells and 28,663
-   registers (``runs/repairs.rst``), under the ceiling of 120,000.
+   registers (``runs/repairs.rst``), and the fourth plane slot and side
+   planes of 64 entries to 113,111 cells and 30,930 registers
+   (``runs/spread_members.rst``), under the ceiling of 120,000.
 
 Top size
    The top's own logic is planned at 20,000 cells, so its ceiling is
@@ -384,8 +395,11 @@ Corner turn
    and 3 put the next write of a column four bands after its read, 3N/8 - 2
    cycles of slack, enough for every plane set (N of 8 or more). With the
    rounding of pieces at band ends the back-end unit testbench still showed
-   losses up to 22 members, so the side planes serve sets of up to 32
-   members, the next power of two (2,048 flip-flops and 64 busy bits).
+   losses up to 22 members, so the side planes serve sets of up to 24
+   members. Sets of other groups share the side entries, and with 32 entries
+   adjacent STS-3c groups met on them in every round. The side planes hold
+   64 entries in two halves (4,096 flip-flops and 128 busy bits), and each
+   side set takes the half in which it meets no side set still held.
 
 Throughput
    Beats arrive at one a cycle and the banks read one beat's worth a
@@ -421,15 +435,19 @@ Throughput
    members gave 13.4 to 15.8 bytes per cycle, and with 12 plane sets, mixes
    of groups of 8 and 10 gave 13.2 to 15.2 (``runs/repairs.rst``).
 
-   With two plane slots a set could start only once the set before the last
-   had drained, and the banks waited whenever the drain of a long set ran
-   late (workload slice 0 of the sink bench, 15.72). Three slots let the
-   reads run one set further ahead. A fourth was tried and gave less, since
-   the drain then spreads over more sets and each slot frees later.
+   Scattered members also order the reads badly for the corner turn: a long
+   set completes last and is read just before the shorter sets of the next
+   round. Its last band drains about 3N/16 cycles after its reads end, and
+   with three plane slots two short sets then filled the slots and the
+   banks waited. A fourth slot lets the reads run one set further. A set of
+   more than 24 members read behind such a set would also wait for its own
+   band 0, held behind the older sets' drain, so it drains first once its
+   band 0 is sampled. Before that rule a fourth slot gave nothing, since the
+   waits moved from the slots to the band planes (``runs/spread_members.rst``).
 
    The drain gives 16 bytes a cycle whenever 16 sampled bytes of one set
    are there, since a piece takes up to three lane regions and a plane set
-   has at least eight members. With the side planes no plane set of 8 to 32
+   has at least eight members. With the side planes no plane set of 8 to 24
    members waits for its own earlier band. A set behind a long one would
    wait for the long set's last band, about 3N/16 cycles of it, if the
    drain kept to the older set, so a whole piece of the younger set goes
@@ -444,11 +462,14 @@ Throughput
 
    In the back-end unit testbench the slice gives 16 bytes per cycle for
    every group size from 1 to 192 repeated, for every run of small sets
-   tried, for all twelve slices of the sink bench's runs and for the STS-3c
-   patterns. Of 40 random mixes, three fall short (15.36 to 15.62): every
-   lost cycle there is one in which all three plane slots are held while
-   the next plane set waits. ``runs/throughput.rst`` gives the measured
-   figures, and ``signoff/pending`` the goal.
+   tried, for all twelve slices of the sink bench's runs, for the STS-3c
+   patterns and for the scattered mixes. Of 200 random mixes, seven fall
+   short (15.60 to 15.97), and one of 16 random mixes with STS-3c groups of
+   8 or more (15.37). In each, a bank waits for a side entry held by
+   another group's set, for a band-plane entry of a set of more than 24
+   members that has not drained, or for a bank a band behind it, and never
+   for a plane slot. ``runs/spread_members.rst`` gives the measured figures,
+   and ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte

@@ -1,0 +1,165 @@
+Throughput with a group's members spread over the row
+=====================================================
+
+The back-end unit testbench's table gave under 16 bytes per cycle for mixes whose groups are
+spread over the row: STS-3c groups at adjacent timeslots (each member at t, t + 64 and t + 128),
+and unequal STS-1 groups with every member at a random timeslot. We counted why the banks stopped
+in each case, changed ``corner_turn`` and ``read_sched`` in commit ba15e54, and measured the table
+again. All figures here are from ``make -C tests/units/back_end table`` (``+mode=table``, 40
+random mixes) or the same run with ``+random_seeds=200``, and from ``+mode=paced`` runs of single
+mixes. None rests on a layout.
+
+What stopped the slice
+----------------------
+
+Every lost cycle is a beat that waits because its staging slot still holds its member's previous
+set. The beats wait because the banks had stopped reading earlier: at 16 bytes per cycle a read
+cycle lost is never made up, and the backlog of complete sets grows until a slot is due. A
+counter of the banks' idle cycles in a scratch copy of the testbench (not kept) sorted them by what
+held the bank:
+
+.. list-table:: Idle bank cycles by cause, paced runs on the RTL of commit 8b5fe62
+   :header-rows: 1
+
+   * - mix
+     - bytes per cycle
+     - side entry busy
+     - band-plane entry busy
+     - no plane slot
+     - one band ahead
+   * - 31t, 17t, 7t, 8t, 1t (adjacent)
+     - 14.63
+     - 340
+     - 0
+     - 0
+     - 68
+   * - 9t, 31t, 24t (adjacent)
+     - 14.62
+     - 289
+     - 0
+     - 0
+     - 119
+   * - 112, 44, 14, 8, 8, 4, 2 (scattered, seed 1)
+     - 15.44
+     - 0
+     - 0
+     - 120
+     - 0
+
+* **Side entries.** The side planes held 32 entries, indexed by column modulo 32. Adjacent
+  STS-3c groups of 31 and 17 members (columns 0 to 30 and 31 to 47) and of 31 and 8 (55 to 62)
+  meet there, and the later set waited for the earlier one's bands 2 and 3 to drain.
+* **Plane slots.** With scattered members the longest group completes last in the row and is
+  read just before the short sets of the next round. Its last band drains about 3N/16 cycles
+  after its reads end, and two short sets filled the other two plane slots in that time. A trace
+  of the 112-member set (slot S0, side entries already at 64) with two eight-member sets read and
+  waiting::
+
+    edge  reads  credit  slots
+    3000  1111   0       S0 g5 n112 drained 1688 of 1792, S1 g153 n8 sampled, S2 g116 n8 sampled
+    3001  0000   0       (the banks wait until S0 retires at 3007)
+
+* **Band-plane entries.** Given a fourth slot, the same run lost the cycles elsewhere: a
+  44-member set read behind the long set and two short ones reached band 2 while its own band 0
+  was still behind their drain (edges 3041 to 3049, all four banks held, 448 idle bank cycles in
+  the window).
+
+What was changed
+----------------
+
+.. list-table:: Attempts, measured on the table of 329 cases (40 random mixes)
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - side planes of 64 entries, indexed by column modulo 64
+     - STS-3c adjacent mixes 16.00; scattered mixes unchanged (15.20 to 15.58); 24 cases under 16
+   * - the set being read drains first whenever it has a whole piece
+     - worse: the scattered 112-member mix 14.58 to 14.75, older sets held the slots longer
+   * - a fourth plane slot alone
+     - scattered mixes unchanged (waits moved to band-plane entries); wrong data in
+       ``paced_random_3c8_seed7`` (below)
+   * - fourth slot, and a set of more than ``SIDE_MAX`` members drains first once its band 0 is
+       sampled
+     - both scattered mixes 16.00 in every draw; 7 cases still under 16 (15.20 at worst), by side
+       entries
+   * - side sets in two halves of 32 entries, half chosen by which is in use
+     - adjacent STS-3c mixes fell back to 14.62, since their sets then met modulo 32; dropped
+   * - side entries by column modulo 64, moved by 32 for the half in which the set meets no held
+       side set
+     - 3 of 329 under 16; with 200 random mixes 10 under 16 (15.12 at worst), and a deadlock
+       (below)
+   * - ``SIDE_MAX`` of 16, fewer sets on the side planes
+     - sets of 18 and 22 members lose again (15.56, 15.65)
+   * - ``SIDE_MAX`` of 24
+     - kept: 1 of 329 under 16, 8 of 489 with 200 random mixes, 15.37 at worst
+
+Two faults came out on the way, both reached first with four slots, and both are mended in the
+same commit:
+
+* A wholly sampled set keeps its sequence number while it drains. Starved by a run of short
+  STS-3c sets, one stayed so long that the number came round, and the corner turn took it for the
+  interrupted set: the set being read then looked wholly sampled and its bytes were drained before
+  they were read (``paced_random_3c8_seed7``, group 42 byte 36 wrong). Only a set still being read
+  is now taken as the interrupted one.
+* An urgent set was placed ahead of every plane set of another group, including one older than
+  the urgent set's own group's held set. The age order then closed into a loop, and the drain
+  stopped with all four slots full (``paced_random_seed200``, 0.00 bytes per cycle, four groups
+  still owing bytes at the end). Sets older than a held set of the urgent set's group now stay
+  older.
+
+Figures before and after
+------------------------
+
+.. list-table:: Back-end unit table, RTL of commit 8b5fe62 against commit ba15e54
+   :header-rows: 1
+
+   * - cases
+     - before
+     - after
+   * - 112, 44, 14, 8, 8, 4, 2, members at random timeslots, 8 draws
+     - 15.28 to 15.42
+     - 16.00
+   * - 89, 40, 32, 14, 4, 3, 3, 2 and five of 1, random timeslots, 8 draws
+     - 15.20 to 16.00 (7 under 16)
+     - 16.00
+   * - 8 random mixes of STS-1 groups of 8 to 96, random timeslots
+     - 14.88 to 16.00 (3 under 16)
+     - 16.00
+   * - 31t, 17t, 7t, 8t, 1t and 9t, 31t, 24t at adjacent timeslots
+     - 14.63, 14.62
+     - 16.00
+   * - 16 random mixes with STS-3c groups of 8 or more
+     - 5 under 16 (15.30 at worst)
+     - 1 under 16 (15.37)
+   * - 40 random mixes
+     - 3 under 16 (15.36 at worst)
+     - 16.00
+   * - 200 random mixes
+     - 27 under 16 (14.82 at worst, the run recorded in ``runs/repairs.rst``)
+     - 7 under 16 (15.60 to 15.97)
+   * - all 329 cases of the table
+     - 29 under 16 (14.62 at worst)
+     - 1 under 16 (15.37)
+
+The scattered and large-group cases are new in the table and failed before the change. The
+issue that asked for this work reported 14.32 for the first scattered mix in 3 of 8 draws of its
+own; the table's draws did not reproduce that figure and gave 15.28 at worst before.
+
+The known misses are now ``paced_random_3c8_seed12`` (15.37) in the table and seven of the 200
+random mixes (seeds 89, 128, 135, 145, 183, 189 and 192, 15.60 to 15.97), each listed in the
+testbench with its figure. In each a bank waits for a side entry held by another group's set, for
+a band-plane entry of a set of more than 24 members, or for a bank a band behind, and never for a
+plane slot. The side planes would need more entries, or an allocation that does not follow the
+column, to remove the rest. The miss stands in ``signoff/pending``.
+
+Cost and other runs
+-------------------
+
+The slice synthesized to 113,111 cells and 30,930 registers, against 103,833 and 28,663 (2,048
+more side-plane flip-flops, the fourth slot's drain state and the half logic). The back-end
+unit testbench's ``bench`` target (4 seeds) passed, as did the front-end unit testbenches and the
+locked sink bench at both levels (``signoff run --only lock,design,bench``, 16 bytes per cycle,
+6,222 BIST cycles). Of the review runs, ``event_random`` left some of its 16 bins of event, action
+and delay unhit on seeds 2 and 4 with 12 events a seed, since fewer pieces now span three lane
+regions; it now takes 48 events a seed, and all 8 seeds hit every bin.
