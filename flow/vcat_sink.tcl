@@ -51,14 +51,14 @@ set top_strap_pitch 60.0
 # SCAN
 # The slices' own chains pass straight to their ports. The top's APB chain is topped up with core
 # flip-flops behind a lockup latch, so that the four top chains stay within a tenth of each other.
-set scan_domains {core_clk {68 69 70} pclk {71}}
+set scan_domains {core_clk {76 77 78} pclk {79}}
 set scan_balance 1
 set scan_limit 1700
 set scan_ports {scan_in scan_out}
 set scan_column 50.0
 set sync_first_stages {*.meta$*}
-set scan_blocks {u_slice0 0 u_slice1 17 u_slice2 34 u_slice3 51}
-set block_chains 17
+set scan_blocks {u_slice0 0 u_slice1 19 u_slice2 38 u_slice3 57}
+set block_chains 19
 
 # PLACEMENT
 set synchronizers_near_loads {u_west_rst_sync* u_east_rst_sync* u_frame_rst_sync}

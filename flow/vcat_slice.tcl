@@ -38,7 +38,7 @@ set sram_strap_width 2.0
 set sram_strap_pitch 24.0
 
 # SCAN
-set scan_domains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}}
+set scan_domains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}}
 set scan_balance 0
 set scan_limit 1700
 set scan_ports {scan_in scan_out}

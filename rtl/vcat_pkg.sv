@@ -15,7 +15,7 @@ package vcat_pkg;
   localparam int PLANE_SLOTS   = 4;     // plane sets held by the corner turn at once
 
   // SCAN
-  localparam int SLICE_CHAINS  = 17;
+  localparam int SLICE_CHAINS  = 19;
   localparam int TOP_CHAINS    = 4;
   localparam int SCAN_CHAINS   = 4 * SLICE_CHAINS + TOP_CHAINS;
 
