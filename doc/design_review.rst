@@ -401,6 +401,63 @@ front copies, bypass and wrap.
      - figures taken from the new synthesis and layout, comment corrected
      - ``runs/repairs.rst``, the sign-off run of the new layout
 
+Review of the corner-turn revision
+----------------------------------
+
+The revision of ``runs/spread_members.rst`` gives the corner turn a fourth plane slot and side
+planes of 64 entries in two halves, and lets a set of more than ``SIDE_MAX`` members drain first
+once its band 0 is sampled. The review worked cases through the specification and the RTL of
+``read_sched`` and ``corner_turn`` and ran the back-end unit testbench: its table with 200 random
+mixes, the span, ``random_cov`` and ``event_random`` runs, 600 paced mixes weighted to side sets
+(scattered or not, some with the drain held back), and 40 flooded runs with BIST and core resets,
+with monitors on the interrupted slot and the age order. Cases that found no fault: the half in
+every busy set, check and release, the write index, the gather and the capture bypass; a release
+that frees a word early only in its own half; the widths of the plane credit, slot and entry
+numbers and the side ranges; the age order after urgent starts (no two held sets each older than
+the other in 26,718 starts); BIST and core resets with sets held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-7
+     - the slice's 30,930 registers on seventeen chains make chains of 1,819 and 1,820 flip-flops,
+       over the limit of 1,700
+     - serious
+     - nineteen chains a slice, 80 scan ports at the top
+     - ``make check-floorplan`` and ``make scan-sim``, ``make scan-sim-top`` on the new layout
+   * - RV-8
+     - STS-1 members at random timeslots beside an STS-3c group of 11
+       (``14@6,39@20,3t@59,42@62,11t@104,24@115,31@139``, ``+scattered=1 +seed=466``): 13.69 bytes
+       per cycle (13.16 before the revision), against the documents' 15.37 at worst; 96 of 500
+       random scattered mixes under 16. The banks have no complete set to read while beats wait for
+       slots whose sets sit in the plane queue
+     - serious
+     - none in this revision: plane sets are read in the order they complete, and an STS-3c set is
+       read early only while no following set has started. Reading sets by the time their slots are
+       due would be the mend. The documents and ``signoff/pending`` give the figure and the cause
+     - the table's scattered random mixes and ``paced_scattered_3c11``, known misses with their
+       figures
+   * - RV-9
+     - ``15t,147`` gives 15.98 (16.00 with three plane slots); ``28t,108`` to ``32t,96``, ``27t,37t``
+       and ``37t,27t`` give 15.99 (16.00 with ``SIDE_MAX`` of 32); ``39t,75`` to ``43t,63`` give
+       15.68 to 15.94 before and after the revision
+     - lesser
+     - the costs of the fourth slot and of the smaller ``SIDE_MAX``, kept for the scattered mixes'
+       gain; the specification no longer claims every STS-3c pattern
+     - the table's sweep of one STS-3c group beside one STS-1 or STS-3c group, known misses
+   * - RV-10
+     - stale text: the specification's 20,608 flip-flops of buffers and counts (22,656), the
+       small-first rule of the drain, the wording of the half choice, two RTL comments
+     - lesser
+     - corrected
+     - documents
+
 Where the covering runs stand
 -----------------------------
 

@@ -265,8 +265,9 @@ rotation of that window. No window depends on another, so the gather has no
 combinational loop. The byte masks of the three parts, the third's classes,
 plane and lane are registered with the decision.
 
-A small set with a piece ready is served before every plane set, because its
-entry is needed again within a few cycles. Within each kind the drain serves
+A small set with a piece ready is served before every plane set but the one
+that the first rule below puts first, because its entry is needed again
+within a few cycles. Within each kind the drain serves
 the oldest set with a byte ready. A set waits while an older set of its own
 group is held, and a small set waiting so holds back no plane set.
 
@@ -351,7 +352,7 @@ Slice size
    size was corrected from them to 80,000 cells. Sign-off's size ceiling is
    1.5 times the planned size, 120,000 cells. Nothing was padded or cut to
    meet either figure. The band and side planes, the small-set buffer and
-   the arrival counts alone hold 20,608 flip-flops, and the two gather
+   the arrival counts alone hold 22,656 flip-flops, and the two gather
    streams with their readiness logic are most of the rest. With the SRAM
    observation registers, the early slot write, the drain order and the
    interrupted plane set, the slice synthesized to 79,452 cells and 23,361
@@ -398,8 +399,9 @@ Corner turn
    losses up to 22 members, so the side planes serve sets of up to 24
    members. Sets of other groups share the side entries, and with 32 entries
    adjacent STS-3c groups met on them in every round. The side planes hold
-   64 entries in two halves (4,096 flip-flops and 128 busy bits), and each
-   side set takes the half in which it meets no side set still held.
+   64 entries in two halves (4,096 flip-flops and 128 busy bits), and a side
+   set takes the upper half only where the lower one meets a side set still
+   held and the upper one does not.
 
 Throughput
    Beats arrive at one a cycle and the banks read one beat's worth a
