@@ -465,12 +465,18 @@ Throughput
    In the back-end unit testbench the slice gives 16 bytes per cycle for
    every group size from 1 to 192 repeated, for every run of small sets
    tried, for all twelve slices of the sink bench's runs, for the STS-3c
-   patterns and for the scattered mixes. Of 200 random mixes, seven fall
-   short (15.60 to 15.97), and one of 16 random mixes with STS-3c groups of
-   8 or more (15.37). In each, a bank waits for a side entry held by
-   another group's set, for a band-plane entry of a set of more than 24
-   members that has not drained, or for a bank a band behind it, and never
-   for a plane slot. ``runs/spread_members.rst`` gives the measured figures,
+   patterns of ``runs/repairs.rst`` and for the scattered mixes of equal and
+   unequal STS-1 groups. Of its 632 cases with 200 random mixes, 24 fall
+   short. In 21 of them (15.37 to 15.99) a bank waits for a side entry held
+   by another group's set, for a band-plane entry of a set of more than 24
+   members that has not drained, or for a bank a band behind it, never for a
+   plane slot. In the other three, scattered STS-1 members beside STS-3c
+   groups (13.64 at worst), the banks run out of complete sets while beats
+   wait for slots whose sets are still queued or being read: plane sets are
+   read in the order they complete, and an STS-3c set, whose slot is due two
+   thirds of a row after it completes, waits behind longer sets whose slots
+   are due a row later. Reading the sets in the order their slots are due
+   would mend it. ``runs/spread_members.rst`` gives the measured figures,
    and ``signoff/pending`` the goal.
 
 Small-set buffer

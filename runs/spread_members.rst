@@ -146,12 +146,61 @@ The scattered and large-group cases are new in the table and failed before the c
 issue that asked for this work reported 14.32 for the first scattered mix in 3 of 8 draws of its
 own; the table's draws did not reproduce that figure and gave 15.28 at worst before.
 
-The known misses are now ``paced_random_3c8_seed12`` (15.37) in the table and seven of the 200
-random mixes (seeds 89, 128, 135, 145, 183, 189 and 192, 15.60 to 15.97), each listed in the
-testbench with its figure. In each a bank waits for a side entry held by another group's set, for
-a band-plane entry of a set of more than 24 members, or for a bank a band behind, and never for a
-plane slot. The side planes would need more entries, or an allocation that does not follow the
-column, to remove the rest. The miss stands in ``signoff/pending``.
+After the review
+----------------
+
+The review of the revision (``doc/design_review.rst``, RV-7 to RV-10) ran mixes that the table did
+not hold. Its worst, STS-1 members at random timeslots beside STS-3c groups of 3 and 11
+(``+mode=paced +sizes=14@6,39@20,3t@59,42@62,11t@104,24@115,31@139 +scattered=1``), gave 13.69 in
+one draw, against 13.16 on the RTL before the revision, and 96 of the review's 500 random
+scattered mixes stayed under 16. Its counters found no bank held by a busy entry and none waiting
+for a plane slot: the banks had no complete set to read, while beats waited for slots whose sets
+sat in the plane queue or were being read. The scattered draw now has a generator state of its
+own, so that a seed draws the same row in the table and in a paced run; of 120 draws of that mix,
+36 fall under 16, the worst (seed 42) at 13.52 in a paced run::
+
+  STALLS 14@6,39@20,3t@59,42@62,11t@104,24@115,31@139 queue_full 0 small_queued 0 plane_queued 504
+    reading 210 releasing 0 queue_peak 0 5
+
+Plane sets are read in the order they complete. An STS-3c set's slot is due about two thirds of a
+row after the set completes, and it waits behind longer STS-1 sets whose slots are due a row or
+more later; the interruption reads it early only while no following set has started. Reading the
+sets in the order their slots are due would mend this, and was not attempted in this revision.
+
+The table gained that draw (``paced_scattered_3c11``), 16 random mixes with scattered STS-1
+members and the sweeps of one STS-3c group of N members beside one STS-1 group of 192 - 3N or one
+STS-3c group of 64 - N. The sweeps show the revision's small costs: ``15t,147`` gives 15.98 (16.00
+with three plane slots), and seven pairs near 28 to 37 STS-3c members give 15.99 (16.00 with
+``SIDE_MAX`` of 32), while ``39t,75`` to ``43t,63`` give 15.68 to 15.94 before and after.
+
+.. list-table:: Known misses of the back-end table on commit ec35249 (632 cases with 200 random mixes)
+   :header-rows: 1
+
+   * - cases
+     - bytes per cycle
+     - what the banks wait for
+   * - ``paced_scattered_3c11``
+     - 13.64
+     - no complete set (read order)
+   * - ``paced_scattered_random_seed3``, ``seed5``
+     - 15.54, 15.92
+     - as above
+   * - ``paced_random_3c8_seed12``
+     - 15.37
+     - side entries of another group
+   * - random mixes 89, 128, 135, 145, 183, 189, 192
+     - 15.60 to 15.97
+     - side or band-plane entries, a bank a band behind
+   * - ``paced_3c39_75`` to ``paced_3c43_63``
+     - 15.68 to 15.94
+     - as above, the same before the revision
+   * - ``paced_3c15_147``; seven pairs of 27 to 37 STS-3c members
+     - 15.98; 15.99
+     - as above
+
+The 472 cases of the default table hold 17 of them; each is listed in the testbench with its
+figure. The worst, 13.64, is under the 14.82 that the README gave before the repairs after release
+1.1, and remains a fault of the design. It stands in ``signoff/pending`` with the rest.
 
 Cost and other runs
 -------------------
