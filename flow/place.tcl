@@ -164,22 +164,6 @@ if {[info exists hold_port_buffers] && $hold_port_buffers} {
   }
 }
 
-# SCAN ENABLE
-# The functional constraints hold scan_en by case analysis, so no repair above times its net. At the
-# top that net spans the die, and the wire repair alone left a chain of small buffers that reached
-# the last scan flip-flop 38 ns after the port (the build of commit ec35249, 7 ns over the shift
-# budget). Where the level names its shift constraints, the placed design is repaired against them
-# once more, and the functional constraints are read again. Both sets share the port constraints.
-if {[info exists shift_sdc]} {
-  read_sdc $shift_sdc
-  unset_case_analysis [get_ports scan_en]
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down -skip_pin_swap \
-    -skip_gate_cloning
-  report_wns
-  read_sdc $func_sdc
-}
-
 # LEGALIZATION
 join_fences
 detailed_placement

@@ -1,7 +1,6 @@
 set sram_macros {}
 set hard_blocks {vcat_slice}
 set func_sdc constraints/vcat_sink_func.sdc
-set shift_sdc constraints/vcat_sink_shift.sdc
 
 # FLOORPLAN
 # The slices are stacked from south to north, and the strips around them hold the top's own logic.
