@@ -101,7 +101,7 @@ holds. The south edge has no pins.
      - 852.6 to 975.2, 2210.0 to 2332.7, 3502.0 to 3624.6, 4707.4 to 4830.0
      - Metal3
 
-The block has 1,402 signal pins. ``doc/pin_order.rst`` lists every pin with its layer and position,
+The block has 1,434 signal pins. ``doc/pin_order.rst`` lists every pin with its layer and position,
 as ``scripts/pin_order`` (``make pin-order``) writes it from both levels' final layouts of the
 release build.
 
@@ -259,13 +259,13 @@ every port.
      -
      - 8.0 ns
      - all
-   * - ``scan_in``, ``scan_out`` (bits 0 to 70)
+   * - ``scan_in``, ``scan_out`` (bits 0 to 78)
      - north
      - ``core_clk``
      - 8.0 ns
      - 8.0 ns
      - ``shift``
-   * - ``scan_in[71]``; ``scan_out[71]``
+   * - ``scan_in[79]``; ``scan_out[79]``
      - north
      - ``pclk``; ``core_clk``
      - 8.0 ns
@@ -320,8 +320,8 @@ Test pins and modes
      - 0
      - both 40 ns, one waveform
 
-The block has 72 chains on ``scan_in[71:0]`` and ``scan_out[71:0]``, at most 1,616 flip-flops
-long, so a load takes 1,616 shift cycles. BIST runs March C- on all 28 SRAMs in about 6,230
+The block has 80 chains on ``scan_in[79:0]`` and ``scan_out[79:0]``, at most 1,628 flip-flops
+long, so a load takes 1,628 shift cycles. BIST runs March C- on all 28 SRAMs in about 6,230
 ``core_clk`` cycles and shows its end on ``bist_done`` and ``bist_fail`` for a tester that does not
 poll APB. ``doc/test.rst`` gives the chains, the protocol and the BIST procedure.
 
@@ -586,7 +586,7 @@ kit has one set of extraction rules, so the three SPEFs of a level differ only i
 ``make handoff-sdc-check`` reads each of the 18 SDCs alone in OpenSTA with the kit's Liberty, the
 slice's timing view at the top, and the hand-off netlist. It fails on any message while the SDC is
 read, on a line that is not an SDC command or holds a variable or a call, and on an unconstrained
-endpoint. The 60 slice ``scan_in`` pins and four chain heads at the top, and the 15 chain heads of
+endpoint. The 76 slice ``scan_in`` pins and four chain heads at the top, and the 19 chain heads of
 the slice, are unconstrained on purpose in ``func`` and ``bist``, where only ``scan_in`` reaches them.
 The slices' ``core_rst_n`` pins, which only the reset bound of 10 ns times, also count as constrained.
 ``make handoff-sdc-check-test`` shows the check failing on a misspelled port name.

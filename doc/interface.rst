@@ -440,10 +440,10 @@ Scan and test
    * - ``scan_en``
      - in
      - 1 shifts the chains; 0 captures
-   * - ``scan_in[71:0]``
+   * - ``scan_in[79:0]``
      - in
-     - chain inputs: bits 17s to 17s+16 for slice s, bits 68 to 71 for the top
-   * - ``scan_out[71:0]``
+     - chain inputs: bits 19s to 19s+18 for slice s, bits 76 to 79 for the top
+   * - ``scan_out[79:0]``
      - out
      - chain outputs, as ``scan_in``
    * - ``bist_done``, ``bist_fail``

@@ -515,10 +515,12 @@ Scan chains
    each SRAM's inputs (``doc/test.rst``) add 56. The release 1.1 path brings
    the slice to 27,322, more than sixteen chains take (27,200), so each
    slice has seventeen chains. The repairs after release 1.1 bring it to
-   28,663, so the chains hold about 1,686 each, under 1,700. The top's own flip-flops
-   (stations, buffers, relays, register block, sequencers; 4,533) take four
-   chains, one of them starting on ``pclk``. The top's scan ports carry
-   4 x 17 + 4 = 72 chains.
+   28,663, and the fourth plane slot and wider side planes to 30,930, more
+   than eighteen chains take (30,600), so each slice has nineteen chains of
+   about 1,628. The top's own flip-flops (stations, buffers, relays,
+   register block, sequencers; 4,533) take four chains, one of them
+   starting on ``pclk``. The top's scan ports carry 4 x 19 + 4 = 80
+   chains.
 
 Outline
    The slice core is fixed at 4188.48 x 1168.02 um, from the routed slice of

@@ -2,7 +2,7 @@ Scan and BIST
 =============
 
 Every flip-flop of ``vcat_sink`` and of its four slices is a mux-D scan flip-flop
-(sg13g2_sdfrbpq_1 or sg13g2_sdfrbpq_2) on one of 72 chains, and the 28 SRAMs are tested by March C-
+(sg13g2_sdfrbpq_1 or sg13g2_sdfrbpq_2) on one of 80 chains, and the 28 SRAMs are tested by March C-
 BIST, started and read back over APB. The macros themselves are not on the chains. The chain
 figures below are those of the final netlists, ``build/vcat_slice/final.v`` and
 ``build/vcat_sink/final.v``, traced from each ``scan_in`` port through the flip-flops' scan inputs.
@@ -10,10 +10,10 @@ figures below are those of the final netlists, ``build/vcat_slice/final.v`` and
 Scan chains
 -----------
 
-Each slice has 17 chains of its own. The top passes chain k of slice s straight between the top's
-``scan_in[17s+k]`` and ``scan_out[17s+k]`` and the slice's ``scan_in[k]`` and ``scan_out[k]``,
+Each slice has 19 chains of its own. The top passes chain k of slice s straight between the top's
+``scan_in[19s+k]`` and ``scan_out[19s+k]`` and the slice's ``scan_in[k]`` and ``scan_out[k]``,
 through buffers and the shift repair's delay cells only. The top's own flip-flops form four more
-chains on bits 68 to 71.
+chains on bits 76 to 79.
 
 .. list-table:: Chains per level, from the routed netlists
    :header-rows: 1
@@ -26,23 +26,23 @@ chains on bits 68 to 71.
      - clock
      - lockup latches
    * - ``vcat_slice`` (each of ``u_slice0`` to ``u_slice3``)
-     - 17
-     - 17s to 17s+16 for slice s
-     - 28,663
-     - 1,686 (chains 0 to 15), 1,687 (chain 16)
+     - 19
+     - 19s to 19s+18 for slice s
+     - 30,930
+     - 1,627 (chains 0 and 9), 1,628 (the other 17)
      - ``core_clk``
      - none
    * - ``vcat_sink``, own logic
      - 4
-     - 68 to 71
+     - 76 to 79
      - 4,533
-     - 1,133 (chains 68 to 70), 1,134 (chain 71)
-     - ``core_clk``, with chain 71 starting on ``pclk``
-     - ``scan_lockup_71``
+     - 1,133 (chains 76 to 78), 1,134 (chain 79)
+     - ``core_clk``, with chain 79 starting on ``pclk``
+     - ``scan_lockup_79``
 
-The block holds 119,185 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
+The block holds 128,253 scan flip-flops in all. The limit is 1,700 flip-flops a chain, with lengths
 within 10% of each other at each level. The slices' chains set the shift length, so a tester that
-loads all 72 chains at once needs 1,687 shift cycles, or 67.5 us at 40 ns.
+loads all 80 chains at once needs 1,628 shift cycles, or 65.1 us at 40 ns.
 
 .. list-table:: Slice chains, with the top-level bits for slices 0 to 3
    :header-rows: 1
@@ -52,72 +52,80 @@ loads all 72 chains at once needs 1,687 shift cycles, or 67.5 us at 40 ns.
      - flip-flops
      - units, largest share first
    * - 0
-     - 0, 17, 34, 51
-     - 1,686
+     - 0, 19, 38, 57
+     - 1,627
      - ``u_stage_write``, ``u_ingress``, ``u_config``, order table registers, ``u_rst_sync``
    * - 1
-     - 1, 18, 35, 52
-     - 1,686
-     - ``u_stage_write``, ``u_order_lookup``, ``u_ingress``, ``u_config``, order table registers
+     - 1, 20, 39, 58
+     - 1,628
+     - ``u_stage_write``, ``u_order_lookup``, ``u_config``, order table registers
    * - 2
-     - 2, 19, 36, 53
-     - 1,686
-     - ``u_stage_write``, ``u_order_lookup``, order table registers, ``u_read_sched``
+     - 2, 21, 40, 59
+     - 1,628
+     - ``u_stage_write``, ``u_order_lookup``, order table registers, ``u_read_sched``, ``u_ingress``, ``u_mbist``
    * - 3
-     - 3, 20, 37, 54
-     - 1,686
-     - ``u_stage_write``, ``u_read_sched``, ``u_order_lookup``, staging bank 2 registers, staging bank 0 registers
+     - 3, 22, 41, 60
+     - 1,628
+     - ``u_stage_write``, ``u_read_sched``, ``u_order_lookup``, order table registers, staging bank 2 registers
    * - 4
-     - 4, 21, 38, 55
-     - 1,686
-     - ``u_read_sched``, staging bank 0 registers, staging bank 2 registers, ``u_stage_write``, ``u_rotate_merge``, ``u_mbist``, staging bank 3 registers, staging bank 1 registers
+     - 4, 23, 42, 61
+     - 1,628
+     - ``u_read_sched``, ``u_stage_write``, ``u_mbist``, staging bank 2 registers, staging bank 0 registers, ``u_rotate_merge``
    * - 5
-     - 5, 22, 39, 56
-     - 1,686
-     - ``u_corner_turn``, ``u_read_sched``, ``u_rotate_merge``, ``u_mbist``, staging bank 1 registers, staging bank 3 registers, staging bank 2 registers, staging bank 0 registers
+     - 5, 24, 43, 62
+     - 1,628
+     - ``u_corner_turn``, ``u_read_sched``, staging bank 0 registers, staging bank 2 registers, ``u_mbist``, staging bank 3 registers, staging bank 1 registers
    * - 6
-     - 6, 23, 40, 57
-     - 1,686
-     - ``u_corner_turn``, staging bank 3 registers, staging bank 1 registers, ``u_rotate_merge``, ``u_egress``
+     - 6, 25, 44, 63
+     - 1,628
+     - ``u_corner_turn``, staging bank 1 registers, staging bank 3 registers, ``u_read_sched``, staging bank 0 registers
    * - 7
-     - 7, 24, 41, 58
-     - 1,686
-     - ``u_corner_turn``, ``u_rotate_merge``, residue 0 registers, residue 1 registers, ``u_egress``, staging bank 1 registers, ``u_read_sched``, staging bank 3 registers, staging bank 2 registers
+     - 7, 26, 45, 64
+     - 1,628
+     - ``u_corner_turn``, staging bank 3 registers, staging bank 1 registers, staging bank 0 registers, staging bank 2 registers, ``u_read_sched``
    * - 8
-     - 8, 25, 42, 59
-     - 1,686
-     - ``u_corner_turn``, ``u_egress``, ``u_rotate_merge``, residue 1 registers, residue 0 registers, ``u_read_sched``
+     - 8, 27, 46, 65
+     - 1,628
+     - ``u_corner_turn``, ``u_rotate_merge``, residue 0 registers, residue 1 registers, staging bank 1 registers, staging bank 3 registers
    * - 9
-     - 9, 26, 43, 60
-     - 1,686
-     - ``u_corner_turn``, ``u_egress``
+     - 9, 28, 47, 66
+     - 1,627
+     - ``u_corner_turn``, residue 1 registers, residue 0 registers
    * - 10
-     - 10, 27, 44, 61
-     - 1,686
-     - ``u_corner_turn``
+     - 10, 29, 48, 67
+     - 1,628
+     - ``u_corner_turn``, residue 1 registers, residue 0 registers, staging bank 0 registers
    * - 11
-     - 11, 28, 45, 62
-     - 1,686
-     - ``u_corner_turn``
+     - 11, 30, 49, 68
+     - 1,628
+     - ``u_corner_turn``, ``u_rotate_merge``, ``u_egress``, residue 0 registers, residue 1 registers
    * - 12
-     - 12, 29, 46, 63
-     - 1,686
-     - ``u_corner_turn``
+     - 12, 31, 50, 69
+     - 1,628
+     - ``u_corner_turn``, ``u_egress``
    * - 13
-     - 13, 30, 47, 64
-     - 1,686
+     - 13, 32, 51, 70
+     - 1,628
      - ``u_corner_turn``
    * - 14
-     - 14, 31, 48, 65
-     - 1,686
+     - 14, 33, 52, 71
+     - 1,628
      - ``u_corner_turn``
    * - 15
-     - 15, 32, 49, 66
-     - 1,686
+     - 15, 34, 53, 72
+     - 1,628
      - ``u_corner_turn``
    * - 16
-     - 16, 33, 50, 67
-     - 1,687
+     - 16, 35, 54, 73
+     - 1,628
+     - ``u_corner_turn``
+   * - 17
+     - 17, 36, 55, 74
+     - 1,628
+     - ``u_corner_turn``
+   * - 18
+     - 18, 37, 56, 75
+     - 1,628
      - ``u_corner_turn``
 
 .. list-table:: Top chains
@@ -127,31 +135,33 @@ loads all 72 chains at once needs 1,687 shift cycles, or 67.5 us at 40 ns.
      - flip-flops
      - clock
      - units
-   * - 68
+   * - 76
      - 1,133
      - ``core_clk``
-     - west strip (``u_in_station0`` to ``u_in_station2``, ``u_slice_relay0`` to ``u_slice_relay2``,
-       ``u_frame_timing``, the west reset synchronizers of slices 0 to 2), then 98 flip-flops at the
-       south end of the east strip (``u_out_buffer2``, ``u_out_buffer3``, ``u_east_rst_sync2``)
-   * - 69
+     - west strip (``u_in_station0`` to ``u_in_station2``, ``u_slice_relay0``, ``u_slice_relay1``,
+       14 of ``u_slice_relay2``, 6 of ``u_frame_timing``, the west reset synchronizers of slices 0 to
+       2), then 98 flip-flops at the south end of the east strip (``u_out_buffer3``,
+       ``u_out_buffer2``)
+   * - 77
      - 1,133
      - ``core_clk``
-     - east strip (``u_out_buffer0`` to ``u_out_buffer3``, the east reset synchronizers of slices 0,
-       1 and 3)
-   * - 70
+     - east strip (``u_out_buffer0`` to ``u_out_buffer3``, the east reset synchronizers of all four
+       slices)
+   * - 78
      - 1,133
      - ``core_clk``
      - east strip (``u_out_buffer0`` to ``u_out_buffer3``)
-   * - 71
+   * - 79
      - 1,134
      - 204 on ``pclk``, then 930 on ``core_clk``
      - ``u_apb_regs``, ``u_apb_rst_sync`` and ``u_core_rst_view`` on ``pclk``, then
-       ``scan_lockup_71``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``,
-       ``u_slice_relay3``, 88 of ``u_in_station2``, ``u_slice_relay2``, ``u_frame_timing``,
-       ``u_lcas_seq``, ``u_west_rst_sync3``, ``u_frame_rst_sync`` and ``u_core_rst_sync``
+       ``scan_lockup_79``, then ``u_in_station3``, ``u_core_bridge``, ``u_bist_seq``,
+       ``u_slice_relay3``, 81 of ``u_slice_relay2``, 63 of ``u_in_station2``, 32 of
+       ``u_frame_timing``, ``u_lcas_seq``, ``u_west_rst_sync3``, ``u_frame_rst_sync`` and
+       ``u_core_rst_sync``
 
 Each chain's first and last flip-flop are named in the ``SCAN chain`` lines of the placement log.
-All 144 top-level scan pins, ``scan_en`` and ``test_mode`` are on the north edge, on Metal2 and
+All 160 top-level scan pins, ``scan_en`` and ``test_mode`` are on the north edge, on Metal2 and
 Metal4. The position of every bit is in ``doc/pin_order.rst``.
 
 Order
@@ -161,7 +171,7 @@ The flip-flops are swapped for their mux-D twins after the floorplan (``flow/sca
 stitched by location after the first global placement (``flow/scan_stitch.tcl``). The stitching
 orders each clock domain's flip-flops in a serpentine over 50 um columns of the core, from west to
 east, running north in one column and south in the next. It then cuts the order into equal pieces,
-one per chain, so chain 0 starts at the slice's west edge and chain 16 ends in the east part of the
+one per chain, so chain 0 starts at the slice's west edge and chain 18 ends in the east part of the
 corner-turn buffer. The second stage of every synchronizer follows its first stage directly, so a
 first stage feeds only the next flip-flop and no chain ends on one.
 
@@ -170,9 +180,9 @@ The stitching prints each chain as ``SCAN chain N: M flops`` in
 simulation takes its lengths from those lines, and ``scripts/check_floorplan`` holds them to the
 limit and the balance.
 
-At the top the APB domain has only 202 flip-flops, too few for a chain of its own within 10% of the
-others. Chain 71 therefore takes the 928 core flip-flops nearest its last APB flip-flop, behind the
-lockup latch ``scan_lockup_71`` (sg13g2_dllrq_1, enable on the last APB flip-flop's clock, reset
+At the top the APB domain has only 204 flip-flops, too few for a chain of its own within 10% of the
+others. Chain 79 therefore takes the 930 core flip-flops nearest its last APB flip-flop, behind the
+lockup latch ``scan_lockup_79`` (sg13g2_dllrq_1, enable on the last APB flip-flop's clock, reset
 tied high). The latch holds the last APB bit while ``pclk`` is high, so the first core flip-flop
 still takes the bit from before the edge when its ``core_clk`` edge comes up to half a period after
 the ``pclk`` edge.
@@ -236,12 +246,15 @@ functional enable decides, so capture exercises the enable logic.
 
 The ``shift`` constraints time both shift and capture at 40 ns, with ``scan_in``, ``scan_out`` and
 ``scan_en`` at 8 ns of the period at the top (20 ns at the slice) and the reset ports within 20 ns
-of every register (10 ns at the slice). ``scan_in[71]`` counts from ``pclk``, and every other scan
-port from ``core_clk``, ``scan_out[71]`` included, since chain 71 ends on core flip-flops. Capture
+of every register (10 ns at the slice). ``scan_in[79]`` counts from ``pclk``, and every other scan
+port from ``core_clk``, ``scan_out[79]`` included, since chain 79 ends on core flip-flops. Capture
 at the functional clock rate is not constrained. In the whole sign-off runs of commit 8e632d0
 (``runs/throughput.rst``, third attempt) ``shift`` has a setup slack of +3.290 ns at the slow corner
 and a hold slack of +0.078 ns at the fast corner in the slice, and +3.381 ns and +0.065 ns at the
-top. The worst hold path of the top runs from ``scan_in[71]`` into ``u_apb_regs.armed``.
+top, and the worst hold path of the top ran from the APB chain's ``scan_in`` into
+``u_apb_regs.armed``. In the present layout the top misses setup in ``shift`` by about 9.8 ns at
+the slow corner: its ``scan_en`` net reaches the far scan flip-flops through a chain of small
+buffers 38 ns long, which no repair of the flow times (``signoff/pending``).
 
 The macros are not held in test mode. Their enables and addresses come from logic behind scan
 flip-flops, and each engine's ``BIST_EN`` register is on a chain, so a shift can write any macro.
@@ -298,8 +311,8 @@ Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make scan-sim`` shifts a pseudo-random pattern, with a seed of its own for each chain, through all
-17 chains of the routed slice netlist at 40 ns, once in four states and once in two states from a
-random start, and ends with ``SCAN PASS: 17 chains`` in both runs.
+19 chains of the routed slice netlist at 40 ns, once in four states and once in two states from a
+random start, and ends with ``SCAN PASS: 19 chains`` in both runs.
 ``make scan-sim-test`` shows that it fails on a netlist with one chain's input crossed and on a
 length one flop too long.
 
