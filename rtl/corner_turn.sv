@@ -18,7 +18,7 @@ module corner_turn
   input  logic [3:0]        rs_start_sequence,
   input  logic              rs_start_half,       // side-plane half of the started set
   input  logic [2:0]        rs_start_small_entry,
-  input  logic              rs_start_urgent,     // the started set interrupts the other plane slot
+  input  logic              rs_start_urgent,     // the started set interrupts the one being read
   input  logic              rs_hold,             // the interrupted set is not being read
   input  logic              rs_drain_wait,       // a bank waits for the drain to free an entry
   input  logic [3:0]        rs_word_valid,

@@ -354,7 +354,7 @@ module read_sched
   // (b - k) mod 4, so the band names the residue and the plane, and each
   // bank looks up one bit in a group of 48.
   logic [1:0][3:0][INDEXES-1:0] busy;              // [plane][residue][entry / 4]
-  logic [1:0][3:0][SIDE_INDEXES-1:0] side_busy;    // [band - 2][residue][column / 4 modulo 8]
+  logic [1:0][3:0][SIDE_INDEXES-1:0] side_busy;    // [band - 2][residue][entry / 4]
 
   // PLANE WORD ISSUE
   // A waiting bank that opens the candidate reads band 0 at once; its rank
