@@ -677,3 +677,35 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``repairs.rst``
+   * - corner-turn revision with nineteen scan chains, commit d29c122 (``make handoff`` at four
+       threads, ``make signoff`` with ``--record`` at six)
+     - vcat_slice
+     - sign-off, SIGNOFF FAIL (27 passed, slack failed, mutants open)
+     - -0.008 ns (sign-off, func); +0.48 ns (flow)
+     - -0.008 ns
+     - +0.075 ns
+     - free tracks
+     - 0
+     - 3.10 mm2 cells, 81.7%
+     - ``spread_members.rst``
+   * - the same
+     - vcat_sink
+     - sign-off, SIGNOFF FAIL (26 passed; mutants, clocks and levels failed; slack open)
+     - +0.153 ns (sign-off, func); -13.117 ns (shift)
+     - func 0
+     - +0.239 ns
+     - free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``spread_members.rst``
+   * - the same layout, the top's scan_en net repaired against the shift constraints at placement
+       (commit 09e7d9e, taken back in 8d76850)
+     - vcat_sink
+     - global route, congested
+     - shift met at placement (+4.9 ns estimated)
+     -
+     -
+     - 1,487 regions over capacity
+     -
+     - 24.3 mm2 die
+     - ``spread_members.rst``

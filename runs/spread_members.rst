@@ -212,3 +212,118 @@ locked sink bench at both levels (``signoff run --only lock,design,bench``, 16 b
 6,222 BIST cycles). Of the review runs, ``event_random`` left some of its 16 bins of event, action
 and delay unhit on seeds 2 and 4 with 12 events a seed, since fewer pieces now span three lane
 regions; it now takes 48 events a seed, and all 8 seeds hit every bin.
+
+Sign-off of the new layout
+--------------------------
+
+Both levels were laid out again at four threads (``make handoff``) and signed off with ``make
+signoff THREADS=6 SIGNOFF_FLAGS=--record`` on commit d29c122, whose design is that of ec35249 with
+nineteen scan chains a slice. Three earlier starts of the run were stopped: the first found the
+slice's chains at 1,819 and 1,820 flip-flops (seventeen chains, over the limit of 1,700), which the
+review found as well (RV-7); the second was killed by the machine's memory limit while CI ran beside
+it; the third could not empty its output folder after that kill.
+
+The slice's run ends SIGNOFF FAIL with 27 checks passed, ``slack`` failed and ``mutants`` open:
+
+::
+
+  FAIL  slack        59 of 60 items passed, 2607 s
+  OPEN  mutants      1 of 2 items passed, 4803 s
+  SIGNOFF FAIL vcat_slice (not signed off): 27 passed; failed: slack; open: mutants
+
+The one failing path misses by 7.9 ps in ``func`` at the slow corner, from a staging capture
+register through the gather into the drain's piece register, behind a sg13g2_buf_1 that the
+routed repair left driving 170 fF::
+
+  Startpoint: u_stage0.b_rdata[13]$_DFF_P_
+  Endpoint: u_corner_turn.piece_data[13]$_DFFE_PP0P_
+       4  169.8609    0.8736    0.7693    6.3551 v rebuffer52820/X (sg13g2_buf_1)
+       1   46.1460    0.9943    1.1982    7.5533 ^ _101339_/Y (sg13g2_a221oi_1)
+                                        -0.0079   slack (VIOLATED)
+
+The flow's own report of the routed slice gave +0.48 ns for ``func``, so its parasitics run about
+half a nanosecond optimistic on this path against sign-off's extraction. No ECO was run on the
+routed slice in this session; resizing that buffer is the obvious first step.
+
+The slice's mutant score on this RTL is 22 of 30 (73.3%), with 14 of 20 in control. Among the
+survivors are three of the new logic that change only which half or which set comes first
+(``slot_past`` held at 0, a bit of the side-range test, ``following_half`` held at 0 in control),
+which the locked bench, whose mixes already give 16 bytes per cycle, cannot see. The back-end unit
+testbench's table would, and it is not an extra bench of the slice's sign-off yet.
+
+.. list-table:: Slice figures, whole sign-off run of commit d29c122
+   :header-rows: 1
+
+   * - item
+     - before (commit 34ccae4)
+     - after
+   * - setup, slow corner (func, bist, shift)
+     - +0.068, +0.338, +3.052 ns
+     - -0.008, +0.236, +3.020 ns
+   * - hold, fast corner
+     - +0.081 ns
+     - +0.075 ns
+   * - cells synthesized, registers
+     - 103,833, 28,663
+     - 112,988, 30,930
+   * - routed utilization (``make check-floorplan``)
+     - 77.6%
+     - 81.7%
+   * - scan chains
+     - 17 x 1,686 to 1,687
+     - 19 x 1,627 to 1,628
+   * - static IR drop, power at the typical corner
+     - 0.102%, 136.2 mW
+     - 0.07%, 141.6 mW
+   * - mutants
+     - 24 of 30
+     - 22 of 30
+
+The top's run ends SIGNOFF FAIL with 26 checks passed:
+
+::
+
+  OPEN  slack        68 of 69 items passed, 926 s
+  FAIL  mutants      1 of 2 items passed, 2312 s
+  FAIL  clocks       24 of 25 items passed, 1833 s
+          fail pending/*: nothing fails under the pending row vcat_sink:clocks: remove the row
+  FAIL  levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL vcat_sink (not signed off): 26 passed; failed: mutants, clocks, levels; open: slack
+
+The clock slew at the typical corner, which failed in the layout of commit 34ccae4, passes in this
+one, so the clock check failed on its own pending row, which is now removed. The top's mutant score
+fell to 25 of 30 (83.3%; 15 of 20 in control) as the slice's RTL moved the draw. Setup is +0.153 ns
+in ``func`` and ``bist`` and -13.117 ns in ``shift`` (below), hold +0.239 ns; IR drop 0.20%, power
+615.8 mW. Flat timing on sign-off's parasitics gives -0.007 ns in ``func`` and -0.008 ns in
+``bist`` (the slice's gather path above) and -12.882 ns in ``shift``. Every other project step of
+``make signoff`` passed: the scan shift through 19 slice chains and all 80 of the block, the reset
+check, March C- on the block netlist (6,220 cycles), the floorplan, observation and budget checks
+(0.085 ns of setup budget and 0.170 ns of hold left at worst), equivalence, the hand-off constraint
+checks, the strict antenna check (0 violations) and current density (0.658 of the limit at worst).
+
+The top's scan_en net
+~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of this layout fails in ``shift`` at the slow corner by 9.47 ns (``make flat-timing``),
+and the flow's report of the top's last stage by 9.81 ns; the other five sessions of flat timing
+pass (``func`` +0.484 ns, ``bist`` +0.463 ns setup, +0.100 ns hold at worst). Every failing path
+runs from the ``scan_en`` port to the scan-enable pins of the top's own flip-flops::
+
+  Startpoint: scan_en (input port clocked by core_clk)
+  Endpoint: u_core_bridge.rdata_q[9]$_DFF_P_
+                            8.00   12.48 ^ input external delay
+       1    0.15    0.93    0.87   13.52 ^ max_length1986/X (sg13g2_buf_1)
+       ...  (about 70 buffers and inverters, most sg13g2_buf_1 of the wire repair)
+                                   50.65   data arrival time
+                                   43.61   data required time
+                                   -7.04   slack (VIOLATED)
+
+The functional constraints hold ``scan_en`` at 0 by case analysis, so no repair of the flow times
+the net, and at the top it spans the die. In the layout of commit 34ccae4 the same net met shift
+with +2.6 ns, so the margin was never large. A repair against the shift constraints at the end of
+placement (commit 09e7d9e: read them, release ``scan_en``, ``repair_timing -setup`` sizing up only,
+read the functional constraints again) met the shift paths by sizing up 302 buffers and inverters,
+but the top's global route then ended congested, with 1,487 regions over capacity, most in the
+north-west corner under the APB and scan ports. It was taken back, and the miss stands in
+``signoff/pending``. A buffer tree built for the net on its own, as for a clock, is the next thing
+to try.
