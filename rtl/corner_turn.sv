@@ -16,7 +16,7 @@ module corner_turn
   input  logic [7:0]        rs_start_entry,      // column of member 0
   input  logic [7:0]        rs_start_count,
   input  logic [3:0]        rs_start_sequence,
-  input  logic              rs_start_half,       // side-plane half of the started set
+  input  logic [1:0]        rs_start_quarter,    // side-plane quarter of the started set
   input  logic [2:0]        rs_start_small_entry,
   input  logic              rs_start_urgent,     // the started set interrupts the one being read
   input  logic              rs_hold,             // the interrupted set is not being read
@@ -24,7 +24,7 @@ module corner_turn
   input  logic [3:0]        rs_word_valid,
   input  logic [3:0][1:0]   rs_word_plane,
   input  logic [3:0][7:0]   rs_word_entry,
-  input  logic [3:0]        rs_word_half,
+  input  logic [3:0][1:0]   rs_word_quarter,
   input  logic              rs_tile_valid,
   input  logic [2:0]        rs_tile_entry,
   input  logic [2:0]        rs_tile_index,
@@ -40,7 +40,7 @@ module corner_turn
   output logic [PLANE_SLOTS-1:0][1:0] rs_clear_plane,
   output logic [PLANE_SLOTS-1:0][7:0] rs_clear_entry,   // column of the first member released
   output logic [PLANE_SLOTS-1:0][4:0] rs_clear_length,
-  output logic [PLANE_SLOTS-1:0] rs_clear_half,
+  output logic [PLANE_SLOTS-1:0][1:0] rs_clear_quarter,
   output logic [PLANE_SLOTS-1:0] rs_side_valid,  // the slot holds a side set
   output logic [PLANE_SLOTS-1:0][5:0] rs_side_first,   // its first side entry
   output logic [PLANE_SLOTS-1:0][5:0] rs_side_count,
@@ -111,7 +111,7 @@ module corner_turn
   logic [3:0]      sampled_word_valid;
   logic [3:0][1:0] sampled_word_plane;
   logic [3:0][7:0] sampled_word_entry;
-  logic [3:0]      sampled_word_half;
+  logic [3:0][1:0] sampled_word_quarter;
   logic            sampled_tile_valid;
   logic [2:0]      sampled_tile_entry;
   logic [2:0]      sampled_tile_index;
@@ -119,7 +119,7 @@ module corner_turn
   logic [3:0]      capture_word_valid;
   logic [3:0][1:0] capture_word_plane;
   logic [3:0][7:0] capture_word_entry;
-  logic [3:0]      capture_word_half;
+  logic [3:0][1:0] capture_word_quarter;
   logic            capture_tile_valid;
   logic [2:0]      capture_tile_entry;
   logic [2:0]      capture_tile_index;
@@ -130,7 +130,7 @@ module corner_turn
       sampled_word_valid <= '0;
       sampled_word_plane <= '0;
       sampled_word_entry <= '0;
-      sampled_word_half  <= '0;
+      sampled_word_quarter  <= '0;
       sampled_tile_valid <= 1'b0;
       sampled_tile_entry <= '0;
       sampled_tile_index <= '0;
@@ -138,7 +138,7 @@ module corner_turn
       capture_word_valid <= '0;
       capture_word_plane <= '0;
       capture_word_entry <= '0;
-      capture_word_half  <= '0;
+      capture_word_quarter  <= '0;
       capture_tile_valid <= 1'b0;
       capture_tile_entry <= '0;
       capture_tile_index <= '0;
@@ -147,7 +147,7 @@ module corner_turn
       sampled_word_valid <= bist_active ? 4'd0 : rs_word_valid;
       sampled_word_plane <= rs_word_plane;
       sampled_word_entry <= rs_word_entry;
-      sampled_word_half  <= rs_word_half;
+      sampled_word_quarter  <= rs_word_quarter;
       sampled_tile_valid <= rs_tile_valid && !bist_active;
       sampled_tile_entry <= rs_tile_entry;
       sampled_tile_index <= rs_tile_index;
@@ -155,7 +155,7 @@ module corner_turn
       capture_word_valid <= bist_active ? 4'd0 : sampled_word_valid;
       capture_word_plane <= sampled_word_plane;
       capture_word_entry <= sampled_word_entry;
-      capture_word_half  <= sampled_word_half;
+      capture_word_quarter  <= sampled_word_quarter;
       capture_tile_valid <= sampled_tile_valid && !bist_active;
       capture_tile_entry <= sampled_tile_entry;
       capture_tile_index <= sampled_tile_index;
@@ -226,9 +226,9 @@ module corner_turn
 
   // SIDE PLANES
   // Bands 2 and 3 of a plane set of at most SIDE_MAX members go to side
-  // planes 2 and 3, indexed by column modulo 64 and moved by 32 in the
-  // upper half, which the scheduler chose for the set, so such a set holds
-  // all four bands of a column at once. Side plane p, residue r is written by bank r + p + 2 alone. Sets
+  // planes 2 and 3, indexed by column plus 16 times the quarter that the
+  // scheduler chose for the set, modulo 64, so such a set holds all four
+  // bands of a column at once. Side plane p, residue r is written by bank r + p + 2 alone. Sets
   // of other groups may meet on an entry, and the scheduler's busy bits keep
   // them apart.
   localparam int SIDE_BLOCKS = SIDE_COLUMNS / 16;
@@ -245,7 +245,7 @@ module corner_turn
         bank = 2'(residue + plane + 2);
         side_bus_valid[plane][residue] = capture_word_valid[bank] && capture_word_plane[bank] == 2'(plane + 2)
                                          && capture_word_entry[bank][1:0] == 2'(residue);
-        side_bus_index[plane][residue] = {capture_word_entry[bank][5] ^ capture_word_half[bank], capture_word_entry[bank][4:2]};
+        side_bus_index[plane][residue] = {capture_word_entry[bank][5:4] + capture_word_quarter[bank], capture_word_entry[bank][3:2]};
         side_bus_data[plane][residue]  = stage_b_rdata[bank];
       end
     end
@@ -344,7 +344,7 @@ module corner_turn
   logic [PLANE_SLOTS-1:0][7:0] slot_base;           // column of member 0
   logic [PLANE_SLOTS-1:0][7:0] slot_count;
   logic [PLANE_SLOTS-1:0]     slot_side;           // bands 2 and 3 in the side planes
-  logic [PLANE_SLOTS-1:0]     slot_half;           // side-plane half
+  logic [PLANE_SLOTS-1:0][1:0] slot_quarter;        // side-plane quarter
   logic [PLANE_SLOTS-1:0][9:0] slot_triple;         // 3 x count
   logic [PLANE_SLOTS-1:0][11:0] slot_position;
   logic [PLANE_SLOTS-1:0][3:0] slot_region;         // 4 x band + lane
@@ -571,7 +571,7 @@ module corner_turn
       head_room   = 5'd16 - remaining[4:0];
       two_regions = {1'b0, remaining} + {1'b0, count};
       rs_clear_plane[slot] = {slot_side[slot] && slot_region[slot][3], slot_region[slot][2]};
-      rs_clear_half[slot]  = slot_half[slot];
+      rs_clear_quarter[slot]  = slot_quarter[slot];
       rs_clear_entry[slot] = slot_region[slot][1:0] == 2'd3 ? slot_column[slot] : slot_base[slot];
       case (slot_region[slot][1:0])
         2'd3:    rs_clear_length[slot] = remaining >= 8'd16 ? 5'd16 : remaining[4:0];
@@ -739,7 +739,7 @@ module corner_turn
       slot_base      <= '0;
       slot_count     <= '0;
       slot_side      <= '0;
-      slot_half      <= '0;
+      slot_quarter      <= '0;
       slot_triple    <= '0;
       slot_position  <= '0;
       slot_region    <= '0;
@@ -755,7 +755,7 @@ module corner_turn
           slot_base[slot]      <= rs_start_entry;
           slot_count[slot]     <= rs_start_count;
           slot_side[slot]      <= rs_start_count <= 8'(SIDE_MAX);
-          slot_half[slot]      <= rs_start_half;
+          slot_quarter[slot]      <= rs_start_quarter;
           slot_triple[slot]    <= {2'd0, rs_start_count} + {1'b0, rs_start_count, 1'b0};
           slot_position[slot]  <= '0;
           slot_region[slot]    <= '0;
@@ -798,7 +798,7 @@ module corner_turn
   always_comb begin
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
       rs_side_valid[slot] = set_valid[slot] && slot_side[slot];
-      rs_side_first[slot] = slot_base[slot][5:0] + {slot_half[slot], 5'd0};
+      rs_side_first[slot] = slot_base[slot][5:0] + {slot_quarter[slot], 4'd0};
       rs_side_count[slot] = slot_count[slot][5:0];
     end
   end
@@ -873,7 +873,7 @@ module corner_turn
   logic [3:0] decision_head_rotation;
   logic [3:0] decision_third_rotation;
   logic [1:0] decision_third_plane;
-  logic       decision_half;                       // side-plane half of the chosen set
+  logic [1:0] decision_quarter;                    // side-plane quarter of the chosen set
   logic       decision_third_high;
   logic [1:0][15:0] decision_third_classes;        // [parity]
   // The entry and bypass selects are kept once per tile and relative bank,
@@ -898,7 +898,7 @@ module corner_turn
       decision_head_rotation  <= '0;
       decision_third_rotation <= '0;
       decision_third_plane    <= '0;
-      decision_half           <= 1'b0;
+      decision_quarter           <= '0;
       decision_third_high     <= 1'b0;
       decision_third_classes  <= '0;
       decision_small_entry    <= '0;
@@ -923,7 +923,7 @@ module corner_turn
           decision_head_rotation  <= slot_base[slot][3:0] - tail_length[slot][3:0];
           decision_third_rotation <= slot_base[slot][3:0] - tail_length[slot][3:0] - head_length[slot][3:0];
           decision_third_plane    <= third_plane[slot];
-          decision_half           <= slot_half[slot];
+          decision_quarter           <= slot_quarter[slot];
           decision_third_high     <= third_high[slot];
           decision_third_classes  <= third_classes[slot];
         end
@@ -978,7 +978,7 @@ module corner_turn
         plane = decision_third_classes[parity][column_class] ? decision_third_plane : decision_window_plane[parity];
         high  = decision_third_classes[parity][column_class] ? decision_third_high : decision_window_high[parity];
         block      = block_of(4'(column_class) < start[3:0] ? start[7:4] + 4'd1 : start[7:4]);
-        side_block = (4'(column_class) < start[3:0] ? start[5:4] + 2'd1 : start[5:4]) ^ {decision_half, 1'b0};
+        side_block = (4'(column_class) < start[3:0] ? start[5:4] + 2'd1 : start[5:4]) + decision_quarter;
         word       = '0;
         if (plane[1]) begin
           word = side_word[plane[0]][side_block][column_class];

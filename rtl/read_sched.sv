@@ -17,6 +17,10 @@ module read_sched
   input  logic            set_slot,
   input  logic [7:0]      set_base,
   input  logic [7:0]      set_count,
+  input  logic            open_valid,            // the first beat of a group's set is written
+  input  logic [7:0]      open_group,
+  input  logic            open_slot,
+  input  logic            open_fast,             // its group opens sets at most about 128 cycles apart
   output logic            release_valid,
   output logic [7:0]      release_group,
   output logic            release_slot,
@@ -37,7 +41,7 @@ module read_sched
   output logic [7:0]      rs_start_entry,        // column of member 0
   output logic [7:0]      rs_start_count,
   output logic [3:0]      rs_start_sequence,
-  output logic            rs_start_half,         // side-plane half of the started set
+  output logic [1:0]      rs_start_quarter,      // side-plane quarter of the started set
   output logic [2:0]      rs_start_small_entry,
   output logic            rs_start_urgent,       // the set interrupts the current one
   output logic            rs_hold,               // the interrupted set is not being read
@@ -45,7 +49,7 @@ module read_sched
   output logic [3:0]      rs_word_valid,
   output logic [3:0][1:0] rs_word_plane,
   output logic [3:0][7:0] rs_word_entry,
-  output logic [3:0]      rs_word_half,          // side-plane half of each word's set
+  output logic [3:0][1:0] rs_word_quarter,       // side-plane quarter of each word's set
   output logic            rs_tile_valid,
   output logic [2:0]      rs_tile_entry,
   output logic [2:0]      rs_tile_index,
@@ -61,7 +65,7 @@ module read_sched
   input  logic [PLANE_SLOTS-1:0][1:0] rs_clear_plane,
   input  logic [PLANE_SLOTS-1:0][7:0] rs_clear_entry,   // column of the first member released
   input  logic [PLANE_SLOTS-1:0][4:0] rs_clear_length,
-  input  logic [PLANE_SLOTS-1:0] rs_clear_half,
+  input  logic [PLANE_SLOTS-1:0][1:0] rs_clear_quarter,
   input  logic [PLANE_SLOTS-1:0] rs_side_valid,  // the slot holds a side set
   input  logic [PLANE_SLOTS-1:0][5:0] rs_side_first,   // its first side entry
   input  logic [PLANE_SLOTS-1:0][5:0] rs_side_count
@@ -151,9 +155,9 @@ module read_sched
   small_t                small_front;
   logic [SMALL_BITS-1:0] small_pending_head;
   logic [SMALL_BITS:0]   small_pending_count;
-  set_t                  plane_pending [PLANE_DEPTH];
+  set_t                  plane_pending [PLANE_DEPTH];   // oldest first, the candidate in front
+  logic [PLANE_DEPTH-1:0] plane_urgent;
   set_t                  plane_front;
-  logic [PLANE_BITS-1:0] plane_pending_head;
   logic [PLANE_BITS:0]   plane_pending_count;
   logic                  small_waiting;            // small_pending_count is not 0
   logic                  plane_waiting;
@@ -241,7 +245,7 @@ module read_sched
   // INTERRUPTED SET
   logic            suspended;
   set_t            saved_set;
-  logic            saved_half;
+  logic [1:0]      saved_quarter;
   logic [3:0][1:0] saved_band;
   logic [3:0][7:0] saved_member;
   logic [3:0][7:0] saved_column;
@@ -292,46 +296,51 @@ module read_sched
 
   assign current_side = current_set.count <= 8'(SIDE_MAX);
 
-  // SIDE-PLANE HALVES
-  // A side set's entries are its columns modulo 64, moved by 32 when it
-  // takes the upper half. It takes the half in which it meets no other
-  // side set still held, so that sets of other groups rarely wait for each
-  // other's entries.
+  // SIDE-PLANE QUARTERS
+  // A side set's entries are its columns plus 16 times its quarter, modulo
+  // 64. It takes quarter 0 unless that meets another side set still held,
+  // and then the first quarter in which it meets none, so that sets of
+  // other groups rarely wait for each other's entries.
   function automatic logic side_meet(input logic [5:0] first, input logic [5:0] count,
                                      input logic [5:0] other_first, input logic [5:0] other_count);
     side_meet = 6'(other_first - first) < count || 6'(first - other_first) < other_count;
   endfunction
 
-  logic current_half;
-  logic following_half;
-  logic start_half;
+  logic [1:0] current_quarter;
+  logic [1:0] following_quarter;
+  logic [1:0] start_quarter;
 
   always_comb begin
-    logic [1:0] meet;
-    for (int half = 0; half < 2; half++) begin
+    logic [3:0] meet;
+    for (int quarter = 0; quarter < 4; quarter++) begin
       logic [5:0] first;
-      first      = plane_candidate.base[5:0] + {1'(half), 5'd0};
-      meet[half] = 1'b0;
+      first         = plane_candidate.base[5:0] + {2'(quarter), 4'd0};
+      meet[quarter] = 1'b0;
       for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
         if (rs_side_valid[slot] && side_meet(first, plane_candidate.count[5:0], rs_side_first[slot], rs_side_count[slot])) begin
-          meet[half] = 1'b1;
+          meet[quarter] = 1'b1;
         end
       end
       if (current_valid && current_side
-          && side_meet(first, plane_candidate.count[5:0], current_set.base[5:0] + {current_half, 5'd0}, current_set.count[5:0])) begin
-        meet[half] = 1'b1;
+          && side_meet(first, plane_candidate.count[5:0], current_set.base[5:0] + {current_quarter, 4'd0}, current_set.count[5:0])) begin
+        meet[quarter] = 1'b1;
       end
       if (following_valid && following_set.count <= 8'(SIDE_MAX)
-          && side_meet(first, plane_candidate.count[5:0], following_set.base[5:0] + {following_half, 5'd0},
+          && side_meet(first, plane_candidate.count[5:0], following_set.base[5:0] + {following_quarter, 4'd0},
                        following_set.count[5:0])) begin
-        meet[half] = 1'b1;
+        meet[quarter] = 1'b1;
       end
       if (suspended && saved_set.count <= 8'(SIDE_MAX)
-          && side_meet(first, plane_candidate.count[5:0], saved_set.base[5:0] + {saved_half, 5'd0}, saved_set.count[5:0])) begin
-        meet[half] = 1'b1;
+          && side_meet(first, plane_candidate.count[5:0], saved_set.base[5:0] + {saved_quarter, 4'd0}, saved_set.count[5:0])) begin
+        meet[quarter] = 1'b1;
       end
     end
-    start_half = meet[0] && !meet[1];
+    start_quarter = '0;
+    for (int quarter = 3; quarter > 0; quarter--) begin
+      if (meet[0] && !meet[quarter]) begin
+        start_quarter = 2'(quarter);
+      end
+    end
   end
 
   assign current_far  = bank_band[0][1] || bank_band[1][1] || bank_band[2][1] || bank_band[3][1];
@@ -368,7 +377,7 @@ module read_sched
   logic [3:0][7:0] word_column;
   logic [3:0]      word_slot;
   logic [3:0][1:0] word_plane;                     // 0 and 1 by band parity, 2 and 3 the side planes
-  logic [3:0]      word_half;
+  logic [3:0][1:0] word_quarter;
   logic [3:0][1:0] word_band;
   logic [3:0][7:0] start_column;
 
@@ -380,7 +389,7 @@ module read_sched
       logic [INDEXES-1:0] group_busy;
       logic [SIDE_INDEXES-1:0] side_group_busy;
       logic               side;
-      logic               half;
+      logic [1:0]         quarter;
       logic               held;
       start_column[bank] = first_column(plane_candidate.base, 2'(bank));
       if (open_wait[bank]) begin
@@ -394,20 +403,20 @@ module read_sched
       end
       if (open_wait[bank]) begin
         side = plane_candidate.count <= 8'(SIDE_MAX);
-        half = start_half;
+        quarter = start_quarter;
       end else if (bank_following[bank]) begin
         side = following_set.count <= 8'(SIDE_MAX);
-        half = following_half;
+        quarter = following_quarter;
       end else begin
         side = current_set.count <= 8'(SIDE_MAX);
-        half = current_half;
+        quarter = current_quarter;
       end
-      word_half[bank]    = half;
+      word_quarter[bank] = quarter;
       word_plane[bank]   = {side && band[1], band[0]};
       word_band[bank]    = band;
       index              = entry_of_column(word_column[bank])[7:2];
       for (int port = 0; port < PLANE_SLOTS; port++) begin
-        hit[port] = rs_clear_plane[port] == word_plane[bank] && (!word_plane[bank][1] || rs_clear_half[port] == half)
+        hit[port] = rs_clear_plane[port] == word_plane[bank] && (!word_plane[bank][1] || rs_clear_quarter[port] == quarter)
                     && in_range(word_column[bank], rs_clear_entry[port], rs_clear_length[port]);
       end
       case (band)
@@ -418,7 +427,7 @@ module read_sched
       endcase
       side_group_busy = band[0] ? side_busy[1][(bank + 1) % 4] : side_busy[0][(bank + 2) % 4];
       if (word_plane[bank][1]) begin
-        held = side_group_busy[{word_column[bank][5] ^ half, word_column[bank][4:2]}] && (hit & rs_clear_valid) == '0;
+        held = side_group_busy[{word_column[bank][5:4] + quarter, word_column[bank][3:2]}] && (hit & rs_clear_valid) == '0;
       end else begin
         held = group_busy[index] && (hit & rs_clear_valid) == '0;
       end
@@ -539,21 +548,81 @@ module read_sched
   assign small_count_next   = small_pending_count + (SMALL_BITS+1)'(small_push_pending) - (SMALL_BITS+1)'(small_pop_pending);
   assign plane_count_next   = plane_pending_count + (PLANE_BITS+1)'(plane_push_pending) - (PLANE_BITS+1)'(plane_pop_pending);
 
-  // The plane queue is not a power of two deep, so its places wrap by hand.
   logic [SMALL_BITS-1:0] small_write;
   logic [SMALL_BITS-1:0] small_second;
-  logic [PLANE_BITS-1:0] plane_write;
-  logic [PLANE_BITS-1:0] plane_second;
-  logic [PLANE_BITS:0]   plane_place;
   small_t                incoming_entry;
 
   assign small_write    = small_pending_head + small_pending_count[SMALL_BITS-1:0];
   assign small_second   = small_pending_head + 1'b1;
-  assign plane_place    = {1'b0, plane_pending_head} + plane_pending_count;
-  assign plane_write    = plane_place >= (PLANE_BITS+1)'(PLANE_DEPTH) ? PLANE_BITS'(plane_place - (PLANE_BITS+1)'(PLANE_DEPTH))
-                                                                      : plane_place[PLANE_BITS-1:0];
-  assign plane_second   = plane_pending_head == PLANE_BITS'(PLANE_DEPTH - 1) ? '0 : plane_pending_head + 1'b1;
   assign incoming_entry = '{group: set_group, slot: set_slot, base: set_base, count: set_count[2:0]};
+
+  // URGENT PLANE SETS
+  // When a group's set takes its first beat, the group's set in the other
+  // slot must be read before that member's next beat. For an STS-3c group
+  // that beat comes about 64 cycles later, and its set then becomes urgent
+  // and moves to the front of the plane queue, ahead of STS-1 sets that
+  // completed earlier but have a row or more left. Urgent sets keep their
+  // age order, so sets of one group stay in sequence order.
+  logic [PLANE_DEPTH-1:0] plane_flag;
+  set_t                   plane_shifted [PLANE_DEPTH];
+  logic [PLANE_DEPTH-1:0] plane_shifted_urgent;
+  set_t                   plane_next [PLANE_DEPTH];
+  logic [PLANE_DEPTH-1:0] plane_next_urgent;
+  logic [PLANE_BITS:0]    plane_remaining;
+  logic [PLANE_BITS-1:0]  plane_promote;
+
+  always_comb begin
+    for (int place = 0; place < PLANE_DEPTH; place++) begin
+      plane_flag[place] = open_valid && open_fast && (PLANE_BITS+1)'(place) < plane_pending_count
+                          && plane_pending[place].group == open_group && plane_pending[place].slot != open_slot;
+    end
+  end
+
+  // Start and push
+  assign plane_remaining = plane_pending_count - (PLANE_BITS+1)'(plane_pop_pending);
+
+  always_comb begin
+    for (int place = 0; place < PLANE_DEPTH; place++) begin
+      if (plane_pop_pending) begin
+        plane_shifted[place]        = place + 1 < PLANE_DEPTH ? plane_pending[(place + 1) % PLANE_DEPTH] : '0;
+        plane_shifted_urgent[place] = place + 1 < PLANE_DEPTH && (plane_urgent[(place + 1) % PLANE_DEPTH]
+                                                                  || plane_flag[(place + 1) % PLANE_DEPTH]);
+      end else begin
+        plane_shifted[place]        = plane_pending[place];
+        plane_shifted_urgent[place] = plane_urgent[place] || plane_flag[place];
+      end
+      if (plane_push_pending && (PLANE_BITS+1)'(place) == plane_remaining) begin
+        plane_shifted[place]        = incoming;
+        plane_shifted_urgent[place] = 1'b0;
+      end
+      if ((PLANE_BITS+1)'(place) >= plane_count_next) begin
+        plane_shifted_urgent[place] = 1'b0;
+      end
+    end
+  end
+
+  // Oldest urgent set to the front
+  always_comb begin
+    plane_promote = '0;
+    for (int place = PLANE_DEPTH - 1; place >= 0; place--) begin
+      if (plane_shifted_urgent[place]) begin
+        plane_promote = PLANE_BITS'(place);
+      end
+    end
+    plane_next[0]        = plane_shifted[plane_promote];
+    plane_next_urgent[0] = plane_shifted_urgent[plane_promote];
+    for (int place = 1; place < PLANE_DEPTH; place++) begin
+      if (PLANE_BITS'(place) <= plane_promote) begin
+        plane_next[place]        = plane_shifted[place - 1];
+        plane_next_urgent[place] = plane_shifted_urgent[place - 1];
+      end else begin
+        plane_next[place]        = plane_shifted[place];
+        plane_next_urgent[place] = plane_shifted_urgent[place];
+      end
+    end
+  end
+
+  assign plane_front = plane_pending[0];
 
   // PENDING SETS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -562,10 +631,9 @@ module read_sched
       small_pending_count <= '0;
       small_waiting       <= 1'b0;
       small_front         <= '0;
-      plane_pending_head  <= '0;
       plane_pending_count <= '0;
+      plane_urgent        <= '0;
       plane_waiting       <= 1'b0;
-      plane_front         <= '0;
       set_ready           <= 1'b0;
       for (int index = 0; index < PENDING_DEPTH; index++) begin
         small_pending[index] <= '0;
@@ -577,17 +645,18 @@ module read_sched
       small_pending_head  <= '0;
       small_pending_count <= '0;
       small_waiting       <= 1'b0;
-      plane_pending_head  <= '0;
       plane_pending_count <= '0;
+      plane_urgent        <= '0;
       plane_waiting       <= 1'b0;
       set_ready           <= 1'b0;
     end else begin
       if (small_push_pending) begin
         small_pending[small_write] <= incoming_entry;
       end
-      if (plane_push_pending) begin
-        plane_pending[plane_write] <= incoming;
+      for (int place = 0; place < PLANE_DEPTH; place++) begin
+        plane_pending[place] <= plane_next[place];
       end
+      plane_urgent <= plane_next_urgent;
 
       // Front copies
       if (small_pop_pending) begin
@@ -595,17 +664,9 @@ module read_sched
       end else if (!small_waiting) begin
         small_front <= incoming_entry;
       end
-      if (plane_pop_pending) begin
-        plane_front <= plane_pending_count == (PLANE_BITS+1)'(1) ? incoming : plane_pending[plane_second];
-      end else if (!plane_waiting) begin
-        plane_front <= incoming;
-      end
 
       if (small_pop_pending) begin
         small_pending_head <= small_second;
-      end
-      if (plane_pop_pending) begin
-        plane_pending_head <= plane_second;
       end
       small_pending_count <= small_count_next;
       small_waiting       <= small_count_next != '0;
@@ -657,9 +718,9 @@ module read_sched
       bank_last       <= '0;
       plane_credit    <= 3'(PLANE_SLOTS);
       suspended       <= 1'b0;
-      current_half    <= 1'b0;
-      following_half  <= 1'b0;
-      saved_half      <= 1'b0;
+      current_quarter    <= '0;
+      following_quarter  <= '0;
+      saved_quarter      <= '0;
       saved_set       <= '0;
       saved_band      <= '0;
       saved_member    <= '0;
@@ -685,7 +746,7 @@ module read_sched
         if (urgent_start) begin
           suspended    <= 1'b1;
           saved_set    <= current_set;
-          saved_half   <= current_half;
+          saved_quarter   <= current_quarter;
           saved_band   <= bank_band;
           saved_member <= bank_member;
           saved_column <= bank_column;
@@ -697,7 +758,7 @@ module read_sched
         if (retire && suspended) begin
           suspended      <= 1'b0;
           current_set    <= saved_set;
-          current_half   <= saved_half;
+          current_quarter   <= saved_quarter;
           head_sequence  <= head_sequence + 4'd1;
           bank_wait      <= '0;
           bank_following <= '0;
@@ -708,7 +769,7 @@ module read_sched
         end else if (retire) begin
           current_valid   <= following_next_valid;
           current_set     <= following_next;
-          current_half    <= following_valid ? following_half : start_half;
+          current_quarter    <= following_valid ? following_quarter : start_quarter;
           following_valid <= 1'b0;
           head_sequence   <= head_sequence + 4'd1;
           bank_following  <= '0;
@@ -716,11 +777,11 @@ module read_sched
           current_valid   <= current_valid || start_as_current;
           following_valid <= following_next_valid;
           following_set   <= following_next;
-          following_half  <= following_valid ? following_half : start_half;
+          following_quarter  <= following_valid ? following_quarter : start_quarter;
           bank_following  <= new_following;
           if (start_as_current) begin
             current_set  <= plane_candidate;
-            current_half <= start_half;
+            current_quarter <= start_quarter;
           end
         end
       end
@@ -738,7 +799,7 @@ module read_sched
   logic [1:0]                   clear_plane;
   logic [7:0]                   clear_column;
   logic [4:0]                   clear_length;
-  logic                         clear_half;
+  logic [1:0]                   clear_quarter;
 
   // At most one slot releases in a cycle, so the ranges are ORed.
   always_comb begin
@@ -746,9 +807,9 @@ module read_sched
     clear_plane  = '0;
     clear_column = '0;
     clear_length = '0;
-    clear_half   = 1'b0;
+    clear_quarter   = '0;
     for (int port = 0; port < PLANE_SLOTS; port++) begin
-      clear_half   = clear_half | (rs_clear_valid[port] && rs_clear_half[port]);
+      clear_quarter   = clear_quarter | (rs_clear_valid[port] ? rs_clear_quarter[port] : 2'd0);
       clear_plane  = clear_plane | (rs_clear_valid[port] ? rs_clear_plane[port] : 2'd0);
       clear_column = clear_column | (rs_clear_valid[port] ? rs_clear_entry[port] : 8'd0);
       clear_length = clear_length | (rs_clear_valid[port] ? rs_clear_length[port] : 5'd0);
@@ -774,7 +835,7 @@ module read_sched
       position   = 4'(column_class) - clear_column[3:0];
       covered    = clear_valid && {1'b0, position} < clear_length;
       block      = 4'(column_class) < clear_column[3:0] ? next_block : first_block;
-      side_block = (4'(column_class) < clear_column[3:0] ? clear_column[5:4] + 2'd1 : clear_column[5:4]) ^ {clear_half, 1'b0};
+      side_block = (4'(column_class) < clear_column[3:0] ? clear_column[5:4] + 2'd1 : clear_column[5:4]) + clear_quarter;
       for (int plane = 0; plane < 2; plane++) begin
         for (int candidate = 0; candidate < BLOCKS; candidate++) begin
           busy_clear[plane][column_class % 4][candidate * 4 + column_class / 4] =
@@ -818,7 +879,7 @@ module read_sched
         bank = 2'(residue + plane + 2);
         hit  = plane_issued[bank] && word_plane[bank] == 2'(plane + 2);
         for (int candidate = 0; candidate < SIDE_INDEXES; candidate++) begin
-          side_busy_set[plane][residue][candidate] = hit && {word_column[bank][5] ^ word_half[bank], word_column[bank][4:2]}
+          side_busy_set[plane][residue][candidate] = hit && {word_column[bank][5:4] + word_quarter[bank], word_column[bank][3:2]}
                                                              == 4'(candidate);
         end
       end
@@ -886,14 +947,14 @@ module read_sched
       rs_start_entry       <= '0;
       rs_start_count       <= '0;
       rs_start_sequence    <= '0;
-      rs_start_half        <= 1'b0;
+      rs_start_quarter        <= '0;
       rs_start_small_entry <= '0;
       rs_start_urgent      <= 1'b0;
       rs_drain_wait        <= 1'b0;
       rs_word_valid        <= '0;
       rs_word_plane        <= '0;
       rs_word_entry        <= '0;
-      rs_word_half         <= '0;
+      rs_word_quarter         <= '0;
       rs_tile_valid        <= 1'b0;
       rs_tile_entry        <= '0;
       rs_tile_index        <= '0;
@@ -918,14 +979,14 @@ module read_sched
         rs_start_entry    <= plane_candidate.base;
         rs_start_count    <= plane_candidate.count;
         rs_start_sequence <= current_valid && !urgent_start ? head_sequence + 4'd1 : head_sequence;
-        rs_start_half     <= start_half;
+        rs_start_quarter     <= start_quarter;
       end
       rs_word_valid <= plane_issued;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (plane_issued[bank]) begin
           rs_word_plane[bank] <= word_plane[bank];
           rs_word_entry[bank] <= entry_of_column(word_column[bank]);
-          rs_word_half[bank]  <= word_half[bank];
+          rs_word_quarter[bank]  <= word_quarter[bank];
         end
       end
       rs_tile_valid <= small_issue;
@@ -1078,8 +1139,6 @@ module read_sched
                    small_waiting == (small_pending_count != '0) && plane_waiting == (plane_pending_count != '0));
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
                    !small_waiting || small_front == small_pending[small_pending_head]);
-  assert property (@(posedge clk) disable iff (!rst_n || bist_active)
-                   !plane_waiting || plane_front == plane_pending[plane_pending_head]);
 
   logic [3:0] sequence_wrong;
 

@@ -36,6 +36,10 @@ module stage_write
   output logic             set_slot,
   output logic [7:0]       set_base,
   output logic [7:0]       set_count,
+  output logic             open_valid,           // a set took its first beat
+  output logic [7:0]       open_group,
+  output logic             open_slot,
+  output logic             open_fast,            // the group's sets open at most about 128 cycles apart
   input  logic             release_valid,
   input  logic [7:0]       release_group,
   input  logic             release_slot,
@@ -234,6 +238,62 @@ module stage_write
     end else begin
       set_valid <= completing || !set_free;
     end
+  end
+
+  // OPENED SETS
+  // Each group keeps the 32-cycle step in which it last opened a set, behind
+  // a clock gate of its own, so the read side can tell an STS-3c group (a set
+  // every 64 cycles at full rate) from an STS-1 group (every 192). Steps count
+  // modulo 8, so a group whose sets open more than 256 cycles apart can pass
+  // for a fast one, which happens only well below full rate.
+  logic       opening;
+  logic [7:0] open_clock;
+  logic [2:0] open_step [MEMBERS];
+  logic [2:0] open_period;
+
+  assign opening     = write && beat_rows[slot][7:0] == 8'd0 && !bist_active;
+  assign open_period = open_clock[7:5] - open_step[group];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+      open_clock <= '0;
+      open_fast  <= 1'b0;
+    end else begin
+      open_valid <= opening;
+      open_clock <= open_clock + 8'd1;
+      open_fast  <= open_period <= 3'd3;
+    end
+  end
+
+  for (genvar index = 0; index < MEMBERS; index++) begin : g_open_step
+    logic       step_enable;
+    logic       step_clock;
+    logic [2:0] step;
+
+    assign step_enable = opening && (group == 8'(index));
+
+    cell_clkgate u_step_clkgate (
+      .clk     (clk),
+      .enable  (step_enable),
+      .scan_en (scan_en),
+      .gclk    (step_clock)
+    );
+
+    always_ff @(posedge step_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        step <= '0;
+      end else begin
+        step <= open_clock[7:5];
+      end
+    end
+
+    assign open_step[index] = step;
+  end
+
+  always_ff @(posedge clk) begin
+    open_group <= group;
+    open_slot  <= slot;
   end
 
   always_ff @(posedge clk) begin

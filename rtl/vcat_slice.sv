@@ -115,6 +115,10 @@ module vcat_slice
   logic                              set_slot;
   logic [7:0]                        set_base;
   logic [7:0]                        set_count;
+  logic                              open_valid;
+  logic [7:0]                        open_group;
+  logic                              open_slot;
+  logic                              open_fast;
   logic                              release_valid;
   logic [7:0]                        release_group;
   logic                              release_slot;
@@ -130,7 +134,7 @@ module vcat_slice
   logic [7:0]                        rs_start_entry;
   logic [7:0]                        rs_start_count;
   logic [3:0]                        rs_start_sequence;
-  logic                              rs_start_half;
+  logic [1:0]                        rs_start_quarter;
   logic [2:0]                        rs_start_small_entry;
   logic                              rs_start_urgent;
   logic                              rs_hold;
@@ -138,7 +142,7 @@ module vcat_slice
   logic [3:0]                        rs_word_valid;
   logic [3:0][1:0]                   rs_word_plane;
   logic [3:0][7:0]                   rs_word_entry;
-  logic [3:0]                        rs_word_half;
+  logic [3:0][1:0]                   rs_word_quarter;
   logic                              rs_tile_valid;
   logic [2:0]                        rs_tile_entry;
   logic [2:0]                        rs_tile_index;
@@ -152,7 +156,7 @@ module vcat_slice
   logic [PLANE_SLOTS-1:0][1:0]       rs_clear_plane;
   logic [PLANE_SLOTS-1:0][7:0]       rs_clear_entry;
   logic [PLANE_SLOTS-1:0][4:0]       rs_clear_length;
-  logic [PLANE_SLOTS-1:0]            rs_clear_half;
+  logic [PLANE_SLOTS-1:0][1:0]       rs_clear_quarter;
   logic [PLANE_SLOTS-1:0]            rs_side_valid;
   logic [PLANE_SLOTS-1:0][5:0]       rs_side_first;
   logic [PLANE_SLOTS-1:0][5:0]       rs_side_count;
@@ -320,6 +324,10 @@ module vcat_slice
     .set_slot      (set_slot),
     .set_base      (set_base),
     .set_count     (set_count),
+    .open_valid    (open_valid),
+    .open_group    (open_group),
+    .open_slot     (open_slot),
+    .open_fast     (open_fast),
     .release_valid (release_valid),
     .release_group (release_group),
     .release_slot  (release_slot),
@@ -350,6 +358,10 @@ module vcat_slice
     .set_slot             (set_slot),
     .set_base             (set_base),
     .set_count            (set_count),
+    .open_valid           (open_valid),
+    .open_group           (open_group),
+    .open_slot            (open_slot),
+    .open_fast            (open_fast),
     .release_valid        (release_valid),
     .release_group        (release_group),
     .release_slot         (release_slot),
@@ -366,7 +378,7 @@ module vcat_slice
     .rs_start_entry       (rs_start_entry),
     .rs_start_count       (rs_start_count),
     .rs_start_sequence    (rs_start_sequence),
-    .rs_start_half        (rs_start_half),
+    .rs_start_quarter        (rs_start_quarter),
     .rs_start_small_entry (rs_start_small_entry),
     .rs_start_urgent      (rs_start_urgent),
     .rs_hold              (rs_hold),
@@ -374,7 +386,7 @@ module vcat_slice
     .rs_word_valid        (rs_word_valid),
     .rs_word_plane        (rs_word_plane),
     .rs_word_entry        (rs_word_entry),
-    .rs_word_half         (rs_word_half),
+    .rs_word_quarter         (rs_word_quarter),
     .rs_tile_valid        (rs_tile_valid),
     .rs_tile_entry        (rs_tile_entry),
     .rs_tile_index        (rs_tile_index),
@@ -388,7 +400,7 @@ module vcat_slice
     .rs_clear_plane       (rs_clear_plane),
     .rs_clear_entry       (rs_clear_entry),
     .rs_clear_length      (rs_clear_length),
-    .rs_clear_half        (rs_clear_half),
+    .rs_clear_quarter        (rs_clear_quarter),
     .rs_side_valid        (rs_side_valid),
     .rs_side_first        (rs_side_first),
     .rs_side_count        (rs_side_count)
@@ -406,7 +418,7 @@ module vcat_slice
     .rs_start_entry       (rs_start_entry),
     .rs_start_count       (rs_start_count),
     .rs_start_sequence    (rs_start_sequence),
-    .rs_start_half        (rs_start_half),
+    .rs_start_quarter        (rs_start_quarter),
     .rs_start_small_entry (rs_start_small_entry),
     .rs_start_urgent      (rs_start_urgent),
     .rs_hold              (rs_hold),
@@ -414,7 +426,7 @@ module vcat_slice
     .rs_word_valid        (rs_word_valid),
     .rs_word_plane        (rs_word_plane),
     .rs_word_entry        (rs_word_entry),
-    .rs_word_half         (rs_word_half),
+    .rs_word_quarter         (rs_word_quarter),
     .rs_tile_valid        (rs_tile_valid),
     .rs_tile_entry        (rs_tile_entry),
     .rs_tile_index        (rs_tile_index),
@@ -428,7 +440,7 @@ module vcat_slice
     .rs_clear_plane       (rs_clear_plane),
     .rs_clear_entry       (rs_clear_entry),
     .rs_clear_length      (rs_clear_length),
-    .rs_clear_half        (rs_clear_half),
+    .rs_clear_quarter        (rs_clear_quarter),
     .rs_side_valid        (rs_side_valid),
     .rs_side_first        (rs_side_first),
     .rs_side_count        (rs_side_count),

@@ -23,6 +23,10 @@ module tb_back_end;
   logic            set_slot = 1'b0;
   logic [7:0]      set_base = '0;
   logic [7:0]      set_count = '0;
+  logic            open_valid = 1'b0;
+  logic [7:0]      open_group = '0;
+  logic            open_slot = 1'b0;
+  logic            open_fast = 1'b0;
   logic            release_valid;
   logic [7:0]      release_group;
   logic            release_slot;
@@ -49,7 +53,7 @@ module tb_back_end;
   logic [7:0]      rs_start_entry;
   logic [7:0]      rs_start_count;
   logic [3:0]      rs_start_sequence;
-  logic            rs_start_half;
+  logic [1:0]      rs_start_quarter;
   logic [2:0]      rs_start_small_entry;
   logic            rs_start_urgent;
   logic            rs_hold;
@@ -57,7 +61,7 @@ module tb_back_end;
   logic [3:0]      rs_word_valid;
   logic [3:0][1:0] rs_word_plane;
   logic [3:0][7:0] rs_word_entry;
-  logic [3:0]      rs_word_half;
+  logic [3:0][1:0] rs_word_quarter;
   logic            rs_tile_valid;
   logic [2:0]      rs_tile_entry;
   logic [2:0]      rs_tile_index;
@@ -71,7 +75,7 @@ module tb_back_end;
   logic [vcat_pkg::PLANE_SLOTS-1:0][1:0] rs_clear_plane;
   logic [vcat_pkg::PLANE_SLOTS-1:0][7:0] rs_clear_entry;
   logic [vcat_pkg::PLANE_SLOTS-1:0][4:0] rs_clear_length;
-  logic [vcat_pkg::PLANE_SLOTS-1:0] rs_clear_half;
+  logic [vcat_pkg::PLANE_SLOTS-1:0][1:0] rs_clear_quarter;
   logic [vcat_pkg::PLANE_SLOTS-1:0] rs_side_valid;
   logic [vcat_pkg::PLANE_SLOTS-1:0][5:0] rs_side_first;
   logic [vcat_pkg::PLANE_SLOTS-1:0][5:0] rs_side_count;
@@ -371,6 +375,7 @@ module tb_back_end;
   always @(negedge clk) begin
     check_read_progress();
     set_valid <= 1'b0;
+    open_valid <= 1'b0;
     if (bist_remaining > 0) begin
       bist_remaining = bist_remaining - 1;
       bist_active <= bist_remaining > 0;
@@ -425,6 +430,7 @@ module tb_back_end;
   int   member_beats [MEMBERS][MEMBERS];
   int   set_arrivals [MEMBERS][2];
   int   release_edge [MEMBERS][2];
+  int   open_step [MEMBERS];
   longint beats_in;
 
   task automatic schedule_timeslots();
@@ -576,8 +582,7 @@ module tb_back_end;
       end
     end
     for (int place = 0; place < int'(u_read_sched.plane_pending_count); place++) begin
-      if (u_read_sched.plane_pending[(int'(u_read_sched.plane_pending_head) + place) % $size(u_read_sched.plane_pending)].group == group
-          && u_read_sched.plane_pending[(int'(u_read_sched.plane_pending_head) + place) % $size(u_read_sched.plane_pending)].slot == 1'(slot)) begin
+      if (u_read_sched.plane_pending[place].group == group && u_read_sched.plane_pending[place].slot == 1'(slot)) begin
         return 2;
       end
     end
@@ -628,6 +633,15 @@ module tb_back_end;
         member_beats[index][member]++;
         beats_in++;
         timeslot = (timeslot + 1) % timeslots;
+        // A set's first beat is shown with whether its group opened the set
+        // before within about 128 cycles, in steps of 32 as the slice counts them.
+        if (set_arrivals[index][slot] == 0) begin
+          open_valid <= 1'b1;
+          open_group <= 8'(group_id[index]);
+          open_slot  <= 1'(slot);
+          open_fast  <= ((int'(edge_count / 32) - open_step[index]) & 7) <= 3;
+          open_step[index] = int'(edge_count / 32);
+        end
         set_arrivals[index][slot]++;
         write_member(index, slot, member);
         if (last) begin
@@ -1753,8 +1767,7 @@ module tb_back_end;
     "paced_3c41_69":                 15.83,
     "paced_3c42_66":                 15.83,
     "paced_3c43_63":                 15.94,
-    "paced_scattered_3c11":          13.64,
-    "paced_scattered_random_seed3":  15.54,
+    "paced_scattered_random_seed2":  15.83,
     "paced_scattered_random_seed5":  15.92,
     "paced_random_seed89":           15.97,
     "paced_random_seed128":          15.80,
@@ -2024,9 +2037,10 @@ module tb_back_end;
                  $sformatf("%0dt,%0dt", count, 64 - count), "", warm, window);
     end
 
-    // Paced, random mixes with their STS-1 members at random timeslots,
-    // and one such mix whose STS-3c sets wait behind longer STS-1 sets, in
-    // the draw of +mode=paced +seed=42, the worst of 120
+    // Paced, random mixes with their STS-1 members at random timeslots, and
+    // two draws of one such mix beside STS-3c groups of 3 and 11 members: the
+    // row of +mode=paced +seed=42, and after the random mixes the worst of
+    // seeds 1 to 120 (seed 11)
     scattered = 1'b1;
     table_case("paced_scattered_3c11", 1'b1, 0, 0, 0, "14@6,39@20,3t@59,42@62,11t@104,24@115,31@139", "", 768, 2304,
                42);
@@ -2035,6 +2049,8 @@ module tb_back_end;
       sizes = random_mix(300 + seed);
       table_case($sformatf("paced_scattered_random_seed%0d", seed), 1'b1, 0, 0, 0, sizes, sizes, 768, 2304);
     end
+    table_case("paced_scattered_3c11_seed11", 1'b1, 0, 0, 0, "14@6,39@20,3t@59,42@62,11t@104,24@115,31@139", "", 768,
+               2304, 11);
     scattered = 1'b0;
 
     // Paced, random mixes

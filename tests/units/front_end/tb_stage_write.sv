@@ -96,6 +96,9 @@ module tb_stage_write;
   logic             set_slot;
   logic [7:0]       set_base;
   logic [7:0]       set_count;
+  logic             open_valid;
+  logic [7:0]       open_group;
+  logic             open_slot;
   logic             release_valid;
   logic [7:0]       release_group;
   logic             release_slot;
@@ -231,6 +234,9 @@ module tb_stage_write;
     .set_slot      (set_slot),
     .set_base      (set_base),
     .set_count     (set_count),
+    .open_valid    (open_valid),
+    .open_group    (open_group),
+    .open_slot     (open_slot),
     .release_valid (release_valid),
     .release_group (release_group),
     .release_slot  (release_slot),
@@ -442,6 +448,8 @@ module tb_stage_write;
   set_t       offered_set;
   int         sets_offered = 0;
   int         sets_held = 0;
+  logic       opened [256][2];              // a set's first beat is shown and the set is not yet offered
+  int         sets_opened = 0;
 
   always @(posedge clk) begin
     set_t shown;
@@ -450,7 +458,29 @@ module tb_stage_write;
     if (!rst_n || bist_active) begin
       offered      <= 1'b0;
       write_before <= 1'b0;
+      for (int group = 0; group < 256; group++) begin
+        opened[group] = '{1'b0, 1'b0};
+      end
     end else begin
+      // A set is opened by the write of its first beat, before it is offered. A set
+      // whose arrivals were discarded (an enable, a join, a page switch) opens again.
+      if (open_valid) begin
+        if (!write_before || (write_address[8] != open_slot)) begin
+          failed++;
+          $display("FAIL set of group %0d slot %0d opened without a write at %0t", open_group, open_slot, $time);
+        end else begin
+          passed++;
+        end
+        opened[open_group][open_slot] = 1'b1;
+        sets_opened++;
+      end
+      if (set_valid && !offered) begin
+        if (!opened[set_group][set_slot]) begin
+          failed++;
+          $display("FAIL set of group %0d slot %0d offered without being opened at %0t", set_group, set_slot, $time);
+        end
+        opened[set_group][set_slot] = 1'b0;
+      end
       if (offered) begin
         if (!set_valid || (shown !== offered_set)) begin
           failed++;
