@@ -104,7 +104,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call layout,floorplan_top,vcat_sink)
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb $(SLICE_BUDGET_VIEWS) FORCE
-	@scripts/stamp $@ $< flow/place.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
+	@scripts/stamp $@ $< flow/place.tcl flow/scan_enable.tcl flow/vcat_sink.tcl $(LAYOUT_SCRIPTS) $(TOP_SDC) $(SLICE_VIEWS) \
 	  $(SLICE_BUDGET_VIEWS)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout,place,vcat_sink)

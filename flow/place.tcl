@@ -164,6 +164,11 @@ if {[info exists hold_port_buffers] && $hold_port_buffers} {
   }
 }
 
+# SCAN ENABLE TREE
+if {[info exists scan_enable_tree] && $scan_enable_tree} {
+  source flow/scan_enable.tcl
+}
+
 # LEGALIZATION
 join_fences
 detailed_placement

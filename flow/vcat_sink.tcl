@@ -70,6 +70,15 @@ set block_pin_fanout 2                  ;# loads beside a slice input that its d
 set block_pin_buffer sg13g2_buf_4
 set block_pin_skip {core_clk test_mode core_rst_n}   ;# the clock, and test and reset nets held or bounded alone
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+# The scan enable is held by case analysis in the mission modes, so no repair times it. Placement
+# gives it a tree of its own in place of the wire repair's chain.
+set scan_enable_tree 1
+set scan_enable_pitch 1000.0           ;# between spine buffers
+set scan_enable_spine_buffer sg13g2_buf_16
+set scan_enable_branch_buffer sg13g2_buf_8
+set scan_enable_leaf_buffer sg13g2_buf_4
+set scan_enable_fanout 8               ;# the kit's fanout limit
+set scan_enable_layers Metal5-TopMetal1
 
 # CLOCK TREE
 # core_clk runs on a trunk of its own from the north edge down both strips. Local trees grow below its
