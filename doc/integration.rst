@@ -597,9 +597,8 @@ Open items
 ``signoff/pending`` lists every check that does not pass yet, with its figure, and the README gives
 the state of sign-off. Open for the chip are:
 
-* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 24 of
-  the back-end unit testbench's 632 mixes fall short: 21 by 0.01 to 0.63 bytes per cycle, and
-  three with STS-1 members at scattered timeslots beside STS-3c groups, 13.64 at worst
-  (``runs/spread_members.rst``). An aligner that sends at full rate sees ``al*_ready`` low for the
+* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 22 of
+  the back-end unit testbench's 633 mixes fall short, by 0.01 to 0.63 bytes per cycle (15.37 at
+  worst, ``runs/spread_members.rst``). An aligner that sends at full rate sees ``al*_ready`` low for the
   cycles lost.
 * The routed slice's utilization, 77.6% in the outline fixed at RTL freeze from 64%.

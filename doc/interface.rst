@@ -194,9 +194,9 @@ Latency and throughput
   per member in each multiframe, the aligner always valid and the deframer
   always ready, each slice accepts 16 bytes (one beat) per cycle in steady
   state for most group mixes, including mixes whose members sit anywhere in
-  the row. Some mixes fall short: 24 of the 632 mixes measured, and 13.64
-  bytes per cycle at worst, for STS-1 members at scattered timeslots beside
-  an STS-3c group (the integration notes, Open items).
+  the row. Some mixes fall short: 22 of the 633 mixes measured, and 15.37
+  bytes per cycle at worst, for an STS-3c group of 24 members beside
+  smaller groups (the integration notes, Open items).
 
 Frame timing (west edge)
 ------------------------

@@ -153,11 +153,18 @@ beats ignore what their members kept, and the join's first beat sees both
 rows of the group as empty. The checks of ``doc/interface.rst``
 decide between write, drop and wait.
 
+For the read order, ``stage_write`` also keeps per group the 32-cycle step,
+counted modulo 8, in which the group last opened a set (wrote the first beat
+of a slot's set), behind a clock gate of its own. ``open_fast`` shows that
+the new step is at most three after the kept one. A group whose sets open
+more than 256 cycles apart can therefore pass for a fast one, which happens
+only well below full rate, where the read order has slack.
+
 Read scheduling
 ~~~~~~~~~~~~~~~
 
-``read_sched`` takes complete sets from ``stage_write`` in order and reads
-them on port B of the four banks, one word per bank per cycle. Each bank
+``read_sched`` takes complete sets from ``stage_write`` and reads them on
+port B of the four banks, one word per bank per cycle. Each bank
 walks its own N words of the set in order of band, then column. Every bank
 therefore finishes a set in exactly N cycles, for any N, so no read slot is
 lost (DR-11). For a set of three members at base 0 this gives the tiles
@@ -175,9 +182,26 @@ takes a free short entry first, and any small set the first free whole
 entry. A plane set starts only with a free plane slot of the corner turn,
 which holds four. Complete sets wait in two queues, 32 small sets and
 24 plane sets, and a completing beat waits while either queue is full.
-Each queue keeps a copy of its oldest set in a register of its own, so the
-read side never selects from the whole queue.
-Plane sets are read in the order they complete, with one exception.
+The small queue keeps a copy of its oldest set in a register of its own,
+and the plane queue is a shifting queue whose front place is the candidate,
+so the read side never selects from the whole queue.
+
+Plane sets are read in the order they complete, except for urgent sets.
+``stage_write`` reports the first beat of every set (``open_valid``,
+``open_group``, ``open_slot``) one edge after its write, with ``open_fast``
+where the group opened its previous set at most about 128 cycles before.
+The group's set in the other slot is then due before the member's next beat
+for that slot, about 64 cycles later for an STS-3c group at full rate, while
+an STS-1 group has about 192. When a fast group opens a set, its plane set
+of the other slot, if queued, becomes urgent and moves to the front of the
+queue at the next edge, ahead of every set that is not urgent. Urgent sets
+keep their age order among themselves. A group's set in the other slot is
+its previous set, which completed before any later set of the group, so the
+sets of one group still start in sequence order. Sets of groups that are
+not fast are never made urgent: an STS-1 set has a row left when its group
+opens the next set, and moving it would only delay STS-3c sets.
+
+A plane set that has started may still be set aside, as follows.
 
 A plane set of at most half the current set's size, of another group, is
 read at once when it completes while the current set is in band 0 or 1, no
@@ -222,15 +246,16 @@ column, sets of different groups share it without conflict.
 Bands 2 and 3 of a plane set of at most ``SIDE_MAX`` (24) members go to two
 side planes of 64 entries by 4 bytes instead, so such a set holds all four
 bands of a column at once and a band is written again only four bands after
-it was read. A side set takes one of two halves when it starts: its entries
-are its columns modulo 64, or those moved by 32. ``read_sched`` gives it the
-lower half unless that half meets a side set still held (in a plane slot, or
-the current, following or interrupted set) and the upper half does not. The
-half goes to the corner turn with the start (``rs_start_half``) and with each
-word (``rs_word_half``). Entries of different groups can still meet, and the
-busy bits keep them apart as they do within one group: the later word waits
-until the earlier one's byte 3 has left. A release range of a side plane
-frees a word early only for a set of the same half.
+it was read. A side set takes one of four quarters when it starts: its
+entries are its columns plus 16 times the quarter, modulo 64. ``read_sched``
+gives it quarter 0 unless that meets a side set still held (in a plane slot,
+or the current, following or interrupted set), and then the first quarter
+that meets none, or quarter 0 where every quarter meets one. The quarter
+goes to the corner turn with the start (``rs_start_quarter``) and with each
+word (``rs_word_quarter``). Entries of different groups can still meet, and
+the busy bits keep them apart as they do within one group: the later word
+waits until the earlier one's byte 3 has left. A release range of a side
+plane frees a word early only for a set of the same quarter.
 
 The corner turn holds up to four plane sets in its plane slots, so a set
 can be read while the three before it drain. A set that has been wholly
@@ -399,9 +424,10 @@ Corner turn
    losses up to 22 members, so the side planes serve sets of up to 24
    members. Sets of other groups share the side entries, and with 32 entries
    adjacent STS-3c groups met on them in every round. The side planes hold
-   64 entries in two halves (4,096 flip-flops and 128 busy bits), and a side
-   set takes the upper half only where the lower one meets a side set still
-   held and the upper one does not.
+   64 entries (4,096 flip-flops and 128 busy bits), and a side set is moved
+   by 16, 32 or 48 entries only where it meets a side set still held. With
+   two offsets (0 and 32) three side groups of 11 to 24 members still met
+   and the banks waited for side entries.
 
 Throughput
    Beats arrive at one a cycle and the banks read one beat's worth a
@@ -437,6 +463,16 @@ Throughput
    members gave 13.4 to 15.8 bytes per cycle, and with 12 plane sets, mixes
    of groups of 8 and 10 gave 13.2 to 15.2 (``runs/repairs.rst``).
 
+   A scattered STS-1 set can also be queued ahead of an STS-3c set that
+   completes after it, and read in completion order the STS-3c set then
+   waited behind sets whose slots are due a row later. STS-1 members at
+   random timeslots beside STS-3c groups of 3 and 11 members gave 13.46 to
+   16.00 bytes per cycle over 120 draws, 36 of them short. The urgent sets
+   of the read scheduling above read such a set first once its group opens
+   the next set, with about 64 cycles left, and all 120 draws give 16.00.
+   Making every group's sets urgent, STS-1 groups too, gave 13.54 at worst,
+   since STS-1 sets with a row left then went ahead of STS-3c sets.
+
    Scattered members also order the reads badly for the corner turn: a long
    set completes last and is read just before the shorter sets of the next
    round. Its last band drains about 3N/16 cycles after its reads end, and
@@ -465,19 +501,15 @@ Throughput
    In the back-end unit testbench the slice gives 16 bytes per cycle for
    every group size from 1 to 192 repeated, for every run of small sets
    tried, for all twelve slices of the sink bench's runs, for the STS-3c
-   patterns of ``runs/repairs.rst`` and for the scattered mixes of equal and
-   unequal STS-1 groups. Of its 632 cases with 200 random mixes, 24 fall
-   short. In 21 of them (15.37 to 15.99) a bank waits for a side entry held
-   by another group's set, for a band-plane entry of a set of more than 24
-   members that has not drained, or for a bank a band behind it, never for a
-   plane slot. In the other three, scattered STS-1 members beside STS-3c
-   groups (13.64 at worst), the banks run out of complete sets while beats
-   wait for slots whose sets are still queued or being read: plane sets are
-   read in the order they complete, and an STS-3c set, whose slot is due two
-   thirds of a row after it completes, waits behind longer sets whose slots
-   are due a row later. Reading the sets in the order their slots are due
-   would mend it. ``runs/spread_members.rst`` gives the measured figures,
-   and ``signoff/pending`` the goal.
+   patterns of ``runs/repairs.rst``, for the scattered mixes of equal and
+   unequal STS-1 groups and for scattered STS-1 members beside STS-3c
+   groups. Of its 633 cases with 200 random mixes, 22 fall short, 15.37 at
+   worst. In each of them a bank waits for a side entry held by another
+   group's set (two sets of a 24-member STS-3c group and two other side sets
+   need more than 64 entries), for a band-plane entry of a set of more than
+   24 members that has not drained, or for a bank a band behind it, never
+   for a plane slot and never for a queued set. ``runs/spread_members.rst``
+   gives the measured figures, and ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte
