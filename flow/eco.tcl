@@ -18,21 +18,31 @@ foreach {name ohms} $::cut_resistance {
 set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_layer \
   -output_drc $build/reports/eco_drc.rpt]
 
+# SIGN-OFF'S SLOW CORNER
+# A level that gives sign-off's capacitance factor at the slow corner is repaired on rules scaled by
+# it, so that its setup paths carry the load that sign-off reads. The fast corner then reads the same
+# load, more than sign-off gives it, which the hold margin covers.
+set rules $platform/rcx_patterns.rules
+if {[info exists eco_capacitance_scale]} {
+  set rules $build/eco_rcx_patterns.rules
+  scale_rules $platform/rcx_patterns.rules $rules $eco_capacitance_scale
+}
+
 # LIMITS WITH MARGIN
 # Where this is the level's last repair, the limits are mended on a full extraction first and the
 # routed repair keeps them in hand. The top repairs them in its later shift-mode stage instead.
 set last_repair [expr {![info exists final_source]}]
 if {$last_repair} {
-  repair_extracted_limits $platform/rcx_patterns.rules $eco_cap_margin $eco_slew_margin
+  repair_extracted_limits $rules $eco_cap_margin $eco_slew_margin
 }
 
 set start [clock seconds]
 file delete $build/reports/eco_drc.rpt
 if {$last_repair} {
-  repair_routed_limits $platform/rcx_patterns.rules $eco_setup_margin $hold_margin \
+  repair_routed_limits $rules $eco_setup_margin $hold_margin \
     $eco_cap_margin $eco_slew_margin $route_args
 } else {
-  repair_routed $platform/rcx_patterns.rules $eco_setup_margin $hold_margin $route_args
+  repair_routed $rules $eco_setup_margin $hold_margin $route_args
 }
 set seconds [expr {[clock seconds] - $start}]
 

@@ -47,3 +47,23 @@ proc repair_extracted_limits {rules cap_margin slew_margin} {
   }
   puts "LIMITS $::design [llength $repaired] cells repaired, [llength $nets] nets to route again"
 }
+
+# RULES AT SIGN-OFF'S CAPACITANCE
+# Sign-off times each corner on one extraction with its capacitance scaled by the corner's factor, and
+# leaves resistance as it is. The copy written here scales the coupling and fringe columns of every
+# table but the resistance tables.
+proc scale_rules {source target factor} {
+  set input [open $source]
+  set output [open $target w]
+  set table ""
+  while {[gets $input line] >= 0} {
+    regexp {^Metal \d+ (\S+)} $line - table
+    if {$table ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+      lassign $line distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}

@@ -64,10 +64,12 @@ set cts_max_skew 0.2
 set sram_clock_lead 0.5                ;# SRAM clock pins ahead of the registers around them
 set hold_margin 0.1                    ;# the SRAMs' input hold needs it at every corner
 set setup_margin 0.4                   ;# sign-off reads about 8% more wire capacitance than the flow
-set eco_setup_margin 0.5               ;# on the routed layout, before fill
-# Sign-off reads about 8% more wire capacitance than the flow and its slow corner 1.12 times that, so
-# the eco stage, the slice's last repair, keeps these percentages of each limit in hand.
-set eco_cap_margin 20
+# The eco stage, the slice's last repair, extracts with the factor that sign-off puts on capacitance
+# at the slow corner. Its margins then cover only what the two extractions read differently, up to
+# 0.07 ns on a near-critical path and 7% of a long net's capacitance on the layout of commit d29c122.
+set eco_capacitance_scale 1.12
+set eco_setup_margin 0.1               ;# on the routed layout, before fill
+set eco_cap_margin 10                  ;# percent of each limit kept in hand
 set eco_slew_margin 10
 
 # ROUTING
