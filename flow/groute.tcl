@@ -103,7 +103,11 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file mkdir $build/reports
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt
+set congestion_args {}
+if {[info exists groute_allow_congestion] && $groute_allow_congestion} {
+  lappend congestion_args -allow_congestion
+}
+global_route -congestion_iterations 30 {*}$congestion_args -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES

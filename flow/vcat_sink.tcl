@@ -113,3 +113,8 @@ set max_layer TopMetal1                ;# TopMetal2 carries only the grid
 set route_bottom_layer Metal1          ;# detailed routing, for pin access
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set groute_repair 1                     ;# long nets round the slices
+# In the north-west corner the APB and BIST status logic meets the wires from the north-edge ports
+# into the west strip and the top of slice 3's west edge. Global routing ends a few tracks over
+# capacity in some of its gcells, which the detailed router resolves, so the top's global route may
+# end with congestion. The router's violation count, which CI checks, then shows whether it did.
+set groute_allow_congestion 1
