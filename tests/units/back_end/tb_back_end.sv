@@ -421,6 +421,7 @@ module tb_back_end;
   // and the beat does not complete the next set.
   logic paced = 1'b0;
   logic scattered = 1'b0;                // STS-1 members at random timeslots of the row
+  logic scattered_3c = 1'b0;             // STS-3c members at random STS-3 positions (t, t + 64, t + 128)
   int   shuffle_seed = 0;                // the draw of the scattered timeslots
   int   group_kind [MEMBERS];
   int   timeslot_index [192];
@@ -435,18 +436,39 @@ module tb_back_end;
 
   task automatic schedule_timeslots();
     int owner [192];
+    int position [64];
     int third;
     int next;
     for (int slot = 0; slot < 192; slot++) begin
       owner[slot] = -1;
     end
+
+    // STS-3 positions in order, or shuffled with a generator state of their own
+    for (int place = 0; place < 64; place++) begin
+      position[place] = place;
+    end
+    if (scattered_3c) begin
+      logic [31:0] held_state;
+      held_state   = random_state;
+      random_state = 32'h7F4A_7C15 ^ 32'(shuffle_seed);
+      for (int place = 63; place > 0; place--) begin
+        int other;
+        int held;
+        other           = random_below(place + 1);
+        held            = position[place];
+        position[place] = position[other];
+        position[other] = held;
+      end
+      random_state = held_state;
+    end
+
     third = 0;
     for (int index = 0; index < group_total; index++) begin
       if (group_kind[index] == 3) begin
         for (int member = 0; member < group_count[index]; member++) begin
           for (int copy = 0; copy < 3; copy++) begin
-            owner[third + 64 * copy] = index;
-            timeslot_member[third + 64 * copy] = member;
+            owner[position[third] + 64 * copy] = index;
+            timeslot_member[position[third] + 64 * copy] = member;
           end
           third++;
         end
@@ -1768,6 +1790,12 @@ module tb_back_end;
     "paced_3c42_66":                 15.83,
     "paced_3c43_63":                 15.94,
     "paced_scattered_random_seed2":  15.83,
+    "paced_scattered_8t_86_72":      15.20,
+    "paced_scattered_83_85_8t":      15.28,
+    "paced_scattered_68_64_12t":     15.81,
+    "paced_scattered_165_9t":        14.83,
+    "paced_scattered_small_8t":      14.93,
+    "paced_scattered_3c_75_39t":     13.03,
     "paced_scattered_random_seed5":  15.92,
     "paced_random_seed89":           15.97,
     "paced_random_seed128":          15.80,
@@ -2059,6 +2087,22 @@ module tb_back_end;
       sizes = random_mix(seed);
       table_case($sformatf("paced_random_seed%0d", seed), 1'b1, 0, 0, 0, sizes, sizes, warm, window);
     end
+
+    // Paced, the mixes of the read-order review: STS-1 members at random
+    // timeslots beside one STS-3c group, STS-3c sets of 8 members read only
+    // between small tiles, and STS-3c members at random STS-3 positions
+    scattered = 1'b1;
+    table_case("paced_scattered_8t_86_72", 1'b1, 0, 0, 0, "8t@0,3@8,86@11,7@97,72@104", "", 768, 2304, 251);
+    table_case("paced_scattered_83_85_8t", 1'b1, 0, 0, 0, "83@19,85@102,8t@190", "", 768, 2304, 383);
+    table_case("paced_scattered_68_64_12t", 1'b1, 0, 0, 0, "68@0,64@68,8@132,12t@145,5t@157,1@162", "", 768, 2304, 369);
+    table_case("paced_scattered_165_9t", 1'b1, 0, 0, 0, "165@0,9t@165", "", 768, 2304, 10);
+    table_case("paced_scattered_small_8t", 1'b1, 0, 0, 0,
+               {"5t@0,3@11,8t@14,6t@22,1t@28,7t@29,5@36,7@41,7@48,1@55,4t@56,6@60,7t@67,1@74,3@75,4@78,1t@82,5@86,",
+                "6@97,7t@104,6@111"}, "", 768, 2304, 94);
+    scattered_3c = 1'b1;
+    table_case("paced_scattered_3c_75_39t", 1'b1, 0, 0, 0, "75@0,39t@75", "", 768, 2304, 1);
+    scattered_3c = 1'b0;
+    scattered = 1'b0;
     $display("table: %0d cases, %0d with failed checks, %0d below their figure", table_cases, table_failures,
              table_short);
   endtask
@@ -2269,6 +2313,9 @@ module tb_back_end;
       void'($value$plusargs("sizes=%s", sizes));
       void'($value$plusargs("scattered=%d", spread));
       scattered = spread != 0;
+      spread = 0;
+      void'($value$plusargs("scattered_3c=%d", spread));
+      scattered_3c = spread != 0;
       shuffle_seed = seed;
       clear_counts();
       paced_run(sizes, 2 * warm, 2 * window);
