@@ -73,7 +73,13 @@ $(SLICE)/eco.stamp: $(SLICE)/route.odb FORCE
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp
 	$(call layout,eco,vcat_slice,LAYOUT_HOOKS=$(LIMIT_HOOKS))
 
-$(SLICE)/final.stamp: $(SLICE)/eco.odb FORCE
+# Shift leaves scan_en free, so only a session in shift sees the scan inputs' hold into the chains.
+$(SLICE)/eco_shift.stamp: $(SLICE)/eco.odb FORCE
+	@scripts/stamp $@ $< flow/eco_shift.tcl flow/limits.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS) $(SLICE_SDC)
+$(SLICE)/eco_shift.odb: $(SLICE)/eco_shift.stamp
+	$(call layout,eco_shift,vcat_slice)
+
+$(SLICE)/final.stamp: $(SLICE)/eco_shift.odb FORCE
 	@scripts/stamp $@ $< flow/final.tcl flow/vcat_slice.tcl $(LAYOUT_SCRIPTS)
 $(SLICE)/final.odb: $(SLICE)/final.stamp
 	$(call layout,final,vcat_slice)
@@ -177,7 +183,7 @@ include flow/handoff.mk
 # REPORTS
 # Timing of each level and stage in every mode, setup at the slow corner and hold at the fast one.
 STAGES := place cts groute route eco
-SLICE_STAGES := $(STAGES)
+SLICE_STAGES := $(STAGES) eco_shift
 TOP_STAGES := $(STAGES) eco_scan
 REPORTS := $(foreach stage,$(SLICE_STAGES),$(SLICE)/reports/$(stage).done) $(foreach stage,$(TOP_STAGES),$(TOP)/reports/$(stage).done)
 define report_rule
@@ -185,7 +191,7 @@ build/%/reports/$(1).done: build/%/$(1).odb flow/report.tcl
 	$$(foreach mode,$$(MODES),$$(call layout,report,$$*,STAGE=$(1) MODE=$$(mode),_$(1)_$$(mode))$$(newline))
 	@touch $$@
 endef
-$(foreach stage,$(STAGES) eco_scan,$(eval $(call report_rule,$(stage))))
+$(foreach stage,$(STAGES) eco_scan eco_shift,$(eval $(call report_rule,$(stage))))
 reports: $(REPORTS)
 	@grep -h "^REPORT" $(foreach done,$(REPORTS),$(foreach mode,$(MODES),$(done:.done=)_$(mode).rpt))
 
@@ -246,7 +252,7 @@ scan-stitch-test: $(SLICE)/floorplan.odb
 
 # The last stage that each level reaches.
 check-flow: reports
-	scripts/check_flow vcat_slice eco
+	scripts/check_flow vcat_slice eco_shift
 	scripts/check_flow vcat_sink eco_scan
 
 # SCAN AND RESET SIMULATION

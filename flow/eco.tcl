@@ -29,9 +29,9 @@ if {[info exists eco_capacitance_scale]} {
 }
 
 # LIMITS WITH MARGIN
-# Where this is the level's last repair, the limits are mended on a full extraction first and the
-# routed repair keeps them in hand. The top repairs them in its later shift-mode stage instead.
-set last_repair [expr {![info exists final_source]}]
+# Where this is the level's last repair of limits, they are mended on a full extraction first and
+# the routed repair keeps them in hand. The top repairs them in its later shift-mode stage instead.
+set last_repair [expr {![info exists limits_stage] || $limits_stage eq "eco"}]
 if {$last_repair} {
   repair_extracted_limits $rules $eco_cap_margin $eco_slew_margin
 }

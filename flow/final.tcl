@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-# The top's last repair is on its scan outputs, after the mission repair.
+# Each level's last repair is in shift, after the mission repair.
 if {[info exists final_source]} {
   read_db $build/$final_source.odb
 } else {

@@ -101,6 +101,7 @@ set hold_margin 0.25                   ;# flat timing reads the port budgets fro
 set setup_margin 0.2                   ;# sign-off reads about 8% more wire capacitance than the flow
 set eco_setup_margin 0.2               ;# on the routed layout, before fill
 set final_source eco_scan               ;# the shift mode's hold repair comes last
+set limits_stage eco_scan               ;# and mends the limits too
 # Sign-off's extraction reads about 8% more wire capacitance than the flow's, and its slow corner 1.12
 # times that, so about 1.21 times the flow's. A buffer on a detoured BIST result net came to 303.7 fF
 # against its 300 fF there. The last repair keeps these percentages of each limit in hand.

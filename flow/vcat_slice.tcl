@@ -71,6 +71,7 @@ set eco_capacitance_scale 1.12
 set eco_setup_margin 0.1               ;# on the routed layout, before fill
 set eco_cap_margin 10                  ;# percent of each limit kept in hand
 set eco_slew_margin 10
+set final_source eco_shift              ;# the scan inputs' hold in shift, after the mission repair
 
 # ROUTING
 set min_layer Metal2
