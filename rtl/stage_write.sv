@@ -244,8 +244,8 @@ module stage_write
   // Each group keeps the 32-cycle step in which it last opened a set, behind
   // a clock gate of its own, so the read side can tell an STS-3c group (a set
   // every 64 cycles at full rate) from an STS-1 group (every 192). Steps count
-  // modulo 8, so a group whose sets open more than 256 cycles apart can pass
-  // for a fast one, which happens only well below full rate.
+  // modulo 8, so a group whose sets open more than 224 cycles apart can pass
+  // for a fast one, which happens only below full rate.
   logic       opening;
   logic [7:0] open_clock;
   logic [2:0] open_step [MEMBERS];
