@@ -458,6 +458,84 @@ the other in 26,718 starts); BIST and core resets with sets held.
      - corrected
      - documents
 
+Review of the read-order revision
+---------------------------------
+
+The revision of ``runs/read_order.rst`` reads an STS-3c group's queued plane set first once the
+group opens its next set, and gives side sets four quarters instead of two halves. The review
+worked cases through the specification and the RTL and ran about 5,100 simulations of the back-end
+unit testbench: its ``bench``, ``table`` and ``review`` targets, 1,800 paced mixes with members at
+random timeslots (any mix, one STS-3c group beside random STS-1 groups, sweeps of one STS-3c group
+beside one STS-1 group, mixes near 192 members, groups of 1 to 9 members, 200 draws of the 3c11
+mix), 400 runs paced below full rate, 180 more ``paced_random`` runs, and the same mixes on the RTL
+before the revision and with urgency turned off. It used a copy of the testbench that also places
+STS-3c members at random STS-3 positions. No run lost or misordered data, and none deadlocked.
+Cases that found no fault: the urgent bits across core reset and BIST, the open notice gated by
+BIST, the queue's empty edge, an aligner paced at 85% and with 45 idle cycles every 240.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RO-1
+     - ``8t@0,3@8,86@11,7@97,72@104 +scattered=1 +seed=251`` gives 15.25 bytes per cycle (16.00
+       before the revision and with urgency off), ``83@19,85@102,8t@190 +seed=383`` 15.32 and
+       ``68@0,64@68,8@132,12t@145,5t@157,1@162 +seed=369`` 15.86: the urgent STS-3c set goes ahead of
+       an older scattered STS-1 set, the group's next set interrupts that set and waits for its own
+       earlier entries while all four plane slots are held
+     - serious
+     - none in this revision; the urgency is kept for its gain on scattered mixes (28 short draws of
+       the 3c11 mix to none, 33 of 400 random mixes to 29)
+     - table cases ``paced_scattered_8t_86_72``, ``_83_85_8t``, ``_68_64_12t``, known misses
+   * - RO-2
+     - ``165@0,9t@165 +scattered=1 +seed=10`` gives 14.75, and 185 of 222 draws of one STS-3c group of
+       7 to 12 members beside one scattered STS-1 group fall short, before and after the revision:
+       the short set interrupts the long one, but its band-plane entries are held by its own previous
+       set, which drains behind the long set's last band with all plane slots full
+     - serious
+     - none; listed in ``signoff/pending``
+     - table case ``paced_scattered_165_9t``, a known miss
+   * - RO-3
+     - a mix of 21 small groups whose only plane set is an 8-member STS-3c set (``+seed=94``) gives
+       14.88 before and after: small sets always win the banks, and the plane set issued nothing for
+       up to 122 cycles in a row
+     - serious
+     - none; listed
+     - table case ``paced_scattered_small_8t``, a known miss
+   * - RO-4
+     - STS-3c members at random STS-3 positions: ``75@0,39t@75`` gives 12.88 (``+scattered_3c=1
+       +seed=1``), and 102 of 300 random such mixes fall short (12.91 at worst; 156 and 12.35 before
+       the revision). The testbench could not place STS-3c members so. Spread over the row, the
+       39-member set's slot is due about 65 cycles after it completes, and the set is too large to
+       interrupt the 75-member set ahead of it
+     - serious
+     - none; the testbench's paced mode and table take ``+scattered_3c``, and the documents give this
+       as the worst figure
+     - table case ``paced_scattered_3c_75_39t``, a known miss
+   * - RO-5
+     - the slice synthesizes to 118,173 cells and 31,540 registers, 1,827 under sign-off's ceiling,
+       and the specification's sizes and ``runs/`` did not record it
+     - serious
+     - sizes and the run record written (``runs/read_order.rst``)
+     - sign-off's ``size`` check in the whole run
+   * - RO-6
+     - the step arithmetic: sets that open more than 224 cycles apart (not 256) can pass for fast,
+       and 97 to 127 cycles apart for slow; the interface and integration notes' worst figure
+     - lesser
+     - corrected
+     - documents
+   * - RO-7
+     - no bench checks the RTL's ``open_fast``: the front-end unit testbench leaves it unconnected and
+       the back-end one drives it from its own model, and no urgent set meets a BIST or reset run
+     - lesser
+     - none yet; listed as a weakness in ``runs/read_order.rst``
+     - none
+
 Where the covering runs stand
 -----------------------------
 

@@ -598,7 +598,8 @@ Open items
 the state of sign-off. Open for the chip are:
 
 * Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 22 of
-  the back-end unit testbench's 633 mixes fall short, by 0.01 to 0.63 bytes per cycle (15.37 at
-  worst, ``runs/spread_members.rst``). An aligner that sends at full rate sees ``al*_ready`` low for the
+  the 479 mixes of the back-end unit testbench's table fall short, and a third of random mixes
+  with STS-3c members at scattered STS-3 positions, 12.88 bytes per cycle at worst
+  (``runs/read_order.rst``). An aligner that sends at full rate sees ``al*_ready`` low for the
   cycles lost.
 * The routed slice's utilization, 77.6% in the outline fixed at RTL freeze from 64%.

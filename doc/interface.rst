@@ -194,9 +194,10 @@ Latency and throughput
   per member in each multiframe, the aligner always valid and the deframer
   always ready, each slice accepts 16 bytes (one beat) per cycle in steady
   state for most group mixes, including mixes whose members sit anywhere in
-  the row. Some mixes fall short: 22 of the 633 mixes measured, and 15.37
-  bytes per cycle at worst, for an STS-3c group of 24 members beside
-  smaller groups (the integration notes, Open items).
+  the row. Some mixes fall short: 22 of the 479 mixes of the back-end unit
+  testbench's table, and 12.88 bytes per cycle at worst, for an STS-3c
+  group whose members sit at scattered STS-3 positions beside an STS-1
+  group (the integration notes, Open items).
 
 Frame timing (west edge)
 ------------------------

@@ -156,9 +156,11 @@ decide between write, drop and wait.
 For the read order, ``stage_write`` also keeps per group the 32-cycle step,
 counted modulo 8, in which the group last opened a set (wrote the first beat
 of a slot's set), behind a clock gate of its own. ``open_fast`` shows that
-the new step is at most three after the kept one. A group whose sets open
-more than 256 cycles apart can therefore pass for a fast one, which happens
-only well below full rate, where the read order has slack.
+the new step is at most three after the kept one. Since steps count modulo
+8 and whole, a group whose sets open more than 224 cycles apart can pass
+for a fast one, and one whose sets open 97 to 127 cycles apart for a slow
+one. At full rate sets open every 64 or 192 cycles, and the review found no
+loss from either below it.
 
 Read scheduling
 ~~~~~~~~~~~~~~~
@@ -503,13 +505,21 @@ Throughput
    tried, for all twelve slices of the sink bench's runs, for the STS-3c
    patterns of ``runs/repairs.rst``, for the scattered mixes of equal and
    unequal STS-1 groups and for scattered STS-1 members beside STS-3c
-   groups. Of its 633 cases with 200 random mixes, 22 fall short, 15.37 at
-   worst. In each of them a bank waits for a side entry held by another
-   group's set (two sets of a 24-member STS-3c group and two other side sets
-   need more than 64 entries), for a band-plane entry of a set of more than
-   24 members that has not drained, or for a bank a band behind it, never
-   for a plane slot and never for a queued set. ``runs/spread_members.rst``
-   gives the measured figures, and ``signoff/pending`` the goal.
+   groups at adjacent timeslots. Of the 479 cases of its table, 22 fall
+   short. In 16 of them (15.37 to 15.99) a bank waits for a side entry held
+   by another group's set (two sets of a 24-member STS-3c group and two
+   other side sets need more than 64 entries), for a band-plane entry of a
+   set of more than 24 members that has not drained, or for a bank a band
+   behind it. The other six are the review's (``doc/design_review.rst``,
+   RO-1 to RO-4): an urgent STS-3c set that goes ahead of an older scattered
+   STS-1 set and then waits with all plane slots held (15.20 to 15.81), a
+   short set that interrupts a long one but waits for its own previous
+   set's entries (14.83), a plane set read only between small tiles
+   (14.93), and STS-3c members at scattered STS-3 positions (13.03 in the
+   table, 12.88 in a paced run), where a set's slot is due about 65 cycles
+   after it completes and the set is too large to interrupt the set ahead
+   of it. ``runs/read_order.rst`` gives the measured figures, and
+   ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte
