@@ -91,6 +91,61 @@ sets. The rest (15.60 to 15.99) wait for side entries, for band-plane entries of
 24 members that have not drained, or for a bank a band behind, and are the known misses listed in
 the testbench and in ``signoff/pending``.
 
+The review
+----------
+
+The review of the revision (``doc/design_review.rst``, RO-1 to RO-7) ran about 5,100 simulations of
+the back-end unit testbench, with a copy of it that also places STS-3c members at random STS-3
+positions (t, t + 64, t + 128), which the testbench could not do. It found no data fault, and these
+shortfalls, now table cases and known misses (``+scattered_3c=1`` gives the placement):
+
+.. list-table:: The review's mixes, paced runs and the table's figures
+   :header-rows: 1
+
+   * - mix
+     - before the revision
+     - after (paced run)
+     - table case
+   * - ``8t@0,3@8,86@11,7@97,72@104``, scattered, seed 251
+     - 16.00
+     - 15.25
+     - 15.20
+   * - ``83@19,85@102,8t@190``, scattered, seed 383
+     - 16.00
+     - 15.32
+     - 15.28
+   * - ``68@0,64@68,8@132,12t@145,5t@157,1@162``, scattered, seed 369
+     - 16.00
+     - 15.86
+     - 15.81
+   * - ``165@0,9t@165``, scattered, seed 10
+     - 14.75
+     - 14.75
+     - 14.83
+   * - 21 small groups beside one 8-member STS-3c set, scattered, seed 94
+     - 14.88
+     - 14.88
+     - 14.93
+   * - ``75@0,39t@75``, STS-1 and STS-3c members scattered, seed 1
+     - 12.88
+     - 12.88
+     - 13.03
+
+The first three are losses of the revision: the urgent STS-3c set goes ahead of an older scattered
+STS-1 set, and the group's next set then interrupts that set and waits for its own earlier entries
+while all four plane slots are held. The others are older. With STS-3c members spread over the
+row, a set's slot is due about 65 cycles after it completes instead of about 129 - N + m, and a set
+too large to interrupt the one being read waits behind it. A sweep of one STS-3c group of N members
+(N even, 2 to 62) at scattered STS-3 positions beside one scattered STS-1 group of 192 - 3N gives 26
+of 31 short, 14.21 at worst (N = 8), and the review found 102 of 300 random such mixes short (156
+before the revision), 12.91 at worst.
+
+A third change was tried on that class and not kept: an urgent set may interrupt a set up to its own
+size, not only up to half. ``75@0,39t@75`` went from 12.88 to 15.68, but the sweep above still gave
+23 of 31 short, 14.21 at worst, and two table cases fell from 15.99 to 15.93 (``paced_3c27_3c37``
+and ``paced_3c37_3c27``). The worst figure over such mixes therefore stays 12.88, under the 14.82
+that the README gave before the repairs after release 1.1, and remains a fault of the design.
+
 Other runs on this RTL: the back-end unit testbench's ``bench`` (4 seeds) and ``review`` (56 runs,
 none failed), the front-end unit testbench (4 seeds; it now checks that every offered set was
 opened by a write, and was seen to fail on an open notice one beat late), and the locked sink bench
