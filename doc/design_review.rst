@@ -533,8 +533,10 @@ BIST, the queue's empty edge, an aligner paced at 85% and with 45 idle cycles ev
      - no bench checks the RTL's ``open_fast``: the front-end unit testbench leaves it unconnected and
        the back-end one drives it from its own model, and no urgent set meets a BIST or reset run
      - lesser
-     - none yet; listed as a weakness in ``runs/read_order.rst``
-     - none
+     - the front-end unit testbench checks ``open_fast`` against a model of the step count (seen to
+       fail with a threshold of two steps); urgent sets across BIST and resets stay unexercised,
+       listed in ``runs/read_order.rst``
+     - ``make -C tests/units/front_end stage_write``
 
 Where the covering runs stand
 -----------------------------

@@ -99,6 +99,7 @@ module tb_stage_write;
   logic             open_valid;
   logic [7:0]       open_group;
   logic             open_slot;
+  logic             open_fast;
   logic             release_valid;
   logic [7:0]       release_group;
   logic             release_slot;
@@ -237,6 +238,7 @@ module tb_stage_write;
     .open_valid    (open_valid),
     .open_group    (open_group),
     .open_slot     (open_slot),
+    .open_fast     (open_fast),
     .release_valid (release_valid),
     .release_group (release_group),
     .release_slot  (release_slot),
@@ -450,6 +452,40 @@ module tb_stage_write;
   int         sets_held = 0;
   logic       opened [256][2];              // a set's first beat is shown and the set is not yet offered
   int         sets_opened = 0;
+
+  // OPEN PERIOD
+  // The slice counts cycles from reset in steps of 32, modulo 8, and keeps per
+  // group the step of its last opened set. A set is fast when its step is at
+  // most three after that one. The count that the write saw is one less than
+  // the one here, since the notice comes an edge after the write.
+  int         open_cycles = 0;
+  int         open_steps [256];
+  int         fast_opens = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_cycles = 0;
+      for (int group = 0; group < 256; group++) begin
+        open_steps[group] = 0;
+      end
+    end else begin
+      if (open_valid) begin
+        int step;
+        logic fast;
+        step = ((open_cycles - 1) / 32) % 8;
+        fast = ((step - open_steps[open_group]) & 7) <= 3;
+        if (open_fast !== fast) begin
+          failed++;
+          $display("FAIL set of group %0d opened with open_fast %0b, expected %0b at %0t", open_group, open_fast, fast, $time);
+        end else begin
+          passed++;
+        end
+        fast_opens += int'(fast);
+        open_steps[open_group] = step;
+      end
+      open_cycles++;
+    end
+  end
 
   always @(posedge clk) begin
     set_t shown;
