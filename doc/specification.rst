@@ -388,9 +388,11 @@ Slice size
    to 95,620 cells and 27,322 registers (``runs/throughput.rst``, fourth
    attempt). The repairs after release 1.1 (queues of 32 small and 24 plane
    sets, the group join state) bring it to 103,833 cells and 28,663
-   registers (``runs/repairs.rst``), and the fourth plane slot and side
+   registers (``runs/repairs.rst``), the fourth plane slot and side
    planes of 64 entries to 113,111 cells and 30,930 registers
-   (``runs/spread_members.rst``), under the ceiling of 120,000.
+   (``runs/spread_members.rst``), and the urgent plane sets with their
+   per-group steps and the side quarters to 118,173 cells and 31,540
+   registers (``runs/read_order.rst``), under the ceiling of 120,000.
 
 Top size
    The top's own logic is planned at 20,000 cells, so its ceiling is
@@ -558,8 +560,9 @@ Scan chains
    the slice to 27,322, more than sixteen chains take (27,200), so each
    slice has seventeen chains. The repairs after release 1.1 bring it to
    28,663, and the fourth plane slot and wider side planes to 30,930, more
-   than eighteen chains take (30,600), so each slice has nineteen chains of
-   about 1,628. The top's own flip-flops (stations, buffers, relays,
+   than eighteen chains take (30,600), so each slice has nineteen chains.
+   The urgent plane sets bring it to 31,540, about 1,660 a chain, within
+   the 32,300 that nineteen chains take. The top's own flip-flops (stations, buffers, relays,
    register block, sequencers; 4,533) take four chains, one of them
    starting on ``pclk``. The top's scan ports carry 4 x 19 + 4 = 80
    chains.

@@ -252,9 +252,19 @@ at the functional clock rate is not constrained. In the whole sign-off runs of c
 (``runs/throughput.rst``, third attempt) ``shift`` has a setup slack of +3.290 ns at the slow corner
 and a hold slack of +0.078 ns at the fast corner in the slice, and +3.381 ns and +0.065 ns at the
 top, and the worst hold path of the top ran from the APB chain's ``scan_in`` into
-``u_apb_regs.armed``. In the present layout the top misses setup in ``shift`` by about 9.8 ns at
-the slow corner: its ``scan_en`` net reaches the far scan flip-flops through a chain of small
-buffers 38 ns long, which no repair of the flow times (``signoff/pending``).
+``u_apb_regs.armed``.
+
+At the top, ``scan_en`` reaches the 4,533 scan flip-flops and the four slices' pins through a
+buffer tree of its own, built at placement (``flow/scan_enable.tcl``): a spine of 14 large buffers
+at 1 mm steps from the port down the west strip, along the north strip and down the east strip, on
+Metal5 and TopMetal1, and below it 88 branch and 571 leaf buffers driving groups of at most eight
+pins, with one buffer beside each slice's pin. The mission constraints hold ``scan_en``, so no
+timing repair would otherwise see the net. In the layout of commit c5dcdd1, on the flow's
+extraction at the slow corner, the tree takes 0.5 to 0.9 ns from the port to the slices' pins and
+at most 1.5 ns to a flip-flop, and ``shift`` keeps 27.4 ns of setup slack on those paths and 20.5 ns
+within the slices' budgets. In the slice, the last stage of the
+flow (``eco_shift``) repairs the scan inputs' hold in ``shift``, since the first flip-flop of a
+chain can sit behind a clock gate.
 
 The macros are not held in test mode. Their enables and addresses come from logic behind scan
 flip-flops, and each engine's ``BIST_EN`` register is on a chain, so a shift can write any macro.

@@ -150,3 +150,76 @@ Other runs on this RTL: the back-end unit testbench's ``bench`` (4 seeds) and ``
 none failed), the front-end unit testbench (4 seeds; it now checks that every offered set was
 opened by a write, and was seen to fail on an open notice one beat late), and the locked sink bench
 at both levels (``signoff run --only lock,design,bench``: 16.0 bytes per cycle, 6,222 BIST cycles).
+
+The new layout
+--------------
+
+Both levels were laid out again with ``make handoff THREADS=4`` on commit c5dcdd1. Three changes of
+the flow came with it, each from a miss of the whole sign-off run of commit d29c122.
+
+The top's scan_en net
+~~~~~~~~~~~~~~~~~~~~~
+
+The mission constraints hold ``scan_en``, so only the wire repair had buffered it: a chain of
+about 70 small buffers to the far flip-flops, 38 ns at the slow corner, and shift setup missed by
+13.1 ns at sign-off. Placement now removes those buffers and builds a tree from the placed sinks
+(commit 604946d, ``flow/scan_enable.tcl``): a spine of ``sg13g2_buf_16`` at 1 mm steps from the
+port down the west strip, along the north strip and down the east strip on Metal5 and TopMetal1,
+groups of at most eight pins cut by halving below the nearest spine buffer (``sg13g2_buf_8``
+branches, ``sg13g2_buf_4`` leaves), and a buffer beside each slice's pin, all kept from later
+repairs. On the old layout it met shift with +4.07 ns at sign-off (scan_en paths +20.2 ns), with
+func and bist at +0.443 ns and hold at +0.180 ns.
+
+.. list-table:: The top's scan_en net, flow's figures
+   :header-rows: 1
+
+   * - item
+     - chain of the wire repair (commit d29c122)
+     - tree (commit c5dcdd1)
+   * - buffers, wire
+     - 1,851, 791 mm
+     - 677 (14 spine, 88 branch, 571 leaf, 4 slice pins), 99 mm on the old layout
+   * - port to the farthest flip-flop, slow corner
+     - about 38 ns
+     - 1.5 ns
+   * - shift setup of the top's last stage
+     - -9.81 ns
+     - +4.98 ns (the worst path is no longer on scan_en)
+
+The slice's routed repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's one failing path in the run of d29c122 (-7.9 ps in ``func``) read +0.48 ns in the
+flow. Timing the same database four ways split the gap::
+
+  flow's extraction, flow's timer                    +0.514 ns
+  sign-off's typical SPEF (factor 1.00), flow's timer +0.505 ns
+  sign-off's slow SPEF (factor 1.12), flow's timer    -0.007 ns
+  sign-off                                           -0.008 ns
+
+Sign-off scales extracted capacitance by 1.12 at the slow corner (``*C_UNIT 1.12 PF``) and by
+0.88 at the fast one; the flow did not. The slice's eco stage now extracts on rules scaled by 1.12
+(commit 58e6fc7), its setup margin goes from 0.5 to 0.1 ns and its capacitance margin from 20 to
+10%, which now cover only the two extractions' difference (up to 0.07 ns on a near-critical path).
+On the old layout sign-off's func setup went from -0.008 to +0.107 ns, and fast-corner hold from
++0.075 to +0.055 ns, since the fast corner now reads more capacitance than sign-off gives it.
+
+The new layout then missed hold in ``shift`` in the flow's report of the slice by 0.02 ns, from
+``scan_in[2]`` into a row of ``stage_write`` behind a clock gate, which no repair saw since the
+mission modes hold ``scan_en``. A last stage, ``eco_shift`` (commit 010be5e), repairs hold in
+``shift`` on the same scaled extraction, as the top's ``eco_scan`` does: -0.022 to +0.100 ns in 19
+s, no router violation.
+
+The top's global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the new slice and the tree, one build of the top ended global routing with GRT-0116: gcells
+one to six tracks over capacity in the north-west corner, where the APB and BIST status logic meets
+the wires from the north-edge ports into the west strip and the top of slice 3's west edge. Lower
+layer adjustments (Metal2 0.2, Metal3 0.1, the others 0.05) and routability-driven placement both
+left it. The same database routed with ``-allow_congestion`` gave 0 router violations, so the top
+now lets global routing end congested (commit 53bcd5d) and relies on the router's count, which CI
+checks. In the layout of c5dcdd1 the first global route ended with 393 gcell edges over the
+adjusted capacity by 559 tracks, all with free tracks, and detailed routing with 0 violations.
+This is a margin of the corner, not a mend: a later change that crowds it further can leave real
+overflow there.

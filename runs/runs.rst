@@ -709,3 +709,54 @@ placed in the core.
      -
      - 24.3 mm2 die
      - ``spread_members.rst``
+   * - the layout of d29c122 with the scan_en tree (commit 604946d), top only
+     - vcat_sink
+     - final, and sign-off's slack check
+     - +0.443 ns (sign-off, func); +4.073 ns (shift)
+     - func 0
+     - +0.180 ns
+     - 388 edges, free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``read_order.rst``
+   * - the layout of d29c122 with the routed repair on sign-off's slow-corner capacitance (commit
+       58e6fc7), slice only
+     - vcat_slice
+     - final, and sign-off's slack check
+     - +0.107 ns (sign-off, func)
+     - func 0
+     - +0.055 ns
+     - 0
+     - 0
+     - 82.0% routed
+     - ``read_order.rst``
+   * - read-order revision, first top build with the scan_en tree and the new slice
+     - vcat_sink
+     - global route, GRT-0116
+     - -4.48 ns (placement)
+     -
+     -
+     - gcells 1 to 6 tracks over capacity in the north-west corner
+     -
+     - 24.3 mm2 die
+     - ``read_order.rst``
+   * - read-order revision (commit c5dcdd1), routed
+     - vcat_slice
+     - final (eco, eco_shift)
+     - +0.07 ns
+     - 0
+     - +0.10 ns
+     - 326 edges, free tracks
+     - 0
+     - 84.4% routed
+     - ``read_order.rst``
+   * - read-order revision (commit c5dcdd1), routed
+     - vcat_sink
+     - final (eco, eco_scan)
+     - +0.28 ns; shift +4.98 ns
+     - 0
+     - +0.24 ns
+     - 393 edges, free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``read_order.rst``
