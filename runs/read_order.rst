@@ -223,3 +223,75 @@ checks. In the layout of c5dcdd1 the first global route ended with 393 gcell edg
 adjusted capacity by 559 tracks, all with free tracks, and detailed routing with 0 violations.
 This is a margin of the corner, not a mend: a later change that crowds it further can leave real
 overflow there.
+
+Sign-off of the new layout
+--------------------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` on commit c5dcdd1 took 2 h 4 min. Both levels end
+SIGNOFF OPEN, with every failing item on ``signoff/pending``::
+
+  OPEN  mutants      1 of 2 items passed, 5077 s
+  SIGNOFF OPEN vcat_slice (not signed off): 28 passed; open: mutants; not applicable: frozen,
+    rebuilt, levels, faults, record
+  OPEN  mutants      0 of 1 items passed, 902 s
+          error run: yosys had not finished after 15 minutes (patience = 3 triples every time-out)
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF OPEN vcat_sink (not signed off): 28 passed; open: mutants, levels; not applicable: frozen,
+    rebuilt, faults, record
+  SIGNOFF STEPS FAILED: handoff-sdc-check
+
+.. list-table:: Figures, whole sign-off runs of commits d29c122 and c5dcdd1
+   :header-rows: 1
+
+   * - item
+     - d29c122
+     - c5dcdd1
+   * - slice setup, slow corner (func, bist, shift)
+     - -0.008, +0.236, +3.020 ns
+     - +0.142, +0.257, +8.193 ns
+   * - slice hold, fast corner
+     - +0.075 ns
+     - +0.060 ns
+   * - top setup, slow corner (func and bist, shift)
+     - +0.153, -13.117 ns
+     - +0.313, +4.809 ns
+   * - top hold, fast corner
+     - +0.239 ns
+     - +0.230 ns
+   * - flat timing on sign-off's parasitics (func, bist, shift; hold)
+     - -0.007, -0.008, -12.882 ns; +0.075 ns
+     - +0.141, +0.114, +4.810 ns; +0.060 ns
+   * - slice cells synthesized, registers
+     - 112,988, 30,930
+     - 118,173, 31,540
+   * - routed slice utilization
+     - 81.7%
+     - 84.4%
+   * - static IR drop, slice and top
+     - 0.07%, 0.20%
+     - 0.08%, 0.18%
+   * - power at the typical corner, slice and block
+     - 141.6, 615.8 mW
+     - 142.8, 620.0 mW
+   * - mutants, slice and top
+     - 22 of 30, 25 of 30
+     - 21 of 30, not run (time-out)
+   * - slice port budgets left at worst, setup and hold
+     - 0.085, 0.170 ns
+     - 0.062, 0.169 ns
+
+The slice's survivors are listed in ``signoff/pending``; two are in the new logic (the queue's
+promotion shifting every urgent bit, a bit of the open step counter held at 1), which the locked
+bench, at 16 bytes per cycle in every run, cannot tell. The top's mutant check read the whole block
+for longer than its time-out while the machine ran the other steps beside it, so the top now has
+``patience = 3``; a separate run of that check is recorded below.
+
+``make handoff-sdc-check`` failed on the slice's three ``bist`` views: 595 unconstrained endpoints
+where 19 are expected, the 576 beyond them all behind the per-group step registers, whose clock
+gates take ``opening``, held at 0 in BIST. The registers never switch in BIST, so no BIST path
+goes untimed, but the hand-off constraints leave them unclocked. A clock enable in BIST that clears
+the steps would mend it and needs a new layout; it stands in ``signoff/pending``. Every other
+project step passed: the scan shift through 19 and 80 chains, the reset check, March C- on the
+block netlist (6,220 cycles), flat timing in all six sessions on both parasitics, the budgets,
+equivalence, the observation and floorplan checks (but the utilization, pending), the strict antenna
+check (0 violations) and current density (0.445 of the limit at worst).

@@ -1,5 +1,8 @@
 include = "signoff/vcat_sink.limits.toml"
 design = "design.json"
+# The mutant check reads the whole block, four slices included, and its read ran past the default
+# time-out in the whole run of commit c5dcdd1.
+patience = 3
 
 [files]
 synth = "build/vcat_sink/synth/vcat_sink.v"
