@@ -275,7 +275,7 @@ SIGNOFF OPEN, with every failing item on ``signoff/pending``::
      - 142.8, 620.0 mW
    * - mutants, slice and top
      - 22 of 30, 25 of 30
-     - 21 of 30, not run (time-out)
+     - 21 of 30, not run (time-out; 24 of 30 in a separate run)
    * - slice port budgets left at worst, setup and hold
      - 0.085, 0.170 ns
      - 0.062, 0.169 ns
@@ -284,7 +284,9 @@ The slice's survivors are listed in ``signoff/pending``; two are in the new logi
 promotion shifting every urgent bit, a bit of the open step counter held at 1), which the locked
 bench, at 16 bytes per cycle in every run, cannot tell. The top's mutant check read the whole block
 for longer than its time-out while the machine ran the other steps beside it, so the top now has
-``patience = 3``; a separate run of that check is recorded below.
+``patience = 3``. A separate run of that check on the same commit (``signoff run
+signoff/vcat_sink.toml --only mutants -j 4``, 2,336 s, its read taking about 18 minutes) caught 24
+of 30 (80%) and 15 of 20 in control; its survivors are listed in ``signoff/pending``.
 
 ``make handoff-sdc-check`` failed on the slice's three ``bist`` views: 595 unconstrained endpoints
 where 19 are expected, the 576 beyond them all behind the per-group step registers, whose clock

@@ -760,3 +760,23 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``read_order.rst``
+   * - read-order revision (commit c5dcdd1), whole sign-off
+     - vcat_slice
+     - sign-off, SIGNOFF OPEN (28 passed; mutants open)
+     - +0.142 ns (sign-off, func); +0.257 ns (bist); +8.193 ns (shift)
+     - 0
+     - +0.060 ns
+     - 326 edges, free tracks
+     - 0
+     - 84.4% routed
+     - ``read_order.rst``
+   * - read-order revision (commit c5dcdd1), whole sign-off
+     - vcat_sink
+     - sign-off, SIGNOFF OPEN (28 passed; mutants and levels open)
+     - +0.313 ns (sign-off, func); +4.809 ns (shift)
+     - 0
+     - +0.230 ns
+     - 393 edges, free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``read_order.rst``
