@@ -5,9 +5,9 @@ After the corner-turn revision (``runs/spread_members.rst``) the back-end unit t
 still gave 13.64 bytes per cycle for STS-1 members at random timeslots beside STS-3c groups of 3
 and 11 members, and 36 of 120 draws of that mix fell short. We changed the order in which
 ``read_sched`` reads plane sets and the way side sets share the side planes (commit cc30b7f), and
-laid out both levels again with three flow changes: a buffer tree for the top's ``scan_en``, the
-slice's routed repair on sign-off's slow-corner capacitance, and a top global route that may end
-congested. Figures without a commit are from the RTL of cc30b7f and ``make -C tests/units/back_end
+laid out both levels again with four flow changes: a buffer tree for the top's ``scan_en``, the
+slice's routed repair on sign-off's slow-corner capacitance, a last slice stage that repairs the
+scan inputs' hold in shift, and a top global route that may end congested. Figures without a commit are from the RTL of cc30b7f and ``make -C tests/units/back_end
 table`` (``+random_seeds=200`` where stated), or from ``+mode=paced`` runs of one mix. None rests
 on a layout.
 
@@ -154,8 +154,10 @@ at both levels (``signoff run --only lock,design,bench``: 16.0 bytes per cycle, 
 The new layout
 --------------
 
-Both levels were laid out again with ``make handoff THREADS=4`` on commit c5dcdd1. Three changes of
-the flow came with it, each from a miss of the whole sign-off run of commit d29c122.
+Both levels were laid out again with ``make handoff THREADS=4`` (commit da16362, whose flow and
+design are those of c5dcdd1). The scan_en tree and the capacitance factor answer misses of the whole
+sign-off run of commit d29c122; eco_shift and the congested global route answer this layout's own
+flow reports.
 
 The top's scan_en net
 ~~~~~~~~~~~~~~~~~~~~~
