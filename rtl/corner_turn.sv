@@ -607,7 +607,9 @@ module corner_turn
   // cannot. The front of a set being read gives only 4 bytes a cycle in
   // lane 0, and the other set's sampled bytes would wait meanwhile. While
   // a bank waits for an entry, the set still being read goes first, since
-  // its next band can only be read once its own earlier band has left. A
+  // its next band can only be read once its own earlier band has left, and
+  // so does an older set of its group that still holds the same columns,
+  // which the set being read must wait for in any case. A
   // set of more than SIDE_MAX members being read also goes first once its
   // band 0 is sampled, so that band 0 has left when band 2 is read, however
   // many older sets are still draining.
@@ -617,7 +619,7 @@ module corner_turn
   logic [SETS-1:0] in_order;                       // no older set of the group is held
   logic [SETS-1:0] first_ready;                    // oldest ready set of its kind
   logic [PLANE_SLOTS-1:0] first_full;              // oldest plane set with a whole piece
-  logic [PLANE_SLOTS-1:0] reading;                 // not wholly sampled, and its entries wanted
+  logic [PLANE_SLOTS-1:0] reading;                 // its entries are wanted by the set being read
   logic [PLANE_SLOTS-1:0] first_wanted;            // the oldest of those
   logic [PLANE_SLOTS-1:0] finishing;               // the next piece is the set's last
   logic [PLANE_SLOTS-1:0] first_finishing;
@@ -638,7 +640,15 @@ module corner_turn
       first_full[slot] = plane_full[slot] && in_order[slot] && (set_older[slot][PLANE_SLOTS-1:0] & plane_full) == '0;
     end
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
-      reading[slot] = (rs_drain_wait || (slot_past[slot] && !slot_side[slot])) && plane_full[slot] && in_order[slot] && !slot_complete[slot] && !slot_hold[slot];
+      logic blocking;
+      blocking = 1'b0;
+      for (int other = 0; other < PLANE_SLOTS; other++) begin
+        if (set_valid[other] && set_same[other][slot] && !slot_complete[other] && !slot_hold[other]) begin
+          blocking = 1'b1;
+        end
+      end
+      reading[slot] = ((rs_drain_wait || (slot_past[slot] && !slot_side[slot])) && plane_full[slot] && in_order[slot] && !slot_complete[slot] && !slot_hold[slot])
+                      || (rs_drain_wait && blocking && plane_full[slot] && in_order[slot]);
     end
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin
       first_wanted[slot] = reading[slot] && (set_older[slot][PLANE_SLOTS-1:0] & reading) == '0;

@@ -157,6 +157,7 @@ module read_sched
   logic [SMALL_BITS:0]   small_pending_count;
   set_t                  plane_pending [PLANE_DEPTH];   // oldest first, the candidate in front
   logic [PLANE_DEPTH-1:0] plane_urgent;
+  logic [PLANE_DEPTH-1:0] plane_due;               // its group has opened the next set
   set_t                  plane_front;
   logic [PLANE_BITS:0]   plane_pending_count;
   logic                  small_waiting;            // small_pending_count is not 0
@@ -175,6 +176,7 @@ module read_sched
   set_t       small_candidate;
   logic       small_start;
   logic       current_opened;                      // the current plane set's first two tiles are read
+  logic       small_yield;                         // an urgent plane set is being read
   logic       small_issue;
   set_t       small_now;
   logic [2:0] small_now_tile;
@@ -185,7 +187,10 @@ module read_sched
   assign small_candidate       = small_waiting ? '{group: small_front.group, slot: small_front.slot,
                                                                base: small_front.base, count: {5'd0, small_front.count}}
                                                              : incoming;
-  assign small_start           = !small_active && small_candidate_valid && small_pick_valid && current_opened;
+  // A small set is read between the tiles of the current plane set, unless
+  // that set is urgent: its slot is due sooner than any small set's.
+  assign small_start           = !small_active && small_candidate_valid && small_pick_valid && current_opened
+                                 && !small_yield;
   assign small_issue           = small_active || small_start;
   assign small_now             = small_active ? small_set : small_candidate;
   assign small_now_tile        = small_active ? small_tile : 3'd0;
@@ -244,6 +249,12 @@ module read_sched
 
   // INTERRUPTED SET
   logic            suspended;
+  logic            current_urgent;                 // its fast group has opened its next set
+  logic            following_urgent;
+  logic            saved_urgent;
+  logic            current_due;                    // its group has opened its next set
+  logic            following_due;
+  logic            saved_due;
   set_t            saved_set;
   logic [1:0]      saved_quarter;
   logic [3:0][1:0] saved_band;
@@ -345,17 +356,50 @@ module read_sched
 
   assign current_far  = bank_band[0][1] || bank_band[1][1] || bank_band[2][1] || bank_band[3][1];
 
-  // A short plane set that completes while a set at least twice its size is
-  // in its first two bands is read next, and the longer set resumes after
-  // it. The short set is then never held for the whole of a long read,
-  // which an STS-3c set (next beat within 129 - N cycles) cannot afford.
+  logic candidate_urgent;
+  logic candidate_due;
+  logic current_last_band;
+  logic interrupt_short;
+  logic interrupt_urgent;
+
+  assign candidate_urgent  = plane_waiting && plane_urgent[0];
+  assign candidate_due     = plane_waiting && plane_due[0];
+  assign current_last_band = (bank_band[0] == 2'd3) || (bank_band[1] == 2'd3) || (bank_band[2] == 2'd3) || (bank_band[3] == 2'd3);
+
+  // A plane set may interrupt the current set of another group, which then
+  // resumes after it, in two cases: a short set (at most half the current
+  // set's size) while the current set is in its first two bands, and an
+  // urgent set of any size until a bank reaches band 3. An urgent set's slot
+  // is due within about 64 cycles, so it is not held for the rest of a long
+  // read. Nothing interrupts an urgent set, and only a due short set
+  // interrupts a due one. In band 3 the staging write may already fill the
+  // current set's slot behind the reads, so the set is not interrupted there.
+  assign interrupt_short  = !lowest_rank[1] && {plane_candidate.count, 1'b0} <= {1'b0, current_set.count};
+  assign interrupt_urgent = candidate_urgent && !current_last_band;
   assign urgent_start  = plane_candidate_valid && plane_credit != 3'd0 && current_valid && !following_valid && !suspended
-                         && bank_wait == '0 && !lowest_rank[1] && current_opened && !(current_side && current_far)
-                         && {plane_candidate.count, 1'b0} <= {1'b0, current_set.count}
+                         && bank_wait == '0 && current_opened && !(current_side && current_far)
+                         && ((interrupt_short && (!current_due || candidate_due)) || interrupt_urgent) && !current_urgent
                          && plane_candidate.group != current_set.group;
   assign plane_open    = plane_start || urgent_start;
   assign open_wait     = bank_wait | {4{urgent_start}};
   assign plane_started = plane_open && !small_issue;
+
+  // A set whose group opens its next set while it is read, held or
+  // following becomes due, and urgent if the group is fast, as a queued one
+  // does.
+  logic open_hits_current;
+  logic open_hits_following;
+  logic open_hits_saved;
+  logic open_marks_current;
+  logic open_marks_following;
+  logic open_marks_saved;
+
+  assign open_hits_current    = open_valid && open_group == current_set.group && open_slot != current_set.slot;
+  assign open_hits_following  = open_valid && open_group == following_set.group && open_slot != following_set.slot;
+  assign open_hits_saved      = open_valid && open_group == saved_set.group && open_slot != saved_set.slot;
+  assign open_marks_current   = open_hits_current && open_fast;
+  assign open_marks_following = open_hits_following && open_fast;
+  assign open_marks_saved     = open_hits_saved && open_fast;
 
   // BUSY BITS
   // An entry is busy from the read of a word into it until the drain takes
@@ -556,14 +600,25 @@ module read_sched
   assign small_second   = small_pending_head + 1'b1;
   assign incoming_entry = '{group: set_group, slot: set_slot, base: set_base, count: set_count[2:0]};
 
-  // URGENT PLANE SETS
+  // URGENT AND DUE PLANE SETS
   // When a group's set takes its first beat, the group's set in the other
   // slot must be read before that member's next beat. For an STS-3c group
   // that beat comes about 64 cycles later, and its set then becomes urgent
   // and moves to the front of the plane queue, ahead of STS-1 sets that
-  // completed earlier but have a row or more left. Urgent sets keep their
-  // age order, so sets of one group stay in sequence order.
+  // completed earlier but have a row or more left. For an STS-1 group it
+  // comes about a row later, and its set becomes due. Scattered members make
+  // sets complete in another order than their groups open the next set,
+  // which is the order in which their slots are due, so due sets move ahead
+  // of every set that is not marked, and urgent sets ahead of due ones.
+  // Among marked sets of one kind the oldest goes first, and a set that has
+  // reached the front stays there until an urgent set comes. A group's set
+  // is marked only after its previous set was released, so sets of one
+  // group stay in sequence order.
   logic [PLANE_DEPTH-1:0] plane_flag;
+  logic [PLANE_DEPTH-1:0] plane_due_flag;
+  logic [PLANE_DEPTH-1:0] plane_shifted_due;
+  logic [PLANE_DEPTH-1:0] plane_next_due;
+  logic                   any_urgent;
   set_t                   plane_shifted [PLANE_DEPTH];
   logic [PLANE_DEPTH-1:0] plane_shifted_urgent;
   set_t                   plane_next [PLANE_DEPTH];
@@ -573,8 +628,9 @@ module read_sched
 
   always_comb begin
     for (int place = 0; place < PLANE_DEPTH; place++) begin
-      plane_flag[place] = open_valid && open_fast && (PLANE_BITS+1)'(place) < plane_pending_count
-                          && plane_pending[place].group == open_group && plane_pending[place].slot != open_slot;
+      plane_due_flag[place] = open_valid && (PLANE_BITS+1)'(place) < plane_pending_count
+                              && plane_pending[place].group == open_group && plane_pending[place].slot != open_slot;
+      plane_flag[place] = plane_due_flag[place] && open_fast;
     end
   end
 
@@ -587,37 +643,47 @@ module read_sched
         plane_shifted[place]        = place + 1 < PLANE_DEPTH ? plane_pending[(place + 1) % PLANE_DEPTH] : '0;
         plane_shifted_urgent[place] = place + 1 < PLANE_DEPTH && (plane_urgent[(place + 1) % PLANE_DEPTH]
                                                                   || plane_flag[(place + 1) % PLANE_DEPTH]);
+        plane_shifted_due[place]    = place + 1 < PLANE_DEPTH && (plane_due[(place + 1) % PLANE_DEPTH]
+                                                                  || plane_due_flag[(place + 1) % PLANE_DEPTH]);
       end else begin
         plane_shifted[place]        = plane_pending[place];
         plane_shifted_urgent[place] = plane_urgent[place] || plane_flag[place];
+        plane_shifted_due[place]    = plane_due[place] || plane_due_flag[place];
       end
       if (plane_push_pending && (PLANE_BITS+1)'(place) == plane_remaining) begin
         plane_shifted[place]        = incoming;
         plane_shifted_urgent[place] = 1'b0;
+        plane_shifted_due[place]    = 1'b0;
       end
       if ((PLANE_BITS+1)'(place) >= plane_count_next) begin
         plane_shifted_urgent[place] = 1'b0;
+        plane_shifted_due[place]    = 1'b0;
       end
     end
   end
 
-  // Oldest urgent set to the front
+  // The oldest urgent set to the front, or while none is queued the oldest
+  // due set. A marked set that is already in front stays there.
   always_comb begin
     plane_promote = '0;
+    any_urgent    = plane_shifted_urgent != '0;
     for (int place = PLANE_DEPTH - 1; place >= 0; place--) begin
-      if (plane_shifted_urgent[place]) begin
+      if (any_urgent ? plane_shifted_urgent[place] : plane_shifted_due[place]) begin
         plane_promote = PLANE_BITS'(place);
       end
     end
     plane_next[0]        = plane_shifted[plane_promote];
     plane_next_urgent[0] = plane_shifted_urgent[plane_promote];
+    plane_next_due[0]    = plane_shifted_due[plane_promote];
     for (int place = 1; place < PLANE_DEPTH; place++) begin
       if (PLANE_BITS'(place) <= plane_promote) begin
         plane_next[place]        = plane_shifted[place - 1];
         plane_next_urgent[place] = plane_shifted_urgent[place - 1];
+        plane_next_due[place]    = plane_shifted_due[place - 1];
       end else begin
         plane_next[place]        = plane_shifted[place];
         plane_next_urgent[place] = plane_shifted_urgent[place];
+        plane_next_due[place]    = plane_shifted_due[place];
       end
     end
   end
@@ -633,6 +699,7 @@ module read_sched
       small_front         <= '0;
       plane_pending_count <= '0;
       plane_urgent        <= '0;
+      plane_due           <= '0;
       plane_waiting       <= 1'b0;
       set_ready           <= 1'b0;
       for (int index = 0; index < PENDING_DEPTH; index++) begin
@@ -647,6 +714,7 @@ module read_sched
       small_waiting       <= 1'b0;
       plane_pending_count <= '0;
       plane_urgent        <= '0;
+      plane_due           <= '0;
       plane_waiting       <= 1'b0;
       set_ready           <= 1'b0;
     end else begin
@@ -657,6 +725,7 @@ module read_sched
         plane_pending[place] <= plane_next[place];
       end
       plane_urgent <= plane_next_urgent;
+      plane_due    <= plane_next_due;
 
       // Front copies
       if (small_pop_pending) begin
@@ -787,6 +856,80 @@ module read_sched
       end
     end
   end
+
+  // URGENT AND DUE STATE
+  // The current, following and interrupted sets each keep whether they are
+  // urgent and whether they are due: taken from the queue front's bits at
+  // their start, or set when their group opens its next set later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_urgent   <= 1'b0;
+      following_urgent <= 1'b0;
+      saved_urgent     <= 1'b0;
+    end else if (bist_active) begin
+      current_urgent   <= 1'b0;
+      following_urgent <= 1'b0;
+      saved_urgent     <= 1'b0;
+    end else begin
+      if (!small_issue && urgent_start) begin
+        saved_urgent <= current_urgent || open_marks_current;
+      end else begin
+        saved_urgent <= saved_urgent || open_marks_saved;
+      end
+      if (small_issue) begin
+        current_urgent <= current_urgent || open_marks_current;
+      end else if (retire && suspended) begin
+        current_urgent <= saved_urgent || open_marks_saved;
+      end else if (retire) begin
+        current_urgent <= following_valid ? following_urgent || open_marks_following : candidate_urgent;
+      end else if (start_as_current) begin
+        current_urgent <= candidate_urgent;
+      end else begin
+        current_urgent <= current_urgent || open_marks_current;
+      end
+      if (!small_issue && !retire && !following_valid && following_next_valid) begin
+        following_urgent <= candidate_urgent;
+      end else begin
+        following_urgent <= following_urgent || open_marks_following;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_due   <= 1'b0;
+      following_due <= 1'b0;
+      saved_due     <= 1'b0;
+    end else if (bist_active) begin
+      current_due   <= 1'b0;
+      following_due <= 1'b0;
+      saved_due     <= 1'b0;
+    end else begin
+      if (!small_issue && urgent_start) begin
+        saved_due <= current_due || open_hits_current;
+      end else begin
+        saved_due <= saved_due || open_hits_saved;
+      end
+      if (small_issue) begin
+        current_due <= current_due || open_hits_current;
+      end else if (retire && suspended) begin
+        current_due <= saved_due || open_hits_saved;
+      end else if (retire) begin
+        current_due <= following_valid ? following_due || open_hits_following : candidate_due;
+      end else if (start_as_current) begin
+        current_due <= candidate_due;
+      end else begin
+        current_due <= current_due || open_hits_current;
+      end
+      if (!small_issue && !retire && !following_valid && following_next_valid) begin
+        following_due <= candidate_due;
+      end else begin
+        following_due <= following_due || open_hits_following;
+      end
+    end
+  end
+
+  assign small_yield = current_valid && current_urgent && bank_wait != '1;
 
   // BUSY UPDATE
   // One release range a cycle, decoded by column class; block b of 16

@@ -250,9 +250,13 @@ module stage_write
   logic [7:0] open_clock;
   logic [2:0] open_step [MEMBERS];
   logic [2:0] open_period;
+  logic [2:0] step_value;
 
+  // In BIST every step gate opens and the steps clear, as the rows and member
+  // bits do, so that no mode leaves a gate's enable constant at 0.
   assign opening     = write && beat_rows[slot][7:0] == 8'd0 && !bist_active;
   assign open_period = open_clock[7:5] - open_step[group];
+  assign step_value  = bist_active ? 3'd0 : open_clock[7:5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,7 +275,7 @@ module stage_write
     logic       step_clock;
     logic [2:0] step;
 
-    assign step_enable = opening && (group == 8'(index));
+    assign step_enable = (opening && (group == 8'(index))) || bist_active;
 
     cell_clkgate u_step_clkgate (
       .clk     (clk),
@@ -284,7 +288,7 @@ module stage_write
       if (!rst_n) begin
         step <= '0;
       end else begin
-        step <= open_clock[7:5];
+        step <= step_value;
       end
     end
 
