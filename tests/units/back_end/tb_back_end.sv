@@ -1775,35 +1775,10 @@ module tb_back_end;
   // the figure it gave. A case below its figure fails, and so does any other
   // case below 16.00.
   real known_misses [string] = '{
-    "paced_random_3c8_seed12":       15.37,
-    "paced_3c15_147":                15.98,
     "paced_3c27_3c37":               15.99,
-    "paced_3c28_108":                15.99,
-    "paced_3c29_105":                15.99,
-    "paced_3c31_99":                 15.99,
-    "paced_3c32_96":                 15.99,
-    "paced_3c34_90":                 15.99,
     "paced_3c37_3c27":               15.99,
-    "paced_3c39_75":                 15.68,
-    "paced_3c40_72":                 15.83,
-    "paced_3c41_69":                 15.83,
-    "paced_3c42_66":                 15.83,
-    "paced_3c43_63":                 15.94,
-    "paced_scattered_random_seed2":  15.83,
-    "paced_scattered_8t_86_72":      15.20,
-    "paced_scattered_83_85_8t":      15.28,
-    "paced_scattered_68_64_12t":     15.81,
-    "paced_scattered_165_9t":        14.83,
-    "paced_scattered_small_8t":      14.93,
-    "paced_scattered_3c_75_39t":     13.03,
-    "paced_scattered_random_seed5":  15.92,
-    "paced_random_seed89":           15.97,
-    "paced_random_seed128":          15.80,
-    "paced_random_seed135":          15.60,
-    "paced_random_seed145":          15.92,
-    "paced_random_seed183":          15.94,
-    "paced_random_seed189":          15.67,
-    "paced_random_seed192":          15.72
+    "paced_scattered_3c_91_12t":     14.78,
+    "paced_scattered_3c_99_5t":      14.78
   };
 
   function automatic int hundredths(real figure);
@@ -2101,6 +2076,26 @@ module tb_back_end;
                 "6@97,7t@104,6@111"}, "", 768, 2304, 94);
     scattered_3c = 1'b1;
     table_case("paced_scattered_3c_75_39t", 1'b1, 0, 0, 0, "75@0,39t@75", "", 768, 2304, 1);
+
+    // Paced, the mixes of the revision that reads due and urgent sets first:
+    // one STS-3c group at random STS-3 positions beside one scattered STS-1
+    // group, random mixes of large groups with scattered members (STS-1 and
+    // STS-3c), and the worst mixes found among 3,300 random ones
+    table_case("paced_scattered_3c_72_40t", 1'b1, 0, 0, 0, "72@0,40t@72", "", 768, 2304, 1);
+    table_case("paced_scattered_3c_168_8t", 1'b1, 0, 0, 0, "168@0,8t@168", "", 768, 2304, 1);
+    table_case("paced_scattered_3c_34t_9t_58", 1'b1, 0, 0, 0, "34t@9,9t@43,58@52,5@110", "", 768, 2304, 32);
+    table_case("paced_scattered_3c_44t_25", 1'b1, 0, 0, 0, "18@13,2@31,15@33,44t@49,25@93", "", 768, 2304, 181);
+    table_case("paced_scattered_82_sides", 1'b1, 0, 0, 0, "82@50,8@132,11@140,18@151,22@169,15@191,8@206,4@214,20@219", "",
+               768, 2304, 88);
+    table_case("paced_scattered_115_sides", 1'b1, 0, 0, 0, "8@1,23@9,115@32,2@147,17@149,2@166,19@168,6@187", "",
+               768, 2304, 197);
+    table_case("paced_scattered_3c_36_22t_13t", 1'b1, 0, 0, 0, "36@6,22t@42,13t@64,4t@77,18@81,11@99,10@110", "",
+               768, 2304, 809);
+    table_case("paced_scattered_3c_86_6t", 1'b1, 0, 0, 0, "19@22,6t@41,22@48,16@70,7@86,7@93,86@100,3@186,14@189", "",
+               768, 2304, 773);
+    table_case("paced_scattered_3c_91_12t", 1'b1, 0, 0, 0, "20@0,12t@21,24@33,91@57,5@148,10@153,6@164", "", 768, 2304, 1427);
+    table_case("paced_scattered_3c_99_5t", 1'b1, 0, 0, 0, "5t@22,1@28,17@30,10@47,5t@57,15@63,20@78,99@98", "",
+               768, 2304, 1963);
     scattered_3c = 1'b0;
     scattered = 1'b0;
     $display("table: %0d cases, %0d with failed checks, %0d below their figure", table_cases, table_failures,
