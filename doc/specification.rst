@@ -155,7 +155,9 @@ decide between write, drop and wait.
 
 For the read order, ``stage_write`` also keeps per group the 32-cycle step,
 counted modulo 8, in which the group last opened a set (wrote the first beat
-of a slot's set), behind a clock gate of its own. ``open_fast`` shows that
+of a slot's set), behind a clock gate of its own. While ``bist_active`` is 1
+every one of these gates is open and the steps clear, as the rows and member
+bits do, so that no mode holds a gate's enable at 0. ``open_fast`` shows that
 the new step is at most three after the kept one. Since steps count modulo
 8 and whole, a group whose sets open more than 224 cycles apart can pass
 for a fast one, and one whose sets open 97 to 127 cycles apart for a slow
@@ -178,7 +180,8 @@ A bank may not start band k+2 while any bank is still in band k, and a bank
 waits while the buffer entry that its next word needs is still held by an
 earlier band of the same column. Sets of at most ``SMALL_MAX`` (7) members go
 to the small-set buffer instead of the band planes, and are read between the
-tiles of a larger set as soon as they complete (DR-3). A small set starts
+tiles of a larger set as soon as they complete (DR-3), unless that set is
+urgent (below), whose slot is due sooner than any small set's. A small set starts
 only with a free entry of the small-set buffer: a set of one or two members
 takes a free short entry first, and any small set the first free whole
 entry. A plane set starts only with a free plane slot of the corner turn,
@@ -188,45 +191,54 @@ The small queue keeps a copy of its oldest set in a register of its own,
 and the plane queue is a shifting queue whose front place is the candidate,
 so the read side never selects from the whole queue.
 
-Plane sets are read in the order they complete, except for urgent sets.
-``stage_write`` reports the first beat of every set (``open_valid``,
+Plane sets are read in the order they complete, except for urgent and due
+sets. ``stage_write`` reports the first beat of every set (``open_valid``,
 ``open_group``, ``open_slot``) one edge after its write, with ``open_fast``
 where the group opened its previous set at most about 128 cycles before.
 The group's set in the other slot is then due before the member's next beat
-for that slot, about 64 cycles later for an STS-3c group at full rate, while
-an STS-1 group has about 192. When a fast group opens a set, its plane set
-of the other slot, if queued, becomes urgent and moves to the front of the
-queue at the next edge, ahead of every set that is not urgent. Urgent sets
-keep their age order among themselves. A group's set in the other slot is
-its previous set, which completed before any later set of the group, so the
-sets of one group still start in sequence order. Sets of groups that are
-not fast are never made urgent: an STS-1 set has a row left when its group
-opens the next set, and moving it would only delay STS-3c sets.
+for that slot: about 64 cycles later for an STS-3c group at full rate, about
+192 for an STS-1 group. When a group opens a set, its plane set of the other
+slot, if queued, becomes due, and urgent as well if the group is fast. At the
+next edge an urgent set moves to the front of the queue, ahead of every set
+that is not urgent; while no urgent set is queued, a due set moves to the
+front ahead of every set that is not marked. Among marked sets of one kind the
+oldest goes first, and a set that has reached the front stays there until an
+urgent set comes. With members spread over the row a set completes up to a
+row after its first beat, so sets complete in another order than their slots
+fall due, and the marks restore that order where it matters. A group's set is
+marked only after its previous set was released, so the sets of one group
+still start in sequence order. The current, following and interrupted sets
+keep their marks too: taken from the queue front's bits at their start, or
+set when their group opens its next set later.
 
 A plane set that has started may still be set aside, as follows.
 
-A plane set of at most half the current set's size, of another group, is
-read at once when it completes while the current set is in band 0 or 1, no
-following set has started and a plane slot of the corner turn is free. Every
-bank leaves the current set in the same cycle and keeps its position, and
-the current set resumes from there when the short set retires. Only one set
-is interrupted at a time, and a resumed set may be interrupted again. The
-short set takes the current sequence number and the interrupted set the next
-one, so every bank still passes the sets in sequence order. The corner turn
-is told by ``rs_start_urgent`` beside the start, and finds the interrupted
-set as the plane slot that holds the start's sequence number. It adds one
-to that slot's sequence then, and holds its sampled position while
-``rs_hold`` is asserted, since the banks' positions belong to the short set
-in that time.
+A plane set of another group is read at once, while no following set has
+started, no set is interrupted, no bank waits and a plane slot of the corner
+turn is free, in two cases: a set of at most half the current set's size while
+the current set is in band 0 or 1, and an urgent set of any size until a bank
+of the current set reaches band 3. An urgent set is never interrupted, and a
+due set only by a short set that is due as well. In band 3 the staging write
+may already fill the current set's slot behind the reads, so the set is not
+interrupted there. Every bank leaves the current set in the same cycle and
+keeps its position, and the current set resumes from there when the
+interrupting set retires. Only one set is interrupted at a time, and a
+resumed set may be interrupted again. The interrupting set takes the current
+sequence number and the interrupted set the next one, so every bank still
+passes the sets in sequence order. The corner turn is told by
+``rs_start_urgent`` beside the start, and finds the interrupted set as the
+plane slot that holds the start's sequence number. It adds one to that slot's
+sequence then, and holds its sampled position while ``rs_hold`` is asserted,
+since the banks' positions belong to the interrupting set in that time.
 
-Neither a small set nor a short plane set starts before every bank has
+Neither a small set nor an interrupting plane set starts before every bank has
 passed members 0 to 7 of the current plane set's band 0, which are its
 first two tiles. The later set's first word is then captured at least one
 edge after the current set's first eight bytes can be chosen, so the
 current set's first piece leaves first and its span is kept.
 
 For the staging write, ``read_sched`` shows its current plane set
-(``read_valid``, ``read_group``, ``read_slot``; the short set while one is
+(``read_valid``, ``read_group``, ``read_slot``; the interrupting set while one is
 read) and, per bank, ``read_done``: the sequence number below which every
 member whose band 3 word that bank reads has been read. It is 0 while the
 bank is in bands 0 to 2, and N once the bank has finished the set, while it
@@ -304,7 +316,9 @@ Among the plane slots, in this order:
   ``read_sched``), or once band 0 of a set of more than ``SIDE_MAX`` members
   is wholly sampled, the plane set that is still being read goes first with
   a whole piece, before small sets as well, because its next band can only
-  be read once its own earlier band has left;
+  be read once its own earlier band has left; while a bank waits, so does an
+  older set of the same group that still holds those columns, since the set
+  being read waits for it in any case;
 * otherwise, unless a small set goes, a plane set whose next piece is its
   last goes first, since that piece frees its slot and its last entries;
 * otherwise a set that can give a whole piece (16 sampled bytes, or the rest
@@ -312,7 +326,7 @@ Among the plane slots, in this order:
   of a set that is being read gives only four bytes a cycle in lane 0, and
   the other slots' sampled bytes would otherwise wait behind it.
 
-A short set that interrupts another counts as older than every plane set of
+A set that interrupts another counts as older than every plane set of
 another group that is held, so its band 0 leaves before its band 2 is due
 and its slot frees as soon as its reads end. A held set of its own group
 stays older, since the short set waits for it, and so does every set older
