@@ -489,24 +489,25 @@ BIST, the queue's empty edge, an aligner paced at 85% and with 45 idle cycles ev
        an older scattered STS-1 set, the group's next set interrupts that set and waits for its own
        earlier entries while all four plane slots are held
      - serious
-     - none in this revision; the urgency is kept for its gain on scattered mixes (28 short draws of
-       the 3c11 mix to none, 33 of 400 random mixes to 29)
-     - table cases ``paced_scattered_8t_86_72``, ``_83_85_8t``, ``_68_64_12t``, known misses
+     - the due-order revision (``runs/due_order.rst``): an urgent set interrupts a set of any size up
+       to band 2 and is never interrupted itself; all three give 16.00
+     - table cases ``paced_scattered_8t_86_72``, ``_83_85_8t``, ``_68_64_12t``
    * - RO-2
      - ``165@0,9t@165 +scattered=1 +seed=10`` gives 14.75, and 185 of 222 draws of one STS-3c group of
        7 to 12 members beside one scattered STS-1 group fall short, before and after the revision:
        the short set interrupts the long one, but its band-plane entries are held by its own previous
        set, which drains behind the long set's last band with all plane slots full
      - serious
-     - none; listed in ``signoff/pending``
-     - table case ``paced_scattered_165_9t``, a known miss
+     - the due-order revision: while a bank waits, the corner turn drains first the older set of the
+       group being read; 16.00 in the table and in paced runs of seeds 1, 2, 3 and 10
+     - table case ``paced_scattered_165_9t``
    * - RO-3
      - a mix of 21 small groups whose only plane set is an 8-member STS-3c set (``+seed=94``) gives
        14.88 before and after: small sets always win the banks, and the plane set issued nothing for
        up to 122 cycles in a row
      - serious
-     - none; listed
-     - table case ``paced_scattered_small_8t``, a known miss
+     - the due-order revision: small sets wait while an urgent set is read; 16.00
+     - table case ``paced_scattered_small_8t``
    * - RO-4
      - STS-3c members at random STS-3 positions: ``75@0,39t@75`` gives 12.88 (``+scattered_3c=1
        +seed=1``), and 102 of 300 random such mixes fall short (12.91 at worst; 156 and 12.35 before
@@ -514,9 +515,10 @@ BIST, the queue's empty edge, an aligner paced at 85% and with 45 idle cycles ev
        39-member set's slot is due about 65 cycles after it completes, and the set is too large to
        interrupt the 75-member set ahead of it
      - serious
-     - none; the testbench's paced mode and table take ``+scattered_3c``, and the documents give this
-       as the worst figure
-     - table case ``paced_scattered_3c_75_39t``, a known miss
+     - the testbench's paced mode and table take ``+scattered_3c``; the due-order revision gives
+       16.00 here, and 70 of 3,300 random scattered mixes short, 14.80 at worst (``runs/due_order.rst``)
+     - table case ``paced_scattered_3c_75_39t``; the worst mixes left are the known misses
+       ``paced_scattered_3c_91_12t`` and ``_99_5t``
    * - RO-5
      - the slice synthesizes to 118,173 cells and 31,540 registers, 1,827 under sign-off's ceiling,
        and the specification's sizes and ``runs/`` did not record it

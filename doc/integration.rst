@@ -597,9 +597,8 @@ Open items
 ``signoff/pending`` lists every check that does not pass yet, with its figure, and the README gives
 the state of sign-off. Open for the chip are:
 
-* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 22 of
-  the 479 mixes of the back-end unit testbench's table fall short, and a third of random mixes
-  with STS-3c members at scattered STS-3 positions, 12.88 bytes per cycle at worst
-  (``runs/read_order.rst``). An aligner that sends at full rate sees ``al*_ready`` low for the
-  cycles lost.
+* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 4 of the
+  489 mixes of the back-end unit testbench's table fall short, and 70 of 3,300 random mixes with
+  members at random timeslots, 14.78 bytes per cycle at worst (``runs/due_order.rst``). An aligner
+  that sends at full rate sees ``al*_ready`` low for the cycles lost.
 * The routed slice's utilization, 77.6% in the outline fixed at RTL freeze from 64%.

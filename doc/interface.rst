@@ -194,10 +194,11 @@ Latency and throughput
   per member in each multiframe, the aligner always valid and the deframer
   always ready, each slice accepts 16 bytes (one beat) per cycle in steady
   state for most group mixes, including mixes whose members sit anywhere in
-  the row. Some mixes fall short: 22 of the 479 mixes of the back-end unit
-  testbench's table, and 12.88 bytes per cycle at worst, for an STS-3c
-  group whose members sit at scattered STS-3 positions beside an STS-1
-  group (the integration notes, Open items).
+  the row. Some mixes fall short: 4 of the 489 mixes of the back-end unit
+  testbench's table and about 2% of random mixes with members at random
+  timeslots, 14.78 bytes per cycle at worst, where a large STS-1 group's
+  set is interrupted by an STS-3c group's set and read too late (the
+  integration notes, Open items).
 
 Frame timing (west edge)
 ------------------------

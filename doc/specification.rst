@@ -406,7 +406,10 @@ Slice size
    planes of 64 entries to 113,111 cells and 30,930 registers
    (``runs/spread_members.rst``), and the urgent plane sets with their
    per-group steps and the side quarters to 118,173 cells and 31,540
-   registers (``runs/read_order.rst``), under the ceiling of 120,000.
+   registers (``runs/read_order.rst``). With the due sets and their marks
+   it synthesized to 117,472 cells and 31,570 registers
+   (``runs/due_order.rst``; the logic synthesis's own choices move the
+   count by several hundred cells), under the ceiling of 120,000.
 
 Top size
    The top's own logic is planned at 20,000 cells, so its ceiling is
@@ -465,11 +468,10 @@ Throughput
    read at once. Small sets are read between the tiles of a longer set.
    Read in order, an STS-3c set of 8 or more members would wait for the
    plane set ahead of it, 111 cycles against about 117 behind a 90-member
-   set cut by small tiles. The interruption reads it at once while the long
-   set is in its first two bands, which covers half of the long set's read
-   time. A plane set that completes later than that, or while another set
-   is interrupted, or that is more than half the current set's size, still
-   waits in order.
+   set cut by small tiles. The interruption reads a short set at once while
+   the long set is in its first two bands, and an urgent set of any size
+   until the long set reaches band 3, which covers three quarters of the
+   long set's read time.
 
    These figures take each group's members in consecutive timeslots. The
    aligner may place them anywhere in the row, and then a set completes up
@@ -489,7 +491,15 @@ Throughput
    of the read scheduling above read such a set first once its group opens
    the next set, with about 64 cycles left, and all 120 draws give 16.00.
    Making every group's sets urgent, STS-1 groups too, gave 13.54 at worst,
-   since STS-1 sets with a row left then went ahead of STS-3c sets.
+   since STS-1 sets with a row left then went ahead of STS-3c sets. Due
+   sets, behind urgent ones, restore for STS-1 groups the order in which
+   their slots fall due: with only STS-1 groups at random timeslots every
+   set completes near the row's end, and in completion order a set whose
+   member opens the row early was read last (14.26 for an 82-member group
+   beside seven side sets, 16.00 in due order). STS-3c members at random
+   STS-3 positions leave a set about 65 cycles between its completion and
+   its first member's next beat; an urgent set that may not interrupt the
+   set being read then misses it (12.88 for ``75@0,39t@75``, 16.00 now).
 
    Scattered members also order the reads badly for the corner turn: a long
    set completes last and is read just before the shorter sets of the next
@@ -520,21 +530,14 @@ Throughput
    every group size from 1 to 192 repeated, for every run of small sets
    tried, for all twelve slices of the sink bench's runs, for the STS-3c
    patterns of ``runs/repairs.rst``, for the scattered mixes of equal and
-   unequal STS-1 groups and for scattered STS-1 members beside STS-3c
-   groups at adjacent timeslots. Of the 479 cases of its table, 22 fall
-   short. In 16 of them (15.37 to 15.99) a bank waits for a side entry held
-   by another group's set (two sets of a 24-member STS-3c group and two
-   other side sets need more than 64 entries), for a band-plane entry of a
-   set of more than 24 members that has not drained, or for a bank a band
-   behind it. The other six are the review's (``doc/design_review.rst``,
-   RO-1 to RO-4): an urgent STS-3c set that goes ahead of an older scattered
-   STS-1 set and then waits with all plane slots held (15.20 to 15.81), a
-   short set that interrupts a long one but waits for its own previous
-   set's entries (14.83), a plane set read only between small tiles
-   (14.93), and STS-3c members at scattered STS-3 positions (13.03 in the
-   table, 12.88 in a paced run), where a set's slot is due about 65 cycles
-   after it completes and the set is too large to interrupt the set ahead
-   of it. ``runs/read_order.rst`` gives the measured figures, and
+   unequal STS-1 groups and for STS-3c members at adjacent and at scattered
+   STS-3 positions beside them. Of the 489 cases of its table, four fall
+   short: two mixes of STS-3c groups of 27 and 37 members at adjacent
+   positions (15.99, a cycle lost now and then, not traced), and two random
+   mixes with members at random timeslots (14.78), where a due STS-1 set of
+   91 or 99 members is interrupted by an urgent STS-3c set and read too
+   late in band 3 for its first member's next beat. Of 3,300 random scattered mixes 70 fall short,
+   14.80 at worst. ``runs/due_order.rst`` gives the measured figures, and
    ``signoff/pending`` the goal.
 
 Small-set buffer
