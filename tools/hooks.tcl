@@ -29,3 +29,14 @@ proc repair_routed {rules setup_margin hold_margin route_args} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
+
+# KEPT LOGIC
+# A level that sets keep_logic has its repairs rebuild no logic and keep the netlist's inverters.
+# A rebuilt cone can move an SRAM pin onto a new gate beside the one that its observation tree
+# taps, and a fault on that gate then reaches no scan flip-flop. The setting needs a design and
+# does not stay in the database, so each stage calls this once it has read one.
+proc keep_logic_cones {} {
+  if {[info exists ::keep_logic] && $::keep_logic} {
+    set_opt_config -keep_logic 1
+  }
+}
