@@ -2,6 +2,7 @@ set block_budgets 1
 source flow/load.tcl
 
 read_db $build/place.odb
+keep_logic_cones
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer

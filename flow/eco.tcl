@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/limits.tcl
 
 read_db $build/route.odb
+keep_logic_cones
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl

@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/limits.tcl
 
 read_db $build/eco.odb
+keep_logic_cones
 set ::clock_tree_built 1
 read_sdc constraints/${design}_shift.sdc
 source $platform/setRC.tcl

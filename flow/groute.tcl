@@ -2,6 +2,7 @@ set block_budgets 1
 source flow/load.tcl
 
 read_db $build/cts.odb
+keep_logic_cones
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl

@@ -2,6 +2,7 @@ set block_budgets 1
 source flow/load.tcl
 
 read_db $build/floorplan.odb
+keep_logic_cones
 read_sdc $func_sdc
 
 # SRAM LEAD

@@ -1,6 +1,7 @@
 source flow/load.tcl
 
 read_db $build/groute.odb
+keep_logic_cones
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl

@@ -51,6 +51,7 @@ set block_chains 0
 set synchronizers_near_loads {}        ;# u_rst_sync feeds the whole slice from its west edge
 set place_density 0.72
 set place_repair_timing 1
+set keep_logic 1                       ;# every SRAM pin stays on the net that its observation tree taps
 set max_wire 1000.0                    ;# longest unbuffered wire
 set port_buffer sg13g2_buf_1            ;# for a port that repair left on logic
 set hold_port_buffers 1                ;# each input port's buffer stays beside its port
