@@ -506,7 +506,8 @@ BIST, the queue's empty edge, an aligner paced at 85% and with 45 idle cycles ev
        14.88 before and after: small sets always win the banks, and the plane set issued nothing for
        up to 122 cycles in a row
      - serious
-     - the due-order revision: small sets wait while an urgent set is read; 16.00
+     - the due-order revision: small sets wait while an urgent set is read; 16.00 for this mix, but
+       other mixes of the kind stay short (DO-4)
      - table case ``paced_scattered_small_8t``
    * - RO-4
      - STS-3c members at random STS-3 positions: ``75@0,39t@75`` gives 12.88 (``+scattered_3c=1
@@ -516,9 +517,9 @@ BIST, the queue's empty edge, an aligner paced at 85% and with 45 idle cycles ev
        interrupt the 75-member set ahead of it
      - serious
      - the testbench's paced mode and table take ``+scattered_3c``; the due-order revision gives
-       16.00 here, and 70 of 3,300 random scattered mixes short, 14.80 at worst (``runs/due_order.rst``)
-     - table case ``paced_scattered_3c_75_39t``; the worst mixes left are the known misses
-       ``paced_scattered_3c_91_12t`` and ``_99_5t``
+       16.00 here, and 70 of 3,300 random scattered mixes short, 14.80 at worst (``runs/due_order.rst``);
+       the review of that revision found worse mixes (DO-1 to DO-4, 12.29 at worst)
+     - table case ``paced_scattered_3c_75_39t``; the mixes left short are known misses
    * - RO-5
      - the slice synthesizes to 118,173 cells and 31,540 registers, 1,827 under sign-off's ceiling,
        and the specification's sizes and ``runs/`` did not record it
@@ -539,6 +540,67 @@ BIST, the queue's empty edge, an aligner paced at 85% and with 45 idle cycles ev
        fail with a threshold of two steps); urgent sets across BIST and resets stay unexercised,
        listed in ``runs/read_order.rst``
      - ``make -C tests/units/front_end stage_write``
+
+Review of the due-order revision
+--------------------------------
+
+The revision of ``runs/due_order.rst`` marks queued plane sets due or urgent when their groups open
+the next set, lets urgent sets interrupt sets of any size, holds small sets while an urgent set is
+read, and drains first the set that a waiting bank needs. The review read the change against the
+specification and ran 4,273 paced runs of the back-end unit testbench on its RTL (2,000 random
+scattered mixes of seeds 5,000 to 6,999, 1,812 mixes of its own: every STS-3c size beside STS-1
+groups, pairs of STS-3c groups, one STS-3c plane group among many small groups, one large group with
+side-sized groups, mixes near 192 members of small groups, and sweeps), 2,728 more with a monitor of
+marks and interrupts, 3,549 runs of the same mixes on the RTL of commit 92dcdf8, 711 on copies with
+one rule changed, 106 runs of the other modes of the testbench, its ``bench`` and ``table`` targets,
+and the front-end unit testbench's ``stage_write`` (8 seeds). No run lost or misordered data, and
+none hung. Not exercised: marks across BIST, core reset and a page switch (the modes with BIST and
+resets in mid-traffic make no marks), a full plane queue, a full small queue while small sets are
+held, and the clear of the open steps in BIST, which the front-end testbench's model does not
+check. Of 2,728 of its mixes 805 fell short before the revision and 160 after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DO-1
+     - ``+seed=30119`` with 22 groups around a 27-member STS-3c group gives 13.98, and ``+seed=30156``
+       14.51: when the queue front starts in the cycle of its group's open notice, that cycle's mark
+       leaves with the popped place and the current set never gets it, so short sets interrupt it
+       and small sets do not wait; 137 of 2,728 mixes hit this start
+     - serious
+     - none in this layout; the start taking that cycle's mark gave 16.00 for both in a copy of the
+       RTL, with no other change in 270 mixes
+     - table cases ``paced_scattered_review_mark_27t`` and ``_16t``, known misses
+   * - DO-2
+     - ``26t@0,37t@26,1t@63 +seed=4`` gives 13.88 (15.75 before the revision), ``53t@0,10t@53,3@63
+       +seed=20140`` 14.59 (16.00 before): two STS-3c groups keep an urgent set current about 63
+       cycles of every 64, and the small set waits in the small queue the whole time
+     - serious, new in the revision
+     - none in this layout; small sets need a bound on how long they wait for urgent sets
+     - table cases ``paced_scattered_review_yield_26t_37t`` and ``_53t_10t``, known misses
+   * - DO-3
+     - ``82@0,23@82,8@105,17@113,18@130,13@148,21@161,10@182 +seed=40090`` gives 15.03 and
+       ``7@39,20@47,14@67,5t@81,10t@86,89@96,17@186 +seed=5948`` 14.93, both 16.00 before the
+       revision: a due set is interrupted by due short sets again and again (41 interrupts, 21 of
+       them of one set) and its beats wait for it
+     - serious, new in the revision
+     - none in this layout; the due marks still help on balance (91 to 17 short of 400 mixes of
+       STS-1 groups only)
+     - table cases ``paced_scattered_review_due_82`` and ``_due_89``, known misses
+   * - DO-4
+     - one STS-3c plane group among 20 or more small groups: ``9t@0,6@9,...,5@103 +seed=50234``
+       gives 12.29, and a third of such mixes fall short, the same before the revision: the plane
+       set waits in the plane queue while small sets keep the banks (RO-3's cause), and the urgent
+       set holds small sets back only once it has started
+     - serious
+     - none; the documents gave 14.80 and 12.88 as the worst figure and now give 12.29
+     - table case ``paced_scattered_review_small_9t``, a known miss
 
 Where the covering runs stand
 -----------------------------

@@ -597,8 +597,9 @@ Open items
 ``signoff/pending`` lists every check that does not pass yet, with its figure, and the README gives
 the state of sign-off. Open for the chip are:
 
-* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 4 of the
-  489 mixes of the back-end unit testbench's table fall short, and 70 of 3,300 random mixes with
-  members at random timeslots, 14.78 bytes per cycle at worst (``runs/due_order.rst``). An aligner
-  that sends at full rate sees ``al*_ready`` low for the cycles lost.
+* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 11 of
+  the 496 mixes of the back-end unit testbench's table fall short, and about 2% of random mixes with
+  members at random timeslots, 12.29 bytes per cycle at worst for one STS-3c group among 20 or more
+  small groups (``runs/due_order.rst``, ``doc/design_review.rst`` DO-1 to DO-4). An aligner that
+  sends at full rate sees ``al*_ready`` low for the cycles lost.
 * The routed slice's utilization, 77.6% in the outline fixed at RTL freeze from 64%.

@@ -531,14 +531,20 @@ Throughput
    tried, for all twelve slices of the sink bench's runs, for the STS-3c
    patterns of ``runs/repairs.rst``, for the scattered mixes of equal and
    unequal STS-1 groups and for STS-3c members at adjacent and at scattered
-   STS-3 positions beside them. Of the 489 cases of its table, four fall
-   short: two mixes of STS-3c groups of 27 and 37 members at adjacent
-   positions (15.99, a cycle lost now and then, not traced), and two random
-   mixes with members at random timeslots (14.78), where a due STS-1 set of
+   STS-3 positions beside them. Of the 496 cases of its table, 11 fall
+   short. Two mixes of STS-3c groups of 27 and 37 members at adjacent
+   positions give 15.99, a cycle lost now and then, not traced. In two
+   random mixes with members at random timeslots (14.78) a due STS-1 set of
    91 or 99 members is interrupted by an urgent STS-3c set and read too
-   late in band 3 for its first member's next beat. Of 3,300 random scattered mixes 70 fall short,
-   14.80 at worst. ``runs/due_order.rst`` gives the measured figures, and
-   ``signoff/pending`` the goal.
+   late in band 3 for its first member's next beat. The review's seven
+   (``doc/design_review.rst``, DO-1 to DO-4) show a mark lost when the
+   queue front starts in the cycle of its group's open notice, small sets
+   held behind two STS-3c groups' urgent sets, due sets interrupted again
+   and again, and, worst, one STS-3c plane group among 20 or more small
+   groups, whose plane set waits in the plane queue while small sets keep
+   the banks (12.49 in the table, 12.29 in a paced run). About 2% of
+   random scattered mixes fall short. ``runs/due_order.rst`` gives the
+   measured figures, and ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte

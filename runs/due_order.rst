@@ -139,18 +139,26 @@ Figures before and after
        scattered (60 draws)
      - 16.00 in every draw
      - 16.00 in every draw
-   * - table, 489 cases (ten new)
-     - 29 short, 13.03 at worst
-     - 4 short: 15.99 (``paced_3c27_3c37``, ``paced_3c37_3c27``), 14.78
-       (``paced_scattered_3c_91_12t``, ``paced_scattered_3c_99_5t``)
+   * - table, 496 cases (17 new)
+     - 33 short, 12.49 at worst
+     - 11 short, 12.49 at worst: 15.99 (``paced_3c27_3c37``, ``paced_3c37_3c27``), 14.78
+       (``paced_scattered_3c_91_12t``, ``paced_scattered_3c_99_5t``), and the review's seven
+       (12.49 to 15.68)
 
-The ten new table cases are two sweep mixes (``72@0,40t@72`` 13.12 before, ``168@0,8t@168``
+Of the new table cases, ten came with the revision: two sweep mixes (``72@0,40t@72`` 13.12 before, ``168@0,8t@168``
 14.99), four random mixes that fell short before (13.10 to 14.70), two mixes that intermediate
 attempts made worse (``36@6,22t@42,13t@64,...`` 16.00 before, ``...,86@100,...`` 14.78 before,
-both 16.00 after), and the two worst mixes found after (16.00 before, 14.78 after). The worst figure measured over such mixes is therefore 14.78 in the table and 14.80
-in a paced run, under the 14.82 that the README gave before the repairs after release 1.1, and it
-remains a fault of the design. In both mixes a due STS-1 set of 91 or 99 members is interrupted by
-an urgent STS-3c set and then read too late in band 3 for its first member's next beat.
+both 16.00 after), and the two worst of the 3,300 random mixes above (16.00 before, 14.78 after). In
+those two a due STS-1 set of 91 or 99 members is interrupted by an urgent STS-3c set and then read
+too late in band 3 for its first member's next beat. The other seven are the review's
+(``doc/design_review.rst``, DO-1 to DO-4): a mark lost when the queue front starts in the cycle of
+its group's open notice (14.03 and 14.53, the same before), small sets held behind urgent sets of
+two STS-3c groups (15.68 and 14.70, from 15.75 and 16.00), due sets interrupted again and again
+(14.96 and 14.90, from 16.00), and one STS-3c plane group among many small groups (12.49 in the
+table, 12.29 in a paced run, the same before). The worst figure measured over the mixes that the
+contract allows is therefore 12.29, under the 14.82 that the README gave before the repairs after
+release 1.1, and it remains a fault of the design. The revision is kept for its gain: of the
+review's 2,728 mixes 805 fell short before and 160 after, and of the 3,300 random mixes above 590 and 70.
 
 Other runs on this RTL: the back-end unit testbench's ``bench`` (4 seeds, passed) and ``review``
 (55 of 56 runs passed; ``event_random.2`` missed 3 of its 16 coverage bins, since the new drain
@@ -162,15 +170,28 @@ synthesizes to 117,472 cells and 31,570 registers.
 Hand-off constraints in BIST
 ----------------------------
 
-``make handoff-sdc-check`` on the new layout (commit f204b0b, before the whole sign-off run) passed
-all 18 SDCs, the slice's ``bist`` views with the 19 chain heads unconstrained as expected, where
-the layout of c5dcdd1 left 595 (``runs/read_order.rst``). No other clock gate of either level has
-an enable that a mode's case analysis holds at 0.
+``make handoff-sdc-check`` on the first layout of the revision (commit f204b0b) passed all 18 SDCs,
+the slice's ``bist`` views with the 19 chain heads unconstrained as expected, where the layout of
+c5dcdd1 left 595 (``runs/read_order.rst``). No other clock gate of either level has an enable that
+a mode's case analysis holds at 0.
+
+Observation of the SRAM inputs
+------------------------------
+
+The first layout of the revision failed ``make check-macro-observe``, which CI runs: ``u_residue1``'s
+``B_REN`` and ``B_MEN`` were not observed from the tree stage on. The timing repair after the tree
+had rebuilt the cone before them, and the pins hung on a new NAND gate (``remap69153``) beside the
+gate whose output the wrapper's observation tree taps, so a fault on the new gate reached no scan
+flip-flop. Placement still passed, and so did every earlier layout. The slice now repairs with its
+logic kept (``keep_logic``, commits bd7ae9e and ef95324): the tool rebuilds no cones and keeps the
+netlist's inverters. The whole sign-off run started on the first layout was stopped after its
+first project steps, and the layout was made again.
 
 The new layout
 --------------
 
-``make handoff THREADS=4`` from synthesis took 17 min 44 s, with the flow of commit c5dcdd1.
+``make handoff THREADS=4`` on commit ef95324 from synthesis took 16 min 46 s. Figures are the flow's
+reports (``make reports``) and logs.
 
 .. list-table:: Flow figures of the new layout
    :header-rows: 1
@@ -179,20 +200,27 @@ The new layout
      - vcat_slice
      - vcat_sink
    * - global route
-     - 328 gcell edges over the adjusted capacity by 352 tracks, all with free tracks
-     - ended congested as allowed, 925 edges by 1,194 tracks, all with free tracks
+     - 683 gcell edges over the adjusted capacity by 768 tracks, all with free tracks
+     - 578 edges by 772 tracks, and 535 by 734 after its repair on the global routes, all with
+       free tracks
    * - detailed route
      - 0 violations
      - 0 violations
-   * - setup, func, flow's extraction
-     - +0.07 ns after ``eco_shift`` (+0.33 ns after ``eco``)
-     - +0.28 ns
-   * - setup, shift
-     - +3.25 ns
-     - +4.98 ns
-   * - hold, fast corner
-     - +0.10 ns
+   * - routed repair, its own extraction
+     - setup +0.126 ns on the slow capacitance scaled by 1.12, hold +0.099 ns
+     - setup -0.171 ns against its margin of 0.2 ns, hold +0.250 ns
+   * - setup at the last stage, func and bist
+     - +0.26 ns
      - +0.24 ns
+   * - setup at the last stage, shift
+     - +2.89 ns
+     - +4.52 ns
+   * - hold, fast corner
+     - +0.07 ns (shift), +0.09 ns (func)
+     - +0.19 ns (shift), +0.25 ns (func)
    * - utilization
-     - 83.5% routed
+     - 83.7% routed
      - 24.3 mm2 die
+   * - ``make check-macro-observe``
+     - passes at placement, tree, global route and the final layout
+     - no SRAMs

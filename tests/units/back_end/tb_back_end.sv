@@ -1778,7 +1778,14 @@ module tb_back_end;
     "paced_3c27_3c37":               15.99,
     "paced_3c37_3c27":               15.99,
     "paced_scattered_3c_91_12t":     14.78,
-    "paced_scattered_3c_99_5t":      14.78
+    "paced_scattered_3c_99_5t":      14.78,
+    "paced_scattered_review_mark_27t":      14.03,
+    "paced_scattered_review_mark_16t":      14.53,
+    "paced_scattered_review_yield_26t_37t": 15.68,
+    "paced_scattered_review_yield_53t_10t": 14.70,
+    "paced_scattered_review_due_82":        14.96,
+    "paced_scattered_review_due_89":        14.90,
+    "paced_scattered_review_small_9t":      12.49
   };
 
   function automatic int hundredths(real figure);
@@ -2096,6 +2103,26 @@ module tb_back_end;
     table_case("paced_scattered_3c_91_12t", 1'b1, 0, 0, 0, "20@0,12t@21,24@33,91@57,5@148,10@153,6@164", "", 768, 2304, 1427);
     table_case("paced_scattered_3c_99_5t", 1'b1, 0, 0, 0, "5t@22,1@28,17@30,10@47,5t@57,15@63,20@78,99@98", "",
                768, 2304, 1963);
+
+    // Paced, the mixes of the due-order revision's review: a mark lost when
+    // the queue front starts, small sets held behind urgent ones, due STS-1
+    // sets interrupted again and again, and one STS-3c plane group among many
+    // small groups
+    table_case("paced_scattered_review_mark_27t", 1'b1, 0, 0, 0,
+               {"27t@0,4@27,3t@31,3@34,6@37,4t@43,5@47,1@52,3@53,1@56,2t@57,4t@59,2@63,7@65,5@72,1@77,1t@78,",
+                "5t@79,5@84,1t@89,5@90,3@95"}, "", 768, 2304, 30119);
+    table_case("paced_scattered_review_mark_16t", 1'b1, 0, 0, 0,
+               {"16t@0,7t@16,1t@23,5@24,7@29,1@36,5t@37,2t@42,3@44,3t@47,7t@50,6@57,4@63,1@67,1t@68,4t@69,5@73,",
+                "3t@78,7@81,1@88,1t@89,2@90"}, "", 768, 2304, 30156);
+    table_case("paced_scattered_review_yield_26t_37t", 1'b1, 0, 0, 0, "26t@0,37t@26,1t@63", "", 768, 2304, 4);
+    table_case("paced_scattered_review_yield_53t_10t", 1'b1, 0, 0, 0, "53t@0,10t@53,3@63", "", 768, 2304, 20140);
+    table_case("paced_scattered_review_due_82", 1'b1, 0, 0, 0, "82@0,23@82,8@105,17@113,18@130,13@148,21@161,10@182", "",
+               768, 2304, 40090);
+    table_case("paced_scattered_review_due_89", 1'b1, 0, 0, 0, "7@39,20@47,14@67,5t@81,10t@86,89@96,17@186", "",
+               768, 2304, 5948);
+    table_case("paced_scattered_review_small_9t", 1'b1, 0, 0, 0,
+               {"9t@0,6@9,6@15,7@21,1@28,6@29,3t@35,4@38,5t@42,4@47,6@51,6@57,4@63,4@67,6t@71,5t@77,3t@82,",
+                "1t@85,1@86,6t@87,6@93,3t@99,1t@102,5@103"}, "", 768, 2304, 50234);
     scattered_3c = 1'b0;
     scattered = 1'b0;
     $display("table: %0d cases, %0d with failed checks, %0d below their figure", table_cases, table_failures,
