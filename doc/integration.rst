@@ -602,4 +602,8 @@ the state of sign-off. Open for the chip are:
   members at random timeslots, 12.29 bytes per cycle at worst for one STS-3c group among 20 or more
   small groups (``runs/due_order.rst``, ``doc/design_review.rst`` DO-1 to DO-4). An aligner that
   sends at full rate sees ``al*_ready`` low for the cycles lost.
-* The routed slice's utilization, 77.6% in the outline fixed at RTL freeze from 64%.
+* The routed slice's utilization, 83.4% in the outline fixed at RTL freeze from 64% (``runs/due_order.rst``).
+* The slice port budgets at the top. ``u_slice3``'s ``al_ready`` uses 1.640 ns of its 1.5 ns output
+  budget at the slow corner, in the top's enable tree to ``u_in_station3``'s beat register. The path
+  meets with 4.6 ns and flat timing passes, but the top's part of the budget is exceeded
+  (``runs/due_order.rst``).

@@ -224,3 +224,76 @@ reports (``make reports``) and logs.
    * - ``make check-macro-observe``
      - passes at placement, tree, global route and the final layout
      - no SRAMs
+
+Sign-off of the new layout
+--------------------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` on commit ef95324 (the documents of 8f945f1 beside
+it) took 2 h 14 min. The slice ends SIGNOFF OPEN, the top SIGNOFF FAIL on one clock pin::
+
+  OPEN  mutants      1 of 2 items passed, 5232 s
+  SIGNOFF OPEN vcat_slice (not signed off): 28 passed; open: mutants; not applicable: frozen,
+    rebuilt, levels, faults, record
+  FAIL  clocks       21 of 24 items passed, 2166 s
+          fail slew/func/typ_1p20V_25C: 281.07 ps (at most 150), u_in_station3.port_ready$_DFF_PP0_/CLK;
+          1 of 4534 pins over
+  OPEN  mutants      1 of 2 items passed, 2554 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL vcat_sink (not signed off): 27 passed; failed: clocks; open: mutants, levels;
+    not applicable: frozen, rebuilt, faults, record
+  STEP check-budgets FAILED
+
+.. list-table:: Figures, whole sign-off runs of commits c5dcdd1 and ef95324
+   :header-rows: 1
+
+   * - item
+     - c5dcdd1
+     - ef95324
+   * - slice setup, slow corner (func, bist, shift)
+     - +0.142, +0.257, +8.193 ns
+     - +0.090, +0.323, +7.888 ns
+   * - slice hold, fast corner
+     - +0.060 ns
+     - +0.064 ns
+   * - top setup, slow corner (func and bist, shift)
+     - +0.313, +4.809 ns
+     - +0.161, +4.438 ns
+   * - top hold, fast corner
+     - +0.230 ns
+     - +0.220 ns
+   * - flat timing on sign-off's parasitics (func, bist, shift; hold)
+     - +0.141, +0.114, +4.810 ns; +0.060 ns
+     - +0.090, +0.090, +4.215 ns; +0.064 ns
+   * - flat timing on the flow's parasitics (func and bist, shift; hold)
+     - +0.277, +4.977 ns; +0.084 ns
+     - +0.365, +4.524 ns; +0.085 ns
+   * - slice cells synthesized
+     - 118,166
+     - 117,465
+   * - routed slice utilization
+     - 84.4%
+     - 83.4%
+   * - static IR drop, slice and top
+     - 0.08%, 0.18%
+     - 0.09%, 0.17%
+   * - power at the typical corner, slice and block
+     - 142.8, 620.0 mW
+     - 141.1, 613.1 mW
+   * - mutants, slice and top
+     - 21 of 30, not run (24 of 30 in a separate run)
+     - 21 of 30, 24 of 30
+   * - slice port budgets
+     - all within, 0.062 ns of setup left at worst
+     - ``u_slice3`` ``al_ready`` 0.140 ns over its output budget
+
+The top's one clock pin: ``u_in_station3.port_ready`` is clocked alone by a leaf of the west tap's
+tree, an ``sg13g2_inv_1`` about 300 um away, and its clock slews 281 ps at the typical corner
+against 150. Setup and hold meet there. The budget miss lies beside it: ``u_slice3``'s
+``al_ready`` reaches the 128 flip-flops of ``u_in_station3``'s beat register through a NAND that
+the top's repair rebuilt and nine buffers, 1.36 ns, and uses 1.640 ns of its 1.5 ns budget; the path
+meets with 4.6 ns, since the station's clock comes late. Both need a new top layout (a leaf and a
+shallower enable tree beside the west station of slice 3) and stand in ``signoff/pending``. The
+slice's and the top's mutant survivors are listed there too. Every other project step passed: the
+scan shift through 19 and 80 chains, the reset check, March C- on the block netlist, flat timing in
+all six sessions on both parasitics, equivalence, the observation and floorplan checks (but the
+utilization, pending), the hand-off SDC and LEF checks, and the strict antenna check.

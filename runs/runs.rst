@@ -780,3 +780,33 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``read_order.rst``
+   * - due-order revision (commit f204b0b), routed
+     - vcat_slice
+     - final (eco, eco_shift); failed the SRAM observation check, laid out again
+     - not reported
+     - 0
+     - not reported
+     - 328 edges, free tracks
+     - 0
+     - 83.5% placed
+     - ``due_order.rst``
+   * - due-order revision with the slice's logic kept (commit ef95324), routed
+     - vcat_slice
+     - final (eco, eco_shift)
+     - +0.26 ns; shift +2.89 ns
+     - 0
+     - +0.07 ns
+     - 683 edges, free tracks
+     - 0
+     - 83.7% placed
+     - ``due_order.rst``
+   * - due-order revision with the slice's logic kept (commit ef95324), routed
+     - vcat_sink
+     - final (eco, eco_scan)
+     - +0.24 ns; shift +4.52 ns
+     - 0
+     - +0.19 ns
+     - 535 edges, free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``due_order.rst``
