@@ -297,3 +297,7 @@ slice's and the top's mutant survivors are listed there too. Every other project
 scan shift through 19 and 80 chains, the reset check, March C- on the block netlist, flat timing in
 all six sessions on both parasitics, equivalence, the observation and floorplan checks (but the
 utilization, pending), the hand-off SDC and LEF checks, and the strict antenna check.
+
+CI (``.ci/run`` on a clean clone of commit b173647, empty home) passed in 34 min 32 s; its layout
+gave the same budget miss, which ``signoff/pending`` lists. The commits after it change documents and
+pictures only.
