@@ -609,7 +609,9 @@ module corner_turn
   // a bank waits for an entry, the set still being read goes first, since
   // its next band can only be read once its own earlier band has left, and
   // so does an older set of its group that still holds the same columns,
-  // which the set being read must wait for in any case. A
+  // which the set being read must wait for in any case. A set that uses the
+  // side planes never waits for its own earlier band, so while it is read
+  // the oldest sets go first, which hold the side entries it waits for. A
   // set of more than SIDE_MAX members being read also goes first once its
   // band 0 is sampled, so that band 0 has left when band 2 is read, however
   // many older sets are still draining.
@@ -647,7 +649,7 @@ module corner_turn
           blocking = 1'b1;
         end
       end
-      reading[slot] = ((rs_drain_wait || (slot_past[slot] && !slot_side[slot])) && plane_full[slot] && in_order[slot] && !slot_complete[slot] && !slot_hold[slot])
+      reading[slot] = ((rs_drain_wait || slot_past[slot]) && !slot_side[slot] && plane_full[slot] && in_order[slot] && !slot_complete[slot] && !slot_hold[slot])
                       || (rs_drain_wait && blocking && plane_full[slot] && in_order[slot]);
     end
     for (int slot = 0; slot < PLANE_SLOTS; slot++) begin

@@ -177,6 +177,7 @@ module read_sched
   logic       small_start;
   logic       current_opened;                      // the current plane set's first two tiles are read
   logic       small_yield;                         // an urgent plane set is being read
+  logic [3:0] yield_count;                         // cycles a small set has waited for it
   logic       small_issue;
   set_t       small_now;
   logic [2:0] small_now_tile;
@@ -188,9 +189,11 @@ module read_sched
                                                                base: small_front.base, count: {5'd0, small_front.count}}
                                                              : incoming;
   // A small set is read between the tiles of the current plane set, unless
-  // that set is urgent: its slot is due sooner than any small set's.
+  // that set is urgent: its slot is due sooner than any small set's. A plane
+  // set that can start or interrupt in this cycle goes first, so that a
+  // stream of small sets never keeps it in the queue.
   assign small_start           = !small_active && small_candidate_valid && small_pick_valid && current_opened
-                                 && !small_yield;
+                                 && !small_yield && !plane_open;
   assign small_issue           = small_active || small_start;
   assign small_now             = small_active ? small_set : small_candidate;
   assign small_now_tile        = small_active ? small_tile : 3'd0;
@@ -255,6 +258,7 @@ module read_sched
   logic            current_due;                    // its group has opened its next set
   logic            following_due;
   logic            saved_due;
+  logic            current_resumed;                // it was interrupted and has resumed
   set_t            saved_set;
   logic [1:0]      saved_quarter;
   logic [3:0][1:0] saved_band;
@@ -372,13 +376,14 @@ module read_sched
   // urgent set of any size until a bank reaches band 3. An urgent set's slot
   // is due within about 64 cycles, so it is not held for the rest of a long
   // read. Nothing interrupts an urgent set, and only a due short set
-  // interrupts a due one. In band 3 the staging write may already fill the
+  // interrupts a due one, once. In band 3 the staging write may already fill the
   // current set's slot behind the reads, so the set is not interrupted there.
   assign interrupt_short  = !lowest_rank[1] && {plane_candidate.count, 1'b0} <= {1'b0, current_set.count};
   assign interrupt_urgent = candidate_urgent && !current_last_band;
   assign urgent_start  = plane_candidate_valid && plane_credit != 3'd0 && current_valid && !following_valid && !suspended
                          && bank_wait == '0 && current_opened && !(current_side && current_far)
-                         && ((interrupt_short && (!current_due || candidate_due)) || interrupt_urgent) && !current_urgent
+                         && ((interrupt_short && (!current_due || (candidate_due && !current_resumed))) || interrupt_urgent)
+                         && !current_urgent
                          && plane_candidate.group != current_set.group;
   assign plane_open    = plane_start || urgent_start;
   assign open_wait     = bank_wait | {4{urgent_start}};
@@ -860,7 +865,17 @@ module read_sched
   // URGENT AND DUE STATE
   // The current, following and interrupted sets each keep whether they are
   // urgent and whether they are due: taken from the queue front's bits at
-  // their start, or set when their group opens its next set later.
+  // their start, or set when their group opens its next set later. A set
+  // that starts in the cycle of its group's open notice takes that notice
+  // too, since the queue place that would have kept it leaves.
+  logic candidate_flag_due;
+  logic candidate_flag_urgent;
+
+  assign candidate_flag_due    = plane_waiting ? plane_due_flag[0]
+                                               : open_valid && open_group == plane_candidate.group
+                                                 && open_slot != plane_candidate.slot;
+  assign candidate_flag_urgent = candidate_flag_due && open_fast;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_urgent   <= 1'b0;
@@ -881,14 +896,15 @@ module read_sched
       end else if (retire && suspended) begin
         current_urgent <= saved_urgent || open_marks_saved;
       end else if (retire) begin
-        current_urgent <= following_valid ? following_urgent || open_marks_following : candidate_urgent;
+        current_urgent <= following_valid ? following_urgent || open_marks_following
+                                          : candidate_urgent || candidate_flag_urgent;
       end else if (start_as_current) begin
-        current_urgent <= candidate_urgent;
+        current_urgent <= candidate_urgent || candidate_flag_urgent;
       end else begin
         current_urgent <= current_urgent || open_marks_current;
       end
       if (!small_issue && !retire && !following_valid && following_next_valid) begin
-        following_urgent <= candidate_urgent;
+        following_urgent <= candidate_urgent || candidate_flag_urgent;
       end else begin
         following_urgent <= following_urgent || open_marks_following;
       end
@@ -915,21 +931,52 @@ module read_sched
       end else if (retire && suspended) begin
         current_due <= saved_due || open_hits_saved;
       end else if (retire) begin
-        current_due <= following_valid ? following_due || open_hits_following : candidate_due;
+        current_due <= following_valid ? following_due || open_hits_following : candidate_due || candidate_flag_due;
       end else if (start_as_current) begin
-        current_due <= candidate_due;
+        current_due <= candidate_due || candidate_flag_due;
       end else begin
         current_due <= current_due || open_hits_current;
       end
       if (!small_issue && !retire && !following_valid && following_next_valid) begin
-        following_due <= candidate_due;
+        following_due <= candidate_due || candidate_flag_due;
       end else begin
         following_due <= following_due || open_hits_following;
       end
     end
   end
 
-  assign small_yield = current_valid && current_urgent && bank_wait != '1;
+  // A due set that has resumed is not interrupted by a short set again, so
+  // that a stream of due short sets cannot hold it past its own slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_resumed <= 1'b0;
+    end else if (bist_active) begin
+      current_resumed <= 1'b0;
+    end else if (!small_issue && retire) begin
+      current_resumed <= suspended;
+    end else if (!small_issue && start_as_current) begin
+      current_resumed <= 1'b0;
+    end
+  end
+
+  // SMALL-SET YIELD
+  // Small sets wait for an urgent plane set for at most eight cycles. Two
+  // STS-3c groups can keep an urgent set current almost all the time, and a
+  // small set's own slot is then due before they end.
+  logic yield_wanted;
+
+  assign yield_wanted = current_valid && current_urgent && bank_wait != '1;
+  assign small_yield  = yield_wanted && !yield_count[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      yield_count <= '0;
+    end else if (bist_active || small_start || !small_candidate_valid) begin
+      yield_count <= '0;
+    end else if (small_yield) begin
+      yield_count <= yield_count + 4'd1;
+    end
+  end
 
   // BUSY UPDATE
   // One release range a cycle, decoded by column class; block b of 16
