@@ -138,11 +138,47 @@ detailed_placement
 set tree_nets [lmap {name group} $groups {
   expr {[string match clock_tap_u_slice* $name] ? [continue] : [[output_of [lindex $group 0]] getName]}
 }]
+# A free clock's port drives a root buffer beside it. The port's driver alone gave the tree's first
+# large inverter 146 ps of slew at the slow corner.
 foreach clock $free_clocks {
-  lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
+  set net [[$block findBTerm $clock] getNet]
+  set box [[$block findBTerm $clock] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - round(10 * $dbu), [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - round(10 * $dbu), [$box yMin]))}]
+  set root [place_buffer $tap_buffer clock_root_$clock $x $y $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+      $iterm disconnect
+      $iterm connect [output_of $root]
+    }
+  }
+  lappend tree_nets [[output_of $root] getName]
+}
+
+# The tree builder puts no cell inside a fence whose group it is not in. The leaves of the stations'
+# and output buffers' registers then stood outside their fences, up to 340 um away, and a lone
+# sg13g2_inv_1 there gave u_in_station3.port_ready 281 ps of clock slew at the typical corner in the
+# layout of commit ef95324. The fences are lifted while the trees are built and set again after, so
+# that each leaf stands beside its registers and joins their group.
+set fences {}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  lappend fences [list [$region getName] [$region getRegionType] $boxes [$region getRegionInsts]]
+  odb::dbRegion_destroy $region
 }
 build_clock_tree -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance
+foreach fence $fences {
+  lassign $fence name type boxes members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach inst $members {
+    $region addInst $inst
+  }
+}
 set_propagated_clock [all_clocks]
 join_fences
 detailed_placement
@@ -206,10 +242,103 @@ proc route_clocks {} {
   estimate_parasitics -global_routing
 }
 
+# CLOCK SLEW
+# Sign-off holds every clock pin to its slew limit at the typical corner, and the tree is built to
+# meet it at the slow corner, before the balance. Where a clock pin is over the aim its driver is
+# sized up a step. A driver that is already the largest cell gets a copy beside it, on the same
+# input, which takes the farther half of its loads, so the depth of the tree stays as it is.
+proc clock_pin_slews {} {
+  set slews {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      lappend slews [list $slew $iterm]
+    }
+  }
+  lsort -real -decreasing -index 0 $slews
+}
+
+proc split_clock_net {driver name} {
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 2 }]] / double([llength $moved]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 3 }]] / double([llength $moved]))}]
+  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+  $copy setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $::block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+}
+
+route_clocks
+set sized 0
+set copies 0
+foreach round {1 2 3 4} {
+  set drivers {}
+  foreach entry [clock_pin_slews] {
+    lassign $entry slew iterm
+    if {$slew <= $clock_slew_aim} {
+      break
+    }
+    set output [[$iterm getNet] getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set driver [$output getInst]
+    if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$driver getMaster] getName] - kind size]
+        && ![string match clock_trunk_* [$driver getName]]} {
+      dict set drivers [$driver getName] [expr {$size < 16 ? "${kind}_[expr {$size * 2}]" : "copy"}]
+    }
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  dict for {name cell} $drivers {
+    puts "CLOCK SLEW round $round: $name to $cell"
+    if {$cell eq "copy"} {
+      split_clock_net [$block findInst $name] clock_copy_$copies
+      incr copies
+    } else {
+      replace_cell [get_cells $name] $cell
+      incr sized
+    }
+  }
+  route_clocks
+}
+puts "CLOCK SLEW $sized cells sized up, $copies copied"
+
 # BALANCE
 # Every group is brought to the latest. Delay that a whole branch needs goes in once at its node, and the
-# rest at each tap. A second round mends what legalizing and the new routes moved.
-route_clocks
+# rest at each tap. A second round mends what legalizing and the new routes moved. The slew repair
+# left the routes current.
 set latencies [dict map {name group} $groups { latency_of $name }]
 set target [tcl::mathfunc::max {*}[dict values $latencies]]
 set need [dict map {name node} $nodes { expr {1e9} }]
@@ -262,3 +391,19 @@ dict for {name latency} $latencies {
 }
 puts [format "TRUNK groups %.2f to %.2f ns at the slow corner, %d pad buffers" \
   [tcl::mathfunc::min {*}[dict values $latencies]] [tcl::mathfunc::max {*}[dict values $latencies]] $pads]
+
+# SLEW CHECK
+# The balance adds only single loads, so the slews that the repair left are checked once more.
+set slews [clock_pin_slews]
+set over [lmap entry $slews { expr {[lindex $entry 0] > $clock_slew_limit ? $entry : [break]} }]
+lassign [lindex $slews 0] worst iterm
+puts [format "CLOCK SLEW worst %.3f ns at %s/%s, %d of %d pins over %.3f ns" $worst \
+  [[$iterm getInst] getName] [[$iterm getMTerm] getName] [llength $over] [llength $slews] $clock_slew_limit]
+foreach entry $over {
+  lassign $entry slew iterm
+  puts [format "CLOCK SLEW over %.3f ns at %s/%s on %s" $slew [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+}
+if {[llength $over]} {
+  error "clock slew over [format %.3f $clock_slew_limit] ns at [llength $over] pins"
+}

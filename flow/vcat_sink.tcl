@@ -88,7 +88,7 @@ set free_clocks {pclk}
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
 set pad_buffer sg13g2_buf_2
-set trunk_pitch 1000.0                 ;# between trunk buffers
+set trunk_pitch 750.0                  ;# between trunk buffers; 1000 um gave 176 ps of slew at the slow corner
 set trunk_layers Metal5-TopMetal1
 set trunk_north_offset 20.0            ;# the north run, above the north channel
 set balance_tolerance 0.05             ;# latency left between a group and the latest
@@ -96,7 +96,10 @@ set strip_clock_lag 0.2                ;# strips after the slice view's latest r
 set view_library build/vcat_slice/views/vcat_slice_slow.lib
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
+set cts_buffer_distance 250.0          ;# longest wire between two cells of a local tree
 set cts_max_skew 0.2
+set clock_slew_limit 0.150             ;# sign-off's, at the typical corner, held here at the slow one
+set clock_slew_aim 0.120               ;# the routed extraction reads about 10% more than the tree's estimates
 set hold_margin 0.25                   ;# flat timing reads the port budgets from a later mean arrival
 set setup_margin 0.2                   ;# sign-off reads about 8% more wire capacitance than the flow
 set eco_setup_margin 0.2               ;# on the routed layout, before fill
