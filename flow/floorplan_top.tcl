@@ -275,6 +275,55 @@ set spare [odb::dbBlockage_create $block [expr {round(($north_high + $strip_gap)
   [expr {round(($die_width - $margin_x) * $dbu)}] [expr {round(($die_height - $margin_y) * $dbu)}]]
 $spare setSoft
 
+# SLICE OUTPUT BUFFERS
+# Synthesis buffers a wide net without knowing where its loads will lie, so each branch of its tree
+# spans all of them. Behind u_slice3's al_ready, the enable of in_station3's beat register, the
+# repairs grew such a tree to eight buffers in series, and the pin used 1.640 ns of its 1.5 ns
+# output budget in the layout of commit ef95324. The buffers within a few gates of every slice
+# output are removed here, once the fences have their members, so that the fanout repair of
+# placement builds these trees from the placed loads.
+set output_buffers {}
+set visited {}
+foreach name $slices {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set nets [list $net 0]
+    while {[llength $nets]} {
+      set nets [lassign $nets net depth]
+      if {[dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
+      foreach sink [$net getITerms] {
+        set load [$sink getInst]
+        if {![$sink isInputSignal] || [[$load getMaster] isBlock] || [$load findITerm CLK] ne "NULL"} {
+          continue
+        }
+        set buffer [string match sg13g2_buf_* [[$load getMaster] getName]]
+        if {$buffer} {
+          lappend output_buffers [$load getName]
+        } elseif {$depth >= $slice_output_depth} {
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet] [expr {$buffer ? $depth : $depth + 1}]
+          }
+        }
+      }
+    }
+  }
+}
+set output_buffers [lsort -unique $output_buffers]
+# Given no instance, the command removes every buffer of the design.
+if {[llength $output_buffers]} {
+  remove_buffers {*}[get_cells $output_buffers]
+}
+puts "SLICE OUTPUTS [llength $output_buffers] buffers removed"
+
 # GRID
 # Rails and TopMetal1 straps feed the strips. TopMetal2 carries power alone and lands on the slices' TopMetal1 pins.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -26,6 +26,7 @@ set slice_neighbours {
 set neighbour_density 0.5
 set neighbour_fanout 20                 ;# wider nets are test and reset nets
 set neighbour_rounds 4
+set slice_output_depth 3                ;# logic gates behind a slice output whose buffers are removed
 
 # PINS
 set west_pins {al* fp_*}
