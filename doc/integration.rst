@@ -137,7 +137,8 @@ the tester drives both from one source.
 taps for the strips' local trees and one for each slice's clock pin. The trunk clocks each slice's
 pin ahead of the strips by the slice's own latency and a lag of 0.2 ns, so that the strips'
 registers are clocked a little after the slice's registers at the slow corner and close to them at
-the fast one (``doc/budgets.rst``). ``pclk`` has a plain tree in the north strip.
+the fast one (``doc/budgets.rst``). ``pclk`` has a plain tree in the north strip, behind a buffer
+beside its pin.
 
 .. list-table:: Clock latency, from the clock pin to the registers
    :header-rows: 1

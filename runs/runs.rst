@@ -810,3 +810,13 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``due_order.rst``
+   * - top laid out again on commit ef95324's netlist, leaves inside the fences and the slices' output trees rebuilt, routed
+     - vcat_sink
+     - final (eco, eco_scan)
+     - +0.35 ns; shift +2.49 ns
+     - 0
+     - +0.24 ns
+     - 405 edges, free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``top_relayout.rst``
