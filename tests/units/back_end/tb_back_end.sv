@@ -1778,14 +1778,14 @@ module tb_back_end;
     "paced_3c27_3c37":               15.99,
     "paced_3c37_3c27":               15.99,
     "paced_scattered_3c_91_12t":     14.78,
-    "paced_scattered_3c_99_5t":      14.78,
-    "paced_scattered_review_mark_27t":      14.03,
-    "paced_scattered_review_mark_16t":      14.53,
-    "paced_scattered_review_yield_26t_37t": 15.68,
-    "paced_scattered_review_yield_53t_10t": 14.70,
-    "paced_scattered_review_due_82":        14.96,
-    "paced_scattered_review_due_89":        14.90,
-    "paced_scattered_review_small_9t":      12.49
+    "paced_scattered_review_yield_26t_37t": 15.75,
+    "paced_scattered_review_yield_53t_10t": 15.67,
+    "paced_scattered_review_small_9t":      15.52,
+    "paced_scattered_side_112":      14.55,
+    "paced_scattered_side_113":      15.20,
+    "paced_scattered_3c_52t_7t":     14.78,
+    "paced_scattered_3c_56t_24":     14.78,
+    "paced_scattered_3c_26t_small":  14.93
   };
 
   function automatic int hundredths(real figure);
@@ -2123,6 +2123,18 @@ module tb_back_end;
     table_case("paced_scattered_review_small_9t", 1'b1, 0, 0, 0,
                {"9t@0,6@9,6@15,7@21,1@28,6@29,3t@35,4@38,5t@42,4@47,6@51,6@57,4@63,4@67,6t@71,5t@77,3t@82,",
                 "1t@85,1@86,6t@87,6@93,3t@99,1t@102,5@103"}, "", 768, 2304, 50234);
+
+    // Paced, the worst mixes left after the small-set and resume rules: a
+    // long STS-1 set beside side sets that wait for each other's side
+    // entries, and STS-3c groups of over 50 members beside small groups
+    table_case("paced_scattered_side_112", 1'b1, 0, 0, 0, "4t@27,4t@31,9@35,112@44,5@156,2@161,21@163,12@184,7@196", "",
+               768, 2304, 5067);
+    table_case("paced_scattered_side_113", 1'b1, 0, 0, 0, "10@16,6@26,16@32,4t@48,3@52,113@55,19@168,5@187,8@193", "",
+               768, 2304, 5731);
+    table_case("paced_scattered_3c_52t_7t", 1'b1, 0, 0, 0, "2@57,7t@59,6@66,52t@72,7@124", "", 768, 2304, 5866);
+    table_case("paced_scattered_3c_56t_24", 1'b1, 0, 0, 0, "24@7,56t@31", "", 768, 2304, 5665);
+    table_case("paced_scattered_3c_26t_small", 1'b1, 0, 0, 0,
+               "26t@0,1@26,7t@27,5t@34,6@39,6@45,4@51,7@55,3@62,7@65,4@72,7@76,6t@83,6@89,5@95,4@100", "", 768, 2304, 30172);
     scattered_3c = 1'b0;
     scattered = 1'b0;
     $display("table: %0d cases, %0d with failed checks, %0d below their figure", table_cases, table_failures,
