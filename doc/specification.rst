@@ -181,7 +181,12 @@ waits while the buffer entry that its next word needs is still held by an
 earlier band of the same column. Sets of at most ``SMALL_MAX`` (7) members go
 to the small-set buffer instead of the band planes, and are read between the
 tiles of a larger set as soon as they complete (DR-3), unless that set is
-urgent (below), whose slot is due sooner than any small set's. A small set starts
+urgent (below), whose slot is due sooner than any small set's. A small set
+waits for an urgent set for at most eight cycles, since two STS-3c groups can
+keep an urgent set current almost all the time and the small set's own slot
+then falls due. A plane set that can start or interrupt in a cycle goes before
+a small set that could start in it, so a stream of small sets never keeps a
+plane set in its queue. A small set starts
 only with a free entry of the small-set buffer: a set of one or two members
 takes a free short entry first, and any small set the first free whole
 entry. A plane set starts only with a free plane slot of the corner turn,
@@ -209,7 +214,9 @@ fall due, and the marks restore that order where it matters. A group's set is
 marked only after its previous set was released, so the sets of one group
 still start in sequence order. The current, following and interrupted sets
 keep their marks too: taken from the queue front's bits at their start, or
-set when their group opens its next set later.
+set when their group opens its next set later. A set that starts in the cycle
+of its group's open notice takes that notice too, since the queue place that
+would have kept it leaves in that cycle.
 
 A plane set that has started may still be set aside, as follows.
 
@@ -218,12 +225,14 @@ started, no set is interrupted, no bank waits and a plane slot of the corner
 turn is free, in two cases: a set of at most half the current set's size while
 the current set is in band 0 or 1, and an urgent set of any size until a bank
 of the current set reaches band 3. An urgent set is never interrupted, and a
-due set only by a short set that is due as well. In band 3 the staging write
+due set only by a short set that is due as well, and only until it has
+resumed once. In band 3 the staging write
 may already fill the current set's slot behind the reads, so the set is not
 interrupted there. Every bank leaves the current set in the same cycle and
 keeps its position, and the current set resumes from there when the
 interrupting set retires. Only one set is interrupted at a time, and a
-resumed set may be interrupted again. The interrupting set takes the current
+resumed set may be interrupted again by an urgent set, or by a short set if it
+is not due. The interrupting set takes the current
 sequence number and the interrupted set the next one, so every bank still
 passes the sets in sequence order. The corner turn is told by
 ``rs_start_urgent`` beside the start, and finds the interrupted set as the
@@ -313,12 +322,14 @@ group is held, and a small set waiting so holds back no plane set.
 Among the plane slots, in this order:
 
 * while a bank waits for a busy entry (``rs_drain_wait``, registered in
-  ``read_sched``), or once band 0 of a set of more than ``SIDE_MAX`` members
-  is wholly sampled, the plane set that is still being read goes first with
+  ``read_sched``), or once band 0 of the set is wholly sampled, a plane set
+  of more than ``SIDE_MAX`` members that is still being read goes first with
   a whole piece, before small sets as well, because its next band can only
   be read once its own earlier band has left; while a bank waits, so does an
   older set of the same group that still holds those columns, since the set
-  being read waits for it in any case;
+  being read waits for it in any case. A set of at most ``SIDE_MAX`` members
+  never waits for its own earlier band, so while it is read a wait is for
+  side entries of older sets, and the rules below drain those first;
 * otherwise, unless a small set goes, a plane set whose next piece is its
   last goes first, since that piece frees its slot and its last entries;
 * otherwise a set that can give a whole piece (16 sampled bytes, or the rest
