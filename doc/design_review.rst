@@ -574,15 +574,16 @@ check. Of 2,728 of its mixes 805 fell short before the revision and 160 after.
        leaves with the popped place and the current set never gets it, so short sets interrupt it
        and small sets do not wait; 137 of 2,728 mixes hit this start
      - serious
-     - none in this layout; the start taking that cycle's mark gave 16.00 for both in a copy of the
-       RTL, with no other change in 270 mixes
-     - table cases ``paced_scattered_review_mark_27t`` and ``_16t``, known misses
+     - the start takes that cycle's open notice into the set's marks (``runs/small_order.rst``);
+       both give 16.00
+     - table cases ``paced_scattered_review_mark_27t`` and ``_16t``
    * - DO-2
      - ``26t@0,37t@26,1t@63 +seed=4`` gives 13.88 (15.75 before the revision), ``53t@0,10t@53,3@63
        +seed=20140`` 14.59 (16.00 before): two STS-3c groups keep an urgent set current about 63
        cycles of every 64, and the small set waits in the small queue the whole time
      - serious, new in the revision
-     - none in this layout; small sets need a bound on how long they wait for urgent sets
+     - small sets wait for an urgent set at most eight cycles (``runs/small_order.rst``); the cases
+       give 15.75 and 15.67, and bounds of 4 and 32 cycles were worse elsewhere
      - table cases ``paced_scattered_review_yield_26t_37t`` and ``_53t_10t``, known misses
    * - DO-3
      - ``82@0,23@82,8@105,17@113,18@130,13@148,21@161,10@182 +seed=40090`` gives 15.03 and
@@ -590,16 +591,18 @@ check. Of 2,728 of its mixes 805 fell short before the revision and 160 after.
        revision: a due set is interrupted by due short sets again and again (41 interrupts, 21 of
        them of one set) and its beats wait for it
      - serious, new in the revision
-     - none in this layout; the due marks still help on balance (91 to 17 short of 400 mixes of
-       STS-1 groups only)
-     - table cases ``paced_scattered_review_due_82`` and ``_due_89``, known misses
+     - a due set that has resumed is not interrupted by a short set again (``runs/small_order.rst``);
+       both give 16.00, and one other mix fell from 16.00 to 14.58 (table case
+       ``paced_scattered_side_112``)
+     - table cases ``paced_scattered_review_due_82`` and ``_due_89``
    * - DO-4
      - one STS-3c plane group among 20 or more small groups: ``9t@0,6@9,...,5@103 +seed=50234``
        gives 12.29, and a third of such mixes fall short, the same before the revision: the plane
        set waits in the plane queue while small sets keep the banks (RO-3's cause), and the urgent
        set holds small sets back only once it has started
      - serious
-     - none; the documents gave 14.80 and 12.88 as the worst figure and now give 12.29
+     - a plane set that can start or interrupt goes before a small set (``runs/small_order.rst``);
+       15.52 in the table, and 14.55 is now the worst figure measured
      - table case ``paced_scattered_review_small_9t``, a known miss
 
 Where the covering runs stand

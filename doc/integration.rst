@@ -599,10 +599,11 @@ Open items
 the state of sign-off. Open for the chip are:
 
 * Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 11 of
-  the 496 mixes of the back-end unit testbench's table fall short, and about 2% of random mixes with
-  members at random timeslots, 12.29 bytes per cycle at worst for one STS-3c group among 20 or more
-  small groups (``runs/due_order.rst``, ``doc/design_review.rst`` DO-1 to DO-4). An aligner that
-  sends at full rate sees ``al*_ready`` low for the cycles lost.
+  the 501 mixes of the back-end unit testbench's table fall short, and about 2% of random mixes with
+  members at random timeslots, 14.55 bytes per cycle at worst for a 112-member STS-1 group beside
+  groups of 9 to 21 members, whose sets wait for each other's side entries
+  (``runs/small_order.rst``). An aligner that sends at full rate sees ``al*_ready`` low for the
+  cycles lost.
 * The routed slice's utilization, 83.4% in the outline fixed at RTL freeze from 64% (``runs/due_order.rst``).
 * The slice port budgets at the top. ``u_slice3``'s ``al_ready`` uses 1.640 ns of its 1.5 ns output
   budget at the slow corner, in the top's enable tree to ``u_in_station3``'s beat register. The path

@@ -194,10 +194,10 @@ Latency and throughput
   per member in each multiframe, the aligner always valid and the deframer
   always ready, each slice accepts 16 bytes (one beat) per cycle in steady
   state for most group mixes, including mixes whose members sit anywhere in
-  the row. Some mixes fall short: 11 of the 496 mixes of the back-end unit
+  the row. Some mixes fall short: 11 of the 501 mixes of the back-end unit
   testbench's table and about 2% of random mixes with members at random
-  timeslots, 12.29 bytes per cycle at worst, for one STS-3c group among 20
-  or more small groups (the integration notes, Open items).
+  timeslots, 14.55 bytes per cycle at worst, for a long STS-1 group beside
+  groups of 9 to 21 members (the integration notes, Open items).
 
 Frame timing (west edge)
 ------------------------

@@ -420,7 +420,9 @@ Slice size
    registers (``runs/read_order.rst``). With the due sets and their marks
    it synthesized to 117,472 cells and 31,570 registers
    (``runs/due_order.rst``; the logic synthesis's own choices move the
-   count by several hundred cells), under the ceiling of 120,000.
+   count by several hundred cells), and with the small-set and resume rules
+   to 118,060 cells and 31,575 registers (``runs/small_order.rst``), under
+   the ceiling of 120,000.
 
 Top size
    The top's own logic is planned at 20,000 cells, so its ceiling is
@@ -542,20 +544,21 @@ Throughput
    tried, for all twelve slices of the sink bench's runs, for the STS-3c
    patterns of ``runs/repairs.rst``, for the scattered mixes of equal and
    unequal STS-1 groups and for STS-3c members at adjacent and at scattered
-   STS-3 positions beside them. Of the 496 cases of its table, 11 fall
+   STS-3 positions beside them. Of the 501 cases of its table, 11 fall
    short. Two mixes of STS-3c groups of 27 and 37 members at adjacent
-   positions give 15.99, a cycle lost now and then, not traced. In two
-   random mixes with members at random timeslots (14.78) a due STS-1 set of
-   91 or 99 members is interrupted by an urgent STS-3c set and read too
-   late in band 3 for its first member's next beat. The review's seven
-   (``doc/design_review.rst``, DO-1 to DO-4) show a mark lost when the
-   queue front starts in the cycle of its group's open notice, small sets
-   held behind two STS-3c groups' urgent sets, due sets interrupted again
-   and again, and, worst, one STS-3c plane group among 20 or more small
-   groups, whose plane set waits in the plane queue while small sets keep
-   the banks (12.49 in the table, 12.29 in a paced run). About 2% of
-   random scattered mixes fall short. ``runs/due_order.rst`` gives the
-   measured figures, and ``signoff/pending`` the goal.
+   positions give 15.99, a cycle lost now and then, not traced. In a
+   random mix with members at random timeslots (14.78) a due STS-1 set of
+   91 members is interrupted by an urgent STS-3c set and read too late in
+   band 3 for its first member's next beat. Small sets beside two STS-3c
+   groups (15.67, 15.75) and one STS-3c group among 20 or more small groups
+   (15.52) still lose a few cycles, and so do STS-3c groups of 26 to 56
+   members beside small groups (14.78 to 14.93). The worst, 14.55, is a
+   112-member STS-1 group beside groups of 9 to 21 members: held behind
+   the long set once it has resumed, three side sets reach the plane slots
+   together, and the side entries of the two older ones hold the third's
+   band 2 while the drain empties them. About 2% of random scattered mixes
+   fall short. ``runs/small_order.rst`` gives the measured figures, and
+   ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte

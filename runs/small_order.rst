@@ -1,0 +1,201 @@
+Small-set order, resumed sets and side-set drain, and a new layout of both levels
+================================================================================
+
+The review of the due-order revision (``doc/design_review.rst``, DO-1 to DO-4) left mixes with
+members at random timeslots at 12.29 bytes per cycle at worst, and the whole sign-off run of commit
+ef95324 left the top with one clock pin over its slew limit and slice 3's ``al_ready`` over its
+output budget. We changed four rules of ``read_sched`` and one of the corner turn's drain choice
+(commit a34384e), laid out the top with a new clock tree and with the synthesis buffers behind the
+slices' outputs removed (``runs/top_relayout.rst``), and laid out both levels again. Figures without a
+commit are paced runs of the back-end unit testbench (``+mode=paced +scattered=1 +scattered_3c=1``)
+or its table, on the RTL named.
+
+Causes
+------
+
+Cycle traces of a copy of the testbench with bank-idle counters, on the RTL of commit addfbb6:
+
+* One STS-3c plane group among many small groups (``9t@0,6@9,...`` seed 50234, 12.29). With no
+  current plane set, a small set that could start always went first, and the small sets of 20 groups
+  came one after another, so the 9-member set stayed in the plane queue for about 28 cycles while
+  the banks read small sets. Its group's next beats then waited for its slot, and the banks stood
+  idle for 948 bank cycles of 4,812 in the measurement::
+
+      T 3027 ts 59 | cur 0:153/1 | wait 1111 | pq 1 sq 1 sm 1:132 | reads 1111
+      ...
+      T 3054 ts 86 | cur 0:153/1 | wait 1111 | pq 1 sq 0 sm 0:14  | reads 1111
+      T 3055 ts 87 | cur 1:5/9   | wait 0000 | pq 0 sq 0          | reads 1111
+      T 3065 ts 97 | cur 0:58/1  | wait 1111 | pq 0 sq 0          | reads 0000   (14 idle cycles)
+
+* A mark lost at the start (DO-1): the queue front that starts in the cycle of its group's open
+  notice left with that cycle's mark.
+* Small sets behind urgent sets (DO-2): with two STS-3c groups an urgent set is current about 63
+  cycles of every 64, and the small set waited the whole time.
+* Due sets interrupted again and again (DO-3): a resumed due set was interrupted by the next due
+  short set, 21 times for one set in ``82@0,...`` seed 40090.
+* Side sets that wait for each other (``...,113@55,19@168,...`` seed 5731, 14.52, the worst after
+  the first three mends). A set of at most 24 members being read waited in band 2 for side entries
+  still held by an older side set, and the drain, told that a bank waited, served the set being
+  read, which frees none of them. The banks stood idle until the drain had emptied the set being
+  read as far as it was sampled.
+
+Mend
+----
+
+* A plane set that can start or interrupt in a cycle goes before a small set that could start in it.
+* Small sets wait for an urgent plane set for at most eight cycles.
+* A due set that has resumed is not interrupted by a short set again (an urgent set still may).
+* A set that starts in the cycle of its group's open notice takes the notice into its marks.
+* While a bank waits for an entry, the corner turn serves the set being read first only if it has
+  more than 24 members; a side set never waits for its own earlier band, so the older sets go first.
+
+Attempts
+--------
+
+Each row adds one change to the row above it, except where stated. The table is the 496 cases of
+commit addfbb6; the review mixes are the 2,728 of the due-order revision's review with the 300 of
+each of its two small-group families and its 22 worst (3,028 mixes in all); the random mixes are
+seeds 1 to 3,300 of the review's generator of scattered mixes.
+
+.. list-table:: Attempts on mixes with members at random timeslots
+   :header-rows: 1
+
+   * - RTL
+     - table short, worst
+     - review mixes short, worst
+     - random mixes short, worst
+   * - commit addfbb6
+     - 11, 12.49
+     - 262, 12.29
+     - 70, 14.80
+   * - the start takes its open notice (DO-1)
+     - 9, 12.49; one case below its figure (15.36 for ``yield_26t_37t``)
+     - not run
+     - not run
+   * - and plane sets before small sets (DO-4)
+     - 9, 14.70
+     - not run
+     - not run
+   * - and small sets wait for an urgent set at most 32 cycles (DO-2)
+     - 8, 14.78
+     - not run
+     - not run
+   * - and a resumed due set is not interrupted by a short set again (DO-3)
+     - 5, 14.78
+     - 73, 13.41
+     - 61, 14.80
+   * - the same with a bound of 8 cycles
+     - 6, 14.78
+     - 92, 14.52
+     - 65, 14.80
+   * - the same without the small sets' wait
+     - 10, 12.49; two cases below their figure
+     - 614, 11.65
+     - not run
+   * - row before last, and the drain's choice for side sets (kept, commit a34384e)
+     - 6, 14.78
+     - 89, 14.58
+     - 59, 14.80
+   * - the same with a bound of 4 cycles
+     - 8, 14.78; one case below its figure
+     - 252, 12.38
+     - 59, 14.80
+   * - the kept RTL without the rule for resumed sets
+     - 8, 14.78
+     - 99, 14.72
+     - 84, 14.80
+   * - the kept RTL with up to three interrupts of a due set in place of one
+     - 9, 14.78; one case below its figure
+     - 105, 14.72
+     - not run
+
+A bound of 32 cycles let a 32-member urgent STS-3c set hold six small sets for its whole read, and
+their own slots then fell due (13.41 for ``32t@0,4t@32,...`` seed 20263, 15.28 before). Without the
+wait, small sets cut urgent sets again (11.65). With a bound of 4 urgent sets lost their slots
+(12.38). Eight was kept.
+
+The rule for resumed sets mends DO-3 (both cases 16.00) but costs mixes where short side sets must
+cut a long due set more than once: ``4t@27,4t@31,9@35,112@44,...`` seed 5067 went from 16.00 to
+14.58, the worst figure after the change. Without the rule the worst figure over the review mixes
+is 14.72 (seed 5866, STS-3c groups of 52 and 7 members beside small groups), but 40 more mixes fall
+short, DO-3 stays (14.90), and three interrupts in place of one gave no better. The rule was kept
+for the count of short mixes, with the loss of seed 5067 listed.
+
+Figures before and after
+------------------------
+
+.. list-table:: Back-end unit testbench, RTL of commit addfbb6 against commit a34384e
+   :header-rows: 1
+
+   * - runs
+     - before
+     - after
+   * - the issue's STS-1 mixes (112, 44, 14, 8, 8, 4 and 2 members; 89, 40, 32, 14, 4, 3, 3, 2 and
+       five of 1) at random timeslots, 60 draws each, and adjacent, 8 draws each
+     - 16.00 in every draw
+     - 16.00 in every draw
+   * - the issue's STS-3c mix (31, 17, 7, 8 and 1 members), adjacent (8 draws) and at scattered
+       STS-3 positions (60 draws)
+     - 16.00 in every draw
+     - 16.00 in every draw
+   * - sweep of one STS-3c group beside one STS-1 group, seeds 1 to 3 (93 runs)
+     - 7 short, 15.58 at worst
+     - 7 short, 15.58 at worst
+   * - review mixes (3,028)
+     - 262 short, 12.29 at worst
+     - 89 short, 14.58 at worst (seed 5067)
+   * - random scattered mixes, seeds 1 to 3,300
+     - 70 short, 14.80 at worst
+     - 59 short, 14.80 at worst (seed 1427)
+   * - table, 496 cases of commit addfbb6
+     - 11 short, 12.49 at worst
+     - 6 short, 14.78 at worst
+   * - table, 501 cases (5 new)
+     - not run
+     - 11 short, 14.55 at worst
+
+The review's DO-1 and DO-3 cases and ``paced_scattered_3c_99_5t`` now give 16.00. The DO-2 cases
+give 15.75 and 15.67 (15.68 and 14.70 before), and the DO-4 case 15.52 (12.49). The five new table
+cases are the worst of the review mixes after the change: a 112- and a 113-member STS-1 group beside
+side sets (14.55 and 15.20 in the table; 16.00 and 14.52 in paced runs before the change), STS-3c
+groups of 52 and 56 members beside small groups (14.78 each; 15.66 and 14.81 before), and a
+26-member STS-3c group among small groups (14.93; 15.44 before). The first is the worst figure
+measured, 14.55 in the table and 14.58 in a paced run. Held behind the resumed 112-member set, three
+side sets of 21, 12 and 9 members came to the plane slots together, the two older ones held side
+entries that the 21-member set's band 2 needed, and the banks waited 18 cycles while the drain
+emptied them (420 idle bank cycles in the measurement). Side planes of 64 entries in quarters of 16
+cannot hold three such sets apart. The figure is under the 14.82 that the README gave before the
+repairs after release 1.1, so the goal stays open as a fault of the design. Some mixes got worse:
+besides seed 5067, ``26t@0,1@26,...`` seed 30172 went from 15.44 to 14.88 and
+``9t@25,8t@34,16@42,102@58,...`` seed 5560 from 16.00 to 15.32.
+
+Layout
+------
+
+``make handoff THREADS=4`` of commit a996d12 (the RTL of a34384e with the top flow of
+``runs/top_relayout.rst``). The slice synthesized to 118,060 cells with 31,575 registers (117,465 and
+31,570 before). Flow reports (``make reports``), slow corner setup and fast corner hold:
+
+.. list-table:: Flow figures of the new layout
+   :header-rows: 1
+
+   * - level, stage
+     - setup func / bist / shift
+     - hold fast func / shift
+     - router violations
+   * - slice, route
+     - +0.25 / +0.24 / +3.00 ns
+     - +0.01 / +0.00 ns
+     - 0
+   * - slice, eco_shift (final)
+     - +0.29 / +0.29 / +2.66 ns
+     - +0.09 / +0.09 ns
+     - 0
+   * - top, eco_scan (final)
+     - +0.29 / +0.29 / +3.21 ns
+     - +0.25 / +0.23 ns
+     - 0
+
+``make check-macro-observe``, ``check-budgets`` (no pending row), ``check-floorplan`` and
+``check-flow`` passed on this layout. The worst budget figure is slice 3's ``df_valid[0]`` hold in
+``shift``, 0.193 ns used of a budget of 0.
