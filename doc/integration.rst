@@ -604,8 +604,4 @@ the state of sign-off. Open for the chip are:
   groups of 9 to 21 members, whose sets wait for each other's side entries
   (``runs/small_order.rst``). An aligner that sends at full rate sees ``al*_ready`` low for the
   cycles lost.
-* The routed slice's utilization, 83.4% in the outline fixed at RTL freeze from 64% (``runs/due_order.rst``).
-* The slice port budgets at the top. ``u_slice3``'s ``al_ready`` uses 1.640 ns of its 1.5 ns output
-  budget at the slow corner, in the top's enable tree to ``u_in_station3``'s beat register. The path
-  meets with 4.6 ns and flat timing passes, but the top's part of the budget is exceeded
-  (``runs/due_order.rst``).
+* The routed slice's utilization, 83.8% in the outline fixed at RTL freeze from 64% (``runs/small_order.rst``).

@@ -820,3 +820,23 @@ placed in the core.
      - 0
      - 24.3 mm2 die
      - ``top_relayout.rst``
+   * - small-set order revision and the new top flow (commit a996d12), routed
+     - vcat_slice
+     - final (eco, eco_shift)
+     - +0.29 ns; shift +2.66 ns
+     - 0
+     - +0.09 ns
+     - 304 edges, free tracks
+     - 0
+     - 83.8% routed
+     - ``small_order.rst``
+   * - small-set order revision and the new top flow (commit a996d12), routed
+     - vcat_sink
+     - final (eco, eco_scan)
+     - +0.29 ns; shift +3.21 ns
+     - 0
+     - +0.23 ns
+     - 282 edges, free tracks
+     - 0
+     - 24.3 mm2 die
+     - ``small_order.rst``
