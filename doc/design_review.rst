@@ -602,8 +602,76 @@ check. Of 2,728 of its mixes 805 fell short before the revision and 160 after.
        set holds small sets back only once it has started
      - serious
      - a plane set that can start or interrupt goes before a small set (``runs/small_order.rst``);
-       15.52 in the table, and 14.55 is now the worst figure measured
+       15.52 in the table; the same family still gives the worst figure measured, 12.71 (SO-2)
      - table case ``paced_scattered_review_small_9t``, a known miss
+
+Review of the small-set order revision
+--------------------------------------
+
+The revision of ``runs/small_order.rst`` starts plane sets before small sets, bounds the small sets'
+wait for an urgent set to eight cycles, keeps short sets off a due set that has resumed, takes the
+open notice into a set that starts in its cycle, and changes the drain's choice while a side set is
+read. The review read the change against the specification and ran 20,333 paced runs of the
+back-end unit testbench on its RTL and on the RTL of commit addfbb6, in eleven families of its own
+(small STS-3c and STS-1 groups beside one to four plane groups, long STS-3c groups with small STS-3c
+groups, two STS-3c groups of 40 to 62 members with small groups, several side sets, small STS-3c
+groups among side sets, STS-3c groups only, long STS-1 groups, two to five groups of 25 to 60
+members, STS-3c pairs and triples, and one long STS-1 group with side-sized groups), and reran the
+1,595 mixes short on either RTL on five copies with one rule undone. No run lost or misordered
+data, and none hung. Of the 20,333 mixes 1,131 fall short on the revision and 1,099 before it; 496
+are short only on the revision. The worst figure is 12.71 (12.46 before, in the same family).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SO-1
+     - ``6@1,6@7,60t@13 +seed=790`` gives 15.68 (16.00 before): after eight cycles two small sets
+       start inside the read of a 60-member urgent STS-3c set, which then misses its slot;
+       ``...,24t@69,...,19t@115,... +seed=204`` 14.51 (15.29): the count also runs while a small set
+       is read and is not cleared when a new urgent set starts. 599 of 2,000 mixes of two large
+       STS-3c groups fall short, 410 before
+     - serious, new in the revision
+     - none in this layout; without the bound seed 790 gives 16.00 but seed 204 12.97, so a fixed
+       count cannot serve both, and the small set's own slot must be compared with the urgent set's
+     - table cases ``paced_scattered_review_bound_60t`` and ``_bound_24t``, known misses
+   * - SO-2
+     - ``49t@15,4t@64,11t@69 +seed=421`` gives 15.51 (16.00): a plane set that starts first puts
+       an urgent small STS-3c set behind it; ``5@0,3t@5,...,22t@84,...,6t@117,... +seed=408`` 12.71
+       (13.92), the worst figure measured: the 6-member STS-3c small set waits behind up to 12 STS-1
+       small sets and its beats wait 41 cycles a round
+     - serious
+     - none in this layout; undoing the rule mends 106 of the new-only short mixes but leaves
+       more short in all (1,274 of 1,595 against about 1,130)
+     - table cases ``paced_scattered_review_first_49t`` and ``_first_22t``, known misses
+   * - SO-3
+     - ``21@59,22@80,21@102,4@123,8@127,116@135 +seed=784`` gives 14.43 (16.00): a resumed due set
+       keeps a due 22-member set behind it until that set's slot falls due
+     - moderate, new in the revision
+     - none in this layout; undoing the rule mends 37 of 42 new-only short mixes of its family
+       but leaves 107 of 153 short, and DO-3 back
+     - table case ``paced_scattered_review_resumed_116``, a known miss
+   * - SO-4
+     - ``37t@0,27t@37 +seed=1303`` gives 15.75 (16.00): the 27-member set starts urgent with the
+       open notice, the urgent 37-member set may not interrupt it, and a bank waits one cycle a
+       round; 18 of 40 draws of the 27/37 split, and likely the cause of the 15.99 of
+       ``paced_3c27_3c37``
+     - lesser, new in the revision
+     - none in this layout
+     - table case ``paced_scattered_review_notice_37t_27t``, a known miss
+   * - SO-5
+     - ``112@12,19@124,12@143,21@155,20@176,8@196 +seed=1107`` gives 15.28 (16.00): the banks wait
+       ten cycles in band 2 of a 19-member side set while the drain serves an older set, not traced
+       to the set that holds the side entries
+     - lesser, new in the revision
+     - none in this layout; of 153 mixes 16 are short only with the new drain choice and 10 only
+       with the old
+     - table case ``paced_scattered_review_drain_112``, a known miss
 
 Where the covering runs stand
 -----------------------------

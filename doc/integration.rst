@@ -598,10 +598,10 @@ Open items
 ``signoff/pending`` lists every check that does not pass yet, with its figure, and the README gives
 the state of sign-off. Open for the chip are:
 
-* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 11 of
-  the 501 mixes of the back-end unit testbench's table fall short, and about 2% of random mixes with
-  members at random timeslots, 14.55 bytes per cycle at worst for a 112-member STS-1 group beside
-  groups of 9 to 21 members, whose sets wait for each other's side entries
-  (``runs/small_order.rst``). An aligner that sends at full rate sees ``al*_ready`` low for the
+* Throughput outside the sink bench. Every run of the bench gives 16 bytes per cycle, but 18 of
+  the 508 mixes of the back-end unit testbench's table fall short, and about 5% of mixes with
+  members at random timeslots, 12.71 bytes per cycle at worst for many small STS-1 groups beside
+  small and mid-size STS-3c groups, where a small STS-3c set waits behind the STS-1 small sets
+  (``runs/small_order.rst``, ``doc/design_review.rst`` SO-1 to SO-5). An aligner that sends at full rate sees ``al*_ready`` low for the
   cycles lost.
 * The routed slice's utilization, 83.8% in the outline fixed at RTL freeze from 64% (``runs/small_order.rst``).

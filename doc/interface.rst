@@ -194,10 +194,11 @@ Latency and throughput
   per member in each multiframe, the aligner always valid and the deframer
   always ready, each slice accepts 16 bytes (one beat) per cycle in steady
   state for most group mixes, including mixes whose members sit anywhere in
-  the row. Some mixes fall short: 11 of the 501 mixes of the back-end unit
-  testbench's table and about 2% of random mixes with members at random
-  timeslots, 14.55 bytes per cycle at worst, for a long STS-1 group beside
-  groups of 9 to 21 members (the integration notes, Open items).
+  the row. Some mixes fall short: 18 of the 508 mixes of the back-end unit
+  testbench's table and about 5% of mixes with members at random
+  timeslots, 12.71 bytes per cycle at worst, for many small STS-1 groups
+  beside small and mid-size STS-3c groups (the integration notes, Open
+  items).
 
 Frame timing (west edge)
 ------------------------

@@ -544,7 +544,7 @@ Throughput
    tried, for all twelve slices of the sink bench's runs, for the STS-3c
    patterns of ``runs/repairs.rst``, for the scattered mixes of equal and
    unequal STS-1 groups and for STS-3c members at adjacent and at scattered
-   STS-3 positions beside them. Of the 501 cases of its table, 11 fall
+   STS-3 positions beside them. Of the 508 cases of its table, 18 fall
    short. Two mixes of STS-3c groups of 27 and 37 members at adjacent
    positions give 15.99, a cycle lost now and then, not traced. In a
    random mix with members at random timeslots (14.78) a due STS-1 set of
@@ -552,13 +552,18 @@ Throughput
    band 3 for its first member's next beat. Small sets beside two STS-3c
    groups (15.67, 15.75) and one STS-3c group among 20 or more small groups
    (15.52) still lose a few cycles, and so do STS-3c groups of 26 to 56
-   members beside small groups (14.78 to 14.93). The worst, 14.55, is a
-   112-member STS-1 group beside groups of 9 to 21 members: held behind
-   the long set once it has resumed, three side sets reach the plane slots
-   together, and the side entries of the two older ones hold the third's
-   band 2 while the drain empties them. About 2% of random scattered mixes
-   fall short. ``runs/small_order.rst`` gives the measured figures, and
-   ``signoff/pending`` the goal.
+   members beside small groups (14.78 to 14.93). A 112-member STS-1 group
+   beside groups of 9 to 21 members gives 14.55: held behind the long set
+   once it has resumed, three side sets reach the plane slots together,
+   and the side entries of the two older ones hold the third's band 2
+   while the drain empties them. The review of the small-set order
+   (``doc/design_review.rst``, SO-1 to SO-5) found the rest: small sets let
+   into a long urgent STS-3c set after their eight cycles, a resumed due
+   set that short sets may no longer cut, and, worst, a small STS-3c set
+   behind up to 12 STS-1 small sets while plane sets go first (12.93 in
+   the table, 12.71 in a paced run). About 5% of mixes with members at
+   random timeslots fall short. ``runs/small_order.rst`` gives the
+   measured figures, and ``signoff/pending`` the goal.
 
 Small-set buffer
    A set of N members needs all 4N of its words before its last byte

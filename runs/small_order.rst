@@ -150,22 +150,23 @@ Figures before and after
    * - table, 496 cases of commit addfbb6
      - 11 short, 12.49 at worst
      - 6 short, 14.78 at worst
-   * - table, 501 cases (5 new)
+   * - table, 508 cases (12 new, 7 of them the review's)
      - not run
-     - 11 short, 14.55 at worst
+     - 18 short, 12.93 at worst
 
 The review's DO-1 and DO-3 cases and ``paced_scattered_3c_99_5t`` now give 16.00. The DO-2 cases
 give 15.75 and 15.67 (15.68 and 14.70 before), and the DO-4 case 15.52 (12.49). The five new table
 cases are the worst of the review mixes after the change: a 112- and a 113-member STS-1 group beside
 side sets (14.55 and 15.20 in the table; 16.00 and 14.52 in paced runs before the change), STS-3c
 groups of 52 and 56 members beside small groups (14.78 each; 15.66 and 14.81 before), and a
-26-member STS-3c group among small groups (14.93; 15.44 before). The first is the worst figure
-measured, 14.55 in the table and 14.58 in a paced run. Held behind the resumed 112-member set, three
+26-member STS-3c group among small groups (14.93; 15.44 before). The first was the worst figure
+measured before the review below, 14.55 in the table and 14.58 in a paced run. Held behind the resumed 112-member set, three
 side sets of 21, 12 and 9 members came to the plane slots together, the two older ones held side
 entries that the 21-member set's band 2 needed, and the banks waited 18 cycles while the drain
 emptied them (420 idle bank cycles in the measurement). Side planes of 64 entries in quarters of 16
-cannot hold three such sets apart. The figure is under the 14.82 that the README gave before the
-repairs after release 1.1, so the goal stays open as a fault of the design. Some mixes got worse:
+cannot hold three such sets apart. The review found worse, 12.71 at worst, and every such figure is
+under the 14.82 that the README gave before the repairs after release 1.1, so the goal stays open as
+a fault of the design. Some mixes got worse:
 besides seed 5067, ``26t@0,1@26,...`` seed 30172 went from 15.44 to 14.88 and
 ``9t@25,8t@34,16@42,102@58,...`` seed 5560 from 16.00 to 15.32.
 
@@ -199,3 +200,86 @@ Layout
 ``make check-macro-observe``, ``check-budgets`` (no pending row), ``check-floorplan`` and
 ``check-flow`` passed on this layout. The worst budget figure is slice 3's ``df_valid[0]`` hold in
 ``shift``, 0.193 ns used of a budget of 0.
+
+Review
+------
+
+A review of the revision (``doc/design_review.rst``, SO-1 to SO-5) ran 20,333 paced runs in eleven
+families of its own on the RTL of commit a34384e and of commit addfbb6. It found worse mixes than
+the ones above. Of its 20,333 mixes 1,131 fall short after the revision and 1,099 before, and the
+worst is 12.71 (``5@0,3t@5,...,22t@84,...,6t@117,...`` seed 408, 13.92 before), where a 6-member
+STS-3c small set waits behind up to 12 STS-1 small sets while plane sets go first. The eight-cycle
+bound lets small sets into the read of a long urgent STS-3c set (599 of 2,000 mixes of two large
+STS-3c groups short, 410 before). Over all the mixes measured for this revision, 26,661, 1,279 fall
+short after it and 1,431 before, and the worst figure is 12.71 against 12.29. The families are:
+
+.. list-table:: The review's families, paced runs, short mixes after and before the revision
+   :header-rows: 1
+
+   * - family
+     - mixes
+     - short after
+     - short before
+     - worst after / before
+   * - small STS-3c and STS-1 groups beside one to four plane groups
+     - 2,000
+     - 48
+     - 155
+     - 15.04 / 12.66
+   * - long STS-3c groups with small STS-3c groups
+     - 2,000
+     - 269
+     - 281
+     - 12.71 / 12.46
+   * - two STS-3c groups of 40 to 62 members with small groups
+     - 2,000
+     - 599
+     - 410
+     - 14.51 / 13.86
+   * - several side sets
+     - 1,939
+     - 13
+     - 21
+     - 14.95 / 14.95
+   * - small STS-3c groups among side sets
+     - 2,000
+     - 1
+     - 4
+     - 15.60 / 15.34
+   * - STS-3c groups only
+     - 2,000
+     - 8
+     - 7
+     - 15.75 / 15.04
+   * - STS-1 groups of 60 to 150 members spread over the row
+     - 1,694
+     - 4
+     - 11
+     - 15.28 / 14.57
+   * - two to five groups of 25 to 60 members
+     - 1,720
+     - 39
+     - 29
+     - 15.12 / 15.12
+   * - STS-3c pairs
+     - 980
+     - 33
+     - 24
+     - 15.39 / 15.39
+   * - three STS-3c groups
+     - 2,000
+     - 52
+     - 46
+     - 15.44 / 13.61
+   * - one long STS-1 group with side-sized groups
+     - 2,000
+     - 65
+     - 111
+     - 14.34 / 14.34
+
+Each rule both mends and costs mixes: undoing any one of them in a copy of the RTL mends some of
+the review's new short mixes and leaves more short in all, except the bound, where a fixed count
+cannot compare the small set's slot with the urgent set's. The mend that the review points to is a
+due mark on small sets as well, so that a small set whose slot falls due is read inside an urgent
+set and the others wait for it. It was not tried in this layout, since a new layout and sign-off
+would not have fitted the session. The seven cases of the review are table cases and known misses.

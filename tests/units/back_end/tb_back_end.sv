@@ -1785,7 +1785,14 @@ module tb_back_end;
     "paced_scattered_side_113":      15.20,
     "paced_scattered_3c_52t_7t":     14.78,
     "paced_scattered_3c_56t_24":     14.78,
-    "paced_scattered_3c_26t_small":  14.93
+    "paced_scattered_3c_26t_small":  14.93,
+    "paced_scattered_review_bound_60t":      15.67,
+    "paced_scattered_review_bound_24t":      14.49,
+    "paced_scattered_review_first_49t":      15.51,
+    "paced_scattered_review_first_22t":      12.93,
+    "paced_scattered_review_resumed_116":    14.40,
+    "paced_scattered_review_notice_37t_27t": 15.75,
+    "paced_scattered_review_drain_112":      15.28
   };
 
   function automatic int hundredths(real figure);
@@ -2135,6 +2142,24 @@ module tb_back_end;
     table_case("paced_scattered_3c_56t_24", 1'b1, 0, 0, 0, "24@7,56t@31", "", 768, 2304, 5665);
     table_case("paced_scattered_3c_26t_small", 1'b1, 0, 0, 0,
                "26t@0,1@26,7t@27,5t@34,6@39,6@45,4@51,7@55,3@62,7@65,4@72,7@76,6t@83,6@89,5@95,4@100", "", 768, 2304, 30172);
+
+    // Paced, the mixes of the small-set order revision's review: small sets
+    // let into a long urgent set after their eight cycles, a plane set that
+    // starts ahead of an urgent small STS-3c set, a resumed due set that
+    // short sets may no longer cut, the open notice taken at the start, and
+    // the drain's choice while a side set is read
+    table_case("paced_scattered_review_bound_60t", 1'b1, 0, 0, 0, "6@1,6@7,60t@13", "", 768, 2304, 790);
+    table_case("paced_scattered_review_bound_24t", 1'b1, 0, 0, 0,
+               "1@52,5@53,4@58,7@62,24t@69,1@93,7t@94,6@101,2@107,6@109,19t@115,7@134,1t@141", "", 768, 2304, 204);
+    table_case("paced_scattered_review_first_49t", 1'b1, 0, 0, 0, "49t@15,4t@64,11t@69", "", 768, 2304, 421);
+    table_case("paced_scattered_review_first_22t", 1'b1, 0, 0, 0,
+               {"5@0,3t@5,1@8,2@9,5@11,1@16,1@17,6@19,2@25,4@27,1@31,3@32,6@36,7@42,5@49,7@54,6@62,7@68,3@75,",
+                "6@78,22t@84,4@106,7@110,6t@117,3@123,7@126"}, "", 768, 2304, 408);
+    table_case("paced_scattered_review_resumed_116", 1'b1, 0, 0, 0, "21@59,22@80,21@102,4@123,8@127,116@135", "",
+               768, 2304, 784);
+    table_case("paced_scattered_review_notice_37t_27t", 1'b1, 0, 0, 0, "37t@0,27t@37", "", 768, 2304, 1303);
+    table_case("paced_scattered_review_drain_112", 1'b1, 0, 0, 0, "112@12,19@124,12@143,21@155,20@176,8@196", "",
+               768, 2304, 1107);
     scattered_3c = 1'b0;
     scattered = 1'b0;
     $display("table: %0d cases, %0d with failed checks, %0d below their figure", table_cases, table_failures,
