@@ -282,4 +282,9 @@ the review's new short mixes and leaves more short in all, except the bound, whe
 cannot compare the small set's slot with the urgent set's. The mend that the review points to is a
 due mark on small sets as well, so that a small set whose slot falls due is read inside an urgent
 set and the others wait for it. It was not tried in this layout, since a new layout and sign-off
-would not have fitted the session. The seven cases of the review are table cases and known misses.
+would not have fitted the session. One narrower change was measured after the review on a copy of
+the RTL, not laid out: plane sets go before small sets only when they are urgent (or urgent or due).
+On the review's families of long STS-3c groups with small STS-3c groups, two large STS-3c groups,
+small groups beside plane groups and one long STS-1 group with side-sized groups it left 255, 535,
+48 (39) and 65 of 2,000 short, against 269, 599, 48 and 65, and the worst figure stayed at 12.71
+(seed 408), not traced further. The seven cases of the review are table cases and known misses.
