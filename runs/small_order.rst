@@ -288,3 +288,58 @@ On the review's families of long STS-3c groups with small STS-3c groups, two lar
 small groups beside plane groups and one long STS-1 group with side-sized groups it left 255, 535,
 48 (39) and 65 of 2,000 short, against 269, 599, 48 and 65, and the worst figure stayed at 12.71
 (seed 408), not traced further. The seven cases of the review are table cases and known misses.
+
+Sign-off
+--------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` on the layout of commit a996d12 took about 1 hour
+40 minutes, with every project step passed::
+
+    SIGNOFF OPEN vcat_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN vcat_sink (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF STEPS PASSED: signoff-slice signoff-top antenna-strict ... flat-timing-signoff current-density current-density-test
+
+.. list-table:: Whole sign-off runs, commit ef95324 against commit a996d12
+   :header-rows: 1
+
+   * - figure
+     - ef95324
+     - a996d12
+   * - slice setup func / bist / shift, hold
+     - +0.090 / +0.323 / +7.888, +0.064 ns
+     - +0.127 / +0.190 / +8.588, +0.083 ns
+   * - top setup func and bist / shift, recovery, hold
+     - +0.161 / +4.438, +0.692, +0.220 ns
+     - +0.248 / +2.832, +0.782, +0.228 ns
+   * - top clock check
+     - fail, 281 ps of slew at one pin (typical corner)
+     - pass, 53 ps at worst
+   * - flat timing on sign-off's parasitics, func / shift, hold
+     - +0.090 / +4.215, +0.064 ns
+     - +0.136 / +2.833, +0.090 ns
+   * - slice port budgets at the top
+     - ``u_slice3`` ``al_ready`` 1.640 of 1.5 ns
+     - all within
+   * - IR drop, slice / top
+     - 0.09% / 0.17%
+     - 0.10% / 0.07%
+   * - power, slice / block (typical corner, workload)
+     - 141.1 / 613.1 mW
+     - 145.4 / 629.0 mW
+   * - mutants, slice / top
+     - 21 of 30 / 24 of 30
+     - 21 of 30 / 24 of 30
+   * - routed slice utilization
+     - 83.4%
+     - 83.8%
+
+The slice's survivors are 3, 11, 13, 14, 15, 20, 26, 27 and 30; 27, the clear of the small sets'
+yield count inverted, is new and changes only the order of sets, which the locked bench does not
+show. The top's are 11, 13, 19, 23, 25 and 26, as before.
+
+Also run and failed: ``make -C tests/units/back_end review`` fails two of its 56 runs,
+``event_random.3`` and ``event_random.7``, whose coverage bins miss 7 and 4 of 16 under the new read
+order (three-region pieces next to a BIST event), where before ``event_random.2`` missed 3; no data
+check failed. Not run: marks across BIST, core reset and a page switch (no mode of the back-end
+testbench makes marks with BIST or resets in mid-traffic), and a front-end check of the open-step
+clear in BIST.

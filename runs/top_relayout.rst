@@ -131,3 +131,8 @@ pass every item on this layout, and its early run on the placed layout passes.
 Not run on this layout: the whole sign-off run, the hand-off views and constraints of the block
 (the block's clock latency has moved, so its views and hand-off SDCs must be made again), the GDS,
 the top's DRC, LVS, antenna and IR checks, and flat timing on sign-off's parasitics.
+
+The same top flow was then run with the slice of the small-set order revision, and the whole
+sign-off run of that layout (commit a996d12) is recorded in ``runs/small_order.rst``. The clock
+stage's slew stop was seen to fail on a bad input: with its limit set to 50 ps in a scratch copy of
+the settings, the stage stopped with 5,050 of 5,720 clock pins over.
