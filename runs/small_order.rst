@@ -287,7 +287,13 @@ the RTL, not laid out: plane sets go before small sets only when they are urgent
 On the review's families of long STS-3c groups with small STS-3c groups, two large STS-3c groups,
 small groups beside plane groups and one long STS-1 group with side-sized groups it left 255, 535,
 48 (39) and 65 of 2,000 short, against 269, 599, 48 and 65, and the worst figure stayed at 12.71
-(seed 408), not traced further. The seven cases of the review are table cases and known misses.
+(seed 408), not traced further. A second copy gave small sets a mark of their own: a small set
+whose group opens its next set while it waits is marked, a marked small set at the queue's front
+neither waits for an urgent set nor lets a plane set go first, and unmarked small sets wait for an
+urgent set without a bound. On the same four families it left 172, 255, 40 and 65 of 2,000 short,
+and 67 of the 3,028 review mixes above (89 with the kept RTL), but its worst figures were 12.77
+(seed 751) and 13.83 (seed 1542, two large STS-3c groups, 14.51 with the kept RTL). It was not laid
+out or reviewed. The seven cases of the review are table cases and known misses.
 
 Sign-off
 --------
