@@ -135,7 +135,7 @@ Figures before and after
    * - random scattered mixes, seeds 1 to 3,300
      - 590 short, 12.53 at worst
      - 70 short, 14.80 at worst (seed 1427), 14.81 (seed 1963)
-   * - the issue's STS-1 mixes, 60 draws each, and the STS-3c mix adjacent (8 draws) and
+   * - the reported STS-1 mixes, 60 draws each, and the STS-3c mix adjacent (8 draws) and
        scattered (60 draws)
      - 16.00 in every draw
      - 16.00 in every draw

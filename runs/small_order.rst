@@ -130,11 +130,11 @@ Figures before and after
    * - runs
      - before
      - after
-   * - the issue's STS-1 mixes (112, 44, 14, 8, 8, 4 and 2 members; 89, 40, 32, 14, 4, 3, 3, 2 and
+   * - the reported STS-1 mixes (112, 44, 14, 8, 8, 4 and 2 members; 89, 40, 32, 14, 4, 3, 3, 2 and
        five of 1) at random timeslots, 60 draws each, and adjacent, 8 draws each
      - 16.00 in every draw
      - 16.00 in every draw
-   * - the issue's STS-3c mix (31, 17, 7, 8 and 1 members), adjacent (8 draws) and at scattered
+   * - the reported STS-3c mix (31, 17, 7, 8 and 1 members), adjacent (8 draws) and at scattered
        STS-3 positions (60 draws)
      - 16.00 in every draw
      - 16.00 in every draw

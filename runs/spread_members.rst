@@ -143,7 +143,7 @@ Figures before and after
      - 1 under 16 (15.37)
 
 The scattered and large-group cases are new in the table and failed before the change. The
-issue that asked for this work reported 14.32 for the first scattered mix in 3 of 8 draws of its
+report that asked for this work gave 14.32 for the first scattered mix in 3 of 8 draws of its
 own; the table's draws did not reproduce that figure and gave 15.28 at worst before.
 
 After the review
