@@ -349,3 +349,6 @@ order (three-region pieces next to a BIST event), where before ``event_random.2`
 check failed. Not run: marks across BIST, core reset and a page switch (no mode of the back-end
 testbench makes marks with BIST or resets in mid-traffic), and a front-end check of the open-step
 clear in BIST.
+
+CI (``.ci/run`` with an empty home folder) on a clean clone of commit bc2e1d3 passed in about 30
+minutes; the commits after it change documents and the back-end unit testbench's record only.
