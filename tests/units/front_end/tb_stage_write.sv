@@ -457,10 +457,14 @@ module tb_stage_write;
   // The slice counts cycles from reset in steps of 32, modulo 8, and keeps per
   // group the step of its last opened set. A set is fast when its step is at
   // most three after that one. The count that the write saw is one less than
-  // the one here, since the notice comes an edge after the write.
+  // the one here, since the notice comes an edge after the write. BIST sets
+  // every group's step to 0, and the count runs on.
   int         open_cycles = 0;
   int         open_steps [256];
   int         fast_opens = 0;
+  int         last_open_group = -1;
+  logic       last_open_fast = 1'b0;
+  int         last_open_step = 0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -482,6 +486,14 @@ module tb_stage_write;
         end
         fast_opens += int'(fast);
         open_steps[open_group] = step;
+        last_open_group = int'(open_group);
+        last_open_fast  = open_fast;
+        last_open_step  = step;
+      end
+      if (bist_active) begin
+        for (int group = 0; group < 256; group++) begin
+          open_steps[group] = 0;
+        end
       end
       open_cycles++;
     end
@@ -1191,6 +1203,32 @@ module tb_stage_write;
     wait_quiet(2000);
     read_word(8'h88, word);
     check(word == 32'(expected_drops), "beat after BIST dropped");
+
+    // OPEN STEPS CLEAR IN BIST
+    // Group 12 opens two sets early in step 4, BIST runs, and the group opens
+    // again within the same three steps. Its step from before BIST would make
+    // that set fast; cleared to 0 it is slow, since the step is then 4 or more.
+    // The half point first closes the mfs window of the beat dropped above.
+    pulse_half();
+    set_enables(0, 32'h0000_1000);
+    groups = '{12};
+    send_traffic(groups, 1, 1'b1);
+    wait_quiet(2000);
+    while (((open_cycles / 32) % 8) != 4 || (open_cycles % 32) > 2) begin
+      @(posedge clk);
+    end
+    send_traffic(groups, 2, 1'b0);
+    wait_quiet(2000);
+    check(last_open_group == 12 && last_open_step == 4 && last_open_fast, "a set opened again in the same step is fast");
+    @(negedge clk);
+    bist_active = 1'b1;
+    repeat (12) @(negedge clk);
+    bist_active = 1'b0;
+    set_enables(0, 32'h0000_1000);
+    send_traffic(groups, 1, 1'b1);
+    wait_quiet(2000);
+    check(last_open_group == 12 && last_open_step >= 4 && last_open_step <= 6, "reopened within the same three steps");
+    check(last_open_group == 12 && !last_open_fast, "the first set after BIST is slow");
 
     // ALL SETS SEEN
     missing = 0;
