@@ -347,8 +347,9 @@ Also run and failed: ``make -C tests/units/back_end review`` fails two of its 56
 ``event_random.3`` and ``event_random.7``, whose coverage bins miss 7 and 4 of 16 under the new read
 order (three-region pieces next to a BIST event), where before ``event_random.2`` missed 3; no data
 check failed. Not run: marks across BIST, core reset and a page switch (no mode of the back-end
-testbench makes marks with BIST or resets in mid-traffic), and a front-end check of the open-step
-clear in BIST.
+testbench makes marks with BIST or resets in mid-traffic). After the sign-off run the front-end unit
+testbench gained a check of the open-step clear in BIST (``make -C tests/units/front_end
+stage_write``), seen to fail with the clear removed from ``stage_write``.
 
 CI (``.ci/run`` with an empty home folder) on a clean clone of commit bc2e1d3 passed in about 30
 minutes; the commits after it change documents and the back-end unit testbench's record only.
