@@ -352,4 +352,5 @@ testbench gained a check of the open-step clear in BIST (``make -C tests/units/f
 stage_write``), seen to fail with the clear removed from ``stage_write``.
 
 CI (``.ci/run`` with an empty home folder) on a clean clone of commit bc2e1d3 passed in about 30
-minutes; the commits after it change documents and the back-end unit testbench's record only.
+minutes, and again on a clean clone of commit f936abc, after the documents, the table's known misses
+and the front-end check above, in about 26 minutes.
