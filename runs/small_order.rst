@@ -292,8 +292,10 @@ whose group opens its next set while it waits is marked, a marked small set at t
 neither waits for an urgent set nor lets a plane set go first, and unmarked small sets wait for an
 urgent set without a bound. On the same four families it left 172, 255, 40 and 65 of 2,000 short,
 and 67 of the 3,028 review mixes above (89 with the kept RTL), but its worst figures were 12.77
-(seed 751) and 13.83 (seed 1542, two large STS-3c groups, 14.51 with the kept RTL). It was not laid
-out or reviewed. The seven cases of the review are table cases and known misses.
+(seed 751) and 13.83 (seed 1542, two large STS-3c groups, 14.51 with the kept RTL). With the front
+taking the mark of any queued small set, the worst figures rose to 13.61 to 13.78 (the DO-4 case and
+the review's families of small groups) and the counts fell back to 254, 310, 49 and 65 of 2,000 and
+97 of 3,028. Neither was laid out or reviewed. The seven cases of the review are table cases and known misses.
 
 Sign-off
 --------
